@@ -1,0 +1,403 @@
+Interface
+=========
+
+This page gives what is seen at the ports and registers of ``refs_top`` and
+``refs_part``, with every number that verification needs. The data formats
+and the coding rules are given first, then the ports, the registers and the
+rules for requests that meet on one resource, and last the resets and test
+modes.
+
+Samples and levels
+------------------
+
+A picture is a multiple of 32 samples wide and high, at most 4096 wide. Luma
+samples are 10 bits. A partition builds two more levels from it:
+
+* the quarter level, 8 bits, half the width and half the height. Quarter
+  sample ``q(y, x)`` is ``min(255, (s(2y, 2x) + s(2y, 2x+1) + s(2y+1, 2x) +
+  s(2y+1, 2x+1) + 8) >> 4)``. The sum of four white samples is 4092, which
+  rounds to 256 and is saturated to 255.
+* the sixteenth level, 8 bits, a quarter of the width and height. Sixteenth
+  sample ``e(y, x)`` is ``(q(2y, 2x) + q(2y, 2x+1) + q(2y+1, 2x) +
+  q(2y+1, 2x+1) + 2) >> 2``, which never exceeds 255.
+
+A tile is 32 x 32 full samples, 16 x 16 quarter samples and 8 x 8 sixteenth
+samples. Tiles come in raster order over the picture, and the 64 blocks of
+4 x 4 samples of a tile in raster order inside it. Block ``(br, bc)`` of a
+tile (row and column 0 to 7) gives 2 x 2 quarter samples and one sixteenth
+sample.
+
+Tile input data
+---------------
+
+``tin_data[159:0]`` holds one block. Sample ``(r, c)`` of the block (row and
+column 0 to 3) is ``tin_data[40*r + 10*c +: 10]``. ``tin_sop`` is set on the
+first block of a picture and ``tin_eop`` on its last. The picture width in
+tiles (``cfg_width_tiles``, 1 to 128) is taken at each block that has
+``tin_sop`` set and holds for that picture. The height follows from
+``tin_eop``: the picture ends with the tile that holds the block marked
+``tin_eop``, which must be the last block (63) of a tile that ends a tile row.
+
+Prediction
+----------
+
+Each level finer than the sixteenth is predicted from the next coarser one by
+bilinear upsampling. For a fine sample at row ``y`` and column ``x`` of the
+tile, the coarse sample nearest to it is ``(a, b) = (y >> 1, x >> 1)`` and
+the second nearest row and column are ``a2 = a - 1`` for even ``y`` and
+``a + 1`` for odd ``y``, and likewise ``b2`` from ``x``. Then::
+
+    p = (9*C(a, b) + 3*C(a, b2) + 3*C(a2, b) + C(a2, b2) + 8) >> 4
+
+A full sample is predicted as ``4*p`` from the quarter level, and a quarter
+sample as ``p`` from the sixteenth level. Residuals are the sample minus its
+prediction: 11 bits signed for the full level (-1020 to 1023) and 9 bits
+signed for the quarter level (-255 to 255).
+
+``C(a, b)`` is the coarse sample of the tile, with indices that leave it
+resolved as follows (``N`` is 16 for the quarter level and 8 for the
+sixteenth level):
+
+* ``a = N`` or ``b = N`` (below or right of the tile) is clamped to
+  ``N - 1``.
+* ``a = -1`` is the row above the tile, the bottom coarse row of the tile
+  above. In the first tile row of the picture it is clamped to row 0.
+* ``b = -1`` is the column to the left, the right coarse column of the tile
+  to the left. In the first tile column it is clamped to column 0.
+* ``(-1, -1)`` is the last sample of the row above the tile to the left. In
+  the first tile row it is clamped to row 0, and in the first tile column to
+  column 0 (the clamps apply one after the other, so the top-left tile of a
+  picture uses ``C(0, 0)``).
+
+The prediction never reaches past the picture, and never into a tile below
+or to the right.
+
+Rice coding
+-----------
+
+Each block gives 20 residuals in this order: the 16 full-level residuals in
+raster order of the block, then its 4 quarter-level residuals in raster
+order. A tile gives 1280 residuals, block after block. Each residual ``r`` is
+mapped to ``m = 2r`` for ``r >= 0`` and ``m = -2r - 1`` otherwise, which is
+at most 2047.
+
+The residuals of a tile are coded in groups of LANES (the design's parameter,
+2 to 5) in stream order. Where LANES does not divide 1280 the last group of
+the tile is short. All codes of a group use one parameter ``k`` (0 to 10).
+The first group of every tile uses ``k = 2``. After a group whose mapped
+residuals sum to ``S`` (over the ``n`` residuals of the group), the next
+group uses:
+
+* ``k + 1`` if ``k < 10`` and ``S >= n << (k + 1)``,
+* ``k - 1`` if ``k > 0`` and ``2*S < n << k``,
+* ``k`` otherwise.
+
+The code of ``m`` with parameter ``k`` has the quotient ``q = m >> k``. For
+``q < 12`` it is ``q`` one bits, a zero bit and the ``k`` low bits of ``m``
+(``q + 1 + k`` bits). For ``q >= 12`` it is 12 one bits followed by ``m`` in
+11 bits (23 bits). Codes never exceed 23 bits.
+
+The sixteenth sample of each block travels raw: its 8 bits come right before
+the code of the block's first residual.
+
+Bit order
+---------
+
+Every field is written least significant bit first, and the stream fills each
+64-bit word from bit 0 upwards. A code is the value ``((1 << q) - 1) | (rem <<
+(q + 1))`` of ``q + 1 + k`` bits, or ``0xFFF | (m << 12)`` of 23 bits for an
+escape, so its unary part comes first in the stream. The raw sixteenth sample
+is an 8-bit field.
+
+Tile record
+-----------
+
+A partition writes one record for each tile, in tile order:
+
+1. a header word,
+2. the bit stream of the tile (for each block: 8 raw bits, then its 20
+   codes), with zero bits after its last code up to the end of the 64-bit
+   word.
+
+======== ==================================================================
+Bits     Header field
+======== ==================================================================
+15:0     picture count, starting from 0 after reset, modulo 65536
+31:16    tile row in the picture
+38:32    tile column in the picture
+39       set in the last tile of the picture
+42:40    LANES
+47:43    zero
+63:48    0x5246
+======== ==================================================================
+
+The last word of the last record of a picture is marked with ``cs_last``.
+
+Search banks
+------------
+
+The search banks hold the sixteenth level of the latest tile row. Word
+``w = {column[6:0], row_pair[1:0]}`` holds sixteenth rows ``2*row_pair`` and
+``2*row_pair + 1`` of the tile in column ``column``: sample ``(r, c)`` of the
+pair (``r`` 0 or 1, ``c`` 0 to 7) is at bits ``[64*r + 8*c +: 8]``. Bit 0 of
+``w`` selects the bank and bits 8:1 the bank word. The word of row pair
+``p`` of a tile is complete when block ``(2p + 1, 7)`` of the tile is
+accepted, and it is written as the ordering rules below say. It overwrites the
+word of the tile in the same column one tile row up. A word that was never
+written since power-up reads an undefined value.
+
+A read of word ``w`` accepted at rising edge ``n`` gives ``srch_rsp_valid``
+high at edge ``n + 4`` (the core samples it there) with the word in
+``srch_rsp_data``. Responses come in order, one for each accepted read, and
+``srch_rsp_valid`` is low in every other cycle.
+
+Partition ports
+---------------
+
+All ports are on ``core_clk``. Inputs are registered right at the port and
+outputs come from registers, except the ready outputs, which are their
+register ANDed with the synchronized reset.
+
+===================== ===== ===== ===================================================
+Port                  Dir   Bits  Meaning
+===================== ===== ===== ===================================================
+core_clk              in    1     core clock, 1.06 GHz
+core_rst_n            in    1     core reset, active low, asynchronous assertion
+tin_valid             in    1     block valid
+tin_ready             out   1     block accepted when valid and ready are high at an edge
+tin_data              in    160   block samples
+tin_sop               in    1     first block of a picture
+tin_eop               in    1     last block of a picture
+srch_req_valid        in    1     search read request
+srch_req_ready        out   1     request accepted when valid and ready are high
+srch_req_addr         in    9     search word: tile column (8:2), row pair (1:0)
+srch_rsp_valid        out   1     read data valid, 4 cycles after acceptance
+srch_rsp_data         out   128   read data
+cs_valid              out   1     coded stream word valid
+cs_ready              in    1     coded stream word taken when valid and ready are high
+cs_data               out   64    coded stream word
+cs_last               out   1     last word of a picture
+cfg_width_tiles       in    8     picture width in tiles, 1 to 128 (0 acts as 1)
+bist_mode             in    1     the BIST collar drives the SRAMs
+bist_op               in    2     0 idle, 1 write, 2 read and compare, 3 clear results
+bist_addr             in    8     BIST word address
+bist_data             in    1     background: every bit written or expected
+bist_fail             out   1     a compare has failed since the last clear
+bist_fail_sram        out   3     the SRAM of the first failure
+bist_fail_addr        out   8     the address of the first failure
+scan_en               in    1     scan shift enable
+test_mode             in    1     scan test mode
+scan_in               in    4     scan chain inputs
+scan_out              out   4     scan chain outputs
+===================== ===== ===== ===================================================
+
+``cfg_width_tiles`` is static while a picture is in progress. ``bist_*``
+inputs and ``cfg_*`` come from register stages at the top and are taken one
+cycle after they arrive.
+
+Top ports
+---------
+
+The top has the partition's tile input and search ports eight times, with the
+partition number after the prefix (``tin3_valid``, ``srch3_rsp_data``).
+
+===================== ===== ===== ===================================================
+Port                  Dir   Bits  Meaning
+===================== ===== ===== ===================================================
+core_clk              in    1     core clock
+core_rst_n            in    1     core reset, also the AXI reset (ARESETn)
+tinN_*, srchN_*       \-    \-    as the partition, N = 0 to 7
+axi_awvalid           out   1     write address valid
+axi_awready           in    1     write address ready
+axi_awaddr            out   32    byte address of the beat, 64-byte aligned
+axi_awid              out   3     partition number
+axi_awlen             out   8     always 0 (one beat)
+axi_awsize            out   3     always 6 (64 bytes)
+axi_awburst           out   2     always 1 (INCR)
+axi_wvalid            out   1     write data valid
+axi_wready            in    1     write data ready
+axi_wdata             out   512   beat data, stream word ``i`` at bits ``[64*i +: 64]``
+axi_wstrb             out   64    byte strobes; all set except in a picture's last beat
+axi_wlast             out   1     always 1
+axi_bvalid            in    1     write response valid
+axi_bready            out   1     write response ready
+axi_bid               in    3     partition of the response
+axi_bresp             in    2     response; a value other than OKAY sets the error flag
+apb_clk               in    1     APB clock, 200 MHz
+apb_rst_n             in    1     APB reset, active low
+apb_paddr             in    12    byte address
+apb_psel              in    1
+apb_penable           in    1
+apb_pwrite            in    1
+apb_pwdata            in    32
+apb_prdata            out   32
+apb_pready            out   1
+apb_pslverr           out   1
+tap_tck               in    1     test clock, 50 MHz
+tap_tms               in    1
+tap_tdi               in    1
+tap_tdo               out   1     changes on the falling edge of ``tap_tck``
+tap_trst_n            in    1     TAP reset, active low, asynchronous
+scan_en               in    1
+test_mode             in    1
+scan_in               in    32
+scan_out              out   32
+===================== ===== ===== ===================================================
+
+AXI write channel
+-----------------
+
+Each partition fills a 512-bit beat with eight stream words. A full beat is
+written as one AXI4 write of one beat. ``axi_awvalid`` and ``axi_wvalid``
+rise together for a beat and each drops after its own handshake; the next
+beat is offered once both handshakes are done. A partition whose beat ends
+with a ``cs_last`` word sends it at once, with strobes for the words that it
+holds, and the next picture starts in a new beat.
+
+The partitions share the port round-robin: after a beat from partition ``i``
+the next grant goes to the first partition after ``i`` (wrapping at 7) that
+has a beat ready, is enabled and has room in its ring. Beats of one partition
+go out in stream order. Responses are taken whenever they come
+(``axi_bready`` is high outside reset), in order for each ``axi_bid``.
+
+Rings
+-----
+
+Each partition writes into its own ring in memory: ``RING_BASE`` to
+``RING_BASE + RING_SIZE - 1``. The merge keeps an issued offset (advanced by
+64 at each beat's address handshake) and a committed offset (advanced by 64
+at each response), both wrapping at ``RING_SIZE``. ``WR_PTR`` shows the
+committed offset and ``RD_PTR`` is written by software as it consumes data.
+Equal pointers mean empty. A beat may be issued only while ``(issued - RD_PTR)
+mod RING_SIZE`` is at most ``RING_SIZE - 128``, so the ring holds at most
+``RING_SIZE - 64`` bytes and a full ring never shows equal pointers. A
+partition whose ring has no room is not granted, and its stream backs up to
+``tin_ready``.
+
+APB registers
+-------------
+
+Every access takes one cycle in the access phase (``apb_pready`` high). An
+address that is not listed reads 0 and sets ``apb_pslverr``; so does a write
+to a read-only register.
+
+========== ================ ===== ======================================================
+Address    Register         Kind  Fields
+========== ================ ===== ======================================================
+0x000      ID               RO    0x52454653
+0x004      STATUS           W1C   bit 0: a core reset happened; bit 1: an AXI response
+                                  was not OKAY
+0x100+32N  CTRL_N           RW    bit 0: enable; bits 15:8: width in tiles (1 to 128)
+0x104+32N  RING_BASE_N      RW    bits 31:12; bits 11:0 read 0
+0x108+32N  RING_SIZE_N      RW    bits 31:12 (at least 4 KB); bits 11:0 read 0
+0x10C+32N  RD_PTR_N         RW    bits 31:6, the software read offset
+0x110+32N  WR_PTR_N         RO    bits 31:6, the committed write offset
+========== ================ ===== ======================================================
+
+``RING_BASE_N``, ``RING_SIZE_N`` and the width field of ``CTRL_N`` can be
+written only while the partition is disabled (bit 0 of ``CTRL_N`` is 0 before
+the write); otherwise the write is ignored and ``apb_pslverr`` is set. A
+write to ``CTRL_N`` that sets the enable may change the width in the same
+write.
+
+A write takes effect in the core domain within 16 ``core_clk`` cycles plus 4
+``apb_clk`` cycles. The values of one partition cross together, so the core
+side never sees a new base with an old size. ``WR_PTR_N`` is a copy that is
+renewed within the same time after a response: a read returns the old or the
+new value, never a mix. Several writes faster than the crossing are merged,
+and the core side takes the last values.
+
+Ordering rules
+--------------
+
+Search read and bank write. A read accepted at an edge takes its bank in the
+next cycle. A completed bank word takes its bank in the first cycle in which
+no read does. A word that has waited 8 cycles drops ``srch_req_ready`` for one
+cycle, so that it is written in the following cycle. A word is therefore
+written at most 10 cycles after it is complete, before the next word of the
+same bank can be complete even at one block a cycle. A read of a word returns
+its content after every write that took the bank before the read's cycle.
+
+Coded-residual FIFO. Even stream words are kept in ``u_code0`` and odd words
+in ``u_code1``. When a write and a read need the same SRAM in one cycle, the
+write goes first and the read waits one cycle; a two-word output register
+keeps ``cs_valid`` steady through it. The order of words on ``cs_data`` is
+the order in which they were coded.
+
+Round-robin. Given above. Partition 0 comes first after reset.
+
+An APB access against a core value. Reads of ``WR_PTR_N`` return the last
+renewed copy. A write of ``RD_PTR_N`` that frees room lets the partition
+resume once it has crossed. A configuration write never reaches the merge in
+the middle of a beat's address and data: the core side takes new values only
+between beats.
+
+Resets
+------
+
+Each clock domain has its own reset. A port never accepts a transfer while
+the logic behind it is in reset: every ready is low from the moment its reset
+is asserted until the cycle after the reset synchronizer releases.
+
+``core_rst_n`` alone. Every partition and the merge return to their reset
+state: tile counters, buffers, picture counts, the coded stream and beat
+registers are emptied, and the search banks keep their words but may be
+partly written. ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low
+during reset; a write in progress is abandoned, as AXI4 requires the fabric
+to reset with it. The issued and committed offsets return to 0. The APB side
+sees the core reset, clears ``RD_PTR_N`` and ``WR_PTR_N`` to 0, sets
+``STATUS`` bit 0, and sends every partition's configuration again once the
+core reset has ended. Data in flight is lost, and every ring reads empty.
+
+``apb_rst_n`` alone. The APB registers return to 0, so every partition is
+disabled. The disable reaches the core side as an ordinary configuration
+update. A disabled partition is not granted new beats; its beats already
+issued complete, and its issued and committed offsets then return to 0. Its
+stream is held (not dropped) until it is enabled again, and then goes to the
+new ring from offset 0. No write ever goes to a ring that was not configured
+after the reset.
+
+``tap_trst_n`` alone. The TAP goes to Test-Logic-Reset with IDCODE in the
+instruction register, at once and without a clock. Its first ``tap_tck`` edge
+after release is obeyed. A BIST run that is in progress goes on and its
+results stay readable.
+
+BIST and TAP
+------------
+
+The TAP follows IEEE 1149.1: a 4-bit instruction register that captures
+``0101``, TDI and TMS sampled on the rising edge of ``tap_tck``, TDO changed on
+the falling edge and held at 0 outside Shift-IR and Shift-DR.
+
+=========== ============= ====== ==================================================
+Instruction Name          Length Data register
+=========== ============= ====== ==================================================
+0001        IDCODE        32     0x1E5F0001 (bit 0 is 1), default after reset
+1000        BIST_CTRL     1      Update-DR with 1 starts a BIST run; captures 0
+1001        BIST_STATUS   16     bit 0 done, bit 1 fail, bits 4:2 partition,
+                                 bits 7:5 SRAM, bits 15:8 address
+1111        BYPASS        1      captures 0
+others      BYPASS        1      captures 0
+=========== ============= ====== ==================================================
+
+A BIST run applies March C- to every SRAM of every partition at once:
+write 0 everywhere; ascending read 0 write 1; ascending read 1 write 0;
+descending read 0 write 1; descending read 1 write 0; read 0 everywhere. Each
+operation is one cycle. SRAMs of 64 words ignore addresses 64 to 255. A
+run takes 10 x 256 operations plus the register stages, under 2,700
+``core_clk`` cycles. The status shows the lowest-numbered failing partition,
+the lowest-numbered failing SRAM in it (the order of the SRAM table in the
+specification) and the first address in test order at which that SRAM
+failed. Done stays set until the next start. Functional traffic is not
+allowed during a run.
+
+SRAM numbers in a partition: 0 ``u_tile0``, 1 ``u_tile1``, 2 ``u_code0``,
+3 ``u_code1``, 4 ``u_lineq``, 5 ``u_lines``, 6 ``u_bank0``, 7 ``u_bank1``.
+
+Test modes
+----------
+
+``test_mode`` high selects scan: clock gates are enabled by ``scan_en`` and
+the reset synchronizers are bypassed by the raw reset. With ``test_mode`` and
+``scan_en`` low the design works as described above. Scan chains are
+described in the specification.

@@ -1,0 +1,6 @@
+module refs_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+endmodule
