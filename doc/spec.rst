@@ -1,0 +1,650 @@
+Specification
+=============
+
+Drizzly-REFS keeps the reference pyramid for the hierarchical motion search
+of eight encoder cores. Every core sends its reconstructed luma to a partition
+of its own (``refs_part``). The partition averages it into an 8-bit quarter
+level and an 8-bit sixteenth level, keeps the latest tile row of the sixteenth
+level for the core's coarse search, and codes the full and quarter levels
+losslessly as residuals against bilinear upsampling of the next coarser level.
+A shared top (``refs_top``) merges the eight coded streams onto one 512-bit
+AXI4 write port and holds the APB registers, the memory BIST controller and
+the TAP.
+
+``refs_part`` is hardened once and placed eight times, as ``u_part0`` to
+``u_part7`` from west to east. ``refs_top`` treats the partitions as macros.
+The design targets ASAP7 at 1.06 GHz. What is seen at the ports and registers
+(formats, coding rules, register map, ordering rules and resets) is fixed in
+Interface, and this page does not repeat it. Here we describe how the design
+meets that contract, and derive its sizes and margins.
+
+Figures marked *(estimate)* are first estimates. They are replaced by measured
+figures, with the run that made them, as the layouts come in.
+
+
+Partition
+---------
+
+Data flow
+~~~~~~~~~
+
+Blocks of 4 x 4 samples arrive on the tile input in tile order (see Interface,
+Samples and levels). ``refs_tin`` writes each block into the tile buffer that
+is filling, and ``refs_avg`` forms the block's 2 x 2 quarter samples and its
+sixteenth sample on the way in, so the tile buffer word holds all three levels
+of the block. ``refs_bank_wr`` collects the sixteenth samples of the tile and
+writes the search banks. When a tile buffer is full, ``refs_pred`` codes it
+block by block while the other buffer fills. ``refs_rice`` turns the residuals
+into Rice codes, ``refs_pack`` packs the codes with the header and the raw
+sixteenth samples into 64-bit words, and ``refs_cbuf`` queues those words for
+the top.
+
+========================= ================================================== ==============================
+Unit                      Job                                                Rate
+========================= ================================================== ==============================
+``refs_tin``              input register, tile and block counters,           up to one block a cycle
+                          ``tin_ready``, bottom rows of the filling tile
+``refs_avg``              quarter and sixteenth means                        inline with the input
+``refs_bank_wr``          search words of 8 x 2 sixteenth samples            one word per 16 blocks
+``refs_search``           search port, bank arbitration, read pipeline       one read a cycle, 4 cycles
+                                                                             latency
+``refs_pred``             tile buffer reader, neighbourhood registers, line  one block per 20/LANES cycles
+                          buffers, LANES residuals a cycle
+``refs_rice``             zigzag map, Rice parameter, codes and escape       LANES codes a cycle
+``refs_pack``             header, raw samples and codes into 64-bit words    one word a cycle
+``refs_cbuf``             FIFO of coded words over ``u_code0`` and           one word a cycle each way
+                          ``u_code1``
+``refs_pbist``            BIST collar in front of the eight SRAMs            one operation a cycle
+========================= ================================================== ==============================
+
+A tile buffer word holds one block. Bits 159:0 hold its samples as on
+``tin_data``, bits 191:160 its quarter samples (sample ``(r, c)`` at
+``160 + 8*(2r + c)``), bits 199:192 its sixteenth sample, and the rest is zero.
+
+Rate and the tile ping-pong
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every block gives 20 residuals (16 of the full level and 4 of the quarter
+level), and the coder handles LANES of them a cycle. LANES is a parameter of
+``refs_part`` from 2 to 5, and the first setting is 4. A tile of 64 blocks
+then takes ``ceil(1280 / LANES)`` cycles to code.
+
+===== ============== ====================== =========================================
+LANES Cycles a tile  Cycles a block         Figure ``lanes x interval`` (limit 20.05)
+===== ============== ====================== =========================================
+2     640            10.000                 20.000
+3     427            6.672                  20.016
+4     320            5.000                  20.000
+5     256            4.000                  20.000
+===== ============== ====================== =========================================
+
+The two tile buffers work as a ping-pong pair. ``refs_tin`` fills one at up to
+one block a cycle while ``refs_pred`` codes the other, so once the pipeline is
+full the input rate is set by the coder. At LANES = 4 a tile takes 320 cycles
+to code and 320 cycles to arrive, with no slack between them. A single lost
+cycle at every tile change gives 321 / 64 x 4 = 20.06, which fails the limit.
+For that reason the coder reads the first blocks of the next full tile before
+the current tile ends and runs from one tile into the next with no bubble. It
+never waits for a next tile to finish the current one, because at the end of a
+picture there is none.
+
+At 1.06 GHz and LANES = 4 a partition takes 212 million blocks, or 3.4 billion
+samples, a second.
+
+Prediction and line buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The prediction rule and its edge cases are given in Interface, Prediction. A
+tile needs the coarse rows above it, the coarse column to its left and one
+corner sample. The left column is the right column of the previous tile,
+which ``refs_pred`` keeps in registers. The rows above come from the line
+buffers, ``u_lineq`` for the quarter level and ``u_lines`` for the sixteenth
+level, each holding two words for every tile column of a picture up to 4096
+wide.
+
+The line buffers must never cost a cycle between tiles, so they are used in
+this order:
+
+1. While a tile fills, ``refs_tin`` keeps its bottom quarter row (16 samples)
+   and bottom sixteenth row (8 samples) in registers and hands them over with
+   the tile.
+2. When the coding of the tile starts, ``refs_pred`` writes those rows into
+   the line buffers at the tile's column in its first cycles.
+3. During the coding of the tile it reads the rows above the next tile into a
+   second register set, which becomes the current set at the tile change.
+4. The last sample of each row above the current tile is kept as the corner
+   sample ``C(-1, -1)`` of the next tile.
+
+The next tile is the next column of the same tile row, or column 0 of the
+next tile row after the last column. In a picture one tile wide the next tile
+is in the same column, and its rows above are the ones written in step 2 of
+the current tile, so the read in step 3 must come after that write. Reading
+the rows at the start of each tile instead would cost one to four cycles a
+tile and return stale rows in one-tile-wide pictures.
+
+Means
+~~~~~
+
+The quarter mean saturates at 255 (see Interface, Samples and levels). Four
+white samples sum to 4092 and round to 256, which would wrap to 0 in 8 bits
+and show black in the search banks. The sixteenth mean needs no clamp.
+
+Rice coder
+~~~~~~~~~~
+
+The code and the parameter rule are given in Interface, Rice coding. The
+parameter update is a loop of one cycle, since each group's ``k`` depends on
+the previous group's ``k`` and sum. We keep the loop short by comparing the
+group's mapped sum ``S`` with both thresholds for every possible ``k`` one
+stage earlier. The loop itself is then the ``k`` register and a select of the
+up and down bits by ``k``. The comparisons must stay outside the loop. A
+longer loop would either miss the clock or need a second cycle per group,
+which halves the rate.
+
+Records and the coded-residual FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``refs_pack`` writes one record for each tile in the format of Interface,
+Tile record. A block codes to at most 8 + 20 x 23 = 468 bits, so a tile record
+is at most 1 + 468 = 469 words. ``refs_cbuf`` keeps words in two 256 x 64
+SRAMs as one 512-word FIFO, even words in ``u_code0`` and odd words in
+``u_code1``, and can hold a whole worst-case tile.
+
+Both the write side and the read side alternate between the two SRAMs. When
+the FIFO holds an even number of words and both sides stream, they meet on
+the same SRAM in every cycle. The write then goes first and the read waits one
+cycle. That wait makes the count odd, after which the two sides stay on
+different SRAMs until the next stall changes the phase. A two-word output
+register behind the read keeps ``cs_valid`` steady through the lost cycle.
+
+Search banks
+~~~~~~~~~~~~
+
+``u_bank0`` and ``u_bank1`` hold the latest tile row of the sixteenth level
+for the core's coarse search, with the word layout of Interface, Search banks.
+A word covers two sixteenth rows of a tile column, and bit 0 of the search
+address picks the bank, so row pairs 0 and 2 go to ``u_bank0`` and row pairs 1
+and 3 to ``u_bank1``.
+
+A read takes its bank first. ``refs_bank_wr`` holds one completed word and
+writes it in the first cycle in which no read takes that bank. A word that has
+waited 8 cycles drops ``srch_req_ready`` for one cycle and is written in the
+next. The limit of 8 comes from the input rate. A word completes every 16
+blocks, and while a tile buffer is free blocks can arrive at one a cycle, so a
+new word can complete 16 cycles after the last one. With a limit of 8 a word is
+written at most 10 cycles after it completes, 6 cycles before the next one can
+complete. A limit of 32 would let a word wait past the next one. Under a read every cycle on one bank the forced write costs the search at
+most one cycle in 16. The exact rule, and what a read returns, is in
+Interface, Ordering rules.
+
+Because reads always win except in a forced cycle, an accepted read returns
+after exactly 4 cycles, inside the 6 cycles that the cores allow.
+
+Memories
+~~~~~~~~
+
+All eight SRAMs are single-port ASAP7 fakeram macros behind wrappers. The
+order of the table gives the SRAM numbers used by BIST (0 to 7).
+
+=========================== ===================== ========== ============== =================================================
+Instance                    Macro                 Words x    Size (um)      Holds
+                                                  bits
+=========================== ===================== ========== ============== =================================================
+``u_tile0``, ``u_tile1``    ``fakeram7_64x256``   64 x 256   33.25 x 46.80  one tile, one block a word
+``u_code0``, ``u_code1``    ``fakeram_256x64``    256 x 64   16.72 x 42.00  coded words, even and odd, one 512-word FIFO
+``u_lineq``                 ``fakeram_256x64``    256 x 64   16.72 x 42.00  quarter row above, 2,048 samples, 2 words a
+                                                                            tile column
+``u_lines``                 ``fakeram7_256x32``   256 x 32   8.36 x 42.00   sixteenth row above, 1,024 samples, 2 words a
+                                                                            tile column
+``u_bank0``, ``u_bank1``    ``fakeram_256x128``   256 x 128  16.72 x 84.00  latest tile row of the sixteenth level, 128
+                                                                            columns by 4 row pairs
+=========================== ===================== ========== ============== =================================================
+
+The macros cover 2 x 1,556.1 + 3 x 702.2 + 351.1 + 2 x 1,404.5 = 8,379 um2 a
+partition. Their Liberty views are typical only, with read data about 218 ps
+after the clock and about 50 ps of hold on every input, so timing derates them
+by 10%, and every figure that rests on them is an estimate. The kit ships no
+simulation model for ``fakeram7_64x256``, so the project has its own models
+for all four macros.
+
+
+Top
+---
+
+=============== ====================== ==================================================================
+Unit            Placed                 Job
+=============== ====================== ==================================================================
+``refs_relay``  band, under each       register stages for the stream link, the BIST bus and the
+                partition              configuration
+``refs_merge``  middle of the band     one 512-bit beat register a partition, round-robin, AXI4
+                                       single-beat writes, ring offsets
+``refs_apb``    middle of the band     APB registers and their crossing to the core clock
+``refs_bist``   west end               March C- over all 64 SRAMs, first failure kept
+``refs_tap``    west end               IEEE 1149.1 controller, instruction map in Interface, BIST and TAP
+=============== ====================== ==================================================================
+
+Stream merge
+~~~~~~~~~~~~
+
+Each partition sends one 64-bit word a cycle over its link into its own beat
+register in ``refs_merge``. A full beat, or one closed by a ``cs_last`` word,
+goes out as an AXI4 write of one beat (AWLEN 0), and the partitions take turns
+round-robin over the beats that are ready. The channel rules are in Interface,
+AXI write channel.
+
+Single-beat writes are what keep the port fast. AXI4 does not interleave write
+data, so a burst of eight beats would hold the W channel while the
+partition's link refilled its beat register at 64 bits a cycle. With single
+beats a beat register fills in 8 cycles and is emptied in one, so a
+partition can send up to 512 / 9 = 57 bits a cycle and all eight together 455
+bits a cycle. The port takes 512 bits a cycle when the fabric is ready every
+cycle, so the merge must be able to issue a new beat in the cycle right after
+both handshakes of the last one.
+
+The link rate sets how long a block's codes can be before the stream pushes
+back. At LANES = 4 a block may use 5 x 57 = 285 bits, or about 14 bits a
+residual, at full rate. Smooth content codes to a few bits a residual
+*(estimate)*, far below that, while pure noise can reach the escape length of
+23 bits and then slows the input through ``cs_ready`` and ``tin_ready``.
+
+Rings
+~~~~~
+
+Each partition writes its stream into a ring of its own in memory. The rules
+for the issued and committed offsets and for room are given in Interface,
+Rings. In short, equal pointers mean empty, the ring never holds more than its
+size less 64 bytes, and a beat that is issued but not yet answered counts as
+used. A partition whose ring has no room is not granted, and its stream backs
+up to ``tin_ready``.
+
+The ring values of each partition cross from the APB clock to the core clock
+together, through a request and acknowledge handshake, and the core side takes
+them only between beats. ``WR_PTR`` crosses back the same way.
+
+BIST and TAP
+~~~~~~~~~~~~
+
+``refs_bist`` runs March C- on all 64 SRAMs in parallel. It broadcasts one
+operation a cycle over the band to every partition's collar, and each collar
+compares its own read data and keeps its first failure. The controller then
+collects the results through the relays. The operation set, the status word
+and the instruction map are in Interface, BIST and TAP.
+
+The TAP is cleared directly by ``tap_trst_n`` and not through a synchronizer,
+so its first ``tap_tck`` edge after release is obeyed. BIST start crosses to
+the core clock through a synchronizer, and the status returns as a held value
+qualified by a synchronized done.
+
+
+Throughput and workload
+-----------------------
+
+The sustained workload of the testbench (``+test=workload``) runs all eight
+partitions with the input always valid, a search read every cycle and an AXI
+slave with no delays. Its pictures are smooth gradients with mild noise. This
+content matters for the figure, because a noisier picture gives longer codes,
+and above 285 bits a block (at LANES = 4) the stream can push back and
+lengthen the block interval.
+
+The bench prints ``FIGURE lanes N`` and ``FIGURE block_interval_cycles X``,
+where X is the largest over the partitions of the mean cycles between accepted
+blocks, over whole tiles after the first. Their product must not exceed 20.
+The sign-off limit stands at 20.05. That allows the rounding of 1280 / 3 over
+a tile at LANES = 3 (20.016) and still fails a single lost cycle a tile at
+LANES = 4 (20.063).
+
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+============= ============ ============== =========================================
+Clock         Period (ns)  Shift (ns)     Domain
+============= ============ ============== =========================================
+``core_clk``  0.943        10.0           partitions, relays, merge, BIST
+                                          controller, core side of the crossings
+``apb_clk``   5.0          10.0           APB registers
+``tap_tck``   20.0         20.0           TAP
+============= ============ ============== =========================================
+
+The three clocks are asynchronous to each other. Uncertainty is 28 ps for
+setup and 8 ps for hold on every clock. Single bits cross through two-flop
+synchronizers behind a wrapper, and multi-bit values through handshakes built
+on them.
+
+Resets
+~~~~~~
+
+Each clock domain has its own active-low reset, and the outcome of each reset
+alone is given in Interface, Resets. The mechanism behind it is as follows.
+
+``core_rst_n`` and ``apb_rst_n`` are asserted asynchronously and released
+through a synchronizer, one in every partition and one for each domain at the
+top. Registers behind them use a synchronous reset, because no ASAP7 scan flop
+has an asynchronous one. Every ready output (``tin_ready``,
+``srch_req_ready``, ``cs_ready``, ``apb_pready``, ``axi_bready``) is its
+register ANDed with the synchronized reset. A registered ready alone would
+still accept a transfer in the cycle the reset is asserted, and the sender
+would wait for a response that never comes.
+
+``core_rst_n`` is also the AXI reset at both ends. The APB side sees a core
+reset through a synchronizer, clears ``RD_PTR`` and ``WR_PTR``, sets
+``STATUS`` bit 0 and sends every partition's configuration again once the
+reset has ended. An ``apb_rst_n`` alone clears the APB registers, and the
+resulting disable reaches the merge as an ordinary configuration update. The
+merge then grants the partition no new beats, lets its issued beats complete,
+returns its offsets to 0 and holds its stream, so no write reaches a ring that
+was not configured after the reset. The TAP flops are cleared by
+``tap_trst_n`` directly, and a BIST run in progress carries on.
+
+Modes
+~~~~~
+
+=========== ============= =============== ================================== =================================
+Mode        ``test_mode`` ``scan_en``     Clocks                             Timed
+=========== ============= =============== ================================== =================================
+``func``    0             0               as above                           functional paths
+``shift``   1             free            ``core_clk`` and ``apb_clk`` at    scan shift, scan enable
+                                          10 ns, ``tap_tck`` at 20 ns
+``capture`` 1             0               as in ``func``                     launch-on-capture at speed
+``bist``    0             0               as in ``func``                     collar paths with ``bist_mode``
+=========== ============= =============== ================================== =================================
+
+Capture is launch-on-capture, so scan enable needs no timing at speed. With
+``test_mode`` high the clock gates are enabled by ``scan_en`` and the reset
+synchronizers are bypassed by the raw reset.
+
+
+Ports and budgets
+-----------------
+
+Top budgets
+~~~~~~~~~~~
+
+===================== ============ =========================================== ==============
+Interface             Edge         Ports                                       Budget
+===================== ============ =========================================== ==============
+tile input, search    north        ``tinN_*``, ``srchN_*`` over partition N    380 ps
+core clock and reset  north middle ``core_clk``, ``core_rst_n``                \-
+AXI4 write            south middle ``axi_*``                                   470 ps
+APB                   west         ``apb_*``                                   2.25 ns
+TAP                   west         ``tap_*``                                   half of 20 ns
+scan                  west         ``scan_in``, ``scan_out``, ``scan_en``,     half of 10 ns
+                                   ``test_mode``
+===================== ============ =========================================== ==============
+
+A budget is the part of the period used outside the block, for inputs and
+outputs alike. Every output comes from a register and every input goes
+straight into one. ``tap_tdo`` is launched by a register on the falling edge
+of ``tap_tck``, so its output budget is counted from that falling edge.
+Counted from the rising edge, as for the other TAP ports, the falling-edge
+launch half a period later would leave the path no time at all.
+
+The budget reference
+~~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the block's port registers,
+not from the clock pin. ``core_clk`` comes from the cores, and the neighbouring
+core's registers are clocked from the same tree, so the insertion delay of
+our tree appears on both sides of a port path and cancels. Only the spread of
+our port registers around their mean is left, and the sign-off clock check
+bounds it at each level. Hold on the north inputs is timed against the same
+reference.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition budgets follow from the top's.
+
+* North edge (``tin_*``, ``srch_*``). The top buffers each north port once in
+  the north strip, right above the partition pin. Seen from the partition pin,
+  the outside then uses the top's 380 ps plus that buffer and its short wire,
+  about 40 ps at the slow corner *(estimate)*, so 420 ps. That leaves the
+  partition 943 - 420 - 28 = 495 ps for the path between the pin and its port
+  register. The minimum stays 0, which ignores the buffer's own delay and is
+  pessimistic for hold.
+* South edge (``cs_*``, ``cfg_*``, ``bist_*``). The top registers these in the
+  relay right under the partition, so the period is split evenly, and each
+  side gets half of it (471.5 ps).
+* ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` get half of the
+  10 ns shift period, as at the top.
+
+The 40 ps is replaced by the figure measured on the top's placement.
+
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition area is set from its contents at 53% utilization, counting
+standard cells, well taps and macros over the core on the final layout.
+
+=========================================================== ============
+Item                                                        Area (um2)
+=========================================================== ============
+cells after synthesis and scan, 24,000 at 0.15 um2          3,600
+growth by clock tree, timing and hold repair, 16%           576
+well taps                                                   150
+macros                                                      8,379
+total                                                       12,705
+core at 53%, 12,705 / 0.53                                  23,972
+outline 166 x 145                                           24,070
+=========================================================== ============
+
+The cell count and growth are estimates, and the outline is set again from the
+measured area at the first placement. Note that an outline sized from the
+synthesized cells and macros alone, (3,600 + 8,379) / 22,560, is already 53%
+full before taps, tree and repair.
+
+Every macro stands at a partition edge with its pin edge toward the logic,
+and a channel of at least 10 um in front of its pins. The fakeram pins are on
+the left edge in R0 and on the right edge when mirrored (MY). Macros are R0 or
+MY only, with a 2 um halo. x is measured from the west edge.
+
+=============================== ======================================= ====================================
+Macros                          Place                                   Pins face
+=============================== ======================================= ====================================
+``u_bank0`` MY, ``u_bank1`` R0  west and east edges, north              the channels beside the tile buffers
+``u_tile0`` MY, ``u_tile1`` R0  north edge, 11 um in from the banks     the input and search logic at the
+                                (x = 27.7 and x = 105.0)                north middle
+``u_lineq`` MY, ``u_lines`` R0  west and east edges, south, under the   the coder
+                                banks
+``u_code0`` MY, ``u_code1`` R0  south edge, 11 um in from the line      the stream logic at the south middle
+                                buffers (x = 27.7 and x = 121.6)
+=============================== ======================================= ====================================
+
+Down each side, a bank (84 um) and a line buffer (42 um) take 126 um of the
+145 um height. The two tile buffers leave 44 um between them at the north
+middle for ``refs_tin``, ``refs_bank_wr`` and ``refs_search``, right under the
+north pins. The stream FIFO buffers leave 77 um at the south middle for
+``refs_cbuf`` and the stream output, over the south pins. The coder fills the
+56 um high middle between the tile buffers and the FIFO buffers. The partition
+routes on M1 to M6.
+
+The north edge carries 304 pins (164 of the tile input, 140 of the search
+port), about 0.55 um apart. The south edge carries the stream link, the
+configuration, the BIST bus, scan, the clock at its middle and the reset.
+
+Top
+~~~
+
+The strip between the core row and the memory fabric is about 8:1. Its first
+outline is 1,428 x 177 um.
+
+================ =============== ==============================================================
+Region           Size (um)       Contents
+================ =============== ==============================================================
+west end         40 x 177        ``refs_tap``, ``refs_bist``, APB, TAP and scan pins, start of
+                                 the top scan path
+partitions       8 x (166 x 145) ``u_part0`` to ``u_part7`` in one row, 8 um channels
+south band       1,428 x 25      a relay under each partition, ``refs_merge`` and ``refs_apb``
+                                 at the middle, AXI pins at the middle
+north strip      1,428 x 5       one buffer for each north port, right above its partition pin
+================ =============== ==============================================================
+
+Across, the west end (40 um), eight partitions (8 x 166 = 1,328 um) and seven
+channels (7 x 8 = 56 um) add up to 1,424 um, which leaves 2 um at each end.
+Up the strip, the band (25 um), a partition (145 um) and the north strip
+(5 um) add up to 175 um, which leaves 1 um above and below. The outline
+follows the partition's measured size once it is known.
+
+Channels hold wires only, because their rows are too short for well taps. The
+top routes east and west only in the band and the north strip, on M2, M4 and
+M6, and crosses the partitions on M7 alone.
+
+The band is sized by its busiest cut, just west of the middle, where these
+wires run side by side:
+
+================================================================ =======
+Wires                                                            Count
+================================================================ =======
+stream links of ``u_part0`` to ``u_part3`` (67 each)             268
+BIST command broadcast                                           12
+BIST results of ``u_part4`` to ``u_part7`` (12 each)             48
+``cfg_width_tiles`` of ``u_part0`` to ``u_part3`` (8 each)       32
+APB bus from the west pins                                       82
+scan (16 chain inputs, 16 chain outputs, ``scan_en``)            33
+total                                                            475
+================================================================ =======
+
+M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 tracks a micron, or 21.9 at
+60% use, so 475 wires need 21.7 um of the 25 um band *(estimate)*. This is
+why ``refs_apb`` sits beside ``refs_merge`` and not at the west end with the
+APB pins. The ring values of eight partitions (enable, base, size and read
+pointer, 67 bits each) and the eight write pointers coming back would add
+about 780 wires along half the band, which no band of this height can carry.
+Placing ``refs_apb`` in the middle puts only the 82 wires of the APB bus on
+that path, and the APB timing of 2.25 ns in a 5 ns period leaves ample time
+for about 700 um of buffered wire. This placement differs from the first
+outline of the strip and has not yet been through a design review.
+
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the north edge and runs down the channel
+between ``u_part3`` and ``u_part4`` on M7 to the band. There a balanced binary
+trunk (center, quarter points, eighth points) reaches the eight partition clock
+pins, each at the middle of its partition's south edge, over equal lengths.
+With a partition pitch of 174 um the branches are 348, 174 and 87 um long, so
+every partition pin sits about 160 + 609 = 770 um of trunk from the clock port
+*(estimate)*.
+
+The partitions are identical, so their insertion delays are equal. The top's
+own registers hang off the trunk at a depth matched to that insertion delay,
+which keeps the relays and the merge in step with the partition registers
+they talk to. Core skew across the hierarchy must stay within 100 ps. We aim
+to spend at most 40 ps of it inside a partition, 20 ps between the eight trunk
+ends, and 40 ps on matching the top's registers *(estimate)*.
+
+``apb_clk`` runs from the west pins to ``refs_apb`` in the middle of the band,
+and ``tap_tck`` stays in the west end.
+
+
+Power
+-----
+
+Bumps on a 50 um pitch cover the strip, with VDD and VSS in a checkerboard.
+They feed straps on M9 (vertical) and M8 (horizontal), and M7 carries only the
+vias down to the partitions. A partition has rails on M1 and M2 and straps on
+M5 and M6, and its M6 straps are its supply pins.
+
+Peak draw is every partition at full rate with a search read every cycle. The
+SRAM figures are the given estimates of 3 mW an SRAM and 5 mW a 256 x 128
+SRAM, and the logic figures are our own *(estimate)*, from about 5,000 clocked flops and 24,000 cells a partition
+at 1.06 GHz with 15% data activity.
+
+=================================================== ================== ==============
+Item                                                A partition (mW)   Chip (mW)
+=================================================== ================== ==============
+SRAMs, 6 x 3 mW and 2 x 5 mW (``fakeram_256x128``)  28                 224
+partition logic and clock tree *(estimate)*         10                 80
+top logic, merge and relays *(estimate)*            \-                 15
+total peak *(estimate)*                             38                 319
+=================================================== ================== ==============
+
+Static IR drop must stay within 3% per rail at 1.25 times peak. Static drop
+scales with current, so this is 3 / 1.25 = 2.4% at peak. The drops of the two
+levels add, and the 2.4% is shared as 1.8% for the top (from the bumps to the
+partition pins) and 0.6% inside a partition (from its M6 pins to the cell
+rails). The top takes the larger share because it carries the whole chip's
+current sideways through the mesh, while a partition is fed from above over
+its whole area. In a 0.7 V rail these shares are 12.6 mV and 4.2 mV.
+
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop is a scan flop except the TAP flops, which keep their state
+through scan, and the reset synchronizer flops, which have an asynchronous
+clear. Clock gates are ICG cells with their test enable on ``scan_en``.
+``scan_en`` gets a buffer tree, since it spreads over more than a millimeter.
+
+Each partition has 4 chains of equal length, stitched in placement order after
+the first global placement. The top's scan flops form one path in placement
+order, the west end first and then along the band, and that path is cut into
+32 slices of equal length. Chip chain i runs from ``scan_in[i]`` through slice
+i, a lockup latch and one partition chain to ``scan_out[i]``. Slice i joins
+the nearest partition chain that is still free. A lockup latch is placed
+wherever a chain changes clock tree or clock domain, which includes every
+join between a top slice and a partition chain.
+
+At the first estimate a partition has about 5,000 scan flops and the top about
+6,400, so each of the 32 chains holds about 8 x 5,000 / 32 + 6,400 / 32 =
+1,250 + 200 = 1,450 flops *(estimate)*. Partition chains are equal and so are
+the slices, so chains differ by at most two flops, well inside 5% of the mean
+(about 72 flops). The longest is about 550 flops short of the 2,000 limit.
+Chains taken under each partition instead would range from about 1,270 to
+1,860 flops, because the merge's beat registers put most top flops under the
+middle partitions. The chain count per partition is set again from the flop
+count at the first synthesis. Shifting 1,450 flops at 100 MHz takes 14.5 us a
+pattern.
+
+BIST
+~~~~
+
+March C- has 10 operations for every word, so a 256-word SRAM takes 2,560
+operations. Each operation takes one cycle, and all SRAMs run at once, so a run
+takes under 2,700 core cycles with the register stages. SRAMs of 64 words
+ignore addresses above 63.
+
+From the TAP reset to the status read, the sequence is a reset (about 6
+``tap_tck`` cycles), the load of ``BIST_CTRL`` and its start bit (about 14),
+the run, and the load and shift of ``BIST_STATUS`` (about 30). One ``tap_tck``
+cycle is 21.2 core cycles, so the TAP part is about 50 x 21.2 = 1,060 core
+cycles, and the whole sequence about 3,800. The budget is under 10,000 core
+cycles, against a limit of 50,000. The figure is shown by simulation on the
+final netlist.
+
+
+Hazards
+-------
+
+* The stream merge gathers from all eight partitions over 1.3 mm. The links
+  are pipelined through the relays with flow control, never timed as long
+  paths.
+* The Rice parameter loop must stay a register and a select by ``k``.
+* The search banks are shared with the bank writer. The fixed read latency
+  holds only for accepted reads, and the forced write must come within 10
+  cycles of a word's completion.
+* Scan enable, BIST control and configuration cross more than a millimeter.
+  Scan enable gets a buffer tree, and BIST and configuration get register
+  stages.
+* The band is about 87% full at its busiest cut *(estimate)*, over the merge
+  and the relays, so its congestion is checked at the first top placement.
+* The tile buffers allow no lost cycle at a tile change at LANES = 4.
+
+
+Measured
+--------
+
+The first synthesis and placement figures are recorded in the runs table, with
+the run that made each of them. The estimates above are replaced from there
+as the layouts come in.
