@@ -1,9 +1,9 @@
 Specification
 =============
 
-Drizzly-REFS keeps the reference pyramid for the hierarchical motion search
-of eight encoder cores. Every core sends its reconstructed luma to a partition
-of its own (``refs_part``). The partition averages it into an 8-bit quarter
+Drizzly-REFS keeps the reference pyramid for the hierarchical motion search of
+eight encoder cores. Each core sends its reconstructed luma to the partition
+beside it (``refs_part``). The partition averages it into an 8-bit quarter
 level and an 8-bit sixteenth level, keeps the latest tile row of the sixteenth
 level for the core's coarse search, and codes the full and quarter levels
 losslessly as residuals against bilinear upsampling of the next coarser level.
@@ -31,13 +31,13 @@ Data flow
 Blocks of 4 x 4 samples arrive on the tile input in tile order (see Interface,
 Samples and levels). ``refs_tin`` writes each block into the tile buffer that
 is filling, and ``refs_avg`` forms the block's 2 x 2 quarter samples and its
-sixteenth sample on the way in, so the tile buffer word holds all three levels
-of the block. ``refs_bank_wr`` collects the sixteenth samples of the tile and
-writes the search banks. When a tile buffer is full, ``refs_pred`` codes it
-block by block while the other buffer fills. ``refs_rice`` turns the residuals
-into Rice codes, ``refs_pack`` packs the codes with the header and the raw
-sixteenth samples into 64-bit words, and ``refs_cbuf`` queues those words for
-the top.
+sixteenth sample on the way in. The tile buffer word then holds all three
+levels of the block. ``refs_bank_wr`` collects the sixteenth samples of the
+tile and writes the search banks. When a tile buffer is full, ``refs_pred``
+codes it block by block while the other buffer fills. ``refs_rice`` turns the
+residuals into Rice codes, ``refs_pack`` packs the codes with the header and
+the raw sixteenth samples into 64-bit words, and ``refs_cbuf`` queues those
+words for the top.
 
 ========================= ================================================== ==============================
 Unit                      Job                                                Rate
@@ -64,8 +64,8 @@ A tile buffer word holds one block. Bits 159:0 hold its samples as on
 Rate and the tile ping-pong
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every block gives 20 residuals (16 of the full level and 4 of the quarter
-level), and the coder handles LANES of them a cycle. LANES is a parameter of
+A block gives 20 residuals (16 of the full level and 4 of the quarter level),
+and the coder handles LANES of them a cycle. LANES is a parameter of
 ``refs_part`` from 2 to 5, and the first setting is 4. A tile of 64 blocks
 then takes ``ceil(1280 / LANES)`` cycles to code.
 
@@ -79,12 +79,12 @@ LANES Cycles a tile  Cycles a block         Figure ``lanes x interval`` (limit 2
 ===== ============== ====================== =========================================
 
 The two tile buffers work as a ping-pong pair. ``refs_tin`` fills one at up to
-one block a cycle while ``refs_pred`` codes the other, so once the pipeline is
-full the input rate is set by the coder. At LANES = 4 a tile takes 320 cycles
-to code and 320 cycles to arrive, with no slack between them. A single lost
-cycle at every tile change gives 321 / 64 x 4 = 20.06, which fails the limit.
-For that reason the coder reads the first blocks of the next full tile before
-the current tile ends and runs from one tile into the next with no bubble. It
+one block a cycle while ``refs_pred`` codes the other. Once the pipeline is
+full, the coder sets the input rate. At LANES = 4 a tile takes 320 cycles to
+code and 320 cycles to arrive, with no slack between them. A single lost cycle
+at each tile change gives 321 / 64 x 4 = 20.06, which fails the limit. For
+that reason the coder reads the first blocks of the next full tile before the
+current tile ends and runs from one tile into the next with no bubble. It
 never waits for a next tile to finish the current one, because at the end of a
 picture there is none.
 
@@ -96,14 +96,13 @@ Prediction and line buffers
 
 The prediction rule and its edge cases are given in Interface, Prediction. A
 tile needs the coarse rows above it, the coarse column to its left and one
-corner sample. The left column is the right column of the previous tile,
-which ``refs_pred`` keeps in registers. The rows above come from the line
-buffers, ``u_lineq`` for the quarter level and ``u_lines`` for the sixteenth
-level, each holding two words for every tile column of a picture up to 4096
-wide.
+corner sample. The left column is the right column of the previous tile, which
+``refs_pred`` keeps in registers. The rows above come from the line buffers,
+``u_lineq`` for the quarter level and ``u_lines`` for the sixteenth level,
+each holding two words for each tile column of a picture up to 4096 wide.
 
-The line buffers must never cost a cycle between tiles, so they are used in
-this order:
+To avoid losing a cycle between tiles, the line buffers are used in this
+order:
 
 1. While a tile fills, ``refs_tin`` keeps its bottom quarter row (16 samples)
    and bottom sixteenth row (8 samples) in registers and hands them over with
@@ -135,24 +134,25 @@ Rice coder
 The code and the parameter rule are given in Interface, Rice coding. The
 parameter update is a loop of one cycle, since each group's ``k`` depends on
 the previous group's ``k`` and sum. We keep the loop short by comparing the
-group's mapped sum ``S`` with both thresholds for every possible ``k`` one
-stage earlier. The loop itself is then the ``k`` register and a select of the
-up and down bits by ``k``. The comparisons must stay outside the loop. A
+group's mapped sum ``S`` with both thresholds for all eleven values of ``k``
+one stage earlier. The loop itself is then the ``k`` register and a select of
+the up and down bits by ``k``. The comparisons must stay outside the loop. A
 longer loop would either miss the clock or need a second cycle per group,
 which halves the rate.
 
 Records and the coded-residual FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``refs_pack`` writes one record for each tile in the format of Interface,
-Tile record. A block codes to at most 8 + 20 x 23 = 468 bits, so a tile record
-is at most 1 + 468 = 469 words. ``refs_cbuf`` keeps words in two 256 x 64
-SRAMs as one 512-word FIFO, even words in ``u_code0`` and odd words in
-``u_code1``, and can hold a whole worst-case tile.
+``refs_pack`` writes one record for each tile in the format of Interface, Tile
+record. A block codes to at most 8 + 20 x 23 = 468 bits, so the 64 blocks of a
+tile fill at most 468 words, and the record with its header at most 469.
+``refs_cbuf`` keeps words in two 256 x 64 SRAMs as one 512-word FIFO, even
+words in ``u_code0`` and odd words in ``u_code1``, and can hold a whole
+worst-case tile.
 
 Both the write side and the read side alternate between the two SRAMs. When
-the FIFO holds an even number of words and both sides stream, they meet on
-the same SRAM in every cycle. The write then goes first and the read waits one
+the FIFO holds an even number of words and both sides stream, they meet on the
+same SRAM in each cycle. The write then goes first and the read waits one
 cycle. That wait makes the count odd, after which the two sides stay on
 different SRAMs until the next stall changes the phase. A two-word output
 register behind the read keeps ``cs_valid`` steady through the lost cycle.
@@ -163,19 +163,20 @@ Search banks
 ``u_bank0`` and ``u_bank1`` hold the latest tile row of the sixteenth level
 for the core's coarse search, with the word layout of Interface, Search banks.
 A word covers two sixteenth rows of a tile column, and bit 0 of the search
-address picks the bank, so row pairs 0 and 2 go to ``u_bank0`` and row pairs 1
-and 3 to ``u_bank1``.
+address picks the bank. Row pairs 0 and 2 therefore go to ``u_bank0`` and row
+pairs 1 and 3 to ``u_bank1``.
 
 A read takes its bank first. ``refs_bank_wr`` holds one completed word and
 writes it in the first cycle in which no read takes that bank. A word that has
 waited 8 cycles drops ``srch_req_ready`` for one cycle and is written in the
 next. The limit of 8 comes from the input rate. A word completes every 16
-blocks, and while a tile buffer is free blocks can arrive at one a cycle, so a
-new word can complete 16 cycles after the last one. With a limit of 8 a word is
-written at most 10 cycles after it completes, 6 cycles before the next one can
-complete. A limit of 32 would let a word wait past the next one. Under a read every cycle on one bank the forced write costs the search at
-most one cycle in 16. The exact rule, and what a read returns, is in
-Interface, Ordering rules.
+blocks. While a tile buffer is free, blocks can arrive at one a cycle, and a
+new word can then complete 16 cycles after the last one. With a limit of 8 a
+word is written at most 10 cycles after it completes, 6 cycles before the next
+one can complete. A limit of 32 would let a word wait past the next one. Under
+a read every cycle on one bank the forced write costs the search at most one
+cycle in 16. The exact rule, and what a read returns, is in Interface,
+Ordering rules.
 
 Because reads always win except in a forced cycle, an accepted read returns
 after exactly 4 cycles, inside the 6 cycles that the cores allow.
@@ -201,11 +202,10 @@ Instance                    Macro                 Words x    Size (um)      Hold
 =========================== ===================== ========== ============== =================================================
 
 The macros cover 2 x 1,556.1 + 3 x 702.2 + 351.1 + 2 x 1,404.5 = 8,379 um2 a
-partition. Their Liberty views are typical only, with read data about 218 ps
-after the clock and about 50 ps of hold on every input, so timing derates them
-by 10%, and every figure that rests on them is an estimate. The kit ships no
-simulation model for ``fakeram7_64x256``, so the project has its own models
-for all four macros.
+partition. Their Liberty views are typical only (read data about 218 ps after
+the clock, about 50 ps of hold on each input). Timing derates them by 10%, and
+figures that rest on them are estimates. The kit ships no simulation model for
+``fakeram7_64x256``, and the project models all four macros itself.
 
 
 Top
@@ -226,20 +226,20 @@ Unit            Placed                 Job
 Stream merge
 ~~~~~~~~~~~~
 
-Each partition sends one 64-bit word a cycle over its link into its own beat
+Each partition sends one 64-bit word a cycle over its link into a beat
 register in ``refs_merge``. A full beat, or one closed by a ``cs_last`` word,
 goes out as an AXI4 write of one beat (AWLEN 0), and the partitions take turns
 round-robin over the beats that are ready. The channel rules are in Interface,
 AXI write channel.
 
 Single-beat writes are what keep the port fast. AXI4 does not interleave write
-data, so a burst of eight beats would hold the W channel while the
+data. A burst of eight beats would therefore hold the W channel while the
 partition's link refilled its beat register at 64 bits a cycle. With single
-beats a beat register fills in 8 cycles and is emptied in one, so a
-partition can send up to 512 / 9 = 57 bits a cycle and all eight together 455
-bits a cycle. The port takes 512 bits a cycle when the fabric is ready every
-cycle, so the merge must be able to issue a new beat in the cycle right after
-both handshakes of the last one.
+beats a beat register fills in 8 cycles and is emptied in one, so a partition
+can send up to 512 / 9 = 57 bits a cycle and all eight together 455 bits a
+cycle. The port takes 512 bits a cycle when the fabric is always ready. To
+reach that, the merge must be able to issue a new beat in the cycle right
+after both handshakes of the last one.
 
 The link rate sets how long a block's codes can be before the stream pushes
 back. At LANES = 4 a block may use 5 x 57 = 285 bits, or about 14 bits a
@@ -250,12 +250,12 @@ residual, at full rate. Smooth content codes to a few bits a residual
 Rings
 ~~~~~
 
-Each partition writes its stream into a ring of its own in memory. The rules
-for the issued and committed offsets and for room are given in Interface,
-Rings. In short, equal pointers mean empty, the ring never holds more than its
-size less 64 bytes, and a beat that is issued but not yet answered counts as
-used. A partition whose ring has no room is not granted, and its stream backs
-up to ``tin_ready``.
+Each partition writes its stream into a separate ring in memory. The rules for
+the issued and committed offsets and for room are given in Interface, Rings.
+In short, equal pointers mean empty, the ring holds at most its size less 64
+bytes, and a beat that is issued but not yet answered counts as used. A
+partition whose ring has no room is not granted, and its stream backs up to
+``tin_ready``.
 
 The ring values of each partition cross from the APB clock to the core clock
 together, through a request and acknowledge handshake, and the core side takes
@@ -265,8 +265,8 @@ BIST and TAP
 ~~~~~~~~~~~~
 
 ``refs_bist`` runs March C- on all 64 SRAMs in parallel. It broadcasts one
-operation a cycle over the band to every partition's collar, and each collar
-compares its own read data and keeps its first failure. The controller then
+operation a cycle over the band to the collars of all partitions, and each
+collar compares its read data and keeps its first failure. The controller then
 collects the results through the relays. The operation set, the status word
 and the instruction map are in Interface, BIST and TAP.
 
@@ -310,18 +310,19 @@ Clock         Period (ns)  Shift (ns)     Domain
 ============= ============ ============== =========================================
 
 The three clocks are asynchronous to each other. Uncertainty is 28 ps for
-setup and 8 ps for hold on every clock. Single bits cross through two-flop
-synchronizers behind a wrapper, and multi-bit values through handshakes built
-on them.
+setup and 8 ps for hold on all three clocks. Single bits cross through
+two-flop synchronizers behind a wrapper, and multi-bit values through
+handshakes built on them.
 
 Resets
 ~~~~~~
 
-Each clock domain has its own active-low reset, and the outcome of each reset
-alone is given in Interface, Resets. The mechanism behind it is as follows.
+Each clock domain has a separate active-low reset, and the outcome of each
+reset alone is given in Interface, Resets. The mechanism behind it is as
+follows.
 
 ``core_rst_n`` and ``apb_rst_n`` are asserted asynchronously and released
-through a synchronizer, one in every partition and one for each domain at the
+through a synchronizer, one in each partition and one for each domain at the
 top. Registers behind them use a synchronous reset, because no ASAP7 scan flop
 has an asynchronous one. Every ready output (``tin_ready``,
 ``srch_req_ready``, ``cs_ready``, ``apb_pready``, ``axi_bready``) is its
@@ -331,12 +332,12 @@ would wait for a response that never comes.
 
 ``core_rst_n`` is also the AXI reset at both ends. The APB side sees a core
 reset through a synchronizer, clears ``RD_PTR`` and ``WR_PTR``, sets
-``STATUS`` bit 0 and sends every partition's configuration again once the
+``STATUS`` bit 0 and sends the configuration of all partitions again once the
 reset has ended. An ``apb_rst_n`` alone clears the APB registers, and the
 resulting disable reaches the merge as an ordinary configuration update. The
 merge then grants the partition no new beats, lets its issued beats complete,
-returns its offsets to 0 and holds its stream, so no write reaches a ring that
-was not configured after the reset. The TAP flops are cleared by
+returns its offsets to 0 and holds its stream. No write can then reach a ring
+that was not configured after the reset. The TAP flops are cleared by
 ``tap_trst_n`` directly, and a BIST run in progress carries on.
 
 Modes
@@ -376,11 +377,11 @@ scan                  west         ``scan_in``, ``scan_out``, ``scan_en``,     h
 ===================== ============ =========================================== ==============
 
 A budget is the part of the period used outside the block, for inputs and
-outputs alike. Every output comes from a register and every input goes
-straight into one. ``tap_tdo`` is launched by a register on the falling edge
-of ``tap_tck``, so its output budget is counted from that falling edge.
-Counted from the rising edge, as for the other TAP ports, the falling-edge
-launch half a period later would leave the path no time at all.
+outputs alike. Outputs come from registers and inputs go straight into
+registers. ``tap_tdo`` is launched by a register on the falling edge of
+``tap_tck``, and its output budget is counted from that falling edge. Counted
+from the rising edge, as for the other TAP ports, the falling-edge launch half
+a period later would leave the path no time at all.
 
 The budget reference
 ~~~~~~~~~~~~~~~~~~~~
@@ -401,13 +402,13 @@ The partition budgets follow from the top's.
 * North edge (``tin_*``, ``srch_*``). The top buffers each north port once in
   the north strip, right above the partition pin. Seen from the partition pin,
   the outside then uses the top's 380 ps plus that buffer and its short wire,
-  about 40 ps at the slow corner *(estimate)*, so 420 ps. That leaves the
+  about 40 ps at the slow corner *(estimate)*, 420 ps in all. That leaves the
   partition 943 - 420 - 28 = 495 ps for the path between the pin and its port
-  register. The minimum stays 0, which ignores the buffer's own delay and is
+  register. The minimum stays 0, which ignores the buffer delay and is
   pessimistic for hold.
 * South edge (``cs_*``, ``cfg_*``, ``bist_*``). The top registers these in the
-  relay right under the partition, so the period is split evenly, and each
-  side gets half of it (471.5 ps).
+  relay right under the partition, and the period is split evenly between the
+  two sides (471.5 ps each).
 * ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` get half of the
   10 ns shift period, as at the top.
 
@@ -437,8 +438,8 @@ outline 166 x 145                                           24,070
 
 The cell count and growth are estimates, and the outline is set again from the
 measured area at the first placement. Note that an outline sized from the
-synthesized cells and macros alone, (3,600 + 8,379) / 22,560, is already 53%
-full before taps, tree and repair.
+synthesized cells and macros alone would be 53% full (22,600 um2) before any
+taps, tree or repair were added.
 
 Every macro stands at a partition edge with its pin edge toward the logic,
 and a channel of at least 10 um in front of its pins. The fakeram pins are on
@@ -466,8 +467,10 @@ north pins. The stream FIFO buffers leave 77 um at the south middle for
 routes on M1 to M6.
 
 The north edge carries 304 pins (164 of the tile input, 140 of the search
-port), about 0.55 um apart. The south edge carries the stream link, the
-configuration, the BIST bus, scan, the clock at its middle and the reset.
+port). They are placed over the 44 um between the tile buffers, about 0.15 um
+apart, which the vertical layers M3 and M5 can take. The south edge carries
+the stream link, the configuration, the BIST bus, scan, the clock at its
+middle and the reset.
 
 Top
 ~~~
@@ -512,7 +515,7 @@ total                                                            475
 ================================================================ =======
 
 M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 tracks a micron, or 21.9 at
-60% use, so 475 wires need 21.7 um of the 25 um band *(estimate)*. This is
+60% use. The 475 wires need 21.7 um of the 25 um band *(estimate)*. This is
 why ``refs_apb`` sits beside ``refs_merge`` and not at the west end with the
 APB pins. The ring values of eight partitions (enable, base, size and read
 pointer, 67 bits each) and the eight write pointers coming back would add
@@ -528,18 +531,18 @@ Clock tree
 
 ``core_clk`` enters at the middle of the north edge and runs down the channel
 between ``u_part3`` and ``u_part4`` on M7 to the band. There a balanced binary
-trunk (center, quarter points, eighth points) reaches the eight partition clock
-pins, each at the middle of its partition's south edge, over equal lengths.
-With a partition pitch of 174 um the branches are 348, 174 and 87 um long, so
-every partition pin sits about 160 + 609 = 770 um of trunk from the clock port
-*(estimate)*.
+trunk (center, quarter points, eighth points) reaches the eight partition
+clock pins, each at the middle of its partition's south edge, over equal
+lengths. With a partition pitch of 174 um the branches are 348, 174 and 87 um
+long, so each partition pin sits about 160 + 609 = 770 um of trunk from the
+clock port *(estimate)*.
 
-The partitions are identical, so their insertion delays are equal. The top's
-own registers hang off the trunk at a depth matched to that insertion delay,
-which keeps the relays and the merge in step with the partition registers
-they talk to. Core skew across the hierarchy must stay within 100 ps. We aim
-to spend at most 40 ps of it inside a partition, 20 ps between the eight trunk
-ends, and 40 ps on matching the top's registers *(estimate)*.
+Identical partitions have equal insertion delays. The top's registers hang off
+the trunk at a depth matched to that insertion delay, which keeps the relays
+and the merge in step with the partition registers they talk to. Core skew
+across the hierarchy must stay within 100 ps. We aim to spend at most 40 ps of
+it inside a partition, 20 ps between the eight trunk ends, and 40 ps on
+matching the top's registers *(estimate)*.
 
 ``apb_clk`` runs from the west pins to ``refs_apb`` in the middle of the band,
 and ``tap_tck`` stays in the west end.
@@ -553,10 +556,11 @@ They feed straps on M9 (vertical) and M8 (horizontal), and M7 carries only the
 vias down to the partitions. A partition has rails on M1 and M2 and straps on
 M5 and M6, and its M6 straps are its supply pins.
 
-Peak draw is every partition at full rate with a search read every cycle. The
-SRAM figures are the given estimates of 3 mW an SRAM and 5 mW a 256 x 128
-SRAM, and the logic figures are our own *(estimate)*, from about 5,000 clocked flops and 24,000 cells a partition
-at 1.06 GHz with 15% data activity.
+Peak draw is reached with all partitions at full rate and a search read in
+each cycle. The SRAM figures are the given estimates of 3 mW an SRAM and 5 mW
+a 256 x 128 SRAM, and the logic figures are ours *(estimate)*, from about
+5,000 clocked flops and 24,000 cells a partition at 1.06 GHz with 15% data
+activity.
 
 =================================================== ================== ==============
 Item                                                A partition (mW)   Chip (mW)
@@ -568,12 +572,12 @@ total peak *(estimate)*                             38                 319
 =================================================== ================== ==============
 
 Static IR drop must stay within 3% per rail at 1.25 times peak. Static drop
-scales with current, so this is 3 / 1.25 = 2.4% at peak. The drops of the two
-levels add, and the 2.4% is shared as 1.8% for the top (from the bumps to the
-partition pins) and 0.6% inside a partition (from its M6 pins to the cell
-rails). The top takes the larger share because it carries the whole chip's
-current sideways through the mesh, while a partition is fed from above over
-its whole area. In a 0.7 V rail these shares are 12.6 mV and 4.2 mV.
+scales with current, which makes this 3 / 1.25 = 2.4% at peak. The drops of
+the two levels add, and the 2.4% is shared as 1.8% for the top (from the bumps
+to the partition pins) and 0.6% inside a partition (from its M6 pins to the
+cell rails). The top takes the larger share because it carries the whole
+chip's current sideways through the mesh, while a partition is fed from above
+over its whole area. In a 0.7 V rail these shares are 12.6 mV and 4.2 mV.
 
 
 Test
@@ -582,10 +586,10 @@ Test
 Scan
 ~~~~
 
-Every flop is a scan flop except the TAP flops, which keep their state
-through scan, and the reset synchronizer flops, which have an asynchronous
-clear. Clock gates are ICG cells with their test enable on ``scan_en``.
-``scan_en`` gets a buffer tree, since it spreads over more than a millimeter.
+All flops are scan flops except the TAP flops, which keep their state through
+scan, and the reset synchronizer flops, which have an asynchronous clear.
+Clock gates are ICG cells with their test enable on ``scan_en``. ``scan_en``
+gets a buffer tree, since it spreads over more than a millimeter.
 
 Each partition has 4 chains of equal length, stitched in placement order after
 the first global placement. The top's scan flops form one path in placement
@@ -593,13 +597,13 @@ order, the west end first and then along the band, and that path is cut into
 32 slices of equal length. Chip chain i runs from ``scan_in[i]`` through slice
 i, a lockup latch and one partition chain to ``scan_out[i]``. Slice i joins
 the nearest partition chain that is still free. A lockup latch is placed
-wherever a chain changes clock tree or clock domain, which includes every
-join between a top slice and a partition chain.
+wherever a chain changes clock tree or clock domain, which includes each join
+between a top slice and a partition chain.
 
 At the first estimate a partition has about 5,000 scan flops and the top about
-6,400, so each of the 32 chains holds about 8 x 5,000 / 32 + 6,400 / 32 =
-1,250 + 200 = 1,450 flops *(estimate)*. Partition chains are equal and so are
-the slices, so chains differ by at most two flops, well inside 5% of the mean
+6,400. Each of the 32 chains then holds about 8 x 5,000 / 32 + 6,400 / 32 =
+1,250 + 200 = 1,450 flops *(estimate)*. Partition chains are equal, as are the
+slices, so chains differ by at most two flops, well inside 5% of the mean
 (about 72 flops). The longest is about 550 flops short of the 2,000 limit.
 Chains taken under each partition instead would range from about 1,270 to
 1,860 flops, because the merge's beat registers put most top flops under the
@@ -610,18 +614,27 @@ pattern.
 BIST
 ~~~~
 
-March C- has 10 operations for every word, so a 256-word SRAM takes 2,560
-operations. Each operation takes one cycle, and all SRAMs run at once, so a run
-takes under 2,700 core cycles with the register stages. SRAMs of 64 words
-ignore addresses above 63.
+March C- has 10 operations a word, which makes 2,560 for a 256-word SRAM. Each
+operation takes one cycle and all SRAMs run at once, and a run takes under
+2,700 core cycles with the register stages. SRAMs of 64 words ignore addresses
+above 63.
 
 From the TAP reset to the status read, the sequence is a reset (about 6
 ``tap_tck`` cycles), the load of ``BIST_CTRL`` and its start bit (about 14),
 the run, and the load and shift of ``BIST_STATUS`` (about 30). One ``tap_tck``
-cycle is 21.2 core cycles, so the TAP part is about 50 x 21.2 = 1,060 core
-cycles, and the whole sequence about 3,800. The budget is under 10,000 core
-cycles, against a limit of 50,000. The figure is shown by simulation on the
-final netlist.
+cycle is 21.2 core cycles, which puts the TAP part at about 50 x 21.2 = 1,060
+core cycles, and the whole sequence about 3,800. The budget is under 10,000
+core cycles, against a limit of 50,000. The figure is shown by simulation on
+the final netlist.
+
+
+TAP
+~~~
+
+The TAP runs on ``tap_tck`` alone and keeps its state through scan. TDO comes
+from a register on the falling edge of ``tap_tck``, as IEEE 1149.1 asks, and
+its output budget is counted from that edge (see Ports and budgets). The
+testbench checks that TDO changes only on falling edges.
 
 
 Hazards
@@ -638,7 +651,7 @@ Hazards
   Scan enable gets a buffer tree, and BIST and configuration get register
   stages.
 * The band is about 87% full at its busiest cut *(estimate)*, over the merge
-  and the relays, so its congestion is checked at the first top placement.
+  and the relays. Its congestion is checked at the first top placement.
 * The tile buffers allow no lost cycle at a tile change at LANES = 4.
 
 
