@@ -1,3 +1,4 @@
+// Single-port SRAM, 256x128 (words by bits)
 module refs_sram_256x128 (
   input  logic             clk,
   input  logic             ce,
@@ -6,4 +7,14 @@ module refs_sram_256x128 (
   input  logic [127:0]     wdata,
   output logic [127:0]     rdata
 );
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
 endmodule

@@ -1,3 +1,4 @@
+// Single-port SRAM, 64x256 (words by bits)
 module refs_sram_64x256 (
   input  logic             clk,
   input  logic             ce,
@@ -6,4 +7,14 @@ module refs_sram_64x256 (
   input  logic [255:0]     wdata,
   output logic [255:0]     rdata
 );
+
+  fakeram7_64x256 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
 endmodule
