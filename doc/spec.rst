@@ -623,9 +623,9 @@ From the TAP reset to the status read, the sequence is a reset (about 6
 ``tap_tck`` cycles), the load of ``BIST_CTRL`` and its start bit (about 14),
 the run, and the load and shift of ``BIST_STATUS`` (about 30). One ``tap_tck``
 cycle is 21.2 core cycles, which puts the TAP part at about 50 x 21.2 = 1,060
-core cycles, and the whole sequence about 3,800. The budget is under 10,000
-core cycles, against a limit of 50,000. The figure is shown by simulation on
-the final netlist.
+core cycles, and the whole sequence about 3,800 *(estimate)*. The budget is
+under 10,000 core cycles, against a limit of 50,000. The figure is shown by
+simulation on the final netlist.
 
 
 TAP
