@@ -1,3 +1,7 @@
+// Search bank writer. Sixteenth samples of two block rows are gathered into
+// one 128-bit word, which is handed to the search port with its bank and
+// address once block (2p+1, 7) arrives. The finished word is held apart from
+// the gathering, so the next row pair can start at once.
 module refs_bank_wr (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,4 +18,40 @@ module refs_bank_wr (
   output logic [127:0] write_data,
   input  logic         write_done
 );
+
+  // gathering
+  // Sample (r, c) of the pair sits at byte 8r+c. The last one, (1, 7), goes
+  // straight into the finished word.
+  logic [119:0] gathered;
+  logic [3:0]   slot;
+  logic         complete;
+
+  assign slot = {sixteenth_block_row[0], sixteenth_block_column};
+  assign complete = sixteenth_valid && slot == 4'd15;
+
+  always_ff @(posedge clk) begin
+    if (sixteenth_valid && !complete) begin
+      gathered[8*slot +: 8] <= sixteenth_data;
+    end
+  end
+
+  // finished word
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      write_data <= {sixteenth_data, gathered};
+      write_bank <= sixteenth_block_row[1];
+      write_addr <= {sixteenth_tile_column, sixteenth_block_row[2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else if (complete) begin
+      write_pending <= 1'b1;
+    end else if (write_done) begin
+      write_pending <= 1'b0;
+    end
+  end
+
 endmodule
