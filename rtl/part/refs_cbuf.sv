@@ -1,3 +1,8 @@
+// Coded-word FIFO of 512 words over the two coded-residual SRAMs, even word
+// positions in u_code0 and odd ones in u_code1. A write always takes its SRAM
+// at once, and a read of the same SRAM in that cycle waits one cycle. Read
+// words land in a four-word output queue whose head drives cs_*, and reads are
+// only issued against free queue slots, so a stalled cs_ready never drops a word.
 module refs_cbuf (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,4 +25,181 @@ module refs_cbuf (
   input  logic [63:0] code0_rdata,
   input  logic [63:0] code1_rdata
 );
+
+  // FIFO positions
+  // Bit 9 tells a full FIFO from an empty one, bit 0 picks the SRAM.
+  logic       ready_q;
+  logic       accept;
+  logic [9:0] write_position;
+  logic [9:0] read_position;
+  logic [9:0] write_position_next;
+  logic [9:0] read_position_next;
+  logic [9:0] stored_next;
+
+  assign code_ready = ready_q;
+  assign accept = code_valid & ready_q;
+
+  // last-word queue
+  // The SRAMs have no room for code_last, so the positions of last words are
+  // kept here instead. It holds 4 entries, and code_ready drops while it is
+  // full, so at most four picture ends can be in the FIFO at once.
+  logic [8:0] last_position [4];
+  logic [1:0] last_write;
+  logic [1:0] last_read;
+  logic [2:0] last_count;
+  logic [2:0] last_count_next;
+  logic       last_push;
+  logic       last_pop;
+
+  // read issue
+  // A read needs a free slot in the output queue counting the reads in flight.
+  // Two reads are in flight and a slot is only seen free a cycle after its pop,
+  // so four slots are needed to read one word every cycle.
+  logic [2:0] reserved;
+  logic       available;
+  logic       collision;
+  logic       issue;
+  logic       issue_last;
+
+  assign available = write_position != read_position;
+  assign collision = accept && write_position[0] == read_position[0];
+  assign issue = available && reserved != 3'd4 && !collision;
+  assign issue_last = last_count != 3'd0 && last_position[last_read] == read_position[8:0];
+
+  assign last_push = accept & code_last;
+  assign last_pop = issue & issue_last;
+  assign last_count_next = last_count + {2'b00, last_push} - {2'b00, last_pop};
+
+  assign write_position_next = write_position + {9'd0, accept};
+  assign read_position_next = read_position + {9'd0, issue};
+  assign stored_next = write_position_next - read_position_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      write_position <= 10'd0;
+      read_position <= 10'd0;
+      last_write <= 2'd0;
+      last_read <= 2'd0;
+      last_count <= 3'd0;
+    end else begin
+      ready_q <= stored_next != 10'd512 && last_count_next != 3'd4;
+      write_position <= write_position_next;
+      read_position <= read_position_next;
+      last_count <= last_count_next;
+      if (last_push) begin
+        last_write <= last_write + 2'd1;
+      end
+      if (last_pop) begin
+        last_read <= last_read + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_push) begin
+      last_position[last_write] <= write_position[8:0];
+    end
+  end
+
+  // SRAM commands
+  logic [1:0] write_sram;
+  logic [1:0] read_sram;
+
+  assign write_sram = accept ? (write_position[0] ? 2'b10 : 2'b01) : 2'b00;
+  assign read_sram = issue ? (read_position[0] ? 2'b10 : 2'b01) : 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      code_ce <= 2'b00;
+      code_we <= 2'b00;
+    end else begin
+      code_ce <= write_sram | read_sram;
+      code_we <= write_sram;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    code0_addr <= write_sram[0] ? write_position[8:1] : read_position[8:1];
+    code1_addr <= write_sram[1] ? write_position[8:1] : read_position[8:1];
+    code_wdata <= code_data;
+  end
+
+  // read pipeline
+  logic issued_valid;
+  logic issued_sram;
+  logic issued_last;
+  logic fetched_valid;
+  logic fetched_sram;
+  logic fetched_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_valid <= 1'b0;
+      fetched_valid <= 1'b0;
+    end else begin
+      issued_valid <= issue;
+      fetched_valid <= issued_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_sram <= read_position[0];
+    issued_last <= issue_last;
+    fetched_sram <= issued_sram;
+    fetched_last <= issued_last;
+  end
+
+  // output queue
+  // Entry 0 is the cs_* register. cs_ready only steers the queue registers.
+  logic [63:0] queue_data [4];
+  logic        queue_last [4];
+  logic [63:0] queue_data_next [4];
+  logic        queue_last_next [4];
+  logic [2:0]  queue_count;
+  logic [2:0]  queue_count_next;
+  logic [1:0]  push_slot;
+  logic        pop;
+
+  assign pop = cs_valid & cs_ready;
+  assign queue_count_next = queue_count + {2'b00, fetched_valid} - {2'b00, pop};
+  assign push_slot = 2'(queue_count - {2'b00, pop});
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      queue_data_next[i] = queue_data[i];
+      queue_last_next[i] = queue_last[i];
+      if (pop && i < 3) begin
+        queue_data_next[i] = queue_data[i+1];
+        queue_last_next[i] = queue_last[i+1];
+      end
+    end
+    if (fetched_valid) begin
+      queue_data_next[push_slot] = fetched_sram ? code1_rdata : code0_rdata;
+      queue_last_next[push_slot] = fetched_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 3'd0;
+      reserved <= 3'd0;
+      cs_valid <= 1'b0;
+    end else begin
+      queue_count <= queue_count_next;
+      reserved <= reserved + {2'b00, issue} - {2'b00, pop};
+      cs_valid <= queue_count_next != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      queue_data[i] <= queue_data_next[i];
+      queue_last[i] <= queue_last_next[i];
+    end
+  end
+
+  assign cs_data = queue_data[0];
+  assign cs_last = queue_last[0];
+
 endmodule
