@@ -1,0 +1,28 @@
+# Commands behind each step of the flow. The Makefile includes this file and
+# uses only the variables below, so a change of tools stays inside tools/.
+
+THREADS ?= 4
+
+# synthesis
+SYNTH        := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
+
+# place and route (OpenROAD command line and Tcl)
+PNR      := laypnr
+PNR_RUN   = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# layout pictures, read from DEF
+VIEW_RUN  = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+
+# simulation
+SIM      := poppy
+
+# equivalence
+LEC      := eqcheck
+
+LEC_RUN   = tools/lec.sh $(B) $(B)/place.v $(B)/stages $(RTL_FILES)
+
+# Tcl hooks that the layout flow sources after its steps, for commands that
+# only this place-and-route tool has
+export FLOW_HOOKS := $(CURDIR)/tools/hooks
