@@ -75,9 +75,11 @@ module fakeram_256x64 (
         if (!$value$plusargs("fault_bit=%d", fault_bit)) begin
           fault_bit = 0;
         end
-        fault_address = fault_word[7:0];
-        fault_mask[fault_bit] = 1'b1;
-        $display("%m: bit %0d of word %0d reads as 0", fault_bit, fault_word);
+        if (fault_word >= 0 && fault_word <= 255 && fault_bit >= 0 && fault_bit <= 63) begin
+          fault_address = fault_word[7:0];
+          fault_mask[fault_bit] = 1'b1;
+          $display("%m: bit %0d of word %0d reads as 0", fault_bit, fault_word);
+        end
       end
     end
   end
