@@ -1,7 +1,7 @@
 // Coded-word FIFO of 512 words over the two coded-residual SRAMs, even word
 // positions in u_code0 and odd ones in u_code1. A write always takes its SRAM
 // at once, and a read of the same SRAM in that cycle waits one cycle. Read
-// words land in a four-word output queue whose head drives cs_*, and reads are
+// words land in a five-word output queue whose head drives cs_*, and reads are
 // only issued against free queue slots, so a stalled cs_ready never drops a word.
 module refs_cbuf (
   input  logic        clk,
@@ -49,29 +49,51 @@ module refs_cbuf (
   logic [2:0] last_count;
   logic [2:0] last_count_next;
   logic       last_push;
-  logic       last_pop;
+  logic [1:0] last_pop_count;
 
   // read issue
-  // A read needs a free slot in the output queue counting the reads in flight.
+  // A read needs a free slot in the output queue, counting the reads in flight.
   // Two reads are in flight and a slot is only seen free a cycle after its pop,
-  // so four slots are needed to read one word every cycle.
+  // so four slots are needed to read one word every cycle. In a cycle without a
+  // write both SRAMs are read, and the fifth slot lets the queue run one word
+  // ahead of cs_ready, which covers the cycle that a later collision costs.
+  localparam int DEPTH = 5;
+
   logic [2:0] reserved;
+  logic [9:0] stored;
+  logic [8:0] read_position_after;
   logic       available;
   logic       collision;
-  logic       issue;
-  logic       issue_last;
+  logic       single;
+  logic       dual;
+  logic [1:0] issue_count;
+  logic       first_last;
+  logic       second_last;
 
-  assign available = write_position != read_position;
+  assign stored = write_position - read_position;
+  assign read_position_after = read_position[8:0] + 9'd1;
+  assign available = stored != 10'd0;
   assign collision = accept && write_position[0] == read_position[0];
-  assign issue = available && reserved != 3'd4 && !collision;
-  assign issue_last = last_count != 3'd0 && last_position[last_read] == read_position[8:0];
+  assign dual = !accept && stored[9:1] != 9'd0 && reserved <= 3'(DEPTH - 2);
+  assign single = available && reserved != 3'(DEPTH) && !collision;
+  assign issue_count = dual ? 2'd2 : {1'b0, single};
+
+  // last flags of the words read
+  always_comb begin
+    first_last = last_count != 3'd0 && last_position[last_read] == read_position[8:0];
+    if (first_last) begin
+      second_last = last_count > 3'd1 && last_position[last_read + 2'd1] == read_position_after;
+    end else begin
+      second_last = last_count != 3'd0 && last_position[last_read] == read_position_after;
+    end
+  end
 
   assign last_push = accept & code_last;
-  assign last_pop = issue & issue_last;
-  assign last_count_next = last_count + {2'b00, last_push} - {2'b00, last_pop};
+  assign last_pop_count = (single | dual) ? {1'b0, first_last} + {1'b0, dual & second_last} : 2'd0;
+  assign last_count_next = last_count + {2'b00, last_push} - {1'b0, last_pop_count};
 
   assign write_position_next = write_position + {9'd0, accept};
-  assign read_position_next = read_position + {9'd0, issue};
+  assign read_position_next = read_position + {8'd0, issue_count};
   assign stored_next = write_position_next - read_position_next;
 
   always_ff @(posedge clk) begin
@@ -87,11 +109,9 @@ module refs_cbuf (
       write_position <= write_position_next;
       read_position <= read_position_next;
       last_count <= last_count_next;
+      last_read <= last_read + last_pop_count;
       if (last_push) begin
         last_write <= last_write + 2'd1;
-      end
-      if (last_pop) begin
-        last_read <= last_read + 2'd1;
       end
     end
   end
@@ -103,11 +123,16 @@ module refs_cbuf (
   end
 
   // SRAM commands
+  // The word at read_position is in SRAM read_position[0], and the one after
+  // it in the other SRAM.
   logic [1:0] write_sram;
   logic [1:0] read_sram;
+  logic [7:0] read_addr [2];
 
   assign write_sram = accept ? (write_position[0] ? 2'b10 : 2'b01) : 2'b00;
-  assign read_sram = issue ? (read_position[0] ? 2'b10 : 2'b01) : 2'b00;
+  assign read_sram = dual ? 2'b11 : single ? (read_position[0] ? 2'b10 : 2'b01) : 2'b00;
+  assign read_addr[0] = read_position[0] ? read_position_after[8:1] : read_position[8:1];
+  assign read_addr[1] = read_position[8:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -120,63 +145,71 @@ module refs_cbuf (
   end
 
   always_ff @(posedge clk) begin
-    code0_addr <= write_sram[0] ? write_position[8:1] : read_position[8:1];
-    code1_addr <= write_sram[1] ? write_position[8:1] : read_position[8:1];
+    code0_addr <= write_sram[0] ? write_position[8:1] : read_addr[0];
+    code1_addr <= write_sram[1] ? write_position[8:1] : read_addr[1];
     code_wdata <= code_data;
   end
 
   // read pipeline
-  logic issued_valid;
-  logic issued_sram;
-  logic issued_last;
-  logic fetched_valid;
-  logic fetched_sram;
-  logic fetched_last;
+  logic [1:0] issued_count;
+  logic       issued_sram;
+  logic [1:0] issued_last;
+  logic [1:0] fetched_count;
+  logic       fetched_sram;
+  logic [1:0] fetched_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issued_valid <= 1'b0;
-      fetched_valid <= 1'b0;
+      issued_count <= 2'd0;
+      fetched_count <= 2'd0;
     end else begin
-      issued_valid <= issue;
-      fetched_valid <= issued_valid;
+      issued_count <= issue_count;
+      fetched_count <= issued_count;
     end
   end
 
   always_ff @(posedge clk) begin
     issued_sram <= read_position[0];
-    issued_last <= issue_last;
+    issued_last <= {second_last, first_last};
     fetched_sram <= issued_sram;
     fetched_last <= issued_last;
   end
 
   // output queue
   // Entry 0 is the cs_* register. cs_ready only steers the queue registers.
-  logic [63:0] queue_data [4];
-  logic        queue_last [4];
-  logic [63:0] queue_data_next [4];
-  logic        queue_last_next [4];
+  logic [63:0] queue_data [DEPTH];
+  logic        queue_last [DEPTH];
+  logic [63:0] queue_data_next [DEPTH];
+  logic        queue_last_next [DEPTH];
   logic [2:0]  queue_count;
   logic [2:0]  queue_count_next;
-  logic [1:0]  push_slot;
+  logic [2:0]  push_slot;
+  logic [63:0] first_word;
+  logic [63:0] second_word;
   logic        pop;
 
   assign pop = cs_valid & cs_ready;
-  assign queue_count_next = queue_count + {2'b00, fetched_valid} - {2'b00, pop};
-  assign push_slot = 2'(queue_count - {2'b00, pop});
+  assign queue_count_next = queue_count + {1'b0, fetched_count} - {2'b00, pop};
+  assign push_slot = queue_count - {2'b00, pop};
+  assign first_word = fetched_sram ? code1_rdata : code0_rdata;
+  assign second_word = fetched_sram ? code0_rdata : code1_rdata;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < DEPTH; i++) begin
       queue_data_next[i] = queue_data[i];
       queue_last_next[i] = queue_last[i];
-      if (pop && i < 3) begin
+      if (pop && i < DEPTH - 1) begin
         queue_data_next[i] = queue_data[i+1];
         queue_last_next[i] = queue_last[i+1];
       end
     end
-    if (fetched_valid) begin
-      queue_data_next[push_slot] = fetched_sram ? code1_rdata : code0_rdata;
-      queue_last_next[push_slot] = fetched_last;
+    if (fetched_count != 2'd0) begin
+      queue_data_next[push_slot] = first_word;
+      queue_last_next[push_slot] = fetched_last[0];
+    end
+    if (fetched_count == 2'd2) begin
+      queue_data_next[push_slot + 3'd1] = second_word;
+      queue_last_next[push_slot + 3'd1] = fetched_last[1];
     end
   end
 
@@ -187,13 +220,13 @@ module refs_cbuf (
       cs_valid <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
-      reserved <= reserved + {2'b00, issue} - {2'b00, pop};
+      reserved <= reserved + {1'b0, issue_count} - {2'b00, pop};
       cs_valid <= queue_count_next != 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < DEPTH; i++) begin
       queue_data[i] <= queue_data_next[i];
       queue_last[i] <= queue_last_next[i];
     end
