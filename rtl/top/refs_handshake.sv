@@ -1,0 +1,106 @@
+// Multi-bit value crossing between two clock domains.
+// The sender snapshots a value into a holding register and toggles its
+// request. The receiver sees the request through a synchronizer, takes the
+// value when its side allows it and copies the request into its acknowledge.
+// The holding register changes only while request and acknowledge agree, so
+// the receiver never takes a value that is moving.
+module refs_handshake #(
+  parameter int WIDTH = 8
+) (
+  input  logic             src_clk,
+  input  logic             src_rst_n,
+  input  logic             src_send,
+  input  logic [WIDTH-1:0] src_data,
+  output logic             src_idle,
+
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,
+  input  logic             dst_enable,
+  input  logic             dst_clear,
+  output logic             dst_pending,
+  output logic             dst_update,
+  output logic [WIDTH-1:0] dst_data,
+
+  input  logic             scan_en
+);
+
+  logic             request;
+  logic             request_sync;
+  logic             acknowledge;
+  logic             acknowledge_sync;
+  logic             send;
+  logic             take;
+  logic             hold_clk;
+  logic [WIDTH-1:0] hold;
+  logic             receive_clk;
+
+  // sender
+  refs_sync u_acknowledge_sync (
+    .clk (src_clk),
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  assign src_idle = request == acknowledge_sync;
+  assign send = src_send & src_idle & src_rst_n;
+
+  always_ff @(posedge src_clk) begin
+    if (!src_rst_n) begin
+      request <= 1'b0;
+    end else if (send) begin
+      request <= ~request;
+    end
+  end
+
+  // The holding register has no reset on purpose. A sender reset alone
+  // then leaves it as it was, and a receiver that is taking it still gets
+  // a whole value.
+  refs_clock_gate u_hold_gate (
+    .clk         (src_clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold <= src_data;
+  end
+
+  // receiver
+  refs_sync u_request_sync (
+    .clk (dst_clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  assign dst_pending = request_sync ^ acknowledge;
+  assign take = dst_pending & dst_enable & dst_rst_n;
+
+  always_ff @(posedge dst_clk) begin
+    if (!dst_rst_n) begin
+      acknowledge <= 1'b0;
+      dst_update <= 1'b0;
+    end else begin
+      if (take) begin
+        acknowledge <= request_sync;
+      end
+      dst_update <= take;
+    end
+  end
+
+  refs_clock_gate u_receive_gate (
+    .clk         (dst_clk),
+    .enable      (take | dst_clear | ~dst_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (receive_clk)
+  );
+
+  always_ff @(posedge receive_clk) begin
+    if (!dst_rst_n || dst_clear) begin
+      dst_data <= '0;
+    end else begin
+      dst_data <= hold;
+    end
+  end
+
+endmodule

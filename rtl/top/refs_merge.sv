@@ -1,0 +1,301 @@
+// Stream merge onto the AXI4 write port.
+// Each partition link fills its own 512-bit beat register, and a full beat,
+// or one closed by a cs_last word, is offered. A registered round-robin grant
+// picks one offered beat of an enabled partition with room in its ring, and
+// the next stage moves it through an AND-OR mux into the AXI output registers
+// as a single-beat write. Issued and committed ring offsets are kept here for
+// every partition and advance on each address load and each write response.
+module refs_merge (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  input  logic [7:0]           link_valid,
+  output logic [7:0]           link_ready,
+  input  logic [7:0][63:0]     link_data,
+  input  logic [7:0]           link_last,
+
+  input  logic [7:0]           cfg_enable,
+  input  logic [7:0][19:0]     cfg_base,
+  input  logic [7:0][19:0]     cfg_size,
+  input  logic [7:0][25:0]     cfg_rd_ptr,
+  input  logic [7:0][26:0]     cfg_rd_limit,
+  input  logic [7:0]           cfg_pending,
+  input  logic [7:0]           cfg_update,
+  output logic [7:0]           cfg_hold,
+
+  output logic [7:0][25:0]     wr_offset,
+  output logic [7:0]           wr_change,
+  output logic [7:0]           resp_error,
+
+  output logic                 axi_awvalid,
+  input  logic                 axi_awready,
+  output logic [31:0]          axi_awaddr,
+  output logic [2:0]           axi_awid,
+  output logic [7:0]           axi_awlen,
+  output logic [2:0]           axi_awsize,
+  output logic [1:0]           axi_awburst,
+  output logic                 axi_wvalid,
+  input  logic                 axi_wready,
+  output logic [511:0]         axi_wdata,
+  output logic [63:0]          axi_wstrb,
+  output logic                 axi_wlast,
+  input  logic                 axi_bvalid,
+  output logic                 axi_bready,
+  input  logic [2:0]           axi_bid,
+  input  logic [1:0]           axi_bresp
+);
+
+  localparam int PARTS = 8;
+
+  logic [PARTS-1:0]           load_part;
+  logic [PARTS-1:0]           accept;
+  logic [PARTS-1:0]           offered;
+  logic [PARTS-1:0]           room;
+  logic [PARTS-1:0][3:0]      count;
+  logic [PARTS-1:0]           closed;
+  logic [PARTS-1:0]           ready;
+  logic [PARTS-1:0][7:0][63:0] beat;
+
+  // beat fill
+  assign accept = link_valid & ready;
+  assign link_ready = ready;
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_fill
+    logic [3:0] count_next;
+    logic       closed_next;
+
+    assign offered[p] = count[p][3] | closed[p];
+    assign count_next = load_part[p] ? 4'd0 : count[p] + {3'd0, accept[p]};
+    assign closed_next = load_part[p] ? 1'b0 : closed[p] | (accept[p] & link_last[p]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count[p] <= '0;
+        closed[p] <= 1'b0;
+        ready[p] <= 1'b0;
+      end else begin
+        count[p] <= count_next;
+        closed[p] <= closed_next;
+        ready[p] <= ~(count_next[3] | closed_next);
+      end
+    end
+
+    for (genvar w = 0; w < 8; w++) begin : g_word
+      logic        word_clk;
+      logic [63:0] word;
+
+      refs_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (accept[p] & (count[p][2:0] == w)),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word <= link_data[p];
+      end
+
+      assign beat[p][w] = word;
+    end
+  end
+
+  // round-robin grant
+  logic [PARTS-1:0] eligible;
+  logic [PARTS-1:0] pick;
+  logic [2:0]       pick_index;
+  logic             grant_valid;
+  logic [PARTS-1:0] grant;
+  logic [2:0]       grant_index;
+  logic [2:0]       last_index;
+  logic             out_free;
+  logic             load;
+  logic             awvalid;
+  logic             wvalid;
+
+  assign cfg_hold = grant & {PARTS{grant_valid}};
+  assign eligible = offered & cfg_enable & room & ~cfg_pending & ~cfg_update & ~cfg_hold;
+
+  always_comb begin
+    logic [2:0] candidate;
+    logic       found;
+    found = 1'b0;
+    pick_index = '0;
+    for (int i = 1; i <= PARTS; i++) begin
+      candidate = last_index + 3'(i);
+      if (!found && eligible[candidate]) begin
+        found = 1'b1;
+        pick_index = candidate;
+      end
+    end
+    pick = found ? PARTS'(1) << pick_index : '0;
+  end
+
+  assign out_free = (~awvalid | axi_awready) & (~wvalid | axi_wready);
+  assign load = grant_valid & out_free;
+  assign load_part = grant & {PARTS{load}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+      grant <= '0;
+      grant_index <= '0;
+      last_index <= 3'd7;
+    end else if (!grant_valid || load) begin
+      grant_valid <= |pick;
+      grant <= pick;
+      if (|pick) begin
+        grant_index <= pick_index;
+        last_index <= pick_index;
+      end
+    end
+  end
+
+  // ring offsets, in units of 64 bytes
+  logic [PARTS-1:0][25:0] issued;
+  logic [PARTS-1:0][25:0] committed;
+  logic [PARTS-1:0][25:0] outstanding;
+  logic [PARTS-1:0][25:0] next_address;
+  logic                   response_valid;
+  logic [2:0]             response_id;
+  logic [1:0]             response_code;
+  logic                   bready;
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_ring
+    logic [25:0] size_units;
+    logic [25:0] issued_next;
+    logic [25:0] committed_next;
+    logic [26:0] issued_ahead;
+    logic        response;
+    logic        drained;
+
+    assign size_units = {cfg_size[p], 6'd0};
+    assign issued_next = (issued[p] + 26'd1 >= size_units) ? 26'd0 : issued[p] + 26'd1;
+    assign committed_next = (committed[p] + 26'd1 >= size_units) ? 26'd0 : committed[p] + 26'd1;
+    assign response = response_valid & (response_id == 3'(p));
+    assign drained = ~cfg_enable[p] & (outstanding[p] == '0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issued[p] <= '0;
+        committed[p] <= '0;
+        outstanding[p] <= '0;
+      end else if (drained) begin
+        issued[p] <= '0;
+        committed[p] <= '0;
+      end else begin
+        if (load_part[p]) begin
+          issued[p] <= issued_next;
+        end
+        if (response) begin
+          committed[p] <= committed_next;
+        end
+        outstanding[p] <= outstanding[p] + {25'd0, load_part[p]} - {25'd0, response};
+      end
+    end
+
+    assign wr_offset[p] = committed[p];
+    assign wr_change[p] = response | (drained & ((issued[p] != '0) | (committed[p] != '0)));
+    assign resp_error[p] = response & (response_code != 2'b00);
+
+    // Room and the next address are registered a cycle behind the offsets.
+    // A partition is never offered in the cycle after its own load or after
+    // a configuration update, so the stale cycle is never used.
+    assign issued_ahead = {1'b0, issued[p]} + 27'd2;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        room[p] <= 1'b0;
+        next_address[p] <= '0;
+      end else begin
+        if (cfg_size[p] == '0) begin
+          room[p] <= 1'b0;
+        end else if (issued[p] >= cfg_rd_ptr[p]) begin
+          room[p] <= (issued_ahead <= cfg_rd_limit[p]);
+        end else begin
+          room[p] <= (issued_ahead <= {1'b0, cfg_rd_ptr[p]});
+        end
+        next_address[p] <= {cfg_base[p] + issued[p][25:6], issued[p][5:0]};
+      end
+    end
+  end
+
+  // write responses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bready <= 1'b0;
+      response_valid <= 1'b0;
+      response_id <= '0;
+      response_code <= '0;
+    end else begin
+      bready <= 1'b1;
+      response_valid <= axi_bvalid & axi_bready;
+      response_id <= axi_bid;
+      response_code <= axi_bresp;
+    end
+  end
+
+  assign axi_bready = bready & rst_n;
+
+  // AXI address and data
+  logic [511:0] beat_mux;
+  logic [63:0]  strobe_mux;
+  logic         port_clk;
+  logic [3:0]   granted_count;
+
+  always_comb begin
+    beat_mux = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      beat_mux = beat_mux | ({512{grant[p]}} & beat[p]);
+    end
+  end
+
+  assign granted_count = count[grant_index];
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      strobe_mux[8*w +: 8] = {8{granted_count > 4'(w)}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awvalid <= 1'b0;
+      wvalid <= 1'b0;
+      axi_awaddr <= '0;
+      axi_awid <= '0;
+    end else if (load) begin
+      awvalid <= 1'b1;
+      wvalid <= 1'b1;
+      axi_awaddr <= {next_address[grant_index], 6'd0};
+      axi_awid <= grant_index;
+    end else begin
+      if (axi_awready) begin
+        awvalid <= 1'b0;
+      end
+      if (axi_wready) begin
+        wvalid <= 1'b0;
+      end
+    end
+  end
+
+  refs_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    axi_wdata <= beat_mux;
+    axi_wstrb <= strobe_mux;
+  end
+
+  assign axi_awvalid = awvalid;
+  assign axi_wvalid = wvalid;
+  assign axi_awlen = 8'd0;
+  assign axi_awsize = 3'd6;
+  assign axi_awburst = 2'b01;
+  assign axi_wlast = 1'b1;
+
+endmodule
