@@ -154,8 +154,9 @@ Both the write side and the read side alternate between the two SRAMs. When
 the FIFO holds an even number of words and both sides stream, they meet on the
 same SRAM in each cycle. The write then goes first and the read waits one
 cycle. That wait makes the count odd, after which the two sides stay on
-different SRAMs until the next stall changes the phase. A two-word output
-register behind the read keeps ``cs_valid`` steady through the lost cycle.
+different SRAMs until the next stall changes the phase. An output queue of at
+least two words behind the read keeps ``cs_valid`` steady through the lost
+cycle.
 
 Search banks
 ~~~~~~~~~~~~
