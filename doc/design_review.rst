@@ -39,8 +39,8 @@ R5   Reading the rows above at the start of a     high     The tile's bottom row
      and a picture one tile wide reads stale               during the coding into a second register
      rows.                                                 set.
 R6   Even words in one SRAM and odd words in the  high     The write goes first and the read waits one  ``+test=workload``,
-     other collide in every cycle once the FIFO            cycle. A two-word output register keeps      ``+test=axi_stall``, stream
-     holds an even count and both sides stream             ``cs_valid`` steady.                         checked word for word
+     other collide in every cycle once the FIFO            cycle. An output queue of at least two       ``+test=axi_stall``, stream
+     holds an even count and both sides stream             words keeps ``cs_valid`` steady.             checked word for word
      (read 5 and write 7 in ``u_code1``).
 R7   Four samples of 1023 sum to 4092, and        high     The quarter mean saturates at 255.           ``+test=shapes`` (clipped
      (4092 + 8) >> 4 = 256 wraps to 0, so the                                                           white), banks and residuals
