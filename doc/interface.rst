@@ -250,7 +250,7 @@ AXI write channel
 Each partition fills a 512-bit beat with eight stream words. A full beat is
 written as one AXI4 write of one beat. ``axi_awvalid`` and ``axi_wvalid``
 rise together for a beat and each drops after its own handshake; the next
-beat is offered once both handshakes are done. A partition whose beat ends
+beat can be offered in the cycle after both handshakes are done. A partition whose beat ends
 with a ``cs_last`` word sends it at once, with strobes for the words that it
 holds, and the next picture starts in a new beat.
 
@@ -293,6 +293,11 @@ Address    Register         Kind  Fields
 0x10C+32N  RD_PTR_N         RW    bits 31:6, the software read offset
 0x110+32N  WR_PTR_N         RO    bits 31:6, the committed write offset
 ========== ================ ===== ======================================================
+
+``RD_PTR_N`` must be a multiple of 64 below ``RING_SIZE_N`` and must not pass
+the committed write offset. Another value gives a wrong room figure, but the
+merge still writes only inside the ring, because the issued offset wraps at
+``RING_SIZE_N``. A width of 0 in ``CTRL_N`` acts as 1.
 
 ``RING_BASE_N``, ``RING_SIZE_N`` and the width field of ``CTRL_N`` can be
 written only while the partition is disabled (bit 0 of ``CTRL_N`` is 0 before
@@ -347,7 +352,11 @@ during reset; a write in progress is abandoned, as AXI4 requires the fabric
 to reset with it. The issued and committed offsets return to 0. The APB side
 sees the core reset, clears ``RD_PTR_N`` and ``WR_PTR_N`` to 0, sets
 ``STATUS`` bit 0, and sends every partition's configuration again once the
-core reset has ended. Data in flight is lost, and every ring reads empty.
+core reset has ended. Data in flight is lost, and every ring reads empty. Search reads accepted
+before the reset and not yet answered are dropped with it, because the cores
+that issue them are reset by the same signal. STATUS bit 0 is set whenever
+the APB side sees the core domain in reset while its own domain is out of
+reset, so it is usually set after power-up too.
 
 ``apb_rst_n`` alone. The APB registers return to 0, so every partition is
 disabled. The disable reaches the core side as an ordinary configuration
