@@ -1,0 +1,169 @@
+// Packs the codes of each group, with the raw sixteenth sample ahead of a block's first
+// code, into 64-bit words, least significant bit first. A group is first joined into
+// one field and then shifted into a buffer of four words behind the tile header, and a
+// tile's last group pads the buffer to a word boundary. The coder moves on only while
+// the buffer has room for the next group, which makes the advance signal.
+module refs_pack
+  import refs_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  output logic                   advance,
+
+  input  logic                   rice_valid,
+  input  logic [LANES-1:0][22:0] rice_code,
+  input  logic [LANES-1:0][4:0]  rice_length,
+  input  logic [LANES-1:0]       rice_block_start,
+  input  logic [7:0]             rice_raw,
+  input  logic                   rice_tile_first,
+  input  logic                   rice_tile_last,
+  input  logic [39:0]            tile_header,
+
+  output logic                   code_valid,
+  input  logic                   code_ready,
+  output logic [63:0]            code_data,
+  output logic                   code_last
+);
+
+  localparam int FIELD_BITS = ESCAPE_QUOTIENT + 11 + 8;
+  localparam int GROUP_BITS = FIELD_BITS * LANES;
+  localparam int BUFFER_BITS = 256;
+  localparam int BUFFER_WORDS = BUFFER_BITS / 64;
+
+  // fields and offsets
+  logic                              field_valid;
+  logic [LANES-1:0][FIELD_BITS-1:0]  field;
+  logic [LANES-1:0][7:0]             field_offset;
+  logic [7:0]                        field_total;
+  logic                              field_tile_first;
+  logic                              field_tile_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      field_valid <= 1'b0;
+    else if (advance)
+      field_valid <= rice_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      logic [7:0] offset;
+      offset = '0;
+      for (int l = 0; l < LANES; l++) begin
+        field_offset[l] <= offset;
+        if (rice_block_start[l]) begin
+          field[l] <= {rice_code[l], rice_raw};
+          offset = offset + 8'(rice_length[l]) + 8'd8;
+        end else begin
+          field[l] <= FIELD_BITS'(rice_code[l]);
+          offset = offset + 8'(rice_length[l]);
+        end
+      end
+      field_total <= offset;
+      field_tile_first <= rice_tile_first;
+      field_tile_last <= rice_tile_last;
+    end
+  end
+
+  // one field a group
+  logic                  group_valid;
+  logic [GROUP_BITS-1:0] group_bits;
+  logic [7:0]            group_total;
+  logic                  group_tile_first;
+  logic                  group_tile_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      group_valid <= 1'b0;
+    else if (advance)
+      group_valid <= field_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      logic [GROUP_BITS-1:0] joined;
+      joined = '0;
+      for (int l = 0; l < LANES; l++)
+        joined = joined | (GROUP_BITS'(field[l]) << field_offset[l]);
+      group_bits <= joined;
+      group_total <= field_total;
+      group_tile_first <= field_tile_first;
+      group_tile_last <= field_tile_last;
+    end
+  end
+
+  // word buffer
+  logic [BUFFER_BITS-1:0]  buffer;
+  logic [8:0]              fill;
+  logic [BUFFER_WORDS-1:0] word_last;
+  logic                    picture_last;
+  logic                    take;
+  logic                    emit;
+  logic [63:0]             header_word;
+  logic [8:0]              start;
+  logic [8:0]              finish;
+  logic [BUFFER_BITS-1:0]  merged;
+  logic [BUFFER_WORDS-1:0] merged_last;
+  logic [8:0]              fill_taken;
+  logic [8:0]              fill_next;
+  logic [8:0]              incoming;
+  logic [1:0]              last_word;
+
+  assign code_valid = fill >= 9'd64;
+  assign code_data = buffer[63:0];
+  assign code_last = word_last[0];
+  assign take = advance && group_valid;
+  assign emit = code_valid && code_ready;
+  assign header_word = {RECORD_MARK, 5'b00000, 3'(LANES), tile_header[0], tile_header[7:1],
+                        tile_header[23:8], tile_header[39:24]};
+
+  always_comb begin
+    start = fill + (group_tile_first ? 9'd64 : 9'd0);
+    finish = start + 9'(group_total);
+    if (group_tile_last)
+      finish = (finish + 9'd63) & 9'h1c0;
+    merged = buffer;
+    last_word = '0;
+    merged_last = word_last;
+    fill_taken = fill;
+    if (take) begin
+      merged = merged | (BUFFER_BITS'(group_bits) << start);
+      if (group_tile_first)
+        merged = merged | (BUFFER_BITS'(header_word) << fill);
+      last_word = 2'(finish[8:6] - 3'd1);
+      if (group_tile_last && picture_last)
+        merged_last[last_word] = 1'b1;
+      fill_taken = finish;
+    end
+    fill_next = fill_taken - (emit ? 9'd64 : 9'd0);
+    if (advance)
+      incoming = field_valid ? 9'(field_total) + (field_tile_first ? 9'd64 : 9'd0) : 9'd0;
+    else
+      incoming = group_valid ? 9'(group_total) + (group_tile_first ? 9'd64 : 9'd0) : 9'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit)
+      buffer <= merged >> 64;
+    else
+      buffer <= merged;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= '0;
+      word_last <= '0;
+      advance <= 1'b1;
+      picture_last <= 1'b0;
+    end else begin
+      fill <= fill_next;
+      word_last <= emit ? merged_last >> 1 : merged_last;
+      advance <= 10'(fill_next) + 10'(incoming) <= 10'(BUFFER_BITS);
+      if (take && group_tile_first)
+        picture_last <= tile_header[0];
+    end
+  end
+
+endmodule

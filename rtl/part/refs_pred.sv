@@ -1,0 +1,660 @@
+// Codes the full tile buffer into LANES signed residuals a cycle. The reader fetches
+// each block together with the block below it, one column of the block row at a time,
+// into a window of three columns, and the 20 residuals of a block are formed in two
+// registered stages and queued for the group output. While a tile is coded, its bottom
+// rows go to the line buffers and the rows above the next tile come back from them.
+module refs_pred
+  import refs_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic [1:0]             tile_full,
+  output logic [1:0]             tile_release,
+  input  tile_info_t             tile_info0,
+  input  tile_info_t             tile_info1,
+  output logic [1:0]             tbuf_re,
+  output logic [5:0]             tbuf_raddr,
+  input  logic [199:0]           tile0_rdata,
+  input  logic [199:0]           tile1_rdata,
+
+  output logic                   lineq_ce,
+  output logic                   lineq_we,
+  output logic [7:0]             lineq_addr,
+  output logic [63:0]            lineq_wdata,
+  input  logic [63:0]            lineq_rdata,
+  output logic                   lines_ce,
+  output logic                   lines_we,
+  output logic [7:0]             lines_addr,
+  output logic [31:0]            lines_wdata,
+  input  logic [31:0]            lines_rdata,
+
+  input  logic                   advance,
+  output logic                   group_valid,
+  output logic [LANES-1:0][10:0] group_residual,
+  output logic [2:0]             group_count,
+  output logic [LANES-1:0]       group_block_start,
+  output logic [7:0]             group_raw,
+  output logic                   group_tile_first,
+  output logic                   group_tile_last,
+  output logic [39:0]            tile_header
+);
+
+  localparam int RESIDUALS = 20;
+
+  // bilinear weights 9, 3, 3, 1
+  function automatic logic [7:0] bilinear(input logic [7:0] near, input logic [7:0] beside,
+                                          input logic [7:0] across, input logic [7:0] far);
+    logic [11:0] sum;
+    sum = {near, 3'b000} + {4'b0000, near} + {3'b000, beside, 1'b0} + {4'b0000, beside}
+        + {3'b000, across, 1'b0} + {4'b0000, across} + {4'b0000, far} + 12'd8;
+    return 8'(sum >> 4);
+  endfunction
+
+  // reader
+  logic        read_active;
+  logic        read_buffer;
+  logic [2:0]  read_row;
+  logic [2:0]  read_column;
+  logic        read_below;
+  logic [1:0]  column_credit;
+  logic [15:0] read_picture;
+  logic [15:0] read_tile_row;
+  logic [6:0]  read_tile_column;
+  logic        read_tile_last;
+  logic        read_start;
+  logic        read_issue;
+  logic        read_last;
+  logic        column_pull;
+  logic [2:0]  line_state;
+  tile_info_t  info;
+
+  localparam logic [2:0] LINE_IDLE = 3'd0;
+  localparam logic [2:0] LINE_WRITE0 = 3'd1;
+  localparam logic [2:0] LINE_WRITE1 = 3'd2;
+  localparam logic [2:0] LINE_WAIT = 3'd3;
+  localparam logic [2:0] LINE_READ0 = 3'd4;
+  localparam logic [2:0] LINE_READ1 = 3'd5;
+
+  assign info = read_buffer ? tile_info1 : tile_info0;
+  assign read_start = !read_active && tile_full[read_buffer] && line_state == LINE_IDLE;
+  assign read_issue = read_active && (read_below || column_credit != 2'd2);
+  assign read_last = read_issue && read_row == 3'd7 && read_column == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+      read_buffer <= 1'b0;
+      read_row <= '0;
+      read_column <= '0;
+      read_below <= 1'b0;
+      tile_release <= '0;
+    end else begin
+      tile_release <= '0;
+      if (read_start) begin
+        read_active <= 1'b1;
+        read_row <= '0;
+        read_column <= '0;
+        read_below <= 1'b0;
+      end else if (read_issue) begin
+        if (!read_below && read_row != 3'd7) begin
+          read_below <= 1'b1;
+        end else begin
+          read_below <= 1'b0;
+          read_column <= read_column + 3'd1;
+          if (read_column == 3'd7)
+            read_row <= read_row + 3'd1;
+        end
+        if (read_last) begin
+          read_active <= 1'b0;
+          read_buffer <= !read_buffer;
+          tile_release <= read_buffer ? 2'b10 : 2'b01;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_start) begin
+      read_picture <= info.picture;
+      read_tile_row <= info.row;
+      read_tile_column <= info.column;
+      read_tile_last <= info.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      column_credit <= '0;
+    else
+      column_credit <= column_credit + 2'(read_issue && !read_below) - 2'(column_pull);
+  end
+
+  assign tbuf_re = read_issue ? (read_buffer ? 2'b10 : 2'b01) : 2'b00;
+  assign tbuf_raddr = {read_row + 3'(read_below), read_column};
+
+  // read data, one cycle after the read and registered
+  logic       fetch_valid;
+  logic       fetch_buffer;
+  logic       fetch_below;
+  logic [2:0] fetch_row;
+  logic [2:0] fetch_column;
+  logic       fetch_first_row;
+  logic       fetch_first_column;
+  logic         word_valid;
+  logic         word_below;
+  logic [2:0]   word_row;
+  logic [2:0]   word_column;
+  logic         word_first_row;
+  logic         word_first_column;
+  logic [199:0] word_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      fetch_valid <= read_issue;
+      word_valid <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      fetch_buffer <= read_buffer;
+      fetch_below <= read_below;
+      fetch_row <= read_row;
+      fetch_column <= read_column;
+      fetch_first_row <= read_tile_row == 16'd0;
+      fetch_first_column <= read_tile_column == 7'd0;
+    end
+    if (fetch_valid) begin
+      word_data <= fetch_buffer ? tile1_rdata : tile0_rdata;
+      word_below <= fetch_below;
+      word_row <= fetch_row;
+      word_column <= fetch_column;
+      word_first_row <= fetch_first_row;
+      word_first_column <= fetch_first_column;
+    end
+  end
+
+  // column queue, two entries
+  logic [1:0][199:0] queue_top;
+  logic [1:0][23:0]  queue_below;
+  logic [1:0][2:0]   queue_row;
+  logic [1:0][2:0]   queue_column;
+  logic [1:0]        queue_first_row;
+  logic [1:0]        queue_first_column;
+  logic              queue_write;
+  logic              queue_read;
+  logic [1:0]        queue_count;
+  logic              queue_done;
+
+  assign queue_done = word_valid && (word_below || word_row == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      if (queue_done)
+        queue_write <= !queue_write;
+      if (column_pull)
+        queue_read <= !queue_read;
+      queue_count <= queue_count + 2'(queue_done) - 2'(column_pull);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid && !word_below) begin
+      queue_top[queue_write] <= word_data;
+      queue_row[queue_write] <= word_row;
+      queue_column[queue_write] <= word_column;
+      queue_first_row[queue_write] <= word_first_row;
+      queue_first_column[queue_write] <= word_first_column;
+    end
+    if (word_valid && word_below)
+      queue_below[queue_write] <= {word_data[199:192], word_data[175:168], word_data[167:160]};
+  end
+
+  // window of three columns
+  typedef struct packed {
+    logic [199:0] top;
+    logic [23:0]  below;
+    logic [2:0]   row;
+    logic [2:0]   column;
+    logic         first_row;
+    logic         first_column;
+  } column_t;
+
+  column_t    middle;
+  column_t    right;
+  column_t    queue_head;
+  logic [7:0] left_q01;
+  logic [7:0] left_q11;
+  logic [7:0] left_s;
+  logic [7:0] left_below_q1;
+  logic [7:0] left_below_s;
+  logic [2:0] window_block;
+  logic [1:0] window_have;
+  logic       window_ready;
+  logic       fire;
+  logic       fire_ok;
+  logic       above_full;
+  logic [2:0] target_block;
+  logic [1:0] target_have;
+  logic       window_op;
+  logic [1:0] outstanding;
+
+  assign queue_head.top = queue_top[queue_read];
+  assign queue_head.below = queue_below[queue_read];
+  assign queue_head.row = queue_row[queue_read];
+  assign queue_head.column = queue_column[queue_read];
+  assign queue_head.first_row = queue_first_row[queue_read];
+  assign queue_head.first_column = queue_first_column[queue_read];
+
+  function automatic logic [1:0] ops_needed(input logic [2:0] block);
+    return block == 3'd0 ? 2'd2 : 2'd1;
+  endfunction
+
+  // The last block of a tile also loads the rows above the next tile, so it waits for them.
+  assign window_ready = window_have == ops_needed(window_block);
+  assign fire_ok = outstanding < 2'd2;
+  assign fire = window_ready && fire_ok
+             && (middle.row != 3'd7 || middle.column != 3'd7 || above_full);
+  assign target_block = fire ? window_block + 3'd1 : window_block;
+  assign target_have = fire ? 2'd0 : window_have;
+  assign window_op = target_have < ops_needed(target_block)
+                  && (target_block == 3'd7 || queue_count != 2'd0);
+  assign column_pull = window_op && target_block != 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_block <= '0;
+      window_have <= '0;
+    end else begin
+      window_block <= target_block;
+      window_have <= target_have + 2'(window_op);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_op) begin
+      left_q01 <= middle.top[175:168];
+      left_q11 <= middle.top[191:184];
+      left_s <= middle.top[199:192];
+      left_below_q1 <= middle.below[15:8];
+      left_below_s <= middle.below[23:16];
+      middle <= right;
+    end
+    if (column_pull)
+      right <= queue_head;
+  end
+
+  // neighbourhood of the block in the middle column
+  logic [15:0][7:0] above_q;
+  logic [7:0][7:0]  above_s;
+  logic [15:0][7:0] line_q;
+  logic [7:0][7:0]  line_s;
+  logic [15:0][7:0] left_q;
+  logic [7:0][7:0]  left_s_column;
+  logic [13:0][7:0] next_left_q;
+  logic [6:0][7:0]  next_left_s;
+  logic [7:0]       corner_q;
+  logic [7:0]       corner_s;
+  logic [7:0]       line_last_q;
+  logic [7:0]       line_last_s;
+
+  logic [2:0] br;
+  logic [2:0] bc;
+  logic [7:0] m_q00;
+  logic [7:0] m_q01;
+  logic [7:0] m_q10;
+  logic [7:0] m_q11;
+  logic [7:0] m_s;
+  logic [3:0][3:0][7:0] gather_q;
+  logic [2:0][2:0][7:0] gather_s;
+  logic tile_first;
+  logic tile_last;
+
+  assign br = middle.row;
+  assign bc = middle.column;
+  assign m_q00 = middle.top[167:160];
+  assign m_q01 = middle.top[175:168];
+  assign m_q10 = middle.top[183:176];
+  assign m_q11 = middle.top[191:184];
+  assign m_s = middle.top[199:192];
+  assign tile_first = br == 3'd0 && bc == 3'd0;
+  assign tile_last = br == 3'd7 && bc == 3'd7;
+
+  always_comb begin
+    logic [3:0] column_q;
+    logic [3:0] row_q;
+    column_q = {bc, 1'b0};
+    row_q = {br, 1'b0};
+
+    // row above
+    gather_q[0][1] = above_q[column_q];
+    gather_q[0][2] = above_q[column_q + 4'd1];
+    gather_q[0][3] = bc != 3'd7 ? above_q[column_q + 4'd2] : above_q[15];
+    if (bc != 3'd0)
+      gather_q[0][0] = above_q[column_q - 4'd1];
+    else if (br == 3'd0)
+      gather_q[0][0] = corner_q;
+    else
+      gather_q[0][0] = left_q[row_q - 4'd1];
+
+    // own rows
+    gather_q[1][1] = m_q00;
+    gather_q[1][2] = m_q01;
+    gather_q[2][1] = m_q10;
+    gather_q[2][2] = m_q11;
+    gather_q[1][0] = bc != 3'd0 ? left_q01 : left_q[row_q];
+    gather_q[2][0] = bc != 3'd0 ? left_q11 : left_q[row_q + 4'd1];
+    gather_q[1][3] = bc != 3'd7 ? right.top[167:160] : m_q01;
+    gather_q[2][3] = bc != 3'd7 ? right.top[183:176] : m_q11;
+
+    // row below, clamped to the last row of the tile
+    if (br != 3'd7) begin
+      gather_q[3][0] = bc != 3'd0 ? left_below_q1 : left_q[row_q + 4'd2];
+      gather_q[3][1] = middle.below[7:0];
+      gather_q[3][2] = middle.below[15:8];
+      gather_q[3][3] = bc != 3'd7 ? right.below[7:0] : middle.below[15:8];
+    end else begin
+      gather_q[3] = gather_q[2];
+    end
+
+    gather_s[0][1] = above_s[bc];
+    gather_s[0][2] = bc != 3'd7 ? above_s[bc + 3'd1] : above_s[7];
+    if (bc != 3'd0)
+      gather_s[0][0] = above_s[bc - 3'd1];
+    else if (br == 3'd0)
+      gather_s[0][0] = corner_s;
+    else
+      gather_s[0][0] = left_s_column[br - 3'd1];
+    gather_s[1][1] = m_s;
+    gather_s[1][0] = bc != 3'd0 ? left_s : left_s_column[br];
+    gather_s[1][2] = bc != 3'd7 ? right.top[199:192] : m_s;
+    if (br != 3'd7) begin
+      gather_s[2][0] = bc != 3'd0 ? left_below_s : left_s_column[br + 3'd1];
+      gather_s[2][1] = middle.below[23:16];
+      gather_s[2][2] = bc != 3'd7 ? right.below[23:16] : middle.below[23:16];
+    end else begin
+      gather_s[2] = gather_s[1];
+    end
+
+    // picture edges: left column first, then the top row
+    if (middle.first_column && bc == 3'd0) begin
+      for (int i = 0; i < 4; i++)
+        gather_q[i][0] = gather_q[i][1];
+      for (int i = 0; i < 3; i++)
+        gather_s[i][0] = gather_s[i][1];
+    end
+    if (middle.first_row && br == 3'd0) begin
+      gather_q[0] = gather_q[1];
+      gather_s[0] = gather_s[1];
+    end
+  end
+
+  // neighbour registers
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      above_q[{bc, 1'b0}] <= m_q10;
+      if (bc != 3'd0) begin
+        above_q[{bc, 1'b0} - 4'd1] <= left_q11;
+        above_s[bc - 3'd1] <= left_s;
+      end
+      if (bc == 3'd7) begin
+        above_q[15] <= m_q11;
+        above_s[7] <= m_s;
+      end
+      if (bc == 3'd7 && br != 3'd7) begin
+        next_left_q[{br, 1'b0}] <= m_q01;
+        next_left_q[{br, 1'b1}] <= m_q11;
+        next_left_s[br] <= m_s;
+      end
+      if (tile_last) begin
+        above_q <= line_q;
+        above_s <= line_s;
+        line_last_q <= line_q[15];
+        line_last_s <= line_s[7];
+        corner_q <= line_last_q;
+        corner_s <= line_last_s;
+        left_q <= {m_q11, m_q01, next_left_q};
+        left_s_column <= {m_s, next_left_s};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire && tile_first)
+      tile_header <= {read_picture, read_tile_row, read_tile_column, read_tile_last};
+  end
+
+  // line buffers: bottom rows of this tile out, rows above the next tile in
+  logic [6:0] line_write_column;
+  logic [6:0] line_read_column;
+  logic [1:0] line_data_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_state <= LINE_IDLE;
+      line_data_half <= '0;
+      above_full <= 1'b0;
+    end else begin
+      line_data_half <= {line_state == LINE_READ1, line_state == LINE_READ0};
+      case (line_state)
+        LINE_IDLE:   if (read_start) line_state <= LINE_WRITE0;
+        LINE_WRITE0: line_state <= LINE_WRITE1;
+        LINE_WRITE1: line_state <= LINE_WAIT;
+        LINE_WAIT:   if (!above_full) line_state <= LINE_READ0;
+        LINE_READ0:  line_state <= LINE_READ1;
+        default:     line_state <= LINE_IDLE;
+      endcase
+      if (line_data_half[1])
+        above_full <= 1'b1;
+      else if (fire && tile_last)
+        above_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_start) begin
+      line_write_column <= info.column;
+      if ({1'b0, info.column} + 8'd1 >= info.width_tiles)
+        line_read_column <= '0;
+      else
+        line_read_column <= info.column + 7'd1;
+    end
+    if (line_data_half[0]) begin
+      line_q[7:0] <= lineq_rdata;
+      line_s[3:0] <= lines_rdata;
+    end
+    if (line_data_half[1]) begin
+      line_q[15:8] <= lineq_rdata;
+      line_s[7:4] <= lines_rdata;
+    end
+  end
+
+  always_comb begin
+    logic write_half;
+    write_half = line_state == LINE_WRITE1;
+    lineq_we = line_state == LINE_WRITE0 || line_state == LINE_WRITE1;
+    lineq_ce = lineq_we || line_state == LINE_READ0 || line_state == LINE_READ1;
+    if (lineq_we)
+      lineq_addr = {line_write_column, write_half};
+    else
+      lineq_addr = {line_read_column, line_state == LINE_READ1};
+    lineq_wdata = write_half ? info.bottom_quarter[127:64] : info.bottom_quarter[63:0];
+    lines_we = lineq_we;
+    lines_ce = lineq_ce;
+    lines_addr = lineq_addr;
+    lines_wdata = write_half ? info.bottom_sixteenth[63:32] : info.bottom_sixteenth[31:0];
+  end
+
+  // gathered block
+  logic                 gather_valid;
+  logic [3:0][3:0][7:0] block_q;
+  logic [2:0][2:0][7:0] block_s;
+  logic [159:0]         block_samples;
+  logic                 block_first;
+  logic                 block_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      gather_valid <= 1'b0;
+    else
+      gather_valid <= fire;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      block_q <= gather_q;
+      block_s <= gather_s;
+      block_samples <= middle.top[159:0];
+      block_first <= tile_first;
+      block_last <= tile_last;
+    end
+  end
+
+  // predictions and residuals
+  logic [RESIDUALS-1:0][10:0] residual;
+
+  always_comb begin
+    for (int y = 0; y < 4; y++) begin
+      for (int x = 0; x < 4; x++) begin
+        int a;
+        int a2;
+        int b;
+        int b2;
+        logic [7:0] p;
+        a = 1 + y / 2;
+        a2 = (y % 2 == 0) ? a - 1 : a + 1;
+        b = 1 + x / 2;
+        b2 = (x % 2 == 0) ? b - 1 : b + 1;
+        p = bilinear(block_q[a][b], block_q[a][b2], block_q[a2][b], block_q[a2][b2]);
+        residual[4*y + x] = {1'b0, block_samples[40*y + 10*x +: 10]} - {1'b0, p, 2'b00};
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      for (int c = 0; c < 2; c++) begin
+        logic [7:0] p;
+        logic [8:0] difference;
+        p = bilinear(block_s[1][1], block_s[1][2*c], block_s[2*r][1], block_s[2*r][2*c]);
+        difference = {1'b0, block_q[1 + r][1 + c]} - {1'b0, p};
+        residual[16 + 2*r + c] = {{2{difference[8]}}, difference};
+      end
+    end
+  end
+
+  // residual queue of two blocks
+  logic [1:0][RESIDUALS-1:0][10:0] entry_residual;
+  logic [1:0][7:0]                 entry_raw;
+  logic [1:0]                      entry_first;
+  logic [1:0]                      entry_last;
+  logic [1:0]                      entry_count;
+  logic                            pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_count <= '0;
+      outstanding <= '0;
+    end else begin
+      entry_count <= entry_count + 2'(gather_valid) - 2'(pop);
+      outstanding <= outstanding + 2'(fire) - 2'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic to_first;
+    logic to_second;
+    to_first = gather_valid && (entry_count == 2'd0 || (entry_count == 2'd1 && pop));
+    to_second = gather_valid && !to_first;
+    if (pop) begin
+      entry_residual[0] <= entry_residual[1];
+      entry_raw[0] <= entry_raw[1];
+      entry_first[0] <= entry_first[1];
+      entry_last[0] <= entry_last[1];
+    end
+    if (to_first) begin
+      entry_residual[0] <= residual;
+      entry_raw[0] <= block_s[1][1];
+      entry_first[0] <= block_first;
+      entry_last[0] <= block_last;
+    end
+    if (to_second) begin
+      entry_residual[1] <= residual;
+      entry_raw[1] <= block_s[1][1];
+      entry_first[1] <= block_first;
+      entry_last[1] <= block_last;
+    end
+  end
+
+  // groups of LANES
+  logic [4:0]                 position;
+  logic [4:0]                 position_end;
+  logic                       straddle;
+  logic                       group_ok;
+  logic [LANES-1:0][10:0]     lanes;
+  logic [LANES-1:0]           lane_start;
+  logic [2:0]                 lane_count;
+  logic [7:0]                 lane_raw;
+
+  assign position_end = position + 5'(LANES);
+  assign straddle = !entry_last[0] && position_end > 5'd20;
+  assign group_ok = entry_count != 2'd0 && (!straddle || entry_count == 2'd2);
+  assign pop = advance && group_ok && position_end >= 5'd20;
+
+  always_comb begin
+    logic [RESIDUALS+LANES-1:0][10:0] span;
+    span = {entry_residual[1][LANES-1:0], entry_residual[0]};
+    lane_start = '0;
+    lane_raw = entry_raw[0];
+    if (position == 5'd0)
+      lane_start[0] = 1'b1;
+    for (int l = 1; l < LANES; l++) begin
+      if (position + 5'(l) == 5'd20 && !entry_last[0]) begin
+        lane_start[l] = 1'b1;
+        lane_raw = entry_raw[1];
+      end
+    end
+    for (int l = 0; l < LANES; l++)
+      lanes[l] = span[position + 5'(l)];
+    if (entry_last[0] && position_end > 5'd20)
+      lane_count = 3'(5'd20 - position);
+    else
+      lane_count = 3'(LANES);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position <= '0;
+      group_valid <= 1'b0;
+    end else if (advance) begin
+      group_valid <= group_ok;
+      if (group_ok) begin
+        if (position_end < 5'd20)
+          position <= position_end;
+        else if (entry_last[0])
+          position <= '0;
+        else
+          position <= position_end - 5'd20;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && group_ok) begin
+      group_residual <= lanes;
+      group_count <= lane_count;
+      group_block_start <= lane_start;
+      group_raw <= lane_raw;
+      group_tile_first <= entry_first[0] && position == 5'd0;
+      group_tile_last <= entry_last[0] && position_end >= 5'd20;
+    end
+  end
+
+endmodule
