@@ -1,0 +1,45 @@
+# refs_top settings, by stage
+
+DESIGN := refs_top
+
+# sources
+RTL_FILES := rtl/refs_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) \
+             $(sort $(wildcard rtl/top/*.sv))
+SDC_FILE  ?= constraints/refs_top/func.sdc
+
+# libraries, slow corner
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VT_LIST      := L R
+CELL_LIBS    := $(foreach vt,LVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                  $(foreach group,INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 \
+                    OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz))
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# the partition as a macro, from its abstract and slow timing view
+PART_LEF     ?= build/refs_part/refs_part.lef
+PART_LIB     ?= build/refs_part/refs_part_slow.lib
+MACRO_LEFS   := $(PART_LEF)
+MACRO_LIBS   := $(wildcard $(PART_LIB))
+
+# synthesis
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7*
+
+# floorplan, in um
+WEST_END     := 40
+EAST_END     := 4
+CHANNEL      := 8
+SOUTH_BAND   := 25
+NORTH_STRIP  := 5
+NORTH_MARGIN := 2
+MACRO_HALO   := 1
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+TAP_CELL     := TAPCELL_ASAP7_75t_L
+
+# power grid
+BUMP_PITCH   := 50
+
+# placement
+PLACE_DENSITY := 0.60

@@ -1,0 +1,87 @@
+# refs_top layout settings and shared helpers
+
+set flow_lib [file normalize [file join [file dirname [info script]] ../lib]]
+source $flow_lib/flow.tcl
+source $flow_lib/checks.tcl
+set_thread_count $env(THREADS)
+
+set site_width 0.054
+set row_height 0.27
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+# These are the extraction rules' values.
+proc set_upper_layer_rc {} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc partitions {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_part([0-7])$} [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 8} {
+    error "expected eight partitions u_part0 to u_part7, found [llength $found]"
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lappend names $name
+          break
+        }
+      }
+    }
+  }
+  return $names
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Partitions are fixed, upright, inside the core, in order from west to east,
+# and apart by channels of under 10 um.
+proc check_partitions {report} {
+  set core [box_microns [[ord::get_db_block] getCoreArea]]
+  set faults {}
+  set out [open $report w]
+  set last_east {}
+  foreach inst [partitions] {
+    set box [box_microns [$inst getBBox]]
+    lassign $box x0 y0 x1 y1
+    puts $out [format "%-8s %-3s %9.3f %8.3f %9.3f %8.3f" [$inst getName] [$inst getOrient] {*}$box]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "[$inst getName] is not fixed"
+    }
+    if {[$inst getOrient] ne "R0"} {
+      lappend faults "[$inst getName] is [$inst getOrient], not R0"
+    }
+    if {$x0 < [lindex $core 0] || $y0 < [lindex $core 1] || $x1 > [lindex $core 2] || $y1 > [lindex $core 3]} {
+      lappend faults "[$inst getName] leaves the core"
+    }
+    if {$last_east ne ""} {
+      set channel [expr {$x0 - $last_east}]
+      puts $out [format "channel %.3f um" $channel]
+      if {$channel <= 0 || $channel >= 10} {
+        lappend faults "[$inst getName] has a channel of $channel um to its west"
+      }
+    }
+    set last_east $x1
+  }
+  foreach fault $faults {
+    puts $out "fault: $fault"
+  }
+  close $out
+  if {[llength $faults] > 0} {
+    error "partition faults: [join $faults {, }]"
+  }
+}
