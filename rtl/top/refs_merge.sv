@@ -291,8 +291,10 @@ module refs_merge (
     axi_wstrb <= strobe_mux;
   end
 
-  assign axi_awvalid = awvalid;
-  assign axi_wvalid = wvalid;
+  // The valids are cut by the synchronized reset like the readies, so that
+  // they fall as soon as the reset is asserted.
+  assign axi_awvalid = awvalid & rst_n;
+  assign axi_wvalid = wvalid & rst_n;
   assign axi_awlen = 8'd0;
   assign axi_awsize = 3'd6;
   assign axi_awburst = 2'b01;
