@@ -62,38 +62,81 @@ module refs_merge (
   assign link_ready = ready;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_fill
-    logic [3:0] count_next;
-    logic       closed_next;
+    logic [3:0]  count_next;
+    logic        closed_next;
+    logic        fill;
+    logic        refill;
+    logic        spare_valid;
+    logic        spare_valid_next;
+    logic        spare_clk;
+    logic [64:0] spare;
+    logic [64:0] first_word;
 
+    // While a beat waits for the port, one more word is kept in the spare
+    // register. It moves to word 0 when the beat leaves, so a partition loses
+    // only one cycle a beat and reaches 8 words in 9 cycles.
     assign offered[p] = count[p][3] | closed[p];
-    assign count_next = load_part[p] ? 4'd0 : count[p] + {3'd0, accept[p]};
-    assign closed_next = load_part[p] ? 1'b0 : closed[p] | (accept[p] & link_last[p]);
+    assign fill = accept[p] & ~offered[p];
+    assign refill = load_part[p] & (spare_valid | accept[p]);
+    assign first_word = spare_valid ? spare : {link_last[p], link_data[p]};
+
+    always_comb begin
+      if (load_part[p]) begin
+        count_next = {3'd0, spare_valid | accept[p]};
+        closed_next = refill & first_word[64];
+        spare_valid_next = 1'b0;
+      end else begin
+        count_next = count[p] + {3'd0, fill};
+        closed_next = closed[p] | (fill & link_last[p]);
+        spare_valid_next = spare_valid | (accept[p] & offered[p]);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[p] <= '0;
         closed[p] <= 1'b0;
+        spare_valid <= 1'b0;
         ready[p] <= 1'b0;
       end else begin
         count[p] <= count_next;
         closed[p] <= closed_next;
-        ready[p] <= ~(count_next[3] | closed_next);
+        spare_valid <= spare_valid_next;
+        ready[p] <= ~((count_next[3] | closed_next) & spare_valid_next);
       end
+    end
+
+    refs_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (accept[p] & offered[p] & ~load_part[p]),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare <= {link_last[p], link_data[p]};
     end
 
     for (genvar w = 0; w < 8; w++) begin : g_word
       logic        word_clk;
+      logic        word_load;
       logic [63:0] word;
+
+      if (w == 0) begin : g_first
+        assign word_load = (fill & (count[p][2:0] == 3'd0)) | refill;
+      end else begin : g_next
+        assign word_load = fill & (count[p][2:0] == 3'(w));
+      end
 
       refs_clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (accept[p] & (count[p][2:0] == w)),
+        .enable      (word_load),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
       );
 
       always_ff @(posedge word_clk) begin
-        word <= link_data[p];
+        word <= (w == 0) ? first_word[63:0] : link_data[p];
       end
 
       assign beat[p][w] = word;
@@ -113,8 +156,10 @@ module refs_merge (
   logic             awvalid;
   logic             wvalid;
 
+  logic [PARTS-1:0] loaded;
+
   assign cfg_hold = grant & {PARTS{grant_valid}};
-  assign eligible = offered & cfg_enable & room & ~cfg_pending & ~cfg_update & ~cfg_hold;
+  assign eligible = offered & cfg_enable & room & ~loaded & ~cfg_pending & ~cfg_update & ~cfg_hold;
 
   always_comb begin
     logic [2:0] candidate;
@@ -134,6 +179,14 @@ module refs_merge (
   assign out_free = (~awvalid | axi_awready) & (~wvalid | axi_wready);
   assign load = grant_valid & out_free;
   assign load_part = grant & {PARTS{load}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loaded <= '0;
+    end else begin
+      loaded <= load_part;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,8 +252,8 @@ module refs_merge (
     assign resp_error[p] = response & (response_code != 2'b00);
 
     // Room and the next address are registered a cycle behind the offsets.
-    // A partition is never offered in the cycle after its own load or after
-    // a configuration update, so the stale cycle is never used.
+    // A partition is kept out of the grant in the cycle after its own load
+    // and after a configuration update, so the stale value is never used.
     assign issued_ahead = {1'b0, issued[p]} + 27'd2;
 
     always_ff @(posedge clk) begin
