@@ -43,15 +43,7 @@ module refs_pred
 );
 
   localparam int RESIDUALS = 20;
-
-  // bilinear weights 9, 3, 3, 1
-  function automatic logic [7:0] bilinear(input logic [7:0] near, input logic [7:0] beside,
-                                          input logic [7:0] across, input logic [7:0] far);
-    logic [11:0] sum;
-    sum = {near, 3'b000} + {4'b0000, near} + {3'b000, beside, 1'b0} + {4'b0000, beside}
-        + {3'b000, across, 1'b0} + {4'b0000, across} + {4'b0000, far} + 12'd8;
-    return 8'(sum >> 4);
-  endfunction
+  localparam int POSITION_STEP = RESIDUALS % LANES == 0 ? LANES : 1;
 
   // reader
   logic        read_active;
@@ -495,10 +487,37 @@ module refs_pred
     lines_wdata = write_half ? info.bottom_sixteenth[63:32] : info.bottom_sixteenth[31:0];
   end
 
+  // column sums of the gathered block
+  // Each prediction is (3 * near_row + far_row) taken 3:1 across two columns, so the
+  // row sums are formed here and the residual stage adds only three terms.
+  logic [3:0][3:0][9:0] row_sum_q;
+  logic [1:0][2:0][9:0] row_sum_s;
+
+  always_comb begin
+    for (int y = 0; y < 4; y++) begin
+      for (int j = 0; j < 4; j++) begin
+        int a;
+        int a2;
+        a = 1 + y / 2;
+        a2 = (y % 2 == 0) ? a - 1 : a + 1;
+        row_sum_q[y][j] = {1'b0, gather_q[a][j], 1'b0} + {2'b00, gather_q[a][j]}
+                        + {2'b00, gather_q[a2][j]};
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      for (int j = 0; j < 3; j++) begin
+        row_sum_s[r][j] = {1'b0, gather_s[1][j], 1'b0} + {2'b00, gather_s[1][j]}
+                        + {2'b00, gather_s[2*r][j]};
+      end
+    end
+  end
+
   // gathered block
   logic                 gather_valid;
-  logic [3:0][3:0][7:0] block_q;
-  logic [2:0][2:0][7:0] block_s;
+  logic [3:0][3:0][9:0] block_row_sum_q;
+  logic [1:0][2:0][9:0] block_row_sum_s;
+  logic [3:0][7:0]      block_quarter;
+  logic [7:0]           block_raw;
   logic [159:0]         block_samples;
   logic                 block_first;
   logic                 block_last;
@@ -512,8 +531,10 @@ module refs_pred
 
   always_ff @(posedge clk) begin
     if (fire) begin
-      block_q <= gather_q;
-      block_s <= gather_s;
+      block_row_sum_q <= row_sum_q;
+      block_row_sum_s <= row_sum_s;
+      block_quarter <= {m_q11, m_q10, m_q01, m_q00};
+      block_raw <= m_s;
       block_samples <= middle.top[159:0];
       block_first <= tile_first;
       block_last <= tile_last;
@@ -521,21 +542,23 @@ module refs_pred
   end
 
   // predictions and residuals
+  function automatic logic [7:0] across(input logic [9:0] near, input logic [9:0] far);
+    logic [11:0] sum;
+    sum = {1'b0, near, 1'b0} + {2'b00, near} + {2'b00, far} + 12'd8;
+    return 8'(sum >> 4);
+  endfunction
+
   logic [RESIDUALS-1:0][10:0] residual;
 
   always_comb begin
     for (int y = 0; y < 4; y++) begin
       for (int x = 0; x < 4; x++) begin
-        int a;
-        int a2;
         int b;
         int b2;
         logic [7:0] p;
-        a = 1 + y / 2;
-        a2 = (y % 2 == 0) ? a - 1 : a + 1;
         b = 1 + x / 2;
         b2 = (x % 2 == 0) ? b - 1 : b + 1;
-        p = bilinear(block_q[a][b], block_q[a][b2], block_q[a2][b], block_q[a2][b2]);
+        p = across(block_row_sum_q[y][b], block_row_sum_q[y][b2]);
         residual[4*y + x] = {1'b0, block_samples[40*y + 10*x +: 10]} - {1'b0, p, 2'b00};
       end
     end
@@ -543,8 +566,8 @@ module refs_pred
       for (int c = 0; c < 2; c++) begin
         logic [7:0] p;
         logic [8:0] difference;
-        p = bilinear(block_s[1][1], block_s[1][2*c], block_s[2*r][1], block_s[2*r][2*c]);
-        difference = {1'b0, block_q[1 + r][1 + c]} - {1'b0, p};
+        p = across(block_row_sum_s[r][1], block_row_sum_s[r][2*c]);
+        difference = {1'b0, block_quarter[2*r + c]} - {1'b0, p};
         residual[16 + 2*r + c] = {{2{difference[8]}}, difference};
       end
     end
@@ -581,13 +604,13 @@ module refs_pred
     end
     if (to_first) begin
       entry_residual[0] <= residual;
-      entry_raw[0] <= block_s[1][1];
+      entry_raw[0] <= block_raw;
       entry_first[0] <= block_first;
       entry_last[0] <= block_last;
     end
     if (to_second) begin
       entry_residual[1] <= residual;
-      entry_raw[1] <= block_s[1][1];
+      entry_raw[1] <= block_raw;
       entry_first[1] <= block_first;
       entry_last[1] <= block_last;
     end
@@ -621,8 +644,13 @@ module refs_pred
         lane_raw = entry_raw[1];
       end
     end
-    for (int l = 0; l < LANES; l++)
-      lanes[l] = span[position + 5'(l)];
+    lanes = '0;
+    for (int p = 0; p < RESIDUALS; p += POSITION_STEP) begin
+      if (position == 5'(p)) begin
+        for (int l = 0; l < LANES; l++)
+          lanes[l] = span[p + l];
+      end
+    end
     if (entry_last[0] && position_end > 5'd20)
       lane_count = 3'(5'd20 - position);
     else

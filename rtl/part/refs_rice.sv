@@ -39,8 +39,8 @@ module refs_rice
 
   // zigzag map and thresholds
   logic [LANES-1:0][10:0]    map_value;
-  logic [K_MAX:0]            map_up;
-  logic [K_MAX:0]            map_down;
+  logic [15:0]               map_up;
+  logic [15:0]               map_down;
   logic                      map_valid;
   logic [LANES-1:0]          map_used;
   side_t                     map_side;
@@ -64,6 +64,8 @@ module refs_rice
   always_ff @(posedge clk) begin
     if (advance) begin
       map_value <= mapped;
+      map_up <= '0;
+      map_down <= '0;
       for (int k = 0; k <= K_MAX; k++) begin
         map_up[k] <= k < K_MAX && sum >= SUM_BITS'(LANES << (k + 1));
         map_down[k] <= k > 0 && {sum, 1'b0} < (SUM_BITS + 1)'(LANES << k);
