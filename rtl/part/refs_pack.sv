@@ -144,8 +144,12 @@ module refs_pack
       incoming = group_valid ? 9'(group_total) + (group_tile_first ? 9'd64 : 9'd0) : 9'd0;
   end
 
+  // The buffer is cleared at reset because groups are ORed into it and every bit
+  // above the fill level must be zero.
   always_ff @(posedge clk) begin
-    if (emit)
+    if (!rst_n)
+      buffer <= '0;
+    else if (emit)
       buffer <= merged >> 64;
     else
       buffer <= merged;
