@@ -33,6 +33,15 @@ if grep -q 'output.*scan_out' "$work/in/net.v"; then
   exit 1
 fi
 
+# An x of the reference (reads past an end, undriven nets) may take any
+# value in the netlist, so such findings need golden_x: dont_care.
+golden_x=free
+if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+  golden_x=dont_care
+  echo "reference findings name x, so the check runs with golden_x: dont_care:"
+  grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$work/in/ref.findings"
+fi
+
 libs=$(printf "'%s', " $CELL_LIBS $MACRO_LIBS)
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -42,7 +51,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${libs%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['core_clk']
 constants: {scan_en: 0}

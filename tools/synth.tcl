@@ -20,7 +20,8 @@ set_register_policy keep
 set_keep_registers
 
 read_rtl -top $env(DESIGN) {*}$env(SYNTH_SOURCES)
-read_sdc -read_dir [file dirname $env(SDC_FILE)] $env(SDC_FILE)
+# The constraints source the sign-off helper for port budgets.
+read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
 synthesize -stages $out_dir/stages
 
