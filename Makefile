@@ -62,9 +62,11 @@ $(eval $(call layout_stage,pdn,$(B)/scan.odb))
 $(eval $(call layout_stage,place,$(B)/pdn.odb,$(SDC_FILE)))
 
 # layout picture of the placed partition
-doc/figures/$(DESIGN)_place.png: $(B)/place.odb flow/lib/picture.tcl
+doc/figures/$(DESIGN)_place.png: $(B)/place.odb flow/lib/picture.tcl scripts/png_palette
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(B)/place.def PICTURE_FILE=$@ $(VIEW_RUN) flow/lib/picture.tcl > $(B)/picture.log 2>&1 || { tail -20 $(B)/picture.log; exit 1; }
+	python3 scripts/png_palette $@
+	@size=$$(stat -c %s $@); echo "$@: $$size bytes"; test $$size -lt 200000
 
 picture: doc/figures/$(DESIGN)_place.png
 

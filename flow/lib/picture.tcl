@@ -6,7 +6,7 @@ foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
 }
 read_def $env(PICTURE_DEF)
 
-# cells and macros over the supply straps, without the dense rails
+# cells, macros, pins and straps, without the dense rails
 set options {}
 foreach layer {M1 M2 M3 M4 V1 V2 V3 V4 V5} {
   lappend options -display_option [list Layers/$layer false]
