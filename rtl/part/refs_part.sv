@@ -207,6 +207,7 @@ module refs_part
   ) u_pred (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .tile_full         (tile_full),
     .tile_release      (tile_release),
     .tile_info0        (tile_info0),

@@ -10,6 +10,7 @@ module refs_pred
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [1:0]             tile_full,
   output logic [1:0]             tile_release,
@@ -127,7 +128,7 @@ module refs_pred
   assign tbuf_re = read_issue ? (read_buffer ? 2'b10 : 2'b01) : 2'b00;
   assign tbuf_raddr = {read_row + 3'(read_below), read_column};
 
-  // read data, one cycle after the read and registered
+  // read data lands in the column queue
   logic       fetch_valid;
   logic       fetch_buffer;
   logic       fetch_below;
@@ -135,22 +136,13 @@ module refs_pred
   logic [2:0] fetch_column;
   logic       fetch_first_row;
   logic       fetch_first_column;
-  logic         word_valid;
-  logic         word_below;
-  logic [2:0]   word_row;
-  logic [2:0]   word_column;
-  logic         word_first_row;
-  logic         word_first_column;
-  logic [199:0] word_data;
+  logic [199:0] fetch_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       fetch_valid <= 1'b0;
-      word_valid <= 1'b0;
-    end else begin
+    else
       fetch_valid <= read_issue;
-      word_valid <= fetch_valid;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -162,29 +154,29 @@ module refs_pred
       fetch_first_row <= read_tile_row == 16'd0;
       fetch_first_column <= read_tile_column == 7'd0;
     end
-    if (fetch_valid) begin
-      word_data <= fetch_buffer ? tile1_rdata : tile0_rdata;
-      word_below <= fetch_below;
-      word_row <= fetch_row;
-      word_column <= fetch_column;
-      word_first_row <= fetch_first_row;
-      word_first_column <= fetch_first_column;
-    end
   end
 
+  assign fetch_data = fetch_buffer ? tile1_rdata : tile0_rdata;
+
   // column queue, two entries
-  logic [1:0][199:0] queue_top;
-  logic [1:0][23:0]  queue_below;
-  logic [1:0][2:0]   queue_row;
-  logic [1:0][2:0]   queue_column;
-  logic [1:0]        queue_first_row;
-  logic [1:0]        queue_first_column;
+  typedef struct packed {
+    logic [199:0] top;
+    logic [2:0]   row;
+    logic [2:0]   column;
+    logic         first_row;
+    logic         first_column;
+  } queue_t;
+
+  queue_t            queue0;
+  queue_t            queue1;
+  logic [23:0]       queue0_below;
+  logic [23:0]       queue1_below;
   logic              queue_write;
   logic              queue_read;
   logic [1:0]        queue_count;
   logic              queue_done;
 
-  assign queue_done = word_valid && (word_below || word_row == 3'd7);
+  assign queue_done = fetch_valid && (fetch_below || fetch_row == 3'd7);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -200,16 +192,39 @@ module refs_pred
     end
   end
 
+  logic   queue0_clk;
+  logic   queue1_clk;
+  queue_t fetched;
+
+  assign fetched = {fetch_data, fetch_row, fetch_column, fetch_first_row, fetch_first_column};
+
+  refs_clock_gate u_queue0_gate (
+    .clk         (clk),
+    .enable      (fetch_valid && !fetch_below && !queue_write),
+    .test_enable (scan_en),
+    .gated_clk   (queue0_clk)
+  );
+
+  refs_clock_gate u_queue1_gate (
+    .clk         (clk),
+    .enable      (fetch_valid && !fetch_below && queue_write),
+    .test_enable (scan_en),
+    .gated_clk   (queue1_clk)
+  );
+
+  always_ff @(posedge queue0_clk) begin
+    queue0 <= fetched;
+  end
+
+  always_ff @(posedge queue1_clk) begin
+    queue1 <= fetched;
+  end
+
   always_ff @(posedge clk) begin
-    if (word_valid && !word_below) begin
-      queue_top[queue_write] <= word_data;
-      queue_row[queue_write] <= word_row;
-      queue_column[queue_write] <= word_column;
-      queue_first_row[queue_write] <= word_first_row;
-      queue_first_column[queue_write] <= word_first_column;
-    end
-    if (word_valid && word_below)
-      queue_below[queue_write] <= {word_data[199:192], word_data[175:168], word_data[167:160]};
+    if (fetch_valid && fetch_below && !queue_write)
+      queue0_below <= {fetch_data[199:192], fetch_data[175:168], fetch_data[167:160]};
+    if (fetch_valid && fetch_below && queue_write)
+      queue1_below <= {fetch_data[199:192], fetch_data[175:168], fetch_data[167:160]};
   end
 
   // window of three columns
@@ -241,12 +256,16 @@ module refs_pred
   logic       window_op;
   logic [1:0] outstanding;
 
-  assign queue_head.top = queue_top[queue_read];
-  assign queue_head.below = queue_below[queue_read];
-  assign queue_head.row = queue_row[queue_read];
-  assign queue_head.column = queue_column[queue_read];
-  assign queue_head.first_row = queue_first_row[queue_read];
-  assign queue_head.first_column = queue_first_column[queue_read];
+  always_comb begin
+    queue_t head;
+    head = queue_read ? queue1 : queue0;
+    queue_head.top = head.top;
+    queue_head.below = queue_read ? queue1_below : queue0_below;
+    queue_head.row = head.row;
+    queue_head.column = head.column;
+    queue_head.first_row = head.first_row;
+    queue_head.first_column = head.first_column;
+  end
 
   function automatic logic [1:0] ops_needed(input logic [2:0] block);
     return block == 3'd0 ? 2'd2 : 2'd1;
@@ -273,17 +292,34 @@ module refs_pred
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_op) begin
-      left_q01 <= middle.top[175:168];
-      left_q11 <= middle.top[191:184];
-      left_s <= middle.top[199:192];
-      left_below_q1 <= middle.below[15:8];
-      left_below_s <= middle.below[23:16];
-      middle <= right;
-    end
-    if (column_pull)
-      right <= queue_head;
+  logic window_clk;
+  logic right_clk;
+
+  refs_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_op),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  refs_clock_gate u_right_gate (
+    .clk         (clk),
+    .enable      (column_pull),
+    .test_enable (scan_en),
+    .gated_clk   (right_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    left_q01 <= middle.top[175:168];
+    left_q11 <= middle.top[191:184];
+    left_s <= middle.top[199:192];
+    left_below_q1 <= middle.below[15:8];
+    left_below_s <= middle.below[23:16];
+    middle <= right;
+  end
+
+  always_ff @(posedge right_clk) begin
+    right <= queue_head;
   end
 
   // neighbourhood of the block in the middle column
@@ -529,16 +565,23 @@ module refs_pred
       gather_valid <= fire;
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      block_row_sum_q <= row_sum_q;
-      block_row_sum_s <= row_sum_s;
-      block_quarter <= {m_q11, m_q10, m_q01, m_q00};
-      block_raw <= m_s;
-      block_samples <= middle.top[159:0];
-      block_first <= tile_first;
-      block_last <= tile_last;
-    end
+  logic block_clk;
+
+  refs_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_row_sum_q <= row_sum_q;
+    block_row_sum_s <= row_sum_s;
+    block_quarter <= {m_q11, m_q10, m_q01, m_q00};
+    block_raw <= m_s;
+    block_samples <= middle.top[159:0];
+    block_first <= tile_first;
+    block_last <= tile_last;
   end
 
   // predictions and residuals
@@ -574,10 +617,14 @@ module refs_pred
   end
 
   // residual queue of two blocks
-  logic [1:0][RESIDUALS-1:0][10:0] entry_residual;
-  logic [1:0][7:0]                 entry_raw;
-  logic [1:0]                      entry_first;
-  logic [1:0]                      entry_last;
+  logic [RESIDUALS-1:0][10:0]      head_residual;
+  logic [7:0]                      head_raw;
+  logic                            head_first;
+  logic                            head_last;
+  logic [RESIDUALS-1:0][10:0]      next_residual;
+  logic [7:0]                      next_raw;
+  logic                            next_first;
+  logic                            next_last;
   logic [1:0]                      entry_count;
   logic                            pop;
 
@@ -591,29 +638,47 @@ module refs_pred
     end
   end
 
-  always_ff @(posedge clk) begin
-    logic to_first;
-    logic to_second;
-    to_first = gather_valid && (entry_count == 2'd0 || (entry_count == 2'd1 && pop));
-    to_second = gather_valid && !to_first;
-    if (pop) begin
-      entry_residual[0] <= entry_residual[1];
-      entry_raw[0] <= entry_raw[1];
-      entry_first[0] <= entry_first[1];
-      entry_last[0] <= entry_last[1];
-    end
+  logic to_first;
+  logic to_second;
+  logic first_clk;
+  logic second_clk;
+
+  assign to_first = gather_valid && (entry_count == 2'd0 || (entry_count == 2'd1 && pop));
+  assign to_second = gather_valid && !to_first;
+
+  refs_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (to_first || pop),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  refs_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (to_second),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     if (to_first) begin
-      entry_residual[0] <= residual;
-      entry_raw[0] <= block_raw;
-      entry_first[0] <= block_first;
-      entry_last[0] <= block_last;
+      head_residual <= residual;
+      head_raw <= block_raw;
+      head_first <= block_first;
+      head_last <= block_last;
+    end else begin
+      head_residual <= next_residual;
+      head_raw <= next_raw;
+      head_first <= next_first;
+      head_last <= next_last;
     end
-    if (to_second) begin
-      entry_residual[1] <= residual;
-      entry_raw[1] <= block_raw;
-      entry_first[1] <= block_first;
-      entry_last[1] <= block_last;
-    end
+  end
+
+  always_ff @(posedge second_clk) begin
+    next_residual <= residual;
+    next_raw <= block_raw;
+    next_first <= block_first;
+    next_last <= block_last;
   end
 
   // groups of LANES
@@ -627,21 +692,21 @@ module refs_pred
   logic [7:0]                 lane_raw;
 
   assign position_end = position + 5'(LANES);
-  assign straddle = !entry_last[0] && position_end > 5'd20;
+  assign straddle = !head_last && position_end > 5'd20;
   assign group_ok = entry_count != 2'd0 && (!straddle || entry_count == 2'd2);
   assign pop = advance && group_ok && position_end >= 5'd20;
 
   always_comb begin
     logic [RESIDUALS+LANES-1:0][10:0] span;
-    span = {entry_residual[1][LANES-1:0], entry_residual[0]};
+    span = {next_residual[LANES-1:0], head_residual};
     lane_start = '0;
-    lane_raw = entry_raw[0];
+    lane_raw = head_raw;
     if (position == 5'd0)
       lane_start[0] = 1'b1;
     for (int l = 1; l < LANES; l++) begin
-      if (position + 5'(l) == 5'd20 && !entry_last[0]) begin
+      if (position + 5'(l) == 5'd20 && !head_last) begin
         lane_start[l] = 1'b1;
-        lane_raw = entry_raw[1];
+        lane_raw = next_raw;
       end
     end
     lanes = '0;
@@ -651,7 +716,7 @@ module refs_pred
           lanes[l] = span[p + l];
       end
     end
-    if (entry_last[0] && position_end > 5'd20)
+    if (head_last && position_end > 5'd20)
       lane_count = 3'(5'd20 - position);
     else
       lane_count = 3'(LANES);
@@ -666,7 +731,7 @@ module refs_pred
       if (group_ok) begin
         if (position_end < 5'd20)
           position <= position_end;
-        else if (entry_last[0])
+        else if (head_last)
           position <= '0;
         else
           position <= position_end - 5'd20;
@@ -680,8 +745,8 @@ module refs_pred
       group_count <= lane_count;
       group_block_start <= lane_start;
       group_raw <= lane_raw;
-      group_tile_first <= entry_first[0] && position == 5'd0;
-      group_tile_last <= entry_last[0] && position_end >= 5'd20;
+      group_tile_first <= head_first && position == 5'd0;
+      group_tile_last <= head_last && position_end >= 5'd20;
     end
   end
 
