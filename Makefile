@@ -1,18 +1,24 @@
 # Drizzly-REFS build
 
-include tools/tools.mk
-include flow/refs_part/config.mk
+# The partition is the default design; another one is built with
+# DESIGN=name from its own flow/name/config.mk and stage scripts.
+DESIGN ?= refs_part
 
+include tools/tools.mk
+include flow/$(DESIGN)/config.mk
+
+LAYOUT_STAGES ?= floorplan scan pdn place
 BUILD_DIR := build/$(DESIGN)
 B := $(BUILD_DIR)
 LAYOUT_LIB := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 STAGE_SETUP := flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/config.mk $(LAYOUT_LIB) $(wildcard tools/hooks/*.tcl)
+CONSTRAINTS := $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 
 export DESIGN BUILD_DIR SDC_FILE THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS
 export DONT_USE CORE_UTILIZATION GROWTH_PERCENT MACRO_HALO PIN_CHANNEL TAP_CELL
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY
 
-.PHONY: run_script all synth floorplan scan pdn place picture check_floorplan check_floorplan_bad ci lec clean_part FORCE
+.PHONY: run_script all synth $(LAYOUT_STAGES) picture check_floorplan check_floorplan_bad ci lec FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -28,7 +34,7 @@ define stamp
 endef
 
 # synthesis
-SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) flow/$(DESIGN)/config.mk
+SYNTH_INPUTS := $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) flow/$(DESIGN)/config.mk
 $(B)/synth.inputs: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(CELL_LIBS) $(MACRO_LIBS) $(DONT_USE))
 
@@ -45,7 +51,7 @@ synth: $(B)/synth.v
 # layout stages, each from the database of the one before
 define layout_stage
 $(B)/$(1).inputs: $(2) FORCE
-	$$(call stamp,$(2) $(STAGE_SETUP) flow/$(DESIGN)/$(1).tcl $(3),$(SDC_FILE))
+	$$(call stamp,$(2) $(STAGE_SETUP) flow/$(DESIGN)/$(1).tcl $(CONSTRAINTS),$(SDC_FILE))
 
 $(B)/$(1).odb: $(B)/$(1).inputs
 	@start=$$$$(date +%s); \
@@ -56,10 +62,9 @@ $(B)/$(1).odb: $(B)/$(1).inputs
 $(1): $(B)/$(1).odb
 endef
 
-$(eval $(call layout_stage,floorplan,$(B)/synth.v,$(SDC_FILE)))
-$(eval $(call layout_stage,scan,$(B)/floorplan.odb))
-$(eval $(call layout_stage,pdn,$(B)/scan.odb))
-$(eval $(call layout_stage,place,$(B)/pdn.odb,$(SDC_FILE)))
+STAGE_INPUTS := $(B)/synth.v $(patsubst %,$(B)/%.odb,$(LAYOUT_STAGES))
+STAGE_PAIRS := $(filter-out :%,$(join $(LAYOUT_STAGES),$(addprefix :,$(STAGE_INPUTS))))
+$(foreach pair,$(STAGE_PAIRS),$(eval $(call layout_stage,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
 
 # layout picture of the placed partition
 doc/figures/$(DESIGN)_place.png: $(B)/place.odb flow/lib/picture.tcl scripts/png_palette
