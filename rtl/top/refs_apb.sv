@@ -9,6 +9,7 @@
 module refs_apb (
   input  logic                 apb_clk,
   input  logic                 apb_rst_n,
+  input  logic                 port_rst_n,
   input  logic                 core_active,
   input  logic [11:0]          apb_paddr,
   input  logic                 apb_psel,
@@ -99,7 +100,7 @@ module refs_apb (
   logic core_active_last;
   logic core_event;
 
-  assign apb_pready = ready & apb_rst_n;
+  assign apb_pready = ready & port_rst_n;
   assign write = apb_psel & apb_penable & apb_pready & apb_pwrite;
 
   always_ff @(posedge apb_clk) begin

@@ -8,6 +8,7 @@
 module refs_merge (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
 
   input  logic [7:0]           link_valid,
@@ -158,27 +159,35 @@ module refs_merge (
 
   logic [PARTS-1:0] loaded;
 
-  assign cfg_hold = grant & {PARTS{grant_valid}};
-  assign eligible = offered & cfg_enable & room & ~loaded & ~cfg_pending & ~cfg_update & ~cfg_hold;
+  logic [PARTS-1:0] held;
+
+  // The grant drives the 512-bit mux, so a copy of it with a light load
+  // feeds the arbiter and the configuration hold.
+  assign cfg_hold = held;
+  assign eligible = offered & cfg_enable & room & ~loaded & ~cfg_pending & ~cfg_update & ~held;
+
+  // Partitions after the last grant come first, then the rest from 0 up.
+  logic [PARTS-1:0] after_last;
+  logic [PARTS-1:0] upper;
+  logic [PARTS-1:0] chosen;
+
+  assign after_last = ~((PARTS'(2) << last_index) - PARTS'(1));
+  assign upper = eligible & after_last;
+  assign chosen = (|upper) ? upper : eligible;
+  assign pick = chosen & (~chosen + PARTS'(1));
 
   always_comb begin
-    logic [2:0] candidate;
-    logic       found;
-    found = 1'b0;
     pick_index = '0;
-    for (int i = 1; i <= PARTS; i++) begin
-      candidate = last_index + 3'(i);
-      if (!found && eligible[candidate]) begin
-        found = 1'b1;
-        pick_index = candidate;
+    for (int i = 0; i < PARTS; i++) begin
+      if (pick[i]) begin
+        pick_index = 3'(i);
       end
     end
-    pick = found ? PARTS'(1) << pick_index : '0;
   end
 
   assign out_free = (~awvalid | axi_awready) & (~wvalid | axi_wready);
   assign load = grant_valid & out_free;
-  assign load_part = grant & {PARTS{load}};
+  assign load_part = held & {PARTS{load}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,11 +201,13 @@ module refs_merge (
     if (!rst_n) begin
       grant_valid <= 1'b0;
       grant <= '0;
+      held <= '0;
       grant_index <= '0;
       last_index <= 3'd7;
     end else if (!grant_valid || load) begin
       grant_valid <= |pick;
       grant <= pick;
+      held <= pick;
       if (|pick) begin
         grant_index <= pick_index;
         last_index <= pick_index;
@@ -207,10 +218,10 @@ module refs_merge (
   // ring offsets, in units of 64 bytes
   logic [PARTS-1:0][25:0] issued;
   logic [PARTS-1:0][25:0] committed;
-  logic [PARTS-1:0][25:0] outstanding;
+  logic [PARTS-1:0][25:0] loads;
+  logic [PARTS-1:0][25:0] responses;
   logic [PARTS-1:0][25:0] next_address;
-  logic                   response_valid;
-  logic [2:0]             response_id;
+  logic [PARTS-1:0]       response_part;
   logic [1:0]             response_code;
   logic                   bready;
 
@@ -225,14 +236,18 @@ module refs_merge (
     assign size_units = {cfg_size[p], 6'd0};
     assign issued_next = (issued[p] + 26'd1 >= size_units) ? 26'd0 : issued[p] + 26'd1;
     assign committed_next = (committed[p] + 26'd1 >= size_units) ? 26'd0 : committed[p] + 26'd1;
-    assign response = response_valid & (response_id == 3'(p));
-    assign drained = ~cfg_enable[p] & (outstanding[p] == '0);
+    assign response = response_part[p];
+    // Beats and responses are counted apart, which needs only incrementers.
+    // Both wrap at 2^26, and the room rule keeps fewer beats than that
+    // outstanding, so equal counts mean that every beat has been answered.
+    assign drained = ~cfg_enable[p] & (loads[p] == responses[p]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         issued[p] <= '0;
         committed[p] <= '0;
-        outstanding[p] <= '0;
+        loads[p] <= '0;
+        responses[p] <= '0;
       end else if (drained) begin
         issued[p] <= '0;
         committed[p] <= '0;
@@ -243,7 +258,12 @@ module refs_merge (
         if (response) begin
           committed[p] <= committed_next;
         end
-        outstanding[p] <= outstanding[p] + {25'd0, load_part[p]} - {25'd0, response};
+        if (load_part[p]) begin
+          loads[p] <= loads[p] + 26'd1;
+        end
+        if (response) begin
+          responses[p] <= responses[p] + 26'd1;
+        end
       end
     end
 
@@ -277,18 +297,16 @@ module refs_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bready <= 1'b0;
-      response_valid <= 1'b0;
-      response_id <= '0;
+      response_part <= '0;
       response_code <= '0;
     end else begin
       bready <= 1'b1;
-      response_valid <= axi_bvalid & axi_bready;
-      response_id <= axi_bid;
+      response_part <= (axi_bvalid & axi_bready) ? PARTS'(1) << axi_bid : '0;
       response_code <= axi_bresp;
     end
   end
 
-  assign axi_bready = bready & rst_n;
+  assign axi_bready = bready & port_rst_n;
 
   // AXI address and data
   logic [511:0] beat_mux;
@@ -346,8 +364,8 @@ module refs_merge (
 
   // The valids are cut by the synchronized reset like the readies, so that
   // they fall as soon as the reset is asserted.
-  assign axi_awvalid = awvalid & rst_n;
-  assign axi_wvalid = wvalid & rst_n;
+  assign axi_awvalid = awvalid & port_rst_n;
+  assign axi_wvalid = wvalid & port_rst_n;
   assign axi_awlen = 8'd0;
   assign axi_awsize = 3'd6;
   assign axi_awburst = 2'b01;

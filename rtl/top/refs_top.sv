@@ -140,6 +140,25 @@ module refs_top (
     .rst_sync_n  (apb_reset_n)
   );
 
+  // A second pair of synchronizers gates only the port readies and valids,
+  // which keeps the large reset nets of both domains off the port paths.
+  logic core_port_reset_n;
+  logic apb_port_reset_n;
+
+  refs_reset_sync u_core_port_reset_sync (
+    .clk         (core_clk),
+    .rst_async_n (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_port_reset_n)
+  );
+
+  refs_reset_sync u_apb_port_reset_sync (
+    .clk         (apb_clk),
+    .rst_async_n (apb_rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (apb_port_reset_n)
+  );
+
   // The core reset is also synchronized to the APB clock. Its assertion
   // passes at once, so even a core reset shorter than an APB cycle is seen.
   refs_reset_sync u_core_reset_apb_sync (
@@ -685,6 +704,7 @@ module refs_top (
   refs_merge u_merge (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .port_rst_n   (core_port_reset_n),
     .scan_en      (scan_en),
     .link_valid   (link_valid),
     .link_ready   (link_ready),
@@ -723,6 +743,7 @@ module refs_top (
   refs_apb u_apb (
     .apb_clk         (apb_clk),
     .apb_rst_n       (apb_reset_n),
+    .port_rst_n      (apb_port_reset_n),
     .core_active     (core_active),
     .apb_paddr       (apb_paddr),
     .apb_psel        (apb_psel),
