@@ -176,7 +176,9 @@ module refs_cbuf (
   end
 
   // output queue
-  // Entry 0 is the cs_* register. cs_ready only steers the queue registers.
+  // Entry 0 is the cs_* register. cs_ready acts at the edge where it is
+  // sampled, because a pop seen a cycle late would show the taken word twice.
+  // It reaches only the queue, its count and the slot count, never the SRAMs.
   logic [63:0] queue_data [DEPTH];
   logic        queue_last [DEPTH];
   logic [63:0] queue_data_next [DEPTH];
