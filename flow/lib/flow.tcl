@@ -73,6 +73,4 @@ proc report_timing_summary {stage} {
   puts $summary [format "core area  %8.1f um2" $core_area]
   puts $summary [format "utilization %7.1f %%" $utilization]
   close $summary
-  puts "[string totitle $stage]:"
-  puts [exec cat [report_file $stage summary]]
 }
