@@ -414,7 +414,7 @@ module refs_pred
       gather_s[2] = gather_s[1];
     end
 
-    // picture edges: left column first, then the top row
+    // picture edges, left column before the top row
     if (middle.first_column && bc == 3'd0) begin
       for (int i = 0; i < 4; i++)
         gather_q[i][0] = gather_q[i][1];
@@ -444,6 +444,8 @@ module refs_pred
         next_left_q[{br, 1'b1}] <= m_q11;
         next_left_s[br] <= m_s;
       end
+      // The last block of a tile hands over to the next tile its rows above, its
+      // corner and its left column.
       if (tile_last) begin
         above_q <= line_q;
         above_s <= line_s;
@@ -457,12 +459,14 @@ module refs_pred
     end
   end
 
+  // One header register is enough because it is held from the first block of a tile
+  // to the first block of the next, far longer than the packer needs it.
   always_ff @(posedge clk) begin
     if (fire && tile_first)
       tile_header <= {read_picture, read_tile_row, read_tile_column, read_tile_last};
   end
 
-  // line buffers: bottom rows of this tile out, rows above the next tile in
+  // line buffers
   logic [6:0] line_write_column;
   logic [6:0] line_read_column;
   logic [1:0] line_data_half;
@@ -523,9 +527,9 @@ module refs_pred
     lines_wdata = write_half ? info.bottom_sixteenth[63:32] : info.bottom_sixteenth[31:0];
   end
 
-  // column sums of the gathered block
-  // Each prediction is (3 * near_row + far_row) taken 3:1 across two columns, so the
-  // row sums are formed here and the residual stage adds only three terms.
+  // vertical sums of the gathered block
+  // A prediction weighs two vertical 3:1 sums 3:1 across the columns, so those sums are
+  // formed here and the residual stage adds only three terms.
   logic [3:0][3:0][9:0] row_sum_q;
   logic [1:0][2:0][9:0] row_sum_s;
 
