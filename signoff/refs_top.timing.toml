@@ -41,6 +41,48 @@ scheme = "other"
 from = ["tap_trst_n"]
 reason = "clears the TAP directly, with no synchronizer, so that its first TCK edge after release is obeyed; IEEE 1149.1 has TMS high at release, which keeps the TAP in Test-Logic-Reset whichever edge sees it first"
 
+# Crossings between the core, APB and TAP clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.g_part[*].u_cfg_crossing.request", "u_apb.g_part[*].u_cfg_crossing.acknowledge",
+        "u_apb.g_part[*].u_wr_crossing.request", "u_apb.g_part[*].u_wr_crossing.acknowledge"]
+reason = "request and acknowledge toggles of the configuration and write-pointer handshakes, one bit each, through refs_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.stale_any"]
+reason = "level that some partition still waits for its configuration after a core reset, read by APB through refs_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start_request", "u_bist.start_acknowledge", "u_bist.done"]
+reason = "BIST start request, its acknowledge and the done level between the TAP and the BIST controller, one bit each, through refs_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.g_part[*].u_cfg_crossing.hold", "u_apb.g_part[*].u_wr_crossing.hold"]
+to = ["u_apb.g_part[*].u_cfg_crossing.dst_data", "u_apb.g_part[*].u_wr_crossing.dst_data"]
+reason = "holding registers change only while request and acknowledge agree, and the receiver's clock gate opens only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.status_addr", "u_bist.status_fail", "u_bist.status_part", "u_bist.status_sram"]
+to = ["u_tap.dr_shift"]
+reason = "BIST status is held from done until the next start, and the TAP captures it only once the synchronized done is high"
+
+# Scan inputs outside shift
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "capture", "bist"]
+reason = "scan enable is low in these modes, so scan_in only reaches scan inputs that are not selected"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "the tester holds scan enable high for a whole shift and changes it only while the clocks are stopped"
+
 # Scan is stitched after placement. The RTL declares the ports and ties scan_out low.
 [[inserted]]
 hold = { scan_en = 0 }
@@ -53,3 +95,18 @@ reason = "scan flops are swapped in after the floorplan and stitched in placemen
 what = "constant_output"
 names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast"]
 reason = "every write is one 64-byte beat, so AWLEN is 0, AWSIZE 6, AWBURST INCR and WLAST 1, as the interface fixes them"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "every beat is 64-byte aligned, so the six low address bits are 0"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[2]", "apb_prdata[3]", "apb_prdata[5]"]
+reason = "no register holds a 1 in these bits: ID 0x52454653 has 0 there, STATUS and CTRL use bits 1:0, 0 and 15:8, and the ring and pointer fields start at bit 6 or 12"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]"]
+reason = "no writable field lies in bits 5:2 of any register"
