@@ -83,7 +83,8 @@ def main():
 
     pins = [("VDD", "M6", middle, north, "POWER"), ("VSS", "M6", middle, north - 2.7, "GROUND"),
             ("tin_valid", "M5", middle, north + 1.08, "SIGNAL"), ("srch_req_valid", "M5", middle + 1, north + 1.08, "SIGNAL"),
-            ("core_clk", "M5", middle, 0.0, "SIGNAL"), ("cs_valid", "M5", middle + 2, 0.0, "SIGNAL")]
+            ("core_clk", "M5", middle, 0.0, "SIGNAL"), ("cs_valid", "M5", middle + 2, 0.0, "SIGNAL"),
+            ("scan_en", "M5", middle - 2, 0.0, "SIGNAL")]
     for chain in range(4):
         pins.append((f"scan_in[{chain}]", "M5", middle - 10 + chain, 0.0, "SIGNAL"))
         pins.append((f"scan_out[{chain}]", "M5", middle + 10 + chain, 0.0, "SIGNAL"))
@@ -93,7 +94,7 @@ def main():
         lines.append(f"      + PORT + LAYER {layer} ( -24 -24 ) ( 24 24 ) + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
     lines.append("END PINS")
 
-    nets = []
+    nets = [("scan_en", [("PIN", "scan_en")] + [(name, "SE") for name, _, _ in flops])]
     for chain in range(4):
         names = [f"chain{chain}_flop{index}" for index in range(3)]
         nets.append((f"scan_in[{chain}]", [("PIN", f"scan_in[{chain}]"), (names[0], "SI")]))

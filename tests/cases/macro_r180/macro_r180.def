@@ -28,7 +28,7 @@ COMPONENTS 20 ;
     - chain3_flop1 SDFHx1_ASAP7_75t_R + PLACED ( 99105 65400 ) N ;
     - chain3_flop2 SDFHx1_ASAP7_75t_R + PLACED ( 99105 70800 ) N ;
 END COMPONENTS
-PINS 14 ;
+PINS 15 ;
     - VDD + NET VDD + DIRECTION INPUT + USE POWER
       + PORT + LAYER M6 ( -24 -24 ) ( 24 24 ) + PLACED ( 84105 146070 ) N ;
     - VSS + NET VSS + DIRECTION INPUT + USE GROUND
@@ -41,6 +41,8 @@ PINS 14 ;
       + PORT + LAYER M5 ( -24 -24 ) ( 24 24 ) + PLACED ( 84105 0 ) N ;
     - cs_valid + NET cs_valid + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER M5 ( -24 -24 ) ( 24 24 ) + PLACED ( 86105 0 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -24 -24 ) ( 24 24 ) + PLACED ( 82105 0 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER M5 ( -24 -24 ) ( 24 24 ) + PLACED ( 74105 0 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION INPUT + USE SIGNAL
@@ -58,7 +60,8 @@ PINS 14 ;
     - scan_out[3] + NET scan_out[3] + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER M5 ( -24 -24 ) ( 24 24 ) + PLACED ( 97105 0 ) N ;
 END PINS
-NETS 16 ;
+NETS 17 ;
+    - scan_en ( PIN scan_en ) ( chain0_flop0 SE ) ( chain0_flop1 SE ) ( chain0_flop2 SE ) ( chain1_flop0 SE ) ( chain1_flop1 SE ) ( chain1_flop2 SE ) ( chain2_flop0 SE ) ( chain2_flop1 SE ) ( chain2_flop2 SE ) ( chain3_flop0 SE ) ( chain3_flop1 SE ) ( chain3_flop2 SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain0_flop0 SI ) + USE SIGNAL ;
     - chain0_flop0_qn ( chain0_flop0 QN ) ( chain0_flop1 SI ) + USE SIGNAL ;
     - chain0_flop1_qn ( chain0_flop1 QN ) ( chain0_flop2 SI ) + USE SIGNAL ;
