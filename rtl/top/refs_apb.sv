@@ -1,11 +1,9 @@
-// APB register file and its crossings to the core clock.
-// Accesses complete with no wait state, and read data and PSLVERR are
-// registered from the setup phase. Each partition's ring configuration
-// crosses as one value through its own handshake, which the core side takes
+// The APB registers answer with no wait state, with read data and PSLVERR
+// registered in the setup phase. Each partition's configuration crosses to the
+// core clock as one value through its own handshake, which the core side takes
 // only while the merge holds no grant for that partition, and the committed
-// write offset and response errors come back through a second handshake.
-// A core reset seen here clears the pointers and sends every configuration
-// again, and the core side keeps asking for it until it has taken one.
+// offset and response errors come back through a second one. After a core
+// reset the pointers are cleared and every configuration is sent again.
 module refs_apb (
   input  logic                 apb_clk,
   input  logic                 apb_rst_n,
@@ -50,6 +48,7 @@ module refs_apb (
   logic [PARTS-1:0][25:0] rd_ptr;
   logic [PARTS-1:0][26:0] wr_copy;
   logic [PARTS-1:0]       wr_update;
+  logic [PARTS-1:0]       wr_error;
   logic [1:0]             status;
 
   // address decode
@@ -136,8 +135,7 @@ module refs_apb (
       end else if (write && status_hit && apb_pwdata[0]) begin
         status[0] <= 1'b0;
       end
-      if (|(wr_update & {wr_copy[7][26], wr_copy[6][26], wr_copy[5][26], wr_copy[4][26],
-                         wr_copy[3][26], wr_copy[2][26], wr_copy[1][26], wr_copy[0][26]})) begin
+      if (|wr_error) begin
         status[1] <= 1'b1;
       end else if (write && status_hit && apb_pwdata[1]) begin
         status[1] <= 1'b0;
@@ -145,7 +143,8 @@ module refs_apb (
     end
   end
 
-  // core side asking for its configuration
+  // A core side that was reset keeps asking for its configuration until it
+  // has taken one. This covers a handshake that the reset cut in the middle.
   logic [PARTS-1:0] stale;
   logic             stale_any;
   logic             stale_seen;
@@ -180,6 +179,7 @@ module refs_apb (
     logic                back_sent;
 
     assign select = write & part_hit & (part == 3'(p));
+    assign wr_error[p] = wr_update[p] & wr_copy[p][26];
 
     always_ff @(posedge apb_clk) begin
       if (!apb_rst_n) begin
@@ -189,6 +189,8 @@ module refs_apb (
         size[p] <= '0;
         rd_ptr[p] <= '0;
       end else begin
+        // While enabled, a CTRL write still sets the enable bit and only the
+        // width is locked, so that software can disable by writing 0.
         if (select && field == 5'h00) begin
           enable[p] <= apb_pwdata[0];
           if (!enable[p]) begin

@@ -1,10 +1,13 @@
-// March C- controller for the SRAMs of all partitions.
+// The BIST controller runs March C- on every SRAM of every partition at once.
 // A start from the TAP clears the collar results, then one operation a cycle
 // goes out on the broadcast bus: w0 everywhere, ascending r0 w1 and r1 w0,
 // descending r0 w1 and r1 w0, and r0 everywhere. After a wait that covers the
 // relay and collar round trip the results are collected, the lowest failing
 // partition is kept with its SRAM and address, and done is set.
 module refs_bist #(
+  // The last compare comes back about ten cycles after its read leaves (bus
+  // register, two relay stages each way, the partition's input register and
+  // the collar). We wait 32 to leave room for a deeper collar.
   parameter int DRAIN_CYCLES = 32
 ) (
   input  logic           clk,

@@ -1,7 +1,7 @@
-// Multi-bit value crossing between two clock domains.
-// The sender snapshots a value into a holding register and toggles its
-// request. The receiver sees the request through a synchronizer, takes the
-// value when its side allows it and copies the request into its acknowledge.
+// A multi-bit value crosses clock domains by a toggle request and
+// acknowledge. The sender loads a holding register and toggles its request,
+// and the receiver, which sees the request through a synchronizer, takes the
+// value when its side allows and copies the request into its acknowledge.
 // The holding register changes only while request and acknowledge agree, so
 // the receiver never takes a value that is moving.
 module refs_handshake #(

@@ -1,10 +1,9 @@
-// Stream merge onto the AXI4 write port.
-// Each partition link fills its own 512-bit beat register, and a full beat,
-// or one closed by a cs_last word, is offered. A registered round-robin grant
-// picks one offered beat of an enabled partition with room in its ring, and
-// the next stage moves it through an AND-OR mux into the AXI output registers
-// as a single-beat write. Issued and committed ring offsets are kept here for
-// every partition and advance on each address load and each write response.
+// The merge collects each partition's link words into its own 512-bit beat
+// register and writes every full beat, or a beat closed by a cs_last word, as
+// a single-beat AXI4 write into that partition's ring. A registered
+// round-robin grant picks among the enabled partitions with a beat and room,
+// and the next stage moves the granted beat through an AND-OR mux into the
+// AXI output registers. The ring offsets of every partition are kept here.
 module refs_merge (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -152,17 +151,15 @@ module refs_merge (
   logic [PARTS-1:0] grant;
   logic [2:0]       grant_index;
   logic [2:0]       last_index;
+  logic [PARTS-1:0] held;
+  logic [PARTS-1:0] loaded;
   logic             out_free;
   logic             load;
   logic             awvalid;
   logic             wvalid;
 
-  logic [PARTS-1:0] loaded;
-
-  logic [PARTS-1:0] held;
-
-  // The grant drives the 512-bit mux, so a copy of it with a light load
-  // feeds the arbiter and the configuration hold.
+  // The grant drives the 512-bit mux, so we keep a lightly loaded copy of it
+  // for the arbiter, the loads and the configuration hold.
   assign cfg_hold = held;
   assign eligible = offered & cfg_enable & room & ~loaded & ~cfg_pending & ~cfg_update & ~held;
 
@@ -216,6 +213,9 @@ module refs_merge (
   end
 
   // ring offsets, in units of 64 bytes
+  // The issued offset advances when a beat is loaded into the port, a little
+  // before its address handshake. A loaded beat always completes, so the room
+  // rule only counts it as used a few cycles early.
   logic [PARTS-1:0][25:0] issued;
   logic [PARTS-1:0][25:0] committed;
   logic [PARTS-1:0][25:0] loads;
@@ -237,6 +237,7 @@ module refs_merge (
     assign issued_next = (issued[p] + 26'd1 >= size_units) ? 26'd0 : issued[p] + 26'd1;
     assign committed_next = (committed[p] + 26'd1 >= size_units) ? 26'd0 : committed[p] + 26'd1;
     assign response = response_part[p];
+
     // Beats and responses are counted apart, which needs only incrementers.
     // Both wrap at 2^26, and the room rule keeps fewer beats than that
     // outstanding, so equal counts mean that every beat has been answered.

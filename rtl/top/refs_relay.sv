@@ -1,8 +1,8 @@
-// Register stages in the band between one partition and the middle.
-// The coded stream passes a two-entry skid buffer, so that both ready
-// signals come from registers and a word a cycle still flows, with one cycle
-// of latency. Configuration and the BIST bus go through two stages towards
-// the partition and the BIST results through two stages back.
+// The relay sits in the band under its partition and registers everything
+// that crosses the band. The coded stream passes a two-entry skid buffer with
+// one cycle of latency, so that both readies come from registers while a word
+// a cycle flows. Configuration and the BIST bus reach the partition two cycles
+// after they enter, and the BIST results come back in two cycles.
 module refs_relay (
   input  logic        clk,
   input  logic        rst_n,

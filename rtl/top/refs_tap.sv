@@ -1,8 +1,8 @@
-// IEEE 1149.1 TAP controller with IDCODE, BYPASS and the two BIST registers.
-// Every flop here is cleared directly by tap_trst_n and keeps its state
-// through scan, so none of them is a scan flop. BIST start leaves as a
-// request level that the core side acknowledges, and the BIST status is
-// captured only while the synchronized done is set.
+// The TAP follows IEEE 1149.1 with IDCODE, BYPASS and two BIST registers.
+// Its flops are cleared directly by tap_trst_n and keep their state through
+// scan, so none of them is a scan flop. A BIST start leaves as a request level
+// that the core side acknowledges, and the BIST status is captured only while
+// the synchronized done is set.
 module refs_tap (
   input  logic       tap_tck,
   input  logic       tap_trst_n,
