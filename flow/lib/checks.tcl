@@ -124,6 +124,13 @@ proc check_supplies {report} {
       }
     }
   }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach fault [macro_supply_faults $inst] {
+        lappend faults $fault
+      }
+    }
+  }
   foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net -error_file [file rootname $report]_$net.rpt} message]} {
       lappend faults "$net grid: $message"
@@ -158,4 +165,46 @@ proc check_timing_setup {report} {
     error "$warnings kinds of timing setup faults, see $report"
   }
   check_setup -verbose -no_input_delay > [file rootname $report]_inputs.rpt
+}
+
+proc via_bottom_layer {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [[$via getBottomLayer] getName]
+}
+
+# A macro's supply pins are reached when the grid drops at least one via onto
+# the layer of those pins inside the macro, for each supply net.
+proc macro_supply_faults {inst} {
+  set block [ord::get_db_block]
+  set bbox [$inst getBBox]
+  set faults {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    set pin_layers {}
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        lappend pin_layers [[$shape getTechLayer] getName]
+      }
+    }
+    set net [[$inst findITerm [$mterm getName]] getNet]
+    set vias 0
+    if {$net ne "NULL"} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] && [via_bottom_layer $box] in $pin_layers
+              && [$box xMin] >= [$bbox xMin] && [$box xMax] <= [$bbox xMax]
+              && [$box yMin] >= [$bbox yMin] && [$box yMax] <= [$bbox yMax]} {
+            incr vias
+          }
+        }
+      }
+    }
+    if {$vias == 0} {
+      lappend faults "[$inst getName]/[$mterm getName] gets no via from the grid"
+    }
+  }
+  return $faults
 }
