@@ -131,9 +131,15 @@ proc check_supplies {report} {
       }
     }
   }
+  # The grid check warns about parts cut off from the grid and writes them to
+  # its error file, which is written only when there are faults.
   foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net -error_file [file rootname $report]_$net.rpt} message]} {
+    set error_file [file rootname $report]_$net.rpt
+    file delete $error_file
+    if {[catch {check_power_grid -net $net -error_file $error_file} message]} {
       lappend faults "$net grid: $message"
+    } elseif {[file exists $error_file] && [file size $error_file] > 0} {
+      lappend faults "$net grid has parts cut off, see $error_file"
     }
   }
   set out [open $report w]
