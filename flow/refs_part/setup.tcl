@@ -6,7 +6,9 @@ source $flow_lib/checks.tcl
 source $flow_lib/scan.tcl
 set_thread_count $env(THREADS)
 
-# outline limits
+# Outline limits. The north row needs 166 um for two banks, two 11 um gaps,
+# two tile buffers and 44 um of input logic between them. The strip leaves
+# 145 um of height, and a bank over a line buffer with halos needs 136.
 set min_width 166.0
 set max_height 145.0
 set min_height 136.0
