@@ -20,6 +20,7 @@ module refs_apb (
 
   input  logic                 core_clk,
   input  logic                 core_rst_n,
+  input  logic                 apb_active,
   input  logic [7:0]           cfg_hold,
   output logic [7:0]           cfg_enable,
   output logic [7:0][7:0]      cfg_width_tiles,
@@ -166,6 +167,10 @@ module refs_apb (
   );
 
   // per partition registers and crossings
+  // Each side sends and takes only while the other side is out of reset, as
+  // seen through a synchronizer of the other side's synchronized reset. A
+  // reset clears its side's holding registers, and the other side's
+  // acknowledge is settled again before it may take from them.
   for (genvar p = 0; p < PARTS; p++) begin : g_part
     logic                select;
     logic                dirty;
@@ -234,7 +239,7 @@ module refs_apb (
       .src_idle    (cfg_idle),
       .dst_clk     (core_clk),
       .dst_rst_n   (core_rst_n),
-      .dst_enable  (~cfg_hold[p]),
+      .dst_enable  (~cfg_hold[p] & apb_active),
       .dst_clear   (1'b0),
       .dst_pending (cfg_pending[p]),
       .dst_update  (cfg_update[p]),
@@ -250,7 +255,7 @@ module refs_apb (
     assign cfg_rd_limit[p] = cfg_value[26:0];
 
     // committed offset and response errors back to the APB side
-    assign back_sent = back_dirty & back_idle;
+    assign back_sent = back_dirty & apb_active & back_idle;
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
@@ -267,7 +272,7 @@ module refs_apb (
     ) u_wr_crossing (
       .src_clk     (core_clk),
       .src_rst_n   (core_rst_n),
-      .src_send    (back_dirty),
+      .src_send    (back_dirty & apb_active),
       .src_data    ({back_error, wr_offset[p]}),
       .src_idle    (back_idle),
       .dst_clk     (apb_clk),

@@ -2,8 +2,8 @@
 // acknowledge. The sender loads a holding register and toggles its request,
 // and the receiver, which sees the request through a synchronizer, takes the
 // value when its side allows and copies the request into its acknowledge.
-// The holding register changes only while request and acknowledge agree, so
-// the receiver never takes a value that is moving.
+// The holding register changes only while request and acknowledge agree, or
+// while the sender is in reset, when the user keeps dst_enable low.
 module refs_handshake #(
   parameter int WIDTH = 8
 ) (
@@ -52,18 +52,22 @@ module refs_handshake #(
     end
   end
 
-  // The holding register has no reset on purpose. A sender reset alone
-  // then leaves it as it was, and a receiver that is taking it still gets
-  // a whole value.
+  // A sender reset clears the holding register with the request. A receiver
+  // whose acknowledge then differs takes the cleared value, which is what the
+  // sender holds after its reset, and never a value from before it.
   refs_clock_gate u_hold_gate (
     .clk         (src_clk),
-    .enable      (send),
+    .enable      (send | ~src_rst_n),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    hold <= src_data;
+    if (!src_rst_n) begin
+      hold <= '0;
+    end else begin
+      hold <= src_data;
+    end
   end
 
   // receiver

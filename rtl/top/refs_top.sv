@@ -159,13 +159,24 @@ module refs_top (
     .rst_sync_n  (apb_port_reset_n)
   );
 
-  // The core reset is also synchronized to the APB clock. Its assertion
-  // passes at once, so even a core reset shorter than an APB cycle is seen.
+  // Each domain's synchronized reset is also synchronized into the other
+  // domain. Assertion passes at once, so even a reset shorter than a cycle
+  // of the other clock is seen, and release comes after the last edge at
+  // which the reset domain was still clearing its registers.
+  logic apb_active;
+
   refs_reset_sync u_core_reset_apb_sync (
     .clk         (apb_clk),
-    .rst_async_n (core_rst_n),
+    .rst_async_n (core_reset_n),
     .test_mode   (test_mode),
     .rst_sync_n  (core_active)
+  );
+
+  refs_reset_sync u_apb_reset_core_sync (
+    .clk         (core_clk),
+    .rst_async_n (apb_reset_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (apb_active)
   );
 
   // partition side of the relays
@@ -755,6 +766,7 @@ module refs_top (
     .apb_pslverr     (apb_pslverr),
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
+    .apb_active      (apb_active),
     .cfg_hold        (cfg_hold),
     .cfg_enable      (cfg_enable),
     .cfg_width_tiles (cfg_width_tiles),
