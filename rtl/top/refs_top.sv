@@ -124,7 +124,6 @@ module refs_top (
   // resets
   logic core_reset_n;
   logic apb_reset_n;
-  logic core_active;
 
   refs_reset_sync u_core_reset_sync (
     .clk         (core_clk),
@@ -163,6 +162,7 @@ module refs_top (
   // domain. Assertion passes at once, so even a reset shorter than a cycle
   // of the other clock is seen, and release comes after the last edge at
   // which the reset domain was still clearing its registers.
+  logic core_active;
   logic apb_active;
 
   refs_reset_sync u_core_reset_apb_sync (
