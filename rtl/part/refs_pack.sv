@@ -32,6 +32,14 @@ module refs_pack
   localparam int BUFFER_BITS = 256;
   localparam int BUFFER_WORDS = BUFFER_BITS / 64;
 
+  function automatic logic [7:0] field_offset_total(input logic [LANES-1:0][5:0] lengths);
+    logic [7:0] total;
+    total = '0;
+    for (int l = 0; l < LANES; l++)
+      total = total + 8'(lengths[l]);
+    return total;
+  endfunction
+
   // fields and offsets
   logic                              field_valid;
   logic [LANES-1:0][FIELD_BITS-1:0]  field;
@@ -47,21 +55,27 @@ module refs_pack
       field_valid <= rice_valid;
   end
 
+  logic [LANES-1:0][5:0] field_length;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      field_length[l] = 6'(rice_length[l]) + (rice_block_start[l] ? 6'd8 : 6'd0);
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      logic [7:0] offset;
-      offset = '0;
       for (int l = 0; l < LANES; l++) begin
+        logic [7:0] offset;
+        offset = '0;
+        for (int j = 0; j < l; j++)
+          offset = offset + 8'(field_length[j]);
         field_offset[l] <= offset;
-        if (rice_block_start[l]) begin
+        if (rice_block_start[l])
           field[l] <= {rice_code[l], rice_raw};
-          offset = offset + 8'(rice_length[l]) + 8'd8;
-        end else begin
+        else
           field[l] <= FIELD_BITS'(rice_code[l]);
-          offset = offset + 8'(rice_length[l]);
-        end
       end
-      field_total <= offset;
+      field_total <= field_offset_total(field_length);
       field_tile_first <= rice_tile_first;
       field_tile_last <= rice_tile_last;
     end
@@ -95,6 +109,8 @@ module refs_pack
   end
 
   // word buffer
+  // The insert position of the next group (start) is formed a cycle ahead from the
+  // fill level, so the wide shifter sees a register.
   logic [BUFFER_BITS-1:0]  buffer;
   logic [8:0]              fill;
   logic [BUFFER_WORDS-1:0] word_last;
@@ -109,6 +125,7 @@ module refs_pack
   logic [8:0]              fill_taken;
   logic [8:0]              fill_next;
   logic [8:0]              incoming;
+  logic                    incoming_first;
   logic [1:0]              last_word;
 
   assign code_valid = fill >= 9'd64;
@@ -120,7 +137,6 @@ module refs_pack
                         tile_header[23:8], tile_header[39:24]};
 
   always_comb begin
-    start = fill + (group_tile_first ? 9'd64 : 9'd0);
     finish = start + 9'(group_total);
     if (group_tile_last)
       finish = (finish + 9'd63) & 9'h1c0;
@@ -138,10 +154,13 @@ module refs_pack
       fill_taken = finish;
     end
     fill_next = fill_taken - (emit ? 9'd64 : 9'd0);
-    if (advance)
-      incoming = field_valid ? 9'(field_total) + (field_tile_first ? 9'd64 : 9'd0) : 9'd0;
-    else
-      incoming = group_valid ? 9'(group_total) + (group_tile_first ? 9'd64 : 9'd0) : 9'd0;
+    if (advance) begin
+      incoming_first = field_valid && field_tile_first;
+      incoming = field_valid ? 9'(field_total) : 9'd0;
+    end else begin
+      incoming_first = group_valid && group_tile_first;
+      incoming = group_valid ? 9'(group_total) : 9'd0;
+    end
   end
 
   // The buffer is cleared at reset because groups are ORed into it and every bit
@@ -158,13 +177,16 @@ module refs_pack
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill <= '0;
+      start <= '0;
       word_last <= '0;
       advance <= 1'b1;
       picture_last <= 1'b0;
     end else begin
       fill <= fill_next;
+      start <= fill_next + (incoming_first ? 9'd64 : 9'd0);
       word_last <= emit ? merged_last >> 1 : merged_last;
-      advance <= 10'(fill_next) + 10'(incoming) <= 10'(BUFFER_BITS);
+      advance <= 10'(fill_next) + (incoming_first ? 10'd64 : 10'd0) + 10'(incoming)
+                 <= 10'(BUFFER_BITS);
       if (take && group_tile_first)
         picture_last <= tile_header[0];
     end

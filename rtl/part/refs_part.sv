@@ -195,7 +195,7 @@ module refs_part
   logic                   advance;
   logic                   group_valid;
   logic [LANES-1:0][10:0] group_residual;
-  logic [2:0]             group_count;
+  logic [LANES-1:0]       group_used;
   logic [LANES-1:0]       group_block_start;
   logic [7:0]             group_raw;
   logic                   group_tile_first;
@@ -229,7 +229,7 @@ module refs_part
     .advance           (advance),
     .group_valid       (group_valid),
     .group_residual    (group_residual),
-    .group_count       (group_count),
+    .group_used        (group_used),
     .group_block_start (group_block_start),
     .group_raw         (group_raw),
     .group_tile_first  (group_tile_first),
@@ -253,7 +253,7 @@ module refs_part
     .advance           (advance),
     .group_valid       (group_valid),
     .group_residual    (group_residual),
-    .group_count       (group_count),
+    .group_used        (group_used),
     .group_block_start (group_block_start),
     .group_raw         (group_raw),
     .group_tile_first  (group_tile_first),

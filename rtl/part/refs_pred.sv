@@ -35,7 +35,7 @@ module refs_pred
   input  logic                   advance,
   output logic                   group_valid,
   output logic [LANES-1:0][10:0] group_residual,
-  output logic [2:0]             group_count,
+  output logic [LANES-1:0]       group_used,
   output logic [LANES-1:0]       group_block_start,
   output logic [7:0]             group_raw,
   output logic                   group_tile_first,
@@ -129,13 +129,22 @@ module refs_pred
   assign tbuf_raddr = {read_row + 3'(read_below), read_column};
 
   // read data lands in the column queue
-  logic       fetch_valid;
-  logic       fetch_buffer;
-  logic       fetch_below;
-  logic [2:0] fetch_row;
-  logic [2:0] fetch_column;
-  logic       fetch_first_row;
-  logic       fetch_first_column;
+  // block position and the edge cases decided by it
+  typedef struct packed {
+    logic [2:0] row;
+    logic [2:0] column;
+    logic       left;
+    logic       right;
+    logic       top;
+    logic       bottom;
+    logic       clamp_left;
+    logic       clamp_top;
+  } place_t;
+
+  logic         fetch_valid;
+  logic         fetch_buffer;
+  logic         fetch_below;
+  place_t       fetch_place;
   logic [199:0] fetch_data;
 
   always_ff @(posedge clk) begin
@@ -149,10 +158,14 @@ module refs_pred
     if (read_issue) begin
       fetch_buffer <= read_buffer;
       fetch_below <= read_below;
-      fetch_row <= read_row;
-      fetch_column <= read_column;
-      fetch_first_row <= read_tile_row == 16'd0;
-      fetch_first_column <= read_tile_column == 7'd0;
+      fetch_place.row <= read_row;
+      fetch_place.column <= read_column;
+      fetch_place.left <= read_column == 3'd0;
+      fetch_place.right <= read_column == 3'd7;
+      fetch_place.top <= read_row == 3'd0;
+      fetch_place.bottom <= read_row == 3'd7;
+      fetch_place.clamp_left <= read_column == 3'd0 && read_tile_column == 7'd0;
+      fetch_place.clamp_top <= read_row == 3'd0 && read_tile_row == 16'd0;
     end
   end
 
@@ -161,10 +174,7 @@ module refs_pred
   // column queue, two entries
   typedef struct packed {
     logic [199:0] top;
-    logic [2:0]   row;
-    logic [2:0]   column;
-    logic         first_row;
-    logic         first_column;
+    place_t       place;
   } queue_t;
 
   queue_t            queue0;
@@ -176,7 +186,7 @@ module refs_pred
   logic [1:0]        queue_count;
   logic              queue_done;
 
-  assign queue_done = fetch_valid && (fetch_below || fetch_row == 3'd7);
+  assign queue_done = fetch_valid && (fetch_below || fetch_place.bottom);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -196,7 +206,7 @@ module refs_pred
   logic   queue1_clk;
   queue_t fetched;
 
-  assign fetched = {fetch_data, fetch_row, fetch_column, fetch_first_row, fetch_first_column};
+  assign fetched = {fetch_data, fetch_place};
 
   refs_clock_gate u_queue0_gate (
     .clk         (clk),
@@ -231,10 +241,7 @@ module refs_pred
   typedef struct packed {
     logic [199:0] top;
     logic [23:0]  below;
-    logic [2:0]   row;
-    logic [2:0]   column;
-    logic         first_row;
-    logic         first_column;
+    place_t       place;
   } column_t;
 
   column_t    middle;
@@ -261,10 +268,7 @@ module refs_pred
     head = queue_read ? queue1 : queue0;
     queue_head.top = head.top;
     queue_head.below = queue_read ? queue1_below : queue0_below;
-    queue_head.row = head.row;
-    queue_head.column = head.column;
-    queue_head.first_row = head.first_row;
-    queue_head.first_column = head.first_column;
+    queue_head.place = head.place;
   end
 
   function automatic logic [1:0] ops_needed(input logic [2:0] block);
@@ -272,10 +276,9 @@ module refs_pred
   endfunction
 
   // The last block of a tile also loads the rows above the next tile, so it waits for them.
-  assign window_ready = window_have == ops_needed(window_block);
-  assign fire_ok = outstanding < 2'd2;
+  // Readiness and room are kept in registers, since fire enables most registers here.
   assign fire = window_ready && fire_ok
-             && (middle.row != 3'd7 || middle.column != 3'd7 || above_full);
+             && (!middle.place.bottom || !middle.place.right || above_full);
   assign target_block = fire ? window_block + 3'd1 : window_block;
   assign target_have = fire ? 2'd0 : window_have;
   assign window_op = target_have < ops_needed(target_block)
@@ -286,9 +289,11 @@ module refs_pred
     if (!rst_n) begin
       window_block <= '0;
       window_have <= '0;
+      window_ready <= 1'b0;
     end else begin
       window_block <= target_block;
       window_have <= target_have + 2'(window_op);
+      window_ready <= target_have + 2'(window_op) == ops_needed(target_block);
     end
   end
 
@@ -338,6 +343,7 @@ module refs_pred
 
   logic [2:0] br;
   logic [2:0] bc;
+  place_t     at;
   logic [7:0] m_q00;
   logic [7:0] m_q01;
   logic [7:0] m_q10;
@@ -348,15 +354,16 @@ module refs_pred
   logic tile_first;
   logic tile_last;
 
-  assign br = middle.row;
-  assign bc = middle.column;
+  assign at = middle.place;
+  assign br = at.row;
+  assign bc = at.column;
   assign m_q00 = middle.top[167:160];
   assign m_q01 = middle.top[175:168];
   assign m_q10 = middle.top[183:176];
   assign m_q11 = middle.top[191:184];
   assign m_s = middle.top[199:192];
-  assign tile_first = br == 3'd0 && bc == 3'd0;
-  assign tile_last = br == 3'd7 && bc == 3'd7;
+  assign tile_first = at.top && at.left;
+  assign tile_last = at.bottom && at.right;
 
   always_comb begin
     logic [3:0] column_q;
@@ -367,10 +374,10 @@ module refs_pred
     // row above
     gather_q[0][1] = above_q[column_q];
     gather_q[0][2] = above_q[column_q + 4'd1];
-    gather_q[0][3] = bc != 3'd7 ? above_q[column_q + 4'd2] : above_q[15];
-    if (bc != 3'd0)
+    gather_q[0][3] = !at.right ? above_q[column_q + 4'd2] : above_q[15];
+    if (!at.left)
       gather_q[0][0] = above_q[column_q - 4'd1];
-    else if (br == 3'd0)
+    else if (at.top)
       gather_q[0][0] = corner_q;
     else
       gather_q[0][0] = left_q[row_q - 4'd1];
@@ -380,48 +387,48 @@ module refs_pred
     gather_q[1][2] = m_q01;
     gather_q[2][1] = m_q10;
     gather_q[2][2] = m_q11;
-    gather_q[1][0] = bc != 3'd0 ? left_q01 : left_q[row_q];
-    gather_q[2][0] = bc != 3'd0 ? left_q11 : left_q[row_q + 4'd1];
-    gather_q[1][3] = bc != 3'd7 ? right.top[167:160] : m_q01;
-    gather_q[2][3] = bc != 3'd7 ? right.top[183:176] : m_q11;
+    gather_q[1][0] = !at.left ? left_q01 : left_q[row_q];
+    gather_q[2][0] = !at.left ? left_q11 : left_q[row_q + 4'd1];
+    gather_q[1][3] = !at.right ? right.top[167:160] : m_q01;
+    gather_q[2][3] = !at.right ? right.top[183:176] : m_q11;
 
     // row below, clamped to the last row of the tile
-    if (br != 3'd7) begin
-      gather_q[3][0] = bc != 3'd0 ? left_below_q1 : left_q[row_q + 4'd2];
+    if (!at.bottom) begin
+      gather_q[3][0] = !at.left ? left_below_q1 : left_q[row_q + 4'd2];
       gather_q[3][1] = middle.below[7:0];
       gather_q[3][2] = middle.below[15:8];
-      gather_q[3][3] = bc != 3'd7 ? right.below[7:0] : middle.below[15:8];
+      gather_q[3][3] = !at.right ? right.below[7:0] : middle.below[15:8];
     end else begin
       gather_q[3] = gather_q[2];
     end
 
     gather_s[0][1] = above_s[bc];
-    gather_s[0][2] = bc != 3'd7 ? above_s[bc + 3'd1] : above_s[7];
-    if (bc != 3'd0)
+    gather_s[0][2] = !at.right ? above_s[bc + 3'd1] : above_s[7];
+    if (!at.left)
       gather_s[0][0] = above_s[bc - 3'd1];
-    else if (br == 3'd0)
+    else if (at.top)
       gather_s[0][0] = corner_s;
     else
       gather_s[0][0] = left_s_column[br - 3'd1];
     gather_s[1][1] = m_s;
-    gather_s[1][0] = bc != 3'd0 ? left_s : left_s_column[br];
-    gather_s[1][2] = bc != 3'd7 ? right.top[199:192] : m_s;
-    if (br != 3'd7) begin
-      gather_s[2][0] = bc != 3'd0 ? left_below_s : left_s_column[br + 3'd1];
+    gather_s[1][0] = !at.left ? left_s : left_s_column[br];
+    gather_s[1][2] = !at.right ? right.top[199:192] : m_s;
+    if (!at.bottom) begin
+      gather_s[2][0] = !at.left ? left_below_s : left_s_column[br + 3'd1];
       gather_s[2][1] = middle.below[23:16];
-      gather_s[2][2] = bc != 3'd7 ? right.below[23:16] : middle.below[23:16];
+      gather_s[2][2] = !at.right ? right.below[23:16] : middle.below[23:16];
     end else begin
       gather_s[2] = gather_s[1];
     end
 
     // picture edges, left column before the top row
-    if (middle.first_column && bc == 3'd0) begin
+    if (at.clamp_left) begin
       for (int i = 0; i < 4; i++)
         gather_q[i][0] = gather_q[i][1];
       for (int i = 0; i < 3; i++)
         gather_s[i][0] = gather_s[i][1];
     end
-    if (middle.first_row && br == 3'd0) begin
+    if (at.clamp_top) begin
       gather_q[0] = gather_q[1];
       gather_s[0] = gather_s[1];
     end
@@ -431,15 +438,15 @@ module refs_pred
   always_ff @(posedge clk) begin
     if (fire) begin
       above_q[{bc, 1'b0}] <= m_q10;
-      if (bc != 3'd0) begin
+      if (!at.left) begin
         above_q[{bc, 1'b0} - 4'd1] <= left_q11;
         above_s[bc - 3'd1] <= left_s;
       end
-      if (bc == 3'd7) begin
+      if (at.right) begin
         above_q[15] <= m_q11;
         above_s[7] <= m_s;
       end
-      if (bc == 3'd7 && br != 3'd7) begin
+      if (at.right && !at.bottom) begin
         next_left_q[{br, 1'b0}] <= m_q01;
         next_left_q[{br, 1'b1}] <= m_q11;
         next_left_s[br] <= m_s;
@@ -636,9 +643,11 @@ module refs_pred
     if (!rst_n) begin
       entry_count <= '0;
       outstanding <= '0;
+      fire_ok <= 1'b1;
     end else begin
       entry_count <= entry_count + 2'(gather_valid) - 2'(pop);
       outstanding <= outstanding + 2'(fire) - 2'(pop);
+      fire_ok <= outstanding + 2'(fire) - 2'(pop) < 2'd2;
     end
   end
 
@@ -688,17 +697,23 @@ module refs_pred
   // groups of LANES
   logic [4:0]                 position;
   logic [4:0]                 position_end;
+  logic [4:0]                 position_next;
+  logic                       reaches_end;
+  logic                       crosses_end;
   logic                       straddle;
   logic                       group_ok;
   logic [LANES-1:0][10:0]     lanes;
   logic [LANES-1:0]           lane_start;
-  logic [2:0]                 lane_count;
+  logic [LANES-1:0]           lane_used;
   logic [7:0]                 lane_raw;
 
   assign position_end = position + 5'(LANES);
-  assign straddle = !head_last && position_end > 5'd20;
+
+  // Whether a group reaches or crosses the end of its block is kept in registers, so
+  // the pop that steers the residual queue comes straight from registers.
+  assign straddle = !head_last && crosses_end;
   assign group_ok = entry_count != 2'd0 && (!straddle || entry_count == 2'd2);
-  assign pop = advance && group_ok && position_end >= 5'd20;
+  assign pop = advance && group_ok && reaches_end;
 
   always_comb begin
     logic [RESIDUALS+LANES-1:0][10:0] span;
@@ -720,25 +735,31 @@ module refs_pred
           lanes[l] = span[p + l];
       end
     end
-    if (head_last && position_end > 5'd20)
-      lane_count = 3'(5'd20 - position);
+    for (int l = 0; l < LANES; l++)
+      lane_used[l] = !head_last || position + 5'(l) < 5'd20;
+  end
+
+  always_comb begin
+    if (!reaches_end)
+      position_next = position_end;
+    else if (head_last)
+      position_next = '0;
     else
-      lane_count = 3'(LANES);
+      position_next = position_end - 5'd20;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= '0;
+      reaches_end <= LANES >= RESIDUALS;
+      crosses_end <= LANES > RESIDUALS;
       group_valid <= 1'b0;
     end else if (advance) begin
       group_valid <= group_ok;
       if (group_ok) begin
-        if (position_end < 5'd20)
-          position <= position_end;
-        else if (head_last)
-          position <= '0;
-        else
-          position <= position_end - 5'd20;
+        position <= position_next;
+        reaches_end <= position_next + 5'(LANES) >= 5'd20;
+        crosses_end <= position_next + 5'(LANES) > 5'd20;
       end
     end
   end
@@ -746,11 +767,11 @@ module refs_pred
   always_ff @(posedge clk) begin
     if (advance && group_ok) begin
       group_residual <= lanes;
-      group_count <= lane_count;
+      group_used <= lane_used;
       group_block_start <= lane_start;
       group_raw <= lane_raw;
       group_tile_first <= head_first && position == 5'd0;
-      group_tile_last <= head_last && position_end >= 5'd20;
+      group_tile_last <= head_last && reaches_end;
     end
   end
 

@@ -13,7 +13,7 @@ module refs_rice
 
   input  logic                   group_valid,
   input  logic [LANES-1:0][10:0] group_residual,
-  input  logic [2:0]             group_count,
+  input  logic [LANES-1:0]       group_used,
   input  logic [LANES-1:0]       group_block_start,
   input  logic [7:0]             group_raw,
   input  logic                   group_tile_first,
@@ -45,15 +45,13 @@ module refs_rice
   logic [LANES-1:0]          map_used;
   side_t                     map_side;
   logic [LANES-1:0][10:0]    mapped;
-  logic [LANES-1:0]          used;
   logic [SUM_BITS-1:0]       sum;
 
   always_comb begin
     sum = '0;
     for (int l = 0; l < LANES; l++) begin
-      used[l] = 3'(l) < group_count;
       mapped[l] = {group_residual[l][9:0], 1'b0} ^ {11{group_residual[l][10]}};
-      if (!used[l])
+      if (!group_used[l])
         mapped[l] = '0;
       sum = sum + SUM_BITS'(mapped[l]);
     end
@@ -70,7 +68,7 @@ module refs_rice
         map_up[k] <= k < K_MAX && sum >= SUM_BITS'(LANES << (k + 1));
         map_down[k] <= k > 0 && {sum, 1'b0} < (SUM_BITS + 1)'(LANES << k);
       end
-      map_used <= used;
+      map_used <= group_used;
       map_side <= {group_block_start, group_raw, group_tile_first, group_tile_last};
     end
   end
