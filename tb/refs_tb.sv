@@ -1,0 +1,1657 @@
+// Top-level testbench of refs_top, checked against the reference model
+module refs_tb;
+  import refs_model_pkg::*;
+  import refs_tb_pkg::*;
+
+  localparam int PARTS = 8;
+  localparam real APB_PERIOD_NS = 5.0;
+  localparam real TCK_PERIOD_NS = 20.0;
+  localparam logic [31:0] ID_VALUE = 32'h5245_4653;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1E5F_0001;
+  localparam longint RING_REGION = 64'h1000_0000;
+  localparam longint RING_STRIDE = 64'h0100_0000;
+
+  // clocks and resets
+  real core_period_ns = 0.943;
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic tap_tck = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic tap_trst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.943;
+    #0.3;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #1.37;
+    forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+  end
+
+  initial begin
+    #3.11;
+    forever #(TCK_PERIOD_NS / 2.0) tap_tck = ~tap_tck;
+  end
+
+  // design ports
+  logic         tin_valid      [PARTS];
+  logic         tin_ready      [PARTS];
+  logic [159:0] tin_data       [PARTS];
+  logic         tin_sop        [PARTS];
+  logic         tin_eop        [PARTS];
+  logic         srch_req_valid [PARTS];
+  logic         srch_req_ready [PARTS];
+  logic [8:0]   srch_req_addr  [PARTS];
+  logic         srch_rsp_valid [PARTS];
+  logic [127:0] srch_rsp_data  [PARTS];
+
+  logic         axi_awvalid;
+  logic         axi_awready = 1'b0;
+  logic [31:0]  axi_awaddr;
+  logic [2:0]   axi_awid;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_wvalid;
+  logic         axi_wready = 1'b0;
+  logic [511:0] axi_wdata;
+  logic [63:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid = 1'b0;
+  logic         axi_bready;
+  logic [2:0]   axi_bid = '0;
+  logic [1:0]   axi_bresp = '0;
+
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         tap_tms = 1'b1;
+  logic         tap_tdi = 1'b0;
+  logic         tap_tdo;
+
+  // scan stays off in every run
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
+
+  initial begin
+    for (int p = 0; p < PARTS; p++) begin
+      tin_valid[p] = 1'b0;
+      tin_data[p] = '0;
+      tin_sop[p] = 1'b0;
+      tin_eop[p] = 1'b0;
+      srch_req_valid[p] = 1'b0;
+      srch_req_addr[p] = '0;
+    end
+  end
+
+  refs_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .tin0_valid(tin_valid[0]),
+    .tin0_ready(tin_ready[0]),
+    .tin0_data(tin_data[0]),
+    .tin0_sop(tin_sop[0]),
+    .tin0_eop(tin_eop[0]),
+    .srch0_req_valid(srch_req_valid[0]),
+    .srch0_req_ready(srch_req_ready[0]),
+    .srch0_req_addr(srch_req_addr[0]),
+    .srch0_rsp_valid(srch_rsp_valid[0]),
+    .srch0_rsp_data(srch_rsp_data[0]),
+    .tin1_valid(tin_valid[1]),
+    .tin1_ready(tin_ready[1]),
+    .tin1_data(tin_data[1]),
+    .tin1_sop(tin_sop[1]),
+    .tin1_eop(tin_eop[1]),
+    .srch1_req_valid(srch_req_valid[1]),
+    .srch1_req_ready(srch_req_ready[1]),
+    .srch1_req_addr(srch_req_addr[1]),
+    .srch1_rsp_valid(srch_rsp_valid[1]),
+    .srch1_rsp_data(srch_rsp_data[1]),
+    .tin2_valid(tin_valid[2]),
+    .tin2_ready(tin_ready[2]),
+    .tin2_data(tin_data[2]),
+    .tin2_sop(tin_sop[2]),
+    .tin2_eop(tin_eop[2]),
+    .srch2_req_valid(srch_req_valid[2]),
+    .srch2_req_ready(srch_req_ready[2]),
+    .srch2_req_addr(srch_req_addr[2]),
+    .srch2_rsp_valid(srch_rsp_valid[2]),
+    .srch2_rsp_data(srch_rsp_data[2]),
+    .tin3_valid(tin_valid[3]),
+    .tin3_ready(tin_ready[3]),
+    .tin3_data(tin_data[3]),
+    .tin3_sop(tin_sop[3]),
+    .tin3_eop(tin_eop[3]),
+    .srch3_req_valid(srch_req_valid[3]),
+    .srch3_req_ready(srch_req_ready[3]),
+    .srch3_req_addr(srch_req_addr[3]),
+    .srch3_rsp_valid(srch_rsp_valid[3]),
+    .srch3_rsp_data(srch_rsp_data[3]),
+    .tin4_valid(tin_valid[4]),
+    .tin4_ready(tin_ready[4]),
+    .tin4_data(tin_data[4]),
+    .tin4_sop(tin_sop[4]),
+    .tin4_eop(tin_eop[4]),
+    .srch4_req_valid(srch_req_valid[4]),
+    .srch4_req_ready(srch_req_ready[4]),
+    .srch4_req_addr(srch_req_addr[4]),
+    .srch4_rsp_valid(srch_rsp_valid[4]),
+    .srch4_rsp_data(srch_rsp_data[4]),
+    .tin5_valid(tin_valid[5]),
+    .tin5_ready(tin_ready[5]),
+    .tin5_data(tin_data[5]),
+    .tin5_sop(tin_sop[5]),
+    .tin5_eop(tin_eop[5]),
+    .srch5_req_valid(srch_req_valid[5]),
+    .srch5_req_ready(srch_req_ready[5]),
+    .srch5_req_addr(srch_req_addr[5]),
+    .srch5_rsp_valid(srch_rsp_valid[5]),
+    .srch5_rsp_data(srch_rsp_data[5]),
+    .tin6_valid(tin_valid[6]),
+    .tin6_ready(tin_ready[6]),
+    .tin6_data(tin_data[6]),
+    .tin6_sop(tin_sop[6]),
+    .tin6_eop(tin_eop[6]),
+    .srch6_req_valid(srch_req_valid[6]),
+    .srch6_req_ready(srch_req_ready[6]),
+    .srch6_req_addr(srch_req_addr[6]),
+    .srch6_rsp_valid(srch_rsp_valid[6]),
+    .srch6_rsp_data(srch_rsp_data[6]),
+    .tin7_valid(tin_valid[7]),
+    .tin7_ready(tin_ready[7]),
+    .tin7_data(tin_data[7]),
+    .tin7_sop(tin_sop[7]),
+    .tin7_eop(tin_eop[7]),
+    .srch7_req_valid(srch_req_valid[7]),
+    .srch7_req_ready(srch_req_ready[7]),
+    .srch7_req_addr(srch_req_addr[7]),
+    .srch7_rsp_valid(srch_rsp_valid[7]),
+    .srch7_rsp_data(srch_rsp_data[7]),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awid(axi_awid),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .tap_tck(tap_tck),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .tap_trst_n(tap_trst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state and error reporting
+  string test_name = "workload";
+  int errors = 0;
+  int checks_on = 0;
+  longint cycle = 0;
+  int core_up_cycles = 0;
+  int core_down_cycles = 0;
+  int reset_epoch = 0;
+
+  task automatic finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    $finish;
+  endtask
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (errors >= 20) finish_run();
+  end
+
+  // Tasks never sample ports after their own clock edge, since a resumed task
+  // may run after the design's registers have updated. They wait for these
+  // events instead and read the values taken before the edge.
+  event core_edge;
+  event apb_edge;
+  event tck_rise;
+  longint edge_cycle = 0;
+  logic tin_ready_seen [PARTS];
+  logic srch_ready_seen [PARTS];
+  logic core_rst_seen = 1'b0;
+  logic apb_pready_seen = 1'b0;
+  logic apb_pslverr_seen = 1'b0;
+  logic [31:0] apb_prdata_seen = '0;
+  logic tap_tdo_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    edge_cycle = cycle;
+    for (int p = 0; p < PARTS; p++) begin
+      tin_ready_seen[p] = tin_ready[p];
+      srch_ready_seen[p] = srch_req_ready[p];
+    end
+    core_rst_seen = core_rst_n;
+    -> core_edge;
+  end
+
+  always @(posedge apb_clk) begin
+    apb_pready_seen = apb_pready;
+    apb_pslverr_seen = apb_pslverr;
+    apb_prdata_seen = apb_prdata;
+    -> apb_edge;
+  end
+
+  always @(posedge tap_tck) begin
+    tap_tdo_seen = tap_tdo;
+    -> tck_rise;
+  end
+
+  // core cycle count and reset checks
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    core_up_cycles <= core_rst_n ? core_up_cycles + 1 : 0;
+    core_down_cycles <= core_rst_n ? 0 : core_down_cycles + 1;
+    if (checks_on != 0 && !core_rst_n) begin
+      for (int p = 0; p < PARTS; p++) begin
+        if (tin_ready[p] !== 1'b0) fail($sformatf("tin%0d_ready high in core reset", p));
+        if (srch_req_ready[p] !== 1'b0) fail($sformatf("srch%0d_req_ready high in core reset", p));
+      end
+      if (axi_bready !== 1'b0) fail("axi_bready high in core reset");
+      if (core_down_cycles >= 1 && (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0))
+        fail("axi_awvalid or axi_wvalid high in core reset");
+    end
+    if (checks_on != 0 && core_rst_n && core_up_cycles >= 8 && axi_bready !== 1'b1)
+      fail("axi_bready low outside reset");
+  end
+
+  always @(posedge apb_clk) begin
+    if (checks_on != 0 && !apb_rst_n && apb_pready !== 1'b0) fail("apb_pready high in APB reset");
+  end
+
+  //--------------------------------------------------------------------------
+  // Tile input drivers
+
+  picture to_send   [PARTS][$];
+  picture in_flight [PARTS][$];
+  int  input_open      [PARTS];
+  int  gap_percent     [PARTS];
+  int  blocks_accepted [PARTS];
+  int  tiles_accepted  [PARTS];
+  longint first_tile_end_cycle [PARTS];
+  longint last_tile_end_cycle  [PARTS];
+
+  // search bank contents as the ordering rules allow them
+  logic [127:0] bank_new   [PARTS][512];
+  logic [127:0] bank_old   [PARTS][512];
+  bit           bank_new_known [PARTS][512];
+  bit           bank_old_known [PARTS][512];
+  longint       bank_done_cycle [PARTS][512];
+  int           bank_words_done [PARTS];
+  longint       bank_zero_pending [PARTS][$];
+  int           bank_exact_reads [PARTS][512];
+
+  initial begin
+    for (int p = 0; p < PARTS; p++) begin
+      input_open[p] = 1;
+      gap_percent[p] = 0;
+      blocks_accepted[p] = 0;
+      tiles_accepted[p] = 0;
+      first_tile_end_cycle[p] = 0;
+      last_tile_end_cycle[p] = 0;
+      bank_words_done[p] = 0;
+      for (int w = 0; w < 512; w++) begin
+        bank_new[p][w] = '0;
+        bank_old[p][w] = '0;
+        bank_new_known[p][w] = 1'b0;
+        bank_old_known[p][w] = 1'b0;
+        bank_done_cycle[p][w] = 0;
+        bank_exact_reads[p][w] = 0;
+      end
+    end
+  end
+
+  function automatic void note_block(int p, picture pic, int tile, int block);
+    int tile_row;
+    int tile_col;
+    int word;
+    blocks_accepted[p]++;
+    tile_row = tile / pic.tiles_wide();
+    tile_col = tile % pic.tiles_wide();
+    if (block % 16 == 15) begin
+      word = 4 * tile_col + block / 16;
+      bank_old[p][word] = bank_new[p][word];
+      bank_old_known[p][word] = bank_new_known[p][word];
+      bank_new[p][word] = pic.search_word(tile_row, tile_col, block / 16);
+      bank_new_known[p][word] = 1'b1;
+      bank_done_cycle[p][word] = edge_cycle;
+      bank_words_done[p]++;
+      if (word % 2 == 0) bank_zero_pending[p].push_back(edge_cycle);
+    end
+    if (block == 63) begin
+      tiles_accepted[p]++;
+      if (tiles_accepted[p] == 1) first_tile_end_cycle[p] = edge_cycle;
+      else last_tile_end_cycle[p] = edge_cycle;
+    end
+  endfunction
+
+  // One picture, block by block. A core reset drops the rest of it.
+  task automatic send_picture(int p, picture pic);
+    int epoch;
+    epoch = reset_epoch;
+    for (int tile = 0; tile < pic.tile_count(); tile++)
+      for (int block = 0; block < BLOCKS; block++) begin
+        while (gap_percent[p] > 0 && $urandom_range(0, 99) < gap_percent[p]) begin
+          tin_valid[p] <= 1'b0;
+          @(core_edge);
+          if (epoch != reset_epoch) return;
+        end
+        tin_valid[p] <= 1'b1;
+        tin_data[p] <= block_data(pic, tile / pic.tiles_wide(), tile % pic.tiles_wide(), block);
+        tin_sop[p] <= tile == 0 && block == 0;
+        tin_eop[p] <= tile == pic.tile_count() - 1 && block == BLOCKS - 1;
+        do begin
+          @(core_edge);
+          if (epoch != reset_epoch) return;
+        end while (tin_ready_seen[p] !== 1'b1 || !core_rst_seen);
+        note_block(p, pic, tile, block);
+      end
+    tin_valid[p] <= 1'b0;
+  endtask
+
+  task automatic tile_source(int p);
+    picture pic;
+    forever begin
+      if (to_send[p].size() == 0 || input_open[p] == 0) begin
+        @(core_edge);
+        continue;
+      end
+      pic = to_send[p].pop_front();
+      in_flight[p].push_back(pic);
+      send_picture(p, pic);
+      tin_valid[p] <= 1'b0;
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Search requesters and response checks
+
+  typedef struct {
+    longint due;
+    longint since_done;
+    int word;
+    int mode;
+    logic [127:0] first;
+    logic [127:0] second;
+  } search_read_t;
+
+  localparam int READ_UNCHECKED = 0;
+  localparam int READ_EXACT = 1;
+  localparam int READ_EITHER = 2;
+
+  search_read_t search_expect [PARTS][$];
+  int search_percent [PARTS];
+  int search_columns [PARTS];
+  int search_bank_zero [PARTS];
+  int search_reads [PARTS];
+  int search_compared [PARTS];
+  int ready_low_edges [PARTS];
+
+  initial begin
+    for (int p = 0; p < PARTS; p++) begin
+      search_percent[p] = 0;
+      search_columns[p] = 1;
+      search_bank_zero[p] = 0;
+      search_reads[p] = 0;
+      search_compared[p] = 0;
+      ready_low_edges[p] = 0;
+    end
+  end
+
+  function automatic logic [8:0] pick_search_word(int p);
+    int column;
+    int row_pair;
+    column = $urandom_range(0, search_columns[p] - 1);
+    row_pair = search_bank_zero[p] != 0 ? 2 * $urandom_range(0, 1) : $urandom_range(0, 3);
+    return 9'(4 * column + row_pair);
+  endfunction
+
+  function automatic void note_read(int p, int word);
+    search_read_t entry;
+    entry.due = edge_cycle + 4;
+    entry.word = word;
+    entry.since_done = edge_cycle - bank_done_cycle[p][word];
+    entry.first = bank_new[p][word];
+    entry.second = bank_old[p][word];
+    if (bank_new_known[p][word] && edge_cycle >= bank_done_cycle[p][word] + 10) entry.mode = READ_EXACT;
+    else if (bank_new_known[p][word] && bank_old_known[p][word]) entry.mode = READ_EITHER;
+    else entry.mode = READ_UNCHECKED;
+    search_expect[p].push_back(entry);
+    search_reads[p]++;
+  endfunction
+
+  task automatic search_requester(int p);
+    forever begin
+      @(core_edge);
+      if (srch_req_valid[p] === 1'b1 && srch_ready_seen[p] === 1'b1 && core_rst_seen) note_read(p, int'(srch_req_addr[p]));
+      if (srch_req_valid[p] === 1'b1 && srch_ready_seen[p] !== 1'b1 && core_rst_seen) continue;
+      if (search_percent[p] > 0 && $urandom_range(0, 99) < search_percent[p]) begin
+        srch_req_valid[p] <= 1'b1;
+        srch_req_addr[p] <= pick_search_word(p);
+      end else begin
+        srch_req_valid[p] <= 1'b0;
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < PARTS; p++) begin
+      if (!core_rst_n) begin
+        search_expect[p].delete();
+        bank_zero_pending[p].delete();
+      end else if (checks_on != 0) begin
+        if (srch_req_ready[p] !== 1'b1) ready_low_edges[p]++;
+        if (search_expect[p].size() > 0 && search_expect[p][0].due == cycle) begin
+          search_read_t entry;
+          entry = search_expect[p].pop_front();
+          if (srch_rsp_valid[p] !== 1'b1)
+            fail($sformatf("srch%0d_rsp_valid low 4 cycles after the read of word %0d", p, entry.word));
+          else if (entry.mode == READ_EXACT && srch_rsp_data[p] !== entry.first)
+            fail($sformatf("srch%0d word %0d read %032h, expected %032h, read accepted %0d cycles after the word was complete",
+                           p, entry.word, srch_rsp_data[p], entry.first, entry.since_done));
+          else if (entry.mode == READ_EITHER && srch_rsp_data[p] !== entry.first && srch_rsp_data[p] !== entry.second)
+            fail($sformatf("srch%0d word %0d read %032h, expected %032h or the older %032h",
+                           p, entry.word, srch_rsp_data[p], entry.first, entry.second));
+          if (entry.mode != READ_UNCHECKED) search_compared[p]++;
+          if (entry.mode == READ_EXACT) bank_exact_reads[p][entry.word]++;
+        end else if (srch_rsp_valid[p] !== 1'b0) begin
+          fail($sformatf("srch%0d_rsp_valid high with no read 4 cycles before", p));
+        end
+
+        // bank-0 words must get their cycle with srch_req_ready low
+        if (search_bank_zero[p] != 0 && search_percent[p] == 100) begin
+          if (bank_zero_pending[p].size() > 0 && srch_req_ready[p] !== 1'b1 && bank_zero_pending[p][0] < cycle)
+            void'(bank_zero_pending[p].pop_front());
+          if (bank_zero_pending[p].size() > 0 && cycle > bank_zero_pending[p][0] + 10)
+            fail($sformatf("srch%0d_req_ready never dropped in the 10 cycles after the bank-0 word done at cycle %0d",
+                           p, bank_zero_pending[p].pop_front()));
+        end
+      end
+    end
+  end
+
+  // A core reset may cut the bank write of a word done just before it
+  function automatic void forget_recent_bank_words();
+    for (int p = 0; p < PARTS; p++)
+      for (int w = 0; w < 512; w++)
+        if (bank_new_known[p][w] && bank_done_cycle[p][w] + 12 >= cycle) begin
+          bank_new_known[p][w] = 1'b0;
+          bank_old_known[p][w] = 1'b0;
+        end
+  endfunction
+
+  function automatic void forget_all_bank_words();
+    for (int p = 0; p < PARTS; p++)
+      for (int w = 0; w < 512; w++) begin
+        bank_new_known[p][w] = 1'b0;
+        bank_old_known[p][w] = 1'b0;
+      end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // AXI4 write slave with a memory
+
+  int aw_ready_percent = 100;
+  int w_ready_percent = 100;
+  int b_delay_max = 0;
+  int slverr_countdown = -1;
+  int responses_not_okay = 0;
+
+  typedef struct {
+    int id;
+    longint address;
+  } write_address_t;
+
+  typedef struct {
+    realtime at;
+    longint offset;
+  } commit_t;
+
+  write_address_t aw_pending[$];
+  logic [511:0] w_data_pending[$];
+  logic [63:0]  w_strb_pending[$];
+  int           b_id_pending[$];
+  longint       b_due_pending[$];
+  logic [511:0] memory_data  [longint];
+  logic [7:0]   memory_words [longint];
+
+  // ring of each partition as the design must see it
+  longint  axi_ring_base [PARTS];
+  longint  axi_ring_size [PARTS];
+  int      axi_ring_open [PARTS];
+  realtime axi_ring_close_time [PARTS];
+  longint  issued_offset [PARTS];
+  longint  committed_offset [PARTS];
+  longint  rd_ptr_written [PARTS];
+  int      outstanding [PARTS];
+  int      beats_written [PARTS];
+  int      partial_beats [PARTS];
+  longint  last_address_cycle [PARTS];
+  commit_t commit_history [PARTS][$];
+  int      aw_handshakes = 0;
+  int      w_handshakes = 0;
+
+  logic        last_awvalid = 1'b0;
+  logic        last_awready = 1'b0;
+  logic [31:0] last_awaddr = '0;
+  logic [2:0]  last_awid = '0;
+  logic        last_wvalid = 1'b0;
+  logic        last_wready = 1'b0;
+  logic [511:0] last_wdata = '0;
+  logic [63:0] last_wstrb = '0;
+
+  initial begin
+    for (int p = 0; p < PARTS; p++) begin
+      axi_ring_base[p] = 0;
+      axi_ring_size[p] = 4096;
+      axi_ring_open[p] = 0;
+      axi_ring_close_time[p] = 0;
+      issued_offset[p] = 0;
+      committed_offset[p] = 0;
+      rd_ptr_written[p] = 0;
+      outstanding[p] = 0;
+      beats_written[p] = 0;
+      partial_beats[p] = 0;
+      last_address_cycle[p] = 0;
+    end
+  end
+
+  function automatic void clear_axi_slave();
+    aw_pending.delete();
+    w_data_pending.delete();
+    w_strb_pending.delete();
+    b_id_pending.delete();
+    b_due_pending.delete();
+    aw_handshakes = 0;
+    w_handshakes = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      commit_t start;
+      issued_offset[p] = 0;
+      committed_offset[p] = 0;
+      outstanding[p] = 0;
+      start.at = $realtime;
+      start.offset = 0;
+      commit_history[p].delete();
+      commit_history[p].push_back(start);
+    end
+  endfunction
+
+  function automatic void take_write_address();
+    write_address_t entry;
+    int id;
+    longint expected;
+    longint used;
+    id = int'(axi_awid);
+    entry.id = id;
+    entry.address = longint'(axi_awaddr);
+    aw_handshakes++;
+    if (axi_awlen !== 8'd0 || axi_awsize !== 3'd6 || axi_awburst !== 2'd1)
+      fail($sformatf("AW of partition %0d has AWLEN %0d, AWSIZE %0d, AWBURST %0d", id, axi_awlen, axi_awsize, axi_awburst));
+    if (axi_ring_open[id] == 0 && $realtime > axi_ring_close_time[id])
+      fail($sformatf("AW of partition %0d at %08h while its ring is not configured", id, axi_awaddr));
+    expected = axi_ring_base[id] + issued_offset[id];
+    if (entry.address != expected)
+      fail($sformatf("AW of partition %0d at %08h, expected %08h (ring %08h + %0d)",
+                     id, axi_awaddr, expected, axi_ring_base[id], issued_offset[id]));
+    used = (issued_offset[id] - rd_ptr_written[id] + axi_ring_size[id]) % axi_ring_size[id];
+    if (used > axi_ring_size[id] - 128)
+      fail($sformatf("AW of partition %0d with %0d bytes unread in a ring of %0d", id, used, axi_ring_size[id]));
+    issued_offset[id] = (issued_offset[id] + 64) % axi_ring_size[id];
+    outstanding[id]++;
+    last_address_cycle[id] = cycle;
+    aw_pending.push_back(entry);
+  endfunction
+
+  function automatic void store_beat();
+    write_address_t entry;
+    logic [511:0] data;
+    logic [63:0] strobes;
+    logic [7:0] words;
+    int count;
+    entry = aw_pending.pop_front();
+    data = w_data_pending.pop_front();
+    strobes = w_strb_pending.pop_front();
+    words = '0;
+    count = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (strobes[8*i +: 8] == 8'hFF) words[i] = 1'b1;
+      else if (strobes[8*i +: 8] != 8'h00) fail($sformatf("WSTRB %016h of partition %0d splits a stream word", strobes, entry.id));
+    end
+    for (int i = 0; i < 8; i++) if (words[i]) count++;
+    if (count == 0 || words != 8'((9'd1 << count) - 1))
+      fail($sformatf("WSTRB %016h of partition %0d is not a run of whole words from word 0", strobes, entry.id));
+    if (count < 8) partial_beats[entry.id]++;
+    if (!memory_data.exists(entry.address >> 6)) memory_data[entry.address >> 6] = '0;
+    for (int i = 0; i < 8; i++)
+      if (words[i]) memory_data[entry.address >> 6][64*i +: 64] = data[64*i +: 64];
+    memory_words[entry.address >> 6] = words;
+    beats_written[entry.id]++;
+    b_id_pending.push_back(entry.id);
+    b_due_pending.push_back(cycle + longint'($urandom_range(0, b_delay_max)));
+  endfunction
+
+  function automatic void take_response();
+    int id;
+    commit_t entry;
+    id = b_id_pending.pop_front();
+    void'(b_due_pending.pop_front());
+    committed_offset[id] = (committed_offset[id] + 64) % axi_ring_size[id];
+    outstanding[id]--;
+    entry.at = $realtime;
+    entry.offset = committed_offset[id];
+    commit_history[id].push_back(entry);
+    if (commit_history[id].size() > 64) void'(commit_history[id].pop_front());
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      clear_axi_slave();
+      axi_awready <= 1'b0;
+      axi_wready <= 1'b0;
+      axi_bvalid <= 1'b0;
+      last_awvalid <= 1'b0;
+      last_wvalid <= 1'b0;
+    end else if (checks_on != 0) begin
+      bit new_address;
+      bit new_data;
+
+      // handshakes of this edge
+      new_address = axi_awvalid === 1'b1 && !(last_awvalid && !last_awready);
+      new_data = axi_wvalid === 1'b1 && !(last_wvalid && !last_wready);
+      if (last_awvalid && !last_awready && (axi_awvalid !== 1'b1 || axi_awaddr !== last_awaddr || axi_awid !== last_awid))
+        fail("AW changed or dropped before AWREADY");
+      if (last_wvalid && !last_wready && (axi_wvalid !== 1'b1 || axi_wdata !== last_wdata || axi_wstrb !== last_wstrb))
+        fail("W changed or dropped before WREADY");
+      if (new_address && !new_data) fail("AWVALID rose without WVALID");
+      if (new_data && !new_address) fail("WVALID rose without AWVALID");
+      if (new_address && aw_handshakes != w_handshakes) fail("a beat offered before both handshakes of the last one");
+      if (axi_awvalid === 1'b1 && axi_awready) take_write_address();
+      if (axi_wvalid === 1'b1 && axi_wready) begin
+        if (axi_wlast !== 1'b1) fail("WLAST low");
+        w_data_pending.push_back(axi_wdata);
+        w_strb_pending.push_back(axi_wstrb);
+        w_handshakes++;
+      end
+      while (aw_pending.size() > 0 && w_data_pending.size() > 0) store_beat();
+      if (axi_bvalid && axi_bready === 1'b1) take_response();
+      last_awvalid <= axi_awvalid === 1'b1;
+      last_awready <= axi_awready;
+      last_awaddr <= axi_awaddr;
+      last_awid <= axi_awid;
+      last_wvalid <= axi_wvalid === 1'b1;
+      last_wready <= axi_wready;
+      last_wdata <= axi_wdata;
+      last_wstrb <= axi_wstrb;
+
+      // ready and response for the next edge
+      axi_awready <= $urandom_range(0, 99) < aw_ready_percent;
+      axi_wready <= $urandom_range(0, 99) < w_ready_percent;
+      if (axi_bvalid && axi_bready !== 1'b1) begin
+        // a response stays until it is taken
+      end else if (b_id_pending.size() > 0 && b_due_pending[0] <= cycle + 1) begin
+        axi_bvalid <= 1'b1;
+        axi_bid <= 3'(b_id_pending[0]);
+        axi_bresp <= slverr_countdown == 0 ? 2'b10 : 2'b00;
+        if (slverr_countdown == 0) responses_not_okay++;
+        if (slverr_countdown >= 0) slverr_countdown--;
+      end else begin
+        axi_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // APB master
+
+  semaphore apb_lock = new(1);
+  int apb_accesses = 0;
+
+  function automatic logic [11:0] ctrl_address(int p);
+    return 12'(12'h100 + 32 * p);
+  endfunction
+
+  function automatic logic [11:0] ring_base_address(int p);
+    return 12'(12'h104 + 32 * p);
+  endfunction
+
+  function automatic logic [11:0] ring_size_address(int p);
+    return 12'(12'h108 + 32 * p);
+  endfunction
+
+  function automatic logic [11:0] rd_ptr_address(int p);
+    return 12'(12'h10C + 32 * p);
+  endfunction
+
+  function automatic logic [11:0] wr_ptr_address(int p);
+    return 12'(12'h110 + 32 * p);
+  endfunction
+
+  // One access. Wait states are an error unless `may_wait` is set, which is
+  // only for the first access after an APB reset.
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit slave_error, input bit may_wait = 0);
+    int waits;
+    apb_lock.get(1);
+    @(apb_edge);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= write_data;
+    @(apb_edge);
+    apb_penable <= 1'b1;
+    waits = 0;
+    forever begin
+      @(apb_edge);
+      if (apb_pready_seen === 1'b1) break;
+      waits++;
+      if (waits > 64) begin
+        fail($sformatf("APB access to %03h gets no PREADY", address));
+        break;
+      end
+    end
+    read_data = apb_prdata_seen;
+    slave_error = apb_pslverr_seen === 1'b1;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_accesses++;
+    if (waits != 0 && !may_wait) fail($sformatf("APB access to %03h took %0d wait states", address, waits));
+    apb_lock.put(1);
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] value, bit expect_error = 0);
+    logic [31:0] unused;
+    bit slave_error;
+    apb_access(1'b1, address, value, unused, slave_error);
+    if (slave_error != expect_error)
+      fail($sformatf("APB write of %08h to %03h gave PSLVERR %0d, expected %0d", value, address, slave_error, expect_error));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] value, input bit expect_error = 0);
+    bit slave_error;
+    apb_access(1'b0, address, '0, value, slave_error);
+    if (slave_error != expect_error)
+      fail($sformatf("APB read of %03h gave PSLVERR %0d, expected %0d", address, slave_error, expect_error));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected, string what, bit expect_error = 0);
+    logic [31:0] value;
+    apb_read(address, value, expect_error);
+    if (value !== expected) fail($sformatf("%s (%03h) reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  // A configuration write reaches the core side within 16 core and 4 APB cycles
+  task automatic wait_for_crossing();
+    #(16.0 * core_period_ns + 6.0 * APB_PERIOD_NS);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Software ring reader
+
+  typedef struct {
+    logic [63:0] data;
+    bit strobed;
+    int position;
+  } ring_word_t;
+
+  longint     reader_base [PARTS];
+  longint     reader_size [PARTS];
+  longint     read_offset [PARTS];
+  int         reader_live [PARTS];
+  int         reader_hold [PARTS];
+  ring_word_t arrived [PARTS][$];
+  int         skip_to_beat [PARTS];
+  int         next_tile [PARTS];
+  int         picture_count [PARTS];
+  picture     rebuilt [PARTS];
+  int         pictures_checked [PARTS];
+  int         tiles_checked [PARTS];
+  int         words_checked [PARTS];
+  int         reader_on = 0;
+  int         reader_busy = 0;
+  int         lanes_seen = 0;
+
+  initial begin
+    for (int p = 0; p < PARTS; p++) begin
+      reader_base[p] = 0;
+      reader_size[p] = 4096;
+      read_offset[p] = 0;
+      reader_live[p] = 0;
+      reader_hold[p] = 0;
+      skip_to_beat[p] = 0;
+      next_tile[p] = 0;
+      picture_count[p] = 0;
+      rebuilt[p] = null;
+      pictures_checked[p] = 0;
+      tiles_checked[p] = 0;
+      words_checked[p] = 0;
+    end
+  end
+
+  function automatic void restart_stream(int p);
+    arrived[p].delete();
+    in_flight[p].delete();
+    to_send[p].delete();
+    skip_to_beat[p] = 0;
+    next_tile[p] = 0;
+    picture_count[p] = 0;
+    rebuilt[p] = null;
+    read_offset[p] = 0;
+    rd_ptr_written[p] = 0;
+  endfunction
+
+  // WR_PTR may lag the responses by one crossing, never more
+  function automatic void check_wr_ptr(int p, longint value);
+    realtime oldest;
+    oldest = $realtime - 16.0 * core_period_ns - 10.0 * APB_PERIOD_NS;
+    for (int i = commit_history[p].size() - 1; i >= 0; i--) begin
+      if (commit_history[p][i].offset == value) return;
+      if (commit_history[p][i].at < oldest) break;
+    end
+    fail($sformatf("WR_PTR_%0d reads %0d, not a committed offset of the last crossing time (now %0d)",
+                   p, value, committed_offset[p]));
+  endfunction
+
+  function automatic void fetch_beat(int p, longint address);
+    ring_word_t word;
+    if (!memory_data.exists(address >> 6)) begin
+      fail($sformatf("ring %0d has no beat written at %08h", p, address));
+      return;
+    end
+    for (int i = 0; i < 8; i++) begin
+      word.data = memory_data[address >> 6][64*i +: 64];
+      word.strobed = memory_words[address >> 6][i];
+      word.position = i;
+      arrived[p].push_back(word);
+    end
+  endfunction
+
+  // Splits the words read so far into tile records and checks each one
+  function automatic void parse_ring_words(int p);
+    while (1) begin
+      picture pic;
+      word_t record[$];
+      word_t received[$];
+      int tile_row;
+      int tile_col;
+      int lanes;
+      int length;
+      bit differs;
+      string message;
+
+      if (skip_to_beat[p] != 0) begin
+        while (arrived[p].size() > 0 && arrived[p][0].position != 0) begin
+          if (arrived[p][0].strobed) fail($sformatf("ring %0d: word after the end of a picture is strobed", p));
+          void'(arrived[p].pop_front());
+        end
+        if (arrived[p].size() == 0) return;
+        skip_to_beat[p] = 0;
+      end
+      if (arrived[p].size() == 0) return;
+      if (in_flight[p].size() == 0) begin
+        fail($sformatf("ring %0d holds data %016h beyond the pictures sent", p, arrived[p][0].data));
+        arrived[p].delete();
+        return;
+      end
+
+      pic = in_flight[p][0];
+      if (rebuilt[p] == null) rebuilt[p] = new(pic.width, pic.height);
+      tile_row = next_tile[p] / pic.tiles_wide();
+      tile_col = next_tile[p] % pic.tiles_wide();
+      lanes = int'(arrived[p][0].data[42:40]);
+      if (lanes_seen == 0 && lanes >= 2 && lanes <= 5) lanes_seen = lanes;
+      encode_tile(pic, tile_row, tile_col, picture_count[p] % 65536, lanes_seen == 0 ? 4 : lanes_seen, record);
+      if (arrived[p].size() < record.size()) return;
+
+      differs = 0;
+      for (int i = 0; i < record.size(); i++) begin
+        received.push_back(arrived[p][i].data);
+        if (!arrived[p][i].strobed) fail($sformatf("ring %0d: word %0d of tile (%0d, %0d) is not strobed", p, i, tile_row, tile_col));
+        if (!differs && arrived[p][i].data !== record[i]) begin
+          differs = 1;
+          fail($sformatf("ring %0d picture %0d tile (%0d, %0d) word %0d of %0d is %016h, model %016h",
+                         p, picture_count[p], tile_row, tile_col, i, record.size(), arrived[p][i].data, record[i]));
+        end
+      end
+      length = decode_tile(received, rebuilt[p], tile_row, tile_col, message);
+      if (length == 0)
+        fail($sformatf("ring %0d tile (%0d, %0d) does not decode: %s", p, tile_row, tile_col, message));
+      else if (length != record.size())
+        fail($sformatf("ring %0d tile (%0d, %0d) decodes to %0d words, model %0d", p, tile_row, tile_col, length, record.size()));
+      else begin
+        message = compare_tile(pic, rebuilt[p], tile_row, tile_col);
+        if (message != "") fail($sformatf("ring %0d is not lossless: %s", p, message));
+      end
+      for (int i = 0; i < record.size(); i++) void'(arrived[p].pop_front());
+      tiles_checked[p]++;
+      words_checked[p] += record.size();
+      next_tile[p]++;
+      if (next_tile[p] == pic.tile_count()) begin
+        void'(in_flight[p].pop_front());
+        picture_count[p]++;
+        pictures_checked[p]++;
+        next_tile[p] = 0;
+        rebuilt[p] = null;
+        skip_to_beat[p] = 1;
+      end
+    end
+  endfunction
+
+  // Reads up to `limit` (a ring offset) and parses what came
+  function automatic void consume_ring(int p, longint limit);
+    while (read_offset[p] != limit) begin
+      fetch_beat(p, reader_base[p] + read_offset[p]);
+      read_offset[p] = (read_offset[p] + 64) % reader_size[p];
+    end
+    parse_ring_words(p);
+  endfunction
+
+  task automatic service_ring(int p);
+    logic [31:0] value;
+    longint limit;
+    apb_read(wr_ptr_address(p), value);
+    if (reader_on == 0) return;
+    limit = longint'(value);
+    check_wr_ptr(p, limit);
+    if (limit % 64 != 0 || limit >= reader_size[p]) return;
+    if (limit == read_offset[p]) return;
+    consume_ring(p, limit);
+    apb_write(rd_ptr_address(p), 32'(read_offset[p]));
+    rd_ptr_written[p] = read_offset[p];
+  endtask
+
+  task automatic ring_reader();
+    forever begin
+      reader_busy = 0;
+      @(posedge apb_clk);
+      if (reader_on == 0) continue;
+      reader_busy = 1;
+      for (int p = 0; p < PARTS; p++)
+        if (reader_on != 0 && reader_live[p] != 0 && reader_hold[p] == 0) service_ring(p);
+    end
+  endtask
+
+  task automatic pause_reader();
+    reader_on = 0;
+    while (reader_busy != 0) @(posedge apb_clk);
+  endtask
+
+  // Bench side of a ring, then the registers, enable last
+  task automatic configure_ring(int p, longint base, longint size, int width_tiles);
+    axi_ring_base[p] = base;
+    axi_ring_size[p] = size;
+    issued_offset[p] = 0;
+    committed_offset[p] = 0;
+    commit_history[p].delete();
+    begin
+      commit_t start;
+      start.at = $realtime;
+      start.offset = 0;
+      commit_history[p].push_back(start);
+    end
+    reader_base[p] = base;
+    reader_size[p] = size;
+    read_offset[p] = 0;
+    rd_ptr_written[p] = 0;
+    apb_write(ring_base_address(p), 32'(base));
+    apb_write(ring_size_address(p), 32'(size));
+    axi_ring_open[p] = 1;
+    reader_live[p] = 1;
+    apb_write(ctrl_address(p), 32'((width_tiles % 256) << 8) | 32'd1);
+  endtask
+
+  task automatic wait_for_pictures(longint limit_cycles);
+    longint start;
+    bit busy;
+    start = cycle;
+    do begin
+      repeat (64) @(posedge core_clk);
+      busy = 0;
+      for (int p = 0; p < PARTS; p++)
+        if (to_send[p].size() > 0 || in_flight[p].size() > 0) busy = 1;
+    end while (busy && cycle < start + limit_cycles);
+    if (busy)
+      for (int p = 0; p < PARTS; p++)
+        if (to_send[p].size() > 0 || in_flight[p].size() > 0)
+          fail($sformatf("partition %0d: %0d pictures unsent and %0d unchecked after %0d cycles (%0d blocks in, %0d tiles checked, %0d beats)",
+                         p, to_send[p].size(), in_flight[p].size(), limit_cycles, blocks_accepted[p], tiles_checked[p], beats_written[p]));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // TAP driver and TDO checks
+
+  tap_state_t tap_state = TEST_LOGIC_RESET;
+  int tap_checks_on = 0;
+  realtime last_tck_fall = 0;
+  realtime tap_reset_time = 0;
+
+  always @(negedge tap_tck) last_tck_fall = $realtime;
+
+  always @(posedge tap_tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      tap_state <= TEST_LOGIC_RESET;
+    end else begin
+      if (tap_checks_on != 0 && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tap_tdo !== 1'b0)
+        fail($sformatf("tap_tdo is %b in TAP state %s", tap_tdo, tap_state.name()));
+      tap_state <= tap_next(tap_state, tap_tms);
+    end
+  end
+
+  always @(tap_tdo) begin
+    if (tap_checks_on != 0 && tap_trst_n === 1'b1 && $realtime != last_tck_fall)
+      fail("tap_tdo changed away from a falling edge of tap_tck");
+  end
+
+  // Called just after a falling edge; returns just after the next one
+  task automatic tap_step(logic tms, logic tdi, output logic tdo);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(tck_rise);
+    tdo = tap_tdo_seen;
+    @(negedge tap_tck);
+    #1.0;
+  endtask
+
+  // From Run-Test/Idle through one IR or DR scan and back
+  task automatic tap_scan(bit instruction, int length, logic [31:0] data_in, output logic [31:0] data_out);
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    if (instruction) tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_instruction(logic [3:0] instruction);
+    logic [31:0] captured;
+    tap_scan(1'b1, 4, 32'(instruction), captured);
+    if (captured[3:0] !== 4'b0101) fail($sformatf("IR captured %b, expected 0101", captured[3:0]));
+  endtask
+
+  task automatic tap_data(int length, logic [31:0] data_in, output logic [31:0] data_out);
+    tap_scan(1'b0, length, data_in, data_out);
+  endtask
+
+  task automatic bist_start();
+    logic [31:0] unused;
+    tap_instruction(4'b1000);
+    tap_data(1, 32'd1, unused);
+  endtask
+
+  // Polls BIST_STATUS until done, at most 50,000 core cycles after `since`
+  task automatic bist_wait(longint since, output logic [15:0] status);
+    logic [31:0] captured;
+    tap_instruction(4'b1001);
+    do begin
+      tap_data(16, 32'd0, captured);
+      status = captured[15:0];
+    end while (status[0] !== 1'b1 && cycle < since + 50000);
+    if (status[0] !== 1'b1) fail($sformatf("BIST not done %0d core cycles after the TAP reset (status %04h)", cycle - since, status));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Runs
+
+  realtime watchdog_ns = 400000.0;
+
+  initial begin
+    while ($realtime < watchdog_ns) #1000;
+    fail($sformatf("watchdog at %0.0f ns in run %s", $realtime, test_name));
+    finish_run();
+  end
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    tap_tms = 1'b1;
+    repeat (24) @(posedge core_clk);
+    #(0.3 * core_period_ns) core_rst_n = 1'b1;
+    repeat (4) @(posedge apb_clk);
+    #1.1 apb_rst_n = 1'b1;
+    checks_on = 1;
+    @(negedge tap_tck);
+    #2.0 tap_trst_n = 1'b1;
+    tap_reset_time = $realtime;
+    tap_checks_on = 1;
+    repeat (4) @(posedge apb_clk);
+  endtask
+
+  task automatic report_stream();
+    int pictures;
+    int tiles;
+    int words;
+    int beats;
+    int partial;
+    int reads;
+    int compared;
+    pictures = 0;
+    tiles = 0;
+    words = 0;
+    beats = 0;
+    partial = 0;
+    reads = 0;
+    compared = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      pictures += pictures_checked[p];
+      tiles += tiles_checked[p];
+      words += words_checked[p];
+      beats += beats_written[p];
+      partial += partial_beats[p];
+      reads += search_reads[p];
+      compared += search_compared[p];
+    end
+    $display("CHECK stream: %0d pictures, %0d tiles, %0d words equal to the model and decoded losslessly", pictures, tiles, words);
+    $display("CHECK axi: %0d beats, %0d of them partial, fields, strobes, ring addresses and room", beats, partial);
+    $display("CHECK search: %0d reads answered 4 cycles later, %0d of them compared with the bank model", reads, compared);
+  endtask
+
+  // Sustained workload: smooth gradients with mild noise (a tilted plane,
+  // slopes of 0 to 3 codes a sample, noise of +-4 codes) on all eight
+  // partitions, input always valid, a search read every cycle, no AXI delay.
+  task automatic run_workload();
+    real worst;
+    for (int p = 0; p < PARTS; p++) configure_ring(p, RING_REGION + p * RING_STRIDE, 64'h10000, 4);
+    wait_for_crossing();
+    for (int p = 0; p < PARTS; p++) begin
+      for (int i = 0; i < 3; i++) to_send[p].push_back(make_picture(4, 2, CONTENT_GRADIENT));
+      search_percent[p] = 100;
+      search_columns[p] = 4;
+    end
+    reader_on = 1;
+    wait_for_pictures(40000);
+
+    worst = 0.0;
+    for (int p = 0; p < PARTS; p++) begin
+      real interval;
+      if (tiles_accepted[p] < 2) begin
+        fail($sformatf("partition %0d took %0d tiles, too few to measure", p, tiles_accepted[p]));
+        continue;
+      end
+      interval = real'(last_tile_end_cycle[p] - first_tile_end_cycle[p]) / real'(64 * (tiles_accepted[p] - 1));
+      $display("partition %0d: %0d tiles, %0.3f cycles a block after the first tile", p, tiles_accepted[p], interval);
+      if (interval > worst) worst = interval;
+    end
+    $display("FIGURE lanes %0d", lanes_seen);
+    $display("FIGURE block_interval_cycles %0.3f", worst);
+  endtask
+
+  // Core reset alone. Partitions 0 to 3 take one-tile-wide pictures, so their
+  // input can start in the first cycle after the reset, before the configuration
+  // is sent again. The others wait for the configuration.
+  task automatic run_reset_core();
+    logic [31:0] value;
+    for (int p = 0; p < PARTS; p++) begin
+      configure_ring(p, RING_REGION + p * RING_STRIDE, 64'h10000, p < 4 ? 1 : 2);
+      search_percent[p] = 100;
+      search_columns[p] = p < 4 ? 1 : 2;
+    end
+    apb_write(12'h004, 32'h3);
+    apb_expect(12'h004, 32'h0, "STATUS after clearing");
+    wait_for_crossing();
+    for (int p = 0; p < PARTS; p++)
+      for (int i = 0; i < 2; i++) to_send[p].push_back(p < 4 ? make_picture(1, 3, CONTENT_GRADIENT) : make_picture(2, 2, CONTENT_GRADIENT));
+    reader_on = 1;
+
+    // mid-traffic: beats out and tile 2 of partition 0 coming in
+    while (beats_written[0] + beats_written[4] < 6 || blocks_accepted[0] < 150) @(posedge core_clk);
+    pause_reader();
+    do @(core_edge);
+    while (!(tin_valid[0] === 1'b1 && tin_ready_seen[0] === 1'b1 && srch_req_valid[0] === 1'b1 && srch_ready_seen[0] === 1'b1));
+    #(0.4 * core_period_ns);
+    core_rst_n = 1'b0;
+    reset_epoch++;
+    $display("core reset at cycle %0d with transfers on tin0 and srch0 in flight", cycle);
+    forget_recent_bank_words();
+    for (int p = 0; p < PARTS; p++) begin
+      restart_stream(p);
+      input_open[p] = p < 4;
+      for (int i = 0; i < 2; i++) to_send[p].push_back(p < 4 ? make_picture(1, 2, CONTENT_GRADIENT) : make_picture(2, 2, CONTENT_GRADIENT));
+    end
+    repeat (40) @(posedge core_clk);
+    #(0.55 * core_period_ns);
+    core_rst_n = 1'b1;
+
+    // rings empty, pointers cleared, reset seen
+    fork
+      begin
+        wait_for_crossing();
+        for (int p = 4; p < PARTS; p++) input_open[p] = 1;
+      end
+    join_none
+    // New beats may already be committed, so WR_PTR is held to the offsets
+    // committed since the reset.
+    for (int p = 0; p < PARTS; p++) begin
+      apb_read(wr_ptr_address(p), value);
+      check_wr_ptr(p, longint'(value));
+      apb_expect(rd_ptr_address(p), 32'h0, $sformatf("RD_PTR_%0d after the core reset", p));
+    end
+    apb_read(12'h004, value);
+    if (value[0] !== 1'b1) fail($sformatf("STATUS reads %08h after a core reset, bit 0 clear", value));
+    apb_write(12'h004, 32'h1);
+    apb_expect(12'h004, 32'h0, "STATUS after clearing bit 0");
+    reader_on = 1;
+    wait_for_pictures(40000);
+    $display("CHECK core reset: readies low in reset, pointers 0 and STATUS bit 0 set after it");
+  endtask
+
+  // APB reset alone: the partitions are disabled, hold their streams and
+  // continue into new rings once configured again
+  task automatic run_reset_apb();
+    realtime released;
+    for (int p = 0; p < PARTS; p++) begin
+      configure_ring(p, RING_REGION + p * RING_STRIDE, 64'h10000, 2);
+      search_percent[p] = 50;
+      search_columns[p] = 2;
+    end
+    wait_for_crossing();
+    for (int p = 0; p < PARTS; p++)
+      for (int i = 0; i < 2; i++) to_send[p].push_back(make_picture(2, 2, CONTENT_GRADIENT));
+    reader_on = 1;
+    while (beats_written[0] + beats_written[5] < 6) @(posedge core_clk);
+    pause_reader();
+    for (int p = 0; p < PARTS; p++) begin
+      input_open[p] = 0;
+      axi_ring_open[p] = 0;
+      axi_ring_close_time[p] = 1.0e12;
+    end
+
+    // reset in the access phase of a read with PREADY high
+    apb_lock.get(1);
+    @(apb_edge);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= 12'h000;
+    @(apb_edge);
+    apb_penable <= 1'b1;
+    #(0.5 * APB_PERIOD_NS);
+    if (apb_pready !== 1'b1) fail("apb_pready low in the middle of a one-cycle access phase");
+    apb_rst_n = 1'b0;
+    $display("APB reset at cycle %0d in the access phase of a read", cycle);
+    @(apb_edge);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_lock.put(1);
+    repeat (3) @(posedge apb_clk);
+    #1.3 apb_rst_n = 1'b1;
+    released = $realtime;
+    for (int p = 0; p < PARTS; p++)
+      axi_ring_close_time[p] = released + 16.0 * core_period_ns + 8.0 * APB_PERIOD_NS;
+
+    // first access at once, then every register back at 0
+    begin
+      logic [31:0] value;
+      bit slave_error;
+      apb_access(1'b0, ctrl_address(0), '0, value, slave_error, 1'b1);
+      if (value !== 32'h0 || slave_error) fail($sformatf("CTRL_0 reads %08h (PSLVERR %0d) at once after the APB reset", value, slave_error));
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      apb_expect(ctrl_address(p), 32'h0, $sformatf("CTRL_%0d after the APB reset", p));
+      apb_expect(ring_base_address(p), 32'h0, $sformatf("RING_BASE_%0d after the APB reset", p));
+      apb_expect(ring_size_address(p), 32'h0, $sformatf("RING_SIZE_%0d after the APB reset", p));
+      apb_expect(rd_ptr_address(p), 32'h0, $sformatf("RD_PTR_%0d after the APB reset", p));
+    end
+
+    // beats already issued complete, then nothing moves
+    while ($realtime < axi_ring_close_time[0]) @(posedge core_clk);
+    begin
+      int quiet;
+      quiet = 0;
+      while (quiet < 200) begin
+        @(posedge core_clk);
+        quiet = 0;
+        for (int p = 0; p < PARTS; p++) if (outstanding[p] != 0) quiet = -1;
+        if (quiet == 0) quiet = int'(cycle - last_address_cycle[0]);
+        for (int p = 1; p < PARTS; p++) if (int'(cycle - last_address_cycle[p]) < quiet) quiet = int'(cycle - last_address_cycle[p]);
+      end
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      apb_expect(wr_ptr_address(p), 32'h0, $sformatf("WR_PTR_%0d after the APB reset", p));
+      consume_ring(p, committed_offset[p]);
+    end
+
+    // new rings, stream continues from offset 0
+    for (int p = 0; p < PARTS; p++)
+      configure_ring(p, RING_REGION + p * RING_STRIDE + 64'h80000, 64'h10000, 2);
+    wait_for_crossing();
+    for (int p = 0; p < PARTS; p++) input_open[p] = 1;
+    reader_on = 1;
+    wait_for_pictures(40000);
+    $display("CHECK APB reset: PREADY low in reset, registers 0, no write to an unconfigured ring, streams held and resumed");
+  endtask
+
+  // TAP: IDCODE, BYPASS, a passing BIST run, and a TAP reset alone in the
+  // middle of a BIST run and an IR scan
+  task automatic run_tap_bist();
+    logic [31:0] captured;
+    logic [15:0] status;
+    logic tdo;
+    longint since;
+    since = cycle;
+    @(negedge tap_tck);
+    #1.0;
+    tap_step(1'b0, 1'b0, tdo);
+    tap_data(32, 32'h0, captured);
+    if (captured !== IDCODE_VALUE) fail($sformatf("IDCODE after reset reads %08h", captured));
+    tap_instruction(4'b0001);
+    tap_data(32, 32'h0, captured);
+    if (captured !== IDCODE_VALUE) fail($sformatf("IDCODE instruction reads %08h", captured));
+    for (int i = 0; i < 2; i++) begin
+      tap_instruction(i == 0 ? 4'b1111 : 4'b0011);
+      tap_data(8, 32'hA5, captured);
+      if (captured[7:0] !== 8'h4A) fail($sformatf("BYPASS shifts %02h out of A5, expected 4A", captured[7:0]));
+    end
+    $display("CHECK TAP: IDCODE %08h, IR capture 0101, BYPASS", IDCODE_VALUE);
+
+    bist_start();
+    bist_wait(since, status);
+    $display("FIGURE bist_status_cycles %0d", cycle - since);
+    if (status[1] !== 1'b0) fail($sformatf("BIST fails on good memories, status %04h", status));
+    $display("CHECK BIST: passes, status %04h", status);
+
+    // TAP reset alone, then the first edge after release is obeyed
+    bist_start();
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b1, tdo);
+    @(posedge tap_tck);
+    #(0.25 * TCK_PERIOD_NS) tap_trst_n = 1'b0;
+    tap_tms = 1'b0;
+    @(negedge tap_tck);
+    @(negedge tap_tck);
+    #(0.15 * TCK_PERIOD_NS) tap_trst_n = 1'b1;
+    since = cycle;
+    tap_step(1'b0, 1'b0, tdo);
+    tap_instruction(4'b1001);
+    tap_data(16, 32'd0, captured);
+    status = captured[15:0];
+    if (status[0] !== 1'b1) bist_wait(since, status);
+    if (status[1] !== 1'b0) fail($sformatf("BIST after a TAP reset reads status %04h", status));
+    $display("CHECK TAP reset: first edge obeyed, BIST result kept, status %04h", status);
+  endtask
+
+  task automatic run_bist_fault();
+    logic [15:0] status;
+    logic tdo;
+    logic [15:0] expected;
+    longint since;
+    since = cycle;
+    expected = {8'd17, 3'd3, 3'd5, 1'b1, 1'b1};
+    @(negedge tap_tck);
+    #1.0;
+    tap_step(1'b0, 1'b0, tdo);
+    bist_start();
+    bist_wait(since, status);
+    if (status !== expected) fail($sformatf("BIST status %04h with u_part5.u_code1 bit 5 of word 17 stuck, expected %04h", status, expected));
+    $display("CHECK BIST fault: status %04h, fail in partition %0d, SRAM %0d, address %0d",
+             status, status[4:2], status[7:5], status[15:8]);
+  endtask
+
+  // Random AXI delays, one response not OKAY, and a 4 KB ring filled with a
+  // stopped reader until the input stalls
+  task automatic run_backpressure();
+    longint used;
+    int stalled_blocks;
+    longint stalled_since;
+    aw_ready_percent = 40;
+    w_ready_percent = 40;
+    b_delay_max = 24;
+    slverr_countdown = 6;
+    configure_ring(0, RING_REGION, 64'h1000, 3);
+    for (int p = 1; p < PARTS; p++) configure_ring(p, RING_REGION + p * RING_STRIDE, 64'h10000, 2);
+    wait_for_crossing();
+    to_send[0].push_back(make_picture(3, 4, CONTENT_NOISE));
+    reader_hold[0] = 1;
+    for (int p = 1; p < PARTS; p++) begin
+      for (int i = 0; i < 2; i++) to_send[p].push_back(make_picture(2, 2, p == 3 ? CONTENT_WHITE : CONTENT_GRADIENT));
+      gap_percent[p] = 20;
+      search_percent[p] = 50;
+      search_columns[p] = 2;
+    end
+    reader_on = 1;
+
+    // full ring: RING_SIZE - 64 bytes unread, and the input stops
+    stalled_blocks = -1;
+    stalled_since = cycle;
+    while (cycle < 200000) begin
+      repeat (32) @(posedge core_clk);
+      used = (issued_offset[0] - rd_ptr_written[0] + axi_ring_size[0]) % axi_ring_size[0];
+      if (blocks_accepted[0] != stalled_blocks) begin
+        stalled_blocks = blocks_accepted[0];
+        stalled_since = cycle;
+      end
+      if (used == axi_ring_size[0] - 64 && outstanding[0] == 0 && cycle > stalled_since + 1000) break;
+    end
+    if (used != axi_ring_size[0] - 64 || cycle <= stalled_since + 1000)
+      fail($sformatf("ring 0 never filled with its input stopped: %0d bytes unread, %0d blocks taken", used, blocks_accepted[0]));
+    else
+      $display("ring 0 full: %0d of %0d bytes unread, input stopped after %0d blocks", used, axi_ring_size[0], blocks_accepted[0]);
+    wait_for_crossing();
+    apb_expect(wr_ptr_address(0), 32'(axi_ring_size[0] - 64), "WR_PTR_0 of the full ring");
+    apb_expect(rd_ptr_address(0), 32'h0, "RD_PTR_0 of the full ring");
+
+    reader_hold[0] = 0;
+    wait_for_pictures(150000);
+    begin
+      logic [31:0] value;
+      apb_read(12'h004, value);
+      if (responses_not_okay == 0) fail("no response was given as SLVERR");
+      else if (value[1] !== 1'b1) fail($sformatf("STATUS reads %08h after a SLVERR response, bit 1 clear", value));
+      apb_write(12'h004, 32'h2);
+      apb_read(12'h004, value);
+      if (value[1] !== 1'b0) fail($sformatf("STATUS reads %08h after clearing bit 1", value));
+    end
+    $display("CHECK backpressure: full ring kept apart from empty, input stalled and resumed, SLVERR flagged");
+  endtask
+
+  // Picture shapes: one tile wide, 4096 wide, clipped white and noise
+  task automatic run_shapes();
+    configure_ring(1, RING_REGION + 1 * RING_STRIDE, 64'h10000, 1);
+    configure_ring(2, RING_REGION + 2 * RING_STRIDE, 64'h40000, 128);
+    configure_ring(3, RING_REGION + 3 * RING_STRIDE, 64'h10000, 4);
+    configure_ring(4, RING_REGION + 4 * RING_STRIDE, 64'h10000, 2);
+    wait_for_crossing();
+    to_send[1].push_back(make_picture(1, 6, CONTENT_GRADIENT));
+    to_send[1].push_back(make_picture(1, 2, CONTENT_WHITE));
+    to_send[2].push_back(make_picture(128, 2, CONTENT_GRADIENT));
+    to_send[3].push_back(make_picture(4, 2, CONTENT_WHITE));
+    to_send[4].push_back(make_picture(2, 2, CONTENT_NOISE));
+    search_percent[1] = 50;
+    search_columns[1] = 1;
+    search_percent[2] = 50;
+    search_columns[2] = 128;
+    search_percent[3] = 50;
+    search_columns[3] = 4;
+    reader_on = 1;
+    wait_for_pictures(150000);
+    $display("CHECK shapes: one tile wide by 6 and 2 tile rows, 4096 wide by 2 tile rows, clipped white, noise");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    apb_expect(12'h000, ID_VALUE, "ID");
+    apb_expect(12'h004, 32'h0, "STATUS after power-up, the core reset ending first");
+    apb_write(12'h004, 32'hFFFF_FFFF);
+    apb_expect(12'h004, 32'h0, "STATUS after writing ones");
+    for (int p = 0; p < PARTS; p++) begin
+      apb_expect(ctrl_address(p), 32'h0, $sformatf("CTRL_%0d reset value", p));
+      apb_expect(ring_base_address(p), 32'h0, $sformatf("RING_BASE_%0d reset value", p));
+      apb_expect(ring_size_address(p), 32'h0, $sformatf("RING_SIZE_%0d reset value", p));
+      apb_expect(rd_ptr_address(p), 32'h0, $sformatf("RD_PTR_%0d reset value", p));
+      apb_expect(wr_ptr_address(p), 32'h0, $sformatf("WR_PTR_%0d reset value", p));
+    end
+
+    // read and write, every partition its own values
+    for (int p = 0; p < PARTS; p++) begin
+      apb_write(ctrl_address(p), 32'((p + 1) * 16) << 8);
+      apb_write(ring_base_address(p), 32'hFFFF_FFFF - 32'(p) * 32'h0100_0000);
+      apb_write(ring_size_address(p), 32'h0000_1FFF + 32'(p) * 32'h0001_0000);
+      apb_write(rd_ptr_address(p), 32'hFFFF_FFC0 - 32'(p) * 32'h40);
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      apb_expect(ctrl_address(p), 32'((p + 1) * 16) << 8, $sformatf("CTRL_%0d", p));
+      apb_expect(ring_base_address(p), (32'hFFFF_FFFF - 32'(p) * 32'h0100_0000) & 32'hFFFF_F000, $sformatf("RING_BASE_%0d", p));
+      apb_expect(ring_size_address(p), 32'h0000_1000 + 32'(p) * 32'h0001_0000, $sformatf("RING_SIZE_%0d", p));
+      apb_expect(rd_ptr_address(p), 32'hFFFF_FFC0 - 32'(p) * 32'h40, $sformatf("RD_PTR_%0d", p));
+      apb_write(rd_ptr_address(p), 32'h0);
+    end
+
+    // read-only and unlisted addresses
+    apb_write(12'h000, 32'h0, 1'b1);
+    apb_expect(12'h000, ID_VALUE, "ID after a write");
+    apb_write(wr_ptr_address(3), 32'h40, 1'b1);
+    apb_expect(wr_ptr_address(3), 32'h0, "WR_PTR_3 after a write");
+    for (int i = 0; i < 8; i++) begin
+      logic [11:0] address;
+      case (i)
+        0: address = 12'h008;
+        1: address = 12'h00C;
+        2: address = 12'h0FC;
+        3: address = 12'h114;
+        4: address = 12'h118;
+        5: address = 12'h11C;
+        6: address = 12'h200;
+        default: address = 12'hFFC;
+      endcase
+      apb_expect(address, 32'h0, $sformatf("unlisted address %03h", address), 1'b1);
+      apb_write(address, 32'hFFFF_FFFF, 1'b1);
+      apb_expect(address, 32'h0, $sformatf("unlisted address %03h after a write", address), 1'b1);
+    end
+
+    // base, size and width locked while enabled
+    apb_write(ring_base_address(2), 32'h2000_0000);
+    apb_write(ring_size_address(2), 32'h0000_4000);
+    apb_write(ctrl_address(2), 32'h0000_0201);
+    apb_expect(ctrl_address(2), 32'h0000_0201, "CTRL_2 enabled with the width in the same write");
+    apb_write(ring_base_address(2), 32'h3000_0000, 1'b1);
+    apb_write(ring_size_address(2), 32'h0000_8000, 1'b1);
+    apb_write(ctrl_address(2), 32'h0000_0501, 1'b1);
+    apb_expect(ring_base_address(2), 32'h2000_0000, "RING_BASE_2 after a write while enabled");
+    apb_expect(ring_size_address(2), 32'h0000_4000, "RING_SIZE_2 after a write while enabled");
+    apb_expect(ctrl_address(2), 32'h0000_0201, "CTRL_2 after a width write while enabled");
+    apb_write(ctrl_address(2), 32'h0000_0200);
+    apb_expect(ctrl_address(2), 32'h0000_0200, "CTRL_2 disabled");
+    apb_write(ring_base_address(2), 32'h3000_0000);
+    apb_expect(ring_base_address(2), 32'h3000_0000, "RING_BASE_2 written while disabled");
+    for (int p = 0; p < PARTS; p++)
+      if (beats_written[p] != 0) fail($sformatf("partition %0d wrote %0d beats with no input", p, beats_written[p]));
+    $display("CHECK registers: %0d accesses, reset values, RW, RO, W1C, PSLVERR and locked fields", apb_accesses);
+  endtask
+
+  // Input as fast as it is taken on partition 0 while every cycle reads bank 0
+  task automatic run_bank_hammer();
+    int unread;
+    configure_ring(0, RING_REGION, 64'h10000, 2);
+    wait_for_crossing();
+    to_send[0].push_back(make_picture(2, 4, CONTENT_GRADIENT));
+    to_send[0].push_back(make_picture(2, 2, CONTENT_WHITE));
+    search_percent[0] = 100;
+    search_columns[0] = 2;
+    search_bank_zero[0] = 1;
+    reader_on = 1;
+    wait_for_pictures(40000);
+    repeat (40) @(posedge core_clk);
+    unread = 0;
+    for (int w = 0; w < 8; w += 2)
+      if (bank_new_known[0][w] && bank_exact_reads[0][w] == 0) unread++;
+    if (unread != 0) fail($sformatf("%0d bank-0 words were never read back after their write", unread));
+    if (ready_low_edges[0] > (bank_words_done[0] + 1) / 2)
+      fail($sformatf("srch0_req_ready low in %0d cycles for %0d bank-0 words, though bank 1 is never read",
+                     ready_low_edges[0], (bank_words_done[0] + 1) / 2));
+    $display("CHECK bank hammer: %0d bank words done, %0d reads, srch0_req_ready low in %0d cycles",
+             bank_words_done[0], search_reads[0], ready_low_edges[0]);
+  endtask
+
+  task automatic start_partition(int p);
+    fork
+      tile_source(p);
+      search_requester(p);
+    join_none
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    case (test_name)
+      "shapes": watchdog_ns = 200000.0;
+      "backpressure": watchdog_ns = 200000.0;
+      default: watchdog_ns = 60000.0;
+    endcase
+    power_up();
+    for (int p = 0; p < PARTS; p++) start_partition(p);
+    fork
+      ring_reader();
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "reset_core": run_reset_core();
+      "reset_apb": run_reset_apb();
+      "tap_bist": run_tap_bist();
+      "bist_fault": run_bist_fault();
+      "backpressure": run_backpressure();
+      "shapes": run_shapes();
+      "registers": run_registers();
+      "bank_hammer": run_bank_hammer();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    for (int p = 0; p < PARTS; p++) search_percent[p] = 0;
+    repeat (8) @(posedge core_clk);
+    for (int p = 0; p < PARTS; p++)
+      if (search_expect[p].size() != 0) fail($sformatf("srch%0d: %0d responses missing at the end", p, search_expect[p].size()));
+    report_stream();
+    finish_run();
+  end
+
+endmodule
