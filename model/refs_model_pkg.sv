@@ -1,4 +1,4 @@
-// Reference model of the pyramid store: levels, prediction, Rice codes, tile records and search words
+// Reference model of the pyramid store
 package refs_model_pkg;
 
   localparam int TILE = 32;
