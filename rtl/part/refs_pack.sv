@@ -14,7 +14,7 @@ module refs_pack
 
   input  logic                   rice_valid,
   input  logic [LANES-1:0][22:0] rice_code,
-  input  logic [LANES-1:0][4:0]  rice_length,
+  input  logic [LANES-1:0][5:0]  rice_length,
   input  logic [LANES-1:0]       rice_block_start,
   input  logic [7:0]             rice_raw,
   input  logic                   rice_tile_first,
@@ -55,27 +55,20 @@ module refs_pack
       field_valid <= rice_valid;
   end
 
-  logic [LANES-1:0][5:0] field_length;
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++)
-      field_length[l] = 6'(rice_length[l]) + (rice_block_start[l] ? 6'd8 : 6'd0);
-  end
-
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int l = 0; l < LANES; l++) begin
         logic [7:0] offset;
         offset = '0;
         for (int j = 0; j < l; j++)
-          offset = offset + 8'(field_length[j]);
+          offset = offset + 8'(rice_length[j]);
         field_offset[l] <= offset;
         if (rice_block_start[l])
           field[l] <= {rice_code[l], rice_raw};
         else
           field[l] <= FIELD_BITS'(rice_code[l]);
       end
-      field_total <= field_offset_total(field_length);
+      field_total <= field_offset_total(rice_length);
       field_tile_first <= rice_tile_first;
       field_tile_last <= rice_tile_last;
     end

@@ -239,7 +239,7 @@ module refs_part
 
   logic                   rice_valid;
   logic [LANES-1:0][22:0] rice_code;
-  logic [LANES-1:0][4:0]  rice_length;
+  logic [LANES-1:0][5:0]  rice_length;
   logic [LANES-1:0]       rice_block_start;
   logic [7:0]             rice_raw;
   logic                   rice_tile_first;

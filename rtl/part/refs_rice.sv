@@ -21,7 +21,7 @@ module refs_rice
 
   output logic                   rice_valid,
   output logic [LANES-1:0][22:0] rice_code,
-  output logic [LANES-1:0][4:0]  rice_length,
+  output logic [LANES-1:0][5:0]  rice_length,
   output logic [LANES-1:0]       rice_block_start,
   output logic [7:0]             rice_raw,
   output logic                   rice_tile_first,
@@ -163,11 +163,13 @@ module refs_rice
   end
 
   // code bits, unary part first
+  // A lane's length counts the raw sixteenth sample that goes ahead of a block's
+  // first code, so the packer adds lengths straight from registers.
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int l = 0; l < LANES; l++) begin
         rice_code[l] <= ~(23'h7fffff << split_ones[l]) | (23'(split_value[l]) << split_shift[l]);
-        rice_length[l] <= split_length[l];
+        rice_length[l] <= 6'(split_length[l]) + (split_side.block_start[l] ? 6'd8 : 6'd0);
       end
       rice_block_start <= split_side.block_start;
       rice_raw <= split_side.raw;
