@@ -1,0 +1,87 @@
+{
+  "top": "refs_part",
+  "files": [
+    "rtl/refs_pkg.sv",
+    "rtl/lib/refs_clock_gate.sv",
+    "rtl/lib/refs_reset_sync.sv",
+    "rtl/lib/refs_sram_256x128.sv",
+    "rtl/lib/refs_sram_256x32.sv",
+    "rtl/lib/refs_sram_256x64.sv",
+    "rtl/lib/refs_sram_64x256.sv",
+    "rtl/lib/refs_sync.sv",
+    "rtl/part/refs_avg.sv",
+    "rtl/part/refs_bank_wr.sv",
+    "rtl/part/refs_cbuf.sv",
+    "rtl/part/refs_pack.sv",
+    "rtl/part/refs_part.sv",
+    "rtl/part/refs_pbist.sv",
+    "rtl/part/refs_pred.sv",
+    "rtl/part/refs_rice.sv",
+    "rtl/part/refs_search.sv",
+    "rtl/part/refs_tin.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "refs_tb",
+    "files": [
+      "rtl/top/refs_apb.sv",
+      "rtl/top/refs_bist.sv",
+      "rtl/top/refs_handshake.sv",
+      "rtl/top/refs_merge.sv",
+      "rtl/top/refs_relay.sv",
+      "rtl/top/refs_tap.sv",
+      "rtl/top/refs_top.sv",
+      "model/refs_model_pkg.sv",
+      "tb/refs_tb_pkg.sv",
+      "tb/refs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=tap_bist",
+      "+test=bist_fault +fault_sram=u_part5.u_code1 +fault_addr=17 +fault_bit=5",
+      "+test=backpressure",
+      "+test=shapes",
+      "+test=registers",
+      "+test=bank_hammer"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/refs_model_pkg.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/refs_part/config.mk",
+    "sdc": [
+      "constraints/refs_part/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
