@@ -140,7 +140,7 @@ module refs_pack
     if (take) begin
       merged = merged | (BUFFER_BITS'(group_bits) << start);
       if (group_tile_first)
-        merged = merged | (BUFFER_BITS'(header_word) << fill);
+        merged = merged | (BUFFER_BITS'(header_word) << {fill[8:6], 6'd0});
       last_word = 2'(finish[8:6] - 3'd1);
       if (group_tile_last && picture_last)
         merged_last[last_word] = 1'b1;

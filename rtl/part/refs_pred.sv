@@ -132,7 +132,6 @@ module refs_pred
   // block position and the edge cases decided by it
   typedef struct packed {
     logic [2:0] row;
-    logic [2:0] column;
     logic       left;
     logic       right;
     logic       top;
@@ -159,7 +158,6 @@ module refs_pred
       fetch_buffer <= read_buffer;
       fetch_below <= read_below;
       fetch_place.row <= read_row;
-      fetch_place.column <= read_column;
       fetch_place.left <= read_column == 3'd0;
       fetch_place.right <= read_column == 3'd7;
       fetch_place.top <= read_row == 3'd0;
@@ -328,6 +326,11 @@ module refs_pred
   end
 
   // neighbourhood of the block in the middle column
+  // The rows above and the left column are kept in rotating frames, so that the samples
+  // a block needs always sit in the first entries and no select by position is needed.
+  // Entry p of above_q holds the quarter sample above column 2 * bc - 1 + p (mod 16),
+  // and entry p of left_q the left sample of row 2 * br - 1 + p (mod 16). The frames
+  // turn by one block at each block (above) or each block row (left).
   logic [15:0][7:0] above_q;
   logic [7:0][7:0]  above_s;
   logic [15:0][7:0] line_q;
@@ -342,7 +345,6 @@ module refs_pred
   logic [7:0]       line_last_s;
 
   logic [2:0] br;
-  logic [2:0] bc;
   place_t     at;
   logic [7:0] m_q00;
   logic [7:0] m_q01;
@@ -356,7 +358,6 @@ module refs_pred
 
   assign at = middle.place;
   assign br = at.row;
-  assign bc = at.column;
   assign m_q00 = middle.top[167:160];
   assign m_q01 = middle.top[175:168];
   assign m_q10 = middle.top[183:176];
@@ -366,35 +367,30 @@ module refs_pred
   assign tile_last = at.bottom && at.right;
 
   always_comb begin
-    logic [3:0] column_q;
-    logic [3:0] row_q;
-    column_q = {bc, 1'b0};
-    row_q = {br, 1'b0};
-
     // row above
-    gather_q[0][1] = above_q[column_q];
-    gather_q[0][2] = above_q[column_q + 4'd1];
-    gather_q[0][3] = !at.right ? above_q[column_q + 4'd2] : above_q[15];
+    gather_q[0][1] = above_q[1];
+    gather_q[0][2] = above_q[2];
+    gather_q[0][3] = !at.right ? above_q[3] : above_q[2];
     if (!at.left)
-      gather_q[0][0] = above_q[column_q - 4'd1];
+      gather_q[0][0] = above_q[0];
     else if (at.top)
       gather_q[0][0] = corner_q;
     else
-      gather_q[0][0] = left_q[row_q - 4'd1];
+      gather_q[0][0] = left_q[0];
 
     // own rows
     gather_q[1][1] = m_q00;
     gather_q[1][2] = m_q01;
     gather_q[2][1] = m_q10;
     gather_q[2][2] = m_q11;
-    gather_q[1][0] = !at.left ? left_q01 : left_q[row_q];
-    gather_q[2][0] = !at.left ? left_q11 : left_q[row_q + 4'd1];
+    gather_q[1][0] = !at.left ? left_q01 : left_q[1];
+    gather_q[2][0] = !at.left ? left_q11 : left_q[2];
     gather_q[1][3] = !at.right ? right.top[167:160] : m_q01;
     gather_q[2][3] = !at.right ? right.top[183:176] : m_q11;
 
     // row below, clamped to the last row of the tile
     if (!at.bottom) begin
-      gather_q[3][0] = !at.left ? left_below_q1 : left_q[row_q + 4'd2];
+      gather_q[3][0] = !at.left ? left_below_q1 : left_q[3];
       gather_q[3][1] = middle.below[7:0];
       gather_q[3][2] = middle.below[15:8];
       gather_q[3][3] = !at.right ? right.below[7:0] : middle.below[15:8];
@@ -402,19 +398,19 @@ module refs_pred
       gather_q[3] = gather_q[2];
     end
 
-    gather_s[0][1] = above_s[bc];
-    gather_s[0][2] = !at.right ? above_s[bc + 3'd1] : above_s[7];
+    gather_s[0][1] = above_s[1];
+    gather_s[0][2] = !at.right ? above_s[2] : above_s[1];
     if (!at.left)
-      gather_s[0][0] = above_s[bc - 3'd1];
+      gather_s[0][0] = above_s[0];
     else if (at.top)
       gather_s[0][0] = corner_s;
     else
-      gather_s[0][0] = left_s_column[br - 3'd1];
+      gather_s[0][0] = left_s_column[0];
     gather_s[1][1] = m_s;
-    gather_s[1][0] = !at.left ? left_s : left_s_column[br];
+    gather_s[1][0] = !at.left ? left_s : left_s_column[1];
     gather_s[1][2] = !at.right ? right.top[199:192] : m_s;
     if (!at.bottom) begin
-      gather_s[2][0] = !at.left ? left_below_s : left_s_column[br + 3'd1];
+      gather_s[2][0] = !at.left ? left_below_s : left_s_column[2];
       gather_s[2][1] = middle.below[23:16];
       gather_s[2][2] = !at.right ? right.below[23:16] : middle.below[23:16];
     end else begin
@@ -437,31 +433,50 @@ module refs_pred
   // neighbour registers
   always_ff @(posedge clk) begin
     if (fire) begin
-      above_q[{bc, 1'b0}] <= m_q10;
+      logic [15:0][7:0] above_q_new;
+      logic [7:0][7:0]  above_s_new;
+      logic [15:0][7:0] left_q_new;
+      logic [7:0][7:0]  left_s_new;
+
+      // this block's bottom row goes in, then the frame turns by one block
+      above_q_new = above_q;
+      above_s_new = above_s;
       if (!at.left) begin
-        above_q[{bc, 1'b0} - 4'd1] <= left_q11;
-        above_s[bc - 3'd1] <= left_s;
+        above_q_new[0] = left_q11;
+        above_s_new[0] = left_s;
       end
+      above_q_new[1] = m_q10;
       if (at.right) begin
-        above_q[15] <= m_q11;
-        above_s[7] <= m_s;
+        above_q_new[2] = m_q11;
+        above_s_new[1] = m_s;
       end
+      above_q <= {above_q_new[1:0], above_q_new[15:2]};
+      above_s <= {above_s_new[0], above_s_new[7:1]};
+
+      if (at.left) begin
+        left_q <= {left_q[1:0], left_q[15:2]};
+        left_s_column <= {left_s_column[0], left_s_column[7:1]};
+      end
+
       if (at.right && !at.bottom) begin
         next_left_q[{br, 1'b0}] <= m_q01;
         next_left_q[{br, 1'b1}] <= m_q11;
         next_left_s[br] <= m_s;
       end
+
       // The last block of a tile hands over to the next tile its rows above, its
-      // corner and its left column.
+      // corner and its left column, each frame set for block (0, 0).
       if (tile_last) begin
-        above_q <= line_q;
-        above_s <= line_s;
+        left_q_new = {m_q11, m_q01, next_left_q};
+        left_s_new = {m_s, next_left_s};
+        above_q <= {line_q[14:0], line_q[15]};
+        above_s <= {line_s[6:0], line_s[7]};
+        left_q <= {left_q_new[14:0], left_q_new[15]};
+        left_s_column <= {left_s_new[6:0], left_s_new[7]};
         line_last_q <= line_q[15];
         line_last_s <= line_s[7];
         corner_q <= line_last_q;
         corner_s <= line_last_s;
-        left_q <= {m_q11, m_q01, next_left_q};
-        left_s_column <= {m_s, next_left_s};
       end
     end
   end

@@ -1,7 +1,7 @@
 // Rice codes a group of LANES residuals a cycle with one parameter k for the group.
-// The group's mapped sum is compared with the thresholds of every k one stage ahead,
-// so the parameter loop is only a register and a select by k. Codes are built in two
-// more stages, the quotient first and then the code bits.
+// The group's mapped sum is formed and compared with the thresholds of every k in the
+// two stages ahead of the loop, so the loop itself is only a register and a select
+// by k. Codes are built in two more stages, the quotient first and then the code bits.
 module refs_rice
   import refs_pkg::*;
 #(
@@ -37,10 +37,9 @@ module refs_rice
     logic             tile_last;
   } side_t;
 
-  // zigzag map and thresholds
+  // zigzag map and sum
   logic [LANES-1:0][10:0]    map_value;
-  logic [15:0]               map_up;
-  logic [15:0]               map_down;
+  logic [SUM_BITS-1:0]       map_sum;
   logic                      map_valid;
   logic [LANES-1:0]          map_used;
   side_t                     map_side;
@@ -57,17 +56,10 @@ module refs_rice
     end
   end
 
-  // The thresholds use LANES even for the short last group of a tile, because the
-  // parameter after that group is never used.
   always_ff @(posedge clk) begin
     if (advance) begin
       map_value <= mapped;
-      map_up <= '0;
-      map_down <= '0;
-      for (int k = 0; k <= K_MAX; k++) begin
-        map_up[k] <= k < K_MAX && sum >= SUM_BITS'(LANES << (k + 1));
-        map_down[k] <= k > 0 && {sum, 1'b0} < (SUM_BITS + 1)'(LANES << k);
-      end
+      map_sum <= sum;
       map_used <= group_used;
       map_side <= {group_block_start, group_raw, group_tile_first, group_tile_last};
     end
@@ -80,6 +72,37 @@ module refs_rice
       map_valid <= group_valid;
   end
 
+  // thresholds for every k
+  // They use LANES even for the short last group of a tile, because the parameter
+  // after that group is never used.
+  logic [LANES-1:0][10:0] bound_value;
+  logic [15:0]            bound_up;
+  logic [15:0]            bound_down;
+  logic                   bound_valid;
+  logic [LANES-1:0]       bound_used;
+  side_t                  bound_side;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      bound_value <= map_value;
+      bound_up <= '0;
+      bound_down <= '0;
+      for (int k = 0; k <= K_MAX; k++) begin
+        bound_up[k] <= k < K_MAX && map_sum >= SUM_BITS'(LANES << (k + 1));
+        bound_down[k] <= k > 0 && {map_sum, 1'b0} < (SUM_BITS + 1)'(LANES << k);
+      end
+      bound_used <= map_used;
+      bound_side <= map_side;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bound_valid <= 1'b0;
+    else if (advance)
+      bound_valid <= map_valid;
+  end
+
   // parameter loop
   logic [3:0]             k_next;
   logic [3:0]             k_group;
@@ -90,16 +113,16 @@ module refs_rice
   side_t                  k_side;
 
   always_comb begin
-    k_group = map_side.tile_first ? 4'(K_FIRST) : k_next;
+    k_group = bound_side.tile_first ? 4'(K_FIRST) : k_next;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       k_next <= 4'(K_FIRST);
-    end else if (advance && map_valid) begin
-      if (map_up[k_group])
+    end else if (advance && bound_valid) begin
+      if (bound_up[k_group])
         k_next <= k_group + 4'd1;
-      else if (map_down[k_group])
+      else if (bound_down[k_group])
         k_next <= k_group - 4'd1;
       else
         k_next <= k_group;
@@ -109,9 +132,9 @@ module refs_rice
   always_ff @(posedge clk) begin
     if (advance) begin
       k_stage <= k_group;
-      k_value <= map_value;
-      k_used <= map_used;
-      k_side <= map_side;
+      k_value <= bound_value;
+      k_used <= bound_used;
+      k_side <= bound_side;
     end
   end
 
@@ -119,7 +142,7 @@ module refs_rice
     if (!rst_n)
       k_valid <= 1'b0;
     else if (advance)
-      k_valid <= map_valid;
+      k_valid <= bound_valid;
   end
 
   // quotient, remainder and escape
