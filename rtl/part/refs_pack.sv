@@ -32,14 +32,6 @@ module refs_pack
   localparam int BUFFER_BITS = 256;
   localparam int BUFFER_WORDS = BUFFER_BITS / 64;
 
-  function automatic logic [7:0] field_offset_total(input logic [LANES-1:0][5:0] lengths);
-    logic [7:0] total;
-    total = '0;
-    for (int l = 0; l < LANES; l++)
-      total = total + 8'(lengths[l]);
-    return total;
-  endfunction
-
   // fields and offsets
   logic                              field_valid;
   logic [LANES-1:0][FIELD_BITS-1:0]  field;
@@ -57,6 +49,8 @@ module refs_pack
 
   always_ff @(posedge clk) begin
     if (advance) begin
+      logic [7:0] total;
+      total = '0;
       for (int l = 0; l < LANES; l++) begin
         logic [7:0] offset;
         offset = '0;
@@ -67,8 +61,9 @@ module refs_pack
           field[l] <= {rice_code[l], rice_raw};
         else
           field[l] <= FIELD_BITS'(rice_code[l]);
+        total = total + 8'(rice_length[l]);
       end
-      field_total <= field_offset_total(rice_length);
+      field_total <= total;
       field_tile_first <= rice_tile_first;
       field_tile_last <= rice_tile_last;
     end
