@@ -128,7 +128,6 @@ module refs_pred
   assign tbuf_re = read_issue ? (read_buffer ? 2'b10 : 2'b01) : 2'b00;
   assign tbuf_raddr = {read_row + 3'(read_below), read_column};
 
-  // read data lands in the column queue
   // block position and the edge cases decided by it
   typedef struct packed {
     logic [2:0] row;
@@ -140,6 +139,7 @@ module refs_pred
     logic       clamp_top;
   } place_t;
 
+  // read data lands in the column queue
   logic         fetch_valid;
   logic         fetch_buffer;
   logic         fetch_below;
@@ -666,30 +666,30 @@ module refs_pred
     end
   end
 
-  logic to_first;
-  logic to_second;
-  logic first_clk;
-  logic second_clk;
+  logic to_head;
+  logic to_next;
+  logic head_clk;
+  logic next_clk;
 
-  assign to_first = gather_valid && (entry_count == 2'd0 || (entry_count == 2'd1 && pop));
-  assign to_second = gather_valid && !to_first;
+  assign to_head = gather_valid && (entry_count == 2'd0 || (entry_count == 2'd1 && pop));
+  assign to_next = gather_valid && !to_head;
 
-  refs_clock_gate u_first_gate (
+  refs_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (to_first || pop),
+    .enable      (to_head || pop),
     .test_enable (scan_en),
-    .gated_clk   (first_clk)
+    .gated_clk   (head_clk)
   );
 
-  refs_clock_gate u_second_gate (
+  refs_clock_gate u_next_gate (
     .clk         (clk),
-    .enable      (to_second),
+    .enable      (to_next),
     .test_enable (scan_en),
-    .gated_clk   (second_clk)
+    .gated_clk   (next_clk)
   );
 
-  always_ff @(posedge first_clk) begin
-    if (to_first) begin
+  always_ff @(posedge head_clk) begin
+    if (to_head) begin
       head_residual <= residual;
       head_raw <= block_raw;
       head_first <= block_first;
@@ -702,7 +702,7 @@ module refs_pred
     end
   end
 
-  always_ff @(posedge second_clk) begin
+  always_ff @(posedge next_clk) begin
     next_residual <= residual;
     next_raw <= block_raw;
     next_first <= block_first;
