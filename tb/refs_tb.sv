@@ -309,6 +309,7 @@ module refs_tb;
   int  tiles_accepted  [PARTS];
   longint first_tile_end_cycle [PARTS];
   longint last_tile_end_cycle  [PARTS];
+  longint second_tile_end_cycle [PARTS];
 
   // search bank contents as the ordering rules allow them
   logic [127:0] bank_new   [PARTS][512];
@@ -328,6 +329,7 @@ module refs_tb;
       tiles_accepted[p] = 0;
       first_tile_end_cycle[p] = 0;
       last_tile_end_cycle[p] = 0;
+      second_tile_end_cycle[p] = 0;
       bank_words_done[p] = 0;
       for (int w = 0; w < 512; w++) begin
         bank_new[p][w] = '0;
@@ -361,6 +363,7 @@ module refs_tb;
       tiles_accepted[p]++;
       if (tiles_accepted[p] == 1) first_tile_end_cycle[p] = edge_cycle;
       else last_tile_end_cycle[p] = edge_cycle;
+      if (tiles_accepted[p] == 2) second_tile_end_cycle[p] = edge_cycle;
     end
   endfunction
 
@@ -1107,6 +1110,29 @@ module refs_tb;
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
+  // The same with a stop in Pause after bit `pause_at`
+  task automatic tap_scan_paused(bit instruction, int length, logic [31:0] data_in, int pause_at,
+                                 output logic [31:0] data_out);
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    if (instruction) tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1 || i == pause_at, data_in[i], tdo);
+      data_out[i] = tdo;
+      if (i == pause_at) begin
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
   task automatic tap_instruction(logic [3:0] instruction);
     logic [31:0] captured;
     tap_scan(1'b1, 4, 32'(instruction), captured);
@@ -1196,6 +1222,7 @@ module refs_tb;
   // partitions, input always valid, a search read every cycle, no AXI delay.
   task automatic run_workload();
     real worst;
+    real worst_steady;
     for (int p = 0; p < PARTS; p++) configure_ring(p, RING_REGION + p * RING_STRIDE, 64'h10000, 4);
     wait_for_crossing();
     for (int p = 0; p < PARTS; p++) begin
@@ -1206,19 +1233,27 @@ module refs_tb;
     reader_on = 1;
     wait_for_pictures(40000);
 
+    // The second tile fills its free tile buffer at one block a cycle, so the
+    // steady figure also leaves it out.
     worst = 0.0;
+    worst_steady = 0.0;
     for (int p = 0; p < PARTS; p++) begin
       real interval;
-      if (tiles_accepted[p] < 2) begin
+      real steady;
+      if (tiles_accepted[p] < 3) begin
         fail($sformatf("partition %0d took %0d tiles, too few to measure", p, tiles_accepted[p]));
         continue;
       end
       interval = real'(last_tile_end_cycle[p] - first_tile_end_cycle[p]) / real'(64 * (tiles_accepted[p] - 1));
-      $display("partition %0d: %0d tiles, %0.3f cycles a block after the first tile", p, tiles_accepted[p], interval);
+      steady = real'(last_tile_end_cycle[p] - second_tile_end_cycle[p]) / real'(64 * (tiles_accepted[p] - 2));
+      $display("partition %0d: %0d tiles, %0.3f cycles a block after the first tile, %0.3f after the second",
+               p, tiles_accepted[p], interval, steady);
       if (interval > worst) worst = interval;
+      if (steady > worst_steady) worst_steady = steady;
     end
     $display("FIGURE lanes %0d", lanes_seen);
     $display("FIGURE block_interval_cycles %0.3f", worst);
+    $display("FIGURE block_interval_steady_cycles %0.3f", worst_steady);
   endtask
 
   // Core reset alone. Partitions 0 to 3 take one-tile-wide pictures, so their
@@ -1373,7 +1408,6 @@ module refs_tb;
     logic [15:0] status;
     logic tdo;
     longint since;
-    since = cycle;
     @(negedge tap_tck);
     #1.0;
     tap_step(1'b0, 1'b0, tdo);
@@ -1387,8 +1421,20 @@ module refs_tb;
       tap_data(8, 32'hA5, captured);
       if (captured[7:0] !== 8'h4A) fail($sformatf("BYPASS shifts %02h out of A5, expected 4A", captured[7:0]));
     end
-    $display("CHECK TAP: IDCODE %08h, IR capture 0101, BYPASS", IDCODE_VALUE);
 
+    // scans with a pause, and Test-Logic-Reset reached by TMS alone
+    tap_scan_paused(1'b1, 4, 32'b0001, 1, captured);
+    if (captured[3:0] !== 4'b0101) fail($sformatf("IR captured %b in a paused scan, expected 0101", captured[3:0]));
+    tap_scan_paused(1'b0, 32, 32'h0, 12, captured);
+    if (captured !== IDCODE_VALUE) fail($sformatf("IDCODE reads %08h in a paused scan", captured));
+    tap_instruction(4'b1111);
+    for (int i = 0; i < 5; i++) tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_data(32, 32'h0, captured);
+    if (captured !== IDCODE_VALUE) fail($sformatf("IDCODE after a TMS reset reads %08h", captured));
+    $display("CHECK TAP: IDCODE %08h, IR capture 0101, BYPASS, pauses, TMS reset", IDCODE_VALUE);
+
+    since = cycle;
     bist_start();
     bist_wait(since, status);
     $display("FIGURE bist_status_cycles %0d", cycle - since);
