@@ -550,34 +550,48 @@ module refs_pred
   end
 
   // vertical sums of the gathered block
-  // A prediction weighs two vertical 3:1 sums 3:1 across the columns, so those sums are
-  // formed here and the residual stage adds only three terms.
-  logic [3:0][3:0][9:0] row_sum_q;
-  logic [1:0][2:0][9:0] row_sum_s;
+  // A prediction weighs two vertical 3:1 sums 3:1 across the columns. The vertical sums,
+  // and three times the near ones plus the rounding 8, are formed here, so the residual
+  // stage only adds two terms and subtracts.
+  logic [3:0][3:0][9:0]  row_sum_q;
+  logic [1:0][2:0][9:0]  row_sum_s;
+  logic [3:0][1:0][11:0] near_q;
+  logic [1:0][11:0]      near_s;
+
+  // 9 * near + 3 * far + 8 in one sum, so no adder follows another
+  function automatic logic [11:0] nine_three(input logic [7:0] near, input logic [7:0] far);
+    return {1'b0, near, 3'b000} + {4'b0000, near} + {3'b000, far, 1'b0} + {4'b0000, far}
+         + 12'd8;
+  endfunction
 
   always_comb begin
     for (int y = 0; y < 4; y++) begin
+      int a;
+      int a2;
+      a = 1 + y / 2;
+      a2 = (y % 2 == 0) ? a - 1 : a + 1;
       for (int j = 0; j < 4; j++) begin
-        int a;
-        int a2;
-        a = 1 + y / 2;
-        a2 = (y % 2 == 0) ? a - 1 : a + 1;
         row_sum_q[y][j] = {1'b0, gather_q[a][j], 1'b0} + {2'b00, gather_q[a][j]}
                         + {2'b00, gather_q[a2][j]};
       end
+      for (int n = 0; n < 2; n++)
+        near_q[y][n] = nine_three(gather_q[a][n + 1], gather_q[a2][n + 1]);
     end
     for (int r = 0; r < 2; r++) begin
       for (int j = 0; j < 3; j++) begin
         row_sum_s[r][j] = {1'b0, gather_s[1][j], 1'b0} + {2'b00, gather_s[1][j]}
                         + {2'b00, gather_s[2*r][j]};
       end
+      near_s[r] = nine_three(gather_s[1][1], gather_s[2*r][1]);
     end
   end
 
   // gathered block
   logic                 gather_valid;
-  logic [3:0][3:0][9:0] block_row_sum_q;
-  logic [1:0][2:0][9:0] block_row_sum_s;
+  logic [3:0][3:0][9:0]  block_row_sum_q;
+  logic [1:0][1:0][9:0]  block_far_s;
+  logic [3:0][1:0][11:0] block_near_q;
+  logic [1:0][11:0]      block_near_s;
   logic [3:0][7:0]      block_quarter;
   logic [7:0]           block_raw;
   logic [159:0]         block_samples;
@@ -602,7 +616,10 @@ module refs_pred
 
   always_ff @(posedge block_clk) begin
     block_row_sum_q <= row_sum_q;
-    block_row_sum_s <= row_sum_s;
+    for (int r = 0; r < 2; r++)
+      block_far_s[r] <= {row_sum_s[r][2], row_sum_s[r][0]};
+    block_near_q <= near_q;
+    block_near_s <= near_s;
     block_quarter <= {m_q11, m_q10, m_q01, m_q00};
     block_raw <= m_s;
     block_samples <= middle.top[159:0];
@@ -611,9 +628,9 @@ module refs_pred
   end
 
   // predictions and residuals
-  function automatic logic [7:0] across(input logic [9:0] near, input logic [9:0] far);
+  function automatic logic [7:0] across(input logic [11:0] near, input logic [9:0] far);
     logic [11:0] sum;
-    sum = {1'b0, near, 1'b0} + {2'b00, near} + {2'b00, far} + 12'd8;
+    sum = near + {2'b00, far};
     return 8'(sum >> 4);
   endfunction
 
@@ -622,12 +639,10 @@ module refs_pred
   always_comb begin
     for (int y = 0; y < 4; y++) begin
       for (int x = 0; x < 4; x++) begin
-        int b;
         int b2;
         logic [7:0] p;
-        b = 1 + x / 2;
-        b2 = (x % 2 == 0) ? b - 1 : b + 1;
-        p = across(block_row_sum_q[y][b], block_row_sum_q[y][b2]);
+        b2 = (x % 2 == 0) ? x / 2 : x / 2 + 2;
+        p = across(block_near_q[y][x / 2], block_row_sum_q[y][b2]);
         residual[4*y + x] = {1'b0, block_samples[40*y + 10*x +: 10]} - {1'b0, p, 2'b00};
       end
     end
@@ -635,7 +650,7 @@ module refs_pred
       for (int c = 0; c < 2; c++) begin
         logic [7:0] p;
         logic [8:0] difference;
-        p = across(block_row_sum_s[r][1], block_row_sum_s[r][2*c]);
+        p = across(block_near_s[r], block_far_s[r][c]);
         difference = {1'b0, block_quarter[2*r + c]} - {1'b0, p};
         residual[16 + 2*r + c] = {{2{difference[8]}}, difference};
       end
