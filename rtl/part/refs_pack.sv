@@ -33,9 +33,11 @@ module refs_pack
   localparam int BUFFER_WORDS = BUFFER_BITS / 64;
 
   // fields and offsets
+  // Each field is shifted by the low three bits of its offset here, so the join in the
+  // next stage shifts by whole bytes only.
   logic                              field_valid;
-  logic [LANES-1:0][FIELD_BITS-1:0]  field;
-  logic [LANES-1:0][7:0]             field_offset;
+  logic [LANES-1:0][FIELD_BITS+6:0]  field;
+  logic [LANES-1:0][4:0]             field_offset;
   logic [7:0]                        field_total;
   logic                              field_tile_first;
   logic                              field_tile_last;
@@ -56,11 +58,11 @@ module refs_pack
         offset = '0;
         for (int j = 0; j < l; j++)
           offset = offset + 8'(rice_length[j]);
-        field_offset[l] <= offset;
+        field_offset[l] <= offset[7:3];
         if (rice_block_start[l])
-          field[l] <= {rice_code[l], rice_raw};
+          field[l] <= (FIELD_BITS+7)'({rice_code[l], rice_raw}) << offset[2:0];
         else
-          field[l] <= FIELD_BITS'(rice_code[l]);
+          field[l] <= (FIELD_BITS+7)'(rice_code[l]) << offset[2:0];
         total = total + 8'(rice_length[l]);
       end
       field_total <= total;
@@ -88,7 +90,7 @@ module refs_pack
       logic [GROUP_BITS-1:0] joined;
       joined = '0;
       for (int l = 0; l < LANES; l++)
-        joined = joined | (GROUP_BITS'(field[l]) << field_offset[l]);
+        joined = joined | (GROUP_BITS'(field[l]) << {field_offset[l], 3'b000});
       group_bits <= joined;
       group_total <= field_total;
       group_tile_first <= field_tile_first;
