@@ -17,12 +17,16 @@ name = "bist"
 sdc = ["constraints/refs_part/bist.sdc"]
 
 # Port budgets, derived from the top's. A north-edge signal crosses the top's
-# north strip: its 380 ps outside the chip, then the top's port buffer
-# (BUFx4_ASAP7_75t_L, 30 to 35 ps at SS, 0.63 V, 100 C into 1 to 5 fF) and about
-# 5 um of wire to the partition pin. We count 40 ps for buffer and wire, so the
-# partition sees 420 ps outside its pin and keeps 943 - 420 - 28 = 495 ps.
-# A south-edge signal goes to or comes from a relay register in the band right
-# under the pin, so it gets half the period, as does scan.
+# north strip: its 380 ps outside the chip, then the top's port buffer and
+# about 5 um of wire to the partition pin. On the first top placement at SS
+# with the 5% derates, port to partition pin took 35 ps (input buffer and
+# wire) and partition pin to port 49 ps (output buffer into 5 fF). These are
+# estimates, since that placement used a stand-in abstract of the partition.
+# We count 40 ps in and 60 ps out, so the partition sees 420 ps outside its
+# input pins and 440 ps outside its output pins, and keeps 943 - 420 - 28 =
+# 495 ps and 943 - 440 - 28 = 475 ps. A south-edge signal goes to or comes
+# from a relay register in the band right under the pin, so it gets half the
+# period, as does scan.
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
@@ -32,7 +36,7 @@ load_ff = 5
 name = ["tin_*", "srch_*"]
 modes = ["func", "capture", "bist"]
 input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.420]
+output_ns = [0.0, 0.440]
 
 [[timing.port]]
 name = ["tin_*", "srch_*"]

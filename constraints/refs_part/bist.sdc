@@ -1,6 +1,7 @@
 # refs_part with the BIST collars driving the SRAMs
 set core_period 943
-set north_budget 420
+set north_input_budget 420
+set north_output_budget 440
 
 # Scan is off during a BIST run.
 set_case_analysis 0 [get_ports test_mode]

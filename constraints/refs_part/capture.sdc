@@ -1,6 +1,7 @@
 # refs_part in scan capture, launch on capture at speed
 set core_period 943
-set north_budget 420
+set north_input_budget 420
+set north_output_budget 440
 
 # Test mode selects the raw reset and the scan clock gate enables for the whole test.
 set_case_analysis 1 [get_ports test_mode]

@@ -29,9 +29,9 @@ set core [at_mean_arrival core_clk]
 # north edge, tile input and search port
 set north_inputs [get_ports {tin_valid tin_data[*] tin_sop tin_eop srch_req_valid srch_req_addr[*]}]
 set north_outputs [get_ports {tin_ready srch_req_ready srch_rsp_valid srch_rsp_data[*]}]
-set_input_delay {*}$core -max $north_budget $north_inputs
+set_input_delay {*}$core -max $north_input_budget $north_inputs
 set_input_delay {*}$core -min 0 $north_inputs
-set_output_delay {*}$core -max $north_budget $north_outputs
+set_output_delay {*}$core -max $north_output_budget $north_outputs
 set_output_delay {*}$core -min 0 $north_outputs
 
 # south edge, registered by the relays in the band

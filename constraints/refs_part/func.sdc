@@ -1,6 +1,7 @@
 # refs_part in functional mode
 set core_period 943
-set north_budget 420
+set north_input_budget 420
+set north_output_budget 440
 
 # Scan muxes and clock gates' test enables are held off in functional operation.
 set_case_analysis 0 [get_ports test_mode]
