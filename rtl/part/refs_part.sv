@@ -142,7 +142,8 @@ module refs_part
   logic         write_done;
   logic [1:0]   bank_ce;
   logic [1:0]   bank_we;
-  logic [7:0]   bank_addr;
+  logic [7:0]   bank0_addr;
+  logic [7:0]   bank1_addr;
   logic [127:0] bank_wdata;
 
   refs_bank_wr u_bank_wr (
@@ -175,7 +176,8 @@ module refs_part
     .write_done     (write_done),
     .bank_ce        (bank_ce),
     .bank_we        (bank_we),
-    .bank_addr      (bank_addr),
+    .bank0_addr     (bank0_addr),
+    .bank1_addr     (bank1_addr),
     .bank_wdata     (bank_wdata),
     .bank0_rdata    (ram_bank0_rdata),
     .bank1_rdata    (ram_bank1_rdata)
@@ -401,7 +403,7 @@ module refs_part
     .ram_lines_rdata  (ram_lines_rdata),
     .func_bank0_ce    (bank_ce[0]),
     .func_bank0_we    (bank_we[0]),
-    .func_bank0_addr  (bank_addr),
+    .func_bank0_addr  (bank0_addr),
     .func_bank0_wdata (bank_wdata),
     .ram_bank0_ce     (ram_bank0_ce),
     .ram_bank0_we     (ram_bank0_we),
@@ -410,7 +412,7 @@ module refs_part
     .ram_bank0_rdata  (ram_bank0_rdata),
     .func_bank1_ce    (bank_ce[1]),
     .func_bank1_we    (bank_we[1]),
-    .func_bank1_addr  (bank_addr),
+    .func_bank1_addr  (bank1_addr),
     .func_bank1_wdata (bank_wdata),
     .ram_bank1_ce     (ram_bank1_ce),
     .ram_bank1_we     (ram_bank1_we),

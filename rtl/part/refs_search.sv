@@ -1,7 +1,8 @@
 // Search port. A read accepted at edge n takes its bank in the next cycle
 // and its word leaves on srch_rsp_data at edge n+3, for the core to sample at
-// n+4. A pending bank word is written in a cycle without a read, and after
-// it has waited 8 cycles srch_req_ready drops for one cycle to make room.
+// n+4. A pending bank word is written in a cycle without a read of its bank,
+// and after it has waited 8 cycles srch_req_ready drops for one cycle to make
+// room.
 module refs_search (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,7 +21,8 @@ module refs_search (
 
   output logic [1:0]   bank_ce,
   output logic [1:0]   bank_we,
-  output logic [7:0]   bank_addr,
+  output logic [7:0]   bank0_addr,
+  output logic [7:0]   bank1_addr,
   output logic [127:0] bank_wdata,
   input  logic [127:0] bank0_rdata,
   input  logic [127:0] bank1_rdata
@@ -44,14 +46,14 @@ module refs_search (
   assign read = request_seen & ready_seen;
 
   // bank arbitration
-  // Both banks share bank_addr, so a write cannot share a cycle with a read
-  // of the other bank. The write therefore waits for a cycle with no read.
   logic [3:0] waited;
   logic       write_go;
   logic       write_blocked;
+  logic       same_bank;
 
-  assign write_go = write_pending & ~read;
-  assign write_blocked = write_pending & read;
+  assign same_bank = read & (request_addr[0] == write_bank);
+  assign write_go = write_pending & ~same_bank;
+  assign write_blocked = write_pending & same_bank;
   assign write_done = write_go;
 
   always_ff @(posedge clk) begin
@@ -77,7 +79,8 @@ module refs_search (
       bank_we <= 2'b00;
       if (read) begin
         bank_ce[request_addr[0]] <= 1'b1;
-      end else if (write_go) begin
+      end
+      if (write_go) begin
         bank_ce[write_bank] <= 1'b1;
         bank_we[write_bank] <= 1'b1;
       end
@@ -85,7 +88,8 @@ module refs_search (
   end
 
   always_ff @(posedge clk) begin
-    bank_addr <= read ? request_addr[8:1] : write_addr;
+    bank0_addr <= (read && !request_addr[0]) ? request_addr[8:1] : write_addr;
+    bank1_addr <= (read && request_addr[0]) ? request_addr[8:1] : write_addr;
     bank_wdata <= write_data;
   end
 
