@@ -18,6 +18,19 @@ module refs_reset_sync (
     end
   end
 
-  assign rst_sync_n = test_mode ? rst_async_n : stage[1];
+  // Test-mode bypass as one AND-OR cell, so that with test_mode at 0 the raw
+  // reset meets a controlling 0 and reaches nothing past this cell. A mux left
+  // to synthesis came out with a consensus term that kept the raw reset live.
+  logic test_mode_n;
+
+  assign test_mode_n = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_async_n),
+    .B1 (test_mode_n),
+    .B2 (stage[1]),
+    .Y  (rst_sync_n)
+  );
 
 endmodule
