@@ -5,7 +5,7 @@
 module refs_part
   import refs_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
