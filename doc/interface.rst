@@ -315,13 +315,18 @@ and the core side takes the last values.
 Ordering rules
 --------------
 
-Search read and bank write. A read accepted at an edge takes its bank in the
-next cycle. A completed bank word takes its bank in the first cycle in which
-no read does. A word that has waited 8 cycles drops ``srch_req_ready`` for one
-cycle, so that it is written in the following cycle. A word is therefore
-written at most 10 cycles after it is complete, before the next word of the
-same bank can be complete even at one block a cycle. A read of a word returns
-its content after every write that took the bank before the read's cycle.
+Search read and bank write. A read accepted at edge ``r`` takes its bank in
+the cycle after that edge. A completed bank word is ready to write 3 cycles
+after the block that completes it is accepted (edge ``a``), and it takes its
+bank in the first cycle from ``a + 3`` on in which no read takes that bank.
+After it has waited 8 such cycles, ``srch_req_ready`` is low in the cycle
+before edge ``a + 12``, so that no read is accepted there and the word is
+written by cycle ``a + 12``. A read accepted
+at edge ``a + 13`` or later returns the new word, a read accepted at edge
+``a`` or earlier the old one, and one in between either. The next word of the
+same bank is complete 32 blocks later at the earliest, and the next word of
+the other bank 16 blocks later, so a word is always written before the next
+one is ready. ``srch_req_ready`` drops for no other reason outside reset.
 
 Coded-residual FIFO. Even stream words are kept in ``u_code0`` and odd words
 in ``u_code1``. When a write and a read need the same SRAM in one cycle, the
