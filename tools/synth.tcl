@@ -1,4 +1,4 @@
-# refs_part synthesis, driven by the variables that tools.mk exports
+# synthesis of either level, driven by the variables that the Makefile exports
 
 set out_dir $env(SYNTH_OUT_DIR)
 set_thread_count $env(THREADS)
@@ -19,7 +19,15 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $env(DESIGN) {*}$env(SYNTH_SOURCES)
+# Hardened blocks stay instances, timed by their Liberty views. Their RTL is
+# read for the port declarations only.
+set blackbox_options {}
+if {[info exists env(SYNTH_BLACKBOXES)]} {
+  foreach module $env(SYNTH_BLACKBOXES) {
+    lappend blackbox_options -blackbox $module
+  }
+}
+read_rtl -top $env(DESIGN) {*}$blackbox_options {*}$env(SYNTH_SOURCES)
 # The constraints source the sign-off helper for port budgets.
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
@@ -30,7 +38,15 @@ report_cell_usage > $out_dir/synth_cells.txt
 write_netlist $out_dir/synth.v
 write_cell_counts -netlist $out_dir/synth.v -top $env(DESIGN) $out_dir/synth_counts.txt
 
-# cell count summary
+# cell count summary, with the cells of the macro views counted apart
+set macro_cells {}
+foreach lib $env(SYNTH_MACRO_LIBS) {
+  set file [open $lib]
+  foreach {match name} [regexp -all -inline {\mcell\s*\(\s*"?([A-Za-z0-9_]+)} [read $file]] {
+    lappend macro_cells $name
+  }
+  close $file
+}
 set total 0
 set std_area 0.0
 array set count {buffers 0 ties 0 macros 0 flops 0 L 0 R 0 SL 0}
@@ -39,7 +55,7 @@ foreach line [split [read $counts] \n] {
   if {[llength $line] != 3} continue
   lassign $line number area cell
   if {![string is integer $number] || $cell eq "cells"} continue
-  if {[string match fakeram* $cell]} {
+  if {$cell in $macro_cells} {
     incr count(macros) $number
     continue
   }
