@@ -11,14 +11,17 @@ LAYOUT_STAGES ?= floorplan scan pdn place
 BUILD_DIR := build/$(DESIGN)
 B := $(BUILD_DIR)
 LAYOUT_LIB := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
-STAGE_SETUP := flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/config.mk $(LAYOUT_LIB) $(wildcard tools/hooks/*.tcl)
+STAGE_SETUP := flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/config.mk $(LAYOUT_LIB) $(wildcard tools/hooks/*.tcl) \
+  $(PART_VIEWS)
 CONSTRAINTS := $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 
 export DESIGN BUILD_DIR SDC_FILE THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS CELL_LIBS MACRO_LIBS
 export DONT_USE CORE_UTILIZATION GROWTH_PERCENT MACRO_HALO PIN_CHANNEL TAP_CELL
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY
+export WEST_END EAST_END CHANNEL SOUTH_BAND NORTH_STRIP NORTH_MARGIN BUMP_PITCH
 
-.PHONY: run_script all synth $(LAYOUT_STAGES) picture check_floorplan check_floorplan_bad ci lec FORCE
+.PHONY: run_script all synth $(LAYOUT_STAGES) views picture power_sources check_floorplan check_floorplan_bad \
+  ci ci_early lec FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -33,15 +36,21 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# views of the hardened partition, for a level that holds it
+ifneq ($(PART_VIEWS),)
+$(PART_VIEWS) &: FORCE
+	@env -u SDC_FILE $(MAKE) --no-print-directory DESIGN=refs_part views
+endif
+
 # synthesis
-SYNTH_INPUTS := $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) flow/$(DESIGN)/config.mk
-$(B)/synth.inputs: FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(CELL_LIBS) $(MACRO_LIBS) $(DONT_USE))
+SYNTH_INPUTS := $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) flow/$(DESIGN)/config.mk $(PART_VIEWS)
+$(B)/synth.inputs: $(PART_VIEWS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(CELL_LIBS) $(MACRO_LIBS) $(DONT_USE) $(BLACKBOXES))
 
 $(B)/synth.v: $(B)/synth.inputs
 	@start=$$(date +%s); \
 	SYNTH_OUT_DIR=$(B) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_CELL_LIBS="$(CELL_LIBS)" \
-	  SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	  SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES)" \
 	  $(SYNTH_RUN) > $(B)/synth.log 2>&1 || { tail -20 $(B)/synth.log; exit 1; }; \
 	echo "synth: $$(( $$(date +%s) - start )) s" | tee -a $(B)/stage_times.txt
 	@cat $(B)/synth_summary.txt
@@ -66,10 +75,41 @@ STAGE_INPUTS := $(B)/synth.v $(patsubst %,$(B)/%.odb,$(LAYOUT_STAGES))
 STAGE_PAIRS := $(filter-out :%,$(join $(LAYOUT_STAGES),$(addprefix :,$(STAGE_INPUTS))))
 $(foreach pair,$(STAGE_PAIRS),$(eval $(call layout_stage,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
 
-# layout picture of the placed partition
-doc/figures/$(DESIGN)_place.png: $(B)/place.odb flow/lib/picture.tcl scripts/png_palette
+# Timing views and abstract of the placed partition, each corner in a session
+# of its own with only that corner's cell libraries loaded. The slow session
+# builds a trial clock tree, which the other two read.
+VIEW_SCRIPT := flow/refs_top/partition_views.tcl
+VIEW_CORNERS := slow typ fast
+view_process_slow := SS
+view_process_typ := TT
+view_process_fast := FF
+define write_view
+	@start=$$(date +%s); \
+	VIEW_CORNER=$(1) VIEW_LIB=$(B)/$(DESIGN)_$(1).lib VIEW_LEF=$(2) \
+	  CELL_LIBS="$(subst _SS_,_$(view_process_$(1))_,$(CELL_LIBS))" \
+	  $(PNR_RUN) -log $(B)/views_$(1).log $(VIEW_SCRIPT) > /dev/null 2>&1 || { tail -30 $(B)/views_$(1).log; exit 1; }; \
+	echo "views $(1): $$(( $$(date +%s) - start )) s" | tee -a $(B)/stage_times.txt
+endef
+
+$(B)/views.inputs: $(B)/place.odb FORCE
+	$(call stamp,$(B)/place.odb $(VIEW_SCRIPT) $(STAGE_SETUP) $(CONSTRAINTS),$(CELL_LIBS) $(MACRO_LIBS))
+
+$(B)/$(DESIGN)_slow.lib $(B)/$(DESIGN).lef $(B)/views_tree.odb &: $(B)/views.inputs
+	$(call write_view,slow,$(B)/$(DESIGN).lef)
+
+$(B)/$(DESIGN)_typ.lib: $(B)/views_tree.odb
+	$(call write_view,typ,)
+
+$(B)/$(DESIGN)_fast.lib: $(B)/views_tree.odb
+	$(call write_view,fast,)
+
+views: $(B)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(B)/$(DESIGN)_$(corner).lib)
+
+# layout picture of the placed design
+PICTURE_SCRIPT ?= flow/lib/picture.tcl
+doc/figures/$(DESIGN)_place.png: $(B)/place.odb $(PICTURE_SCRIPT) scripts/png_palette
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(B)/place.def PICTURE_FILE=$@ $(VIEW_RUN) flow/lib/picture.tcl > $(B)/picture.log 2>&1 || { tail -20 $(B)/picture.log; exit 1; }
+	PICTURE_DEF=$(B)/place.def PICTURE_FILE=$@ $(VIEW_RUN) $(PICTURE_SCRIPT) > $(B)/picture.log 2>&1 || { tail -20 $(B)/picture.log; exit 1; }
 	python3 scripts/png_palette $@
 	@size=$$(stat -c %s $@); echo "$@: $$size bytes"; test $$size -lt 200000
 

@@ -17,11 +17,17 @@ CELL_LIBS    := $(foreach vt,LVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_22
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# the partition as a macro, from its abstract and slow timing view
-PART_LEF     ?= build/refs_part/refs_part.lef
-PART_LIB     ?= build/refs_part/refs_part_slow.lib
+# The partition is a macro, from its abstract and slow timing view. Its RTL
+# is read for the ports only.
+PART_LEF     := build/refs_part/refs_part.lef
+PART_LIB     := build/refs_part/refs_part_slow.lib
+PART_VIEWS   := $(PART_LEF) $(PART_LIB)
 MACRO_LEFS   := $(PART_LEF)
-MACRO_LIBS   := $(wildcard $(PART_LIB))
+MACRO_LIBS   := $(PART_LIB)
+BLACKBOXES   := refs_part
+
+# no scan stage at the top yet
+LAYOUT_STAGES := floorplan pdn place
 
 # synthesis
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7*
@@ -43,3 +49,4 @@ BUMP_PITCH   := 50
 
 # placement
 PLACE_DENSITY := 0.60
+PICTURE_SCRIPT := flow/refs_top/picture.tcl
