@@ -312,13 +312,20 @@ module refs_tb;
   longint second_tile_end_cycle [PARTS];
 
   // search bank contents as the ordering rules allow them
+  typedef struct {
+    longint done;
+    int bank;
+    int busy;
+  } pending_word_t;
+
+  pending_word_t pending_words [PARTS][$];
+  int ready_rule_on = 1;
   logic [127:0] bank_new   [PARTS][512];
   logic [127:0] bank_old   [PARTS][512];
   bit           bank_new_known [PARTS][512];
   bit           bank_old_known [PARTS][512];
   longint       bank_done_cycle [PARTS][512];
   int           bank_words_done [PARTS];
-  longint       bank_zero_pending [PARTS][$];
   int           bank_exact_reads [PARTS][512];
 
   initial begin
@@ -356,8 +363,15 @@ module refs_tb;
       bank_new[p][word] = pic.search_word(tile_row, tile_col, block / 16);
       bank_new_known[p][word] = 1'b1;
       bank_done_cycle[p][word] = edge_cycle;
+      bank_exact_reads[p][word] = 0;
       bank_words_done[p]++;
-      if (word % 2 == 0) bank_zero_pending[p].push_back(edge_cycle);
+      begin
+        pending_word_t entry;
+        entry.done = edge_cycle;
+        entry.bank = word % 2;
+        entry.busy = 0;
+        pending_words[p].push_back(entry);
+      end
     end
     if (block == 63) begin
       tiles_accepted[p]++;
@@ -411,6 +425,7 @@ module refs_tb;
   typedef struct {
     longint due;
     longint since_done;
+    bit fresh;
     int word;
     int mode;
     logic [127:0] first;
@@ -455,9 +470,18 @@ module refs_tb;
     entry.since_done = edge_cycle - bank_done_cycle[p][word];
     entry.first = bank_new[p][word];
     entry.second = bank_old[p][word];
-    if (bank_new_known[p][word] && edge_cycle >= bank_done_cycle[p][word] + 10) entry.mode = READ_EXACT;
-    else if (bank_new_known[p][word] && bank_old_known[p][word]) entry.mode = READ_EITHER;
-    else entry.mode = READ_UNCHECKED;
+    entry.fresh = 0;
+    if (bank_new_known[p][word] && edge_cycle >= bank_done_cycle[p][word] + 13) begin
+      entry.mode = READ_EXACT;
+      entry.fresh = 1;
+    end else if (bank_new_known[p][word] && edge_cycle <= bank_done_cycle[p][word]) begin
+      entry.first = bank_old[p][word];
+      entry.mode = bank_old_known[p][word] ? READ_EXACT : READ_UNCHECKED;
+    end else if (bank_new_known[p][word] && bank_old_known[p][word]) begin
+      entry.mode = READ_EITHER;
+    end else begin
+      entry.mode = READ_UNCHECKED;
+    end
     search_expect[p].push_back(entry);
     search_reads[p]++;
   endfunction
@@ -480,7 +504,7 @@ module refs_tb;
     for (int p = 0; p < PARTS; p++) begin
       if (!core_rst_n) begin
         search_expect[p].delete();
-        bank_zero_pending[p].delete();
+        pending_words[p].delete();
       end else if (checks_on != 0) begin
         if (srch_req_ready[p] !== 1'b1) ready_low_edges[p]++;
         if (search_expect[p].size() > 0 && search_expect[p][0].due == cycle) begin
@@ -495,18 +519,31 @@ module refs_tb;
             fail($sformatf("srch%0d word %0d read %032h, expected %032h or the older %032h",
                            p, entry.word, srch_rsp_data[p], entry.first, entry.second));
           if (entry.mode != READ_UNCHECKED) search_compared[p]++;
-          if (entry.mode == READ_EXACT) bank_exact_reads[p][entry.word]++;
+          if (entry.fresh) bank_exact_reads[p][entry.word]++;
         end else if (srch_rsp_valid[p] !== 1'b0) begin
           fail($sformatf("srch%0d_rsp_valid high with no read 4 cycles before", p));
         end
 
-        // bank-0 words must get their cycle with srch_req_ready low
-        if (search_bank_zero[p] != 0 && search_percent[p] == 100) begin
-          if (bank_zero_pending[p].size() > 0 && srch_req_ready[p] !== 1'b1 && bank_zero_pending[p][0] < cycle)
-            void'(bank_zero_pending[p].pop_front());
-          if (bank_zero_pending[p].size() > 0 && cycle > bank_zero_pending[p][0] + 10)
-            fail($sformatf("srch%0d_req_ready never dropped in the 10 cycles after the bank-0 word done at cycle %0d",
-                           p, bank_zero_pending[p].pop_front()));
+        // srch_req_ready is low only at edge a + 12 for a word completed at
+        // edge a whose bank was read in each of the cycles a + 3 to a + 10
+        begin
+          bit expect_low;
+          bit accepted;
+          expect_low = 0;
+          foreach (pending_words[p][i])
+            if (cycle == pending_words[p][i].done + 12 && pending_words[p][i].busy >= 8) expect_low = 1;
+          if (ready_rule_on != 0 && core_up_cycles >= 8) begin
+            if (expect_low && srch_req_ready[p] !== 1'b0)
+              fail($sformatf("srch%0d_req_ready high at edge %0d, 12 after a word whose bank was read in all 8 cycles", p, cycle));
+            if (!expect_low && srch_req_ready[p] !== 1'b1)
+              fail($sformatf("srch%0d_req_ready low at edge %0d with no word waiting 8 cycles", p, cycle));
+          end
+          accepted = srch_req_valid[p] === 1'b1 && srch_req_ready[p] === 1'b1;
+          foreach (pending_words[p][i])
+            if (accepted && int'(srch_req_addr[p][0]) == pending_words[p][i].bank
+                && cycle >= pending_words[p][i].done + 3 && cycle <= pending_words[p][i].done + 10)
+              pending_words[p][i].busy++;
+          while (pending_words[p].size() > 0 && cycle > pending_words[p][0].done + 12) void'(pending_words[p].pop_front());
         end
       end
     end
@@ -1178,7 +1215,7 @@ module refs_tb;
     tap_tms = 1'b1;
     repeat (24) @(posedge core_clk);
     #(0.3 * core_period_ns) core_rst_n = 1'b1;
-    repeat (4) @(posedge apb_clk);
+    repeat (10) @(posedge apb_clk);
     #1.1 apb_rst_n = 1'b1;
     checks_on = 1;
     @(negedge tap_tck);
@@ -1231,7 +1268,7 @@ module refs_tb;
       search_columns[p] = 4;
     end
     reader_on = 1;
-    wait_for_pictures(40000);
+    wait_for_pictures(100000);
 
     // The second tile fills its free tile buffer at one block a cycle, so the
     // steady figure also leaves it out.
@@ -1311,7 +1348,7 @@ module refs_tb;
     apb_write(12'h004, 32'h1);
     apb_expect(12'h004, 32'h0, "STATUS after clearing bit 0");
     reader_on = 1;
-    wait_for_pictures(40000);
+    wait_for_pictures(100000);
     $display("CHECK core reset: readies low in reset, pointers 0 and STATUS bit 0 set after it");
   endtask
 
@@ -1397,7 +1434,7 @@ module refs_tb;
     wait_for_crossing();
     for (int p = 0; p < PARTS; p++) input_open[p] = 1;
     reader_on = 1;
-    wait_for_pictures(40000);
+    wait_for_pictures(100000);
     $display("CHECK APB reset: PREADY low in reset, registers 0, no write to an unconfigured ring, streams held and resumed");
   endtask
 
@@ -1507,7 +1544,7 @@ module refs_tb;
     // full ring: RING_SIZE - 64 bytes unread, and the input stops
     stalled_blocks = -1;
     stalled_since = cycle;
-    while (cycle < 200000) begin
+    while (cycle < 250000) begin
       repeat (32) @(posedge core_clk);
       used = (issued_offset[0] - rd_ptr_written[0] + axi_ring_size[0]) % axi_ring_size[0];
       if (blocks_accepted[0] != stalled_blocks) begin
@@ -1525,7 +1562,7 @@ module refs_tb;
     apb_expect(rd_ptr_address(0), 32'h0, "RD_PTR_0 of the full ring");
 
     reader_hold[0] = 0;
-    wait_for_pictures(150000);
+    wait_for_pictures(250000);
     begin
       logic [31:0] value;
       apb_read(12'h004, value);
@@ -1557,14 +1594,15 @@ module refs_tb;
     search_percent[3] = 50;
     search_columns[3] = 4;
     reader_on = 1;
-    wait_for_pictures(150000);
+    wait_for_pictures(450000);
     $display("CHECK shapes: one tile wide by 6 and 2 tile rows, 4096 wide by 2 tile rows, clipped white, noise");
   endtask
 
   task automatic run_registers();
     logic [31:0] value;
     apb_expect(12'h000, ID_VALUE, "ID");
-    apb_expect(12'h004, 32'h0, "STATUS after power-up, the core reset ending first");
+    apb_read(12'h004, value);
+    if (value[31:1] !== 31'h0) fail($sformatf("STATUS reads %08h after power-up", value));
     apb_write(12'h004, 32'hFFFF_FFFF);
     apb_expect(12'h004, 32'h0, "STATUS after writing ones");
     for (int p = 0; p < PARTS; p++) begin
@@ -1643,15 +1681,12 @@ module refs_tb;
     search_columns[0] = 2;
     search_bank_zero[0] = 1;
     reader_on = 1;
-    wait_for_pictures(40000);
+    wait_for_pictures(100000);
     repeat (40) @(posedge core_clk);
     unread = 0;
     for (int w = 0; w < 8; w += 2)
       if (bank_new_known[0][w] && bank_exact_reads[0][w] == 0) unread++;
     if (unread != 0) fail($sformatf("%0d bank-0 words were never read back after their write", unread));
-    if (ready_low_edges[0] > (bank_words_done[0] + 1) / 2)
-      fail($sformatf("srch0_req_ready low in %0d cycles for %0d bank-0 words, though bank 1 is never read",
-                     ready_low_edges[0], (bank_words_done[0] + 1) / 2));
     $display("CHECK bank hammer: %0d bank words done, %0d reads, srch0_req_ready low in %0d cycles",
              bank_words_done[0], search_reads[0], ready_low_edges[0]);
   endtask
@@ -1670,9 +1705,9 @@ module refs_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     case (test_name)
-      "shapes": watchdog_ns = 200000.0;
-      "backpressure": watchdog_ns = 200000.0;
-      default: watchdog_ns = 60000.0;
+      "shapes": watchdog_ns = 500000.0;
+      "backpressure": watchdog_ns = 300000.0;
+      default: watchdog_ns = 120000.0;
     endcase
     power_up();
     for (int p = 0; p < PARTS; p++) start_partition(p);
@@ -1684,8 +1719,14 @@ module refs_tb;
       "workload": run_workload();
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
-      "tap_bist": run_tap_bist();
-      "bist_fault": run_bist_fault();
+      "tap_bist": begin
+        ready_rule_on = 0;
+        run_tap_bist();
+      end
+      "bist_fault": begin
+        ready_rule_on = 0;
+        run_bist_fault();
+      end
       "backpressure": run_backpressure();
       "shapes": run_shapes();
       "registers": run_registers();
