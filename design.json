@@ -91,7 +91,8 @@
     "fakeram7_64x256",
     "fakeram_256x64",
     "fakeram7_256x32",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "refs_part"
   ],
   "platform": "asap7",
   "flow": {
