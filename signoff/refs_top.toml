@@ -31,3 +31,16 @@ name = "fakeram_256x128"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
 model = ["sim/fakeram_256x128.v"]
+
+# The partition is hardened. Until it is routed, its abstract and timing views
+# come from its placement, with estimated wires and an ideal clock.
+[[macro]]
+name = "refs_part"
+lef = "build/refs_part/refs_part.lef"
+lib = { slow = "build/refs_part/refs_part_slow.lib", typical = "build/refs_part/refs_part_typ.lib", fast = "build/refs_part/refs_part_fast.lib" }
+
+[[macro]]
+name = "refs_part"
+lef = "build/refs_part/refs_part.lef"
+gds = "build/refs_part/final.gds"
+lib = { slow = "build/refs_part/refs_part_slow.lib", typical = "build/refs_part/refs_part_typ.lib", fast = "build/refs_part/refs_part_fast.lib" }
