@@ -1186,14 +1186,19 @@ module refs_tb;
     tap_data(1, 32'd1, unused);
   endtask
 
-  // Polls BIST_STATUS until done, at most 50,000 core cycles after `since`
-  task automatic bist_wait(longint since, output logic [15:0] status);
+  // Polls BIST_STATUS until done, at most 50,000 core cycles after `since`.
+  // Right after a start the run takes far longer than the first poll, so done
+  // must read 0 there.
+  task automatic bist_wait(longint since, output logic [15:0] status, input bit just_started = 1);
     logic [31:0] captured;
     tap_instruction(4'b1001);
-    do begin
+    tap_data(16, 32'd0, captured);
+    status = captured[15:0];
+    if (just_started && status[0] !== 1'b0) fail($sformatf("BIST status %04h shows done right after a start", status));
+    while (status[0] !== 1'b1 && cycle < since + 50000) begin
       tap_data(16, 32'd0, captured);
       status = captured[15:0];
-    end while (status[0] !== 1'b1 && cycle < since + 50000);
+    end
     if (status[0] !== 1'b1) fail($sformatf("BIST not done %0d core cycles after the TAP reset (status %04h)", cycle - since, status));
   endtask
 
@@ -1313,9 +1318,11 @@ module refs_tb;
     // mid-traffic: beats out and tile 2 of partition 0 coming in
     while (beats_written[0] + beats_written[4] < 6 || blocks_accepted[0] < 150) @(posedge core_clk);
     pause_reader();
-    do @(core_edge);
-    while (!(tin_valid[0] === 1'b1 && tin_ready_seen[0] === 1'b1 && srch_req_valid[0] === 1'b1 && srch_ready_seen[0] === 1'b1));
-    #(0.4 * core_period_ns);
+    // assert it in a cycle where tin0 and srch0 both have valid and ready high
+    do begin
+      @(core_edge);
+      #(0.4 * core_period_ns);
+    end while (!(tin_valid[0] === 1'b1 && tin_ready[0] === 1'b1 && srch_req_valid[0] === 1'b1 && srch_req_ready[0] === 1'b1));
     core_rst_n = 1'b0;
     reset_epoch++;
     $display("core reset at cycle %0d with transfers on tin0 and srch0 in flight", cycle);
@@ -1496,9 +1503,14 @@ module refs_tb;
     tap_instruction(4'b1001);
     tap_data(16, 32'd0, captured);
     status = captured[15:0];
-    if (status[0] !== 1'b1) bist_wait(since, status);
+    if (status[0] !== 1'b1) bist_wait(since, status, 1'b0);
     if (status[1] !== 1'b0) fail($sformatf("BIST after a TAP reset reads status %04h", status));
-    $display("CHECK TAP reset: first edge obeyed, BIST result kept, status %04h", status);
+
+    // and a new run started after it
+    bist_start();
+    bist_wait(since, status);
+    if (status[1] !== 1'b0) fail($sformatf("BIST started after a TAP reset reads status %04h", status));
+    $display("CHECK TAP reset: first edge obeyed, BIST result kept and a new run passing, status %04h", status);
   endtask
 
   task automatic run_bist_fault();
