@@ -36,10 +36,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Another design is built by a make of its own. Its constraints come from its
+# config, so the exported SDC_FILE of this one is dropped.
+DESIGN_MAKE = env -u SDC_FILE $(MAKE) --no-print-directory
+
 # views of the hardened partition, for a level that holds it
 ifneq ($(PART_VIEWS),)
 $(PART_VIEWS) &: FORCE
-	@env -u SDC_FILE $(MAKE) --no-print-directory DESIGN=refs_part views
+	@$(DESIGN_MAKE) DESIGN=refs_part views
 endif
 
 # synthesis
@@ -115,6 +119,13 @@ doc/figures/$(DESIGN)_place.png: $(B)/place.odb $(PICTURE_SCRIPT) scripts/png_pa
 
 picture: doc/figures/$(DESIGN)_place.png
 
+# Bump feed points of the top for sign-off, written by its grid stage. The
+# committed copy must follow the outline, so CI compares the two.
+TOP_POWER := signoff/refs_top.power.toml
+power_sources:
+	$(DESIGN_MAKE) DESIGN=refs_top pdn
+	cp build/refs_top/power_sources.toml $(TOP_POWER)
+
 # floorplan and scan targets on the placed design
 check_floorplan: $(B)/place.odb
 	python3 scripts/check_floorplan --def $(B)/place.def --config flow/$(DESIGN)/config.mk \
@@ -137,8 +148,18 @@ check_floorplan_bad:
 lec: $(B)/place.odb
 	$(LEC_RUN)
 
+# Early sign-off of both levels on their placed layouts. The committed bump
+# list must be the one that the top's grid writes for the current outline.
+ci_early:
+	$(DESIGN_MAKE) DESIGN=refs_part place
+	$(DESIGN_MAKE) DESIGN=refs_top place
+	@cmp -s build/refs_top/power_sources.toml $(TOP_POWER) || \
+	  { echo "$(TOP_POWER) is not the top grid's bump list: run make power_sources"; exit 1; }
+	signoff run signoff/refs_part.toml --early build/refs_part/place.def --out build/toprun/early_part -j $(THREADS)
+	signoff run signoff/refs_top.toml --early build/refs_top/place.def --out build/toprun/early -j $(THREADS)
+
 # continuous integration: flow through placement and its checks
-ci: place check_floorplan check_floorplan_bad lec
+ci: place check_floorplan check_floorplan_bad lec ci_early
 
 # any layout script with the flow's settings, for debugging a stage
 run_script:
