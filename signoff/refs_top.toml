@@ -37,10 +37,5 @@ model = ["sim/fakeram_256x128.v"]
 [[macro]]
 name = "refs_part"
 lef = "build/refs_part/refs_part.lef"
-lib = { slow = "build/refs_part/refs_part_slow.lib", typical = "build/refs_part/refs_part_typ.lib", fast = "build/refs_part/refs_part_fast.lib" }
-
-[[macro]]
-name = "refs_part"
-lef = "build/refs_part/refs_part.lef"
 gds = "build/refs_part/final.gds"
 lib = { slow = "build/refs_part/refs_part_slow.lib", typical = "build/refs_part/refs_part_typ.lib", fast = "build/refs_part/refs_part_fast.lib" }
