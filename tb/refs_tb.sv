@@ -20,10 +20,16 @@ module refs_tb;
   logic apb_rst_n = 1'b0;
   logic tap_trst_n = 1'b0;
 
+  // The low phase takes the odd picosecond, so the period is exact
   initial begin
+    real high_ns;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.943;
+    high_ns = real'($rtoi(core_period_ns * 500.0)) / 1000.0;
     #0.3;
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period_ns - high_ns) core_clk = 1'b1;
+      #(high_ns) core_clk = 1'b0;
+    end
   end
 
   initial begin
