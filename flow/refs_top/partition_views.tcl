@@ -45,6 +45,9 @@ puts "timing view $corner: $env(VIEW_LIB)"
 
 report_checks -path_delay max -group_path_count 3 -format end > [report_file views ${corner}_setup]
 report_checks -path_delay min -group_path_count 3 -format end > [report_file views ${corner}_hold]
+
+# insertion delay of the trial tree, for balancing the top's tree later
+set_propagated_clock [all_clocks]
 report_clock_latency > [report_file views ${corner}_latency]
 
 # abstract, from the slow session
