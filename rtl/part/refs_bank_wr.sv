@@ -29,9 +29,13 @@ module refs_bank_wr (
   assign slot = {sixteenth_block_row[0], sixteenth_block_column};
   assign complete = sixteenth_valid && slot == 4'd15;
 
+  // One enable per byte, because a shifted part-select of slot was read as
+  // slot 0 alone by the mutation front end.
   always_ff @(posedge clk) begin
-    if (sixteenth_valid && !complete) begin
-      gathered[8*slot +: 8] <= sixteenth_data;
+    for (int index = 0; index < 15; index++) begin
+      if (sixteenth_valid && slot == 4'(index)) begin
+        gathered[8*index +: 8] <= sixteenth_data;
+      end
     end
   end
 
