@@ -21,7 +21,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY
 export WEST_END EAST_END CHANNEL SOUTH_BAND NORTH_STRIP NORTH_MARGIN BUMP_PITCH
 
 .PHONY: run_script all synth $(LAYOUT_STAGES) views picture power_sources check_floorplan check_floorplan_bad \
-  ci ci_early lec FORCE
+  ci ci_early lec function_part function_top test FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -160,6 +160,20 @@ ci_early:
 
 # continuous integration: flow through placement and its checks
 ci: place check_floorplan check_floorplan_bad lec ci_early
+
+# Function checks of both levels from the sources alone. Each run gets its
+# own folder, because a run empties the folder it writes to.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+function_part:
+	signoff run signoff/refs_part.toml --only $(FUNCTION_CHECKS) --out build/ci/function_part -j $(THREADS)
+
+function_top:
+	signoff run signoff/refs_top.toml --only $(FUNCTION_CHECKS) --out build/ci/function_top -j $(THREADS)
+
+# The README's test command: every CI check in turn, counted
+TEST_CHECKS := function_part function_top place check_floorplan check_floorplan_bad lec ci_early
+test:
+	python3 scripts/run_checks $(TEST_CHECKS)
 
 # any layout script with the flow's settings, for debugging a stage
 run_script:
