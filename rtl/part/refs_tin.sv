@@ -233,13 +233,19 @@ module refs_tin
         tile_info1.width_tiles <= width_now;
       end
     end
-    if (bottom_row && !block_buffer) begin
-      tile_info0.bottom_quarter[16*block_index[2:0] +: 16] <= quarter[31:16];
-      tile_info0.bottom_sixteenth[8*block_index[2:0] +: 8] <= sixteenth;
-    end
-    if (bottom_row && block_buffer) begin
-      tile_info1.bottom_quarter[16*block_index[2:0] +: 16] <= quarter[31:16];
-      tile_info1.bottom_sixteenth[8*block_index[2:0] +: 8] <= sixteenth;
+
+    // One enable per column, because the mutation front end writes a variable
+    // part-select as a select with a negative base, and the simulator then
+    // stores zeros in every column but 0.
+    for (int column = 0; column < 8; column++) begin
+      if (bottom_row && !block_buffer && block_index[2:0] == 3'(column)) begin
+        tile_info0.bottom_quarter[16*column +: 16] <= quarter[31:16];
+        tile_info0.bottom_sixteenth[8*column +: 8] <= sixteenth;
+      end
+      if (bottom_row && block_buffer && block_index[2:0] == 3'(column)) begin
+        tile_info1.bottom_quarter[16*column +: 16] <= quarter[31:16];
+        tile_info1.bottom_sixteenth[8*column +: 8] <= sixteenth;
+      end
     end
   end
 
