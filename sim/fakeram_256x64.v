@@ -28,29 +28,70 @@ module fakeram_256x64 (
     end
   endfunction
 
-  // Strings sit right-aligned in a vector, so character k of a string of
-  // length n is at byte n-1-k.
-  function automatic integer path_matches(input [8*256-1:0] path, input [8*256-1:0] suffix);
-    reg [8*256-1:0] pattern;
-    integer path_length;
-    integer pattern_length;
-    integer start;
+  // Strings sit right-aligned in a vector, so the last character is byte 0.
+  function automatic integer ends_with(input [8*256-1:0] text, input [8*256-1:0] tail);
     integer k;
-    integer same;
     begin
-      pattern = {suffix[8*250-1:0], ".u_ram"};
-      path_length = text_length(path);
-      pattern_length = text_length(suffix) + 6;
-      path_matches = 0;
-      for (start = 0; start + pattern_length <= path_length; start = start + 1) begin
-        same = 1;
-        for (k = 0; k < pattern_length; k = k + 1) begin
-          if (path[8*(path_length-1-start-k) +: 8] != pattern[8*(pattern_length-1-k) +: 8]) begin
-            same = 0;
-          end
+      ends_with = 1;
+      for (k = 0; k < text_length(tail); k = k + 1) begin
+        if (text[8*k +: 8] != tail[8*k +: 8]) begin
+          ends_with = 0;
         end
-        if (same != 0) begin
+      end
+    end
+  endfunction
+
+  function automatic integer contains(input [8*256-1:0] text, input [8*256-1:0] part);
+    integer shift;
+    begin
+      contains = 0;
+      for (shift = 0; shift + text_length(part) <= text_length(text); shift = shift + 1) begin
+        if (ends_with(text >> (8 * shift), part) != 0) begin
+          contains = 1;
+        end
+      end
+    end
+  endfunction
+
+  // SUFFIX is SCOPE.SRAM: the path must hold "SCOPE." and end in
+  // "SRAM.u_ram". A flattened netlist may put a prefix on the SRAM's name
+  // (u_u_code1.u_ram), which the ending still matches.
+  function automatic integer path_matches(input [8*256-1:0] path, input [8*256-1:0] suffix);
+    integer dot;
+    integer k;
+    reg [8*256-1:0] scope;
+    reg [8*256-1:0] sram;
+    begin
+      dot = -1;
+      for (k = 255; k >= 0; k = k - 1) begin
+        if (suffix[8*k +: 8] == ".") begin
+          dot = k;
+        end
+      end
+      path_matches = 0;
+      if (dot > 0) begin
+        scope = {suffix >> (8 * (dot + 1)), "."};
+        sram = suffix << (8 * (256 - dot));
+        sram = sram >> (8 * (256 - dot));
+        sram = {sram[8*250-1:0], ".u_ram"};
+        if (ends_with(path, sram) != 0 && contains(path, scope) != 0) begin
           path_matches = 1;
+        end
+      end
+    end
+  endfunction
+
+  // A netlist names the macro as one escaped identifier, so the path can
+  // hold a backslash and a trailing space: drop both before matching.
+  function automatic [8*256-1:0] plain_path(input [8*256-1:0] text);
+    integer i;
+    reg [7:0] character;
+    begin
+      plain_path = 0;
+      for (i = 255; i >= 0; i = i - 1) begin
+        character = text[8*i +: 8];
+        if (character != 8'd0 && character != "\\" && character != " ") begin
+          plain_path = {plain_path[8*255-1:0], character};
         end
       end
     end
@@ -67,6 +108,7 @@ module fakeram_256x64 (
     fault_bit = 0;
     suffix = 0;
     $sformat(path, "%m");
+    path = plain_path(path);
     if ($value$plusargs("fault_sram=%s", suffix)) begin
       if (path_matches(path, suffix) != 0) begin
         if (!$value$plusargs("fault_addr=%d", fault_word)) begin
