@@ -53,9 +53,10 @@ module fakeram_256x128 (
     end
   endfunction
 
-  // SUFFIX is SCOPE.SRAM: the path must hold "SCOPE." and end in
-  // "SRAM.u_ram". A flattened netlist may put a prefix on the SRAM's name
-  // (u_u_code1.u_ram), which the ending still matches.
+  // SUFFIX is SCOPE.SRAM: the path must hold "SCOPE." and "SRAM.u_ram.",
+  // the last dot being the one before this model's own block name. A
+  // flattened netlist may put a prefix on the SRAM's name (u_u_code1.u_ram),
+  // which still matches.
   function automatic integer path_matches(input [8*256-1:0] path, input [8*256-1:0] suffix);
     integer dot;
     integer k;
@@ -73,8 +74,8 @@ module fakeram_256x128 (
         scope = {suffix >> (8 * (dot + 1)), "."};
         sram = suffix << (8 * (256 - dot));
         sram = sram >> (8 * (256 - dot));
-        sram = {sram[8*250-1:0], ".u_ram"};
-        if (ends_with(path, sram) != 0 && contains(path, scope) != 0) begin
+        sram = {sram[8*249-1:0], ".u_ram."};
+        if (contains(path, sram) != 0 && contains(path, scope) != 0) begin
           path_matches = 1;
         end
       end
