@@ -25,6 +25,12 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7*
 # floorplan
 CORE_UTILIZATION := 53
 GROWTH_PERCENT   := 16
+
+# Fixed core outline, set from the measured area of the LANES = 2 partition
+# (3,800 um2 of cells with scan flops, 8,379 um2 of macros), which gave
+# 168.37 x 144.99 um for 53% with 16% growth: rounded up to whole sites.
+CORE_WIDTH       := 168.48
+CORE_HEIGHT      := 144.99
 MACRO_HALO       := 2
 PIN_CHANNEL      := 10
 MAX_ROUTING_LAYER := M6

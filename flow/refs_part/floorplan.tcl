@@ -40,9 +40,17 @@ if {$core_height > $max_height} {
 if {$core_height < $min_height} {
   set core_height $min_height
 }
+puts [format "outline from the measured area: core %.2f x %.2f um" $core_width $core_height]
+
+# The outline is fixed once it has been set from a measured area, so that the
+# top's floorplan and bump list do not move with every change of the RTL.
+if {[info exists env(CORE_WIDTH)] && $env(CORE_WIDTH) ne ""} {
+  set core_width $env(CORE_WIDTH)
+  set core_height $env(CORE_HEIGHT)
+}
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set core_height [expr {floor($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
