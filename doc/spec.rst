@@ -18,8 +18,11 @@ The design targets ASAP7 at 1.06 GHz. What is seen at the ports and registers
 Interface, and this page does not repeat it. Here we describe how the design
 meets that contract, and derive its sizes and margins.
 
-Figures marked *(estimate)* are first estimates. They are replaced by measured
-figures, with the run that made them, as the layouts come in.
+Both levels are synthesized and placed at full size, and nothing is routed
+yet. Measured figures name the run that made them, and the Measured section
+at the end collects them. Figures marked *(estimate)* are still estimates,
+because they wait for the clock tree, routing or a power analysis, or rest on
+the typical-only SRAM views.
 
 
 Partition
@@ -65,31 +68,36 @@ Rate and the tile ping-pong
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A block gives 20 residuals (16 of the full level and 4 of the quarter level),
-and the coder handles LANES of them a cycle. LANES is a parameter of
-``refs_part`` from 2 to 5, and the first setting is 4. A tile of 64 blocks
-then takes ``ceil(1280 / LANES)`` cycles to code.
+and the coder handles LANES of them a cycle. A tile of 64 blocks then takes
+``ceil(1280 / LANES)`` cycles to code. LANES is a parameter of ``refs_part``
+from 2 to 5, and its default is 2. We synthesized the partition at every
+setting and kept the one whose size comes nearest the estimate of 24,000
+cells (run record LANES sizing at the first synthesis).
 
-===== ============== ====================== =========================================
-LANES Cycles a tile  Cycles a block         Figure ``lanes x interval`` (limit 20.05)
-===== ============== ====================== =========================================
-2     640            10.000                 20.000
-3     427            6.672                  20.016
-4     320            5.000                  20.000
-5     256            4.000                  20.000
-===== ============== ====================== =========================================
+===== ============== =============== ======================= ========================
+LANES Cycles a tile  Cycles a block  ``lanes x interval``    Cells after synthesis
+===== ============== =============== ======================= ========================
+2     640            10.000          20.000                  23,292
+3     427            6.672           20.016                  24,998
+4     320            5.000           20.000                  26,005
+5     256            4.000           20.000                  27,553
+===== ============== =============== ======================= ========================
+
+Each lane costs about 1,600 cells, most of them in the Rice coder, the
+packer's shifter and the residual queue.
 
 The two tile buffers work as a ping-pong pair. ``refs_tin`` fills one at up to
 one block a cycle while ``refs_pred`` codes the other. Once the pipeline is
-full, the coder sets the input rate. At LANES = 4 a tile takes 320 cycles to
-code and 320 cycles to arrive, with no slack between them. A single lost cycle
-at each tile change gives 321 / 64 x 4 = 20.06, which fails the limit. For
-that reason the coder reads the first blocks of the next full tile before the
-current tile ends and runs from one tile into the next with no bubble. It
-never waits for a next tile to finish the current one, because at the end of a
-picture there is none.
+full, the coder sets the input rate. At LANES = 2 a tile takes 640 cycles to
+code, a block every 10 cycles. The coder reads the first blocks of the next
+full tile before the current tile ends and runs from one tile into the next
+with no bubble. It never waits for a next tile to finish the current one,
+because at the end of a picture there is none. At LANES = 2 one lost cycle a
+tile would still pass the limit (641 / 64 x 2 = 20.03), but at LANES = 4 it
+fails (321 / 64 x 4 = 20.06), and we keep the whole range open.
 
-At 1.06 GHz and LANES = 4 a partition takes 212 million blocks, or 3.4 billion
-samples, a second.
+At 1.06 GHz and LANES = 2 a partition takes 106 million blocks, or 1.7
+billion samples, a second.
 
 Prediction and line buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,16 +176,17 @@ address picks the bank. Row pairs 0 and 2 therefore go to ``u_bank0`` and row
 pairs 1 and 3 to ``u_bank1``.
 
 A read takes its bank first. ``refs_bank_wr`` holds one completed word and
-writes it in the first cycle in which no read takes that bank. A word that has
-waited 8 cycles drops ``srch_req_ready`` for one cycle and is written in the
-next. The limit of 8 comes from the input rate. A word completes every 16
-blocks. While a tile buffer is free, blocks can arrive at one a cycle, and a
-new word can then complete 16 cycles after the last one. With a limit of 8 a
-word is written at most 10 cycles after it completes, 6 cycles before the next
-one can complete. A limit of 32 would let a word wait past the next one. Under
-a read every cycle on one bank the forced write costs the search at most one
-cycle in 16. The exact rule, and what a read returns, is in Interface,
-Ordering rules.
+writes it in the first cycle in which no read takes that bank. The word passes
+a 3-cycle pipeline after the block that completes it is accepted, so it is
+ready at edge ``a + 3`` when that block is accepted at edge ``a``. A word that
+has waited 8 cycles drops ``srch_req_ready`` for one cycle and is written by
+``a + 12``. The limit of 8 comes from the input rate. A word completes every
+16 blocks. While a tile buffer is free, blocks can arrive at one a cycle, so
+the next word can be ready at ``a + 19``, 7 cycles after the last one is
+written. A limit of 32 would let a word wait past the next one. Under a read
+every cycle on one bank the forced write costs the search at most one cycle
+in 16. The exact rule, and what a read returns, is in Interface, Ordering
+rules.
 
 Because reads always win except in a forced cycle, an accepted read returns
 after exactly 4 cycles, inside the 6 cycles that the cores allow.
@@ -243,10 +252,14 @@ reach that, the merge must be able to issue a new beat in the cycle right
 after both handshakes of the last one.
 
 The link rate sets how long a block's codes can be before the stream pushes
-back. At LANES = 4 a block may use 5 x 57 = 285 bits, or about 14 bits a
-residual, at full rate. Smooth content codes to a few bits a residual
-*(estimate)*, far below that, while pure noise can reach the escape length of
-23 bits and then slows the input through ``cs_ready`` and ``tin_ready``.
+back. At LANES = 2 a block comes every 10 cycles and may use 10 x 57 = 570
+bits. A block whose 20 residuals all escape takes 8 + 20 x 23 = 468 bits, so
+at the default the link never slows the input. All eight partitions at that
+worst case need about 8 x 469 / 10 = 375 bits a cycle, under the 455 that the
+links carry and the 512 that the port takes. Smooth content codes to a few
+bits a residual *(estimate)*. The margin shrinks with more lanes. At LANES = 4
+a block may use only 5 x 57 = 285 bits, about 14 bits a residual, and noisy
+content then slows the input through ``cs_ready`` and ``tin_ready``.
 
 Rings
 ~~~~~
@@ -282,10 +295,10 @@ Throughput and workload
 
 The sustained workload of the testbench (``+test=workload``) runs all eight
 partitions with the input always valid, a search read every cycle and an AXI
-slave with no delays. Its pictures are smooth gradients with mild noise. This
-content matters for the figure, because a noisier picture gives longer codes,
-and above 285 bits a block (at LANES = 4) the stream can push back and
-lengthen the block interval.
+slave with no delays. Its pictures are smooth gradients with mild noise. At
+LANES = 2 the content cannot lengthen the block interval, because even the
+longest block fits the link (see Stream merge). It would matter at LANES = 4
+and above.
 
 The bench prints ``FIGURE lanes N`` and ``FIGURE block_interval_cycles X``,
 where X is the largest over the partitions of the mean cycles between accepted
@@ -293,6 +306,11 @@ blocks, over whole tiles after the first. Their product must not exceed 20.
 The sign-off limit stands at 20.05. That allows the rounding of 1280 / 3 over
 a tile at LANES = 3 (20.016) and still fails a single lost cycle a tile at
 LANES = 4 (20.063).
+
+The workload measured a block interval of 9.578 cycles at LANES = 2, so the
+figure is 2 x 9.578 = 19.16. The mean is below 10 because the second tile
+fills its free tile buffer at one block a cycle. Counted from the end of the
+second tile, the bench measured 9.968 cycles.
 
 
 Clocks, resets and modes
@@ -398,22 +416,28 @@ reference.
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The partition budgets follow from the top's.
+The partition budgets follow from the top's. Each north port is buffered once
+in the north strip, right above the partition pin. On the first top placement
+at the slow corner with the 5% derates, a top input port reached the partition
+pin in 35 ps, and a partition output pin drove the top's output buffer and the
+5 fF port load in 49 ps. We count 40 ps and 60 ps. A south-edge signal goes to
+or comes from a relay register in the band right under the pin, so the period
+is split evenly between the two sides.
 
-* North edge (``tin_*``, ``srch_*``). The top buffers each north port once in
-  the north strip, right above the partition pin. Seen from the partition pin,
-  the outside then uses the top's 380 ps plus that buffer and its short wire,
-  about 40 ps at the slow corner *(estimate)*, 420 ps in all. That leaves the
-  partition 943 - 420 - 28 = 495 ps for the path between the pin and its port
-  register. The minimum stays 0, which ignores the buffer delay and is
-  pessimistic for hold.
-* South edge (``cs_*``, ``cfg_*``, ``bist_*``). The top registers these in the
-  relay right under the partition, and the period is split evenly between the
-  two sides (471.5 ps each).
-* ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` get half of the
-  10 ns shift period, as at the top.
+================================================== =============== =============
+Partition ports                                    Outside (max)   Left inside
+================================================== =============== =============
+``tin_*``, ``srch_*`` inputs                       420 ps          495 ps
+``tin_ready``, ``srch_req_ready``, ``srch_rsp_*``  440 ps          475 ps
+``cs_*``, ``cfg_*``, ``bist_*``                    471.5 ps        443.5 ps
+``scan_*``, ``test_mode``                          half of 10 ns   \-
+================================================== =============== =============
 
-The 40 ps is replaced by the figure measured on the top's placement.
+The inside figures take off the 28 ps of setup uncertainty. The minimum stays
+0, which ignores the buffer delay and is pessimistic for hold. The 35 ps and
+49 ps came from a placement with a stand-in abstract of the partition, so the
+north budgets are still an estimate until the top is routed on the
+partition's own views.
 
 
 Floorplan
@@ -423,24 +447,29 @@ Partition
 ~~~~~~~~~
 
 The partition area is set from its contents at 53% utilization, counting
-standard cells, well taps and macros over the core on the final layout.
+standard cells, well taps and macros over the core on the final layout. The
+floorplan measures the synthesized cells with every flop counted as the scan
+flop it becomes, and sizes the core from that. The outline was set this way
+at commit ``1b10f12`` and is now fixed, so that the top's floorplan and bump
+list stay put as the RTL changes.
 
 =========================================================== ============
 Item                                                        Area (um2)
 =========================================================== ============
-cells after synthesis and scan, 24,000 at 0.15 um2          3,600
-growth by clock tree, timing and hold repair, 16%           576
+cells after synthesis, 23,321, flops as scan flops          3,800
+growth by clock tree, timing and hold repair, 16%           608
 well taps                                                   150
 macros                                                      8,379
-total                                                       12,705
-core at 53%, 12,705 / 0.53                                  23,972
-outline 166 x 145                                           24,070
+total                                                       12,937
+core at 53%, 12,937 / 0.53                                  24,410
+core 168.48 x 144.99 (whole sites and rows)                 24,428
 =========================================================== ============
 
-The cell count and growth are estimates, and the outline is set again from the
-measured area at the first placement. Note that an outline sized from the
-synthesized cells and macros alone would be 53% full (22,600 um2) before any
-taps, tree or repair were added.
+With a 1.08 um margin on each side the partition is 170.64 x 147.15 um. The
+core is 2.5 um wider than the first plan of 166 x 145 um. Placed at commit
+``1b10f12``, cells, taps and macros fill 12,409 um2, or 50.8%. The 16% growth
+that takes this to 53% is still an assumption *(estimate)* until the clock
+tree and routing are done.
 
 Every macro stands at a partition edge with its pin edge toward the logic,
 and a channel of at least 10 um in front of its pins. The fakeram pins are on
@@ -452,23 +481,23 @@ Macros                          Place                                   Pins fac
 =============================== ======================================= ====================================
 ``u_bank0`` MY, ``u_bank1`` R0  west and east edges, north              the channels beside the tile buffers
 ``u_tile0`` MY, ``u_tile1`` R0  north edge, 11 um in from the banks     the input and search logic at the
-                                (x = 27.7 and x = 105.0)                north middle
+                                (x = 28.8 and x = 108.5)                north middle
 ``u_lineq`` MY, ``u_lines`` R0  west and east edges, south, under the   the coder
                                 banks
 ``u_code0`` MY, ``u_code1`` R0  south edge, 11 um in from the line      the stream logic at the south middle
-                                buffers (x = 27.7 and x = 121.6)
+                                buffers (x = 28.8 and x = 133.4)
 =============================== ======================================= ====================================
 
 Down each side, a bank (84 um) and a line buffer (42 um) take 126 um of the
-145 um height. The two tile buffers leave 44 um between them at the north
+145 um height. The two tile buffers leave 46.5 um between them at the north
 middle for ``refs_tin``, ``refs_bank_wr`` and ``refs_search``, right under the
-north pins. The stream FIFO buffers leave 77 um at the south middle for
+north pins. The stream FIFO buffers leave 88 um at the south middle for
 ``refs_cbuf`` and the stream output, over the south pins. The coder fills the
 56 um high middle between the tile buffers and the FIFO buffers. The partition
 routes on M1 to M6.
 
 The north edge carries 304 pins (164 of the tile input, 140 of the search
-port). They are placed over the 44 um between the tile buffers, about 0.15 um
+port). They are placed over the 46.5 um between the tile buffers, about 0.15 um
 apart, which the vertical layers M3 and M5 can take. The south edge carries
 the stream link, the configuration, the BIST bus, scan, the clock at its
 middle and the reset.
@@ -476,25 +505,30 @@ middle and the reset.
 Top
 ~~~
 
-The strip between the core row and the memory fabric is about 8:1. Its first
-outline is 1,428 x 177 um.
+The strip between the core row and the memory fabric is about 8:1. The top's
+die is 1,466.8 x 179.28 um, set by the floorplan from the partition's
+abstract. The first plan of 1,428 x 177 um assumed partitions 166 um wide.
 
-================ =============== ==============================================================
-Region           Size (um)       Contents
-================ =============== ==============================================================
-west end         40 x 177        ``refs_tap``, ``refs_bist``, APB, TAP and scan pins, start of
-                                 the top scan path
-partitions       8 x (166 x 145) ``u_part0`` to ``u_part7`` in one row, 8 um channels
-south band       1,428 x 25      a relay under each partition, ``refs_merge`` and ``refs_apb``
-                                 at the middle, AXI pins at the middle
-north strip      1,428 x 5       one buffer for each north port, right above its partition pin
-================ =============== ==============================================================
+================ =================== ==========================================================
+Region           Size (um)           Contents
+================ =================== ==========================================================
+west end         40.2 x 179.3        ``refs_tap``, ``refs_bist``, APB, TAP and scan pins, start
+                                     of the top scan path
+partitions       8 x (170.64 x       ``u_part0`` to ``u_part7`` in one row, 8.2 um channels
+                 147.15)
+south band       1,466.8 x 25.1      a relay under each partition, ``refs_merge`` and
+                                     ``refs_apb`` at the middle, AXI pins at the middle
+north strip      1,466.8 x 5         one buffer for each north port, right above its partition
+                                     pin, with a 2 um margin above
+================ =================== ==========================================================
 
-Across, the west end (40 um), eight partitions (8 x 166 = 1,328 um) and seven
-channels (7 x 8 = 56 um) add up to 1,424 um, which leaves 2 um at each end.
-Up the strip, the band (25 um), a partition (145 um) and the north strip
-(5 um) add up to 175 um, which leaves 1 um above and below. The outline
-follows the partition's measured size once it is known.
+Partition origins sit on a 0.432 um grid, a common multiple of the site and
+of the M5 and M7 track pitches, so that the partition pins line up with the
+top's tracks. Across, the west end (40.18 um), seven partition pitches of
+178.85 um, the last partition (170.64 um) and 4 um at the east end add up to
+1,466.75 um, rounded up to whole sites. Up the strip, the band (25.11 um, whole
+rows), a partition (147.15 um), the north strip (5 um) and the margin (2 um)
+add up to 179.26 um, rounded up to whole rows.
 
 Channels hold wires only, because their rows are too short for well taps. The
 top routes east and west only in the band and the north strip, on M2, M4 and
@@ -523,8 +557,15 @@ pointer, 67 bits each) and the eight write pointers coming back would add
 about 780 wires along half the band, which no band of this height can carry.
 Placing ``refs_apb`` in the middle puts only the 82 wires of the APB bus on
 that path, and the APB timing of 2.25 ns in a 5 ns period leaves ample time
-for about 700 um of buffered wire. This placement differs from the first
-outline of the strip and has not yet been through a design review.
+for about 750 um of buffered wire. This placement was found while sizing the
+band, after the design reviews, and has not yet had an independent review
+(Design review, row A1).
+
+The first top placement on the partition's placed views ended global
+placement with an overflow of 0.099. A trial global route outside the flow
+ended with no overflow, its tightest spot at 117% in the band under the middle
+partitions (run record Top placement). The band's real use is known only
+after routing.
 
 
 Clock tree
@@ -534,16 +575,20 @@ Clock tree
 between ``u_part3`` and ``u_part4`` on M7 to the band. There a balanced binary
 trunk (center, quarter points, eighth points) reaches the eight partition
 clock pins, each at the middle of its partition's south edge, over equal
-lengths. With a partition pitch of 174 um the branches are 348, 174 and 87 um
-long, so each partition pin sits about 160 + 609 = 770 um of trunk from the
-clock port *(estimate)*.
+lengths. With a partition pitch of 178.85 um the branches are 358, 179 and
+89 um long, so each partition pin sits about 155 + 626 = 780 um of trunk from
+the clock port *(estimate)*.
 
 Identical partitions have equal insertion delays. The top's registers hang off
 the trunk at a depth matched to that insertion delay, which keeps the relays
 and the merge in step with the partition registers they talk to. Core skew
 across the hierarchy must stay within 100 ps. We aim to spend at most 40 ps of
 it inside a partition, 20 ps between the eight trunk ends, and 40 ps on
-matching the top's registers *(estimate)*.
+matching the top's registers *(estimate)*. No clock tree is built in the flow
+yet. The trial tree behind the partition's timing views (commit ``1b10f12``)
+gives 138 to 181 ps of insertion delay at the slow corner, a spread of 43 ps,
+which is already 3 ps over the partition's share and must come down in the
+real tree.
 
 ``apb_clk`` runs from the west pins to ``refs_apb`` in the middle of the band,
 and ``tap_tck`` stays in the west end.
@@ -559,17 +604,18 @@ M5 and M6, and its M6 straps are its supply pins.
 
 Peak draw is reached with all partitions at full rate and a search read in
 each cycle. The SRAM figures are the given estimates of 3 mW an SRAM and 5 mW
-a 256 x 128 SRAM, and the logic figures are ours *(estimate)*, from about
-5,000 clocked flops and 24,000 cells a partition at 1.06 GHz with 15% data
-activity.
+a 256 x 128 SRAM. The logic figures are ours *(estimate)*, for about 6,000
+clocked flops and 23,300 cells a partition at 1.06 GHz with 15% data
+activity. The top logic is scaled from the partition's figure by its 10,900
+registers. No power analysis has been run.
 
 =================================================== ================== ==============
 Item                                                A partition (mW)   Chip (mW)
 =================================================== ================== ==============
 SRAMs, 6 x 3 mW and 2 x 5 mW (``fakeram_256x128``)  28                 224
 partition logic and clock tree *(estimate)*         10                 80
-top logic, merge and relays *(estimate)*            \-                 15
-total peak *(estimate)*                             38                 319
+top logic, merge and relays *(estimate)*            \-                 18
+total peak *(estimate)*                             38                 322
 =================================================== ================== ==============
 
 Static IR drop must stay within 3% per rail at 1.25 times peak. Static drop
@@ -579,6 +625,8 @@ to the partition pins) and 0.6% inside a partition (from its M6 pins to the
 cell rails). The top takes the larger share because it carries the whole
 chip's current sideways through the mesh, while a partition is fed from above
 over its whole area. In a 0.7 V rail these shares are 12.6 mV and 4.2 mV.
+The split is a choice that rests on no analysis yet *(estimate)*, and IR drop
+has not been analysed at either level.
 
 
 Test
@@ -601,15 +649,18 @@ the nearest partition chain that is still free. A lockup latch is placed
 wherever a chain changes clock tree or clock domain, which includes each join
 between a top slice and a partition chain.
 
-At the first estimate a partition has about 5,000 scan flops and the top about
-6,400. Each of the 32 chains then holds about 8 x 5,000 / 32 + 6,400 / 32 =
-1,250 + 200 = 1,450 flops *(estimate)*. Partition chains are equal, as are the
-slices, so chains differ by at most two flops, well inside 5% of the mean
-(about 72 flops). The longest is about 550 flops short of the 2,000 limit.
-Chains taken under each partition instead would range from about 1,270 to
-1,860 flops, because the merge's beat registers put most top flops under the
-middle partitions. The chain count per partition is set again from the flop
-count at the first synthesis. Shifting 1,450 flops at 100 MHz takes 14.5 us a
+The partition has 5,967 scan flops, all its flops but the two of its reset
+synchronizer. Placed at commit ``1b10f12``, its 4 chains hold 1,492, 1,492,
+1,492 and 1,491 flops. Four chains a partition fill the 32 chip chains
+exactly. The top has 10,913 registers after synthesis and is not yet swapped
+or stitched. Less its TAP and synchronizer flops that gives slices of about
+340 flops, and chip chains of about 1,492 + 340 = 1,830 flops *(estimate)*.
+Partition chains differ by one flop and slices by one, so chains differ by at
+most two, well inside 5% of the mean (about 92 flops). The longest is about
+170 flops short of the 2,000 limit, a margin that the top would use up only
+with about 5,400 more flops. Chains taken under each partition instead would
+be far out of balance, because the merge's beat registers put most top flops
+under the middle partitions. Shifting 1,830 flops at 100 MHz takes 18.3 us a
 pattern.
 
 BIST
@@ -624,9 +675,10 @@ From the TAP reset to the status read, the sequence is a reset (about 6
 ``tap_tck`` cycles), the load of ``BIST_CTRL`` and its start bit (about 14),
 the run, and the load and shift of ``BIST_STATUS`` (about 30). One ``tap_tck``
 cycle is 21.2 core cycles, which puts the TAP part at about 50 x 21.2 = 1,060
-core cycles, and the whole sequence about 3,800 *(estimate)*. The budget is
-under 10,000 core cycles, against a limit of 50,000. The figure is shown by
-simulation on the final netlist.
+core cycles. The budget is under 10,000 core cycles, against a limit of
+50,000. The testbench (``+test=tap_bist``) read the status 3,669 core cycles
+after the start sequence, on the RTL. The figure that counts comes from
+simulation on the final netlist, which has not been run yet.
 
 
 TAP
@@ -635,7 +687,7 @@ TAP
 The TAP runs on ``tap_tck`` alone and keeps its state through scan. TDO comes
 from a register on the falling edge of ``tap_tck``, as IEEE 1149.1 asks, and
 its output budget is counted from that edge (see Ports and budgets). The
-testbench checks that TDO changes only on falling edges.
+testbench (``+test=tap_bist``) checks that TDO changes only on falling edges.
 
 
 Hazards
@@ -646,19 +698,60 @@ Hazards
   paths.
 * The Rice parameter loop must stay a register and a select by ``k``.
 * The search banks are shared with the bank writer. The fixed read latency
-  holds only for accepted reads, and the forced write must come within 10
-  cycles of a word's completion.
+  holds only for accepted reads, and the forced write must be done by edge
+  ``a + 12``, before the next word can be ready.
 * Scan enable, BIST control and configuration cross more than a millimeter.
   Scan enable gets a buffer tree, and BIST and configuration get register
   stages.
 * The band is about 87% full at its busiest cut *(estimate)*, over the merge
-  and the relays. Its congestion is checked at the first top placement.
-* The tile buffers allow no lost cycle at a tile change at LANES = 4.
+  and the relays. The trial route of the first top placement reached 117% in
+  the band under the middle partitions.
+* At LANES = 4 and above the tile buffers allow no lost cycle at a tile
+  change, and noisy content can push back through the link.
+* The top has 29,459 cells against a planned ceiling of 30,000, and the chip
+  about 216,000 against the 207,000 of the requirements. Both counts are
+  before scan, clock tree and repair.
 
 
 Measured
 --------
 
-The first synthesis and placement figures are recorded in the runs table, with
-the run that made each of them. The estimates above are replaced from there
-as the layouts come in.
+Nothing is routed yet. Timing is at the slow corner with the func
+constraints and ideal clocks, and the SRAM views are typical only, so the
+timing figures below are estimates. The runs are listed in the Runs table,
+with a record of each.
+
+=============================== ================================================ ==============================================
+Figure                          Value                                            Source
+=============================== ================================================ ==============================================
+LANES                           2 (the parameter's default)                      LANES sizing at the first synthesis
+partition after synthesis       23,321 cells, 5,969 registers, 3,361 um2         synthesis at commit ``1b10f12``
+                                (3,800 um2 with scan flops)
+partition outline               core 168.48 x 144.99 um, die 170.64 x 147.15 um  floorplan at commit ``1b10f12``
+partition placed                setup WNS +33.5 ps, TNS 0, hold -7.4 ps before   Runs, ``refs_part_place_2`` at ``1b10f12``
+                                hold repair, utilization 50.8%
+partition chains                1,492, 1,492, 1,492 and 1,491 flops              Runs, ``refs_part_place_2``
+top after synthesis             29,459 cells, 10,913 registers, 5,014 um2,       synthesis at commit ``1b10f12``
+                                partitions as black boxes
+top placed                      die 1,466.8 x 179.28 um, setup WNS +17.9 ps,     Runs, ``refs_top_place_2`` at ``1b10f12``
+                                TNS 0, hold +5.8 ps, utilization 78.6% with
+                                partitions as macros
+north port to partition pin     35 ps in, 49 ps out                              first top placement, stand-in abstract
+partition trial clock tree      138 to 181 ps insertion delay, slow corner       partition views at ``1b10f12``
+block interval                  9.578 cycles (9.968 from the second tile),       testbench, ``+test=workload``
+                                figure 19.16
+BIST start to status read       3,669 core cycles, RTL                           testbench, ``+test=tap_bist``
+=============================== ================================================ ==============================================
+
+The top came out at about twice its estimate of 15,000 cells, because of its
+registers: the eight beat registers with their spare words, the AXI data
+register, the relay skids and the configuration crossings. None can go
+without losing function, so we plan about 30,000 cells at the top. The chip
+then holds about 8 x 23,300 + 29,500 = 216,000 cells before scan, clock tree
+and repair.
+
+These figures are still estimates: the logic power, the 16% growth from clock
+tree and repair, the split of the skew and of the IR drop between the levels,
+the north port buffer and wire, the band's use and the length of the chip
+chains. Not run yet: the clock tree, hold repair, routing, fast-corner timing,
+IR drop, the top's scan stitching and the BIST simulation on the netlist.
