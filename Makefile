@@ -7,7 +7,7 @@ DESIGN ?= refs_part
 include tools/tools.mk
 include flow/$(DESIGN)/config.mk
 
-LAYOUT_STAGES ?= floorplan scan pdn place
+LAYOUT_STAGES ?= floorplan scan pdn place clock route
 BUILD_DIR := build/$(DESIGN)
 B := $(BUILD_DIR)
 LAYOUT_LIB := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
@@ -20,7 +20,7 @@ export DONT_USE CORE_UTILIZATION CORE_WIDTH CORE_HEIGHT GROWTH_PERCENT MACRO_HAL
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY
 export WEST_END EAST_END CHANNEL SOUTH_BAND NORTH_STRIP NORTH_MARGIN BUMP_PITCH
 
-.PHONY: run_script all synth $(LAYOUT_STAGES) views picture power_sources check_floorplan check_floorplan_bad \
+.PHONY: run_script all synth $(LAYOUT_STAGES) cts gds views picture power_sources check_floorplan check_floorplan_bad \
   ci ci_early lec function_part function_top test FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -78,6 +78,21 @@ endef
 STAGE_INPUTS := $(B)/synth.v $(patsubst %,$(B)/%.odb,$(LAYOUT_STAGES))
 STAGE_PAIRS := $(filter-out :%,$(join $(LAYOUT_STAGES),$(addprefix :,$(STAGE_INPUTS))))
 $(foreach pair,$(STAGE_PAIRS),$(eval $(call layout_stage,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
+
+cts: clock
+
+# GDS of the routed layout, with the kit's cell layouts merged in by name.
+# The SRAMs have no layout in the kit and stay empty cells.
+GDS_MERGE := flow/lib/merge_gds.py
+CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY ?= fakeram.*
+$(B)/final.gds: $(B)/route.odb $(GDS_MERGE)
+	$(PYTHON_EXE) $(GDS_MERGE) --def $(B)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --out $@ > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }
+	@tail -1 $(B)/gds.log
+
+gds: $(B)/final.gds
 
 # Timing views and abstract of the placed partition, each corner in a session
 # of its own with only that corner's cell libraries loaded. The slow session
