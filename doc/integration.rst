@@ -2,12 +2,20 @@ Integration notes
 =================
 
 Drizzly-REFS is handed off as one hardened block, ``refs_top``, which fills
-the strip between the core row and the memory fabric (first outline 1,428 x
-177 um). It contains eight placements of the hardened partition ``refs_part``,
-one under each encoder core, with ``u_part0`` at the west end. The partition
-is handed off as well, so that its views can be checked on their own. Ports,
-formats, registers and resets are specified in Interface, and the design and
-its budgets in Specification.
+the strip between the core row and the memory fabric. Its die is 1,466.8 x
+179.28 um, 38.8 um longer and 2.3 um taller than the first outline, because
+the partitions came out wider than planned. It contains eight placements of
+the hardened partition ``refs_part`` (170.64 x 147.15 um), one under each
+encoder core, with ``u_part0`` at the west end. The partition is handed off as
+well, so that its views can be checked on their own. Ports, formats,
+registers and resets are specified in Interface, and the design and its
+budgets in Specification.
+
+Both levels are synthesized and placed, and nothing is routed yet. The
+partition has 23,321 cells and the top 29,459 with the partitions as black
+boxes, about 216,000 for the chip before scan, clock tree and repair. The
+views that exist today come from placement with ideal clocks and are
+estimates.
 
 Views
 -----
@@ -20,7 +28,8 @@ View                     Contents
 ======================== =============================================================
 GDS                      the layout, with the partitions merged in at the top
 LEF                      abstract with pins, obstructions and supply pins
-Liberty                  timing model at the slow (SS, 0.63 V, 100 C) and fast corners
+Liberty                  timing model at the slow (SS, 0.63 V, 100 C), typical and fast
+                         corners
 Verilog netlist          the routed netlist, scan chains stitched
 SPEF                     parasitics of the routed netlist
 SDC                      constraints for ``func``, ``shift``, ``capture`` and ``bist``
@@ -39,7 +48,7 @@ Edge            Pins
 north           ``tinN_*`` and ``srchN_*``, each group right above ``u_partN``
 north middle    ``core_clk`` and ``core_rst_n``, over the channel between
                 ``u_part3`` and ``u_part4``
-south middle    ``axi_*``
+south middle    ``axi_*``, within 100 um of the middle
 west            ``apb_*``, ``tap_*``, ``scan_in``, ``scan_out``, ``scan_en``,
                 ``test_mode``
 =============== ===================================================================
@@ -72,7 +81,26 @@ Port           Connect to                              Note
 
 Every reset can be asserted asynchronously and alone. What software sees after
 each of them (empty rings, ``STATUS`` bit 0, the configuration to write again
-after an APB reset) is given in Interface, Resets.
+after an APB reset) is given in Interface, Resets. Note that ``STATUS`` bit 0
+is usually set after power-up as well, because the APB side sees the core
+domain still in reset once its own reset ends. Software should clear it before
+it relies on it. A core reset also drops the search reads in flight, so the cores must be
+reset by the same ``core_rst_n``.
+
+Software
+--------
+
+A ring is set up while its partition is disabled. Software writes
+``RING_BASE_N``, ``RING_SIZE_N`` and the width in ``CTRL_N``, then sets the
+enable bit. It reads ``WR_PTR_N`` to find new data and writes ``RD_PTR_N`` as
+it consumes it. ``RD_PTR_N`` must be a multiple of 64 below ``RING_SIZE_N``
+and must never pass ``WR_PTR_N``. The register map and the timing of the
+crossing to the core clock are in Interface, APB registers.
+
+The memory fabric sees only single-beat writes of 64 bytes, with
+``axi_awvalid`` and ``axi_wvalid`` raised together. The next beat can be
+offered in the cycle after both handshakes of the last one, so a fabric that
+is always ready takes a beat every cycle.
 
 Port budgets
 ------------
@@ -84,34 +112,36 @@ the other end from the same tree. The budgets assume a
 ``BUFx4_ASAP7_75t_L`` driving every input, and 5 fF on every north and south
 output and 10 fF on every west output.
 
-================ ================================ ================ =================
-Level            Ports                            Max in and out   Min in and out
-================ ================================ ================ =================
-``refs_top``     ``tinN_*``, ``srchN_*``           380 ps           0
-``refs_top``     ``axi_*``                        470 ps           0
-``refs_top``     ``apb_*``                        2.25 ns          0
-``refs_top``     ``tap_*``                        10 ns            0
-``refs_top``     ``scan_*``, ``test_mode``        5 ns             0
-``refs_part``    ``tin_*``, ``srch_*``            420 ps           0
-``refs_part``    ``cs_*``, ``cfg_*``, ``bist_*``  471.5 ps         0
-``refs_part``    ``scan_*``, ``test_mode``        5 ns             0
-================ ================================ ================ =================
+================ ================================ ================ ================ =======
+Level            Ports                            Max in           Max out          Min
+================ ================================ ================ ================ =======
+``refs_top``     ``tinN_*``, ``srchN_*``          380 ps           380 ps           0
+``refs_top``     ``axi_*``                        470 ps           470 ps           0
+``refs_top``     ``apb_*``                        2.25 ns          2.25 ns          0
+``refs_top``     ``tap_*``                        10 ns            10 ns            0
+``refs_top``     ``scan_*``, ``test_mode``        5 ns             5 ns             0
+``refs_part``    ``tin_*``, ``srch_*``            420 ps           440 ps           0
+``refs_part``    ``cs_*``, ``cfg_*``, ``bist_*``  471.5 ps         471.5 ps         0
+``refs_part``    ``scan_*``, ``test_mode``        5 ns             5 ns             0
+================ ================================ ================ ================ =======
 
 ``tap_tdo`` changes on the falling edge of ``tap_tck``, and its budget counts
 from that edge. In scan shift the functional ports of ``refs_top`` get half of
-their shift period as well. The partition's north budget of 420 ps is the
-top's 380 ps plus an estimated 40 ps for the top's port buffer and wire, and
-is corrected from the top's placement.
+their shift period as well. The partition's north budgets add the top's port
+buffer and wire to the top's 380 ps, as derived in Specification, Ports and
+budgets. They rest on a top placement with a stand-in abstract of the
+partition and are still estimates.
 
 Scan
 ----
 
 ``refs_top`` has 32 chains, from ``scan_in[i]`` to ``scan_out[i]``. Each chain
 starts with a slice of the top's scan flops, passes a lockup latch and ends
-with one chain of a partition. Chains are about 1,450 flops long
-*(estimate)*, all within two flops of each other. The exact order and
-length of each chain, and the clock of its first and last flop, are in the
-chain definitions.
+with one chain of a partition. The partition chains hold 1,491 or 1,492
+flops. The top is not stitched yet, and its slices should add about 340, for
+chains of about 1,830 flops *(estimate)*, all within two flops of each other.
+The exact order and length of each chain, and the clock of its first and last
+flop, are in the chain definitions.
 
 Scan shift runs at 100 MHz on ``core_clk`` and ``apb_clk`` with ``test_mode``
 and ``scan_en`` high. Capture is launch-on-capture at speed with ``scan_en``
@@ -129,9 +159,10 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and IDCODE
 released, so the block cannot share a TDO wire with another TAP. It must be
 chained or multiplexed.
 
-A BIST run tests all 64 SRAMs at once. From the TAP reset to the status read
-it takes about 3,800 core cycles *(estimate)*. Functional traffic must be
-stopped during a run.
+A BIST run tests all 64 SRAMs at once. The testbench read the status 3,669
+core cycles after the start sequence, on the RTL. The simulation on the final
+netlist has not been run yet. Functional traffic must be stopped during a
+run.
 
 Power
 -----
@@ -151,13 +182,14 @@ Estimates
 
 These figures are still estimates and will be replaced by measured ones.
 
-========================================= ==================== =================================
-Figure                                    Estimate             Replaced by
-========================================= ==================== =================================
-outline of ``refs_top``                   1,428 x 177 um       the top's floorplan
-outline of ``refs_part``                  166 x 145 um         the partition's first placement
-peak power                                0.32 W               power from the sustained workload
-top port buffer and wire, north           40 ps                the top's placement
-chain length                              about 1,450 flops    the stitched netlists
-BIST sequence                             about 3,800 cycles   the netlist simulation
-========================================= ==================== =================================
+=========================================== ==================== ====================================
+Figure                                      Estimate             Replaced by
+=========================================== ==================== ====================================
+peak power                                  0.32 W               power from the sustained workload
+top port buffer and wire, north             35 ps in, 49 ps out  the top's routing on the partition
+                                                                 views
+partition timing views                      from placement       the routed partition
+chain length                                about 1,830 flops    the stitched top netlist
+growth by clock tree and repair             16%                  the routed layouts
+BIST sequence                               3,669 cycles on RTL  the netlist simulation
+=========================================== ==================== ====================================
