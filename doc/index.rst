@@ -3,9 +3,15 @@ Drizzly-REFS
 
 Drizzly-REFS is the reference pyramid store for the hierarchical motion search
 of eight encoder cores, built in ASAP7 at 1.06 GHz as eight hardened
-partitions under a shared top. Its documents are:
+partitions under a shared top. Both levels are synthesized and placed at full
+size, and nothing is routed yet. Its documents are:
 
-* Specification, the design with its floorplan, clocking, power and test,
+* Specification, the design with its floorplan, clocking, power and test, and
+  the figures measured so far,
 * Interface, what is seen at the ports and registers,
-* Design review, the review findings and the runs that cover them,
+* Design review, the review findings, their status and the runs that cover
+  them,
 * Integration notes, for chip integration.
+
+The implementation runs are listed in the Runs table, with a record of each
+run that decided something.
