@@ -83,8 +83,8 @@ LANES Cycles a tile  Cycles a block  ``lanes x interval``    Cells after synthes
 5     256            4.000           20.000                  27,553
 ===== ============== =============== ======================= ========================
 
-Each lane costs about 1,600 cells, most of them in the Rice coder, the
-packer's shifter and the residual queue.
+Each lane costs about 1,400 cells on average, most of them in the Rice
+coder, the packer's shifter and the residual queue.
 
 The two tile buffers work as a ping-pong pair. ``refs_tin`` fills one at up to
 one block a cycle while ``refs_pred`` codes the other. Once the pipeline is
