@@ -4,7 +4,7 @@ Drizzly-REFS
 Drizzly-REFS is the reference pyramid store for the hierarchical motion search
 of eight encoder cores, built in ASAP7 at 1.06 GHz as eight hardened
 partitions under a shared top. Both levels are synthesized and placed at full
-size, and nothing is routed yet. Its documents are:
+size, and no routed run is recorded yet. Its documents are:
 
 * Specification, the design with its floorplan, clocking, power and test, and
   the figures measured so far,

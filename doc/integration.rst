@@ -11,7 +11,7 @@ well, so that its views can be checked on their own. Ports, formats,
 registers and resets are specified in Interface, and the design and its
 budgets in Specification.
 
-Both levels are synthesized and placed, and nothing is routed yet. The
+Both levels are synthesized and placed, and no routed run is recorded yet. The
 partition has 23,321 cells and the top 29,459 with the partitions as black
 boxes, about 216,000 for the chip before scan, clock tree and repair. The
 views that exist today come from placement with ideal clocks and are

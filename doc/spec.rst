@@ -18,9 +18,10 @@ The design targets ASAP7 at 1.06 GHz. What is seen at the ports and registers
 Interface, and this page does not repeat it. Here we describe how the design
 meets that contract, and derive its sizes and margins.
 
-Both levels are synthesized and placed at full size, and nothing is routed
-yet. Measured figures name the run that made them, and the Measured section
-at the end collects them. Figures marked *(estimate)* are still estimates,
+Both levels are synthesized and placed at full size. The figures here stop
+at placement, because no routed run has been recorded yet. Measured figures
+name the run that made them, and the Measured section at the end collects
+them. Figures marked *(estimate)* are still estimates,
 because they wait for the clock tree, routing or a power analysis, or rest on
 the typical-only SRAM views.
 
@@ -584,11 +585,11 @@ the trunk at a depth matched to that insertion delay, which keeps the relays
 and the merge in step with the partition registers they talk to. Core skew
 across the hierarchy must stay within 100 ps. We aim to spend at most 40 ps of
 it inside a partition, 20 ps between the eight trunk ends, and 40 ps on
-matching the top's registers *(estimate)*. No clock tree is built in the flow
-yet. The trial tree behind the partition's timing views (commit ``1b10f12``)
-gives 138 to 181 ps of insertion delay at the slow corner, a spread of 43 ps,
-which is already 3 ps over the partition's share and must come down in the
-real tree.
+matching the top's registers *(estimate)*. No clock tree has been recorded in
+the Runs table yet. The trial tree behind the partition's timing views
+(commit ``1b10f12``) gives 138 to 181 ps of insertion delay at the slow
+corner, a spread of 43 ps, which is already 3 ps over the partition's share
+and must come down in the real tree.
 
 ``apb_clk`` runs from the west pins to ``refs_apb`` in the middle of the band,
 and ``tap_tck`` stays in the west end.
@@ -716,9 +717,11 @@ Hazards
 Measured
 --------
 
-Nothing is routed yet. Timing is at the slow corner with the func
-constraints and ideal clocks, and the SRAM views are typical only, so the
-timing figures below are estimates. The runs are listed in the Runs table,
+No routed run is recorded yet. The partition's clock tree and routing steps
+entered the flow at commit ``6e02263``, but their figures are not in the Runs
+table, so the figures below stop at placement. Timing is at the slow corner
+with the func constraints and ideal clocks, and the SRAM views are typical
+only, so the timing figures are estimates. The Runs table lists every run,
 with a record of each.
 
 =============================== ================================================ ==============================================
@@ -753,5 +756,6 @@ and repair.
 These figures are still estimates: the logic power, the 16% growth from clock
 tree and repair, the split of the skew and of the IR drop between the levels,
 the north port buffer and wire, the band's use and the length of the chip
-chains. Not run yet: the clock tree, hold repair, routing, fast-corner timing,
-IR drop, the top's scan stitching and the BIST simulation on the netlist.
+chains. Not yet run or not yet recorded: the clock trees, hold repair and
+routing of both levels, fast-corner timing, IR drop, the top's scan stitching
+and the BIST simulation on the netlist.
