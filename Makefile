@@ -20,7 +20,7 @@ export DONT_USE CORE_UTILIZATION CORE_WIDTH CORE_HEIGHT GROWTH_PERCENT MACRO_HAL
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY
 export WEST_END EAST_END CHANNEL SOUTH_BAND NORTH_STRIP NORTH_MARGIN BUMP_PITCH
 
-.PHONY: run_script all synth $(LAYOUT_STAGES) cts gds views picture power_sources check_floorplan check_floorplan_bad \
+.PHONY: run_script all synth $(LAYOUT_STAGES) cts gds chains views picture power_sources check_floorplan check_floorplan_bad \
   ci ci_early lec function_part function_top test FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -94,10 +94,9 @@ $(B)/final.gds: $(B)/route.odb $(GDS_MERGE)
 
 gds: $(B)/final.gds
 
-# Timing views and abstract of the placed partition, each corner in a session
-# of its own with only that corner's cell libraries loaded. The slow session
-# builds a trial clock tree, which the other two read.
-VIEW_SCRIPT := flow/refs_top/partition_views.tcl
+# Timing views and abstract of the routed partition, each corner in a session
+# of its own with only that corner's cell libraries loaded
+VIEW_SCRIPT := flow/$(DESIGN)/views.tcl
 VIEW_CORNERS := slow typ fast
 view_process_slow := SS
 view_process_typ := TT
@@ -110,17 +109,24 @@ define write_view
 	echo "views $(1): $$(( $$(date +%s) - start )) s" | tee -a $(B)/stage_times.txt
 endef
 
-$(B)/views.inputs: $(B)/place.odb FORCE
-	$(call stamp,$(B)/place.odb $(VIEW_SCRIPT) $(STAGE_SETUP) $(CONSTRAINTS),$(CELL_LIBS) $(MACRO_LIBS))
+$(B)/views.inputs: $(B)/route.odb FORCE
+	$(call stamp,$(B)/route.odb $(VIEW_SCRIPT) $(STAGE_SETUP) $(CONSTRAINTS),$(CELL_LIBS) $(MACRO_LIBS))
 
-$(B)/$(DESIGN)_slow.lib $(B)/$(DESIGN).lef $(B)/views_tree.odb &: $(B)/views.inputs
+$(B)/$(DESIGN)_slow.lib $(B)/$(DESIGN).lef &: $(B)/views.inputs
 	$(call write_view,slow,$(B)/$(DESIGN).lef)
 
-$(B)/$(DESIGN)_typ.lib: $(B)/views_tree.odb
+$(B)/$(DESIGN)_typ.lib: $(B)/views.inputs
 	$(call write_view,typ,)
 
-$(B)/$(DESIGN)_fast.lib: $(B)/views_tree.odb
+$(B)/$(DESIGN)_fast.lib: $(B)/views.inputs
 	$(call write_view,fast,)
+
+# scan chain definitions for hand-off, in stitch order, traced on the routed netlist
+$(B)/chains: $(B)/route.odb flow/$(DESIGN)/chains.tcl
+	@$(PNR_RUN) -log $(B)/chains.log flow/$(DESIGN)/chains.tcl > /dev/null 2>&1 || { tail -20 $(B)/chains.log; exit 1; }
+	@grep '^chain ' $@
+
+chains: $(B)/chains
 
 views: $(B)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(B)/$(DESIGN)_$(corner).lib)
 

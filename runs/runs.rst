@@ -15,4 +15,7 @@ refs_part_place_1 (LANES 4)  34adc80 placement    +32.6     0       -7.5      \-
 refs_top_place_standin       a82a0fa placement    -9.4      -27.3   +19.7     \-       \-    \-
 refs_part_place_2 (LANES 2)  1b10f12 placement    +33.5     0       -7.4      0.099    \-    12,409
 refs_top_place_2             1b10f12 placement    +17.9     0       +5.8      0.099    \-    206,753
+refs_part_route_1 clock tree 6e02263 clock tree   +35.7     0       +31.6     \-       \-    12,569
+refs_part_route_1 routed     6e02263 routing      +37.2     0       +7.8      1 track  0     12,569
+refs_part_route_1 sign-off   6e02263 sign-off     +42.6     0       -26.6     \-       0     12,569
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
