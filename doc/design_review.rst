@@ -11,7 +11,8 @@ Runs on the final netlist, and the routed layout that R9 and R10 wait for,
 are still to come.
 
 Row A1 is an architecture change made later, while the band was sized for
-the first top floorplan. It has not yet had an independent review.
+the first top floorplan. Its own review, by a reviewer who had no part in the
+design and read only the requirements and the plan, is in the second table.
 
 ==== ============================================ ======== ============================================ ============ ==============================
 ID   Failing case                                 Severity Fix                                          Status       Covered by
@@ -88,4 +89,42 @@ A1   Sizing the band with ``refs_apb`` at the     high     ``refs_apb`` sits bes
      back add about 780 wires along half the               2.25 ns for about 750 um of buffered wire.                ``+test=registers``
      band, beside its 475 at the busiest cut,
      which no 25 um band can carry.
+==== ============================================ ======== ============================================ ============ ==============================
+
+Review of the change in row A1
+------------------------------
+
+The reviewer worked the band, the APB budget, resets and scan through the
+moved ``refs_apb``, with wire delays estimated from a buffered 733 um M4 line
+(0.49 to 0.74 ns slow, 0.33 to 0.45 ns fast, without OCV). The plan's wire
+and track figures, the trunk lengths and the chain arithmetic were recomputed
+and found right.
+
+==== ============================================ ======== ============================================ ============ ==============================
+ID   Failing case                                 Severity Fix                                          Status       Covered by
+==== ============================================ ======== ============================================ ============ ==============================
+A1.1 The 776 configuration and pointer wires are  high     One handshake carries one partition's        in work      top synthesis and placement,
+     only moved: beside the merge they cross a             configuration with a 3-bit index, another                 ``+test=registers``,
+     vertical cut of the band together with four           the write pointers back, and the width is                 ``+test=reset_core``,
+     links, BIST and scan, 1,169 wires or 53 um            broadcast to the relays; ``refs_apb`` goes                ``+test=reset_apb``
+     against 25 um.                                        back to the west end (476 wires at the cut).
+A1.2 Beside the merge, ``apb_clk`` insertion      medium   With ``refs_apb`` at the west end the APB    with A1.1    sign-off hold at the fast
+     (0.4 to 0.85 ns) can race a fast APB input            logic and its clock tree are local to the                 corner
+     with 0 ns minimum delay, and the budget               APB pins.
+     reference hides it.
+A1.3 Beside the merge, ``apb_rst_n`` asserted     medium   The APB reset synchronizer and the ready AND with A1.1    ``+test=reset_apb`` and sign-off
+     late in its budget cannot drop                        sit at the west end with the APB pins.                    timing of the reset path
+     ``apb_pready`` in time (0.97 to 1.48 ns of
+     wire against 0.47 ns).
+A1.4 A placement-ordered top slice through mixed  low      Order each slice by clock domain, then by    open         top chain-length script and
+     APB and core flops changes domain at almost           placement, and time core and APB clocks as                scan shift simulation
+     every step, up to 750 lockup latches.                 one group in shift.
+A1.5 The busiest-cut count left out clocks,       low      Join slice i to partition chain i, west to   open         top chain stitching
+     resets and test mode, and "nearest free"              east.
+     chain joining can send east slices west.
+A1.6 A read cannot be served in one cycle if      low      None needed: ``apb_prdata`` is registered at wrong        ``+test=registers``
+     ``apb_prdata`` comes from a register loaded           the edge that ends the setup phase, from the
+     after the address is registered.                      address of that phase.
+A1.7 The configuration crossing bound cannot hold low      The bound counts from the end of the beat in with A1.1    ``+test=registers``
+     while the fabric holds ``awready`` low.               progress (Interface, APB registers).
 ==== ============================================ ======== ============================================ ============ ==============================
