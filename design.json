@@ -79,6 +79,8 @@
       "+test=reset_apb",
       "+test=tap_bist",
       "+test=bist_fault +fault_sram=u_part5.u_code1 +fault_addr=17 +fault_bit=5",
+      "+test=bist_fault +fault_sram=u_part4.u_lines +fault_addr=78 +fault_bit=3",
+      "+test=bist_fault +fault_sram=u_part6.u_lineq +fault_addr=38 +fault_bit=9",
       "+test=backpressure",
       "+test=shapes",
       "+test=registers",

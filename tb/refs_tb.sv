@@ -1301,6 +1301,8 @@ module refs_tb;
     end
     $display("FIGURE lanes %0d", lanes_seen);
     $display("FIGURE block_interval_cycles %0.3f", worst);
+    if (real'(lanes_seen) * worst > 20.05)
+      fail($sformatf("lanes x block interval is %0.3f, over the limit of 20.05", real'(lanes_seen) * worst));
     $display("FIGURE block_interval_steady_cycles %0.3f", worst_steady);
   endtask
 
@@ -1362,7 +1364,39 @@ module refs_tb;
     apb_expect(12'h004, 32'h0, "STATUS after clearing bit 0");
     reader_on = 1;
     wait_for_pictures(100000);
-    $display("CHECK core reset: readies low in reset, pointers 0 and STATUS bit 0 set after it");
+
+    // The write pointer crossing may stand at either parity of its toggle when
+    // the core side is reset, so we repeat short pictures and resets a few times.
+    for (int round = 0; round < 5; round++) begin
+      for (int p = 0; p < PARTS; p++)
+        to_send[p].push_back(p < 4 ? make_picture(1, 1 + (round + p) % 2, CONTENT_GRADIENT) : make_picture(2, 1, CONTENT_GRADIENT));
+      wait_for_pictures(20000);
+      repeat ($urandom_range(20, 200)) @(posedge core_clk);
+      pause_reader();
+      quiet_core_reset();
+      for (int p = 0; p < PARTS; p++) begin
+        apb_expect(wr_ptr_address(p), 32'h0, $sformatf("WR_PTR_%0d after core reset %0d with no traffic", p, round + 2));
+        apb_expect(rd_ptr_address(p), 32'h0, $sformatf("RD_PTR_%0d after core reset %0d with no traffic", p, round + 2));
+      end
+      reader_on = 1;
+    end
+    for (int p = 0; p < PARTS; p++) to_send[p].push_back(p < 4 ? make_picture(1, 1, CONTENT_GRADIENT) : make_picture(2, 1, CONTENT_GRADIENT));
+    wait_for_pictures(20000);
+    $display("CHECK core reset: readies low in reset, pointers 0 and STATUS bit 0 set after it, six resets in all");
+  endtask
+
+  // Core reset between pictures, then long enough for the configuration and
+  // the pointer copies to cross again
+  task automatic quiet_core_reset();
+    @(posedge core_clk);
+    #(0.3 * core_period_ns) core_rst_n = 1'b0;
+    reset_epoch++;
+    forget_recent_bank_words();
+    for (int p = 0; p < PARTS; p++) restart_stream(p);
+    repeat (20) @(posedge core_clk);
+    #(0.4 * core_period_ns) core_rst_n = 1'b1;
+    wait_for_crossing();
+    wait_for_crossing();
   endtask
 
   // APB reset alone: the partitions are disabled, hold their streams and
@@ -1519,19 +1553,51 @@ module refs_tb;
     $display("CHECK TAP reset: first edge obeyed, BIST result kept and a new run passing, status %04h", status);
   endtask
 
+  // The expected status follows from the fault plusargs (u_partP.SRAM, word,
+  // bit). A stuck-at-0 bit is first seen by the ascending r1 element at its own
+  // word, so that word is the failing address.
   task automatic run_bist_fault();
     logic [15:0] status;
     logic tdo;
     logic [15:0] expected;
     longint since;
+    string fault_sram;
+    string sram_name;
+    int fault_part;
+    int fault_number;
+    int fault_addr;
+    fault_part = -1;
+    fault_number = -1;
+    if (!$value$plusargs("fault_sram=%s", fault_sram)) fault_sram = "";
+    if (!$value$plusargs("fault_addr=%d", fault_addr)) fault_addr = 0;
+    if (fault_sram.len() > 8 && fault_sram.substr(0, 5) == "u_part" && fault_sram.getc(7) == ".") begin
+      fault_part = fault_sram.getc(6) - "0";
+      sram_name = fault_sram.substr(8, fault_sram.len() - 1);
+      case (sram_name)
+        "u_tile0": fault_number = 0;
+        "u_tile1": fault_number = 1;
+        "u_code0": fault_number = 2;
+        "u_code1": fault_number = 3;
+        "u_lineq": fault_number = 4;
+        "u_lines": fault_number = 5;
+        "u_bank0": fault_number = 6;
+        "u_bank1": fault_number = 7;
+        default: fault_number = -1;
+      endcase
+    end
+    if (fault_part < 0 || fault_part >= PARTS || fault_number < 0 || fault_addr < 0 || fault_addr > 255
+        || (fault_number < 2 && fault_addr > 63)) begin
+      fail($sformatf("no fault run for +fault_sram=%s +fault_addr=%0d", fault_sram, fault_addr));
+      return;
+    end
+    expected = {8'(fault_addr), 3'(fault_number), 3'(fault_part), 1'b1, 1'b1};
     since = cycle;
-    expected = {8'd17, 3'd3, 3'd5, 1'b1, 1'b1};
     @(negedge tap_tck);
     #1.0;
     tap_step(1'b0, 1'b0, tdo);
     bist_start();
     bist_wait(since, status);
-    if (status !== expected) fail($sformatf("BIST status %04h with u_part5.u_code1 bit 5 of word 17 stuck, expected %04h", status, expected));
+    if (status !== expected) fail($sformatf("BIST status %04h with %s word %0d stuck, expected %04h", status, fault_sram, fault_addr, expected));
     $display("CHECK BIST fault: status %04h, fail in partition %0d, SRAM %0d, address %0d",
              status, status[4:2], status[7:5], status[15:8]);
   endtask
@@ -1547,16 +1613,21 @@ module refs_tb;
     b_delay_max = 24;
     slverr_countdown = 6;
     configure_ring(0, RING_REGION, 64'h1000, 3);
-    for (int p = 1; p < PARTS; p++) configure_ring(p, RING_REGION + p * RING_STRIDE, 64'h10000, 2);
+    for (int p = 1; p < PARTS; p++) configure_ring(p, RING_REGION + p * RING_STRIDE, p == 2 ? 64'h1000 : 64'h10000, 2);
     wait_for_crossing();
     to_send[0].push_back(make_picture(3, 4, CONTENT_NOISE));
     reader_hold[0] = 1;
     for (int p = 1; p < PARTS; p++) begin
-      for (int i = 0; i < 2; i++) to_send[p].push_back(make_picture(2, 2, p == 3 ? CONTENT_WHITE : CONTENT_GRADIENT));
-      gap_percent[p] = 20;
+      for (int i = 0; i < (p == 2 ? 3 : 2); i++)
+        to_send[p].push_back(make_picture(2, 2, p == 3 ? CONTENT_WHITE : p == 2 ? CONTENT_NOISE : CONTENT_GRADIENT));
+      gap_percent[p] = p == 2 ? 0 : 20;
       search_percent[p] = 50;
       search_columns[p] = 2;
     end
+    reader_hold[2] = 1;
+    fork
+      stall_and_release(2);
+    join_none
     reader_on = 1;
 
     // full ring: RING_SIZE - 64 bytes unread, and the input stops
@@ -1591,6 +1662,33 @@ module refs_tb;
       if (value[1] !== 1'b0) fail($sformatf("STATUS reads %08h after clearing bit 1", value));
     end
     $display("CHECK backpressure: full ring kept apart from empty, input stalled and resumed, SLVERR flagged");
+  endtask
+
+  // Holds the reader of a small ring until the input has stopped, then lets
+  // it read once. Every stop fills the coded-stream buffer and leaves the
+  // packer holding the coder back at a new fill level.
+  task automatic stall_and_release(int p);
+    int stops;
+    stops = 0;
+    while (to_send[p].size() > 0 || in_flight[p].size() > 0) begin
+      int last_blocks;
+      longint since;
+      last_blocks = blocks_accepted[p];
+      since = cycle;
+      while (cycle < since + 800) begin
+        @(posedge core_clk);
+        if (blocks_accepted[p] != last_blocks) begin
+          last_blocks = blocks_accepted[p];
+          since = cycle;
+        end
+      end
+      stops++;
+      reader_hold[p] = 0;
+      repeat (300) @(posedge core_clk);
+      reader_hold[p] = stops < 8;
+    end
+    reader_hold[p] = 0;
+    $display("partition %0d: input stopped %0d times by a full ring", p, stops);
   endtask
 
   // Picture shapes: one tile wide, 4096 wide, clipped white and noise
