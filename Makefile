@@ -199,3 +199,6 @@ test:
 # any layout script with the flow's settings, for debugging a stage
 run_script:
 	$(PNR_RUN) $(SCRIPT)
+
+# checks and hand-off targets kept in files of their own
+include $(sort $(wildcard mk/*.mk))
