@@ -26,8 +26,7 @@ MACRO_LEFS   := $(PART_LEF)
 MACRO_LIBS   := $(PART_LIB)
 BLACKBOXES   := refs_part
 
-# no scan stage at the top yet
-LAYOUT_STAGES := floorplan pdn place
+LAYOUT_STAGES := floorplan scan pdn place clock route
 
 # synthesis
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7*

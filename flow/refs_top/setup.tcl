@@ -3,6 +3,7 @@
 set flow_lib [file normalize [file join [file dirname [info script]] ../lib]]
 source $flow_lib/flow.tcl
 source $flow_lib/checks.tcl
+source $flow_lib/scan.tcl
 set_thread_count $env(THREADS)
 
 set site_width 0.054
@@ -84,4 +85,33 @@ proc check_partitions {report} {
   if {[llength $faults] > 0} {
     error "partition faults: [join $faults {, }]"
   }
+}
+
+# The clock port that reaches a register, traced back through buffers,
+# inverters and clock gates. Empty when the clock comes from elsewhere.
+proc clock_port {inst {term_name CLK}} {
+  set net [term_net $inst $term_name]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [term_net $driver CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set net [term_net $driver A]
+    } else {
+      return ""
+    }
+  }
+  return ""
 }
