@@ -1,0 +1,131 @@
+# Gate-level checks of the netlists: scan shift, chain lengths, reset from X
+# and BIST of the whole chip
+
+VERIFY ?= build/verify
+GATE_SIM := tools/gate_sim.sh
+
+# Netlists and chain definitions, the routed ones where they exist. Any of
+# them can be given on the command line (PART_NETLIST=build/refs_part/synth.v).
+PART_NETLIST ?= $(firstword $(wildcard build/refs_part/final.v build/refs_part/place.v build/refs_part/synth.v))
+PART_CHAINS  ?= build/refs_part/chains
+TOP_NETLIST  ?= $(firstword $(wildcard build/refs_top/final.v build/refs_top/place.v build/refs_top/synth.v))
+TOP_CHAINS   ?= build/refs_top/chains
+PARTITIONS   := u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
+
+# The kit models its RVT cells only. The LVT cells have the same functions,
+# so they are simulated from copies under their own names.
+KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+SRAM_MODELS := $(sort $(wildcard sim/*.v))
+CELL_MODELS := build/verify/cells.v
+
+$(CELL_MODELS): $(KIT_MODELS)
+	@mkdir -p $(@D)
+	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+	for model in $(KIT_MODELS); do cat $$model; sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model; done > $@
+
+# Control outputs that must be known after reset. cs_last is left out: it
+# comes from the output queue's data registers, which have no reset, and
+# counts only with cs_valid.
+PART_CONTROLS := '*_ready' '*_valid' bist_fail
+TOP_CONTROLS  := '*_ready' '*_valid' axi_bready axi_wlast axi_awlen axi_awsize axi_awburst apb_pready apb_pslverr \
+  tap_tdo
+PART_BLOCKS = $(foreach part,$(PARTITIONS),--block $(part)=$(PART_CHAINS)=$(PART_NETLIST))
+
+.PHONY: verify verify_part verify_top verify_scan_part verify_scan_top verify_chains_part verify_chains_top \
+  verify_reset_part verify_reset_top verify_bist verify_bad_part verify_bad_top
+
+verify: verify_part verify_top
+verify_part: verify_chains_part verify_scan_part verify_reset_part verify_bad_part
+verify_top: verify_chains_top verify_scan_top verify_reset_top verify_bist verify_bad_top
+
+need_file = @test -f $(1) || { echo "missing $(1): $(2)"; exit 1; }
+
+# bench and file list of one level
+# $(1) level, $(2) top module, $(3) netlists, $(4) controls, $(5) chains and ties
+define gate_level
+$(VERIFY)/$(1)/gate_pkg.sv $(VERIFY)/$(1)/gate_dut.sv &: $(3) $(wildcard $(PART_CHAINS) $(TOP_CHAINS)) \
+    scripts/gate_bench scripts/chain_file.py FORCE
+	@test -n "$(3)" || { echo "no netlist for $(1)"; exit 1; }
+	python3 scripts/gate_bench --top $(2) --out $(VERIFY)/$(1) $(addprefix --netlist ,$(3)) \
+	  $(addprefix --control ,$(4)) $(5)
+
+$(VERIFY)/$(1)/gate.f: $(CELL_MODELS) $(VERIFY)/$(1)/gate_pkg.sv FORCE
+	@echo $(CELL_MODELS) $(SRAM_MODELS) $(3) $(VERIFY)/$(1)/gate_pkg.sv $(VERIFY)/$(1)/gate_dut.sv | tr ' ' '\n' > $$@
+endef
+
+PART_CHAIN_ARGS = $(if $(wildcard $(PART_CHAINS)),--chains $(PART_CHAINS))
+TOP_CHAIN_ARGS = $(if $(wildcard $(TOP_CHAINS)),--chains $(TOP_CHAINS) $(PART_BLOCKS)) --tie tap_tms=1
+$(eval $(call gate_level,part,refs_part,$(PART_NETLIST),$(PART_CONTROLS),$(PART_CHAIN_ARGS)))
+$(eval $(call gate_level,top,refs_top,$(TOP_NETLIST) $(PART_NETLIST),$(TOP_CONTROLS),$(TOP_CHAIN_ARGS)))
+
+# scan shift through every chain
+# $(1) level, $(2) its variable prefix
+define scan_shift
+	$(call need_file,$($(2)_CHAINS),chain definitions of $(1))
+	@$(GATE_SIM) scan_shift_tb $(VERIFY)/$(1)/gate.f $(VERIFY)/$(1)/scan_shift.log tests/gate/scan_shift_tb.sv; \
+	  status=$$?; grep -E '^(SCAN|Error|ERROR)' $(VERIFY)/$(1)/scan_shift.log; \
+	  grep -q '^SCAN PASS' $(VERIFY)/$(1)/scan_shift.log && test $$status -eq 0
+endef
+
+verify_scan_part: $(VERIFY)/part/gate.f
+	$(call scan_shift,part,PART)
+
+verify_scan_top: $(VERIFY)/top/gate.f
+	$(call scan_shift,top,TOP)
+
+# control outputs known after reset, from X
+# $(1) level
+define reset_x
+	@$(GATE_SIM) reset_x_tb $(VERIFY)/$(1)/gate.f $(VERIFY)/$(1)/reset_x.log tests/gate/reset_x_tb.sv; \
+	  status=$$?; grep -E '^(RESET|Error|ERROR)' $(VERIFY)/$(1)/reset_x.log; \
+	  grep -q '^RESET PASS' $(VERIFY)/$(1)/reset_x.log && test $$status -eq 0
+endef
+
+verify_reset_part: $(VERIFY)/part/gate.f
+	$(call reset_x,part)
+
+verify_reset_top: $(VERIFY)/top/gate.f
+	$(call reset_x,top)
+
+# chain lengths and balance
+verify_chains_part:
+	$(call need_file,$(PART_CHAINS),chain definitions of the partition)
+	python3 scripts/check_chains --chains $(PART_CHAINS) --netlist $(PART_NETLIST) --chain-count 4
+
+verify_chains_top:
+	$(call need_file,$(TOP_CHAINS),chain definitions of the top)
+	$(call need_file,$(PART_CHAINS),chain definitions of the partition)
+	python3 scripts/check_chains --chains $(TOP_CHAINS) --netlist $(TOP_NETLIST) $(PART_BLOCKS) --chain-count 32
+
+# Each check fails on a faulty copy of its input. A case passes only when the
+# check fails with its own verdict line.
+CASES := build/verify/cases
+MAKE_FAULT := python3 tests/cases/gate_faults/make_fault.py
+CASE_FLOP := u_tin.ready_q$$_SDFF_PP0_
+
+# $(1) case, $(2) make arguments, $(3) verdict that the log must hold
+define expect_fail
+	@mkdir -p $(CASES)/$(1)
+	@if $(MAKE) --no-print-directory VERIFY=$(CASES)/$(1) $(2) > $(CASES)/$(1).log 2>&1; then \
+	  cat $(CASES)/$(1).log; echo "$(1): the check passed a faulty input"; exit 1; fi
+	@grep -E '^(make_fault|SCAN chain|RESET .*unknown|FAULT|BENCH FAIL|ERROR at)' $(CASES)/$(1).log | head -8
+	@grep -q '$(3)' $(CASES)/$(1).log || { tail -20 $(CASES)/$(1).log; echo "$(1): failed without '$(3)'"; exit 1; }
+	@echo "$(1): failed, as it must"
+endef
+
+verify_bad_part: $(CELL_MODELS)
+	$(call need_file,$(PART_CHAINS),chain definitions of the partition)
+	@mkdir -p $(CASES)
+	$(MAKE_FAULT) cut --netlist $(PART_NETLIST) --chains $(PART_CHAINS) --out $(CASES)/cut.v
+	$(call expect_fail,scan_cut,verify_scan_part PART_NETLIST=$(CASES)/cut.v,SCAN FAIL)
+	$(MAKE_FAULT) skip --netlist $(PART_NETLIST) --chains $(PART_CHAINS) --out $(CASES)/skip.v
+	$(call expect_fail,scan_skip,verify_scan_part PART_NETLIST=$(CASES)/skip.v,SCAN FAIL)
+	$(MAKE_FAULT) length --chains $(PART_CHAINS) --out $(CASES)/length.chains
+	$(call expect_fail,scan_length,verify_scan_part PART_CHAINS=$(CASES)/length.chains,SCAN FAIL)
+	$(call expect_fail,chains_length,verify_chains_part PART_CHAINS=$(CASES)/length.chains,CHAINS FAIL)
+	$(MAKE_FAULT) balance --chains $(PART_CHAINS) --out $(CASES)/balance.chains
+	$(call expect_fail,chains_balance,verify_chains_part PART_CHAINS=$(CASES)/balance.chains,CHAINS FAIL)
+	$(MAKE_FAULT) long --chains $(PART_CHAINS) --out $(CASES)/long.chains
+	$(call expect_fail,chains_long,verify_chains_part PART_CHAINS=$(CASES)/long.chains,CHAINS FAIL)
+	$(MAKE_FAULT) unknown --netlist $(PART_NETLIST) --instance '$(CASE_FLOP)' --out $(CASES)/unknown.v
+	$(call expect_fail,reset_unknown,verify_reset_part PART_NETLIST=$(CASES)/unknown.v,RESET FAIL)
