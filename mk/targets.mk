@@ -20,9 +20,22 @@ FLAT_SRAM_LIBS := $(foreach sram,$(FLAT_SRAMS),$(LIB_DIR)/$(sram).lib)
 flat_libs_slow := $(CELL_LIBS)
 flat_libs_fast := $(subst _SS_,_FF_,$(CELL_LIBS))
 
-.PHONY: flat_parasitics flat_timing flat_timing_bad chip_targets chip_targets_bad targets
+.PHONY: targets_inputs flat_parasitics flat_timing flat_timing_bad chip_targets chip_targets_bad targets
 
 need_input = @test -f $(1) || { echo "missing $(1): $(2)"; exit 1; }
+
+# Copies of both levels' final files, so that a run keeps its inputs while
+# the levels are rebuilt. A run on them takes FLAT_PART_DIR and FLAT_TOP_DIR
+# from the folders below.
+TARGETS_INPUTS := $(TARGETS)/inputs
+targets_inputs:
+	$(call need_input,$(FLAT_PART_DIR)/final.odb,no routed partition)
+	$(call need_input,$(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb,no top database)
+	@rm -rf $(TARGETS_INPUTS) && mkdir -p $(TARGETS_INPUTS)/refs_part $(TARGETS_INPUTS)/refs_top
+	cp $(FLAT_PART_DIR)/final.odb $(FLAT_PART_DIR)/final.v $(FLAT_PART_DIR)/final.def \
+	  $(FLAT_PART_DIR)/refs_part_slow.lib $(TARGETS_INPUTS)/refs_part/
+	cp $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).v $(TARGETS_INPUTS)/refs_top/
+	cd $(TARGETS_INPUTS) && sha256sum refs_part/* refs_top/* > sha256.txt && cat sha256.txt
 
 # parasitics of each level, written from its own final database
 PART_SPEF := $(TARGETS)/parasitics/refs_part.spef

@@ -127,6 +127,7 @@ foreach group {all top partition} {
   lassign [spread $names] early_pin early_time late_pin late_time
   set skew [expr {$late_time - $early_time}]
   record skew_${group}_ps [format %.1f $skew]
+  record skew_${group}_pins "$early_pin $late_pin"
   puts $file [format "%-10s %6d pins  earliest %7.1f %s" $group [llength $names] $early_time $early_pin]
   puts $file [format "%-10s %6s       latest   %7.1f %s" "" "" $late_time $late_pin]
   puts $file [format "%-10s %6s       skew     %7.1f" "" "" $skew]
