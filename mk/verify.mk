@@ -32,11 +32,11 @@ TOP_CONTROLS  := '*_ready' '*_valid' axi_bready axi_wlast axi_awlen axi_awsize a
 PART_BLOCKS = $(foreach part,$(PARTITIONS),--block $(part)=$(PART_CHAINS)=$(PART_NETLIST))
 
 .PHONY: verify verify_part verify_top verify_scan_part verify_scan_top verify_chains_part verify_chains_top \
-  verify_reset_part verify_reset_top verify_bist verify_bad_part verify_bad_top
+  verify_reset_part verify_reset_top verify_tap_bist verify_bist verify_chip_runs verify_bad_part verify_bad_top
 
 verify: verify_part verify_top
 verify_part: verify_chains_part verify_scan_part verify_reset_part verify_bad_part
-verify_top: verify_chains_top verify_scan_top verify_reset_top verify_bist verify_bad_top
+verify_top: verify_chains_top verify_scan_top verify_reset_top verify_bist verify_chip_runs verify_bad_top
 
 need_file = @test -f $(1) || { echo "missing $(1): $(2)"; exit 1; }
 
@@ -129,3 +129,42 @@ verify_bad_part: $(CELL_MODELS)
 	$(call expect_fail,chains_long,verify_chains_part PART_CHAINS=$(CASES)/long.chains,CHAINS FAIL)
 	$(MAKE_FAULT) unknown --netlist $(PART_NETLIST) --instance '$(CASE_FLOP)' --out $(CASES)/unknown.v
 	$(call expect_fail,reset_unknown,verify_reset_part PART_NETLIST=$(CASES)/unknown.v,RESET FAIL)
+
+# Whole chip on its netlists: the top's and eight copies of the partition's,
+# running the testbench's BIST runs. The bench fails a run whose status read
+# comes later than 50,000 core cycles after the TAP reset.
+CHIP_FILES = $(CELL_MODELS) $(SRAM_MODELS) $(TOP_NETLIST) $(PART_NETLIST) model/refs_model_pkg.sv tb/refs_tb_pkg.sv \
+  tb/refs_tb.sv
+
+$(VERIFY)/chip/bench.f: $(CHIP_FILES) FORCE
+	@test -n "$(TOP_NETLIST)" || { echo "no netlist of the top"; exit 1; }
+	@mkdir -p $(@D)
+	@echo $(CHIP_FILES) | tr ' ' '\n' > $@
+
+# A run passes when its last line is BENCH PASS.
+# $(1) log name, $(2) plusargs
+define chip_run
+	@$(GATE_SIM) refs_tb $(VERIFY)/chip/bench.f $(VERIFY)/chip/$(1).log $(2); \
+	  status=$$?; echo "$(1): $(2)"; grep -E '^(CHECK (TAP|BIST)|FIGURE|ERROR|BENCH)' $(VERIFY)/chip/$(1).log | head -12; \
+	  test $$status -eq 0 && test "$$(grep -v '^ *$$' $(VERIFY)/chip/$(1).log | tail -1)" = "BENCH PASS"
+endef
+
+# BIST_PLUSARGS puts a fault into the passing run, for the failing case
+verify_tap_bist: $(VERIFY)/chip/bench.f
+	$(call chip_run,tap_bist,+test=tap_bist $(BIST_PLUSARGS))
+
+verify_bist: verify_tap_bist
+	$(call chip_run,bist_fault_part5,+test=bist_fault +fault_sram=u_part5.u_code1 +fault_addr=17 +fault_bit=5)
+	$(call chip_run,bist_fault_part4,+test=bist_fault +fault_sram=u_part4.u_lines +fault_addr=78 +fault_bit=3)
+	$(call chip_run,bist_fault_part6,+test=bist_fault +fault_sram=u_part6.u_lineq +fault_addr=38 +fault_bit=9)
+
+# every run of the testbench on the whole chip's netlists
+verify_chip_runs: $(VERIFY)/chip/bench.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(VERIFY)/chip/runs.txt
+	@failed=0; number=0; while read -r args; do number=$$((number + 1)); \
+	  $(GATE_SIM) refs_tb $(VERIFY)/chip/bench.f $(VERIFY)/chip/run$$number.log $$args; status=$$?; \
+	  last=$$(grep -v '^ *$$' $(VERIFY)/chip/run$$number.log | tail -1); \
+	  echo "run $$number ($$args): $$last"; grep '^FIGURE' $(VERIFY)/chip/run$$number.log; \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
+	done < $(VERIFY)/chip/runs.txt; test $$failed -eq 0
