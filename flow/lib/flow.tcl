@@ -16,9 +16,16 @@ proc read_stage {stage} {
 }
 
 # Constraints, wire values and cells that repair may not pick. Scan flops stay
-# usable here, because repair resizes them.
-proc read_constraints {} {
-  read_checked_sdc $::env(SDC_FILE)
+# usable here, because repair resizes them. A design whose modes differ in
+# case analysis names a layout SDC that times them all at once.
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC_FILE)
+    if {[info exists ::env(LAYOUT_SDC_FILE)] && $::env(LAYOUT_SDC_FILE) ne ""} {
+      set sdc $::env(LAYOUT_SDC_FILE)
+    }
+  }
+  read_checked_sdc $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
 }
@@ -54,6 +61,7 @@ proc core_utilization {} {
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isFiller]} continue
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   return [list $cell_area $core_area [expr {100.0 * $cell_area / $core_area}]]
@@ -129,88 +137,101 @@ proc track_grid {layer_name} {
   return $grid
 }
 
-# Moves each macro up by the least amount that puts its pins on the tracks
-# of their layer, and moves the grid's vias inside it by the same amount, so
-# its supply pins stay joined. Only horizontal pin layers are handled, where
-# the move is vertical. Returns one line per macro moved.
-proc align_macros_to_tracks {} {
-  set block [ord::get_db_block]
-  set moved {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} continue
-    set offsets {}
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] in {POWER GROUND}} continue
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          set layer [$box getTechLayer]
-          if {[$layer getDirection] ne "HORIZONTAL"} {
-            error "[$inst getName]/[$mterm getName] is on [$layer getName], which is not horizontal"
-          }
-          lappend offsets [list [$layer getName] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# Distance in database units that a macro with its bottom edge at y must move
+# up for every signal pin to sit on a track of its layer. Only horizontal pin
+# layers are handled, and R0 and MY keep each pin's height over the bottom
+# edge, so the orientation does not matter.
+proc macro_track_shift {master y} {
+  set shifts {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {[$layer getDirection] ne "HORIZONTAL"} {
+          error "[$master getName]/[$mterm getName] is on [$layer getName], which is not horizontal"
         }
+        set grid [track_grid [$layer getName]]
+        set origin [lindex [$grid getGridPatternY 0] 0]
+        set pitch [lindex [$grid getGridPatternY 0] 2]
+        set pin_y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        lappend shifts [expr {(($origin - $pin_y) % $pitch + $pitch) % $pitch}]
       }
     }
-    lassign [$inst getLocation] x y
-    set box [$inst getBBox]
-    set shifts {}
-    foreach item $offsets {
-      lassign $item layer_name pin_offset
-      set grid [track_grid $layer_name]
-      set origin [lindex [$grid getGridPatternY 0] 0]
-      set pitch [lindex [$grid getGridPatternY 0] 2]
-      # pin centre in the placed macro; MY and R0 keep the offset from the bottom edge
-      set pin_y [expr {[$box yMin] + $pin_offset}]
-      lappend shifts [expr {(($origin - $pin_y) % $pitch + $pitch) % $pitch}]
-    }
-    set shifts [lsort -unique -integer $shifts]
-    if {[llength $shifts] != 1} {
-      error "[$inst getName] has pins at [llength $shifts] different track offsets"
-    }
-    set shift [lindex $shifts 0]
-    if {$shift == 0} continue
-
-    # grid vias onto the macro's supply pins move with it
-    set supply_layers {}
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} continue
-      foreach mpin [$mterm getMPins] {
-        foreach shape [$mpin getGeometry] {
-          lappend supply_layers [[$shape getTechLayer] getName]
-        }
-      }
-    }
-    set vias {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND}} continue
-      foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-          if {[$sbox isVia] && [via_bottom_layer $sbox] in $supply_layers && [$sbox xMin] >= [$box xMin] && [$sbox xMax] <= [$box xMax]
-              && [$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax]} {
-            lappend vias [list $swire [$sbox getTechVia] [$sbox getBlockVia] \
-              [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}] \
-              [$sbox getWireShapeType] $sbox]
-          }
-        }
-      }
-    }
-    foreach via $vias {
-      lassign $via swire tech_via block_via via_x via_y shape sbox
-      odb::dbSBox_destroy $sbox
-      if {$tech_via ne "NULL"} {
-        odb::dbSBox_create $swire $tech_via $via_x [expr {$via_y + $shift}] $shape
-      } else {
-        odb::dbSBox_create $swire $block_via $via_x [expr {$via_y + $shift}] $shape
-      }
-    }
-
-    set status [$inst getPlacementStatus]
-    $inst setPlacementStatus PLACED
-    $inst setLocation $x [expr {$y + $shift}]
-    $inst setPlacementStatus $status
-    lappend moved [format "%-20s up %5.3f um, %d grid vias moved" [$inst getName] \
-      [expr {double($shift) / [$block getDbUnitsPerMicron]}] [llength $vias]]
   }
-  return $moved
+  set shifts [lsort -unique -integer $shifts]
+  if {[llength $shifts] != 1} {
+    error "[$master getName] has pins at [llength $shifts] different track offsets"
+  }
+  return [lindex $shifts 0]
+}
+
+proc clock_port_names {} {
+  set names {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend names [get_full_name $source]
+    }
+  }
+  return $names
+}
+
+proc is_buffer_inst {inst} {
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  return [expr {[llength $cell] > 0 && [get_property [lindex $cell 0] is_buffer]}]
+}
+
+# Ports whose net does not meet exactly one buffer: an input read by anything
+# else, or an output driven by anything but a buffer or read inside too
+proc unbuffered_ports {} {
+  set clock_ports [clock_port_names]
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports || $net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    if {[llength $iterms] != 1 || ![is_buffer_inst [[lindex $iterms 0] getInst]]} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+# A buffer at every signal port but the clocks, kept by dont_touch with its
+# port net, because repair otherwise takes port buffers out or loads the port
+# net with cells of its own. buffer_ports leaves out inputs under case
+# analysis, which get theirs from insert_buffer. Returns the buffers.
+proc buffer_every_port {cell report} {
+  buffer_ports -inputs -outputs -buffer_cell $cell
+  foreach bterm [unbuffered_ports] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] -buffer_name ${name}_port_buf -net_name ${name}_port
+  }
+  set missing [unbuffered_ports]
+  if {[llength $missing] > 0} {
+    error "[llength $missing] ports without a buffer of their own: [lmap bterm [lrange $missing 0 9] {$bterm getName}]"
+  }
+
+  set clock_ports [clock_port_names]
+  set buffers {}
+  set out [open $report w]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports || $net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      puts $out [format "%-24s none, nothing on the port" [$bterm getName]]
+      continue
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+    lappend buffers $buffer
+    puts $out [format "%-24s %-24s %s" [$bterm getName] [$buffer getName] [[$buffer getMaster] getName]]
+  }
+  close $out
+  return $buffers
 }

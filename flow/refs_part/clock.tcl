@@ -6,15 +6,6 @@ read_corner_stage place
 read_constraints
 set block [ord::get_db_block]
 
-# The floorplan snaps the macros to the rows, which leaves their M4 pins
-# between tracks, and the router then finds no access to them (DRT-0073).
-# Each macro moves up by under one M4 pitch, with its grid vias.
-set aligned [open [report_file clock macro_tracks] w]
-foreach line [align_macros_to_tracks] {
-  puts $aligned $line
-}
-close $aligned
-
 # The tree builder would put the eight SRAMs on a macro tree of their own,
 # clocked well before the registers, and hold repair would then pay for the
 # gap on every SRAM input. We take their clock pins off the net for the
@@ -118,11 +109,12 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_corner_summary clock_tree
 
-# Repair at both corners. The fakeram inputs need 50 ps of hold, and the
-# block loses 4 to 6 ps of hold in flat timing, so we keep 10 ps in hand.
+# Repair at both corners, in all modes at once. The routed wires took about
+# 10 ps of hold, and the block loses 4 to 6 ps more in flat timing at the top,
+# so we keep 15 ps in hand here and the ECO keeps 6 ps on extracted wires.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -5,6 +5,8 @@ DESIGN := refs_part
 # sources
 RTL_FILES := rtl/refs_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
 SDC_FILE  ?= constraints/refs_part/func.sdc
+# The layout stages repair all four modes at once.
+export LAYOUT_SDC_FILE := constraints/refs_part/layout.sdc
 
 # libraries, slow corner
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -76,11 +76,21 @@ proc macro_size {inst} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# Snap to the site and row grid from the core corner.
-proc place_on_grid {inst x y orientation} {
-  global west south site_width row_height
+# Snap to the site and row grid from the core corner, then step whole rows
+# away from the edge until the M4 pins sit on tracks. Rows step by 270 nm and
+# M4 tracks by 48 nm, so a place that serves both recurs every 2.16 um, and
+# without it the router finds no access to the pins (DRT-0073).
+proc place_on_grid {inst x y orientation step} {
+  global west south site_width row_height dbu
   set x [expr {$west + floor(($x - $west) / $site_width + 1e-6) * $site_width}]
   set y [expr {$south + floor(($y - $south) / $row_height + 1e-6) * $row_height}]
+  set rows 0
+  while {[macro_track_shift [$inst getMaster] [expr {round($y * $dbu)}]] != 0} {
+    if {[incr rows] > 8} {
+      error "no row puts the pins of [$inst getName] on tracks"
+    }
+    set y [expr {$y + $step * $row_height}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
@@ -98,24 +108,24 @@ set code1 [find_macro u_code1]
 
 # search banks, west and east edges at the north
 lassign [macro_size $bank0] bank_width bank_height
-place_on_grid $bank0 $west [expr {$north - $bank_height}] MY
-place_on_grid $bank1 [expr {$east - $bank_width}] [expr {$north - $bank_height}] R0
+place_on_grid $bank0 $west [expr {$north - $bank_height}] MY -1
+place_on_grid $bank1 [expr {$east - $bank_width}] [expr {$north - $bank_height}] R0 -1
 
 # tile buffers, north edge, in from the banks
 lassign [macro_size $tile0] tile_width tile_height
-place_on_grid $tile0 [expr {$west + $bank_width + $gap}] [expr {$north - $tile_height}] MY
-place_on_grid $tile1 [expr {$east - $bank_width - $gap - $tile_width}] [expr {$north - $tile_height}] R0
+place_on_grid $tile0 [expr {$west + $bank_width + $gap}] [expr {$north - $tile_height}] MY -1
+place_on_grid $tile1 [expr {$east - $bank_width - $gap - $tile_width}] [expr {$north - $tile_height}] R0 -1
 
 # line buffers, west and east edges at the south, under the banks
 lassign [macro_size $lineq] lineq_width lineq_height
 lassign [macro_size $lines] lines_width lines_height
-place_on_grid $lineq $west $south MY
-place_on_grid $lines [expr {$east - $lines_width}] $south R0
+place_on_grid $lineq $west $south MY 1
+place_on_grid $lines [expr {$east - $lines_width}] $south R0 1
 
 # coded-residual buffers, south edge, in from the line buffers
 lassign [macro_size $code0] code_width code_height
-place_on_grid $code0 [expr {$west + $lineq_width + $gap}] $south MY
-place_on_grid $code1 [expr {$east - $lines_width - $gap - $code_width}] $south R0
+place_on_grid $code0 [expr {$west + $lineq_width + $gap}] $south MY 1
+place_on_grid $code1 [expr {$east - $lines_width - $gap - $code_width}] $south R0 1
 
 foreach inst [list $bank0 $bank1 $tile0 $tile1 $lineq $lines $code0 $code1] {
   $inst setPlacementStatus FIRM

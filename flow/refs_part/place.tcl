@@ -5,10 +5,20 @@ source [file join [file dirname [info script]] setup.tcl]
 read_stage pdn
 read_constraints
 
+# Timing-driven placement would rebuffer scan enable with inverter pairs, so
+# its net is held for the placement, and repair then gives it a tree of
+# plain buffers that the floorplan check can follow.
+set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+$scan_enable setDoNotTouch 1
 global_placement -timing_driven -density $env(PLACE_DENSITY)
+$scan_enable setDoNotTouch 0
 
 # Chains follow the global placement, before repair adds buffers.
 scan_stitch $env(SCAN_CHAINS) scan_in scan_out [report_file place chains]
+
+# port buffers, kept through every repair
+set port_buffers [buffer_every_port BUFx4_ASAP7_75t_R [report_file place port_buffers]]
+puts "port buffers: [llength $port_buffers]"
 
 estimate_parasitics -placement
 repair_design
