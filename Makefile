@@ -8,6 +8,8 @@ include tools/tools.mk
 include flow/$(DESIGN)/config.mk
 
 LAYOUT_STAGES ?= floorplan scan pdn place clock route
+# the stage that writes final.def, final.v and final.odb
+FINAL_STAGE = $(lastword $(LAYOUT_STAGES))
 BUILD_DIR := build/$(DESIGN)
 B := $(BUILD_DIR)
 LAYOUT_LIB := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
@@ -86,7 +88,7 @@ cts: clock
 GDS_MERGE := flow/lib/merge_gds.py
 CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY ?= fakeram.*
-$(B)/final.gds: $(B)/route.odb $(GDS_MERGE)
+$(B)/final.gds: $(B)/$(FINAL_STAGE).odb $(GDS_MERGE)
 	$(PYTHON_EXE) $(GDS_MERGE) --def $(B)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  --out $@ > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }
@@ -109,8 +111,8 @@ define write_view
 	echo "views $(1): $$(( $$(date +%s) - start )) s" | tee -a $(B)/stage_times.txt
 endef
 
-$(B)/views.inputs: $(B)/route.odb FORCE
-	$(call stamp,$(B)/route.odb $(VIEW_SCRIPT) $(STAGE_SETUP) $(CONSTRAINTS),$(CELL_LIBS) $(MACRO_LIBS))
+$(B)/views.inputs: $(B)/$(FINAL_STAGE).odb FORCE
+	$(call stamp,$(B)/$(FINAL_STAGE).odb $(VIEW_SCRIPT) $(STAGE_SETUP) $(CONSTRAINTS),$(CELL_LIBS) $(MACRO_LIBS))
 
 $(B)/$(DESIGN)_slow.lib $(B)/$(DESIGN).lef &: $(B)/views.inputs
 	$(call write_view,slow,$(B)/$(DESIGN).lef)
@@ -122,7 +124,7 @@ $(B)/$(DESIGN)_fast.lib: $(B)/views.inputs
 	$(call write_view,fast,)
 
 # scan chain definitions for hand-off, in stitch order, traced on the routed netlist
-$(B)/chains: $(B)/route.odb flow/$(DESIGN)/chains.tcl
+$(B)/chains: $(B)/$(FINAL_STAGE).odb flow/$(DESIGN)/chains.tcl
 	@$(PNR_RUN) -log $(B)/chains.log flow/$(DESIGN)/chains.tcl > /dev/null 2>&1 || { tail -20 $(B)/chains.log; exit 1; }
 	@grep '^chain ' $@
 

@@ -39,6 +39,9 @@ MAX_ROUTING_LAYER := M6
 MIN_ROUTING_LAYER := M2
 TAP_CELL         := TAPCELL_ASAP7_75t_L
 
+# layout stages, with an ECO round on the routed database
+LAYOUT_STAGES := floorplan scan pdn place clock route eco
+
 # scan
 SCAN_CHAINS := 4
 

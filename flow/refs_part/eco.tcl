@@ -1,3 +1,78 @@
-# refs_part ECO stage, not written yet
+# refs_part ECO round on the routed database, timed on its extracted wires
 
-error "the ECO stage of refs_part is not written yet"
+source [file join [file dirname [info script]] setup.tcl]
+
+read_corner_stage route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef -corner slow $env(BUILD_DIR)/route.spef
+read_spef -corner fast $env(BUILD_DIR)/route.spef
+report_corner_summary eco_start
+
+# Repair in all modes at both corners. The fillers make way for new cells and
+# come back once the wires are drawn. Flat timing at the top reads hold 4 to
+# 6 ps worse than the block alone, so hold keeps 6 ps in hand.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 6
+detailed_placement
+global_route -end_incremental
+
+# detailed route of the changed nets
+detailed_route -output_drc [report_file eco drc] -verbose 1 -spread_off_track
+set router_violations [detailed_route -check_only -output_drc [report_file eco drc_final]]
+if {$router_violations > 0} {
+  error "$router_violations router violations left, see [report_file eco drc_final]"
+}
+set antenna_faults [check_antennas -report_file [report_file eco antennas]]
+if {$antenna_faults > 0} {
+  error "$antenna_faults antenna faults after the ECO route, see [report_file eco antennas]"
+}
+
+# fill and checks
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose -report_file_name [report_file eco placement]
+check_supplies [report_file eco supplies]
+set wiring_faults [check_wiring]
+if {$wiring_faults > 0} {
+  error "$wiring_faults wiring faults after fill"
+}
+
+# Final files are written before any extraction, which drops the router's
+# patches from the database.
+write_def $env(BUILD_DIR)/final.def
+write_verilog -remove_cells [list $env(TAP_CELL) FILLER* DECAP*] $env(BUILD_DIR)/final.v
+write_db $env(BUILD_DIR)/final.odb
+
+# timing on the wires as drawn now
+set_extraction_rules_file $env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing
+write_spef $env(BUILD_DIR)/final.spef
+report_corner_summary eco
+
+# Hold buffers against the standard cells without taps and fillers. Repair
+# names the buffers that it adds for hold after the reason.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getName] eq $env(TAP_CELL)} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+set summary [open [report_file eco summary] a]
+puts $summary [format "hold buffers %d, %.1f um2, %.2f %% of %.1f um2 of standard cells" \
+  $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+close $summary
+
+file copy -force $env(BUILD_DIR)/final.odb $env(BUILD_DIR)/eco.odb

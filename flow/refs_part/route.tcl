@@ -50,16 +50,14 @@ if {$wiring_faults > 0} {
   error "$wiring_faults wiring faults after fill"
 }
 
-# Final files are written before any extraction, which drops the router's
-# patches from the database.
-write_def $env(BUILD_DIR)/final.def
-write_verilog -remove_cells [list $env(TAP_CELL) FILLER* DECAP*] $env(BUILD_DIR)/final.v
-write_db $env(BUILD_DIR)/final.odb
+# The database is written before any extraction, which drops the router's
+# patches from it.
+write_db $env(BUILD_DIR)/route.odb
 
-# timing on extracted wires
+# Timing on extracted wires. ASAP7 has one set of extraction rules, so the
+# ECO stage reads this file for both corners.
 set_extraction_rules_file $env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
+write_spef $env(BUILD_DIR)/route.spef
 report_corner_summary route
 run_hook after_route
-
-file copy -force $env(BUILD_DIR)/final.odb $env(BUILD_DIR)/route.odb
