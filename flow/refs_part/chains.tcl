@@ -6,9 +6,13 @@ read_libraries
 read_db $env(BUILD_DIR)/final.odb
 set block [ord::get_db_block]
 
-# The net that a scan input sees, followed back through the buffers that
-# repair put on the chain.
+# The net that a scan input sees, followed back through the buffers and
+# inverters that repair put on the chain. Repair may also take the value
+# from an inverter of the design and invert it once more, so a link is
+# whole when it reaches the flop before it through an even number of
+# inversions. Returns the net and that number.
 proc source_net {net} {
+  set inversions 0
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -16,11 +20,19 @@ proc source_net {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-      return $net
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName] -> kind]} {
+      return [list $net $inversions]
+    }
+    if {$kind eq "INV"} {
+      incr inversions
     }
     set net [[$driver findITerm A] getNet]
   }
+}
+
+proc fed_by {net previous} {
+  lassign [source_net $net] source inversions
+  return [expr {$source eq $previous && $inversions % 2 == 0}]
 }
 
 # Chain order from the stitch report, checked link by link
@@ -52,20 +64,31 @@ dict for {chain entry} $chains {
       incr faults
       break
     }
-    if {[source_net [[$inst findITerm SI] getNet]] ne $previous} {
+    if {![fed_by [[$inst findITerm SI] getNet] $previous]} {
       puts "chain $chain: $name is not fed by the flop before it"
       incr faults
     }
     puts $out "  $name"
     set previous [[$inst findITerm QN] getNet]
   }
-  if {[source_net [[$block findBTerm $out_port] getNet]] ne $previous} {
+  if {![fed_by [[$block findBTerm $out_port] getNet] $previous]} {
     puts "chain $chain: $out_port is not fed by its last flop"
     incr faults
   }
 }
 close $out
+
+# balance, within 5% of the mean length
+set lengths [lmap {chain entry} $chains {llength [lindex $entry 2]}]
+set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+foreach length $lengths {
+  if {abs($length - $mean) > 0.05 * $mean} {
+    puts "chain lengths $lengths are not within 5% of their mean [format %.1f $mean]"
+    incr faults
+    break
+  }
+}
 if {$faults > 0} {
-  error "$faults broken links in the scan chains"
+  error "$faults faults in the scan chains"
 }
 puts "chains: [dict size $chains] chains traced on the routed netlist"
