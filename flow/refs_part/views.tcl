@@ -13,8 +13,16 @@ read_db $env(BUILD_DIR)/final.odb
 # the SDC's driving cell, which would otherwise be counted into every arc.
 set ::timing_view 1
 set ::clock_tree_built 1
-read_constraints
+read_constraints $env(SDC_FILE)
 set_propagated_clock [all_clocks]
+set written_sdc [report_file views ${corner}_constraints]
+write_sdc $written_sdc
+set sdc_file [open $written_sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {[string first set_driving_cell $sdc_text] >= 0} {
+  error "the constraints of the $corner view still set a driving cell, see $written_sdc"
+}
 
 # The top times four modes, and scan enable and the BIST select switch in
 # some of them, so the view must carry their arcs. Test mode stays at 0,
