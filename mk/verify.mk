@@ -27,7 +27,7 @@ $(CELL_MODELS): $(KIT_MODELS)
 # comes from the output queue's data registers, which have no reset, and
 # counts only with cs_valid.
 PART_CONTROLS := '*_ready' '*_valid' bist_fail
-TOP_CONTROLS  := '*_ready' '*_valid' axi_bready axi_wlast axi_awlen axi_awsize axi_awburst apb_pready apb_pslverr \
+TOP_CONTROLS  := '*_ready' '*_valid' 'axi_*valid' axi_bready axi_wlast axi_awlen axi_awsize axi_awburst apb_pready apb_pslverr \
   tap_tdo
 PART_BLOCKS = $(foreach part,$(PARTITIONS),--block $(part)=$(PART_CHAINS)=$(PART_NETLIST))
 
@@ -108,7 +108,8 @@ define expect_fail
 	@mkdir -p $(CASES)/$(1)
 	@if $(MAKE) --no-print-directory VERIFY=$(CASES)/$(1) $(2) > $(CASES)/$(1).log 2>&1; then \
 	  cat $(CASES)/$(1).log; echo "$(1): the check passed a faulty input"; exit 1; fi
-	@grep -E '^(make_fault|SCAN chain|RESET .*unknown|FAULT|BENCH FAIL|ERROR at)' $(CASES)/$(1).log | head -8
+	@grep -E '^(make_fault|SCAN chain [0-9]+: (expected|the pattern|[0-9]+ flop states)|RESET .*unknown|FAULT|BENCH FAIL|ERROR at)' \
+	  $(CASES)/$(1).log | head -8
 	@grep -q '$(3)' $(CASES)/$(1).log || { tail -20 $(CASES)/$(1).log; echo "$(1): failed without '$(3)'"; exit 1; }
 	@echo "$(1): failed, as it must"
 endef
@@ -168,3 +169,22 @@ verify_chip_runs: $(VERIFY)/chip/bench.f
 	  echo "run $$number ($$args): $$last"; grep '^FIGURE' $(VERIFY)/chip/run$$number.log; \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
 	done < $(VERIFY)/chip/runs.txt; test $$failed -eq 0
+
+# failing cases of the top and the whole chip
+TOP_CASE_FLOP := u_apb.ready$$_DFF_P_
+verify_bad_top: $(CELL_MODELS)
+	$(call need_file,$(TOP_CHAINS),chain definitions of the top)
+	@mkdir -p $(CASES)
+	$(MAKE_FAULT) cut --netlist $(TOP_NETLIST) --chains $(TOP_CHAINS) --chain 5 --position 100 --out $(CASES)/top_cut.v
+	$(call expect_fail,top_scan_cut,verify_scan_top TOP_NETLIST=$(CASES)/top_cut.v,SCAN FAIL)
+	$(MAKE_FAULT) length --chains $(TOP_CHAINS) --chain 9 --out $(CASES)/top_length.chains
+	$(call expect_fail,top_scan_length,verify_scan_top TOP_CHAINS=$(CASES)/top_length.chains,SCAN FAIL)
+	$(call expect_fail,top_chains_length,verify_chains_top TOP_CHAINS=$(CASES)/top_length.chains,CHAINS FAIL)
+	$(MAKE_FAULT) balance --count 100 --chains $(TOP_CHAINS) --out $(CASES)/top_balance.chains
+	$(call expect_fail,top_chains_balance,verify_chains_top TOP_CHAINS=$(CASES)/top_balance.chains,CHAINS FAIL)
+	$(MAKE_FAULT) long --chains $(TOP_CHAINS) --out $(CASES)/top_long.chains
+	$(call expect_fail,top_chains_long,verify_chains_top TOP_CHAINS=$(CASES)/top_long.chains,CHAINS FAIL)
+	$(MAKE_FAULT) unknown --netlist $(TOP_NETLIST) --instance '$(TOP_CASE_FLOP)' --out $(CASES)/top_unknown.v
+	$(call expect_fail,top_reset_unknown,verify_reset_top TOP_NETLIST=$(CASES)/top_unknown.v,RESET FAIL)
+	$(call expect_fail,bist_wrong_result,verify_tap_bist \
+	  BIST_PLUSARGS='+fault_sram=u_part2.u_bank1 +fault_addr=200 +fault_bit=7',BENCH FAIL)

@@ -18,6 +18,9 @@ class Chain:
         self.scan_in = scan_in
         self.scan_out = scan_out
         self.stated_length = length
+        # A stitch report states only the level's own flops of a chain that
+        # passes through a hardened block.
+        self.own_flops_stated = False
         self.elements = []
 
 
@@ -40,6 +43,7 @@ def read_chains(path):
                     chains.append(Chain(int(header.group(1)), header.group(2), header.group(3), int(header.group(4))))
                 else:
                     chains.append(Chain(int(header.group(1)), header.group(6), header.group(7), int(header.group(5))))
+                    chains[-1].own_flops_stated = " through " in line
             elif not chains:
                 raise ValueError(f"{path}:{number}: element before the first chain line")
             else:
@@ -71,6 +75,7 @@ class Count:
 
     def __init__(self):
         self.flops = 0
+        self.stated = 0
         self.inversions = 0
         self.latches = 0
         self.faults = []
@@ -85,6 +90,7 @@ def count_chain(chain, cells, blocks=None):
     """Counts a chain element by element. `blocks` maps an instance of a
     hardened block to the counted chains of that block."""
     count = Count()
+    count.stated = chain.stated_length
     for element in chain.elements:
         reference = PART_CHAIN.match(element)
         if reference:
@@ -101,6 +107,8 @@ def count_chain(chain, cells, blocks=None):
             count.outputs.extend(inner.outputs)
             count.parities.extend((count.inversions + parity) % 2 for parity in inner.parities)
             count.flops += inner.flops
+            if chain.own_flops_stated:
+                count.stated += inner.stated
             count.inversions += inner.inversions
             count.latches += inner.latches
             continue
@@ -120,6 +128,6 @@ def count_chain(chain, cells, blocks=None):
             count.latches += 1
         else:
             count.faults.append(f"{element}: {cell} is neither a flop nor a latch")
-    if count.flops != chain.stated_length:
-        count.faults.append(f"stated length {chain.stated_length}, counted {count.flops} flops")
+    if count.flops != count.stated:
+        count.faults.append(f"stated length {count.stated}, counted {count.flops} flops")
     return count

@@ -115,7 +115,7 @@ module scan_shift_tb;
         direct = arrival(i, 1'b0);
         inverse = arrival(i, 1'b1);
         $display("SCAN chain %0d: expected after %0d cycles%s, %0d bits wrong and %0d unknown", i, length,
-                 CHAIN_INVERTS[i] ? " inverted" : "", wrong, unknown);
+                 CHAIN_INVERTS[i] ? ", inverted" : "", wrong, unknown);
         if (direct >= 0) $display("SCAN chain %0d: the pattern arrives after %0d cycles, not inverted", i, direct);
         if (inverse >= 0) $display("SCAN chain %0d: the pattern arrives after %0d cycles, inverted", i, inverse);
         if (direct < 0 && inverse < 0) $display("SCAN chain %0d: the pattern never arrives", i);

@@ -10,7 +10,7 @@ FAULTS = {
     "skip": "one flop left out of its chain, so the chain is a flop short",
     "unknown": "the data input of one flop tied to x, an X left after reset",
     "length": "one chain stated a flop longer than it is",
-    "balance": "80 flops moved from the last chain to the first",
+    "balance": "flops moved from the start of the last chain to the first (--count)",
     "long": "the last two chains joined into one",
 }
 
@@ -44,6 +44,19 @@ def read_chain_file(path):
     return lines, chains
 
 
+def stated_length(header):
+    """Position of the length in a chain line: 'chain N IN OUT LENGTH' or a
+    stitch report's 'chain N length LENGTH from IN to OUT ...'."""
+    words = header.split()
+    return words, 3 if words[2] == "length" else 4
+
+
+def change_length(header, change):
+    words, position = stated_length(header)
+    words[position] = str(int(words[position]) + change)
+    return " ".join(words), int(words[position])
+
+
 def write_chain_file(path, comments, chains):
     with open(path, "w") as out:
         for line in comments:
@@ -62,6 +75,7 @@ def main():
     parser.add_argument("--chain", type=int, default=1, help="chain of the fault")
     parser.add_argument("--position", type=int, default=700, help="flop of the chain, from its input")
     parser.add_argument("--instance", help="flop whose data input becomes x")
+    parser.add_argument("--count", type=int, default=80, help="flops moved by the balance fault")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -75,7 +89,8 @@ def main():
             text, old = rewire(text, args.instance, "D", "1'bx")
             print(f"make_fault: D of {args.instance} tied to x (was {old})")
         else:
-            flops = chains[args.chain][1]
+            # a stitch report escapes brackets and adds the clock after the name
+            flops = [line.split()[0].replace("\\", "") for line in chains[args.chain][1]]
             target = flops[args.position]
             if args.fault == "cut":
                 text, old = rewire(text, target, "SI", "1'b0")
@@ -89,26 +104,25 @@ def main():
             out.write(text)
         return
 
+    # The first flops of a chain are the level's own in both formats, so the
+    # moved lines are flops and the stated lengths change by their count.
     headers = [[lines[index], flops] for index, flops in chains]
     if args.fault == "length":
-        words = headers[args.chain][0].split()
-        words[4] = str(int(words[4]) + 1)
-        headers[args.chain][0] = " ".join(words)
-        print(f"make_fault: chain {args.chain} stated as {words[4]} flops")
+        headers[args.chain][0], length = change_length(headers[args.chain][0], 1)
+        print(f"make_fault: chain {args.chain} stated as {length} flops")
     elif args.fault == "balance":
-        moved = headers[-1][1][:80]
-        headers[-1][1] = headers[-1][1][80:]
+        moved = headers[-1][1][:args.count]
+        headers[-1][1] = headers[-1][1][args.count:]
         headers[0][1] = headers[0][1] + moved
-        print("make_fault: 80 flops moved from the last chain to the first")
+        headers[-1][0], _ = change_length(headers[-1][0], -args.count)
+        headers[0][0], _ = change_length(headers[0][0], args.count)
+        print(f"make_fault: {args.count} flops moved from the last chain to the first")
     else:
+        words, position = stated_length(headers[-1][0])
         headers[-2][1] = headers[-2][1] + headers[-1][1]
+        headers[-2][0], length = change_length(headers[-2][0], int(words[position]))
         headers = headers[:-1]
-        print(f"make_fault: the last two chains joined, {len(headers[-1][1])} flops")
-    if args.fault != "length":
-        for entry in headers:
-            words = entry[0].split()
-            words[4] = str(len(entry[1]))
-            entry[0] = " ".join(words)
+        print(f"make_fault: the last two chains joined, {length} flops stated")
     write_chain_file(args.out, comments, headers)
 
 
