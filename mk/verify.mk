@@ -4,12 +4,13 @@
 VERIFY ?= build/verify
 GATE_SIM := tools/gate_sim.sh
 
-# Netlists and chain definitions, the routed ones where they exist. Any of
-# them can be given on the command line (PART_NETLIST=build/refs_part/synth.v).
+# Netlists and chain definitions, the routed ones where they exist, else the
+# placed netlist and the stitch report of placement. Any of them can be given
+# on the command line (PART_NETLIST=build/refs_part/place.v).
 PART_NETLIST ?= $(firstword $(wildcard build/refs_part/final.v build/refs_part/place.v build/refs_part/synth.v))
-PART_CHAINS  ?= build/refs_part/chains
+PART_CHAINS  ?= $(firstword $(wildcard build/refs_part/chains build/refs_part/reports/place_chains.rpt) build/refs_part/chains)
 TOP_NETLIST  ?= $(firstword $(wildcard build/refs_top/final.v build/refs_top/place.v build/refs_top/synth.v))
-TOP_CHAINS   ?= build/refs_top/chains
+TOP_CHAINS   ?= $(firstword $(wildcard build/refs_top/chains build/refs_top/reports/place_chains.rpt) build/refs_top/chains)
 PARTITIONS   := u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
 
 # The kit models its RVT cells only. The LVT cells have the same functions,
