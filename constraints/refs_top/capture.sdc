@@ -13,3 +13,8 @@ set_case_analysis 0 [get_ports scan_en]
 set constraints [file dirname [info script]]
 source [file join $constraints common.sdc]
 source [file join $constraints at_speed.sdc]
+
+# The tester holds the raw core reset steady for a whole shift period around
+# every capture pulse, and test_mode lets it through the reset bypasses to the
+# readies and valids at the ports. Those paths are bounded by that period.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [all_outputs] 10000

@@ -71,9 +71,12 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # resets
 # The zero input delays only give the reset paths a launching clock, so that
 # the bounds below apply at every endpoint, the partitions' reset pins included.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$apb 0 [get_ports apb_rst_n]
-set_input_delay {*}$tck 0 [get_ports tap_trst_n]
+# They count from the clock edge at the port, not from the mean arrival at the
+# registers, because a delay from the mean arrival would carry the tree's
+# insertion delay into the bound, which ignores clock latency.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
+set_input_delay -clock tap_tck 0 [get_ports tap_trst_n]
 # The core and APB resets are asserted asynchronously and released through
 # reset synchronizers, so only their delay is bounded, to one period of their clock.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period

@@ -6,6 +6,7 @@ DESIGN := refs_top
 RTL_FILES := rtl/refs_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) \
              $(sort $(wildcard rtl/top/*.sv))
 SDC_FILE  ?= constraints/refs_top/func.sdc
+export LAYOUT_SDC_FILE := constraints/refs_top/layout.sdc
 
 # libraries, slow corner
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -1,0 +1,25 @@
+# refs_top for layout repair, all four modes at once
+set core_period 943
+set apb_period 5000
+set north_budget 380
+set axi_budget 470
+set apb_budget 2250
+
+# No case analysis on test_mode, scan_en or the partitions' bist_mode, so
+# repair sees the func, shift, capture and bist paths together at the func
+# periods. Sign-off times each mode with its own file, which holds them.
+set constraints [file dirname [info script]]
+source [file join $constraints common.sdc]
+source [file join $constraints at_speed.sdc]
+
+# test_mode is held by case analysis in all four sign-off modes, so no path
+# starts at it there. Left free here, it would reach the ready outputs
+# through the reset bypasses in the same cycle.
+set_false_path -from [get_ports test_mode]
+# The raw core reset reaches the ports' readies and valids through the reset
+# bypasses only in capture, where it is bounded by the shift period.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [all_outputs] 10000
+# Scan enable switches only in shift, where it has half of the 10 ns period
+# after its input delay. This bound takes the place of the crossing bounds
+# between core and APB, which would otherwise hold it to a core period.
+set_max_delay -from [get_ports scan_en] 5000
