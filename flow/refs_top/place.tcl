@@ -7,27 +7,8 @@ read_constraints
 set_upper_layer_rc
 
 # A buffer on every port. Those of the north ports come to rest in the north
-# strip, right above their partition pins. Case analysis holds scan_en and
-# test_mode in the flow's constraints, so buffer_ports leaves them out.
-buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
-foreach port {scan_en test_mode} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] \
-    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
-}
-
-# Repair would take some port buffers out again, and every port that
-# switches needs one.
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set_dont_touch [$inst getName]
-    }
-  }
-}
+# strip, right above their partition pins.
+buffer_every_port BUFx4f_ASAP7_75t_L [report_file place port_buffers]
 
 global_placement -timing_driven -density $env(PLACE_DENSITY)
 
@@ -95,27 +76,40 @@ if {[llength $slices] != $slice_count} {
   error "cut [llength $slices] slices, not $slice_count"
 }
 
-# Inside a slice, APB flops come first and core flops last, each group in
-# columns of 3 um that snake north and south, west to east.
-proc slice_order {slice} {
+# Inside a slice, APB flops come first and core flops after them, the core
+# flops grouped by the clock region that will clock them, with the region of
+# the partition that the slice joins last. Each group runs in columns of 3 um
+# that snake north and south, west to east.
+set clock_x [partition_clock_x]
+proc slice_order {slice last_region} {
+  global clock_x
   set column_width [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set groups [dict create]
+  foreach unit $slice {
+    set domain [lindex $unit 3]
+    set region [expr {$domain eq "core_clk" ? [clock_region [lindex $unit 0 0] $clock_x] : "apb"}]
+    dict lappend groups $region $unit
+  }
+  set keys [lsort [dict keys $groups]]
+  set keys [concat [lsearch -all -inline $keys apb] [lsearch -all -inline -not -exact $keys apb]]
+  if {$last_region in $keys} {
+    set keys [concat [lsearch -all -inline -not -exact $keys $last_region] $last_region]
+  }
   set order {}
-  foreach domain {apb_clk core_clk} {
+  foreach key $keys {
     set columns [dict create]
-    foreach unit $slice {
-      if {[lindex $unit 3] eq $domain} {
-        dict lappend columns [expr {[lindex $unit 1] / $column_width}] $unit
-      }
+    foreach unit [dict get $groups $key] {
+      dict lappend columns [expr {[lindex $unit 1] / $column_width}] $unit
     }
     set north 1
-    foreach key [lsort -integer [dict keys $columns]] {
-      set column [lsort -integer -index 2 [dict get $columns $key]]
+    foreach column_key [lsort -integer [dict keys $columns]] {
+      set column [lsort -integer -index 2 [dict get $columns $column_key]]
       if {!$north} {
         set column [lreverse $column]
       }
       foreach unit $column {
         foreach inst [lindex $unit 0] {
-          lappend order [list $inst $domain]
+          lappend order [list $inst [lindex $unit 3] $key]
         }
       }
       set north [expr {!$north}]
@@ -128,11 +122,13 @@ proc slice_order {slice} {
 # that the next flop takes the shifted bit half a period later whichever
 # tree clocks it. It stands next to the flop that it feeds, because its
 # output has only half a period at speed, while its input has a whole one.
-proc add_lockup {name flop input_net x y} {
+# It takes the ungated clock of that flop's domain, since the clock gates are
+# open in shift, and a gated net would stretch its gate's tree to the latch.
+proc add_lockup {name domain input_net x y} {
   global block lockup_master
   set latch [odb::dbInst_create $block $lockup_master $name]
   set output_net [odb::dbNet_create $block ${name}_q]
-  connect_term $latch CLK [term_net $flop CLK]
+  connect_term $latch CLK [port_net $domain]
   connect_term $latch D $input_net
   connect_term $latch Q $output_net
   $latch setLocation $x $y
@@ -153,15 +149,18 @@ for {set index 0} {$index < $slice_count} {incr index} {
   }
   $part_in disconnect
 
-  set order [slice_order [lindex $slices $index]]
+  # A lockup latch goes wherever the path changes domain or clock region.
+  set order [slice_order [lindex $slices $index] [expr {$index / $part_chains}]]
   puts $out "chain $index length [llength $order] from scan_in\[$index\] to scan_out\[$index\] through [$part getName] chain $part_chain"
-  set last_flop ""
   set last_domain ""
+  set last_group ""
+  set crossing 0
   foreach item $order {
-    lassign $item inst domain
-    if {$last_domain ne "" && $domain ne $last_domain} {
+    lassign $item inst domain group
+    if {$last_group ne "" && $group ne $last_group} {
       lassign [inst_center $inst] x y
-      set latch [add_lockup scan_lockup_${index}_[string map {_clk {}} $last_domain] $last_flop $previous $x $y]
+      set latch [add_lockup scan_lockup_${index}_$crossing $last_domain $previous $x $y]
+      incr crossing
       lappend lockups $latch
       set previous [term_net $latch Q]
       puts $out "  [$latch getName] lockup $last_domain"
@@ -169,13 +168,13 @@ for {set index 0} {$index < $slice_count} {incr index} {
     connect_term $inst SI $previous
     set previous [output_net $inst]
     puts $out "  [$inst getName] $domain"
-    set last_flop $inst
     set last_domain $domain
+    set last_group $group
   }
   set pin_box [$part_in getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {[[$part getBBox] yMin] - 3 * $dbu}]
-  set latch [add_lockup scan_lockup_$index $last_flop $previous $x $y]
+  set latch [add_lockup scan_lockup_$index $last_domain $previous $x $y]
   lappend lockups $latch
   $part_in connect [term_net $latch Q]
   puts $out "  [$latch getName] lockup $last_domain"

@@ -115,3 +115,51 @@ proc clock_port {inst {term_name CLK}} {
   }
   return ""
 }
+
+# Both corners from the clock tree on, each with the partition view of its
+# own corner. The fast view carries the fast clock-to-output, which hold at
+# the partition pins depends on.
+proc read_top_corner_stage {stage} {
+  define_corners slow fast
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib $::env(CELL_LIBS) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_slow.lib _fast.lib} $lib]
+  }
+  read_db $::env(BUILD_DIR)/$stage.odb
+}
+
+# x of each partition's clock pin, west to east, in microns
+proc partition_clock_x {} {
+  set found {}
+  foreach inst [partitions] {
+    set box [[$inst findITerm core_clk] getBBox]
+    lappend found [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+  }
+  return $found
+}
+
+# The core_clk region of a register or clock gate. The merge and the APB unit
+# fill the middle of the band and share the centre region. Other cells take
+# the region of the nearest partition. The scan stitch and the clock tree
+# both follow this rule.
+proc clock_region {inst clock_x} {
+  if {[regexp {^u_(merge|apb)\.} [$inst getName]]} {
+    return centre
+  }
+  set x [microns [lindex [inst_center $inst] 0]]
+  set region 0
+  for {set part 1} {$part < [llength $clock_x]} {incr part} {
+    if {abs($x - [lindex $clock_x $part]) < abs($x - [lindex $clock_x $region])} {
+      set region $part
+    }
+  }
+  return $region
+}
