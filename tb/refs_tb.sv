@@ -1176,6 +1176,18 @@ module refs_tb;
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
+  // From Run-Test/Idle through Capture straight to Exit1 and Update, with no
+  // shift, so the register is updated with what it captured
+  task automatic tap_capture_update(bit instruction);
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    if (instruction) tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
   task automatic tap_instruction(logic [3:0] instruction);
     logic [31:0] captured;
     tap_scan(1'b1, 4, 32'(instruction), captured);
@@ -1516,7 +1528,22 @@ module refs_tb;
     tap_step(1'b0, 1'b0, tdo);
     tap_data(32, 32'h0, captured);
     if (captured !== IDCODE_VALUE) fail($sformatf("IDCODE after a TMS reset reads %08h", captured));
-    $display("CHECK TAP: IDCODE %08h, IR capture 0101, BYPASS, pauses, TMS reset", IDCODE_VALUE);
+
+    // Capture straight to Update. The IR takes its captured 0101, which
+    // selects BYPASS, and BIST_CTRL its captured 0, which starts no run: a
+    // run would be done well within the wait.
+    tap_capture_update(1'b1);
+    tap_data(8, 32'hA5, captured);
+    if (captured[7:0] !== 8'h4A) fail($sformatf("IR updated from its capture shifts %02h out of A5, expected 4A", captured[7:0]));
+    tap_instruction(4'b1000);
+    tap_capture_update(1'b0);
+    repeat (3000) @(posedge core_clk);
+    @(negedge tap_tck);
+    #1.0;
+    tap_instruction(4'b1001);
+    tap_data(16, 32'd0, captured);
+    if (captured[0] !== 1'b0) fail($sformatf("BIST_CTRL updated from its capture started a run, status %04h", captured[15:0]));
+    $display("CHECK TAP: IDCODE %08h, IR capture 0101, BYPASS, pauses, TMS reset, update from capture", IDCODE_VALUE);
 
     since = cycle;
     bist_start();
