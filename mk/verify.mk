@@ -142,6 +142,7 @@ $(VERIFY)/chip/bench.f: $(CHIP_FILES) FORCE
 	@test -n "$(TOP_NETLIST)" || { echo "no netlist of the top"; exit 1; }
 	@mkdir -p $(@D)
 	@echo $(CHIP_FILES) | tr ' ' '\n' > $@
+	@sha256sum $(TOP_NETLIST) $(PART_NETLIST) | awk '{print "netlist " $$2 " sha256 " substr($$1, 1, 12)}'
 
 # A run passes when its last line is BENCH PASS.
 # $(1) log name, $(2) plusargs
