@@ -31,8 +31,11 @@ set die_height [expr {$part_y + $part_height + $env(NORTH_STRIP) + $env(NORTH_MA
 set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
 puts [format "outline: partition %.3f x %.3f um, die %.3f x %.3f um" $part_width $part_height $die_width $die_height]
 
+# The core stops two rows short of the south and north edges, so that no
+# supply rail and its vias lie under the pins on those edges.
+set edge_rows [expr {2 * $row_height}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $edge_rows $die_width [expr {$die_height - $edge_rows}]]
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) \
   -clock $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)

@@ -47,7 +47,11 @@ add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Partitions: their M6 strap pins meet the M9 straps through vias alone, so
 # M7 stays free for the top's signals. The top grid leaves out M8 over a
 # partition, so the partition grid lays its own M8 straps there.
-define_pdn_grid -name partition_grid -voltage_domains CORE -macro -cells refs_part -orient {R0}
+# The top's M5 and M6 straps keep a halo clear of each partition, because
+# the router otherwise finds a strap end closer to a partition edge than the
+# end-of-line spacing allows.
+define_pdn_grid -name partition_grid -voltage_domains CORE -macro -cells refs_part -orient {R0} \
+  -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid partition_grid -layer M8 -width $strap_width \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset $m8_offset
 add_pdn_connect -grid partition_grid -layers {M6 M9} -cut_pitch {0.114 0.114}
