@@ -83,14 +83,15 @@ $(foreach pair,$(STAGE_PAIRS),$(eval $(call layout_stage,$(firstword $(subst :, 
 
 cts: clock
 
-# GDS of the routed layout, with the kit's cell layouts merged in by name.
-# The SRAMs have no layout in the kit and stay empty cells.
+# GDS of the routed layout, with the kit's cell layouts and those of
+# hardened blocks (MACRO_GDS) merged in by name. The SRAMs have no layout in
+# the kit and stay empty cells.
 GDS_MERGE := flow/lib/merge_gds.py
 CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY ?= fakeram.*
-$(B)/final.gds: $(B)/$(FINAL_STAGE).odb $(GDS_MERGE)
+$(B)/final.gds: $(B)/$(FINAL_STAGE).odb $(GDS_MERGE) $(MACRO_GDS)
 	$(PYTHON_EXE) $(GDS_MERGE) --def $(B)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  --out $@ > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }
 	@tail -1 $(B)/gds.log
 

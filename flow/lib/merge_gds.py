@@ -33,8 +33,13 @@ def main():
     top = layout.top_cell()
     placed = {layout.cell(index).name for index in top.each_child_cell()}
 
+    # A hardened block's GDS holds its own copies of the kit's cells. Each
+    # cell is filled once, from the first file that has it, so that no cell
+    # gets its shapes twice.
+    gds_options = db.LoadLayoutOptions()
+    gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     for gds in args.gds:
-        layout.read(gds)
+        layout.read(gds, gds_options)
 
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     missing = []

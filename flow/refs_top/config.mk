@@ -25,6 +25,7 @@ PART_LIB     := build/refs_part/refs_part_slow.lib
 PART_VIEWS   := $(PART_LEF) $(PART_LIB)
 MACRO_LEFS   := $(PART_LEF)
 MACRO_LIBS   := $(PART_LIB)
+MACRO_GDS    := build/refs_part/final.gds
 BLACKBOXES   := refs_part
 
 LAYOUT_STAGES := floorplan scan pdn place clock route
