@@ -39,3 +39,10 @@ name = "refs_part"
 lef = "build/refs_part/refs_part.lef"
 gds = "build/refs_part/final.gds"
 lib = { slow = "build/refs_part/refs_part_slow.lib", typical = "build/refs_part/refs_part_typ.lib", fast = "build/refs_part/refs_part_fast.lib" }
+
+# The scan stitch puts a lockup latch wherever a chain changes clock domain or
+# clock region, and before each partition chain.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while the clock of the flop before them is low, so the next flop takes the shifted bit half a period later whichever tree clocks it"
