@@ -35,7 +35,21 @@ PART_BLOCKS = $(foreach part,$(PARTITIONS),--block $(part)=$(PART_CHAINS)=$(PART
 .PHONY: verify verify_part verify_top verify_scan_part verify_scan_top verify_chains_part verify_chains_top \
   verify_reset_part verify_reset_top verify_tap_bist verify_bist verify_chip_runs verify_bad_part verify_bad_top
 
-verify: verify_part verify_top
+# The layout flow may rewrite a netlist while the checks run, so the whole set
+# works on copies taken together at the start.
+SNAPSHOT := build/verify/inputs
+SNAPSHOT_FILES = part.v:$(PART_NETLIST) part.chains:$(PART_CHAINS) top.v:$(TOP_NETLIST) top.chains:$(TOP_CHAINS)
+
+verify:
+	@mkdir -p $(SNAPSHOT)
+	@for entry in $(SNAPSHOT_FILES); do source=$${entry#*:}; copy=$(SNAPSHOT)/$${entry%%:*}; \
+	  test -f "$$source" || { echo "missing $$source"; exit 1; }; cp -p "$$source" "$$copy"; \
+	  echo "$$copy: $$source, $$(date -r "$$source" '+%Y-%m-%d %H:%M'), sha256 $$(sha256sum < "$$copy" | cut -c1-12)"; done
+	@for level in part top; do test $(SNAPSHOT)/$$level.chains -ot $(SNAPSHOT)/$$level.v && \
+	  echo "note: the chains of $$level are older than its netlist and may be from an older layout"; done; true
+	@$(MAKE) --no-print-directory verify_part verify_top PART_NETLIST=$(SNAPSHOT)/part.v PART_CHAINS=$(SNAPSHOT)/part.chains \
+	  TOP_NETLIST=$(SNAPSHOT)/top.v TOP_CHAINS=$(SNAPSHOT)/top.chains
+
 verify_part: verify_chains_part verify_scan_part verify_reset_part verify_bad_part
 verify_top: verify_chains_top verify_scan_top verify_reset_top verify_bist verify_chip_runs verify_bad_top
 
