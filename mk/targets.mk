@@ -14,6 +14,7 @@ FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).v
 FLAT_PART_NETLIST ?= $(FLAT_PART_DIR)/final.v
 FLAT_REPORTS := $(TARGETS)/flat_timing
 FLAT_MODES := func shift capture bist
+FLAT_CONSTRAINTS ?= constraints/refs_top
 
 FLAT_SRAMS := fakeram7_64x256 fakeram_256x64 fakeram7_256x32 fakeram_256x128
 FLAT_SRAM_LIBS := $(foreach sram,$(FLAT_SRAMS),$(LIB_DIR)/$(sram).lib)
@@ -24,9 +25,9 @@ flat_libs_fast := $(subst _SS_,_FF_,$(CELL_LIBS))
 
 need_input = @test -f $(1) || { echo "missing $(1): $(2)"; exit 1; }
 
-# Copies of both levels' final files, so that a run keeps its inputs while
-# the levels are rebuilt. A run on them takes FLAT_PART_DIR and FLAT_TOP_DIR
-# from the folders below.
+# Copies of both levels' final files and the top's constraints, so that a
+# run keeps its inputs while the levels are rebuilt. A run on them takes
+# FLAT_PART_DIR, FLAT_TOP_DIR and FLAT_CONSTRAINTS from the folders below.
 TARGETS_INPUTS := $(TARGETS)/inputs
 targets_inputs:
 	$(call need_input,$(FLAT_PART_DIR)/final.odb,no routed partition)
@@ -35,7 +36,9 @@ targets_inputs:
 	cp $(FLAT_PART_DIR)/final.odb $(FLAT_PART_DIR)/final.v $(FLAT_PART_DIR)/final.def \
 	  $(FLAT_PART_DIR)/refs_part_slow.lib $(TARGETS_INPUTS)/refs_part/
 	cp $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).v $(TARGETS_INPUTS)/refs_top/
-	cd $(TARGETS_INPUTS) && sha256sum refs_part/* refs_top/* > sha256.txt && cat sha256.txt
+	cp -r $(FLAT_CONSTRAINTS) $(TARGETS_INPUTS)/constraints
+	cd $(TARGETS_INPUTS) && sha256sum refs_part/* refs_top/* constraints/* > sha256.txt && cat sha256.txt
+	git log -1 --format='commit %h' | tee -a $(TARGETS_INPUTS)/sha256.txt
 
 # parasitics of each level, written from its own final database
 PART_SPEF := $(TARGETS)/parasitics/refs_part.spef
@@ -43,17 +46,26 @@ TOP_SPEF := $(TARGETS)/parasitics/refs_top_$(FLAT_TOP_STAGE).spef
 
 # $(1) database, $(2) SPEF, $(3) wires, $(4) log
 define level_parasitics
-	$(call need_input,$(1),the level has no $(notdir $(1)) yet)
 	@mkdir -p $(dir $(2))
 	LEVEL_DB=$(1) LEVEL_SPEF=$(2) LEVEL_WIRES=$(3) LEVEL_LIBS="$(CELL_LIBS) $(FLAT_PART_DIR)/refs_part_slow.lib" \
 	  $(PNR_RUN) -log $(4) scripts/level_parasitics.tcl > /dev/null 2>&1 || { tail -20 $(4); exit 1; }
 endef
 
-$(PART_SPEF): $(FLAT_PART_DIR)/final.odb scripts/level_parasitics.tcl
-	$(call level_parasitics,$<,$@,extracted,$(TARGETS)/parasitics/refs_part.log)
+# Each is written again when the content of its database changes, wherever
+# that database is read from.
+$(PART_SPEF).source: FORCE
+	$(call need_input,$(FLAT_PART_DIR)/final.odb,the partition has no final.odb yet)
+	$(call stamp,$(FLAT_PART_DIR)/final.odb scripts/level_parasitics.tcl,extracted)
 
-$(TOP_SPEF): $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb scripts/level_parasitics.tcl
-	$(call level_parasitics,$<,$@,$(FLAT_TOP_WIRES),$(TARGETS)/parasitics/refs_top_$(FLAT_TOP_STAGE).log)
+$(PART_SPEF): $(PART_SPEF).source
+	$(call level_parasitics,$(FLAT_PART_DIR)/final.odb,$@,extracted,$(TARGETS)/parasitics/refs_part.log)
+
+$(TOP_SPEF).source: FORCE
+	$(call need_input,$(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb,the top has no $(FLAT_TOP_STAGE).odb yet)
+	$(call stamp,$(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb scripts/level_parasitics.tcl,$(FLAT_TOP_WIRES))
+
+$(TOP_SPEF): $(TOP_SPEF).source
+	$(call level_parasitics,$(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb,$@,$(FLAT_TOP_WIRES),$(TARGETS)/parasitics/refs_top_$(FLAT_TOP_STAGE).log)
 
 flat_parasitics: $(PART_SPEF) $(TOP_SPEF)
 
@@ -69,7 +81,7 @@ define flat_sessions
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CELL_LIBS="$$libs" FLAT_SRAMS="$(FLAT_SRAMS)" \
 	  FLAT_SRAM_LIBS="$(FLAT_SRAM_LIBS)" FLAT_TOP_NETLIST=$(1) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
 	  FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_PART_SPEF=$(PART_SPEF) FLAT_TOP_WIRES=$(FLAT_TOP_WIRES) \
-	  FLAT_CONSTRAINTS=constraints/refs_top FLAT_REPORT_DIR=$(2) \
+	  FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) FLAT_REPORT_DIR=$(2) \
 	  $(PNR_RUN) -log $(2)/$${mode}_$$corner.log scripts/flat_timing.tcl > /dev/null 2>&1 \
 	    && echo "flat timing $$mode $$corner: done" \
 	    || { echo "flat timing $$mode $$corner: stopped"; tail -5 $(2)/$${mode}_$$corner.log; }; \

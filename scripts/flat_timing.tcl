@@ -73,7 +73,7 @@ close $file
 foreach side {max min} name {setup hold} {
   record ${name}_wns_ps [format %.1f [sta::worst_slack -$side]]
   record ${name}_tns_ps [format %.1f [sta::total_negative_slack -$side]]
-  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 1 \
+  report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 \
     -fields {slew cap fanout} > $out/$name.rpt
 }
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $out/limits.rpt
@@ -160,7 +160,7 @@ foreach side {max min} name {setup hold} {
   }
   record crossing_${name}_tns_ps [format %.1f $tns]
   report_checks -through $boundary -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
-    -format full_clock_expanded -digits 1 > $out/crossing_$name.rpt
+    -sort_by_slack -format full_clock_expanded -digits 1 > $out/crossing_$name.rpt
 }
 
 # Launch against capture on the crossing paths between core registers and
