@@ -65,6 +65,26 @@ set partial 0
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 record unannotated_drivers $unannotated
 record partially_annotated_drivers $partial
+
+# A driver without parasitics counts only where its net has loads
+set loaded {}
+foreach line [split $annotation \n] {
+  if {![string match " *" $line]} continue
+  set name [string map {[ \\[ ] \\]} [string trim $line]]
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  if {![llength $driver]} {
+    error "unannotated driver [string trim $line] not found"
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"]
+  if {[llength $loads]} {
+    lappend loaded [string trim $line]
+  }
+}
+record unannotated_loaded [llength $loaded]
+record unannotated_loaded_drivers [join [lrange $loaded 0 9] ,]
 set file [open $out/annotation.rpt w]
 puts $file $annotation
 close $file
