@@ -147,10 +147,13 @@ foreach group {all top partition} {
   lassign [spread $names] early_pin early_time late_pin late_time
   set skew [expr {$late_time - $early_time}]
   record skew_${group}_ps [format %.1f $skew]
+  set mean [expr {[tcl::mathop::+ {*}[lmap name $names { dict get $arrival $name }]] / [llength $names]}]
+  record mean_${group}_ps [format %.1f $mean]
   record skew_${group}_pins "$early_pin $late_pin"
   puts $file [format "%-10s %6d pins  earliest %7.1f %s" $group [llength $names] $early_time $early_pin]
   puts $file [format "%-10s %6s       latest   %7.1f %s" "" "" $late_time $late_pin]
   puts $file [format "%-10s %6s       skew     %7.1f" "" "" $skew]
+  puts $file [format "%-10s %6s       mean     %7.1f" "" "" $mean]
 }
 foreach name $part_names {
   set names [lsearch -all -inline -glob [dict keys $arrival] $name/*]
