@@ -62,6 +62,7 @@ write_db $env(BUILD_DIR)/final.odb
 # timing on extracted wires
 set_extraction_rules_file $env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
+write_spef $env(BUILD_DIR)/route.spef
 report_corner_summary route
 foreach corner {slow fast} {
   report_clock_latency -corner $corner -include_internal_latency -digits 1 > [report_file route hierarchy_$corner]
