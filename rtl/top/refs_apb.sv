@@ -1,9 +1,12 @@
 // The APB registers answer with no wait state, with read data and PSLVERR
-// registered in the setup phase. Each partition's configuration crosses to the
-// core clock as one value through its own handshake, which the core side takes
-// only while the merge holds no grant for that partition, and the committed
-// offset and response errors come back through a second one. After a core
-// reset the pointers are cleared and every configuration is sent again.
+// registered in the setup phase. Each partition's configuration crosses to
+// the core clock through its own handshake at the west end, and a core-clock
+// bus then carries one partition's values a cycle, with its index, along the
+// band to the merge. There they are applied only while the merge holds no
+// grant for that partition, and one value can be parked until the grant ends.
+// The committed offsets come back over a second bus, a partition a cycle, and
+// cross through handshakes of their own. After a core reset the pointers are
+// cleared and every configuration is sent again.
 module refs_apb (
   input  logic                 apb_clk,
   input  logic                 apb_rst_n,
@@ -23,13 +26,15 @@ module refs_apb (
   input  logic                 apb_active,
   input  logic [7:0]           cfg_hold,
   output logic [7:0]           cfg_enable,
-  output logic [7:0][7:0]      cfg_width_tiles,
   output logic [7:0][19:0]     cfg_base,
   output logic [7:0][19:0]     cfg_size,
   output logic [7:0][25:0]     cfg_rd_ptr,
   output logic [7:0][26:0]     cfg_rd_limit,
   output logic [7:0]           cfg_pending,
   output logic [7:0]           cfg_update,
+  output logic                 width_valid,
+  output logic [2:0]           width_index,
+  output logic [7:0]           width_tiles,
   input  logic [7:0][25:0]     wr_offset,
   input  logic [7:0]           wr_change,
   input  logic [7:0]           resp_error,
@@ -38,7 +43,9 @@ module refs_apb (
 );
 
   localparam int PARTS = 8;
-  localparam int CFG_BITS = 102;
+  localparam int CFG_BITS = 75;
+  localparam int MESSAGE_BITS = CFG_BITS + 3;
+  localparam int BACK_BITS = 31;
   localparam logic [31:0] ID_VALUE = 32'h5245_4653;
 
   // registers
@@ -136,7 +143,7 @@ module refs_apb (
       end else if (write && status_hit && apb_pwdata[0]) begin
         status[0] <= 1'b0;
       end
-      if (|wr_error) begin
+      if (|(wr_update & wr_error)) begin
         status[1] <= 1'b1;
       end else if (write && status_hit && apb_pwdata[1]) begin
         status[1] <= 1'b0;
@@ -145,17 +152,19 @@ module refs_apb (
   end
 
   // A core side that was reset keeps asking for its configuration until it
-  // has taken one. This covers a handshake that the reset cut in the middle.
+  // has taken one for every partition. This covers a handshake that the reset
+  // cut in the middle.
   logic [PARTS-1:0] stale;
   logic             stale_any;
   logic             stale_seen;
+  logic [PARTS-1:0] cfg_landed;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       stale <= '1;
       stale_any <= 1'b1;
     end else begin
-      stale <= stale & ~cfg_update;
+      stale <= stale & ~cfg_landed;
       stale_any <= |stale;
     end
   end
@@ -169,22 +178,30 @@ module refs_apb (
   // per partition registers and crossings
   // Each side sends and takes only while the other side is out of reset, as
   // seen through a synchronizer of the other side's synchronized reset. A
-  // reset clears its side's holding registers, and the other side's
-  // acknowledge is settled again before it may take from them.
+  // reset clears its side's request or acknowledge, and the other side's
+  // acknowledge is settled again before it may take.
+  logic [PARTS-1:0][CFG_BITS-1:0] cfg_hold_value;
+  logic [PARTS-1:0]               cfg_request_seen;
+  logic [PARTS-1:0]               cfg_acknowledge;
+  logic [PARTS-1:0]               back_send;
+  logic [PARTS-1:0]               back_idle;
+  logic [BACK_BITS-1:0]           back_middle;
+  logic                           back_middle_valid;
+  logic [PARTS-1:0]               back_fresh;
+  logic                           error_pending;
+
   for (genvar p = 0; p < PARTS; p++) begin : g_part
     logic                select;
     logic                dirty;
+    logic                cfg_request;
+    logic                cfg_acknowledge_seen;
     logic                cfg_idle;
     logic                cfg_sent;
-    logic [CFG_BITS-1:0] cfg_source;
-    logic [CFG_BITS-1:0] cfg_value;
-    logic                back_dirty;
-    logic                back_error;
-    logic                back_idle;
-    logic                back_sent;
+    logic                cfg_hold_clk;
+    logic                back_here;
 
     assign select = write & part_hit & (part == 3'(p));
-    assign wr_error[p] = wr_update[p] & wr_copy[p][26];
+    assign wr_error[p] = wr_copy[p][26];
 
     always_ff @(posedge apb_clk) begin
       if (!apb_rst_n) begin
@@ -217,53 +234,68 @@ module refs_apb (
     end
 
     // configuration to the core side
+    // The holding register changes only while request and acknowledge agree,
+    // and the core side reads it only while they differ. An APB reset clears
+    // the held enable with the request, so a value that the core side still
+    // takes after the reset leaves the partition disabled.
+    assign cfg_idle = cfg_request == cfg_acknowledge_seen;
     assign cfg_sent = dirty & core_active & cfg_idle;
-    assign cfg_source = {enable[p], width[p], base[p], size[p], rd_ptr[p],
-                         {1'b0, rd_ptr[p]} + {1'b0, size[p], 6'd0}};
 
     always_ff @(posedge apb_clk) begin
       if (!apb_rst_n) begin
         dirty <= 1'b1;
+        cfg_request <= 1'b0;
       end else begin
         dirty <= (select & (field != 5'h10)) | stale_seen | core_event | (dirty & ~cfg_sent);
+        if (cfg_sent) begin
+          cfg_request <= ~cfg_request;
+        end
       end
     end
 
-    refs_handshake #(
-      .WIDTH (CFG_BITS)
-    ) u_cfg_crossing (
-      .src_clk     (apb_clk),
-      .src_rst_n   (apb_rst_n),
-      .src_send    (dirty & core_active),
-      .src_data    (cfg_source),
-      .src_idle    (cfg_idle),
-      .dst_clk     (core_clk),
-      .dst_rst_n   (core_rst_n),
-      .dst_enable  (~cfg_hold[p] & apb_active),
-      .dst_clear   (1'b0),
-      .dst_pending (cfg_pending[p]),
-      .dst_update  (cfg_update[p]),
-      .dst_data    (cfg_value),
-      .scan_en     (scan_en)
+    always_ff @(posedge apb_clk) begin
+      if (!apb_rst_n) begin
+        cfg_hold_value[p][74] <= 1'b0;
+      end else if (cfg_sent) begin
+        cfg_hold_value[p][74] <= enable[p];
+      end
+    end
+
+    refs_clock_gate u_cfg_hold_gate (
+      .clk         (apb_clk),
+      .enable      (cfg_sent),
+      .test_enable (scan_en),
+      .gated_clk   (cfg_hold_clk)
     );
 
-    assign cfg_enable[p] = cfg_value[101];
-    assign cfg_width_tiles[p] = cfg_value[100:93];
-    assign cfg_base[p] = cfg_value[92:73];
-    assign cfg_size[p] = cfg_value[72:53];
-    assign cfg_rd_ptr[p] = cfg_value[52:27];
-    assign cfg_rd_limit[p] = cfg_value[26:0];
+    always_ff @(posedge cfg_hold_clk) begin
+      cfg_hold_value[p][73:0] <= {width[p], base[p], size[p], rd_ptr[p]};
+    end
 
-    // committed offset and response errors back to the APB side
-    assign back_sent = back_dirty & apb_active & back_idle;
+    refs_sync u_cfg_acknowledge_sync (
+      .clk (apb_clk),
+      .d   (cfg_acknowledge[p]),
+      .q   (cfg_acknowledge_seen)
+    );
+
+    refs_sync u_cfg_request_sync (
+      .clk (core_clk),
+      .d   (cfg_request),
+      .q   (cfg_request_seen[p])
+    );
+
+    // committed offset back to the APB side
+    // The offset bus passes every partition's slot in turn. The handshake
+    // sends the offset of its slot once it has changed, or to report a
+    // response error.
+    assign back_here = back_middle_valid & (back_middle[29:27] == 3'(p));
+    assign back_send[p] = back_here & apb_active & (back_fresh[p] | back_middle[30] | error_pending);
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
-        back_dirty <= 1'b1;
-        back_error <= 1'b0;
+        back_fresh[p] <= 1'b0;
       end else begin
-        back_dirty <= wr_change[p] | resp_error[p] | (back_dirty & ~back_sent);
-        back_error <= resp_error[p] | (back_error & ~back_sent);
+        back_fresh[p] <= (back_fresh[p] | (back_here & back_middle[30])) & ~(back_send[p] & back_idle[p]);
       end
     end
 
@@ -272,9 +304,9 @@ module refs_apb (
     ) u_wr_crossing (
       .src_clk     (core_clk),
       .src_rst_n   (core_rst_n),
-      .src_send    (back_dirty & apb_active),
-      .src_data    ({back_error, wr_offset[p]}),
-      .src_idle    (back_idle),
+      .src_send    (back_send[p]),
+      .src_data    ({error_pending | back_middle[26], back_middle[25:0]}),
+      .src_idle    (back_idle[p]),
       .dst_clk     (apb_clk),
       .dst_rst_n   (apb_rst_n),
       .dst_enable  (core_active),
@@ -284,6 +316,231 @@ module refs_apb (
       .dst_data    (wr_copy[p]),
       .scan_en     (scan_en)
     );
+  end
+
+  // configuration bus to the merge, west end
+  // The core side takes a partition's held value in its own slot of a turn
+  // of eight cycles, straight into the bus register, and acknowledges it.
+  logic [PARTS-1:0]        cfg_waiting;
+  logic [2:0]              send_slot;
+  logic                    send_now;
+  logic                    send_clk;
+  logic                    send_valid;
+  logic [MESSAGE_BITS-1:0] send_message;
+
+  assign cfg_waiting = cfg_request_seen ^ cfg_acknowledge;
+  assign send_now = cfg_waiting[send_slot] & apb_active;
+  assign cfg_landed = send_now ? PARTS'(1) << send_slot : '0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cfg_acknowledge <= '0;
+      send_slot <= '0;
+      send_valid <= 1'b0;
+    end else begin
+      cfg_acknowledge <= cfg_acknowledge ^ cfg_landed;
+      send_slot <= send_slot + 3'd1;
+      send_valid <= send_now;
+    end
+  end
+
+  refs_clock_gate u_send_gate (
+    .clk         (core_clk),
+    .enable      (send_now),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    send_message <= {send_slot, cfg_hold_value[send_slot]};
+  end
+
+  // configuration bus, halfway along the band
+  logic                    middle_valid;
+  logic [MESSAGE_BITS-1:0] middle_message;
+  logic                    middle_clk;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      middle_valid <= 1'b0;
+    end else begin
+      middle_valid <= send_valid & apb_active;
+    end
+  end
+
+  refs_clock_gate u_middle_gate (
+    .clk         (core_clk),
+    .enable      (send_valid),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  always_ff @(posedge middle_clk) begin
+    middle_message <= send_message;
+  end
+
+  // apply beside the merge
+  // A value for the partition that the merge holds is parked until that beat
+  // is loaded. The merge holds one partition at a time, so a parked value
+  // goes in the first cycle its partition is free. A message that arrives
+  // in that cycle is parked in its place, and a newer message for the parked
+  // partition replaces it.
+  logic                    message_valid;
+  logic [2:0]              message_index;
+  logic                    parked_valid;
+  logic [MESSAGE_BITS-1:0] parked;
+  logic [2:0]              parked_index;
+  logic                    parked_clk;
+  logic                    same_part;
+  logic                    parked_go;
+  logic                    message_go;
+  logic                    message_park;
+  logic                    apply;
+  logic [MESSAGE_BITS-1:0] apply_value;
+  logic [2:0]              apply_index;
+  logic [26:0]             apply_limit;
+
+  assign message_valid = middle_valid & apb_active;
+  assign message_index = middle_message[77:75];
+  assign parked_index = parked[77:75];
+  assign same_part = message_valid & (message_index == parked_index);
+  assign parked_go = parked_valid & ~cfg_hold[parked_index] & ~same_part & apb_active;
+  assign message_go = message_valid & ~cfg_hold[message_index] & ~parked_go;
+  assign message_park = message_valid & ~message_go;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      parked_valid <= 1'b0;
+    end else begin
+      parked_valid <= (message_park | (parked_valid & ~parked_go & ~same_part)) & apb_active;
+    end
+  end
+
+  refs_clock_gate u_parked_gate (
+    .clk         (core_clk),
+    .enable      (message_park),
+    .test_enable (scan_en),
+    .gated_clk   (parked_clk)
+  );
+
+  always_ff @(posedge parked_clk) begin
+    parked <= middle_message;
+  end
+
+  // A partition with a value here is kept out of the grant, so that the merge
+  // never grants it in the cycle its values change.
+  for (genvar p = 0; p < PARTS; p++) begin : g_pending
+    assign cfg_pending[p] = (message_valid & (message_index == 3'(p)))
+                          | (parked_valid & (parked_index == 3'(p)));
+  end
+
+  assign apply = parked_go | message_go;
+  assign apply_value = parked_go ? parked : middle_message;
+  assign apply_index = apply_value[77:75];
+  assign apply_limit = {1'b0, apply_value[25:0]} + {1'b0, apply_value[45:26], 6'd0};
+
+  // core side values
+  // An APB reset clears every enable here as soon as the partition is not
+  // held, so no beat goes to a ring from before the reset while the disable
+  // is still on its way. The other values have no reset, because the merge
+  // reads them only for an enabled partition.
+  for (genvar p = 0; p < PARTS; p++) begin : g_core
+    logic take;
+    logic drop;
+    logic value_clk;
+
+    assign take = apply & (apply_index == 3'(p));
+    assign drop = ~apb_active & ~cfg_hold[p];
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n || drop) begin
+        cfg_enable[p] <= 1'b0;
+      end else if (take) begin
+        cfg_enable[p] <= apply_value[74];
+      end
+    end
+
+    refs_clock_gate u_value_gate (
+      .clk         (core_clk),
+      .enable      (take),
+      .test_enable (scan_en),
+      .gated_clk   (value_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
+      cfg_base[p] <= apply_value[65:46];
+      cfg_size[p] <= apply_value[45:26];
+      cfg_rd_ptr[p] <= apply_value[25:0];
+      cfg_rd_limit[p] <= apply_limit;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        cfg_update[p] <= 1'b0;
+      end else begin
+        cfg_update[p] <= take;
+      end
+    end
+  end
+
+  // width broadcast to the relays
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      width_valid <= 1'b0;
+    end else begin
+      width_valid <= apply;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    width_index <= apply_index;
+    width_tiles <= apply_value[73:66];
+  end
+
+  // committed offsets back to the west end, one partition a cycle
+  // Every slot carries the partition's offset, whether it changed since its
+  // last slot, and whether a response error came in the cycle before.
+  logic [PARTS-1:0]     back_dirty;
+  logic [2:0]           back_slot;
+  logic                 back_valid;
+  logic [BACK_BITS-1:0] back_message;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      back_dirty <= '1;
+      back_slot <= '0;
+      back_valid <= 1'b0;
+    end else begin
+      back_dirty <= wr_change | (back_dirty & ~(PARTS'(1) << back_slot));
+      back_slot <= back_slot + 3'd1;
+      back_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    back_message <= {back_dirty[back_slot], back_slot, |resp_error, wr_offset[back_slot]};
+  end
+
+  // offset bus, halfway along the band
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      back_middle_valid <= 1'b0;
+    end else begin
+      back_middle_valid <= back_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    back_middle <= back_message;
+  end
+
+  // A response error waits at the west end until some handshake takes it.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      error_pending <= 1'b0;
+    end else begin
+      error_pending <= (error_pending | (back_middle_valid & back_middle[26])) & ~(|(back_send & back_idle));
+    end
   end
 
 endmodule

@@ -1,9 +1,14 @@
 // The relay sits in the band under its partition and registers everything
 // that crosses the band. The coded stream passes a two-entry skid buffer with
 // one cycle of latency, so that both readies come from registers while a word
-// a cycle flows. Configuration and the BIST bus reach the partition two cycles
-// after they enter, and the BIST results come back in two cycles.
-module refs_relay (
+// a cycle flows. The BIST bus reaches the partition two cycles after it
+// enters, and the BIST results come back in two cycles. The width broadcast
+// passes from relay to relay, and each keeps the value sent for its own
+// partition.
+module refs_relay #(
+  parameter int PART    = 0,
+  parameter bit FORWARD = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -17,7 +22,12 @@ module refs_relay (
   output logic [63:0] link_data,
   output logic        link_last,
 
-  input  logic [7:0]  cfg_width_tiles,
+  input  logic        width_valid,
+  input  logic [2:0]  width_index,
+  input  logic [7:0]  width_tiles,
+  output logic        next_width_valid,
+  output logic [2:0]  next_width_index,
+  output logic [7:0]  next_width_tiles,
   output logic [7:0]  part_cfg_width_tiles,
 
   input  logic        bist_mode,
@@ -80,20 +90,44 @@ module refs_relay (
   assign link_data = main_word[63:0];
   assign link_last = main_word[64];
 
-  // configuration and BIST command, two stages out
-  logic [7:0]  width_stage;
+  // width of this partition
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_cfg_width_tiles <= '0;
+    end else if (width_valid && width_index == 3'(PART)) begin
+      part_cfg_width_tiles <= width_tiles;
+    end
+  end
+
+  // width broadcast to the next relay
+  if (FORWARD) begin : g_forward
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_width_valid <= 1'b0;
+      end else begin
+        next_width_valid <= width_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      next_width_index <= width_index;
+      next_width_tiles <= width_tiles;
+    end
+  end else begin : g_end
+    assign next_width_valid = 1'b0;
+    assign next_width_index = '0;
+    assign next_width_tiles = '0;
+  end
+
+  // BIST command, two stages out
   logic [11:0] command_stage;
   logic [11:0] command_out;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      width_stage <= '0;
-      part_cfg_width_tiles <= '0;
       command_stage <= '0;
       command_out <= '0;
     end else begin
-      width_stage <= cfg_width_tiles;
-      part_cfg_width_tiles <= width_stage;
       command_stage <= {bist_mode, bist_op, bist_addr, bist_data};
       command_out <= command_stage;
     end

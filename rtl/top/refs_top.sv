@@ -204,7 +204,6 @@ module refs_top (
 
   // configuration
   logic [PARTS-1:0]        cfg_enable;
-  logic [PARTS-1:0][7:0]   cfg_width_tiles;
   logic [PARTS-1:0][19:0]  cfg_base;
   logic [PARTS-1:0][19:0]  cfg_size;
   logic [PARTS-1:0][25:0]  cfg_rd_ptr;
@@ -215,6 +214,35 @@ module refs_top (
   logic [PARTS-1:0][25:0]  wr_offset;
   logic [PARTS-1:0]        wr_change;
   logic [PARTS-1:0]        resp_error;
+
+  // width broadcast
+  // It leaves the APB unit's core side once and runs from the middle of the
+  // band to both ends, a register stage under each partition.
+  logic                    width_valid;
+  logic [2:0]              width_index;
+  logic [7:0]              width_tiles;
+  logic [PARTS-1:0]        relay_width_valid;
+  logic [PARTS-1:0][2:0]   relay_width_index;
+  logic [PARTS-1:0][7:0]   relay_width_tiles;
+  logic [PARTS-1:0]        next_width_valid;
+  logic [PARTS-1:0][2:0]   next_width_index;
+  logic [PARTS-1:0][7:0]   next_width_tiles;
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_width
+    if (p == PARTS / 2 - 1 || p == PARTS / 2) begin : g_middle
+      assign relay_width_valid[p] = width_valid;
+      assign relay_width_index[p] = width_index;
+      assign relay_width_tiles[p] = width_tiles;
+    end else if (p < PARTS / 2) begin : g_west
+      assign relay_width_valid[p] = next_width_valid[p + 1];
+      assign relay_width_index[p] = next_width_index[p + 1];
+      assign relay_width_tiles[p] = next_width_tiles[p + 1];
+    end else begin : g_east
+      assign relay_width_valid[p] = next_width_valid[p - 1];
+      assign relay_width_index[p] = next_width_index[p - 1];
+      assign relay_width_tiles[p] = next_width_tiles[p - 1];
+    end
+  end
 
   // BIST bus
   logic        bist_mode;
@@ -479,7 +507,10 @@ module refs_top (
   );
 
   // relays, one under each partition
-  refs_relay u_relay0 (
+  refs_relay #(
+    .PART    (0),
+    .FORWARD (0)
+  ) u_relay0 (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .part_cs_valid        (cs_valid[0]),
@@ -490,7 +521,12 @@ module refs_top (
     .link_ready           (link_ready[0]),
     .link_data            (link_data[0]),
     .link_last            (link_last[0]),
-    .cfg_width_tiles      (cfg_width_tiles[0]),
+    .width_valid          (relay_width_valid[0]),
+    .width_index          (relay_width_index[0]),
+    .width_tiles          (relay_width_tiles[0]),
+    .next_width_valid     (next_width_valid[0]),
+    .next_width_index     (next_width_index[0]),
+    .next_width_tiles     (next_width_tiles[0]),
     .part_cfg_width_tiles (part_width_tiles[0]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -508,7 +544,10 @@ module refs_top (
     .bist_fail_addr       (bist_fail_addr[0])
   );
 
-  refs_relay u_relay1 (
+  refs_relay #(
+    .PART    (1),
+    .FORWARD (1)
+  ) u_relay1 (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .part_cs_valid        (cs_valid[1]),
@@ -519,7 +558,12 @@ module refs_top (
     .link_ready           (link_ready[1]),
     .link_data            (link_data[1]),
     .link_last            (link_last[1]),
-    .cfg_width_tiles      (cfg_width_tiles[1]),
+    .width_valid          (relay_width_valid[1]),
+    .width_index          (relay_width_index[1]),
+    .width_tiles          (relay_width_tiles[1]),
+    .next_width_valid     (next_width_valid[1]),
+    .next_width_index     (next_width_index[1]),
+    .next_width_tiles     (next_width_tiles[1]),
     .part_cfg_width_tiles (part_width_tiles[1]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -537,7 +581,10 @@ module refs_top (
     .bist_fail_addr       (bist_fail_addr[1])
   );
 
-  refs_relay u_relay2 (
+  refs_relay #(
+    .PART    (2),
+    .FORWARD (1)
+  ) u_relay2 (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .part_cs_valid        (cs_valid[2]),
@@ -548,7 +595,12 @@ module refs_top (
     .link_ready           (link_ready[2]),
     .link_data            (link_data[2]),
     .link_last            (link_last[2]),
-    .cfg_width_tiles      (cfg_width_tiles[2]),
+    .width_valid          (relay_width_valid[2]),
+    .width_index          (relay_width_index[2]),
+    .width_tiles          (relay_width_tiles[2]),
+    .next_width_valid     (next_width_valid[2]),
+    .next_width_index     (next_width_index[2]),
+    .next_width_tiles     (next_width_tiles[2]),
     .part_cfg_width_tiles (part_width_tiles[2]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -566,7 +618,10 @@ module refs_top (
     .bist_fail_addr       (bist_fail_addr[2])
   );
 
-  refs_relay u_relay3 (
+  refs_relay #(
+    .PART    (3),
+    .FORWARD (1)
+  ) u_relay3 (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .part_cs_valid        (cs_valid[3]),
@@ -577,7 +632,12 @@ module refs_top (
     .link_ready           (link_ready[3]),
     .link_data            (link_data[3]),
     .link_last            (link_last[3]),
-    .cfg_width_tiles      (cfg_width_tiles[3]),
+    .width_valid          (relay_width_valid[3]),
+    .width_index          (relay_width_index[3]),
+    .width_tiles          (relay_width_tiles[3]),
+    .next_width_valid     (next_width_valid[3]),
+    .next_width_index     (next_width_index[3]),
+    .next_width_tiles     (next_width_tiles[3]),
     .part_cfg_width_tiles (part_width_tiles[3]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -595,7 +655,10 @@ module refs_top (
     .bist_fail_addr       (bist_fail_addr[3])
   );
 
-  refs_relay u_relay4 (
+  refs_relay #(
+    .PART    (4),
+    .FORWARD (1)
+  ) u_relay4 (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .part_cs_valid        (cs_valid[4]),
@@ -606,7 +669,12 @@ module refs_top (
     .link_ready           (link_ready[4]),
     .link_data            (link_data[4]),
     .link_last            (link_last[4]),
-    .cfg_width_tiles      (cfg_width_tiles[4]),
+    .width_valid          (relay_width_valid[4]),
+    .width_index          (relay_width_index[4]),
+    .width_tiles          (relay_width_tiles[4]),
+    .next_width_valid     (next_width_valid[4]),
+    .next_width_index     (next_width_index[4]),
+    .next_width_tiles     (next_width_tiles[4]),
     .part_cfg_width_tiles (part_width_tiles[4]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -624,7 +692,10 @@ module refs_top (
     .bist_fail_addr       (bist_fail_addr[4])
   );
 
-  refs_relay u_relay5 (
+  refs_relay #(
+    .PART    (5),
+    .FORWARD (1)
+  ) u_relay5 (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .part_cs_valid        (cs_valid[5]),
@@ -635,7 +706,12 @@ module refs_top (
     .link_ready           (link_ready[5]),
     .link_data            (link_data[5]),
     .link_last            (link_last[5]),
-    .cfg_width_tiles      (cfg_width_tiles[5]),
+    .width_valid          (relay_width_valid[5]),
+    .width_index          (relay_width_index[5]),
+    .width_tiles          (relay_width_tiles[5]),
+    .next_width_valid     (next_width_valid[5]),
+    .next_width_index     (next_width_index[5]),
+    .next_width_tiles     (next_width_tiles[5]),
     .part_cfg_width_tiles (part_width_tiles[5]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -653,7 +729,10 @@ module refs_top (
     .bist_fail_addr       (bist_fail_addr[5])
   );
 
-  refs_relay u_relay6 (
+  refs_relay #(
+    .PART    (6),
+    .FORWARD (1)
+  ) u_relay6 (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .part_cs_valid        (cs_valid[6]),
@@ -664,7 +743,12 @@ module refs_top (
     .link_ready           (link_ready[6]),
     .link_data            (link_data[6]),
     .link_last            (link_last[6]),
-    .cfg_width_tiles      (cfg_width_tiles[6]),
+    .width_valid          (relay_width_valid[6]),
+    .width_index          (relay_width_index[6]),
+    .width_tiles          (relay_width_tiles[6]),
+    .next_width_valid     (next_width_valid[6]),
+    .next_width_index     (next_width_index[6]),
+    .next_width_tiles     (next_width_tiles[6]),
     .part_cfg_width_tiles (part_width_tiles[6]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -682,7 +766,10 @@ module refs_top (
     .bist_fail_addr       (bist_fail_addr[6])
   );
 
-  refs_relay u_relay7 (
+  refs_relay #(
+    .PART    (7),
+    .FORWARD (0)
+  ) u_relay7 (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .part_cs_valid        (cs_valid[7]),
@@ -693,7 +780,12 @@ module refs_top (
     .link_ready           (link_ready[7]),
     .link_data            (link_data[7]),
     .link_last            (link_last[7]),
-    .cfg_width_tiles      (cfg_width_tiles[7]),
+    .width_valid          (relay_width_valid[7]),
+    .width_index          (relay_width_index[7]),
+    .width_tiles          (relay_width_tiles[7]),
+    .next_width_valid     (next_width_valid[7]),
+    .next_width_index     (next_width_index[7]),
+    .next_width_tiles     (next_width_tiles[7]),
     .part_cfg_width_tiles (part_width_tiles[7]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -769,13 +861,15 @@ module refs_top (
     .apb_active      (apb_active),
     .cfg_hold        (cfg_hold),
     .cfg_enable      (cfg_enable),
-    .cfg_width_tiles (cfg_width_tiles),
     .cfg_base        (cfg_base),
     .cfg_size        (cfg_size),
     .cfg_rd_ptr      (cfg_rd_ptr),
     .cfg_rd_limit    (cfg_rd_limit),
     .cfg_pending     (cfg_pending),
     .cfg_update      (cfg_update),
+    .width_valid     (width_valid),
+    .width_index     (width_index),
+    .width_tiles     (width_tiles),
     .wr_offset       (wr_offset),
     .wr_change       (wr_change),
     .resp_error      (resp_error),
