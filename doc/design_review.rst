@@ -83,11 +83,11 @@ S4   A completely full ring showed equal pointers high     Equal pointers mean e
 S5   TDO is launched on the falling edge of       medium   TDO comes from a falling-edge register and   fixed        ``+test=tap_bist`` (TDO edge
      ``tap_tck``, but a budget counted from the            its output delay is referenced to the                     check) and the TAP output
      rising edge leaves its path no time.                  falling edge in the constraints.                          budget in sign-off timing
-A1   Sizing the band with ``refs_apb`` at the     high     ``refs_apb`` sits beside ``refs_merge`` in   not yet      top placement at ``1b10f12``
-     west end, the ring values of eight                    the middle of the band, so only the 82 wires reviewed     (overflow 0.099, no overflow
-     partitions and the write pointers coming              of the APB bus run from the west pins, with               in a trial route),
-     back add about 780 wires along half the               2.25 ns for about 750 um of buffered wire.                ``+test=registers``
-     band, beside its 475 at the busiest cut,
+A1   Sizing the band with ``refs_apb`` at the     high     ``refs_apb`` was moved beside                replaced     rows A1.1 to A1.7
+     west end, the ring values of eight                    ``refs_merge``. Its own review (rows A1.1 to
+     partitions and the write pointers coming              A1.7) showed that the move only shifts the
+     back add about 780 wires along half the               wires, and it is replaced by the fix of row
+     band, beside its 475 at the busiest cut,              A1.1.
      which no 25 um band can carry.
 ==== ============================================ ======== ============================================ ============ ==============================
 
@@ -103,18 +103,21 @@ and found right.
 ==== ============================================ ======== ============================================ ============ ==============================
 ID   Failing case                                 Severity Fix                                          Status       Covered by
 ==== ============================================ ======== ============================================ ============ ==============================
-A1.1 The 776 configuration and pointer wires are  high     One handshake carries one partition's        in work      top synthesis and placement,
-     only moved: beside the merge they cross a             configuration with a 3-bit index, another                 ``+test=registers``,
-     vertical cut of the band together with four           the write pointers back, and the width is                 ``+test=reset_core``,
-     links, BIST and scan, 1,169 wires or 53 um            broadcast to the relays; ``refs_apb`` goes                ``+test=reset_apb``
-     against 25 um.                                        back to the west end (476 wires at the cut).
-A1.2 Beside the merge, ``apb_clk`` insertion      medium   With ``refs_apb`` at the west end the APB    with A1.1    sign-off hold at the fast
-     (0.4 to 0.85 ns) can race a fast APB input            logic and its clock tree are local to the                 corner
-     with 0 ns minimum delay, and the budget               APB pins.
-     reference hides it.
-A1.3 Beside the merge, ``apb_rst_n`` asserted     medium   The APB reset synchronizer and the ready AND with A1.1    ``+test=reset_apb`` and sign-off
-     late in its budget cannot drop                        sit at the west end with the APB pins.                    timing of the reset path
-     ``apb_pready`` in time (0.97 to 1.48 ns of
+A1.1 The 776 configuration and pointer wires are  high     Each partition's values cross on a handshake fixed in     ``+test=registers``,
+     only moved: beside the merge they cross a             of their own at the west end, and a          RTL,         ``+test=reset_core``,
+     vertical cut of the band together with four           core-clock bus takes one partition a cycle,  placement    ``+test=reset_apb``,
+     links, BIST and scan, 1,169 wires or 53 um            with a 3-bit index, to the merge. The        not rerun    ``+test=shapes``,
+     against 25 um.                                        offsets come back on a second bus and cross               ``+test=backpressure``; top
+                                                           on handshakes at the west end. The width                  synthesis at ``895da3b``
+                                                           goes from relay to relay. 484 wires at the                (28,856 cells)
+                                                           busiest cut.
+A1.2 Beside the merge, ``apb_clk`` insertion (0.4 medium   ``refs_apb`` is back at the west end. Every  fixed in     sign-off hold at the fast
+     to 0.85 ns) can race a fast APB input with 0          ``apb_clk`` register is in its APB side      RTL, not yet corner on the next top layout
+     ns minimum delay, and the budget reference            there, and only core-clock buses run along   timed
+     hides it.                                             the band.
+A1.3 Beside the merge, ``apb_rst_n`` asserted     medium   The APB reset synchronizer and the ready AND fixed in     ``+test=reset_apb`` and
+     late in its budget cannot drop                        sit at the west end with the APB pins and    RTL, not yet sign-off timing of the reset
+     ``apb_pready`` in time (0.97 to 1.48 ns of            the APB registers.                           timed        path on the next top layout
      wire against 0.47 ns).
 A1.4 A placement-ordered top slice through mixed  low      Order each slice by clock domain, then by    open         top chain-length script and
      APB and core flops changes domain at almost           placement, and time core and APB clocks as                scan shift simulation
@@ -125,6 +128,8 @@ A1.5 The busiest-cut count left out clocks,       low      Join slice i to parti
 A1.6 A read cannot be served in one cycle if      low      None needed: ``apb_prdata`` is registered at wrong        ``+test=registers``
      ``apb_prdata`` comes from a register loaded           the edge that ends the setup phase, from the
      after the address is registered.                      address of that phase.
-A1.7 The configuration crossing bound cannot hold low      The bound counts from the end of the beat in with A1.1    ``+test=registers``
-     while the fabric holds ``awready`` low.               progress (Interface, APB registers).
+A1.7 The configuration crossing bound cannot hold low      For a partition already granted its next     fixed        ``+test=backpressure`` (read
+     while the fabric holds ``awready`` low.               beat, the bound counts from the cycle that                pointer writes with AXI ready
+                                                           beat is offered on the port (Interface, APB               at 40%); the bound itself is
+                                                           registers).                                               not measured
 ==== ============================================ ======== ============================================ ============ ==============================

@@ -305,12 +305,18 @@ the write); otherwise the write is ignored and ``apb_pslverr`` is set. A
 write to ``CTRL_N`` that sets the enable may change the width in the same
 write.
 
-A write takes effect in the core domain within 16 ``core_clk`` cycles plus 4
-``apb_clk`` cycles. The values of one partition cross together, so the core
-side never sees a new base with an old size. ``WR_PTR_N`` is a copy that is
-renewed within the same time after a response: a read returns the old or the
-new value, never a mix. Several writes faster than the crossing are merged,
-and the core side takes the last values.
+A write takes effect in the core domain within 32 ``core_clk`` cycles plus 2
+``apb_clk`` cycles after its access phase, which is 40.2 ns at the functional
+clocks. The exception is a partition that the merge has already granted its
+next beat. That beat goes out only when the port is free, which the fabric can
+delay for any time with ``axi_awready`` or ``axi_wready`` low, so the
+partition's new values wait for it and take effect within 8 ``core_clk``
+cycles after ``axi_awvalid`` rises for that beat. The values of one partition
+cross together, so the core side never sees a new base with an old size.
+``WR_PTR_N`` is a copy that is renewed within 24 ``core_clk`` cycles plus 6
+``apb_clk`` cycles after a response: a read returns the old or the new value,
+never a mix. Several writes faster than the crossing are merged, and the core
+side takes the last values.
 
 Ordering rules
 --------------
@@ -364,12 +370,14 @@ the APB side sees the core domain in reset while its own domain is out of
 reset, so it is usually set after power-up too.
 
 ``apb_rst_n`` alone. The APB registers return to 0, so every partition is
-disabled. The disable reaches the core side as an ordinary configuration
-update. A disabled partition is not granted new beats; its beats already
-issued complete, and its issued and committed offsets then return to 0. Its
-stream is held (not dropped) until it is enabled again, and then goes to the
-new ring from offset 0. No write ever goes to a ring that was not configured
-after the reset.
+disabled. The core side disables every partition as soon as it sees the APB
+reset, except one that the merge has already granted its next beat, which is
+disabled once that beat is offered. The cleared values then follow as an
+ordinary configuration update. A disabled partition is not granted new beats;
+its beats already issued complete, and its issued and committed offsets then
+return to 0. Its stream is held (not dropped) until it is enabled again, and
+then goes to the new ring from offset 0. No write ever goes to a ring that was
+not configured after the reset.
 
 ``tap_trst_n`` alone. The TAP goes to Test-Logic-Reset with IDCODE in the
 instruction register, at once and without a clock. Its first ``tap_tck`` edge

@@ -225,11 +225,13 @@ Top
 =============== ====================== ==================================================================
 Unit            Placed                 Job
 =============== ====================== ==================================================================
-``refs_relay``  band, under each       register stages for the stream link, the BIST bus and the
-                partition              configuration
+``refs_relay``  band, under each       register stages for the stream link and the BIST bus, and one
+                partition              stage of the width broadcast
 ``refs_merge``  middle of the band     one 512-bit beat register a partition, round-robin, AXI4
                                        single-beat writes, ring offsets
-``refs_apb``    middle of the band     APB registers and their crossing to the core clock
+``refs_apb``    west end, values       APB registers, their crossings to the core clock, and the
+                applied beside the     configuration and offset buses along the band
+                merge
 ``refs_bist``   west end               March C- over all 64 SRAMs, first failure kept
 ``refs_tap``    west end               IEEE 1149.1 controller, instruction map in Interface, BIST and TAP
 =============== ====================== ==================================================================
@@ -272,9 +274,33 @@ bytes, and a beat that is issued but not yet answered counts as used. A
 partition whose ring has no room is not granted, and its stream backs up to
 ``tin_ready``.
 
-The ring values of each partition cross from the APB clock to the core clock
-together, through a request and acknowledge handshake, and the core side takes
-them only between beats. ``WR_PTR`` crosses back the same way.
+``refs_apb`` sits at the west end with the APB pins, and only two narrow
+buses on the core clock run along the band to the merge. Each partition's
+values (enable, width, base, size and read pointer, 75 bits) cross to the
+core clock through a request and acknowledge handshake of their own. The core
+side reads a partition's holding register in that partition's slot of a turn
+of eight cycles and sends it, with a 3-bit index, over the configuration bus.
+Two register stages take it to the merge. There the values are applied at
+once, unless the merge has already granted that partition its next beat. In
+that case they are parked in one register until the beat is offered on the
+AXI port, and the partition is kept out of the grant until they are applied.
+The merge holds only one grant at a time, so one parked value is enough. The
+width leaves the merge side as a broadcast with the index, from relay to
+relay towards both ends, and each relay keeps its own partition's width.
+
+After a core reset all eight handshakes resend at once, so they cross in
+parallel and only the bus puts them in turn, eight core cycles for all. A
+single handshake shared by the partitions would need eight round trips of
+about 18 ns, which is longer than the crossing bound in Interface, APB
+registers.
+
+The committed offsets come back the same way in reverse. The offset bus
+passes one partition a cycle from the merge to the west end, with a flag for
+an offset that changed since that partition's last slot and a flag for a
+response that was not OKAY. At the west end each partition's own handshake
+takes the offset of its slot to the APB clock when it has changed, and any
+handshake carries a response error that is still to be reported to
+``STATUS``.
 
 BIST and TAP
 ~~~~~~~~~~~~
@@ -324,7 +350,8 @@ Clocks
 Clock         Period (ns)  Shift (ns)     Domain
 ============= ============ ============== =========================================
 ``core_clk``  0.943        10.0           partitions, relays, merge, BIST
-                                          controller, core side of the crossings
+                                          controller, core side of the crossings,
+                                          configuration and offset buses
 ``apb_clk``   5.0          10.0           APB registers
 ``tap_tck``   20.0         20.0           TAP
 ============= ============ ============== =========================================
@@ -513,12 +540,14 @@ abstract. The first plan of 1,428 x 177 um assumed partitions 166 um wide.
 ================ =================== ==========================================================
 Region           Size (um)           Contents
 ================ =================== ==========================================================
-west end         40.2 x 179.3        ``refs_tap``, ``refs_bist``, APB, TAP and scan pins, start
-                                     of the top scan path
+west end         40.2 x 179.3        ``refs_apb`` without its applied values, ``refs_tap``,
+                                     ``refs_bist``, APB, TAP and scan pins, start of the top
+                                     scan path
 partitions       8 x (170.64 x       ``u_part0`` to ``u_part7`` in one row, 8.2 um channels
                  147.15)
-south band       1,466.8 x 25.1      a relay under each partition, ``refs_merge`` and
-                                     ``refs_apb`` at the middle, AXI pins at the middle
+south band       1,466.8 x 25.1      a relay under each partition, ``refs_merge`` and the
+                                     applied configuration at the middle, AXI pins at the
+                                     middle
 north strip      1,466.8 x 5         one buffer for each north port, right above its partition
                                      pin, with a 2 um margin above
 ================ =================== ==========================================================
@@ -544,29 +573,32 @@ Wires                                                            Count
 stream links of ``u_part0`` to ``u_part3`` (67 each)             268
 BIST command broadcast                                           12
 BIST results of ``u_part4`` to ``u_part7`` (12 each)             48
-``cfg_width_tiles`` of ``u_part0`` to ``u_part3`` (8 each)       32
-APB bus from the west pins                                       82
+width broadcast (valid, index, width)                            12
+configuration bus (valid, index, 75 bits of values)              79
+offset bus (valid, index, changed, error, 26-bit offset)         32
 scan (16 chain inputs, 16 chain outputs, ``scan_en``)            33
-total                                                            475
+total                                                            484
 ================================================================ =======
 
 M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 tracks a micron, or 21.9 at
-60% use. The 475 wires need 21.7 um of the 25 um band *(estimate)*. This is
-why ``refs_apb`` sits beside ``refs_merge`` and not at the west end with the
-APB pins. The ring values of eight partitions (enable, base, size and read
-pointer, 67 bits each) and the eight write pointers coming back would add
-about 780 wires along half the band, which no band of this height can carry.
-Placing ``refs_apb`` in the middle puts only the 82 wires of the APB bus on
-that path, and the APB timing of 2.25 ns in a 5 ns period leaves ample time
-for about 750 um of buffered wire. This placement was found while sizing the
-band, after the design reviews, and has not yet had an independent review
-(Design review, row A1).
+60% use. The 484 wires need 22.1 um of the 25 um band *(estimate)*.
+
+The ring values of eight partitions (enable, width, base, size and read
+pointer) and the eight write pointers coming back are 776 wires if each has
+its own. Wherever ``refs_apb`` stands, some cut would then hold them beside
+the links, the BIST bus and scan, about 1,170 wires or 53 um of band. They
+therefore travel over the two buses described in Rings, one partition a cycle,
+which leaves 111 wires. With the buses the APB unit can sit at the west end
+with the APB pins, so that the APB bus, the ``apb_clk`` tree and the APB reset
+synchronizer stay local to them and only core-clock buses cross the band
+(Design review, rows A1.1 to A1.3).
 
 The first top placement on the partition's placed views ended global
 placement with an overflow of 0.099. A trial global route outside the flow
 ended with no overflow, its tightest spot at 117% in the band under the middle
-partitions (run record Top placement). The band's real use is known only
-after routing.
+partitions (run record Top placement). That placement had ``refs_apb`` beside
+the merge and predates the two buses, so it must be run again. The band's real
+use is known only after routing.
 
 
 Clock tree
@@ -591,8 +623,10 @@ the Runs table yet. The trial tree behind the partition's timing views
 corner, a spread of 43 ps, which is already 3 ps over the partition's share
 and must come down in the real tree.
 
-``apb_clk`` runs from the west pins to ``refs_apb`` in the middle of the band,
-and ``tap_tck`` stays in the west end.
+``apb_clk`` and ``tap_tck`` stay in the west end, where the APB side of
+``refs_apb`` and the TAP sit. The core-clock side of ``refs_apb`` is split
+between the west end, where it takes values from the handshakes, and the
+middle of the band, where it applies them.
 
 
 Power
@@ -653,16 +687,16 @@ between a top slice and a partition chain.
 The partition has 5,967 scan flops, all its flops but the two of its reset
 synchronizer. Placed at commit ``1b10f12``, its 4 chains hold 1,492, 1,492,
 1,492 and 1,491 flops. Four chains a partition fill the 32 chip chains
-exactly. The top has 10,913 registers after synthesis and is not yet swapped
-or stitched. Less its TAP and synchronizer flops that gives slices of about
-340 flops, and chip chains of about 1,492 + 340 = 1,830 flops *(estimate)*.
-Partition chains differ by one flop and slices by one, so chains differ by at
-most two, well inside 5% of the mean (about 92 flops). The longest is about
-170 flops short of the 2,000 limit, a margin that the top would use up only
-with about 5,400 more flops. Chains taken under each partition instead would
-be far out of balance, because the merge's beat registers put most top flops
-under the middle partitions. Shifting 1,830 flops at 100 MHz takes 18.3 us a
-pattern.
+exactly. The top has 10,961 registers after synthesis at commit ``895da3b``
+and is not yet swapped or stitched. Less its TAP and synchronizer flops that
+gives slices of about 340 flops, and chip chains of about 1,492 + 340 = 1,830
+flops *(estimate)*. Partition chains differ by one flop and slices by one, so
+chains differ by at most two, well inside 5% of the mean (about 92 flops). The
+longest is about 170 flops short of the 2,000 limit, a margin that the top
+would use up only with about 5,400 more flops. Chains taken under each
+partition instead would be far out of balance, because the merge's beat
+registers put most top flops under the middle partitions. Shifting 1,830 flops
+at 100 MHz takes 18.3 us a pattern.
 
 BIST
 ~~~~
@@ -704,14 +738,14 @@ Hazards
 * Scan enable, BIST control and configuration cross more than a millimeter.
   Scan enable gets a buffer tree, and BIST and configuration get register
   stages.
-* The band is about 87% full at its busiest cut *(estimate)*, over the merge
+* The band is about 88% full at its busiest cut *(estimate)*, over the merge
   and the relays. The trial route of the first top placement reached 117% in
   the band under the middle partitions.
 * At LANES = 4 and above the tile buffers allow no lost cycle at a tile
   change, and noisy content can push back through the link.
-* The top has 29,459 cells against a planned ceiling of 30,000, and the chip
-  about 216,000 against the 207,000 of the requirements. Both counts are
-  before scan, clock tree and repair.
+* The top has 28,856 cells against a planned ceiling of 30,000 (synthesis at
+  commit ``895da3b``), and the chip about 215,000 against the 207,000 of the
+  requirements. Both counts are before scan, clock tree and repair.
 
 
 Measured
@@ -734,7 +768,7 @@ partition outline               core 168.48 x 144.99 um, die 170.64 x 147.15 um 
 partition placed                setup WNS +33.5 ps, TNS 0, hold -7.4 ps before   Runs, ``refs_part_place_2`` at ``1b10f12``
                                 hold repair, utilization 50.8%
 partition chains                1,492, 1,492, 1,492 and 1,491 flops              Runs, ``refs_part_place_2``
-top after synthesis             29,459 cells, 10,913 registers, 5,014 um2,       synthesis at commit ``1b10f12``
+top after synthesis             28,856 cells, 10,961 registers, 4,959 um2,       synthesis at commit ``895da3b``
                                 partitions as black boxes
 top placed                      die 1,466.8 x 179.28 um, setup WNS +17.9 ps,     Runs, ``refs_top_place_2`` at ``1b10f12``
                                 TNS 0, hold +5.8 ps, utilization 78.6% with
@@ -750,7 +784,7 @@ The top came out at about twice its estimate of 15,000 cells, because of its
 registers: the eight beat registers with their spare words, the AXI data
 register, the relay skids and the configuration crossings. None can go
 without losing function, so we plan about 30,000 cells at the top. The chip
-then holds about 8 x 23,300 + 29,500 = 216,000 cells before scan, clock tree
+then holds about 8 x 23,300 + 28,900 = 215,300 cells before scan, clock tree
 and repair.
 
 These figures are still estimates: the logic power, the 16% growth from clock
