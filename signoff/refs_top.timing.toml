@@ -44,7 +44,7 @@ reason = "clears the TAP directly, with no synchronizer, so that its first TCK e
 # Crossings between the core, APB and TAP clocks
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.g_part[*].u_cfg_crossing.request", "u_apb.g_part[*].u_cfg_crossing.acknowledge",
+from = ["u_apb.g_part[*].cfg_request", "u_apb.cfg_acknowledge",
         "u_apb.g_part[*].u_wr_crossing.request", "u_apb.g_part[*].u_wr_crossing.acknowledge"]
 reason = "request and acknowledge toggles of the configuration and write-pointer handshakes, one bit each, through refs_sync"
 
@@ -60,9 +60,15 @@ reason = "BIST start request, its acknowledge and the done level between the TAP
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.g_part[*].u_cfg_crossing.hold", "u_apb.g_part[*].u_wr_crossing.hold"]
-to = ["u_apb.g_part[*].u_cfg_crossing.dst_data", "u_apb.g_part[*].u_wr_crossing.dst_data"]
+from = ["u_apb.g_part[*].u_wr_crossing.hold"]
+to = ["u_apb.g_part[*].u_wr_crossing.dst_data"]
 reason = "holding registers change only while request and acknowledge agree, and the receiver's clock gate opens only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_hold_value"]
+to = ["u_apb.send_message"]
+reason = "a partition's held configuration changes only while its request and acknowledge agree, and the core side loads it into the bus register only in that partition's slot while its synchronized request differs from the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
