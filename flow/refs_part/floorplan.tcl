@@ -78,8 +78,8 @@ proc macro_size {inst} {
 
 # Snap to the site and row grid from the core corner, then step whole rows
 # away from the edge until the M4 pins sit on tracks. Rows step by 270 nm and
-# M4 tracks by 48 nm, so a place that serves both recurs every 2.16 um, and
-# without it the router finds no access to the pins (DRT-0073).
+# M4 tracks by 48 nm, so a place that serves both recurs every 2.16 um.
+# Between tracks, the router finds no access to the pins.
 proc place_on_grid {inst x y orientation step} {
   global west south site_width row_height dbu
   set x [expr {$west + floor(($x - $west) / $site_width + 1e-6) * $site_width}]
