@@ -5,7 +5,9 @@ One row for each run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with the func constraints; before the clock tree the
 clocks are ideal. Overflow is global placement's, or global routing's once
 routed. Area is standard-cell area after synthesis, or cells, taps and macros
-once placed. Records of the runs are in this folder.
+once placed. From refs_part_route_2 on, the partition's flow rows are timed on its
+layout constraints, which hold all four modes at once, and the sign-off rows
+give the worst over the four modes. Records of the runs are in this folder.
 
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
 Run                          Commit  Stage        WNS (ps)  TNS     Hold (ps) Overflow DRC   Area (um2)
@@ -18,4 +20,8 @@ refs_top_place_2             1b10f12 placement    +17.9     0       +5.8      0.
 refs_part_route_1 clock tree 6e02263 clock tree   +35.7     0       +31.6     \-       \-    12,569
 refs_part_route_1 routed     6e02263 routing      +37.2     0       +7.8      1 track  0     12,569
 refs_part_route_1 sign-off   6e02263 sign-off     +42.6     0       -26.6     \-       0     12,569
+refs_part_route_2 clock tree 02dbc72 clock tree   +33.6     0       +34.2     \-       \-    12,631
+refs_part_route_2 routed     02dbc72 routing      +35.4     0       +17.1     4 tracks 0     12,631
+refs_part_route_2 ECO        02dbc72 ECO          +35.3     0       +35.3     \-       0     12,651
+refs_part_route_2 sign-off   02dbc72 sign-off     +35.7     0       +35.2     \-       0     12,651
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
