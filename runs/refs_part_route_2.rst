@@ -94,6 +94,11 @@ capture and bist alike) and hold +12.6 ps at FF, against +35.3 and
 found no violation beyond the 21,280 markers of rules that stock blocks
 also break. The record check compares later runs with these figures.
 
+The project's own checks passed on this layout as well: the floorplan check
+and early sign-off on ``place.def``, the equivalence of the placed netlist
+with the RTL, and the scan shift simulation through all four chains of
+``final.v`` with the traced chain file.
+
 Not checked
 -----------
 
