@@ -19,6 +19,13 @@ sdc = ["constraints/refs_top/bist.sdc"]
 
 # Crossings from the asynchronous inputs
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_part0.core_rst_n", "u_part1.core_rst_n", "u_part2.core_rst_n", "u_part3.core_rst_n",
+      "u_part4.core_rst_n", "u_part5.core_rst_n", "u_part6.core_rst_n", "u_part7.core_rst_n"]
+reason = "each partition takes the raw reset into its own reset synchronizer, which the partition's own crossings check judges"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func", "bist"]
@@ -40,6 +47,14 @@ reason = "test_mode bypasses the reset synchronizers with the raw resets, which 
 scheme = "other"
 from = ["tap_trst_n"]
 reason = "clears the TAP directly, with no synchronizer, so that its first TCK edge after release is obeyed; IEEE 1149.1 has TMS high at release, which keeps the TAP in Test-Logic-Reset whichever edge sees it first"
+
+# Each domain's synchronized reset also clears the other domain's side of the
+# crossings, through a second synchronizer clocked there.
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage[1]", "u_apb_reset_sync.stage[1]"]
+modes = ["func", "bist"]
+reason = "the core reset is released into the APB domain through u_core_reset_apb_sync and the APB reset into the core domain through u_apb_reset_core_sync"
 
 # Crossings between the core, APB and TAP clocks
 [[crossing]]
@@ -77,12 +92,6 @@ to = ["u_tap.dr_shift"]
 reason = "BIST status is held from done until the next start, and the TAP captures it only once the synchronized done is high"
 
 # Scan inputs outside shift
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func", "capture", "bist"]
-reason = "scan enable is low in these modes, so scan_in only reaches scan inputs that are not selected"
-
 [[crossing]]
 scheme = "static"
 from = ["scan_en"]
