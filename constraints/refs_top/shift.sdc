@@ -12,3 +12,13 @@ set_case_analysis 1 [get_ports test_mode]
 # pass from one to the other through a lockup latch are timed as one domain.
 set constraints [file dirname [info script]]
 source [file join $constraints common.sdc]
+
+# In shift every scan flop takes SI, so the functional crossings between the
+# core and APB domains, which end on D pins, are not captured, and their hold
+# is left out as at speed. The chains cross between the domains only through
+# lockup latches into SI pins, and those paths stay timed.
+set_false_path -hold -from [get_clocks apb_clk] \
+  -to [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name == D"]
+# The same for the crossings from the core to APB.
+set_false_path -hold -from [get_clocks core_clk] \
+  -to [get_pins -of_objects [all_registers -clock apb_clk -edge_triggered] -filter "lib_pin_name == D"]

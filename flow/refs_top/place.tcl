@@ -12,6 +12,24 @@ buffer_every_port BUFx4f_ASAP7_75t_L [report_file place port_buffers]
 
 global_placement -timing_driven -density $env(PLACE_DENSITY)
 
+# The placer pulls a port buffer toward its loads, which for a scan port can
+# be a millimetre from the pin, and the port net is kept as it is. Each port
+# buffer goes back next to its pin, and repair buffers the net behind it.
+set core [box_microns [[ord::get_db_block] getCoreArea]]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 1} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} continue
+    lassign [box_microns [$bterm getBBox]] x0 y0 x1 y1
+    set x [expr {min(max(($x0 + $x1) / 2, [lindex $core 0] + 1.0), [lindex $core 2] - 2.0)}]
+    set y [expr {min(max(($y0 + $y1) / 2, [lindex $core 1] + 0.5), [lindex $core 3] - 0.5)}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  }
+}
+
 # Scan chains follow the global placement, before repair adds buffers.
 # Each of the 32 slices of the top's scan flops joins one partition chain
 # through a lockup latch.
