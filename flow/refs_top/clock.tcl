@@ -78,30 +78,9 @@ proc trunk_run {name input_net x0 x1} {
 # the eighth points. Under each partition pin a leaf buffer drives the pin,
 # and a region buffer beside it drives the top's registers of that stretch.
 # The merge and the APB unit fill the middle of the band and hold most of the
-# top's registers. Their region hangs off the centre through two stages of
-# the trunk's kind, since their deep tree matches the trunk and the
-# partitions' own trees from there, and only a short delay is left to add.
-# The centre buffer is left open while the register trees are built, so the
-# tree builder does not buffer the trunk again.
-set centre_x [middle 3 4]
-set centre_net [clock_buffer clock_centre BUFx12f_ASAP7_75t_L NULL $centre_x $trunk_y]
-set trunk_net [clock_buffer clock_trunk BUFx12f_ASAP7_75t_L $centre_net $centre_x $trunk_y]
-set region_nets {}
-foreach {side quarter eighths} [list west [middle 1 2] [list [middle 0 1] [middle 2 3]] \
-                                     east [middle 5 6] [list [middle 4 5] [middle 6 7]]] {
-  set quarter_net [trunk_run clock_trunk_$side $trunk_net $centre_x $quarter]
-  foreach eighth $eighths {
-    set eighth_net [trunk_run clock_trunk_[expr {int($eighth)}] $quarter_net $quarter $eighth]
-    for {set part 0} {$part < 8} {incr part} {
-      if {abs([lindex $pin_x $part] - $eighth) < $step * 1.5} {
-        set leaf_net [trunk_run clock_leaf_$part $eighth_net $eighth [lindex $pin_x $part]]
-        [lindex $part_clock_pins $part] connect $leaf_net
-        dict set region_nets $part [trunk_run clock_region_$part $eighth_net $eighth [lindex $pin_x $part]]
-      }
-    }
-  }
-}
-
+# top's registers. Their region hangs off the centre through stages of the
+# trunk's kind that run to the middle of those registers. Their deep tree
+# then ends near the partitions' own, and only a short delay is left to add.
 set clock_x [partition_clock_x]
 set centre_sum 0.0
 set centre_count 0
@@ -111,9 +90,9 @@ foreach iterm [$port_net getITerms] {
     incr centre_count
   }
 }
-set feed_net [trunk_run clock_centre_feed $trunk_net $centre_x [lindex $pin_x 4]]
-dict set region_nets centre [clock_buffer clock_region_centre_1 BUFx12f_ASAP7_75t_L $feed_net \
-  [expr {$centre_sum / $centre_count}] $region_y]
+set centre_region_x [expr {$centre_sum / $centre_count}]
+set feed_net [trunk_run clock_centre_feed $trunk_net $centre_x $centre_region_x]
+dict set region_nets centre [clock_buffer clock_region_centre_1 BUFx12f_ASAP7_75t_L $feed_net $centre_region_x $region_y]
 
 # Every core_clk sink of the top joins its region, clock gates as a whole.
 set moved [dict create]
