@@ -77,6 +77,27 @@ proc trunk_run {name input_net x0 x1} {
 # centre buffer. From there the trunk splits at the middle, the quarter and
 # the eighth points. Under each partition pin a leaf buffer drives the pin,
 # and a region buffer beside it drives the top's registers of that stretch.
+# The centre buffer is left open while the register trees are built, so the
+# tree builder does not buffer the trunk again.
+set centre_x [middle 3 4]
+set centre_net [clock_buffer clock_centre BUFx12f_ASAP7_75t_L NULL $centre_x $trunk_y]
+set trunk_net [clock_buffer clock_trunk BUFx12f_ASAP7_75t_L $centre_net $centre_x $trunk_y]
+set region_nets {}
+foreach {side quarter eighths} [list west [middle 1 2] [list [middle 0 1] [middle 2 3]] \
+                                     east [middle 5 6] [list [middle 4 5] [middle 6 7]]] {
+  set quarter_net [trunk_run clock_trunk_$side $trunk_net $centre_x $quarter]
+  foreach eighth $eighths {
+    set eighth_net [trunk_run clock_trunk_[expr {int($eighth)}] $quarter_net $quarter $eighth]
+    for {set part 0} {$part < 8} {incr part} {
+      if {abs([lindex $pin_x $part] - $eighth) < $step * 1.5} {
+        set leaf_net [trunk_run clock_leaf_$part $eighth_net $eighth [lindex $pin_x $part]]
+        [lindex $part_clock_pins $part] connect $leaf_net
+        dict set region_nets $part [trunk_run clock_region_$part $eighth_net $eighth [lindex $pin_x $part]]
+      }
+    }
+  }
+}
+
 # The merge and the APB unit fill the middle of the band and hold most of the
 # top's registers. Their region hangs off the centre through stages of the
 # trunk's kind that run to the middle of those registers. Their deep tree
