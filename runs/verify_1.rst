@@ -18,9 +18,9 @@ Run        Input                                          Written            sha
 ========== ============================================== ================== ============
 verify_1   ``build/refs_part/final.v``                    13:36              30c8e1fa4650
 verify_1   ``build/refs_part/chains``                     13:36              0d1cbd92ef2a
-verify_1   ``build/refs_top/final.v``, commit 70a0841     13:53              7dbee9b3ae57
-verify_1   ``build/refs_top/chains``                      13:51              b495e6980c2e
-coverage_1 the RTL, bench and coverage checks of both     commit 6961903     \-
+verify_1   ``build/refs_top/final.v``, commit c946718     14:55              6bbc2750349a
+verify_1   ``build/refs_top/chains``                      14:56              b495e6980c2e
+coverage_1 the RTL, bench and coverage checks of both     commit 6ba1f6c     \-
            levels (``--only bench,coverage``)
 ========== ============================================== ================== ============
 
@@ -61,7 +61,8 @@ shift cycles it also compares the output of every flop with the bit that the
 chain definitions put there, so a flop out of order fails even when the
 length is right. The chip bench runs the top's netlist with eight copies of
 the partition's, so each chip chain passes a top slice, its lockup latches
-and a partition chain. The partition took 1 s and the chip 12 s.
+and a partition chain. The partition took 1 s and the chip 12 s. Earlier runs on the routed top of
+13:53 and 14:30 gave the same results.
 
 The reset bench holds all three resets from time 0, releases them together
 at 100 ns and samples the control outputs at every core edge from 50 ns to
@@ -128,7 +129,10 @@ Figure                                 Before         After
 ``refs_top`` branches                  99.441%        99.721%
 TAP ignoring TMS in Capture-IR         passes         fails
 TAP ignoring TMS in Capture-DR         passes         fails
-bench runs, RTL simulation time        11, 7.5 s      11, 7.5 s
+bench runs, RTL simulation time        11, 7.5 s      11, 7.5 s (11.0 s
+                                                      and 12.8 s in
+                                                      coverage_1, on a
+                                                      busier machine)
 ====================================== ============== ==============
 
 The uncovered lines are ``refs_pred.sv`` 756 to 758, a lane start at
@@ -141,6 +145,6 @@ Not checked
 
 The gate-level runs have no cell or wire delays, so they say nothing about
 timing. Hold in shift mode and across the lockup latches is the timing
-checks' job. The SRAMs simulate from the project's own models. The coverage
-run read the top's RTL from the work tree, which held changes not yet
-committed at the time.
+checks' job. The SRAMs simulate from the project's own models. The
+partition's netlist is the routed one of 13:36. A later partition layout has
+not been through these checks.
