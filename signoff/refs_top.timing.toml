@@ -101,25 +101,15 @@ reason = "the tester holds scan enable high for a whole shift and changes it onl
 # Scan is stitched after placement. The RTL declares the ports and ties scan_out low.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched in placement order, with lockup latches, after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched in placement order, with lockup latches, after global placement; each partition chain is then fed from its slice's last lockup latch instead of its scan_in port"
 
 # Constant outputs of the AXI write port
 [[allow]]
 what = "constant_output"
 names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast"]
 reason = "every write is one 64-byte beat, so AWLEN is 0, AWSIZE 6, AWBURST INCR and WLAST 1, as the interface fixes them"
-
-[[allow]]
-what = "constant_output"
-names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
-reason = "every beat is 64-byte aligned, so the six low address bits are 0"
-
-[[allow]]
-what = "constant_output"
-names = ["apb_prdata[2]", "apb_prdata[3]", "apb_prdata[5]"]
-reason = "no register holds a 1 in these bits: ID 0x52454653 has 0 there, STATUS and CTRL use bits 1:0, 0 and 15:8, and the ring and pointer fields start at bit 6 or 12"
 
 [[allow]]
 what = "unread_input"
