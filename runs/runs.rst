@@ -24,4 +24,7 @@ refs_part_route_2 clock tree 02dbc72 clock tree   +33.6     0       +34.2     \-
 refs_part_route_2 routed     02dbc72 routing      +35.4     0       +17.1     4 tracks 0     12,631
 refs_part_route_2 ECO        02dbc72 ECO          +35.3     0       +35.3     \-       0     12,651
 refs_part_route_2 sign-off   02dbc72 sign-off     +35.7     0       +35.2     \-       0     12,651
+refs_top_route_1 clock tree  c946718 clock tree   -114.3    -23,000 +7.1      \-       \-    208,471
+refs_top_route_1 routed      c946718 routing      -91.8     -5,800  -7.8      2,880    0     208,471
+refs_top_route_1 ECO         c946718 ECO          -60.3     -6,053  +7.6      \-       0     208,712
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
