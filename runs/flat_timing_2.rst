@@ -3,8 +3,8 @@ Flat timing 2
 
 We ran the flat timing again on a later top layout, with the same
 partition (refs_part route 2) and the scripts at commit ``214782b``. The
-top's routed and ECO'd layout was copied at 15:27 UTC (netlist sha256
-``6bbc2750``), with the flow at ``bcc52db``. Since run 1 the top has its
+top's routed and ECO'd layout is the one of refs_top route 1 (commit
+``c946718``), copied at 15:27 UTC (netlist sha256 ``6bbc2750``). Since run 1 the top has its
 port buffers back beside their pins, a shift mode without hold on the
 functional core and APB crossings, and a rebuilt centre region of the
 clock tree.
