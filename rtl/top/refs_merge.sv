@@ -2,8 +2,9 @@
 // register and writes every full beat, or a beat closed by a cs_last word, as
 // a single-beat AXI4 write into that partition's ring. A registered
 // round-robin grant picks among the enabled partitions with a beat and room,
-// and the next stage moves the granted beat through an AND-OR mux into the
-// AXI output registers. The ring offsets of every partition are kept here.
+// and the next stage moves the granted beat through an AND-OR mux into a
+// two-entry output stage, whose first entry is the AXI output registers. The
+// ring offsets of every partition are kept here.
 module refs_merge (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -153,10 +154,8 @@ module refs_merge (
   logic [2:0]       last_index;
   logic [PARTS-1:0] held;
   logic [PARTS-1:0] loaded;
-  logic             out_free;
   logic             load;
-  logic             awvalid;
-  logic             wvalid;
+  logic             skid_valid;
 
   // The grant drives the 512-bit mux, so we keep a lightly loaded copy of it
   // for the arbiter, the loads and the configuration hold.
@@ -182,8 +181,9 @@ module refs_merge (
     end
   end
 
-  assign out_free = (~awvalid | axi_awready) & (~wvalid | axi_wready);
-  assign load = grant_valid & out_free;
+  // The grant moves on whenever the skid entry is empty, so the AXI readies
+  // never reach the beat registers or the grant.
+  assign load = grant_valid & ~skid_valid;
   assign load_part = held & {PARTS{load}};
 
   always_ff @(posedge clk) begin
@@ -213,9 +213,9 @@ module refs_merge (
   end
 
   // ring offsets, in units of 64 bytes
-  // The issued offset advances when a beat is loaded into the port, a little
-  // before its address handshake. A loaded beat always completes, so the room
-  // rule only counts it as used a few cycles early.
+  // The issued offset advances when a beat is loaded into the output stage,
+  // a little before its address handshake. A loaded beat always completes, so
+  // the room rule only counts it as used a few cycles early.
   logic [PARTS-1:0][25:0] issued;
   logic [PARTS-1:0][25:0] committed;
   logic [PARTS-1:0][25:0] loads;
@@ -309,11 +309,23 @@ module refs_merge (
 
   assign axi_bready = bready & port_rst_n;
 
-  // AXI address and data
+  // AXI output stage
+  // A beat loaded while the port registers still wait for a handshake goes
+  // into the skid entry and moves to the port once both handshakes are done.
+  // The readies therefore drive only this stage's gates and valids.
   logic [511:0] beat_mux;
   logic [63:0]  strobe_mux;
-  logic         port_clk;
   logic [3:0]   granted_count;
+  logic [25:0]  load_address;
+  logic         awvalid;
+  logic         wvalid;
+  logic         port_free;
+  logic         port_load;
+  logic         skid_side_clk;
+  logic         port_side_clk;
+  logic [25:0]  skid_address;
+  logic [2:0]   skid_id;
+  logic [63:0]  skid_strobe;
 
   always_comb begin
     beat_mux = '0;
@@ -323,10 +335,22 @@ module refs_merge (
   end
 
   assign granted_count = count[grant_index];
+  assign load_address = next_address[grant_index];
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
       strobe_mux[8*w +: 8] = {8{granted_count > 4'(w)}};
+    end
+  end
+
+  assign port_free = (~awvalid | axi_awready) & (~wvalid | axi_wready);
+  assign port_load = port_free & (skid_valid | load);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= ~port_free & (skid_valid | load);
     end
   end
 
@@ -336,11 +360,11 @@ module refs_merge (
       wvalid <= 1'b0;
       axi_awaddr <= '0;
       axi_awid <= '0;
-    end else if (load) begin
+    end else if (port_load) begin
       awvalid <= 1'b1;
       wvalid <= 1'b1;
-      axi_awaddr <= {next_address[grant_index], 6'd0};
-      axi_awid <= grant_index;
+      axi_awaddr <= skid_valid ? {skid_address, 6'd0} : {load_address, 6'd0};
+      axi_awid <= skid_valid ? skid_id : grant_index;
     end else begin
       if (axi_awready) begin
         awvalid <= 1'b0;
@@ -351,16 +375,58 @@ module refs_merge (
     end
   end
 
-  refs_clock_gate u_port_gate (
+  // address and strobes
+  refs_clock_gate u_skid_side_gate (
     .clk         (clk),
     .enable      (load),
     .test_enable (scan_en),
-    .gated_clk   (port_clk)
+    .gated_clk   (skid_side_clk)
   );
 
-  always_ff @(posedge port_clk) begin
-    axi_wdata <= beat_mux;
-    axi_wstrb <= strobe_mux;
+  always_ff @(posedge skid_side_clk) begin
+    skid_address <= load_address;
+    skid_id <= grant_index;
+    skid_strobe <= strobe_mux;
+  end
+
+  refs_clock_gate u_port_side_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_side_clk)
+  );
+
+  always_ff @(posedge port_side_clk) begin
+    axi_wstrb <= skid_valid ? skid_strobe : strobe_mux;
+  end
+
+  // data, a gate a word
+  for (genvar w = 0; w < 8; w++) begin : g_out_word
+    logic        skid_clk;
+    logic        port_clk;
+    logic [63:0] skid_word;
+
+    refs_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_word <= beat_mux[64*w +: 64];
+    end
+
+    refs_clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (port_load),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      axi_wdata[64*w +: 64] <= skid_valid ? skid_word : beat_mux[64*w +: 64];
+    end
   end
 
   // The valids are cut by the synchronized reset like the readies, so that
