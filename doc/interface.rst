@@ -308,10 +308,10 @@ write.
 A write takes effect in the core domain within 32 ``core_clk`` cycles plus 2
 ``apb_clk`` cycles after its access phase, which is 40.2 ns at the functional
 clocks. The exception is a partition that the merge has already granted its
-next beat. That beat goes out only when the port is free, which the fabric can
-delay for any time with ``axi_awready`` or ``axi_wready`` low, so the
-partition's new values wait for it and take effect within 8 ``core_clk``
-cycles after ``axi_awvalid`` rises for that beat. The values of one partition
+next beat. That beat leaves the grant only when the AXI output stage has room,
+which the fabric can delay for any time with ``axi_awready`` or ``axi_wready``
+low, so the partition's new values wait for it and take effect within 8
+``core_clk`` cycles after ``axi_awvalid`` rises for that beat. The values of one partition
 cross together, so the core side never sees a new base with an old size.
 ``WR_PTR_N`` is a copy that is renewed within 24 ``core_clk`` cycles plus 6
 ``apb_clk`` cycles after a response: a read returns the old or the new value,
@@ -372,8 +372,9 @@ reset, so it is usually set after power-up too.
 ``apb_rst_n`` alone. The APB registers return to 0, so every partition is
 disabled. The core side disables every partition as soon as it sees the APB
 reset, except one that the merge has already granted its next beat, which is
-disabled once that beat is offered. The cleared values then follow as an
-ordinary configuration update. A disabled partition is not granted new beats;
+disabled once that beat has entered the AXI output stage, at the latest when
+it is offered. The cleared values then follow as an ordinary configuration
+update. A disabled partition is not granted new beats;
 its beats already issued complete, and its issued and committed offsets then
 return to 0. Its stream is held (not dropped) until it is enabled again, and
 then goes to the new ring from offset 0. No write ever goes to a ring that was

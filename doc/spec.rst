@@ -228,7 +228,8 @@ Unit            Placed                 Job
 ``refs_relay``  band, under each       register stages for the stream link and the BIST bus, and one
                 partition              stage of the width broadcast
 ``refs_merge``  middle of the band     one 512-bit beat register a partition, round-robin, AXI4
-                                       single-beat writes, ring offsets
+                                       single-beat writes through a two-entry output stage, ring
+                                       offsets
 ``refs_apb``    west end, values       APB registers, their crossings to the core clock, and the
                 applied beside the     configuration and offset buses along the band
                 merge
@@ -253,6 +254,19 @@ can send up to 512 / 9 = 57 bits a cycle and all eight together 455 bits a
 cycle. The port takes 512 bits a cycle when the fabric is always ready. To
 reach that, the merge must be able to issue a new beat in the cycle right
 after both handshakes of the last one.
+
+The AXI readies go only into a two-entry output stage beside the south pins.
+Its first entry is the AXI output registers, and the second (the skid entry)
+takes a beat that is loaded while the first still waits for a handshake. The
+grant loads its beat whenever the skid entry is empty, and that flag is a
+register, so the grant, the beat registers and the ring offsets never wait on
+a ready in the same cycle. A ready reaches only the valids, the skid flag and
+the load of the output registers, whose data has a clock gate for each 64-bit
+word. When the fabric is always ready, every beat goes straight into the
+output registers, one a cycle, and the skid entry stays empty. When the
+fabric stalls, one more beat is loaded into the skid entry, and it is offered
+in the cycle after both handshakes of the beat ahead of it. A beat in either
+entry has been issued and counts as used in the room rule.
 
 The link rate sets how long a block's codes can be before the stream pushes
 back. At LANES = 2 a block comes every 10 cycles and may use 10 x 57 = 570
@@ -641,7 +655,7 @@ Peak draw is reached with all partitions at full rate and a search read in
 each cycle. The SRAM figures are the given estimates of 3 mW an SRAM and 5 mW
 a 256 x 128 SRAM. The logic figures are ours *(estimate)*, for about 6,000
 clocked flops and 23,300 cells a partition at 1.06 GHz with 15% data
-activity. The top logic is scaled from the partition's figure by its 10,900
+activity. The top logic is scaled from the partition's figure by its 11,600
 registers. No power analysis has been run.
 
 =================================================== ================== ==============
@@ -649,8 +663,8 @@ Item                                                A partition (mW)   Chip (mW)
 =================================================== ================== ==============
 SRAMs, 6 x 3 mW and 2 x 5 mW (``fakeram_256x128``)  28                 224
 partition logic and clock tree *(estimate)*         10                 80
-top logic, merge and relays *(estimate)*            \-                 18
-total peak *(estimate)*                             38                 322
+top logic, merge and relays *(estimate)*            \-                 19
+total peak *(estimate)*                             38                 323
 =================================================== ================== ==============
 
 Static IR drop must stay within 3% per rail at 1.25 times peak. Static drop
@@ -687,16 +701,16 @@ between a top slice and a partition chain.
 The partition has 5,967 scan flops, all its flops but the two of its reset
 synchronizer. Placed at commit ``1b10f12``, its 4 chains hold 1,492, 1,492,
 1,492 and 1,491 flops. Four chains a partition fill the 32 chip chains
-exactly. The top has 10,961 registers after synthesis at commit ``895da3b``
+exactly. The top has 11,567 registers after synthesis at commit ``0c123f4``
 and is not yet swapped or stitched. Less its TAP and synchronizer flops that
-gives slices of about 340 flops, and chip chains of about 1,492 + 340 = 1,830
+gives slices of about 359 flops, and chip chains of about 1,492 + 359 = 1,851
 flops *(estimate)*. Partition chains differ by one flop and slices by one, so
 chains differ by at most two, well inside 5% of the mean (about 92 flops). The
-longest is about 170 flops short of the 2,000 limit, a margin that the top
-would use up only with about 5,400 more flops. Chains taken under each
+longest is about 149 flops short of the 2,000 limit, a margin that the top
+would use up only with about 4,800 more flops. Chains taken under each
 partition instead would be far out of balance, because the merge's beat
-registers put most top flops under the middle partitions. Shifting 1,830 flops
-at 100 MHz takes 18.3 us a pattern.
+registers put most top flops under the middle partitions. Shifting 1,851 flops
+at 100 MHz takes 18.5 us a pattern.
 
 BIST
 ~~~~
@@ -743,9 +757,10 @@ Hazards
   the band under the middle partitions.
 * At LANES = 4 and above the tile buffers allow no lost cycle at a tile
   change, and noisy content can push back through the link.
-* The top has 28,856 cells against a planned ceiling of 30,000 (synthesis at
-  commit ``895da3b``), and the chip about 215,000 against the 207,000 of the
-  requirements. Both counts are before scan, clock tree and repair.
+* The top has 31,058 cells, over its planned ceiling of 30,000 (synthesis at
+  commit ``0c123f4``), and the chip about 217,500 against the 207,000 of the
+  requirements. Both counts are before scan, clock tree and repair. The AXI
+  output stage added 606 registers and 2,202 cells.
 
 
 Measured
@@ -768,7 +783,7 @@ partition outline               core 168.48 x 144.99 um, die 170.64 x 147.15 um 
 partition placed                setup WNS +33.5 ps, TNS 0, hold -7.4 ps before   Runs, ``refs_part_place_2`` at ``1b10f12``
                                 hold repair, utilization 50.8%
 partition chains                1,492, 1,492, 1,492 and 1,491 flops              Runs, ``refs_part_place_2``
-top after synthesis             28,856 cells, 10,961 registers, 4,959 um2,       synthesis at commit ``895da3b``
+top after synthesis             31,058 cells, 11,567 registers, 5,261 um2,       synthesis at commit ``0c123f4``
                                 partitions as black boxes
 top placed                      die 1,466.8 x 179.28 um, setup WNS +17.9 ps,     Runs, ``refs_top_place_2`` at ``1b10f12``
                                 TNS 0, hold +5.8 ps, utilization 78.6% with
@@ -781,11 +796,11 @@ BIST start to status read       3,669 core cycles, RTL                          
 =============================== ================================================ ==============================================
 
 The top came out at about twice its estimate of 15,000 cells, because of its
-registers: the eight beat registers with their spare words, the AXI data
-register, the relay skids and the configuration crossings. None can go
-without losing function, so we plan about 30,000 cells at the top. The chip
-then holds about 8 x 23,300 + 28,900 = 215,300 cells before scan, clock tree
-and repair.
+registers: the eight beat registers with their spare words, the two data
+registers of the AXI output stage, the relay skids and the configuration
+crossings. None can go without losing function. We planned about 30,000 cells
+at the top, and the output stage took it to 31,100. The chip then holds about
+8 x 23,300 + 31,100 = 217,500 cells before scan, clock tree and repair.
 
 These figures are still estimates: the logic power, the 16% growth from clock
 tree and repair, the split of the skew and of the IR drop between the levels,
