@@ -100,10 +100,10 @@ reason = "the tester holds scan enable high for a whole shift and changes it onl
 
 # Scan is stitched after placement. The RTL declares the ports and ties scan_out low.
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched in placement order, with lockup latches, after global placement; each partition chain is then fed from its slice's last lockup latch instead of its scan_in port"
+reason = "scan flops are swapped in after the floorplan and stitched in placement order, with lockup latches, after global placement; each partition chain is then fed from its slice's last lockup latch instead of its scan_in port, and a partition reads its scan inputs only while scan_en is high, so they are held at 0 for the comparison"
 
 # Constant outputs of the AXI write port
 [[allow]]
