@@ -82,6 +82,32 @@ core cycles. The RTL run of the sign-off bench gave 3,670. The whole chip ran
 the workload at the same figures as the RTL (``block_interval_cycles``
 9.578 at LANES = 2).
 
+Top with the AXI output stage
+-----------------------------
+
+The merge gained a two-entry AXI output stage at commit 0c123f4, and the top
+was laid out again (``build/refs_top_v2``, routed at 16:52). We ran
+``make verify`` on it with the same partition (run verify_2: top netlist
+sha256 2f67d75d9b83, chains b0eae66b3c76) and the bench and coverage checks
+of ``refs_top`` on commit 625019c (run coverage_2). All checks passed again,
+and all failing cases failed.
+
+===================================== ============================ ===========
+Figure                                Result                       Run
+===================================== ============================ ===========
+chip chains                           1,850 to 1,852, mean         verify_2
+                                      1,851.3, spread 0.11%, 71
+                                      lockup latches, 59,241 flops
+chip scan shift                       32 of 32 chains, exact       verify_2
+                                      length, every flop in place
+chip reset from X                     44 of 44 control bits known  verify_2
+BIST, chip                            pass, 3,681 core cycles, and verify_2
+                                      the three faults found
+chip, every testbench run             11 of 11 pass                verify_2
+lines and branches, ``refs_top``      99.786% (1,399 of 1,402) and coverage_2
+                                      99.725% (724 of 726)
+===================================== ============================ ===========
+
 Failing cases
 -------------
 
