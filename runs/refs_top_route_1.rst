@@ -121,6 +121,27 @@ record) passed every hold item in all four modes and every electrical item:
     fail drop/VDD: 10.654 % (at most 1.8), 74.6 mV at u_part4 (840.888, 97.374)
     fail macros: 32 of 1616 macro inputs differ from the RTL: u_part7/scan_in[0], ...
 
+Whole sign-off run
+------------------
+
+The whole run (``signoff run signoff/refs_top.toml --out build/toprun/full
+-j 4 --record``) started at 16:03 on the same layout. By 17:05 it had passed
+lock, size, structure, design, bench, coverage, placement, lvs, gatesim,
+crossings, grid, macros, power, parasitics, electrical and corners, with
+the constant-output entries of the kept scan registers ``axi_awaddr[5:0]`` and
+``apb_prdata[2]``, ``[3]`` and ``[5]`` taken out of the configuration.
+Equivalence and the RTL check stopped on the configuration, which had named
+the partitions' scan inputs as inserted ports:
+
+::
+
+    ERROR rtl   error run: [[inserted]] ports: u_part*/scan_in* matches no port of the final netlist
+
+The deck had checked 181 of its 530 windows of ``final.gds`` by 17:05, with
+3,042 ``V6.S.1-2-3`` and 259 ``M7.W.2`` items among 118,785 at the M6-to-M9 via
+stacks of the top's grid. Slack, clocks, the constraint checks, ir, routing,
+levels, goals and record had not reported yet.
+
 Open
 ----
 
@@ -133,8 +154,10 @@ register first. The drop analysis loads each partition's 61.4 mW at one node
 at its centre, which gives the 10.65%. The top's own cells read 1.4 to 1.8%
 away from the partitions and up to 3.0% in the band right under the
 partition centres. The macro-input difference comes from the stitch, which
-feeds each partition chain from a lockup latch, and the configuration now
-counts those pins as rewired. All three stand in the pending list.
+feeds each partition chain from a lockup latch. The configuration now holds
+those inputs at 0 for the comparison, which has not been rerun. The via
+stacks of the grid need a wider cut pitch between M6 and M7, and the layout
+a new deck run. All of these stand in the pending list.
 
 The partition views are those of the routed partition of 13:36. The improved
 views had not arrived when this run was made, so the top was not rerun on
