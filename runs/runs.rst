@@ -27,6 +27,8 @@ refs_part_route_2 sign-off   02dbc72 sign-off     +35.7     0       +35.2     \-
 refs_top_route_1 clock tree  c946718 clock tree   -114.3    -23,000 +7.1      \-       \-    208,471
 refs_top_route_1 routed      c946718 routing      -91.8     -5,800  -7.8      2,880    0     208,471
 refs_top_route_1 ECO         c946718 ECO          -60.3     -6,053  +7.6      \-       0     208,712
+refs_top_route_1 sign-off    c946718 sign-off     -80.3     -11,620 +6.9      \-       open  208,712
 flat_timing_1, chip          0528c3e flat, routed -425.3    -250.8k -317.6    \-       \-    \-
 flat_timing_2, chip          c946718 flat, routed -410.5    -215.8k +3.1      \-       \-    \-
+flat_timing_3, chip          0c123f4 flat, routed -508.8    -270.4k +8.0      \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
