@@ -112,7 +112,8 @@ cell area, cells only (um2)      4,959 (synth.) \-           \-           7,670
 The figures are the flow's own, from one SDC that times all four modes
 together. Sign-off on the ECO layout (``build/toprun/nodrc1``, all checks but
 ``drc``, stopped before clocks, sdc, constrained, exceptions, routing and
-record) passed every hold item in all four modes and every electrical item:
+record) passed every hold item in all four modes, the worst at +6.9 ps (FF), and
+every electrical item:
 
 ::
 
