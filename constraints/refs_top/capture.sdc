@@ -15,6 +15,8 @@ source [file join $constraints common.sdc]
 source [file join $constraints at_speed.sdc]
 
 # The tester holds the raw core reset steady for a whole shift period around
-# every capture pulse, and test_mode lets it through the reset bypasses to the
-# readies and valids at the ports. Those paths are bounded by that period.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [all_outputs] 10000
+# every capture pulse, and test_mode lets it through the reset bypasses of the
+# top and of every partition, to their registers and to the readies and
+# valids at the ports. Those paths are bounded by that period, as its value
+# never changes between a launch and its capture.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 10000
