@@ -185,9 +185,10 @@ ci_early:
 # continuous integration: flow through placement and its checks
 ci: place check_floorplan check_floorplan_bad lec ci_early
 
-# Function checks of both levels from the sources alone. Each run gets its
+# Function checks of both levels from the sources alone, coverage included
+# from the RTL freeze on. Each run gets its
 # own folder, because a run empties the folder it writes to.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function_part:
 	signoff run signoff/refs_part.toml --only $(FUNCTION_CHECKS) --out build/ci/function_part -j $(THREADS)
 
