@@ -50,17 +50,19 @@ R6   Even words in one SRAM and odd words in the  high     The write goes first 
 R7   Four samples of 1023 sum to 4092, and        high     The quarter mean saturates at 255.           fixed        ``+test=shapes`` (clipped
      (4092 + 8) >> 4 = 256 wraps to 0, so the                                                                        white), banks and residuals
      search banks show black for white.                                                                              against the model
-R8   The tile buffers placed under the banks put  high     Every macro stands at a partition edge with  fixed        partition placement at
-     their pins inside the south macro row,                its pins toward the logic and a channel of                ``1b10f12``, with the layout
-     facing other macros, which needed about               at least 10 um in front.                                  picture and the CI floorplan
-     55 um of pin channels where 35 were left.                                                                       check
-R9   (3,600 + 8,379) / 22,560 is 53.1% before     medium   The outline is sized for the final area from fixed, open  partition utilization on the
-     taps, hold buffers on the SRAM inputs, the            the measured cells. It is fixed at a core of until routed final layout
-     clock tree and repair.                                168.48 x 144.99 um, placed at 50.8%.
-R10  Top scan segments taken under each partition medium   The top's scan flops form one                fixed, top   chain-length script on the
-     give chains of 1,270 to 1,860 flops, outside          placement-ordered path cut into 32 equal     not stitched stitched netlist and the scan
-     5% of the mean, because the beat registers            slices, each joined to one partition chain                shift simulation
-     sit under the middle partitions.                      through a lockup latch.
+R8   The tile buffers placed under the banks put  high     Every macro stands at a partition edge with  fixed        refs_part route 2: routed with
+     their pins inside the south macro row,                its pins toward the logic and a channel of                no router violation, sign-off
+     facing other macros, which needed about               at least 10 um in front.                                  placement and routing pass, and
+     55 um of pin channels where 35 were left.                                                                       the CI floorplan check
+R9   (3,600 + 8,379) / 22,560 is 53.1% before     medium   The outline is sized for the final area from fixed        ``make chip_targets`` on the
+     taps, hold buffers on the SRAM inputs, the            the measured cells. It is fixed at a core of              final layout of refs_part
+     clock tree and repair.                                168.48 x 144.99 um, and the routed layout                 route 2
+                                                           uses 51.8%.
+R10  Top scan segments taken under each partition medium   The top's scan flops form one                fixed        ``make verify`` on refs_top
+     give chains of 1,270 to 1,860 flops, outside          placement-ordered path cut into 32 equal                  route 2: chain lengths and the
+     5% of the mean, because the beat registers            slices, each joined to one partition chain                scan shift simulation through
+     sit under the middle partitions.                      through a lockup latch. Chip chains hold                  all 32 chip chains
+                                                           1,850 to 1,852 flops.
 S1   The core clock's insertion delay seemed to   low      None needed. Budgets count from the mean     already      sign-off port-budget and clock
      eat into the port budgets.                            clock arrival at the port registers, and the handled      checks at each level
                                                            neighbouring cores are clocked from the same
