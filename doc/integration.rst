@@ -11,11 +11,13 @@ well, so that its views can be checked on their own. Ports, formats,
 registers and resets are specified in Interface, and the design and its
 budgets in Specification.
 
-Both levels are synthesized and placed, and no routed run is recorded yet. The
-partition has 23,321 cells and the top 29,459 with the partitions as black
-boxes, about 216,000 for the chip before scan, clock tree and repair. The
-views that exist today come from placement with ideal clocks and are
-estimates.
+Both levels are routed to GDS (runs refs_part_route_2 and
+refs_top_route_2), and the RTL is frozen at commit ``0c123f4``. The partition
+has 23,321 cells at synthesis and the top 31,058 with the partitions as black
+boxes, about 217,600 for the chip before scan, clock tree and repair, and
+267,901 in the final netlists. The partition's views come from its routed
+layout, one corner a session, from constraints without a driving cell. Their
+SRAM arcs rest on the typical-only SRAM views and are estimates.
 
 Views
 -----
@@ -138,8 +140,8 @@ Scan
 ``refs_top`` has 32 chains, from ``scan_in[i]`` to ``scan_out[i]``. Each chain
 starts with a slice of the top's scan flops, passes a lockup latch and ends
 with one chain of a partition. The partition chains hold 1,491 or 1,492
-flops. The top is not stitched yet, and its slices should add about 340, for
-chains of about 1,830 flops *(estimate)*, all within two flops of each other.
+flops, and the top's slices add about 360 each, with 71 lockup latches in all, so
+the chip chains hold 1,850 to 1,852 flops (run verify_2).
 The exact order and length of each chain, and the clock of its first and last
 flop, are in the chain definitions.
 
@@ -159,17 +161,19 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and IDCODE
 released, so the block cannot share a TDO wire with another TAP. It must be
 chained or multiplexed.
 
-A BIST run tests all 64 SRAMs at once. The testbench read the status 3,669
-core cycles after the start sequence, on the RTL. The simulation on the final
-netlist has not been run yet. Functional traffic must be stopped during a
-run.
+A BIST run tests all 64 SRAMs at once. On the final netlists of the whole
+chip (the top and eight copies of the partition) the status was read 3,681
+core cycles after the start sequence, passing, and runs with a stuck bit in
+one SRAM reported its partition, SRAM and address (run verify_2). Functional
+traffic must be stopped during a run.
 
 Power
 -----
 
 VDD and VSS come from bumps on a 50 um pitch over the strip, in a
 checkerboard, onto straps on M9 (vertical) and M8 (horizontal). The peak draw
-is about 0.32 W *(estimate)*, with every partition at full rate and a search
+is about 0.32 W *(estimate)*, and the partition's sustained workload draws
+61.4 mW at the typical corner (refs_part sign-off), with every partition at full rate and a search
 read every cycle. The block's share of the static IR limit is 2.4% at peak,
 counted from the bumps down to the cell rails, so the drop in the package and
 bumps belongs to the chip's own share.
@@ -180,16 +184,13 @@ fed from M7 over its whole area. Its share is 0.6% at peak.
 Estimates
 ---------
 
-These figures are still estimates and will be replaced by measured ones.
+These figures are still estimates. The SRAM power and timing views are
+estimates in every run, so every power, IR and SRAM-path figure is too.
 
 =========================================== ==================== ====================================
 Figure                                      Estimate             Replaced by
 =========================================== ==================== ====================================
-peak power                                  0.32 W               power from the sustained workload
-top port buffer and wire, north             35 ps in, 49 ps out  the top's routing on the partition
-                                                                 views
-partition timing views                      from placement       the routed partition
-chain length                                about 1,830 flops    the stitched top netlist
-growth by clock tree and repair             16%                  the routed layouts
-BIST sequence                               3,669 cycles on RTL  the netlist simulation
+peak power                                  0.32 W               power from a peak workload
+top port buffer and wire, north             35 ps in, 49 ps out  a budget split from the routed top
+SRAM power and timing                       kit's typical views  characterized SRAM views
 =========================================== ==================== ====================================
