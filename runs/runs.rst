@@ -31,4 +31,8 @@ refs_top_route_1 sign-off    c946718 sign-off     -80.3     -11,620 +6.9      \-
 flat_timing_1, chip          0528c3e flat, routed -425.3    -250.8k -317.6    \-       \-    \-
 flat_timing_2, chip          c946718 flat, routed -410.5    -215.8k +3.1      \-       \-    \-
 flat_timing_3, chip          0c123f4 flat, routed -508.8    -270.4k +8.0      \-       \-    \-
+refs_top_route_2 routed      0c123f4 routing      -70.8     -526    -5.8      2,129    0     209,037
+refs_top_route_2 ECO         0c123f4 ECO          -32.3     -423    +8.6      \-       0     209,325
+refs_top_route_2 sign-off    0c123f4 sign-off     -26.4     \-      +10.2     \-       open  209,325
+flat_timing_4, chip          0c123f4 flat, routed -22.1     -125.9  +8.0      \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
