@@ -18,12 +18,12 @@ The design targets ASAP7 at 1.06 GHz. What is seen at the ports and registers
 Interface, and this page does not repeat it. Here we describe how the design
 meets that contract, and derive its sizes and margins.
 
-Both levels are synthesized and placed at full size. The figures here stop
-at placement, because no routed run has been recorded yet. Measured figures
-name the run that made them, and the Measured section at the end collects
-them. Figures marked *(estimate)* are still estimates,
-because they wait for the clock tree, routing or a power analysis, or rest on
-the typical-only SRAM views.
+Both levels are routed to GDS at full size. The RTL is frozen at commit
+``0c123f4``: from there on an RTL change needs a reason from a report, a
+review or a failing test. Measured figures name the run that made them, and
+the Measured section at the end collects them. Figures marked *(estimate)*
+are still estimates, because they rest on the typical-only SRAM views or on
+the SRAM power estimates.
 
 
 Partition
@@ -766,12 +766,10 @@ Hazards
 Measured
 --------
 
-No routed run is recorded yet. The partition's clock tree and routing steps
-entered the flow at commit ``6e02263``, but their figures are not in the Runs
-table, so the figures below stop at placement. Timing is at the slow corner
-with the func constraints and ideal clocks, and the SRAM views are typical
-only, so the timing figures are estimates. The Runs table lists every run,
-with a record of each.
+The figures below come from the routed runs and the project's checks on the
+final netlists. The SRAM views are typical only, so every figure on an SRAM
+path, and the power and IR figures, are estimates. The Runs table lists every
+run, with a record of each.
 
 =============================== ================================================ ==============================================
 Figure                          Value                                            Source
@@ -780,19 +778,23 @@ LANES                           2 (the parameter's default)                     
 partition after synthesis       23,321 cells, 5,969 registers, 3,361 um2         synthesis at commit ``1b10f12``
                                 (3,800 um2 with scan flops)
 partition outline               core 168.48 x 144.99 um, die 170.64 x 147.15 um  floorplan at commit ``1b10f12``
-partition placed                setup WNS +33.5 ps, TNS 0, hold -7.4 ps before   Runs, ``refs_part_place_2`` at ``1b10f12``
-                                hold repair, utilization 50.8%
-partition chains                1,492, 1,492, 1,492 and 1,491 flops              Runs, ``refs_part_place_2``
+partition routed                setup +35.7 ps SS, hold +35.2 ps SS and +12.6 ps Runs, ``refs_part_route_2``, whole sign-off
+                                FF over the four modes, utilization 51.8%,       passed
+                                IR drop 0.40%, 4,166 um2 of cells
+partition chains                1,492, 1,492, 1,492 and 1,491 flops              Runs, ``verify_2``
+partition clock tree            15.5 ps of skew at its registers                 Runs, ``refs_part_route_2``
 top after synthesis             31,058 cells, 11,567 registers, 5,261 um2,       synthesis at commit ``0c123f4``
                                 partitions as black boxes
-top placed                      die 1,466.8 x 179.28 um, setup WNS +17.9 ps,     Runs, ``refs_top_place_2`` at ``1b10f12``
-                                TNS 0, hold +5.8 ps, utilization 78.6% with
-                                partitions as macros
-north port to partition pin     35 ps in, 49 ps out                              first top placement, stand-in abstract
-partition trial clock tree      138 to 181 ps insertion delay, slow corner       partition views at ``1b10f12``
+top routed                      setup -26.4 ps SS (output stage clock gates),    Runs, ``refs_top_route_2``
+                                hold +37.2 ps SS and +10.2 ps FF, hold buffers
+                                8.47% of 8,283 um2 of cells
+chip, flat                      setup -22.1 ps SS, hold +29.5 ps SS and +8.0 ps  Runs, ``flat_timing_4``
+                                FF, core skew 78.5 ps SS and 59.8 ps FF
+chip chains                     1,850 to 1,852 flops, 71 lockup latches          Runs, ``verify_2``
 block interval                  9.578 cycles (9.968 from the second tile),       testbench, ``+test=workload``
                                 figure 19.16
-BIST start to status read       3,669 core cycles, RTL                           testbench, ``+test=tap_bist``
+BIST start to status read       3,681 core cycles on the final netlists          Runs, ``verify_2``
+partition power, workload       61.4 mW at the typical corner *(estimate)*       refs_part sign-off
 =============================== ================================================ ==============================================
 
 The top came out at about twice its estimate of 15,000 cells, because of its
@@ -800,11 +802,9 @@ registers: the eight beat registers with their spare words, the two data
 registers of the AXI output stage, the relay skids and the configuration
 crossings. None can go without losing function. We planned about 30,000 cells
 at the top, and the output stage took it to 31,100. The chip then holds about
-8 x 23,300 + 31,100 = 217,500 cells before scan, clock tree and repair.
+8 x 23,300 + 31,100 = 217,500 cells before scan, clock tree and repair, and
+267,900 in the final netlists.
 
-These figures are still estimates: the logic power, the 16% growth from clock
-tree and repair, the split of the skew and of the IR drop between the levels,
-the north port buffer and wire, the band's use and the length of the chip
-chains. Not yet run or not yet recorded: the clock trees, hold repair and
-routing of both levels, fast-corner timing, IR drop, the top's scan stitching
-and the BIST simulation on the netlist.
+Still open: setup at the top in the merge unit, static IR drop at the top,
+and the deck at the top. The pending list in the sign-off folder holds each
+with its figure.
