@@ -90,7 +90,7 @@ power, parasitics, electrical and corners passed::
 Equivalence and the RTL check failed only on their pending rows, which had
 nothing left to cover once the partitions' scan inputs were held at 0. Both
 rows were removed, and a run of those two checks alone then passed them
-(``--only equiv,rtl``, 7 and 6 items). The IR analysis loads each partition's 61.4 mW at
+(``--only equiv,rtl``, 6 items each). The IR analysis loads each partition's 61.4 mW at
 one node at its centre. The top's own cells read 1.4 to 1.8% away from the
 partitions and up to 3.0% under the partition centres, so part of the miss
 may be real, and the top's grid needs its own analysis with the partition
