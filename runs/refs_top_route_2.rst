@@ -96,6 +96,17 @@ partitions and up to 3.0% under the partition centres, so part of the miss
 may be real, and the top's grid needs its own analysis with the partition
 current spread over its supply pins.
 
+The run ended SIGNOFF FAIL: 22 checks passed, slack and ir were open on
+their pending rows, and equiv, rtl, exceptions and levels failed. Levels
+failed because the partition's passing run was older than the merge change,
+which the partition's bench reads through the top. The partition's whole run
+was repeated on the current sources and gave SIGNOFF PASS again (29 checks),
+and levels then passed on its own. Exceptions failed on two at-speed false
+paths that matched no path in any mode, from ``scan_in`` and to
+``scan_out``. The first is now a ``set_max_delay``, which the early run on
+the placed top accepts. A run of the constraint checks on the routed top did
+not finish, so this row stays open.
+
 Gate-level checks
 -----------------
 
