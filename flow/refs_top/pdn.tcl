@@ -27,12 +27,21 @@ set strap_pitch 10.0
 set m9_offset [expr {fmod($first_x + 2.5, $strap_pitch)}]
 set m8_offset [expr {fmod($first_y + 2.5, $strap_pitch)}]
 
+# M7 straps of 0.544 um lie under the M9 straps, so the supply steps down one
+# via level at a time. A stack straight from M6 to M9 leaves M7 pads as wide
+# as the M9 strap, over the deck's 640 nm, and one cut pitch cannot suit V6
+# and V8 both.
+set m7_width 0.544
+set m7_offset [expr {$m9_offset + ($strap_width - $m7_width) / 2}]
+
 # top cells: rails, M5 and M6 straps as in the partition, then the mesh
 define_pdn_grid -name top_grid -voltage_domains CORE
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.6
+add_pdn_stripe -grid top_grid -layer M7 -width $m7_width -spacing [expr {$strap_pitch / 2 - $m7_width}] \
+  -pitch $strap_pitch -offset $m7_offset
 add_pdn_stripe -grid top_grid -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
   -pitch $strap_pitch -offset $m8_offset
 add_pdn_stripe -grid top_grid -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
@@ -40,21 +49,26 @@ add_pdn_stripe -grid top_grid -layer M9 -width $strap_width -spacing [expr {$str
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
 add_pdn_connect -grid top_grid -layers {M5 M6}
-# Cut pitches keep the stacked vias apart by the rules' spacing (V6 and V8).
-add_pdn_connect -grid top_grid -layers {M6 M9} -cut_pitch {0.114 0.114}
+# Cut pitches keep the vias apart by the deck's spacing: 45 nm on V6 and V7,
+# where the generator alone leaves 34 nm, and 57 nm on V8.
+add_pdn_connect -grid top_grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top_grid -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: their M6 strap pins meet the M9 straps through vias alone, so
-# M7 stays free for the top's signals. The top grid leaves out M8 over a
-# partition, so the partition grid lays its own M8 straps there.
+# Partitions: their M6 strap pins meet the M9 straps through M7 and M8
+# straps of the same kind as the top's. The top grid leaves out M7 and M8
+# over a partition, so the partition grid lays its own there.
 # The top's M5 and M6 straps keep a halo clear of each partition, because
 # the router otherwise finds a strap end closer to a partition edge than the
 # end-of-line spacing allows.
 define_pdn_grid -name partition_grid -voltage_domains CORE -macro -cells refs_part -orient {R0} \
   -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid partition_grid -layer M7 -width $m7_width \
+  -spacing [expr {$strap_pitch / 2 - $m7_width}] -pitch $strap_pitch -offset $m7_offset
 add_pdn_stripe -grid partition_grid -layer M8 -width $strap_width \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset $m8_offset
-add_pdn_connect -grid partition_grid -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid partition_grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partition_grid -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partition_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
