@@ -248,6 +248,7 @@ for {set part 0} {$part < 8} {incr part} {
   lappend leaf_inputs [[$block findInst clock_leaf_${part}_1] findITerm A]
 }
 set added 0
+
 foreach region [concat centre [lsearch -all -inline -not $regions centre]] {
   for {set round 0} {$round < 30} {incr round} {
     estimate_parasitics -placement
@@ -305,6 +306,34 @@ foreach corner {slow fast} {
 # inside is 4 to 6 ps worse in flat timing than alone, so we keep 10 ps.
 repair_design
 repair_timing -setup -setup_margin 10
+
+# Port gates. The output stage's clock gates take axi_wready late in the
+# cycle, through the buffers that feed all their clones, and they sit ahead
+# of their registers in the tree with 114 ps of setup. After setup repair,
+# each gets delay in front of its clock until its enable meets, at most three
+# buffers. Its registers move with it: they have over 100 ps of room to the
+# AXI pins, and hold repair follows. Routed slack comes out about 25 ps
+# better than here.
+set port_gate_report [open [report_file clock port_gates] w]
+estimate_parasitics -placement
+foreach pin [get_pins -hierarchical *u_port_gate*/ENA] {
+  set gate_name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+  set input [[$block findInst $gate_name] findITerm CLK]
+  set slack_before [get_property $pin slack_max]
+  set count 0
+  while {$count < 3 && [get_property $pin slack_max] < 0.0} {
+    set input [add_delay clock_port_delay_$added $input]
+    set_dont_touch clock_port_delay_$added
+    incr added
+    incr count
+    estimate_parasitics -placement
+  }
+  puts $port_gate_report [format "%-60s enable slack %6.1f ps, %d buffers, then %6.1f ps" \
+    $gate_name $slack_before $count [get_property $pin slack_max]]
+}
+close $port_gate_report
+detailed_placement
+
 repair_timing -hold -hold_margin 3
 detailed_placement
 global_connect
