@@ -17,6 +17,3 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # condition, so these paths are bounded by the shift period instead, which
 # also bounds the slices that start on an APB flop. Hold stays.
 set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] 10000
-# The tester reads scan_out only in shift, and a chain ends up to 1.4 mm from
-# the west end, so its setup check at speed is dropped here too. Hold stays.
-set_false_path -setup -to [get_ports {scan_out[*]}]
