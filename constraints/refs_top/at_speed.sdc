@@ -17,3 +17,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # condition, so these paths are bounded by the shift period instead, which
 # also bounds the slices that start on an APB flop. Hold stays.
 set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] 10000
+# The tester strobes scan_out only in shift, and the specification gives the
+# scan ports half of the 10 ns shift period in every mode. A chain ends up to
+# 1.4 mm from the west end, so the at-speed modes take that budget here.
+set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] 5000

@@ -23,7 +23,3 @@ set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [all_output
 # after its input delay. This bound takes the place of the crossing bounds
 # between core and APB, which would otherwise hold it to a core period.
 set_max_delay -from [get_ports scan_en] 5000
-# The chain ends reach scan_out only through the shift path, which the
-# sign-off modes time in shift alone. A chain ends up to 1.4 mm from the west
-# end, so here it gets the same half shift period.
-set_max_delay -to [get_ports {scan_out[*]}] 5000
