@@ -17,7 +17,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 0
 detailed_placement
 global_route -end_incremental
 
