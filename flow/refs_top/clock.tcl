@@ -307,33 +307,6 @@ foreach corner {slow fast} {
 repair_design
 repair_timing -setup -setup_margin 10
 
-# Port gates. The output stage's clock gates take axi_wready late in the
-# cycle, through the buffers that feed all their clones, and they sit ahead
-# of their registers in the tree with 114 ps of setup. After setup repair,
-# each gets delay in front of its clock until its enable misses by less than
-# 15 ps, at most three buffers. Routed slack comes out about 25 ps better
-# than here, and every buffer more costs hold buffers on the gate's 64
-# registers, which move with it. They have over 100 ps of room to the AXI
-# pins.
-set port_gate_report [open [report_file clock port_gates] w]
-estimate_parasitics -placement
-foreach pin [get_pins -hierarchical *u_port_gate*/ENA] {
-  set gate_name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
-  set input [[$block findInst $gate_name] findITerm CLK]
-  set slack_before [get_property $pin slack_max]
-  set count 0
-  while {$count < 3 && [get_property $pin slack_max] < -15.0} {
-    set input [add_delay clock_port_delay_$added $input]
-    set_dont_touch clock_port_delay_$added
-    incr added
-    incr count
-    estimate_parasitics -placement
-  }
-  puts $port_gate_report [format "%-60s enable slack %6.1f ps, %d buffers, then %6.1f ps" \
-    $gate_name $slack_before $count [get_property $pin slack_max]]
-}
-close $port_gate_report
-detailed_placement
 
 repair_timing -hold -hold_margin 0
 detailed_placement
