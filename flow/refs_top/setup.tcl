@@ -163,3 +163,69 @@ proc clock_region {inst clock_x} {
   }
   return $region
 }
+
+# Detailed route of the changed nets, fill, checks and the final files of a
+# repair stage on the routed database
+proc finish_layout {stage} {
+  detailed_route -output_drc [report_file $stage drc] -verbose 1
+  detailed_route -check_only -output_drc [report_file $stage drc_final]
+  set in [open [report_file $stage drc_final]]
+  set router_violations [regexp -all -line {^violation type} [read $in]]
+  close $in
+  if {$router_violations > 0} {
+    error "$router_violations router violations left, see [report_file $stage drc_final]"
+  }
+  set antenna_faults [check_antennas -report_file [report_file $stage antennas]]
+  if {$antenna_faults > 0} {
+    error "$antenna_faults antenna faults after the ECO route, see [report_file $stage antennas]"
+  }
+
+  # fill and checks
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  global_connect
+  check_placement -verbose -report_file_name [report_file $stage placement]
+  check_partitions [report_file $stage partitions]
+  check_supplies [report_file $stage supplies]
+  set wiring_faults [check_wiring]
+  if {$wiring_faults > 0} {
+    error "$wiring_faults wiring faults after fill"
+  }
+
+  # Final files are written before any extraction, which drops the router's
+  # patches from the database.
+  write_def $::env(BUILD_DIR)/final.def
+  write_verilog -remove_cells [list $::env(TAP_CELL) FILLER* DECAP*] $::env(BUILD_DIR)/final.v
+  write_db $::env(BUILD_DIR)/final.odb
+
+  # timing on the wires as drawn now
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing
+  write_spef $::env(BUILD_DIR)/final.spef
+  report_corner_summary $stage
+  foreach corner {slow fast} {
+    report_clock_latency -corner $corner -include_internal_latency -digits 1 > [report_file $stage hierarchy_$corner]
+  }
+
+  # Hold buffers against the standard cells without taps and fillers. Repair
+  # names the buffers that it adds for hold after the reason.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cell_area 0.0
+  set hold_area 0.0
+  set hold_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getName] eq $::env(TAP_CELL)} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+      incr hold_count
+    }
+  }
+  set summary [open [report_file $stage summary] a]
+  puts $summary [format "hold buffers %d, %.1f um2, %.2f %% of %.1f um2 of standard cells" \
+    $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+  close $summary
+
+  file copy -force $::env(BUILD_DIR)/final.odb $::env(BUILD_DIR)/$stage.odb
+}

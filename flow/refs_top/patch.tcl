@@ -1,0 +1,46 @@
+# refs_top repair of the last misses on the routed database, after the ECO
+# round, with its own margins
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick from the timing as loaded. With the extracted
+# wires read first, the pick is within about 10 ps of sign-off's.
+read_top_corner_stage eco
+set_upper_layer_rc
+read_spef -corner slow $env(BUILD_DIR)/final.spef
+read_spef -corner fast $env(BUILD_DIR)/final.spef
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+report_corner_summary patch_start
+
+remove_fillers
+global_route -start_incremental
+
+# Port gates. Sign-off read their enables from axi_wready up to 19 ps worse
+# than the ECO round did, so each gate whose enable has less than 15 ps left
+# gets one more buffer in front of its clock.
+set port_gate_report [open [report_file patch port_gates] w]
+foreach pin [get_pins -hierarchical *u_port_gate*/ENA] {
+  set gate [get_cells -of_objects $pin]
+  set slack_before [get_property $pin slack_max]
+  set added 0
+  if {$slack_before < 15.0} {
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [get_full_name $gate]/CLK] \
+      -buffer_name clock_port_delay -net_name clock_port_delay]
+    set_dont_touch $buffer
+    set added 1
+  }
+  puts $port_gate_report [format "%-60s enable slack %6.1f ps, %d buffer, then %6.1f ps" \
+    [get_full_name $gate] $slack_before $added [get_property $pin slack_max]]
+}
+close $port_gate_report
+
+# The other misses are inputs of the partitions behind hold buffers.
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 0
+detailed_placement
+global_route -end_incremental
+
+finish_layout patch
