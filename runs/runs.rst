@@ -35,4 +35,10 @@ refs_top_route_2 routed      0c123f4 routing      -70.8     -526    -5.8      2,
 refs_top_route_2 ECO         0c123f4 ECO          -32.3     -423    +8.6      \-       0     209,325
 refs_top_route_2 sign-off    0c123f4 sign-off     -26.4     \-      +10.2     \-       open  209,325
 flat_timing_4, chip          0c123f4 flat, routed -22.1     -125.9  +8.0      \-       \-    \-
+refs_top_route_3 clock tree  014c124 clock tree   -77.0     -731    +3.6      \-       \-    208,933
+refs_top_route_3 routed      014c124 routing      -32.9     -180    -17.7     2,119    0     208,933
+refs_top_route_3 ECO         014c124 ECO          +4.2      0       +7.6      \-       0     209,391
+refs_top_route_3 sign-off    014c124 sign-off     -14.4     -84.6   +7.4      \-       pass  209,391
+flat_timing_5, chip          014c124 flat, routed +4.1      0       +6.4      \-       \-    \-
+refs_top_route_4 patch       e0a7694 patch        +9.2      0       +7.6      \-       0     209,430
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
