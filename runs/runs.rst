@@ -41,4 +41,6 @@ refs_top_route_3 ECO         014c124 ECO          +4.2      0       +7.6      \-
 refs_top_route_3 sign-off    014c124 sign-off     -14.4     -84.6   +7.4      \-       pass  209,391
 flat_timing_5, chip          014c124 flat, routed +4.1      0       +6.4      \-       \-    \-
 refs_top_route_4 patch       e0a7694 patch        +9.2      0       +7.6      \-       0     209,430
+refs_top_route_4 sign-off    e0a7694 sign-off     +9.8      0       +7.8      \-       pass  209,430
+flat_timing_6, chip          e0a7694 flat, routed +17.2     0       +6.1      \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
