@@ -6,9 +6,8 @@ working concrete cases through it and recomputing its budgets. Rows R1 to R10
 come from the review of the first plan and rows S1 to S5 from the review of
 the corrected plan. Every fix is part of the specification or of Interface.
 The last column names the testbench run (by its plusarg) or the
-implementation run that shows it. The bench runs so far are on the RTL.
-Runs on the final netlist, and the routed layout that R9 and R10 wait for,
-are still to come.
+implementation run that shows it. The bench runs are on the RTL, and the
+rows that need a layout or a final netlist name the routed run.
 
 Row A1 is an architecture change made later, while the band was sized for
 the first top floorplan. Its own review, by a reviewer who had no part in the
@@ -59,7 +58,7 @@ R9   (3,600 + 8,379) / 22,560 is 53.1% before     medium   The outline is sized 
      clock tree and repair.                                168.48 x 144.99 um, and the routed layout                 route 2
                                                            uses 51.8%.
 R10  Top scan segments taken under each partition medium   The top's scan flops form one                fixed        ``make verify`` on refs_top
-     give chains of 1,270 to 1,860 flops, outside          placement-ordered path cut into 32 equal                  route 2: chain lengths and the
+     give chains of 1,270 to 1,860 flops, outside          placement-ordered path cut into 32 equal                  route 4: chain lengths and the
      5% of the mean, because the beat registers            slices, each joined to one partition chain                scan shift simulation through
      sit under the middle partitions.                      through a lockup latch. Chip chains hold                  all 32 chip chains
                                                            1,850 to 1,852 flops.

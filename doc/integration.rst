@@ -12,10 +12,10 @@ registers and resets are specified in Interface, and the design and its
 budgets in Specification.
 
 Both levels are routed to GDS (runs refs_part_route_2 and
-refs_top_route_2), and the RTL is frozen at commit ``0c123f4``. The partition
+refs_top_route_4), and the RTL is frozen at commit ``0c123f4``. The partition
 has 23,321 cells at synthesis and the top 31,058 with the partitions as black
 boxes, about 217,600 for the chip before scan, clock tree and repair, and
-267,901 in the final netlists. The partition's views come from its routed
+268,647 in the final netlists. The partition's views come from its routed
 layout, one corner a session, from constraints without a driving cell. Their
 SRAM arcs rest on the typical-only SRAM views and are estimates.
 
@@ -141,7 +141,7 @@ Scan
 starts with a slice of the top's scan flops, passes a lockup latch and ends
 with one chain of a partition. The partition chains hold 1,491 or 1,492
 flops, and the top's slices add about 360 each, with 71 lockup latches in all, so
-the chip chains hold 1,850 to 1,852 flops (run verify_2).
+the chip chains hold 1,850 to 1,852 flops (run verify_4).
 The exact order and length of each chain, and the clock of its first and last
 flop, are in the chain definitions.
 
@@ -164,7 +164,7 @@ chained or multiplexed.
 A BIST run tests all 64 SRAMs at once. On the final netlists of the whole
 chip (the top and eight copies of the partition) the status was read 3,681
 core cycles after the start sequence, passing, and runs with a stuck bit in
-one SRAM reported its partition, SRAM and address (run verify_2). Functional
+one SRAM reported its partition, SRAM and address (run verify_4). Functional
 traffic must be stopped during a run.
 
 Power

@@ -781,19 +781,19 @@ partition outline               core 168.48 x 144.99 um, die 170.64 x 147.15 um 
 partition routed                setup +35.7 ps SS, hold +35.2 ps SS and +12.6 ps Runs, ``refs_part_route_2``, whole sign-off
                                 FF over the four modes, utilization 51.8%,       passed
                                 IR drop 0.40%, 4,166 um2 of cells
-partition chains                1,492, 1,492, 1,492 and 1,491 flops              Runs, ``verify_2``
+partition chains                1,492, 1,492, 1,492 and 1,491 flops              Runs, ``verify_4``
 partition clock tree            15.5 ps of skew at its registers                 Runs, ``refs_part_route_2``
 top after synthesis             31,058 cells, 11,567 registers, 5,261 um2,       synthesis at commit ``0c123f4``
                                 partitions as black boxes
-top routed                      setup -26.4 ps SS (output stage clock gates),    Runs, ``refs_top_route_2``
-                                hold +37.2 ps SS and +10.2 ps FF, hold buffers
-                                8.47% of 8,283 um2 of cells
-chip, flat                      setup -22.1 ps SS, hold +29.5 ps SS and +8.0 ps  Runs, ``flat_timing_4``
-                                FF, core skew 78.5 ps SS and 59.8 ps FF
-chip chains                     1,850 to 1,852 flops, 71 lockup latches          Runs, ``verify_2``
+top routed                      setup +9.8 ps SS, hold +26.5 ps SS and +7.8 ps   Runs, ``refs_top_route_4``, whole sign-off
+                                FF, deck passed, IR drop 3.77% / 3.98%, hold
+                                buffers 8.83% of 8,388 um2 of cells
+chip, flat                      setup +17.2 ps SS, hold +26.0 ps SS and +6.1 ps  Runs, ``flat_timing_6``
+                                FF, core skew 86.3 ps SS and 60.4 ps FF
+chip chains                     1,850 to 1,852 flops, 71 lockup latches          Runs, ``verify_4``
 block interval                  9.578 cycles (9.968 from the second tile),       testbench, ``+test=workload``
                                 figure 19.16
-BIST start to status read       3,681 core cycles on the final netlists          Runs, ``verify_2``
+BIST start to status read       3,681 core cycles on the final netlists          Runs, ``verify_4``
 partition power, workload       61.4 mW at the typical corner *(estimate)*       refs_part sign-off
 =============================== ================================================ ==============================================
 
@@ -803,8 +803,7 @@ registers of the AXI output stage, the relay skids and the configuration
 crossings. None can go without losing function. We planned about 30,000 cells
 at the top, and the output stage took it to 31,100. The chip then holds about
 8 x 23,300 + 31,100 = 217,500 cells before scan, clock tree and repair, and
-267,900 in the final netlists.
+268,600 in the final netlists.
 
-Still open: setup at the top in the merge unit, static IR drop at the top,
-and the deck at the top. The pending list in the sign-off folder holds each
-with its figure.
+Still open: static IR drop at the top. The pending list in the sign-off
+folder holds it with its figure.
