@@ -43,3 +43,9 @@ max = 20.05
 figure = "bench_lanes"
 min = 2
 max = 5
+
+# outline at RTL freeze: the partition's core holds its cells, taps and
+# macros at 51.8% (about the planned 53%) in a die of 170.64 x 147.15 um
+[[goal]]
+figure = "die_area_um2"
+max = 25200

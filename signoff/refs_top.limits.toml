@@ -116,3 +116,9 @@ max = 20.05
 figure = "bench_lanes"
 min = 2
 max = 5
+
+# outline at RTL freeze: the 8:1 strip of eight partitions at about 53%, with
+# 8 um channels, the south band, the north strip and the west end
+[[goal]]
+figure = "die_area_um2"
+max = 263500
