@@ -1,118 +1,182 @@
 Integration notes
 =================
 
-Drizzly-REFS is handed off as one hardened block, ``refs_top``, which fills
-the strip between the core row and the memory fabric. Its die is 1,466.8 x
-179.28 um, 38.8 um longer and 2.3 um taller than the first outline, because
-the partitions came out wider than planned. It contains eight placements of
-the hardened partition ``refs_part`` (170.64 x 147.15 um), one under each
-encoder core, with ``u_part0`` at the west end. The partition is handed off as
-well, so that its views can be checked on their own. Ports, formats,
-registers and resets are specified in Interface, and the design and its
-budgets in Specification.
+Drizzly-REFS is handed to the chip as one hardened block, ``refs_top``, a
+strip of 1,466.8 x 179.28 um that sits between the row of eight encoder
+cores and the memory fabric. It holds eight placements of the hardened
+partition ``refs_part`` (170.64 x 147.15 um each), ``u_part0`` at the west
+end to ``u_part7`` at the east end, so that each partition sits right under
+the core it serves. The south band under the partitions carries the relays
+and the stream merge, and the west end holds the APB registers, the BIST
+controller and the TAP. Ports, formats, registers and resets are specified
+in Interface, and the design and its budgets in Specification.
 
-Both levels are routed to GDS (runs refs_part_route_2 and
-refs_top_route_4), and the RTL is frozen at commit ``0c123f4``. The partition
-has 23,321 cells at synthesis and the top 31,058 with the partitions as black
-boxes, about 217,600 for the chip before scan, clock tree and repair, and
-268,647 in the final netlists. The partition's views come from its routed
-layout, one corner a session, from constraints without a driving cell. Their
-SRAM arcs rest on the typical-only SRAM views and are estimates.
+Both levels are routed to GDS at full size (runs refs_part_route_2 and
+refs_top_route_4), and the RTL is frozen at commit ``0c123f4``. The
+partition passes the whole sign-off. The top passes every check but static
+IR drop, which is open (see Power). The final netlists of the chip hold
+268,647 cells (``make chip_targets`` on refs_top_route_4).
 
-Views
------
-
-Both levels are built by make from a clean checkout and handed off with the
-same set of views.
-
-======================== =============================================================
-View                     Contents
-======================== =============================================================
-GDS                      the layout, with the partitions merged in at the top
-LEF                      abstract with pins, obstructions and supply pins
-Liberty                  timing model at the slow (SS, 0.63 V, 100 C), typical and fast
-                         corners
-Verilog netlist          the routed netlist, scan chains stitched
-SPEF                     parasitics of the routed netlist
-SDC                      constraints for ``func``, ``shift``, ``capture`` and ``bist``
-chain definitions        order, length and clock of every scan chain
-======================== =============================================================
-
-The SRAM macros have typical-only Liberty views, so the timing models of both
-levels derate them by 10% and every figure that rests on them is an estimate.
-
-Pins and sides
---------------
-
-=============== ===================================================================
-Edge            Pins
-=============== ===================================================================
-north           ``tinN_*`` and ``srchN_*``, each group right above ``u_partN``
-north middle    ``core_clk`` and ``core_rst_n``, over the channel between
-                ``u_part3`` and ``u_part4``
-south middle    ``axi_*``, within 100 um of the middle
-west            ``apb_*``, ``tap_*``, ``scan_in``, ``scan_out``, ``scan_en``,
-                ``test_mode``
-=============== ===================================================================
-
-The pin order along each edge is the one in the LEF abstract of ``refs_top``.
-Along the north edge the eight groups follow the partitions from west to east,
-each in the order of the partition's own north pins, so the wires from a core
-to its partition run straight down. The block uses every metal layer up to M9,
-and no chip wire can cross it.
-
-The partition has its tile input and search pins on the north edge, and its
-stream link, configuration, BIST, scan, clock and reset pins on the south
-edge, with ``core_clk`` at the middle of the south edge.
-
-Clocks and resets
+Placing the strip
 -----------------
 
-============== ======================================= =====================================================
-Port           Connect to                              Note
-============== ======================================= =====================================================
-``core_clk``   the cores' clock, 1.06 GHz              the neighbouring cores must be clocked from the same
-                                                       tree, because the north budgets assume it
-``core_rst_n`` the core reset, active low              also the AXI reset (ARESETn) of the fabric port,
-                                                       which must reset with it
-``apb_clk``    the APB clock, 200 MHz                  asynchronous to the others
-``apb_rst_n``  the APB reset, active low               independent of the core reset
-``tap_tck``    the test clock, 50 MHz                  asynchronous to the others
-``tap_trst_n`` the TAP reset, active low               must be driven, as there is no pull-up
-============== ======================================= =====================================================
+The block is placed unmirrored (R0), with its north edge facing the core row
+and its south edge facing the memory fabric. Its pins were placed for that
+orientation, and the bump pattern below is registered to its lower left
+corner.
 
-Every reset can be asserted asynchronously and alone. What software sees after
-each of them (empty rings, ``STATUS`` bit 0, the configuration to write again
-after an APB reset) is given in Interface, Resets. Note that ``STATUS`` bit 0
-is usually set after power-up as well, because the APB side sees the core
-domain still in reset once its own reset ends. Software should clear it before
-it relies on it. A core reset also drops the search reads in flight, so the cores must be
-reset by the same ``core_rst_n``.
+============== ========================================= ======= ==========================================
+Edge           Pins                                      Layer   Position (um, from the lower left corner)
+============== ========================================= ======= ==========================================
+north          ``tinN_*``, then ``srchN_*``              M5      x = 104.0 to 147.8, plus 178.85 for each N
+north          ``core_clk``                              M7      x = 751.44
+north          ``core_rst_n``                            M5      x = 752.46
+south          ``axi_*`` (636 pins)                      M5      x = 633.5 to 833.3
+west           ``tap_*``                                 M4      y = 10.7 to 12.1
+west           ``scan_en``, ``test_mode``                M4      y = 15.1 and 22.0
+west           ``scan_in[31:0]``, ``scan_out[31:0]``     M4      y = 22.1 to 28.2
+west           ``apb_*``                                 M4      spread over the whole edge
+============== ========================================= ======= ==========================================
 
-Software
---------
+The partitions stand on a pitch of 178.85 um from x = 40.18 um, with
+channels of 8.2 um between them. Each north group lies over the middle of
+its partition. For example, core 3 connects to ``tin3_*`` at x = 640.5 to
+669.1 um and to ``srch3_*`` at x = 667.7 to 684.3 um, straight above
+``u_part3`` (x = 576.7 to 747.4 um), so its wires run straight down. The
+exact pin order along each edge is the one in the block's LEF abstract.
 
-A ring is set up while its partition is disabled. Software writes
-``RING_BASE_N``, ``RING_SIZE_N`` and the width in ``CTRL_N``, then sets the
-enable bit. It reads ``WR_PTR_N`` to find new data and writes ``RD_PTR_N`` as
-it consumes it. ``RD_PTR_N`` must be a multiple of 64 below ``RING_SIZE_N``
-and must never pass ``WR_PTR_N``. The register map and the timing of the
-crossing to the core clock are in Interface, APB registers.
+The block routes signals on M2 to M7 and covers its whole area with its
+M8 and M9 supply mesh, so no chip wire can cross it. Chip routes between
+the core row and the fabric go around its ends. The APB bus, the TAP and
+the scan ports must reach the west end.
 
-The memory fabric sees only single-beat writes of 64 bytes, with
-``axi_awvalid`` and ``axi_wvalid`` raised together. The next beat can be
-offered in the cycle after both handshakes of the last one, so a fabric that
-is always ready takes a beat every cycle.
+Power
+-----
+
+Bumps and straps
+~~~~~~~~~~~~~~~~
+
+The block is fed from bumps on a 50 um pitch over its whole area, VDD and
+VSS in a checkerboard. The die holds 30 columns by 4 rows, 120 bumps in all.
+Bump (c, r) is centred at x = 8.40 + 50c um and y = 14.64 + 50r um, and it
+is VDD when c + r is even. Bump (0, 0) at (8.40, 14.64) is therefore VDD and
+bump (1, 0) at (58.40, 14.64) is VSS. The grid assumes a pad of 16 um. The
+straps of the grid routed in refs_top_route_4 are these:
+
+============== ========== ============ =====================================================
+Layer          Direction  Width (um)   Arrangement
+============== ========== ============ =====================================================
+M9             vertical   1.6          VDD and VSS straps alternate 5 um apart, each net on
+                                       a 10 um pitch, so two straps of the bump's own net
+                                       lie under every pad, 2.5 and 7.5 um from its centre
+M8             horizontal 1.6          the same pattern, tying the M9 straps together
+M7             vertical   0.544        under every M9 strap, down to the partitions' M6
+                                       straps and the top's own grid
+M6             horizontal 0.288        the top's own cells, on a 5.4 um pitch, over M5
+                                       straps of 0.12 um
+============== ========== ============ =====================================================
+
+The supply steps down one via level at a time, with a cut pitch of 0.114 um
+on V8 and 0.078 um on V7 and V6. A partition takes its supply on its M6
+straps, which are its supply pins, from the M7 straps above it.
+
+The grid centres the bump array on the die and places its straps from the
+first bump, so the chip's bump map must keep this registration and
+polarity. A chip that moves the bumps or changes their pitch must have the
+grid built again with them (the pitch is a setting of the top's power grid
+stage), and ``make power_sources`` then writes the feed points that the drop
+analysis uses. Those are three points on each strap under a pad, at its
+centre and 5 um to either side along the strap.
+
+IR drop
+~~~~~~~
+
+The requirements allow a static drop of 3% per rail at 1.25 times peak
+power. Drop scales with current, so this is 2.4% at peak. The drops of the
+two levels add, and the 2.4% is shared between them. The block's share runs
+from the bumps down to the cell rails. The drop in the package and in the
+bumps themselves belongs to the chip.
+
+============= =============================== =============== ================================ ==========================
+Level         From, to                        Share at peak   Measured at peak                 Run
+============= =============================== =============== ================================ ==========================
+``refs_top``  bumps to the partitions' M6     1.8% (12.6 mV)  3.77% VDD (26.4 mV), 3.98% VSS   refs_top_route_4 sign-off,
+              pins and the top's cell rails                   (27.9 mV)                        open
+``refs_part`` M6 pins to cell rails           0.6% (4.2 mV)   0.40% (2.8 mV)                   refs_part_route_2 sign-off
+============= =============================== =============== ================================ ==========================
+
+Both analyses are static and assume the following:
+
+* The power is that of the sustained workload, which runs every partition at
+  full rate with a search read every cycle, on the final netlists at the
+  typical corner and 0.7 V. We take it as the peak.
+* Each SRAM draws its typical Liberty power plus the specification's
+  estimate of 3 mW (5 mW for ``fakeram_256x128``). A partition draws
+  61.4 mW, of which 52.0 mW is in its SRAMs (refs_part_route_2 sign-off),
+  and the whole block 506.5 mW (refs_top_route_4 sign-off).
+* The top's analysis loads each partition's 61.4 mW at one node at the
+  partition's centre, and feeds the grid only at the bump points above.
+* The partition's analysis feeds it over its whole M6 pin area.
+
+The worst top nodes are those partition centres (``u_part4`` at (840.9,
+97.4) um on VDD and ``u_part7`` at (1,377.4, 97.0) um on VSS). The top's
+own cells also read up to 2.30% on VDD in the north strip and 1.86% on VSS,
+both over the 1.8% share, so the grid over the north strip needs more metal
+or more feed points. Until this is closed the block is not signed off.
+
+Clocks
+------
+
+``core_clk`` enters at the middle of the north edge, over the channel
+between ``u_part3`` and ``u_part4``. It runs down the channel on M7 to the
+band, where an H-tree with a ``BUFx12f`` every 89 um splits at the middle,
+quarter and eighth points and reaches the eight partition clock pins through
+nine equal stages. A region buffer beside each partition leaf drives the
+top's registers of that stretch, and a centre region drives the merge and
+the APB unit (refs_top_route_1). ``apb_clk`` and ``tap_tck`` stay in the
+west end.
+
+The figures below are the clock arrival at every register and SRAM clock
+pin, from the clock pin of ``refs_top``, on the routed layouts of both
+levels (flat timing 6, in the run record of refs_top_route_4). The core
+clock is taken over all 57,808 pins of both levels, midway between early
+and late arrival.
+
+============ ======== =================================== ====================== =========================
+Clock        Period   Arrival, slow corner (ps)           Arrival, fast (ps)     Run
+============ ======== =================================== ====================== =========================
+core_clk     0.943 ns mean 596.3, from 561.2 to 647.5     mean 380.2, 352.3 to   flat timing 6
+                      (skew 86.3)                         412.8 (skew 60.4)
+apb_clk      5 ns     mean 252 at the APB registers       mean 157               refs_top_route_4 sign-off
+tap_tck      20 ns    mean 342 at the TAP registers       mean 223               refs_top_route_4 sign-off
+============ ======== =================================== ====================== =========================
+
+Each partition copy holds 21.2 ps of core skew at the slow corner, and the
+copies start from 561.2 ps (``u_part6``) to 611.0 ps (``u_part2``). The
+top's own registers span 74.4 ps. The 86.3 ps of the whole chip is inside
+the requirements' 100 ps. The partition alone has 169 ps of insertion delay
+and 15.5 ps of skew at the slow corner (refs_part_route_2).
+
+The port budgets count from the mean arrival at the block's registers (see
+Port budgets), so the chip must clock the cores' port registers, and the
+fabric's AXI registers, at that mean. The chip's tree must therefore reach
+those registers about 596 ps after it reaches the block's ``core_clk`` pin
+at the slow corner, and about 380 ps after at the fast corner. For example,
+a core whose port registers were clocked at the same time as our pin would
+lose about 600 ps on every north output at the slow corner, more than the
+whole 380 ps budget.
 
 Port budgets
 ------------
 
-A budget is the time used outside the block. It counts from the mean clock
-arrival at the block's port registers, so the block's own clock insertion
-delay is not charged to the chip, provided the chip clocks the registers at
-the other end from the same tree. The budgets assume a
-``BUFx4_ASAP7_75t_L`` driving every input, and 5 fF on every north and south
-output and 10 fF on every west output.
+A budget is the time used outside the block, in the same cycle, for inputs
+and outputs alike. It counts from the mean clock arrival at the block's own
+registers of that clock, not from the clock pin, so the block's insertion
+delay is not charged to the chip. Only the spread of the port registers
+around their mean is left, and sign-off bounds it (37.3 ps at the top in
+refs_top_route_4 and 10.5 ps in the partition in refs_part_route_2). The
+budgets assume a ``BUFx4_ASAP7_75t_L`` driving every input, 5 fF on every
+north and south output and 10 fF on every west output.
 
 ================ ================================ ================ ================ =======
 Level            Ports                            Max in           Max out          Min
@@ -121,76 +185,218 @@ Level            Ports                            Max in           Max out      
 ``refs_top``     ``axi_*``                        470 ps           470 ps           0
 ``refs_top``     ``apb_*``                        2.25 ns          2.25 ns          0
 ``refs_top``     ``tap_*``                        10 ns            10 ns            0
-``refs_top``     ``scan_*``, ``test_mode``        5 ns             5 ns             0
+``refs_top``     ``scan_*``, ``test_mode``        5 ns (shift)     5 ns (shift)     0
 ``refs_part``    ``tin_*``, ``srch_*``            420 ps           440 ps           0
 ``refs_part``    ``cs_*``, ``cfg_*``, ``bist_*``  471.5 ps         471.5 ps         0
-``refs_part``    ``scan_*``, ``test_mode``        5 ns             5 ns             0
+``refs_part``    ``scan_*``, ``test_mode``        half the period  half the period  0
 ================ ================================ ================ ================ =======
 
-``tap_tdo`` changes on the falling edge of ``tap_tck``, and its budget counts
-from that edge. In scan shift the functional ports of ``refs_top`` get half of
-their shift period as well. The partition's north budgets add the top's port
-buffer and wire to the top's 380 ps, as derived in Specification, Ports and
-budgets. They rest on a top placement with a stand-in abstract of the
-partition and are still estimates.
+``tap_tdo`` changes on the falling edge of ``tap_tck``, and its budget
+counts from that edge. In scan shift every functional port of ``refs_top``
+gets half of the 10 ns shift period as well. The partition's north budgets
+are the top's 380 ps plus the top's port buffer and wire, as derived in
+Specification, Ports and budgets. On the routed top the tightest of these
+paths is ``tin2_valid`` into ``u_part2``, with 9.8 ps to spare at sign-off
+(refs_top_route_4) and 21.3 ps flat (flat timing 6).
 
-Scan
+The resets are bounded from their pins, ignoring clock latency:
+``core_rst_n`` to one core period (943 ps) at every synchronizer and
+``apb_rst_n`` to one APB period. ``tap_trst_n`` has 10 ns, and must be
+released with ``tap_tms`` high, as IEEE 1149.1 asks, so that the TAP stays
+in Test-Logic-Reset whichever edge sees the release first.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, and each can be asserted
+alone, at any time. The outcome of each reset alone is specified in
+Interface, Resets. In short:
+
+============== ========== ======================================= ==================================================
+Reset          Domain     Release                                 What it clears
+============== ========== ======================================= ==================================================
+``core_rst_n`` core_clk   two ``core_clk`` edges, through a       partitions, relays, merge and BIST controller, the
+                          synchronizer in each partition and one  rings' write offsets, and the AXI interface
+                          at the top                              (it is the fabric port's ARESETn)
+``apb_rst_n``  apb_clk    two ``apb_clk`` edges                   the APB registers, which disables every partition
+``tap_trst_n`` tap_tck    at once, no synchronizer                the TAP only. A BIST run in progress goes on
+============== ========== ======================================= ==================================================
+
+Every ready output is low from the moment its reset is asserted until the
+cycle after the synchronizer releases. At power-up all three resets are
+asserted and can be released in any order. ``core_rst_n`` must also reset
+the memory fabric's AXI port and the cores, because a core reset abandons a
+write in progress and drops the search reads in flight. ``tap_trst_n`` has
+no pull-up and must be driven.
+
+After a core reset the APB side sets ``STATUS`` bit 0 and clears the read
+and write pointers. This bit is usually set after power-up as well, since
+the APB side sees the core domain still in reset once its own reset ends.
+Software clears it before relying on it.
+
+Software
+--------
+
+A ring is set up while its partition is disabled. Software writes
+``RING_BASE_N``, ``RING_SIZE_N`` and the width in ``CTRL_N``, then sets the
+enable bit. It reads ``WR_PTR_N`` to find new data and writes ``RD_PTR_N``
+as it consumes it. ``RD_PTR_N`` must be a multiple of 64 below
+``RING_SIZE_N`` and must never pass ``WR_PTR_N``. The register map and the
+timing of the crossing to the core clock are in Interface, APB registers.
+
+The memory fabric sees only single-beat writes of 64 bytes, with
+``axi_awvalid`` and ``axi_wvalid`` raised together. The next beat can be
+offered in the cycle after both handshakes of the last one, so a fabric that
+is always ready takes a beat every cycle.
+
+Test
 ----
 
-``refs_top`` has 32 chains, from ``scan_in[i]`` to ``scan_out[i]``. Each chain
-starts with a slice of the top's scan flops, passes a lockup latch and ends
-with one chain of a partition. The partition chains hold 1,491 or 1,492
-flops, and the top's slices add about 360 each, with 71 lockup latches in all, so
-the chip chains hold 1,850 to 1,852 flops (run verify_4).
-The exact order and length of each chain, and the clock of its first and last
-flop, are in the chain definitions.
+The block has full scan with clock gating, launch-on-capture at-speed test
+and memory BIST through the TAP. No ATPG has been run on it yet, so pattern
+counts and fault coverage are not known. What follows is the setup that the
+constraints and the gate-level checks assume.
 
-Scan shift runs at 100 MHz on ``core_clk`` and ``apb_clk`` with ``test_mode``
-and ``scan_en`` high. Capture is launch-on-capture at speed with ``scan_en``
-low, so ``scan_en`` needs no at-speed timing. ``tap_tck`` keeps its 20 ns
-period in every mode, and the TAP flops are not on any chain.
+============ ============= =========== ====================================================
+Mode         ``test_mode`` ``scan_en`` Clocks
+============ ============= =========== ====================================================
+``shift``    1             1           ``core_clk`` and ``apb_clk`` at 10 ns, in phase
+``capture``  1             0           ``core_clk`` at 0.943 ns, ``apb_clk`` at 5 ns
+``bist``     0             0           as in functional operation
+============ ============= =========== ====================================================
 
-The partition alone has 4 chains on ``scan_in[3:0]`` and ``scan_out[3:0]``.
+Scan chains
+~~~~~~~~~~~
 
-TAP and BIST
-------------
+``refs_top`` has 32 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain i
+starts with slice i of the top's scan flops, passes a lockup latch and ends
+with chain i mod 4 of ``u_partK``, where K is i / 4 rounded down. Chains 0
+to 3 therefore end in ``u_part0`` and chains 28 to 31 in ``u_part7``. A
+slice holds 359 or 360 flops, APB flops first and then core flops grouped by
+clock region. A lockup
+latch (``DLLx1_ASAP7_75t_R``) sits at every change of clock domain or clock
+region and in front of each partition chain.
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register and IDCODE
-0x1E5F0001. The instruction map is given in Interface, BIST and TAP. Note that
-``tap_tdo`` is driven to 0 outside Shift-IR and Shift-DR instead of being
-released, so the block cannot share a TDO wire with another TAP. It must be
-chained or multiplexed.
+================================== ======================================== ==========
+Figure                             Value                                    Run
+================================== ======================================== ==========
+chip chains                        32, of 1,850 to 1,852 flops (mean        verify_4
+                                   1,851.3), 59,241 flops in all
+lockup latches                     71
+partition chains                   4, of 1,492, 1,492, 1,492 and 1,491      verify_4
+                                   flops
+shift of the longest chain         1,852 cycles, 18.52 us at 100 MHz        verify_4
+================================== ======================================== ==========
 
-A BIST run tests all 64 SRAMs at once. On the final netlists of the whole
-chip (the top and eight copies of the partition) the status was read 3,681
-core cycles after the start sequence, passing, and runs with a stuck bit in
-one SRAM reported its partition, SRAM and address (run verify_4). Functional
-traffic must be stopped during a run.
+The chain definitions (``make chains`` at each level) give each chain's
+ports, length, and flops and latches in shift order. Chip chain 0, for
+example, starts at ``u_apb.apb_prdata[5]`` on ``apb_clk`` and ends with the
+1,492 flops of chain 0 of ``u_part0``. Every scan flop has only a QN output,
+so the data is inverted at each flop, and a chain with an odd number of
+flops delivers its pattern inverted. The TAP flops and the flops of the
+reset synchronizers are not on any chain.
 
-Power
------
+Shift
+~~~~~
 
-VDD and VSS come from bumps on a 50 um pitch over the strip, in a
-checkerboard, onto straps on M9 (vertical) and M8 (horizontal). The peak draw
-is about 0.32 W *(estimate)*, and the partition's sustained workload draws
-61.4 mW at the typical corner (refs_part sign-off), with every partition at full rate and a search
-read every cycle. The block's share of the static IR limit is 2.4% at peak,
-counted from the bumps down to the cell rails, so the drop in the package and
-bumps belongs to the chip's own share.
+Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high. The tester
+drives ``core_clk`` and ``apb_clk`` in phase, because the chains pass from
+one domain to the other through lockup latches and the shift constraints
+time the two clocks as one domain. ``tap_trst_n`` is held low for the whole
+scan test, so the TAP and its BIST start request stay in reset, and
+``core_rst_n`` and ``apb_rst_n`` are high during shift. The gate-level shift
+simulation runs in exactly this setup, and every chip chain shifted its
+pattern through in the expected number of cycles, with every flop in its
+place (verify_4). The functional outputs toggle during scan, so the cores
+and the fabric must ignore them while ``test_mode`` is high.
 
-The partition alone has its supply pins on its M6 straps and expects them
-fed from M7 over its whole area. Its share is 0.6% at peak.
+Capture
+~~~~~~~
 
-Estimates
----------
+Capture is launch-on-capture, as described in Scan Based Delay Testing,
+section 3.1, Launch from Capture. After the last shift cycle ``scan_en``
+goes low, and ``test_mode`` stays high. ``scan_en`` is timed only at shift
+speed, with half of the 10 ns period, so it must settle before the launch
+pulse. Two ``core_clk`` pulses 0.943 ns apart then launch and capture. The
+capture constraints time the core and APB domains at their functional
+periods and treat the paths between them as asynchronous crossings. A
+capture procedure therefore pulses one domain, or the patterns mask the
+flops that capture from the other domain.
 
-These figures are still estimates. The SRAM power and timing views are
-estimates in every run, so every power, IR and SRAM-path figure is too.
+With ``test_mode`` high the raw ``core_rst_n`` and ``apb_rst_n`` bypass the
+reset synchronizers and reach the registers' synchronous resets and the
+ready outputs directly. ATPG may use them as inputs, but the tester must
+hold each raw reset steady from before the launch pulse until after the
+capture pulse. The capture constraints bound the raw ``core_rst_n`` paths by
+the 10 ns shift period on that condition, since the reset crosses the strip
+in more than one core period. Flat timing of the chip in capture mode
+passes with this bound (+17.2 ps, flat timing 6).
 
-=========================================== ==================== ====================================
-Figure                                      Estimate             Replaced by
-=========================================== ==================== ====================================
-peak power                                  0.32 W               power from a peak workload
-top port buffer and wire, north             35 ps in, 49 ps out  a budget split from the routed top
-SRAM power and timing                       kit's typical views  characterized SRAM views
-=========================================== ==================== ====================================
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- on all 64 SRAMs at once, at speed on ``core_clk``, and is
+started and read out through the TAP. It needs ``core_clk`` running,
+``core_rst_n`` released, ``test_mode`` and ``scan_en`` low, and no
+functional traffic. It overwrites every SRAM, so it is run before
+functional traffic starts. The testbench runs it straight after reset, with
+no traffic before or after.
+
+===== =========================================== ========================================
+Step  TAP operation                               Effect
+===== =========================================== ========================================
+1     ``tap_trst_n`` pulse, or five TCK cycles    Test-Logic-Reset, IDCODE selected
+      with TMS high, then Run-Test/Idle
+2     IR scan of ``1000`` (BIST_CTRL)             the IR captures ``0101`` on the way
+3     DR scan of one bit, ``1``                   the run starts at Update-DR
+4     IR scan of ``1001`` (BIST_STATUS)
+5     DR scans of 16 bits, until bit 0 is 1       reads 0 until the run is done
+===== =========================================== ========================================
+
+The status word has bit 0 done, bit 1 fail, bits 4:2 the lowest failing
+partition, bits 7:5 the SRAM in it and bits 15:8 the first failing address.
+A passing run reads ``0x0001``. For example, ``0xC8EB`` reads as done and
+failed, partition 2, SRAM 7 (``u_bank1``) and address 200. The SRAM numbers
+are in Interface, BIST and TAP.
+
+On the final netlists of the whole chip (the routed top with eight copies of
+the routed partition) the status was read 3,681 core cycles after the first
+TAP step of the start sequence, passing, against a limit of 50,000. Three
+runs with a stuck bit in one SRAM each reported its partition, SRAM and
+address (verify_4). The run itself takes under 2,700 core cycles, and the
+rest is TAP traffic at 50 MHz, 21.2 core cycles to each ``tap_tck`` cycle.
+
+Hand-off views
+--------------
+
+.. The view list of both levels is merged here.
+
+This section will hold the list of hand-off views of both levels (GDS, LEF,
+Liberty, netlist, SPEF, SDC and chain definitions) with the make target that
+builds each. Until then, ``make views`` writes the partition's LEF abstract
+and its slow, typical and fast Liberty views from its routed layout, and
+``make chains`` the chain definitions of each level. The partition's views
+rest on the typical-only SRAM views, and their SRAM arcs are estimates.
+
+Estimates and open items
+------------------------
+
+These figures rest on estimates or were not checked, and the table says
+what would replace each.
+
+============================================ ============================================ ==========================================
+Item                                         Where it counts                              Replaced or closed by
+============================================ ============================================ ==========================================
+SRAM timing, typical Liberty only, derated   every SRAM path, in the timing of both       characterized SRAM views
+by 10%                                       levels and the partition's views
+SRAM power, 3 mW and 5 mW added to the       power (61.4 mW a partition, 506.5 mW in      characterized SRAM power
+typical Liberty power                        all) and every IR figure
+partition power at one node in the top's     the top's IR figure at the partition         an analysis with the partition's own grid
+IR analysis                                  centres                                      and current map
+static IR drop of the top                    3.98% against the 1.8% share (open)          more grid over the north strip, then a new
+                                                                                          analysis
+crosstalk                                    not modelled in flat timing (flat timing 1)  a flat timing run with coupling
+deck                                         run on the 530 windows that the sign-off     a full-die run
+                                             command draws, of 2,646 (refs_top_route_4)
+ATPG                                         not run, no pattern count or coverage        an ATPG run on the final netlists
+============================================ ============================================ ==========================================
