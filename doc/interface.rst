@@ -2,10 +2,7 @@ Interface
 =========
 
 This page gives what is seen at the ports and registers of ``refs_top`` and
-``refs_part``, with every number that verification needs. The data formats
-and the coding rules are given first, then the ports, the registers and the
-rules for requests that meet on one resource, and last the resets and test
-modes.
+``refs_part``, with every number that verification needs.
 
 Samples and levels
 ------------------
@@ -299,11 +296,16 @@ the committed write offset. Another value gives a wrong room figure, but the
 merge still writes only inside the ring, because the issued offset wraps at
 ``RING_SIZE_N``. A width of 0 in ``CTRL_N`` acts as 1.
 
-``RING_BASE_N``, ``RING_SIZE_N`` and the width field of ``CTRL_N`` can be
-written only while the partition is disabled (bit 0 of ``CTRL_N`` is 0 before
-the write); otherwise the write is ignored and ``apb_pslverr`` is set. A
-write to ``CTRL_N`` that sets the enable may change the width in the same
-write.
+``RING_BASE_N`` and ``RING_SIZE_N`` can be written only while the partition
+is disabled (bit 0 of ``CTRL_N`` is 0 before the write). A write to either
+while the partition is enabled is ignored and sets ``apb_pslverr``. A write
+to ``CTRL_N`` always takes its enable bit, and takes its width field only
+while the partition is disabled. A write that sets the enable may therefore
+change the width in the same write. While the partition is enabled, a write
+whose width field differs from the current width keeps the old width and
+sets ``apb_pslverr``, but its enable bit still takes effect. Software
+disables a partition by writing its current width with bit 0 clear (for
+example ``0x0200`` for a width of 2 tiles).
 
 A write takes effect in the core domain within 32 ``core_clk`` cycles plus 2
 ``apb_clk`` cycles after its access phase, which is 40.2 ns at the functional
@@ -423,4 +425,5 @@ Test modes
 ``test_mode`` high selects scan: clock gates are enabled by ``scan_en`` and
 the reset synchronizers are bypassed by the raw reset. With ``test_mode`` and
 ``scan_en`` low the design works as described above. Scan chains are
-described in the specification.
+described in the specification, and the tester setup in Integration notes,
+Test.
