@@ -477,9 +477,11 @@ Partition ports                                    Outside (max)   Left inside
 
 The inside figures take off the 28 ps of setup uncertainty. The minimum stays
 0, which ignores the buffer delay and is pessimistic for hold. The 35 ps and
-49 ps came from a placement with a stand-in abstract of the partition, so the
-north budgets are still an estimate until the top is routed on the
-partition's own views.
+49 ps came from a placement with a stand-in abstract of the partition. On the
+routed top with the partition's own views the split holds: the tightest
+north path, ``tin2_valid`` into ``u_part2``, keeps 9.8 ps at the top's
+sign-off (refs_top_route_4) and 21.3 ps in flat timing of the whole chip
+(flat timing 6).
 
 
 Floorplan
@@ -509,9 +511,10 @@ core 168.48 x 144.99 (whole sites and rows)                 24,428
 
 With a 1.08 um margin on each side the partition is 170.64 x 147.15 um. The
 core is 2.5 um wider than the first plan of 166 x 145 um. Placed at commit
-``1b10f12``, cells, taps and macros fill 12,409 um2, or 50.8%. The 16% growth
-that takes this to 53% is still an assumption *(estimate)* until the clock
-tree and routing are done.
+``1b10f12``, cells, taps and macros fill 12,409 um2, or 50.8%. The routed
+partition (refs_part_route_2) has 4,166 um2 of cells, 106 um2 of taps and
+the macros, which fill 51.8% of the core. The cells grew by 10% over the
+3,800 um2 of synthesis with scan flops, less than the 16% we allowed.
 
 Every macro stands at a partition edge with its pin edge toward the logic,
 and a channel of at least 10 um in front of its pins. The fakeram pins are on
@@ -611,8 +614,10 @@ The first top placement on the partition's placed views ended global
 placement with an overflow of 0.099. A trial global route outside the flow
 ended with no overflow, its tightest spot at 117% in the band under the middle
 partitions (run record Top placement). That placement had ``refs_apb`` beside
-the merge and predates the two buses, so it must be run again. The band's real
-use is known only after routing.
+the merge and predates the two buses. With the buses the top routed on M2 to
+M7 with no router violation in every run from refs_top_route_1 on, and the
+global route's tightest spot in route 1 was 103%, in the band at (502.7,
+20.5) um.
 
 
 Clock tree
@@ -631,11 +636,32 @@ the trunk at a depth matched to that insertion delay, which keeps the relays
 and the merge in step with the partition registers they talk to. Core skew
 across the hierarchy must stay within 100 ps. We aim to spend at most 40 ps of
 it inside a partition, 20 ps between the eight trunk ends, and 40 ps on
-matching the top's registers *(estimate)*. No clock tree has been recorded in
-the Runs table yet. The trial tree behind the partition's timing views
-(commit ``1b10f12``) gives 138 to 181 ps of insertion delay at the slow
-corner, a spread of 43 ps, which is already 3 ps over the partition's share
-and must come down in the real tree.
+matching the top's registers.
+
+The routed trees come out as follows. The partition's tree has 169 ps of
+insertion delay and 15.5 ps of skew at the slow corner on its own
+(refs_part_route_2). At the top a ``BUFx12f`` stands every 89 um along the
+trunk, so every partition clock pin is reached through nine equal stages, and
+a region buffer beside each partition leaf drives the top's registers of
+that stretch, with a centre region for the merge and the APB unit
+(refs_top_route_1). Flat timing of the whole chip on the final layouts
+(flat timing 6) gives these arrivals from the ``core_clk`` pin:
+
+=========================== ============================ ============================
+Clock pins                  Slow corner (ps)             Fast corner (ps)
+=========================== ============================ ============================
+all 57,808 of both levels   561.2 to 647.5, skew 86.3    352.3 to 412.8, skew 60.4
+top registers               573.1 to 647.5, skew 74.4    358.1 to 404.7, skew 46.6
+one partition copy          skew 21.2                    skew 19.9
+partition copies, earliest  561.2 (``u_part6``) to       352.3 (``u_part6``) to
+pin                         611.0 (``u_part2``)          392.9 (``u_part2``)
+=========================== ============================ ============================
+
+Inside a partition the tree stays well within its 40 ps. The partition
+copies start about 50 ps apart, more than the 20 ps we aimed at, but the
+top's registers fall inside the partitions' span except for 15.2 ps on the
+late side (647.5 against 632.3 ps). The total of 86.3 ps stays inside the
+100 ps limit.
 
 ``apb_clk`` and ``tap_tck`` stay in the west end, where the APB side of
 ``refs_apb`` and the TAP sit. The core-clock side of ``refs_apb`` is split
@@ -647,25 +673,34 @@ Power
 -----
 
 Bumps on a 50 um pitch cover the strip, with VDD and VSS in a checkerboard.
-They feed straps on M9 (vertical) and M8 (horizontal), and M7 carries only the
-vias down to the partitions. A partition has rails on M1 and M2 and straps on
-M5 and M6, and its M6 straps are its supply pins.
+They feed straps on M9 (vertical) and M8 (horizontal). Narrower M7 straps
+under the M9 straps take the supply down one via level at a time to the
+partitions and to the top's own grid, because a stack straight from M6 to M9
+breaks the deck's width and cut spacing rules (refs_top_route_3). A
+partition has rails on M1 and M2 and straps on M5 and M6, and its M6 straps
+are its supply pins. The bump positions and strap sizes that the chip must
+match are given in Integration notes, Power.
 
 Peak draw is reached with all partitions at full rate and a search read in
-each cycle. The SRAM figures are the given estimates of 3 mW an SRAM and 5 mW
-a 256 x 128 SRAM. The logic figures are ours *(estimate)*, for about 6,000
-clocked flops and 23,300 cells a partition at 1.06 GHz with 15% data
-activity. The top logic is scaled from the partition's figure by its 11,600
-registers. No power analysis has been run.
+each cycle. Before any layout we estimated it from the given SRAM figures
+(3 mW an SRAM and 5 mW a 256 x 128 SRAM, 28 mW a partition) and our own
+logic figures, about 38 mW a partition and 323 mW for the chip. The
+sustained workload of the testbench does exactly this, and sign-off derives
+the power from its activity on the final netlists at the typical corner:
 
 =================================================== ================== ==============
 Item                                                A partition (mW)   Chip (mW)
 =================================================== ================== ==============
-SRAMs, 6 x 3 mW and 2 x 5 mW (``fakeram_256x128``)  28                 224
-partition logic and clock tree *(estimate)*         10                 80
-top logic, merge and relays *(estimate)*            \-                 19
-total peak *(estimate)*                             38                 323
+SRAMs *(estimate)*                                  52.0               416.0
+partition logic and clock tree                      9.4                74.9
+top logic, merge and relays                         \-                 15.6
+total at peak *(estimate)*                          61.4               506.5
 =================================================== ================== ==============
+
+The partition figures come from refs_part_route_2 and the chip figures from
+refs_top_route_4, both at sign-off. Sign-off counts each SRAM at its
+typical Liberty power plus the given estimate, so the SRAM figure holds
+about 24 mW a partition more than the 28 mW of the estimates alone.
 
 Static IR drop must stay within 3% per rail at 1.25 times peak. Static drop
 scales with current, which makes this 3 / 1.25 = 2.4% at peak. The drops of
@@ -674,8 +709,14 @@ to the partition pins) and 0.6% inside a partition (from its M6 pins to the
 cell rails). The top takes the larger share because it carries the whole
 chip's current sideways through the mesh, while a partition is fed from above
 over its whole area. In a 0.7 V rail these shares are 12.6 mV and 4.2 mV.
-The split is a choice that rests on no analysis yet *(estimate)*, and IR drop
-has not been analysed at either level.
+
+The partition meets its share with 0.40% (2.8 mV, refs_part_route_2). The
+top does not: 3.77% on VDD and 3.98% on VSS at refs_top_route_4, with the
+worst nodes at the partition centres, where the analysis loads each
+partition's 61.4 mW at one point. The top's own cells also read up to
+2.30% on VDD in the north strip, over the 1.8% share on their own. This is
+the one open sign-off item, and what the analyses assumed is listed in
+Integration notes, Power.
 
 
 Test
@@ -694,23 +735,25 @@ the first global placement. The top's scan flops form one path in placement
 order, the west end first and then along the band, and that path is cut into
 32 slices of equal length. Chip chain i runs from ``scan_in[i]`` through slice
 i, a lockup latch and one partition chain to ``scan_out[i]``. Slice i joins
-the nearest partition chain that is still free. A lockup latch is placed
-wherever a chain changes clock tree or clock domain, which includes each join
-between a top slice and a partition chain.
+partition chain i mod 4 of ``u_partK``, with K = i / 4 rounded down, so the
+joins run west to east in step with the slices. Inside a slice the APB flops
+come first, then the core flops grouped by the clock region that clocks
+them. A lockup latch is placed wherever a chain changes clock tree or clock
+domain, which includes each join between a top slice and a partition
+chain (Design review, rows A1.4 and A1.5).
 
 The partition has 5,967 scan flops, all its flops but the two of its reset
 synchronizer. Placed at commit ``1b10f12``, its 4 chains hold 1,492, 1,492,
 1,492 and 1,491 flops. Four chains a partition fill the 32 chip chains
-exactly. The top has 11,567 registers after synthesis at commit ``0c123f4``
-and is not yet swapped or stitched. Less its TAP and synchronizer flops that
-gives slices of about 359 flops, and chip chains of about 1,492 + 359 = 1,851
-flops *(estimate)*. Partition chains differ by one flop and slices by one, so
-chains differ by at most two, well inside 5% of the mean (about 92 flops). The
-longest is about 149 flops short of the 2,000 limit, a margin that the top
-would use up only with about 4,800 more flops. Chains taken under each
-partition instead would be far out of balance, because the merge's beat
-registers put most top flops under the middle partitions. Shifting 1,851 flops
-at 100 MHz takes 18.5 us a pattern.
+exactly. The top has 11,567 registers after synthesis at commit ``0c123f4``,
+of which 11,505 are scan flops on the chains, in slices of 359 or 360. The
+stitched chip chains hold 1,850 to 1,852 flops with 71 lockup latches
+(verify_4). They differ by at most two flops, well inside 5% of the mean
+(about 92 flops), and the longest is 148 flops short of the 2,000 limit, a
+margin that the top would use up only with about 4,700 more flops. Chains
+taken under each partition instead would be far out of balance, because the
+merge's beat registers put most top flops under the middle partitions.
+Shifting 1,852 flops at 100 MHz takes 18.5 us a pattern.
 
 BIST
 ~~~~
@@ -725,9 +768,9 @@ From the TAP reset to the status read, the sequence is a reset (about 6
 the run, and the load and shift of ``BIST_STATUS`` (about 30). One ``tap_tck``
 cycle is 21.2 core cycles, which puts the TAP part at about 50 x 21.2 = 1,060
 core cycles. The budget is under 10,000 core cycles, against a limit of
-50,000. The testbench (``+test=tap_bist``) read the status 3,669 core cycles
-after the start sequence, on the RTL. The figure that counts comes from
-simulation on the final netlist, which has not been run yet.
+50,000. On the final netlists of the whole chip the testbench
+(``+test=tap_bist``) read the status 3,681 core cycles after the start
+sequence (verify_4), against 3,670 on the RTL at sign-off.
 
 
 TAP
@@ -752,9 +795,15 @@ Hazards
 * Scan enable, BIST control and configuration cross more than a millimeter.
   Scan enable gets a buffer tree, and BIST and configuration get register
   stages.
-* The band is about 88% full at its busiest cut *(estimate)*, over the merge
-  and the relays. The trial route of the first top placement reached 117% in
-  the band under the middle partitions.
+* The band was planned about 88% full at its busiest cut, over the merge and
+  the relays. The trial route of the first top placement reached 117% in the
+  band under the middle partitions. The routed top's global route peaked at
+  103% (refs_top_route_1), and detailed routing closed with no violation.
+* In capture the raw ``core_rst_n`` passes the reset bypasses and takes more
+  than a core period to cross the strip (flat timing 3). Its paths are
+  bounded by the shift period, which holds only because the tester keeps
+  the raw reset steady around every capture pulse (Integration notes,
+  Test).
 * At LANES = 4 and above the tile buffers allow no lost cycle at a tile
   change, and noisy content can push back through the link.
 * The top has 31,058 cells, over its planned ceiling of 30,000 (synthesis at
@@ -795,6 +844,7 @@ block interval                  9.578 cycles (9.968 from the second tile),      
                                 figure 19.16
 BIST start to status read       3,681 core cycles on the final netlists          Runs, ``verify_4``
 partition power, workload       61.4 mW at the typical corner *(estimate)*       refs_part sign-off
+chip power, workload            506.5 mW at the typical corner *(estimate)*      Runs, ``refs_top_route_4``, sign-off
 =============================== ================================================ ==============================================
 
 The top came out at about twice its estimate of 15,000 cells, because of its
