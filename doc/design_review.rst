@@ -104,28 +104,30 @@ and found right.
 ==== ============================================ ======== ============================================ ============ ==============================
 ID   Failing case                                 Severity Fix                                          Status       Covered by
 ==== ============================================ ======== ============================================ ============ ==============================
-A1.1 The 776 configuration and pointer wires are  high     Each partition's values cross on a handshake fixed in     ``+test=registers``,
-     only moved: beside the merge they cross a             of their own at the west end, and a          RTL,         ``+test=reset_core``,
-     vertical cut of the band together with four           core-clock bus takes one partition a cycle,  placement    ``+test=reset_apb``,
-     links, BIST and scan, 1,169 wires or 53 um            with a 3-bit index, to the merge. The        not rerun    ``+test=shapes``,
-     against 25 um.                                        offsets come back on a second bus and cross               ``+test=backpressure``; top
-                                                           on handshakes at the west end. The width                  synthesis at ``895da3b``
-                                                           goes from relay to relay. 484 wires at the                (28,856 cells)
+A1.1 The 776 configuration and pointer wires are  high     Each partition's values cross on a handshake fixed        ``+test=registers``,
+     only moved: beside the merge they cross a             of their own at the west end, and a                       ``+test=reset_core``,
+     vertical cut of the band together with four           core-clock bus takes one partition a cycle,               ``+test=reset_apb``,
+     links, BIST and scan, 1,169 wires or 53 um            with a 3-bit index, to the merge. The                     ``+test=shapes``,
+     against 25 um.                                        offsets come back on a second bus and cross               ``+test=backpressure``;
+                                                           on handshakes at the west end. The width                  refs_top route 4, routed with
+                                                           goes from relay to relay. 484 wires at the                no router violation
                                                            busiest cut.
-A1.2 Beside the merge, ``apb_clk`` insertion (0.4 medium   ``refs_apb`` is back at the west end. Every  fixed in     sign-off hold at the fast
-     to 0.85 ns) can race a fast APB input with 0          ``apb_clk`` register is in its APB side      RTL, not yet corner on the next top layout
-     ns minimum delay, and the budget reference            there, and only core-clock buses run along   timed
-     hides it.                                             the band.
-A1.3 Beside the merge, ``apb_rst_n`` asserted     medium   The APB reset synchronizer and the ready AND fixed in     ``+test=reset_apb`` and
-     late in its budget cannot drop                        sit at the west end with the APB pins and    RTL, not yet sign-off timing of the reset
-     ``apb_pready`` in time (0.97 to 1.48 ns of            the APB registers.                           timed        path on the next top layout
+A1.2 Beside the merge, ``apb_clk`` insertion (0.4 medium   ``refs_apb`` is back at the west end. Every  fixed        sign-off hold at the fast
+     to 0.85 ns) can race a fast APB input with 0          ``apb_clk`` register is in its APB side                   corner on refs_top route 4
+     ns minimum delay, and the budget reference            there, and only core-clock buses run along                (+7.8 ps, APB inputs
+     hides it.                                             the band.                                                 included)
+A1.3 Beside the merge, ``apb_rst_n`` asserted     medium   The APB reset synchronizer and the ready AND fixed        ``+test=reset_apb`` and
+     late in its budget cannot drop                        sit at the west end with the APB pins and                 sign-off timing of the reset
+     ``apb_pready`` in time (0.97 to 1.48 ns of            the APB registers.                                        path on refs_top route 4
      wire against 0.47 ns).
-A1.4 A placement-ordered top slice through mixed  low      Order each slice by clock domain, then by    open         top chain-length script and
-     APB and core flops changes domain at almost           placement, and time core and APB clocks as                scan shift simulation
-     every step, up to 750 lockup latches.                 one group in shift.
-A1.5 The busiest-cut count left out clocks,       low      Join slice i to partition chain i, west to   open         top chain stitching
-     resets and test mode, and "nearest free"              east.
-     chain joining can send east slices west.
+A1.4 A placement-ordered top slice through mixed  low      Order each slice by clock domain, then by    fixed        ``make verify`` on refs_top
+     APB and core flops changes domain at almost           placement, and time core and APB clocks as                route 4 (verify_4): 71
+     every step, up to 750 lockup latches.                 one group in shift.                                       lockup latches, scan shift
+                                                                                                                     through all 32 chains;
+                                                                                                                     sign-off shift timing
+A1.5 The busiest-cut count left out clocks,       low      Join slice i to partition chain i, west to   fixed        chain definitions of
+     resets and test mode, and "nearest free"              east (chain i mod 4 of ``u_partK``, K = i /               refs_top route 4 and
+     chain joining can send east slices west.              4 rounded down).                                          ``make verify`` (verify_4)
 A1.6 A read cannot be served in one cycle if      low      None needed: ``apb_prdata`` is registered at wrong        ``+test=registers``
      ``apb_prdata`` comes from a register loaded           the edge that ends the setup phase, from the
      after the address is registered.                      address of that phase.
