@@ -114,8 +114,8 @@ A1.1 The 776 configuration and pointer wires are  high     Each partition's valu
                                                            busiest cut.
 A1.2 Beside the merge, ``apb_clk`` insertion (0.4 medium   ``refs_apb`` is back at the west end. Every  fixed        sign-off hold at the fast
      to 0.85 ns) can race a fast APB input with 0          ``apb_clk`` register is in its APB side                   corner on refs_top route 4
-     ns minimum delay, and the budget reference            there, and only core-clock buses run along                (+7.8 ps, APB inputs
-     hides it.                                             the band.                                                 included)
+     ns minimum delay, and the budget reference            there, and only core-clock buses run along                (+7.8 ps, the worst over
+     hides it.                                             the band.                                                 all paths)
 A1.3 Beside the merge, ``apb_rst_n`` asserted     medium   The APB reset synchronizer and the ready AND fixed        ``+test=reset_apb`` and
      late in its budget cannot drop                        sit at the west end with the APB pins and                 sign-off timing of the reset
      ``apb_pready`` in time (0.97 to 1.48 ns of            the APB registers.                                        path on refs_top route 4
