@@ -108,7 +108,7 @@ A1.1 The 776 configuration and pointer wires are  high     Each partition's valu
      only moved: beside the merge they cross a             of their own at the west end, and a                       ``+test=reset_core``,
      vertical cut of the band together with four           core-clock bus takes one partition a cycle,               ``+test=reset_apb``,
      links, BIST and scan, 1,169 wires or 53 um            with a 3-bit index, to the merge. The                     ``+test=shapes``,
-     against 25 um.                                        offsets come back on a second bus and cross               ``+test=backpressure``;
+     against 25 um.                                        offsets come back on a second bus and cross               ``+test=backpressure``,
                                                            on handshakes at the west end. The width                  refs_top route 4, routed with
                                                            goes from relay to relay. 484 wires at the                no router violation
                                                            busiest cut.
@@ -123,7 +123,7 @@ A1.3 Beside the merge, ``apb_rst_n`` asserted     medium   The APB reset synchro
 A1.4 A placement-ordered top slice through mixed  low      Order each slice by clock domain, then by    fixed        ``make verify`` on refs_top
      APB and core flops changes domain at almost           placement, and time core and APB clocks as                route 4 (verify_4): 71
      every step, up to 750 lockup latches.                 one group in shift.                                       lockup latches, scan shift
-                                                                                                                     through all 32 chains;
+                                                                                                                     through all 32 chains, and
                                                                                                                      sign-off shift timing
 A1.5 The busiest-cut count left out clocks,       low      Join slice i to partition chain i, west to   fixed        chain definitions of
      resets and test mode, and "nearest free"              east (chain i mod 4 of ``u_partK``, K = i /               refs_top route 4 and
