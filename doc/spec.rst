@@ -343,15 +343,39 @@ and above.
 
 The bench prints ``FIGURE lanes N`` and ``FIGURE block_interval_cycles X``,
 where X is the largest over the partitions of the mean cycles between accepted
-blocks, over whole tiles after the first. Their product must not exceed 20.
-The sign-off limit stands at 20.05. That allows the rounding of 1280 / 3 over
-a tile at LANES = 3 (20.016) and still fails a single lost cycle a tile at
-LANES = 4 (20.063).
+blocks in the sustained state. Their product must not exceed 20. The sign-off
+limit stands at 20.05. That allows the rounding of 1280 / 3 over a tile at
+LANES = 3 (20.016) and still fails a single lost cycle a tile at LANES = 4
+(20.063).
 
-The workload measured a block interval of 9.578 cycles at LANES = 2, so the
-figure is 2 x 9.578 = 19.16. The mean is below 10 because the second tile
-fills its free tile buffer at one block a cycle. Counted from the end of the
-second tile, the bench measured 9.968 cycles.
+The sustained state needs both tile buffers in use. The first two tiles of
+the run go into empty buffers at up to one block a cycle, and the third is the
+first that has to wait for a buffer freed by the coder. X is therefore taken
+from the end of the third tile to the end of the last. For example, at
+LANES = 2 the first tile ended at cycle 598 of the run, the second 64 cycles
+later, the third 595 cycles after that, and every later tile 640 cycles after
+the one before it.
+
+The workload (``+test=workload``) runs 24 tiles on each partition, three
+pictures of 4 x 2 tiles, and measured X = 10.000 cycles at LANES = 2. The
+coder takes exactly 20 / LANES cycles a block, so the figure is 2 x 10.000 =
+20.00 and meets the requirement with no cycle to spare. The bench also prints
+the mean over windows one tile shorter at either end, so that a window that
+has not settled shows up. All eight partitions gave the same figures:
+
+=================== ==============
+Window (tile ends)  Cycles a block
+=================== ==============
+3 to 24 (figure)    10.000
+4 to 24             10.000
+3 to 23             10.000
+2 to 24             9.968
+2 to 23             9.967
+=================== ==============
+
+A window that starts at the second tile takes in the short step to the third
+and reads low. Earlier runs reported that window and a window from the first
+tile (9.578), which do not give the sustained rate.
 
 
 Clocks, resets and modes
@@ -840,8 +864,8 @@ top routed                      setup +9.8 ps SS, hold +26.5 ps SS and +7.8 ps  
 chip, flat                      setup +17.2 ps SS, hold +26.0 ps SS and +6.1 ps  Runs, ``flat_timing_6``
                                 FF, core skew 86.3 ps SS and 60.4 ps FF
 chip chains                     1,850 to 1,852 flops, 71 lockup latches          Runs, ``verify_4``
-block interval                  9.578 cycles (9.968 from the second tile),       testbench, ``+test=workload``
-                                figure 19.16
+block interval                  10.000 cycles in the sustained state, figure     testbench, ``+test=workload``
+                                2 x 10.000 = 20.00
 BIST start to status read       3,681 core cycles on the final netlists          Runs, ``verify_4``
 partition power, workload       61.4 mW at the typical corner *(estimate)*       refs_part sign-off
 chip power, workload            506.5 mW at the typical corner *(estimate)*      Runs, ``refs_top_route_4``, sign-off

@@ -313,9 +313,7 @@ module refs_tb;
   int  gap_percent     [PARTS];
   int  blocks_accepted [PARTS];
   int  tiles_accepted  [PARTS];
-  longint first_tile_end_cycle [PARTS];
-  longint last_tile_end_cycle  [PARTS];
-  longint second_tile_end_cycle [PARTS];
+  longint tile_end_cycles [PARTS][$];
 
   // search bank contents as the ordering rules allow them
   typedef struct {
@@ -340,9 +338,6 @@ module refs_tb;
       gap_percent[p] = 0;
       blocks_accepted[p] = 0;
       tiles_accepted[p] = 0;
-      first_tile_end_cycle[p] = 0;
-      last_tile_end_cycle[p] = 0;
-      second_tile_end_cycle[p] = 0;
       bank_words_done[p] = 0;
       for (int w = 0; w < 512; w++) begin
         bank_new[p][w] = '0;
@@ -381,9 +376,7 @@ module refs_tb;
     end
     if (block == 63) begin
       tiles_accepted[p]++;
-      if (tiles_accepted[p] == 1) first_tile_end_cycle[p] = edge_cycle;
-      else last_tile_end_cycle[p] = edge_cycle;
-      if (tiles_accepted[p] == 2) second_tile_end_cycle[p] = edge_cycle;
+      tile_end_cycles[p].push_back(edge_cycle);
     end
   endfunction
 
@@ -1277,12 +1270,16 @@ module refs_tb;
     $display("CHECK search: %0d reads answered 4 cycles later, %0d of them compared with the bank model", reads, compared);
   endtask
 
+  // Mean cycles a block between the ends of two tiles, the first tile being 0
+  function automatic real block_interval(int p, int first, int last);
+    return real'(tile_end_cycles[p][last] - tile_end_cycles[p][first]) / real'(64 * (last - first));
+  endfunction
+
   // Sustained workload: smooth gradients with mild noise (a tilted plane,
   // slopes of 0 to 3 codes a sample, noise of +-4 codes) on all eight
   // partitions, input always valid, a search read every cycle, no AXI delay.
   task automatic run_workload();
     real worst;
-    real worst_steady;
     for (int p = 0; p < PARTS; p++) configure_ring(p, RING_REGION + p * RING_STRIDE, 64'h10000, 4);
     wait_for_crossing();
     for (int p = 0; p < PARTS; p++) begin
@@ -1293,29 +1290,28 @@ module refs_tb;
     reader_on = 1;
     wait_for_pictures(100000);
 
-    // The second tile fills its free tile buffer at one block a cycle, so the
-    // steady figure also leaves it out.
+    // The first two tiles fill both tile buffers as fast as they come, and
+    // the third is the first to wait for a buffer that the coder frees. The
+    // sustained rate is counted from its end, and the windows one tile
+    // shorter at either end are printed beside it to show that it has settled.
     worst = 0.0;
-    worst_steady = 0.0;
     for (int p = 0; p < PARTS; p++) begin
+      int last;
       real interval;
-      real steady;
-      if (tiles_accepted[p] < 3) begin
+      if (tiles_accepted[p] < 8) begin
         fail($sformatf("partition %0d took %0d tiles, too few to measure", p, tiles_accepted[p]));
         continue;
       end
-      interval = real'(last_tile_end_cycle[p] - first_tile_end_cycle[p]) / real'(64 * (tiles_accepted[p] - 1));
-      steady = real'(last_tile_end_cycle[p] - second_tile_end_cycle[p]) / real'(64 * (tiles_accepted[p] - 2));
-      $display("partition %0d: %0d tiles, %0.3f cycles a block after the first tile, %0.3f after the second",
-               p, tiles_accepted[p], interval, steady);
+      last = tiles_accepted[p] - 1;
+      interval = block_interval(p, 2, last);
+      $display("partition %0d: %0d tiles, %0.3f cycles a block from the end of tile 3 to tile %0d, %0.3f from tile 4, %0.3f to tile %0d",
+               p, tiles_accepted[p], interval, last + 1, block_interval(p, 3, last), block_interval(p, 2, last - 1), last);
       if (interval > worst) worst = interval;
-      if (steady > worst_steady) worst_steady = steady;
     end
     $display("FIGURE lanes %0d", lanes_seen);
     $display("FIGURE block_interval_cycles %0.3f", worst);
     if (real'(lanes_seen) * worst > 20.05)
       fail($sformatf("lanes x block interval is %0.3f, over the limit of 20.05", real'(lanes_seen) * worst));
-    $display("FIGURE block_interval_steady_cycles %0.3f", worst_steady);
   endtask
 
   // Core reset alone. Partitions 0 to 3 take one-tile-wide pictures, so their
