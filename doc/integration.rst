@@ -369,14 +369,168 @@ rest is TAP traffic at 50 MHz, 21.2 core cycles to each ``tap_tck`` cycle.
 Hand-off views
 --------------
 
-.. The view list of both levels is merged here.
+Both levels are handed off as the same set of views, made from their final
+layouts. ``make signoff`` leaves those layouts in ``build/refs_part`` and
+``build/refs_top``, and ``make handoff`` then writes the views into
+``build/handoff``, one folder for each level, with a manifest. It starts from
+the committed scripts and the final databases only, and builds nothing of the
+layout again. ``PART_BUILD`` and ``TOP_BUILD`` point it at other folders
+that hold the same files. None of the views is committed.
 
-This section will hold the list of hand-off views of both levels (GDS, LEF,
-Liberty, netlist, SPEF, SDC and chain definitions) with the make target that
-builds each. Until then, ``make views`` writes the partition's LEF abstract
-and its slow, typical and fast Liberty views from its routed layout, and
-``make chains`` the chain definitions of each level. The partition's views
-rest on the typical-only SRAM views, and their SRAM arcs are estimates.
+Each file name starts with the name of its level.
+
+================================================ =========================================================
+File                                             Contents
+================================================ =========================================================
+``.gds``                                         the layout, with the kit's cells and, at the top, the
+                                                 partition merged in at its eight placements
+``.lef``                                         abstract with signal pins, supply pins and obstructions
+``_slow.lib``, ``_typ.lib``, ``_fast.lib``       timing model at SS 0.63 V 100 C, TT 0.70 V 25 C and
+                                                 FF 0.77 V 0 C
+``.v``                                           routed netlist without supplies, taps, fillers or decaps
+``_pg.v``                                        routed netlist with ``VDD`` and ``VSS`` and every
+                                                 physical cell
+``.spef``                                        parasitics of the routed netlist, for all three corners
+``_func.sdc``, ``_shift.sdc`` and two more       constraints of one mode each (``func``, ``shift``,
+                                                 ``capture``, ``bist``), complete in itself
+``_pins.txt``                                    pin order along each edge
+``_chains.txt``                                  scan chain definitions with the test setup
+``_tap.txt``                                     TAP instruction map and BIST sequence (``refs_top`` only)
+================================================ =========================================================
+
+The manifest (``manifest.txt``) lists every file with its size and sha256,
+the run (``handoff-`` and the time it was made), the command, the commit and
+whether the tree held uncommitted changes, and the sha256 of each database,
+parasitics file and view that it was made from.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own with only that corner's
+libraries loaded, because with several corners loaded the fast model gets the
+slow clock-to-output. The constraints are those of ``func`` without the
+driving cell on the inputs, which the chip provides. The top's model times
+the partitions by the partition's model of the same corner.
+
+Integration times the block in the functional modes, ``func`` and ``bist``,
+which have the same port timing. To carry the scan ports too, ``scan_en`` is
+left free in both levels' models (and ``bist_mode`` in the partition's), so a
+model holds the functional arcs together with the setup of ``scan_in`` and
+``scan_en`` and the clock-to-output of ``scan_out``. A chip timing its shift
+mode at 100 MHz can use the same model, because an arc does not depend on the
+period. ``test_mode`` stays at 0. With ``test_mode`` at 1 the raw resets pass
+the reset bypasses and reach the ready outputs in the same cycle. Those
+capture paths and the rest of test-mode timing are handed over as the
+``shift`` and ``capture`` constraints, to be timed on the netlist with its
+parasitics.
+
+The model writer leaves out path exceptions with ``-through`` or ``-to``, and
+says so. A model is then tighter than the constraints on those paths, for
+example on ``scan_out``, which the at-speed modes bound at 5 ns.
+
+Every SRAM arc in the models rests on the kit's typical-only SRAM views and is
+an estimate.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC is the sign-off constraint file of its mode as one file. The files
+that it reads are written in place, every variable is replaced by its value,
+and the comments go along. The sign-off helper that the constraints source is
+not read. The budget reference that it returns is written out as the register
+clock pin that it resolves to, with a comment that gives the pin, the mean
+clock arrival and the pin's own arrival at each corner. The pin is chosen on
+the final layout with the extracted parasitics and all three corners loaded,
+as the register nearest the mean at every corner. Sign-off picks its pin in
+each corner alone, so its reference differs from the file's by the offset
+that the comment gives, a fraction of a picosecond on these layouts. For
+example, ``refs_top`` counts its ``core_clk`` budgets from a beat register of
+the merge, about 609 ps after the clock port at SS and 381 ps at FF.
+
+``make handoff`` reads each file back in a bare OpenSTA session with only the
+netlist and the slow libraries (the partition's model for its instances at
+the top). The check fails when that session warns or stops, when the file
+reads another file, and when the constraints that it holds differ from those
+that the layout session held after reading the sign-off files.
+
+Parasitics, netlists and layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's extraction rules hold a single RC corner, so one SPEF of each level
+serves SS, TT and FF, as it does in sign-off. It is the file that the last
+layout stage extracted from the final database.
+
+The top's GDS is its final layout with the partition's own GDS merged in. The
+hand-off checks that the top holds the partition at eight placements and that
+every cell under the partition equals the partition's GDS, shape for shape.
+It also checks that the signal ports, their directions and the supplies agree
+across the abstract, the three models, both netlists and the pin order, and
+that only the ``_pg.v`` netlist holds physical cells.
+
+The partition's abstract has its signal pins on M5 at the north and south
+edges and its M6 straps as supply pins, and blocks M1 to M6 over its whole
+area. The top's abstract blocks M1 to M9. Its supply pins are the M9 straps
+that the bumps land on, beside the short pin shapes that the grid leaves at
+the die edges on M1, M2, M6 and M8. The layout keeps the M9 straps as special
+wiring without pins, so the abstract session adds them as pins before it
+writes the abstract. Without them the chip would see M9 as blocked
+everywhere.
+
+Pin order and chains
+~~~~~~~~~~~~~~~~~~~~
+
+The pin order lists every signal pin with its edge, its place along that edge,
+direction, layer and the centre of its shape in microns from the lower left
+corner of the die. North and south run west to east, west and east south to
+north. A last table gives the supply shapes of each net and layer.
+
+The chain definitions start from the chains that ``make chains`` traces on
+the final netlist. Each chain line gives its ports, its length in flops, its
+lockup latches and whether ``scan_out`` shows the data inverted. Every flop
+inverts, since the scan flops of the kit have only QN. Below it come the
+chain's flops in shift order, numbered from ``scan_in``, each with the clock
+port that reaches it and its edge. A lockup latch follows the flop that it
+holds for, with the clock level at which it is open, and at the top the
+partition chain at the end of a chip chain is given as a range of positions.
+The test setup is written at the head of the file:
+
+============== ===================================================================
+Signal         Value
+============== ===================================================================
+``test_mode``  1 for the whole test
+``scan_en``    1 to shift, 0 for the capture pulses (launch on capture)
+``core_clk``   10 ns in shift, at-speed pulses in capture
+``apb_clk``    10 ns in shift, in phase with ``core_clk``
+``tap_trst_n`` 0, so the TAP, which is on no chain, stays in Test-Logic-Reset
+resets         ``core_rst_n`` and ``apb_rst_n`` 1 in shift, and held steady for a
+               whole shift period around each capture pulse, because ``test_mode``
+               passes them straight through the reset bypasses
+============== ===================================================================
+
+TAP instruction map
+~~~~~~~~~~~~~~~~~~~
+
+The map is written from the RTL of the TAP, the BIST controller, the
+synchronizer and the collar, with the clock periods of the constraints. It
+reads the opcodes, the IDCODE, the instruction register's capture value, the
+length of each data register from its shift statement, the status fields
+from the status concatenation, the SRAM numbers from the collar and the
+March elements from the controller's operation table. A form that it does not
+know stops it, so the map cannot drift from the RTL unnoticed. From the same
+sources it counts the run, 2,599 ``core_clk`` cycles from the start request
+reaching the core to done (2 to synchronize, 3 of set-up, 2,560 of March,
+32 to drain and 2 to collect), and the whole sequence from Run-Test/Idle.
+That is at least 36 ``tap_tck`` cycles plus the run, 3,363 ``core_clk``
+cycles, and 3,669 with ``BIST_STATUS`` polled back to back as the testbench
+does, which is the figure that the testbench measured on the RTL.
+
+Checks
+~~~~~~
+
+``make handoff_bad`` shows that each check of the hand-off fails a faulty
+input: constraints that source the sign-off helper, that name a missing
+reference register or that leave out one exception, an abstract with one pin
+renamed, and a partition GDS with one shape removed.
 
 Estimates and open items
 ------------------------
