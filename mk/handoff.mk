@@ -1,0 +1,221 @@
+# Hand-off views of both levels, from their final databases, into build/handoff.
+# PART_BUILD and TOP_BUILD name other folders that hold the same files.
+
+PART_BUILD ?= build/refs_part
+TOP_BUILD ?= build/refs_top
+HANDOFF ?= build/handoff
+HANDOFF_THREADS ?= 2
+
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_PART := $(HANDOFF)/refs_part
+HANDOFF_TOP := $(HANDOFF)/refs_top
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift capture bist
+handoff_process_slow := SS
+handoff_process_typ := TT
+handoff_process_fast := FF
+
+HANDOFF_SRAMS := fakeram7_64x256 fakeram_256x64 fakeram7_256x32 fakeram_256x128
+HANDOFF_SRAM_LEFS := $(foreach sram,$(HANDOFF_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+HANDOFF_SRAM_LIBS := $(foreach sram,$(HANDOFF_SRAMS),$(LIB_DIR)/$(sram).lib)
+handoff_cell_libs = $(subst _SS_,_$(handoff_process_$(1))_,$(CELL_LIBS))
+
+# files of each level
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+  .v _pg.v .spef _pins.txt _chains.txt $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_PART_FILES := $(call handoff_files,refs_part)
+HANDOFF_TOP_FILES := $(call handoff_files,refs_top) $(HANDOFF_TOP)/refs_top_tap.txt
+HANDOFF_CHECKS := $(foreach level,refs_part refs_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/$(level)_$(mode).sdc_check) \
+  $(HANDOFF_LOGS)/$(level).views_check) $(HANDOFF_LOGS)/refs_top.gds_check
+
+.PHONY: handoff handoff_bad
+
+# Every session of the hand-off runs on HANDOFF_THREADS threads.
+handoff:
+	@$(MAKE) --no-print-directory THREADS=$(HANDOFF_THREADS) $(HANDOFF)/manifest.txt
+
+# Inputs of each level, stamped by content, so that a run from other folders
+# or a rebuilt level makes its files again. The views, chains and GDS that
+# the flow writes beside a database must not be older than it.
+PART_INPUTS := $(addprefix $(PART_BUILD)/,final.odb final.spef final.gds refs_part.lef refs_part_slow.lib \
+  refs_part_typ.lib refs_part_fast.lib chains)
+TOP_INPUTS := $(addprefix $(TOP_BUILD)/,final.odb final.spef final.gds chains)
+
+# $(1) database, $(2) files, $(3) what to run when one is missing or old
+define handoff_inputs
+	@for file in $(2); do \
+	  test -f $$file || { echo "missing $$file: run $(3)"; exit 1; }; \
+	  test ! $(1) -nt $$file || { echo "$$file is older than $(1): run $(3)"; exit 1; }; \
+	done
+	$(call stamp,$(2),$(CELL_LIBS))
+endef
+
+$(HANDOFF_LOGS)/refs_part.inputs: FORCE
+	$(call handoff_inputs,$(PART_BUILD)/final.odb,$(PART_INPUTS),make signoff_part_build)
+
+$(HANDOFF_LOGS)/refs_top.inputs: FORCE
+	$(call handoff_inputs,$(TOP_BUILD)/final.odb,$(TOP_INPUTS),make signoff_top_build)
+
+# copies: layouts, parasitics and the partition's views
+$(HANDOFF_PART)/refs_part.gds: $(HANDOFF_LOGS)/refs_part.inputs
+	@mkdir -p $(@D)
+	cp $(PART_BUILD)/final.gds $@
+
+$(HANDOFF_PART)/refs_part.spef: $(HANDOFF_LOGS)/refs_part.inputs
+	@mkdir -p $(@D)
+	cp $(PART_BUILD)/final.spef $@
+
+$(HANDOFF_PART)/refs_part.lef: $(HANDOFF_LOGS)/refs_part.inputs
+	@mkdir -p $(@D)
+	cp $(PART_BUILD)/$(@F) $@
+
+$(HANDOFF_PART)/refs_part_%.lib: $(HANDOFF_LOGS)/refs_part.inputs
+	@mkdir -p $(@D)
+	cp $(PART_BUILD)/$(@F) $@
+
+$(HANDOFF_TOP)/refs_top.gds: $(HANDOFF_LOGS)/refs_top.inputs
+	@mkdir -p $(@D)
+	cp $(TOP_BUILD)/final.gds $@
+
+$(HANDOFF_TOP)/refs_top.spef: $(HANDOFF_LOGS)/refs_top.inputs
+	@mkdir -p $(@D)
+	cp $(TOP_BUILD)/final.spef $@
+
+# netlists, pin order and chains of each level
+# $(1) level, $(2) build folder, $(3) macro LEFs, $(4) macro libraries, $(5) partition chains
+define handoff_level
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v $(HANDOFF)/$(1)/$(1)_pins.txt $(HANDOFF)/$(1)/$(1)_chains.txt &: \
+    $(HANDOFF_LOGS)/$(1).inputs scripts/handoff/level.tcl $(3) $(4) $(5)
+	@mkdir -p $(HANDOFF)/$(1)
+	HANDOFF_LEVEL=$(1) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_DB=$(2)/final.odb HANDOFF_CHAINS=$(2)/chains \
+	  HANDOFF_MACRO_LEFS="$(3)" HANDOFF_MACRO_LIBS="$(4)" HANDOFF_PART_CHAINS="$(5)" \
+	  $(PNR_RUN) -log $(HANDOFF_LOGS)/$(1)_level.log scripts/handoff/level.tcl > /dev/null 2>&1 || \
+	  { tail -20 $(HANDOFF_LOGS)/$(1)_level.log; exit 1; }
+	@grep -E '^(pins|chains):' $(HANDOFF_LOGS)/$(1)_level.log
+endef
+
+$(eval $(call handoff_level,refs_part,$(PART_BUILD),$(HANDOFF_SRAM_LEFS),$(HANDOFF_SRAM_LIBS),))
+$(eval $(call handoff_level,refs_top,$(TOP_BUILD),$(HANDOFF_PART)/refs_part.lef,$(HANDOFF_PART)/refs_part_slow.lib,$(PART_BUILD)/chains))
+
+# The top's abstract and timing views, one corner a session, each with the
+# partition view of its own corner
+$(HANDOFF_TOP)/refs_top_slow.lib $(HANDOFF_TOP)/refs_top.lef &: $(HANDOFF_LOGS)/refs_top.inputs flow/refs_top/views.tcl \
+    $(HANDOFF_PART)/refs_part.lef $(HANDOFF_PART)/refs_part_slow.lib
+	$(call handoff_top_view,slow,$(HANDOFF_TOP)/refs_top.lef)
+
+$(HANDOFF_TOP)/refs_top_%.lib: $(HANDOFF_LOGS)/refs_top.inputs flow/refs_top/views.tcl $(HANDOFF_PART)/refs_part.lef \
+    $(HANDOFF_PART)/refs_part_%.lib
+	$(call handoff_top_view,$*,)
+
+# $(1) corner, $(2) abstract or empty
+define handoff_top_view
+	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_LOGS)/refs_top
+	BUILD_DIR=$(HANDOFF_LOGS)/refs_top VIEW_CORNER=$(1) VIEW_DB=$(TOP_BUILD)/final.odb VIEW_SPEF=$(TOP_BUILD)/final.spef \
+	  VIEW_LIB=$(HANDOFF_TOP)/refs_top_$(1).lib VIEW_LEF=$(2) VIEW_PART_LEF=$(HANDOFF_PART)/refs_part.lef \
+	  VIEW_PART_LIB=$(HANDOFF_PART)/refs_part_$(1).lib SDC_FILE=constraints/refs_top/func.sdc \
+	  CELL_LIBS="$(call handoff_cell_libs,$(1))" \
+	  $(PNR_RUN) -log $(HANDOFF_LOGS)/refs_top_views_$(1).log flow/refs_top/views.tcl > /dev/null 2>&1 || \
+	  { tail -20 $(HANDOFF_LOGS)/refs_top_views_$(1).log; exit 1; }
+endef
+
+# Constraints by mode, resolved on the final layout at all three corners, and
+# read back alone in a bare timing session with only the netlist and the
+# slow libraries. The check fails on any warning or error while reading, on
+# a sourced file, and where the constraints read back differ from those that
+# the layout session held.
+# $(1) level, $(2) build folder, $(3) macro LEFs, $(4) macro libraries with CORNER, $(5) slow macro libraries
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_LOGS)/$(1).inputs scripts/handoff/sdc.tcl $(wildcard constraints/$(1)/*.sdc) \
+    $(3) $(subst CORNER,slow,$(4)) $(subst CORNER,typ,$(4)) $(subst CORNER,fast,$(4))
+	@mkdir -p $$(@D)
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* HANDOFF_CONSTRAINTS=constraints/$(1) HANDOFF_DB=$(2)/final.odb \
+	  HANDOFF_SPEF=$(2)/final.spef HANDOFF_SDC=$$@ HANDOFF_SDC_HELD=$(HANDOFF_LOGS)/$(1)_$$*_held.sdc \
+	  HANDOFF_MACRO_LEFS="$(3)" HANDOFF_MACRO_LIBS="$(4)" \
+	  $$(PNR_RUN) -log $(HANDOFF_LOGS)/$(1)_$$*_sdc.log scripts/handoff/sdc.tcl > /dev/null 2>&1 || \
+	  { tail -20 $(HANDOFF_LOGS)/$(1)_$$*_sdc.log; exit 1; }
+	@grep '^handoff sdc' $(HANDOFF_LOGS)/$(1)_$$*_sdc.log
+
+$(HANDOFF_LOGS)/$(1)_%.sdc_check: $(HANDOFF)/$(1)/$(1)_%.sdc $(HANDOFF)/$(1)/$(1).v scripts/handoff/read_sdc.tcl \
+    scripts/handoff/check_sdc.py $(5)
+	$$(call handoff_check_sdc,$(1),$$<,$(HANDOFF)/$(1)/$(1).v,$(HANDOFF_LOGS)/$(1)_$$*_held.sdc,$(5),$(HANDOFF_LOGS)/$(1)_$$*)
+	@touch $$@
+endef
+
+# $(1) level, $(2) constraints, $(3) netlist, $(4) held constraints, $(5) macro libraries, $(6) log prefix
+handoff_check_sdc = CHECK_LIBS="$(CELL_LIBS) $(5)" CHECK_NETLIST=$(3) CHECK_TOP=$(1) CHECK_SDC=$(2) \
+  CHECK_OUT=$(6)_read.sdc $(STA_RUN) scripts/handoff/read_sdc.tcl > $(6)_read.log 2>&1; \
+  python3 scripts/handoff/check_sdc.py --sdc $(2) --log $(6)_read.log --status $$? --held $(4) --read $(6)_read.sdc
+
+STA_RUN := sta -no_splash -exit
+
+$(eval $(call handoff_sdc,refs_part,$(PART_BUILD),$(HANDOFF_SRAM_LEFS),$(HANDOFF_SRAM_LIBS),$(HANDOFF_SRAM_LIBS)))
+$(eval $(call handoff_sdc,refs_top,$(TOP_BUILD),$(HANDOFF_PART)/refs_part.lef,$(HANDOFF_PART)/refs_part_CORNER.lib,$(HANDOFF_PART)/refs_part_slow.lib))
+
+# The top's layout must hold the partition's own layout at each placement.
+$(HANDOFF_LOGS)/refs_top.gds_check: $(HANDOFF_TOP)/refs_top.gds $(HANDOFF_PART)/refs_part.gds scripts/handoff/check_gds.py
+	$(PYTHON_EXE) scripts/handoff/check_gds.py --top $(HANDOFF_TOP)/refs_top.gds --part $(HANDOFF_PART)/refs_part.gds \
+	  --cell refs_part --placements 8
+	@touch $@
+
+# Ports, directions, supplies and size agree across the views of a level, and
+# only the supply netlist holds taps, fillers and decaps.
+# $(1) level
+define handoff_views
+$(HANDOFF_LOGS)/$(1).views_check: $(addprefix $(HANDOFF)/$(1)/$(1),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+    .v _pg.v _pins.txt) scripts/handoff/check_views.py
+	$$(call handoff_check_views,$(1),$(HANDOFF)/$(1)/$(1).lef)
+	@touch $$@
+endef
+
+# $(1) level, $(2) abstract
+handoff_check_views = python3 scripts/handoff/check_views.py --level $(1) --lef $(2) \
+  --lib $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) --netlist $(HANDOFF)/$(1)/$(1).v \
+  --pg-netlist $(HANDOFF)/$(1)/$(1)_pg.v --pins $(HANDOFF)/$(1)/$(1)_pins.txt
+
+$(eval $(call handoff_views,refs_part))
+$(eval $(call handoff_views,refs_top))
+
+# TAP instruction map, from the RTL
+TAP_SOURCES := rtl/top/refs_tap.sv rtl/top/refs_bist.sv rtl/lib/refs_sync.sv rtl/part/refs_pbist.sv rtl/top/refs_top.sv \
+  constraints/refs_top/func.sdc constraints/refs_top/common.sdc
+$(HANDOFF_TOP)/refs_top_tap.txt: $(TAP_SOURCES) scripts/handoff/tap_map.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff/tap_map.py --tap rtl/top/refs_tap.sv --bist rtl/top/refs_bist.sv --sync rtl/lib/refs_sync.sv \
+	  --collar rtl/part/refs_pbist.sv --top rtl/top/refs_top.sv --mode constraints/refs_top/func.sdc --clocks constraints/refs_top/common.sdc --out $@
+
+# The manifest is written last, once every file is made and every check has passed.
+$(HANDOFF)/manifest.txt: $(HANDOFF_PART_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_CHECKS) scripts/handoff/manifest.py FORCE
+	python3 scripts/handoff/manifest.py --root $(HANDOFF) --levels refs_part refs_top \
+	  --input refs_part=$(HANDOFF_LOGS)/refs_part.inputs --input refs_top=$(HANDOFF_LOGS)/refs_top.inputs \
+	  --command "make handoff PART_BUILD=$(PART_BUILD) TOP_BUILD=$(TOP_BUILD)" --out $@
+
+# Each check of the hand-off fails a faulty copy of its input, and a case
+# passes only when the check fails with its own verdict.
+HANDOFF_CASES := $(HANDOFF_LOGS)/cases
+
+# $(1) faulty copy of the partition's func constraints
+handoff_bad_sdc = $(call handoff_check_sdc,refs_part,$(HANDOFF_CASES)/$(1).sdc,$(HANDOFF_PART)/refs_part.v,\
+  $(HANDOFF_LOGS)/refs_part_func_held.sdc,$(HANDOFF_SRAM_LIBS),$(HANDOFF_CASES)/$(1))
+
+# $(1) case, $(2) command, $(3) verdict that the output must hold
+define handoff_expect_fail
+	@if { $(2); } > $(HANDOFF_CASES)/$(1).log 2>&1; then \
+	  cat $(HANDOFF_CASES)/$(1).log; echo "$(1): the check passed a faulty input"; exit 1; fi
+	@grep -E '^(SDC|GDS|VIEWS) FAIL' $(HANDOFF_CASES)/$(1).log | head -3
+	@grep -q '$(3)' $(HANDOFF_CASES)/$(1).log || { tail -5 $(HANDOFF_CASES)/$(1).log; echo "$(1): failed without '$(3)'"; exit 1; }
+	@echo "$(1): failed, as it must"
+endef
+
+handoff_bad:
+	@$(MAKE) --no-print-directory THREADS=$(HANDOFF_THREADS) $(HANDOFF_LOGS)/refs_part_func.sdc_check \
+	  $(HANDOFF_LOGS)/refs_part.views_check $(HANDOFF_LOGS)/refs_top.gds_check
+	@mkdir -p $(HANDOFF_CASES)
+	python3 scripts/handoff/bad_cases.py sdc --source $(HANDOFF_PART)/refs_part_func.sdc --out $(HANDOFF_CASES)
+	$(call handoff_expect_fail,sdc_sourced,$(call handoff_bad_sdc,sourced),reads another file)
+	$(call handoff_expect_fail,sdc_missing_pin,$(call handoff_bad_sdc,missing_pin),while reading)
+	$(call handoff_expect_fail,sdc_dropped,$(call handoff_bad_sdc,dropped),held but not read back)
+	python3 scripts/handoff/bad_cases.py lef --source $(HANDOFF_PART)/refs_part.lef --out $(HANDOFF_CASES)
+	$(call handoff_expect_fail,views_renamed,$(call handoff_check_views,refs_part,$(HANDOFF_CASES)/renamed.lef),is in the LEF but not)
+	$(PYTHON_EXE) scripts/handoff/bad_cases.py gds --source $(HANDOFF_PART)/refs_part.gds --out $(HANDOFF_CASES)
+	$(call handoff_expect_fail,gds_edited,$(PYTHON_EXE) scripts/handoff/check_gds.py --top $(HANDOFF_TOP)/refs_top.gds \
+	  --part $(HANDOFF_CASES)/edited.gds --cell refs_part --placements 8,GDS FAIL: cell refs_part differs)
