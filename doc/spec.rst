@@ -330,6 +330,15 @@ so its first ``tap_tck`` edge after release is obeyed. BIST start crosses to
 the core clock through a synchronizer, and the status returns as a held value
 qualified by a synchronized done.
 
+The start request is a level that the TAP holds until the core side has
+acknowledged it, and the controller starts a run only at the rising edge of
+the synchronized request while it is idle. A start that arrives during a run
+is dropped. This holds even when ``tap_tck`` stops low after the Update-DR and
+the request is still up when the run ends. The run then finishes as usual and
+done stays set, so the status read afterwards is that of the run. The
+testbench (``+test=tap_bist``) stops ``tap_tck`` for 3,000 core cycles right
+after such a start and expects status ``0x0001``.
+
 
 Throughput and workload
 -----------------------

@@ -10,6 +10,7 @@ module refs_tb;
   localparam logic [31:0] IDCODE_VALUE = 32'h1E5F_0001;
   localparam longint RING_REGION = 64'h1000_0000;
   localparam longint RING_STRIDE = 64'h0100_0000;
+  localparam int WIDE_PARTS [4] = '{0, 1, 6, 7};
 
   // clocks and resets
   real core_period_ns = 0.943;
@@ -37,9 +38,15 @@ module refs_tb;
     forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
   end
 
+  // IEEE 1149.1 lets TCK stop low for any time, which tck_stopped does
+  bit tck_stopped = 1'b0;
+
   initial begin
     #3.11;
-    forever #(TCK_PERIOD_NS / 2.0) tap_tck = ~tap_tck;
+    forever begin
+      #(TCK_PERIOD_NS / 2.0);
+      if (tap_tck || !tck_stopped) tap_tck = ~tap_tck;
+    end
   end
 
   // design ports
@@ -604,6 +611,7 @@ module refs_tb;
   int      outstanding [PARTS];
   int      beats_written [PARTS];
   int      partial_beats [PARTS];
+  int      ring_wraps [PARTS];
   longint  last_address_cycle [PARTS];
   commit_t commit_history [PARTS][$];
   int      aw_handshakes = 0;
@@ -630,6 +638,7 @@ module refs_tb;
       outstanding[p] = 0;
       beats_written[p] = 0;
       partial_beats[p] = 0;
+      ring_wraps[p] = 0;
       last_address_cycle[p] = 0;
     end
   end
@@ -675,6 +684,7 @@ module refs_tb;
     if (used > axi_ring_size[id] - 128)
       fail($sformatf("AW of partition %0d with %0d bytes unread in a ring of %0d", id, used, axi_ring_size[id]));
     issued_offset[id] = (issued_offset[id] + 64) % axi_ring_size[id];
+    if (issued_offset[id] == 0) ring_wraps[id]++;
     outstanding[id]++;
     last_address_cycle[id] = cycle;
     aw_pending.push_back(entry);
@@ -1548,6 +1558,24 @@ module refs_tb;
     if (status[1] !== 1'b0) fail($sformatf("BIST fails on good memories, status %04h", status));
     $display("CHECK BIST: passes, status %04h", status);
 
+    // A start during a run is dropped. TCK stops low right after the second
+    // Update-DR, so its request stands until well past the end of the first
+    // run, and the core side sees it both while busy and once idle again.
+    since = cycle;
+    bist_start();
+    repeat (4) tap_step(1'b0, 1'b0, tdo);
+    tap_data(1, 32'd1, captured);
+    tck_stopped = 1'b1;
+    repeat (3000) @(posedge core_clk);
+    tck_stopped = 1'b0;
+    @(negedge tap_tck);
+    #1.0;
+    tap_instruction(4'b1001);
+    tap_data(16, 32'd0, captured);
+    if (captured[15:0] !== 16'h0001)
+      fail($sformatf("BIST status %04h after a start held through the end of a run, expected 0001", captured[15:0]));
+    $display("CHECK BIST: a start during a run is dropped, status %04h %0d cycles after the first start", captured[15:0], cycle - since);
+
     // TAP reset alone, then the first edge after release is obeyed
     bist_start();
     tap_step(1'b1, 1'b0, tdo);
@@ -1625,8 +1653,8 @@ module refs_tb;
              status, status[4:2], status[7:5], status[15:8]);
   endtask
 
-  // Random AXI delays, one response not OKAY, and a 4 KB ring filled with a
-  // stopped reader until the input stalls
+  // Random AXI delays, one response not OKAY, rings of 4 KB that all wrap, and
+  // one of them filled with a stopped reader until the input stalls
   task automatic run_backpressure();
     longint used;
     int stalled_blocks;
@@ -1636,7 +1664,7 @@ module refs_tb;
     b_delay_max = 24;
     slverr_countdown = 6;
     configure_ring(0, RING_REGION, 64'h1000, 3);
-    for (int p = 1; p < PARTS; p++) configure_ring(p, RING_REGION + p * RING_STRIDE, p == 2 ? 64'h1000 : 64'h10000, 2);
+    for (int p = 1; p < PARTS; p++) configure_ring(p, RING_REGION + p * RING_STRIDE, 64'h1000, 2);
     wait_for_crossing();
     to_send[0].push_back(make_picture(3, 4, CONTENT_NOISE));
     reader_hold[0] = 1;
@@ -1675,6 +1703,8 @@ module refs_tb;
 
     reader_hold[0] = 0;
     wait_for_pictures(250000);
+    for (int p = 0; p < PARTS; p++)
+      if (ring_wraps[p] == 0) fail($sformatf("ring %0d of 4 KB never wrapped", p));
     begin
       logic [31:0] value;
       apb_read(12'h004, value);
@@ -1684,7 +1714,7 @@ module refs_tb;
       apb_read(12'h004, value);
       if (value[1] !== 1'b0) fail($sformatf("STATUS reads %08h after clearing bit 1", value));
     end
-    $display("CHECK backpressure: full ring kept apart from empty, input stalled and resumed, SLVERR flagged");
+    $display("CHECK backpressure: full ring kept apart from empty, input stalled and resumed, every ring wrapped, SLVERR flagged");
   endtask
 
   // Holds the reader of a small ring until the input has stopped, then lets
@@ -1714,27 +1744,56 @@ module refs_tb;
     $display("partition %0d: input stopped %0d times by a full ring", p, stops);
   endtask
 
-  // Picture shapes: one tile wide, 4096 wide, clipped white and noise
+  // Picture shapes: one tile wide, 4096 wide, clipped white and noise. Every
+  // partition takes a 4096-wide picture, the three with narrow pictures after
+  // moving to a new ring, since a partition's width is its own relay's value.
   task automatic run_shapes();
-    configure_ring(1, RING_REGION + 1 * RING_STRIDE, 64'h10000, 1);
     configure_ring(2, RING_REGION + 2 * RING_STRIDE, 64'h40000, 128);
     configure_ring(3, RING_REGION + 3 * RING_STRIDE, 64'h10000, 4);
     configure_ring(4, RING_REGION + 4 * RING_STRIDE, 64'h10000, 2);
+    configure_ring(5, RING_REGION + 5 * RING_STRIDE, 64'h10000, 1);
+    foreach (WIDE_PARTS[i]) configure_ring(WIDE_PARTS[i], RING_REGION + WIDE_PARTS[i] * RING_STRIDE, 64'h20000, 128);
     wait_for_crossing();
-    to_send[1].push_back(make_picture(1, 6, CONTENT_GRADIENT));
-    to_send[1].push_back(make_picture(1, 2, CONTENT_WHITE));
     to_send[2].push_back(make_picture(128, 2, CONTENT_GRADIENT));
     to_send[3].push_back(make_picture(4, 2, CONTENT_WHITE));
     to_send[4].push_back(make_picture(2, 2, CONTENT_NOISE));
-    search_percent[1] = 50;
-    search_columns[1] = 1;
+    to_send[5].push_back(make_picture(1, 6, CONTENT_GRADIENT));
+    to_send[5].push_back(make_picture(1, 2, CONTENT_WHITE));
+    foreach (WIDE_PARTS[i]) to_send[WIDE_PARTS[i]].push_back(make_picture(128, 1, CONTENT_GRADIENT));
     search_percent[2] = 50;
     search_columns[2] = 128;
     search_percent[3] = 50;
     search_columns[3] = 4;
+    search_percent[5] = 50;
+    search_columns[5] = 1;
+    search_percent[7] = 50;
+    search_columns[7] = 128;
     reader_on = 1;
+    fork
+      move_to_wide_ring(3, 4);
+      move_to_wide_ring(4, 2);
+      move_to_wide_ring(5, 1);
+    join
     wait_for_pictures(450000);
-    $display("CHECK shapes: one tile wide by 6 and 2 tile rows, 4096 wide by 2 tile rows, clipped white, noise");
+    $display("CHECK shapes: one tile wide by 6 and 2 tile rows, 4096 wide on every partition, clipped white, noise");
+  endtask
+
+  // Once its pictures are out, the partition is disabled with its current
+  // width, and the reader leaves it alone until the committed offset has
+  // returned to 0. It then gets a new ring, a read pointer of 0 and a width
+  // of 128 tiles, which must cross before the next picture starts.
+  task automatic move_to_wide_ring(int p, int width_tiles);
+    while (to_send[p].size() != 0 || in_flight[p].size() != 0 || outstanding[p] != 0) @(posedge core_clk);
+    reader_live[p] = 0;
+    @(posedge apb_clk);
+    while (reader_busy != 0) @(posedge apb_clk);
+    apb_write(ctrl_address(p), 32'(width_tiles << 8));
+    wait_for_crossing();
+    wait_for_crossing();
+    apb_write(rd_ptr_address(p), 32'h0);
+    configure_ring(p, RING_REGION + p * RING_STRIDE + 64'h80000, 64'h20000, 128);
+    wait_for_crossing();
+    to_send[p].push_back(make_picture(128, 1, CONTENT_GRADIENT));
   endtask
 
   task automatic run_registers();
