@@ -805,6 +805,15 @@ core cycles. The budget is under 10,000 core cycles, against a limit of
 (``+test=tap_bist``) read the status 3,681 core cycles after the start
 sequence (verify_4), against 3,670 on the RTL at sign-off.
 
+The read-out is checked by runs with a fault in one SRAM model, one bit of one
+word reading as 0 (``+test=bist_fault``). A stuck-at-0 bit is first seen by
+the ascending read-1 element at its own word, so the status must show fail,
+the partition, the SRAM number and that word as the failing address, and the
+bench checks each field. The bench's three fault runs and three more in the
+gate-level checks of the whole chip together read every bit of the partition,
+SRAM and address fields as 0 and as 1. A netlist with one bit of the kept
+address stuck at 0 fails the fault run on its address, as it must.
+
 
 TAP
 ~~~

@@ -33,7 +33,8 @@ TOP_CONTROLS  := '*_ready' '*_valid' 'axi_*valid' axi_bready axi_wlast axi_awlen
 PART_BLOCKS = $(foreach part,$(PARTITIONS),--block $(part)=$(PART_CHAINS)=$(PART_NETLIST))
 
 .PHONY: verify verify_part verify_top verify_scan_part verify_scan_top verify_chains_part verify_chains_top \
-  verify_reset_part verify_reset_top verify_tap_bist verify_bist verify_chip_runs verify_bad_part verify_bad_top
+  verify_reset_part verify_reset_top verify_tap_bist verify_bist verify_bist_fault verify_chip_runs verify_bad_part \
+  verify_bad_top
 
 # The layout flow may rewrite a netlist while the checks run, so the whole set
 # works on copies taken together at the start.
@@ -170,10 +171,18 @@ endef
 verify_tap_bist: $(VERIFY)/chip/bench.f
 	$(call chip_run,tap_bist,+test=tap_bist $(BIST_PLUSARGS))
 
+# The fault runs of the testbench's own list come again in verify_chip_runs.
+# These three take other partitions, SRAMs and addresses, so that every bit
+# of the partition, SRAM and address fields is read as 0 and as 1 in some run
+# (addresses 200 and 131 are the only ones with bit 7 set).
 verify_bist: verify_tap_bist
-	$(call chip_run,bist_fault_part5,+test=bist_fault +fault_sram=u_part5.u_code1 +fault_addr=17 +fault_bit=5)
-	$(call chip_run,bist_fault_part4,+test=bist_fault +fault_sram=u_part4.u_lines +fault_addr=78 +fault_bit=3)
-	$(call chip_run,bist_fault_part6,+test=bist_fault +fault_sram=u_part6.u_lineq +fault_addr=38 +fault_bit=9)
+	$(call chip_run,bist_fault_part1,+test=bist_fault +fault_sram=u_part1.u_bank0 +fault_addr=200 +fault_bit=100)
+	$(call chip_run,bist_fault_part2,+test=bist_fault +fault_sram=u_part2.u_tile1 +fault_addr=53 +fault_bit=211)
+	$(call chip_run,bist_fault_part0,+test=bist_fault +fault_sram=u_part0.u_bank1 +fault_addr=131 +fault_bit=17)
+
+# one fault run for the failing cases, FAULT_PLUSARGS naming the fault
+verify_bist_fault: $(VERIFY)/chip/bench.f
+	$(call chip_run,bist_fault,+test=bist_fault $(FAULT_PLUSARGS))
 
 # every run of the testbench on the whole chip's netlists
 verify_chip_runs: $(VERIFY)/chip/bench.f
@@ -204,3 +213,6 @@ verify_bad_top: $(CELL_MODELS)
 	$(call expect_fail,top_reset_unknown,verify_reset_top TOP_NETLIST=$(CASES)/top_unknown.v,RESET FAIL)
 	$(call expect_fail,bist_wrong_result,verify_tap_bist \
 	  BIST_PLUSARGS='+fault_sram=u_part2.u_bank1 +fault_addr=200 +fault_bit=7',BENCH FAIL)
+	python3 tests/cases/bist_address/make_case.py --netlist $(TOP_NETLIST) --bit 4 --out $(CASES)/bist_address.v
+	$(call expect_fail,bist_wrong_address,verify_bist_fault TOP_NETLIST=$(CASES)/bist_address.v \
+	  FAULT_PLUSARGS='+fault_sram=u_part5.u_code1 +fault_addr=17 +fault_bit=5',BIST failing address)

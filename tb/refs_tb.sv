@@ -1648,7 +1648,13 @@ module refs_tb;
     tap_step(1'b0, 1'b0, tdo);
     bist_start();
     bist_wait(since, status);
-    if (status !== expected) fail($sformatf("BIST status %04h with %s word %0d stuck, expected %04h", status, fault_sram, fault_addr, expected));
+    if (status[1:0] !== 2'b11)
+      fail($sformatf("BIST status %04h shows no failure with %s word %0d stuck", status, fault_sram, fault_addr));
+    else if (status[7:2] !== expected[7:2])
+      fail($sformatf("BIST status %04h names partition %0d SRAM %0d, expected partition %0d SRAM %0d",
+                     status, status[4:2], status[7:5], fault_part, fault_number));
+    else if (status[15:8] !== expected[15:8])
+      fail($sformatf("BIST failing address %0d (status %04h), expected %0d", status[15:8], status, fault_addr));
     $display("CHECK BIST fault: status %04h, fail in partition %0d, SRAM %0d, address %0d",
              status, status[4:2], status[7:5], status[15:8]);
   endtask
