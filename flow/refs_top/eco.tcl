@@ -31,13 +31,17 @@ foreach pin [get_pins -hierarchical *u_port_gate*/ENA] {
   set clock_pin [get_pins [get_full_name $gate]/CLK]
   set slack_before [get_property $pin slack_max]
   set count 0
+  set buffers {}
   while {$count < 2 && [get_property $pin slack_max] < 5.0} {
     set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $clock_pin \
       -buffer_name clock_port_delay -net_name clock_port_delay]
-    set_dont_touch $buffer
+    lappend buffers $buffer
     set clock_pin [get_pins [get_full_name $buffer]/A]
     incr count
     incr port_delays
+  }
+  foreach buffer $buffers {
+    set_dont_touch $buffer
   }
   puts $port_gate_report [format "%-60s enable slack %6.1f ps, %d buffers, then %6.1f ps" \
     [get_full_name $gate] $slack_before $count [get_property $pin slack_max]]
