@@ -110,18 +110,19 @@ proc outside_partitions {pins} {
 # reconvergence credit of either. The two models can pick different
 # reference registers, since flat timing also counts the partitions'
 # registers in the mean clock arrival.
+# A maximum delay from a port keeps the input arrival too, reference latency
+# and all, because -ignore_clock_latency drops only the launching clock's
+# latency (the scan_in bound of the at-speed modes). Its output delay at an
+# ending port has no reference latency.
 proc free_slack {end limit} {
   set slack [$end slack]
-  if {[$end is_path_delay]} {
-    return $slack
-  }
   set sign [expr {$limit eq "max" ? 1 : -1}]
   set referenced 0
   if {[place_of [$end startpoint]] eq "port"} {
     set slack [expr {$slack + $sign * [[[$end path] start_path] arrival]}]
     set referenced 1
   }
-  if {[$end is_output_delay]} {
+  if {![$end is_path_delay] && [$end is_output_delay]} {
     set slack [expr {$slack - $sign * [$end target_clk_delay]}]
     set referenced 1
   }
