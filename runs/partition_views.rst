@@ -202,3 +202,137 @@ the old ones. The clock stage is unchanged. Both models read the levels'
 ``final.spef``, not fresh extraction as sign-off does, nor the parasitics
 that flat timing writes for itself. The top was timed from route 4, which
 has since been rebuilt.
+
+With a buffer at the clock pin
+------------------------------
+
+The partition was rebuilt with a ``BUFx12f`` at its clock port
+(``clock_pin_buffer``), as proposed above, and its views were written by the
+current ``views.tcl`` (netlist ``f71e67fedc60``, SPEF ``879c7e89fdd8``,
+views ``c15ce4a8`` slow, ``9e873a82`` typical, ``32c17f91`` fast). The top
+is the one with the new power grid and placement, placed with the earlier
+views (netlist ``403533b968e0``, SPEF ``5e8c65820f7e``). Both checks ran in
+all four modes.
+
+The part check passes. No arc is more than 0.01 ps optimistic at any corner,
+and with test_mode low none is more than 0.60 ps pessimistic. The buffer did
+what it was meant to do at the top: the top's buffers that drive the eight
+clock pins now reach them 0.03 to 0.05 ps later with the views than flat,
+against 2.5 to 2.6 ps before, and setup into the partitions agrees to
+0.07 ps. The top check failed 15 times, on two causes::
+
+    FAIL func fast: the view is optimistic on 32 port_to_top max_delay paths, by up to 9.93 ps at u_relay7.main_word[44]$_DFFE_PP_/SI
+    FAIL func typ: the view's worst part_to_top setup slack is 0.57 ps better than flat (287.42 against 286.85 ps)
+    FAIL shift fast: the view's worst part_to_port setup slack is 0.84 ps better than flat (3256.55 against 3255.71 ps)
+
+Scan input bounds
+~~~~~~~~~~~~~~~~~
+
+The 32 paths run from ``scan_in[i]`` to the first flop of top slice i, under
+the 10 ns maximum delay that the at-speed modes put on the scan inputs. None
+of them meets a partition. Their start is the input delay, which counts from
+the clock arrival at the port budgets' reference register, and
+``-ignore_clock_latency`` drops only the launching clock's latency, not
+that reference. The two models choose different reference registers
+(``u_merge.g_fill[3].g_word[5].word[5]`` at 401.23 ps with the views,
+``u_part4/u_search.srch_rsp_data[99]`` at 411.16 ps flat, at fast), and
+the check took the reference out of every port path except a maximum delay.
+All 32 paths differed by exactly the gap between the two references, 2.19,
+5.56 and 9.93 ps. The check now takes the input arrival out of a maximum
+delay from a port as well, and these paths agree to 0.04 ps. The fast view
+given for the slow corner still fails on the 8 reset paths into the
+partitions, which take the same branch (18.8 ps optimistic).
+
+Partition output nets
+~~~~~~~~~~~~~~~~~~~~~
+
+The class failures are real and come from the resistance between each
+partition output buffer and its pin. ``cs_data[44]`` is driven by
+``output1534`` (``BUFx4``) 1.4 um inside the south edge, through four vias
+up to the M5 pin, 110 Ohm and 0.16 fF in all. A view arc holds that resistance
+only in its tables against a lumped load. The delay comes out right, but the
+slope does not, because flat timing adds the resistance times the top's wire
+capacitance to the wire's delay, and so to the slope at the first top cell,
+where the view starts the top's wire at the pin with the table's slope. The
+worst path of the class at typical, ``u_part2/cs_data[44]`` to
+``u_relay2.main_word[44]``:
+
+================================== ============== ============== ===============
+First top cell ``load_slew17229``  Arrival at A   Slope at A     Arrival at Y
+                                   (ps)           (ps)           (ps)
+================================== ============== ============== ===============
+View                               656.07         67.38          707.15
+Flat                               656.01         69.88          707.71
+Flat, port net without resistance  655.24         66.28          706.04
+================================== ============== ============== ===============
+
+``u_part7/scan_out[3]`` in shift at fast shows the same, 70.1 against
+73.3 ps at the first cell. To confirm it, we set the resistors of the partition's 213 output
+nets to 1 mOhm in a copy of its SPEF, wrote views from that copy and timed
+flat on it. Every class then agrees within 0.06 ps, and no single path is
+more than 0.07 ps optimistic in any mode or corner. The 1.44 ps single path
+that set the 2.0 ps path limit above (``bist_fail_addr[7]``, a south output)
+is of the same kind.
+
+The error grows with the top's wire on the pin. The north outputs drive the
+top's port buffers right above them, at most 1.2 fF, while 491 of the 656
+south outputs (``cs_*``, ``bist_fail*``, ``scan_out``) see 5 to 26 fF of
+band wiring before the first top cell. Worst single path, setup, over the
+four modes:
+
+============== ======== ======== ======== ========
+Top wire (fF)  Outputs  Slow     Typical  Fast
+============== ======== ======== ======== ========
+under 5        1213     0.05     0.09     0.09
+5 to 10        158      0.04     0.25     0.44
+10 to 15       196      0.23     0.76     0.90
+15 to 20       106      0.93     1.61     1.62
+20 to 30       31       0.74     1.37     1.50
+============== ======== ======== ======== ========
+
+A Liberty view has no series resistance at a pin, and the right slope
+depends on the top's wire, so ``views.tcl`` can't carry this. The 110 Ohm
+is the via stack from M1 to the M5 pin and 1.3 um of M3, which the partition
+can't shorten much either. We propose that the top's placement puts a buffer
+right at each south output pin of every partition, as it does for the north
+ports, so that no partition output drives more than about 1 fF of top wire.
+That is 82 buffers a partition. The worst part to top setup slack at slow is
+2.41 ps, so each such buffer must take the place of the first repair buffer
+on its net, not add a stage.
+
+Results
+~~~~~~~
+
+Worst optimism over the four modes, class worst slack and single path, in ps:
+
+======================== ====== ============= ============== ===============
+Class                    Corner As run        Scan input fix Port nets
+                                                             without
+                                                             resistance
+======================== ====== ============= ============== ===============
+port to top, max delay   slow   0.00 (2.19)   0.00 (0.03)    0.00 (0.01)
+port to top, max delay   typ    0.00 (5.56)   0.00 (0.04)    0.00 (0.00)
+port to top, max delay   fast   0.00 (9.93)   0.00 (0.04)    0.00 (0.01)
+part to top, setup       slow   -0.62 (0.78)  -0.62 (0.78)   -0.38 (-0.11)
+part to top, setup       typ    0.57 (1.37)   0.57 (1.37)    -0.08 (-0.06)
+part to top, setup       fast   0.00 (1.50)   0.00 (1.50)    -0.06 (-0.03)
+part to port, setup      slow   -0.37 (0.93)  -0.37 (0.93)   -0.37 (-0.11)
+part to port, setup      typ    0.74 (1.61)   0.74 (1.61)    -0.35 (-0.07)
+part to port, setup      fast   0.84 (1.62)   0.84 (1.62)    -0.06 (-0.04)
+part to top, hold        slow   -0.20 (0.72)  -0.20 (0.72)   -0.04 (-0.02)
+======================== ====== ============= ============== ===============
+
+With the scan input fix the top check fails 6 times, all on the output nets
+at typical and fast (part to top setup in every mode at typical, part to
+port setup in shift at typical and fast). The last column is a trial on
+edited parasitics, not a layout. The maximum delay to ``scan_out`` through a
+partition stays pessimistic, by 185.9 ps at slow against 164.5 ps before,
+since the insertion delay that the clock-to-output arcs hold grew from
+160.5 to 186.5 ps with the new buffer.
+
+Not done
+~~~~~~~~
+
+The top was not placed again with buffers at the south pins, so the
+proposal's effect is estimated from the north outputs and from the trial
+above. The views were not changed.
