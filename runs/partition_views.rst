@@ -239,7 +239,7 @@ that reference. The two models choose different reference registers
 the check took the reference out of every port path except a maximum delay.
 All 32 paths differed by exactly the gap between the two references, 2.19,
 5.56 and 9.93 ps. The check now takes the input arrival out of a maximum
-delay from a port as well, and these paths agree to 0.04 ps. The fast view
+delay from a port as well, and these paths agree to 0.01 ps. The fast view
 given for the slow corner still fails on the 8 reset paths into the
 partitions, which take the same branch (18.8 ps optimistic).
 
