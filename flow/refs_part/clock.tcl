@@ -98,6 +98,15 @@ foreach iterm $sram_clock_pins {
     [$feed getName] [$leaf_buffer getName]]
 }
 close $hung
+
+# The tree's root stands in its middle, 90 um from the clock pin. The top's
+# timing view can show that wire only as a load on the pin, which timed the
+# top's clock buffer 2.5 ps slower than flat timing did. A buffer right at
+# the pin leaves the pin one cell input.
+set clock_pin [[$block findBTerm core_clk] getBBox]
+set pin_buffer [insert_buffer -net core_clk -buffer_cell BUFx12f_ASAP7_75t_L \
+  -location [list [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $dbu}] 1.0] \
+  -buffer_name clock_pin_buffer -net_name clock_pin_net]
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again with the
