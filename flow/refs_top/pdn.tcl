@@ -18,21 +18,23 @@ set rows [expr {int(floor($die_height / $pitch)) + 1}]
 set first_x [expr {($die_width - ($columns - 1) * $pitch) / 2}]
 set first_y [expr {($die_height - ($rows - 1) * $pitch) / 2}]
 
-# M9 straps run north to south in VDD and VSS pairs, a pair every 10 um and
-# 5 um apart, so every bump of 16 um has two straps of its own net under it
-# (2.5 and 7.5 um from its centre).
-# M8 straps run east to west in the same way and tie the M9 straps together.
-set strap_width 1.6
-set strap_pitch 10.0
-set m9_offset [expr {fmod($first_x + 2.5, $strap_pitch)}]
-set m8_offset [expr {fmod($first_y + 2.5, $strap_pitch)}]
+# M9 straps run north to south and M8 straps east to west, in VDD and VSS
+# pairs every 6.25 um, so that the 50 um bump pitch holds eight of them. At
+# 2 um, the deck's widest, and 1.125 um apart, each net covers a third of
+# both layers. A quarter-pitch offset puts three straps of each net under
+# every 16 um bump, at 1.5625 and 4.6875 um on either side of its centre.
+set strap_width 2.0
+set strap_pitch 6.25
+set m9_offset [expr {fmod($first_x + 1.5625, $strap_pitch)}]
+set m8_offset [expr {fmod($first_y + 1.5625, $strap_pitch)}]
 
-# M7 straps of 0.544 um lie under the M9 straps, so the supply steps down one
-# via level at a time. A stack straight from M6 to M9 leaves M7 pads as wide
-# as the M9 strap, over the deck's 640 nm, and one cut pitch cannot suit V6
-# and V8 both.
+# M7 straps of 0.544 um every 10 um, so the supply steps down one via level
+# at a time. A stack straight from M6 to M9 leaves M7 pads as wide as the M9
+# strap, over the deck's 640 nm, and one cut pitch cannot suit V6 and V8
+# both. M7 also carries the signal routes, so it keeps its 10 um pitch.
 set m7_width 0.544
-set m7_offset [expr {$m9_offset + ($strap_width - $m7_width) / 2}]
+set m7_pitch 10.0
+set m7_offset [expr {fmod($first_x + 2.5, $m7_pitch) + (1.6 - $m7_width) / 2}]
 
 # top cells: rails, M5 and M6 straps as in the partition, then the mesh
 define_pdn_grid -name top_grid -voltage_domains CORE
@@ -40,8 +42,8 @@ add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.6
-add_pdn_stripe -grid top_grid -layer M7 -width $m7_width -spacing [expr {$strap_pitch / 2 - $m7_width}] \
-  -pitch $strap_pitch -offset $m7_offset
+add_pdn_stripe -grid top_grid -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top_grid -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
   -pitch $strap_pitch -offset $m8_offset
 add_pdn_stripe -grid top_grid -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
@@ -63,8 +65,12 @@ add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 # end-of-line spacing allows.
 define_pdn_grid -name partition_grid -voltage_domains CORE -macro -cells refs_part -orient {R0} \
   -halo {0.5 0.5 0.5 0.5}
+# Over a partition the M7 straps come every 5 um, because the last node of
+# a partition's M6 pin could otherwise lie 6.4 um from the nearest M7 strap
+# of its net. The top's signals hardly use M7 there.
+set part_m7_pitch 5.0
 add_pdn_stripe -grid partition_grid -layer M7 -width $m7_width \
-  -spacing [expr {$strap_pitch / 2 - $m7_width}] -pitch $strap_pitch -offset $m7_offset
+  -spacing [expr {$part_m7_pitch / 2 - $m7_width}] -pitch $part_m7_pitch -offset $m7_offset
 add_pdn_stripe -grid partition_grid -layer M8 -width $strap_width \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset $m8_offset
 add_pdn_connect -grid partition_grid -layers {M6 M7} -cut_pitch {0.078 0.078}
