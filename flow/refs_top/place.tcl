@@ -10,7 +10,10 @@ set_upper_layer_rc
 # strip, right above their partition pins.
 buffer_every_port BUFx4f_ASAP7_75t_L [report_file place port_buffers]
 
-global_placement -timing_driven -density $env(PLACE_DENSITY)
+# The band's east-west wires crowd its horizontal layers. Routability-driven
+# placement halves the band's global-route overflow. A lower or higher
+# density, or padding, made it worse.
+global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY)
 
 # The placer pulls a port buffer toward its loads, which for a scan port can
 # be a millimetre from the pin, and the port net is kept as it is. Each port
