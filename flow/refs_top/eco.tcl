@@ -26,7 +26,7 @@ repair_timing -setup -setup_margin 5
 # the extracted wires.
 set port_gate_report [open [report_file eco port_gates] w]
 set port_delays 0
-foreach pin [get_pins -hierarchical *u_port_gate*/ENA] {
+foreach pin [get_pins -hierarchical {*u_port_gate*/ENA *u_port_side_gate*/ENA}] {
   set gate [get_cells -of_objects $pin]
   set clock_pin [get_pins [get_full_name $gate]/CLK]
   set slack_before [get_property $pin slack_max]

@@ -22,7 +22,7 @@ global_route -start_incremental
 # than the ECO round did, so each gate whose enable has less than 15 ps left
 # gets one more buffer in front of its clock.
 set port_gate_report [open [report_file patch port_gates] w]
-foreach pin [get_pins -hierarchical *u_port_gate*/ENA] {
+foreach pin [get_pins -hierarchical {*u_port_gate*/ENA *u_port_side_gate*/ENA}] {
   set gate [get_cells -of_objects $pin]
   set slack_before [get_property $pin slack_max]
   set added 0
