@@ -19,6 +19,12 @@ set_false_path -from [get_ports test_mode]
 # The raw core reset reaches the ports' readies and valids through the reset
 # bypasses only in capture, where it is bounded by the shift period.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [all_outputs] 10000
+# In the partitions the raw reset also reaches every register through the
+# reset bypasses when test_mode is high, which the partition views carry as
+# arcs under test_mode. Capture bounds those by the shift period, and here
+# they would meet the func bound. The func bound on the partitions' reset
+# synchronizers is timed by sign-off in func mode.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_part*/core_rst_n] 10000
 # Scan enable switches only in shift, where it has half of the 10 ns period
 # after its input delay. This bound takes the place of the crossing bounds
 # between core and APB, which would otherwise hold it to a core period.
