@@ -3,11 +3,12 @@
 # project's own checks on the final netlists. Every step runs even when an
 # earlier one fails, and the count at the end says which failed.
 
-SIGNOFF_STEPS := signoff_part_build signoff_part signoff_top_build signoff_top verify flat_timing chip_targets
+SIGNOFF_STEPS := signoff_part_build signoff_part signoff_top_build signoff_top verify flat_timing chip_targets \
+  views_signoff ir_pins ir_pins_bad
 SIGNOFF_PART_OUT := build/signoff/refs_part
 SIGNOFF_TOP_OUT := build/signoff/refs_top
 
-.PHONY: signoff signoff_part_build signoff_part signoff_top_build signoff_top
+.PHONY: signoff signoff_part_build signoff_part signoff_top_build signoff_top views_signoff
 
 signoff:
 	python3 scripts/run_checks $(SIGNOFF_STEPS)
@@ -24,3 +25,10 @@ signoff_top_build:
 
 signoff_top:
 	signoff run signoff/refs_top.toml --out $(SIGNOFF_TOP_OUT) -j $(THREADS)
+
+# The partition's views against its layout, and the top timed with them
+# against flat timing, in all four modes, then the failing case
+views_signoff:
+	$(MAKE) --no-print-directory views_check_inputs
+	$(MAKE) --no-print-directory -j 4 views_check_part views_check_top VIEWS_MODES="func shift capture bist" THREADS=2
+	$(MAKE) --no-print-directory views_check_bad THREADS=2

@@ -141,3 +141,28 @@ chip_targets_bad:
 	@echo "check_chip_targets failed all three cases, as it must"
 
 targets: flat_timing chip_targets
+
+# The top grid's static drop with each partition's current drawn at its
+# supply pins, as the partition's own sign-off run draws it. It reads the
+# top's sign-off run (its layout and power per instance) and the partition's
+# drop analysis, so it runs after both. Sign-off's own drop check loads each
+# partition at one node (see signoff/pending).
+IR_PINS := $(TARGETS)/ir_pins
+IR_PINS_TOP ?= build/signoff/refs_top
+IR_PINS_PART ?= build/signoff/refs_part
+IR_RUN = openroad -exit -no_splash -threads $(THREADS)
+check_ir_pins = python3 scripts/check_ir_pins --db $(IR_PINS_TOP)/layout/final.odb \
+  --power $(IR_PINS_TOP)/power/instances.tsv --part-ir $(IR_PINS_PART)/ir --sources signoff/refs_top.power.toml \
+  --runner "$(IR_RUN)"
+
+.PHONY: ir_pins ir_pins_bad
+ir_pins:
+	$(check_ir_pins) --out $(IR_PINS)
+
+# The same check must fail the grid with its M8 and M9 straps half as wide,
+# about the conductance of the grid of refs_top route 4.
+ir_pins_bad:
+	@if $(check_ir_pins) --out $(IR_PINS)_bad --thin M8=2 M9=2; then \
+	  echo "check_ir_pins passed the grid with thin M8 and M9 straps"; exit 1; fi
+	@grep -q '^FAIL' $(IR_PINS)_bad/ir_pins.txt || { echo "the case with thin straps failed for another reason"; exit 1; }
+	@echo "check_ir_pins failed the grid with thin M8 and M9 straps, as it must"
