@@ -195,8 +195,11 @@ function_part:
 function_top:
 	signoff run signoff/refs_top.toml --only $(FUNCTION_CHECKS) --out build/ci/function_top -j $(THREADS)
 
-# The README's test command: every CI check in turn, counted
-TEST_CHECKS := function_part function_top place check_floorplan check_floorplan_bad lec ci_early
+# The README's test command. Its three lanes run side by side on eight
+# threads in all, and the checks of a lane run in turn. The split follows the
+# work: the top's mutants and the top's early sign-off each take about as long
+# on three threads as the partition's function checks on two.
+TEST_CHECKS := 3:function_top 2:function_part 3:place,check_floorplan,check_floorplan_bad,lec,ci_early
 test:
 	python3 scripts/run_checks $(TEST_CHECKS)
 
