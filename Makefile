@@ -104,11 +104,18 @@ VIEW_CORNERS := slow typ fast
 view_process_slow := SS
 view_process_typ := TT
 view_process_fast := FF
+# A timing model lumps the load at each output pin, so the slope that the
+# resistance between an output buffer and its pin adds is put into the view's
+# late transition tables afterwards, from the parasitics that the view session
+# extracted.
 define write_view
 	@start=$$(date +%s); \
-	VIEW_CORNER=$(1) VIEW_LIB=$(B)/$(DESIGN)_$(1).lib VIEW_LEF=$(2) \
+	VIEW_CORNER=$(1) VIEW_LIB=$(B)/$(DESIGN)_$(1).lib VIEW_LEF=$(2) VIEW_PARASITICS=$(B)/views_$(1).spef \
 	  CELL_LIBS="$(subst _SS_,_$(view_process_$(1))_,$(CELL_LIBS))" \
 	  $(PNR_RUN) -log $(B)/views_$(1).log $(VIEW_SCRIPT) > /dev/null 2>&1 || { tail -30 $(B)/views_$(1).log; exit 1; }; \
+	python3 scripts/view_output_slope $(B)/$(DESIGN)_$(1).lib $(B)/views_$(1).spef \
+	  --report $(B)/views_$(1)_slopes.txt || { rm -f $(B)/$(DESIGN)_$(1).lib; exit 1; }; \
+	rm -f $(B)/views_$(1).spef; \
 	echo "views $(1): $$(( $$(date +%s) - start )) s" | tee -a $(B)/stage_times.txt
 endef
 

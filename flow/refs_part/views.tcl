@@ -33,6 +33,7 @@ unset_case_analysis [get_ports {scan_en bist_mode}]
 
 set_extraction_rules_file $env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
+write_spef $env(VIEW_PARASITICS)
 
 write_timing_model -library_name refs_part_$corner -cell_name refs_part $env(VIEW_LIB)
 
