@@ -336,3 +336,102 @@ Not done
 The top was not placed again with buffers at the south pins, so the
 proposal's effect is estimated from the north outputs and from the trial
 above. The views were not changed.
+
+Output resistance in the views
+------------------------------
+
+A Liberty view has no series resistance at a pin, but we can put its effect
+on the slope into the tables. ``scripts/view_output_slope`` runs in the
+views step after each corner's model is written. For every output it takes
+the resistance from the output buffer to the pin in the parasitics that the
+view session extracted (98 to 161 Ohm, 116 Ohm median) and adds
+ln(9) R C to the output's transition tables at each load index C, ln(9)
+being the 10 to 90% time of an RC step at the view's own slew thresholds
+and derate. Only the late arcs take it. The early arcs keep the faster
+edge, which is the safe side for hold. ``make views`` calls it from the rule
+that writes each ``refs_part_<corner>.lib``, and a view that it can't adjust
+(an output without a net in the parasitics, or a view adjusted already) is
+deleted, so the step fails.
+
+The delay tables are left alone. The view's arrival at the first top cell
+was already within 0.06 ps of flat timing on ``u_part2/cs_data[44]``, and
+the Elmore term R C of that net would add 1.7 ps (110 Ohm, 15.6 fF). The
+longer slope moves the delay to the pin by 0.5 to 0.8 ps by itself (on the
+five paths we traced), through the timer's driver model.
+
+At typical, late arcs, the first top cell is ``load_slew17229`` on
+``u_part2/cs_data[44]`` and ``_45852_`` on ``u_part3/cs_data[53]``:
+
+=========================== ======== ============ ========== ============
+Output                      Model    Arrival (ps) Slope (ps) At Y (ps)
+=========================== ======== ============ ========== ============
+``u_part2/cs_data[44]``     Flat     656.01       69.88      707.71
+``u_part2/cs_data[44]``     Before   656.07       67.38      707.15
+``u_part2/cs_data[44]``     After    656.51       68.53      707.87
+``u_part3/cs_data[53]``     Flat     675.17       126.78     754.04
+``u_part3/cs_data[53]``     Before   674.76       122.50     752.77
+``u_part3/cs_data[53]``     After    675.08       123.15     753.22
+=========================== ======== ============ ========== ============
+
+The added slope reaches the first cell only in part, because the top's timer
+reads the table at the effective capacitance of the top's wire, and on a
+long wire (``cs_data[53]``, 20 fF) that is well below the total. Single
+paths from the south outputs still spread over about 2.5 ps around flat
+timing, as before, and the correction moves that spread to the pessimistic
+side.
+
+We tried the combinations on two of the failing sessions, func at typical
+and shift at fast, with views written from the same layout. Class worst
+optimism, and in brackets the worst single path, in ps:
+
+=================================== ============= ============= ==============
+Slope added                         Part to top   Part to top   Part to port
+                                    setup, typ    hold, typ     setup, fast
+=================================== ============= ============= ==============
+none (as before)                    0.57 (1.37)   -0.09 (0.28)  0.84 (1.62)
+root sum of squares, every arc      0.54 (1.35)   -0.09 (0.33)  not run
+half of ln(9) R C, every arc        0.22 (1.10)   -0.01 (0.79)  0.62 (1.45)
+ln(9) R C, every arc                -0.16 (0.83)  0.07 (1.45)   0.38 (1.26)
+ln(9) R C, late arcs only           -0.16 (0.83)  -0.13 (0.28)  0.38 (1.26)
+=================================== ============= ============= ==============
+
+The root sum of squares hardly moves a slope of 40 to 60 ps. With the whole
+term on every arc the full check failed 4 times at slow, on one hold path
+(``u_part2/cs_data[43]``, 2.29 ps optimistic in each mode), since the longer
+edge delays the early arrival as well. With the term on the late arcs only
+the full check passes.
+
+Results with the adjusted views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is the one with the buffer at its clock pin (views
+``216c0249`` slow, ``05adb283`` typical, ``4fcc0626`` fast) and the top is
+the same as above. Both checks ran in all four modes, and the top check
+passes where it failed 6 times. Worst over the four modes, in ps:
+
+==================== ====== ============== ===============
+Class                Corner Before         After
+==================== ====== ============== ===============
+Part to top setup    slow   -0.62 (0.78)   -1.61 (-0.02)
+Part to top setup    typ    0.57 (1.37)    -0.16 (0.83)
+Part to top setup    fast   0.00 (1.50)    -0.33 (1.17)
+Part to port setup   slow   -0.37 (0.93)   -0.50 (-0.17)
+Part to port setup   typ    0.74 (1.61)    0.02 (0.99)
+Part to port setup   fast   0.84 (1.62)    0.38 (1.26)
+Part to top hold     slow   -0.20 (0.72)   -0.24 (0.72)
+Part to top hold     typ    -0.09 (0.28)   -0.13 (0.28)
+Part to top hold     fast   -0.10 (0.22)   -0.13 (0.22)
+==================== ====== ============== ===============
+
+Part to port hold is unchanged (at most 0.30 ps on a path), and the classes
+that meet no partition output move by at most 0.02 ps. The largest optimism
+left is 0.38 ps on the class and 1.26 ps on a single path, part to port setup
+in shift at fast. The largest pessimism is at slow, where single paths from
+the south outputs are up to 2.88 ps worse than flat and part to top setup
+1.61 ps worse as a class, a class that was 0.62 ps pessimistic before. The part check still passes, and ``make
+views_check_bad`` still fails the fast view given for the slow corner.
+
+The buffers at the south pins proposed above would remove the cause, and
+are still the better fix. The views step does not yet rebuild when only the
+slope script changes, because the script is not among the inputs that
+``views.inputs`` hashes.
