@@ -120,7 +120,7 @@ define write_view
 endef
 
 $(B)/views.inputs: $(B)/$(FINAL_STAGE).odb FORCE
-	$(call stamp,$(B)/$(FINAL_STAGE).odb $(VIEW_SCRIPT) $(STAGE_SETUP) $(CONSTRAINTS),$(CELL_LIBS) $(MACRO_LIBS))
+	$(call stamp,$(B)/$(FINAL_STAGE).odb $(VIEW_SCRIPT) scripts/view_output_slope $(STAGE_SETUP) $(CONSTRAINTS),$(CELL_LIBS) $(MACRO_LIBS))
 
 $(B)/$(DESIGN)_slow.lib $(B)/$(DESIGN).lef &: $(B)/views.inputs
 	$(call write_view,slow,$(B)/$(DESIGN).lef)
