@@ -1,0 +1,103 @@
+refs_top static IR drop
+=======================
+
+Route 4 ended SIGNOFF OPEN on static IR drop alone: 3.77% on VDD and 3.98%
+on VSS against the top's share of 1.8%. This record follows the drop to its
+causes on the route 4 layout, then gives the grid changes and the runs that
+judged them. All figures are at the workload power of sign-off (61.4 mW a
+partition, 507 mW in all) with the bumps as the only sources.
+
+Where a partition's current enters
+----------------------------------
+
+The command loads each partition as one instance. Its voltage file has one
+row for it, on a node at the partition's centre::
+
+    u_part0,VDD,M1,125.4960,97.3740,0.674686
+
+In the resistor network of the same analysis (written by OpenROAD's
+``write_pg_spice`` for the same layout, powers and feed points), that node
+is tied by 1 mohm to one node on each of the partition's 27 M6 supply
+straps, all at the centre column x = 125.496 um::
+
+    R482514 ITermNode_M1_125496_97374 Node_M6_125496_27174 R=1.000000e-03
+    R482515 ITermNode_M1_125496_97374 Node_M6_125496_32574 R=1.000000e-03
+
+So the whole 87.7 mA of a partition enters the top's grid along one column
+of 27 nodes, and each strap carries its share sideways to the nearest M7
+straps. The command's current file shows it at the column node of one strap
+(0.80 mA from the west, 2.94 mA from the east)::
+
+    M6,116.6050,97.3740,M6,125.4960,97.3740,8.014e-04
+    M6,125.4960,97.3740,M6,126.6050,97.3740,2.942e-03
+
+The partition itself draws its current over the whole length of those
+straps, at the 864 nodes where its own M5 straps meet them. Its own run's
+current file gives the current at each node (8 to 190 uA).
+
+Splitting the worst drop
+------------------------
+
+The network was solved again outside the command, with the command's
+resistances, loads and feed points, to read the voltage of every node. This
+re-solve is a diagnostic, not part of the flow, and it is not committed. It
+gives 26.24 mV at the worst partition node, against the command's 26.4 mV.
+
+========================================== =================== ===============
+Part of the path, VDD, route 4             node drop (mV)      share
+========================================== =================== ===============
+M9 above u_part4, bumps to the partition   18.5 to 19.4        about 19 mV
+M8 above u_part4                           18.8 to 21.0        about 2 mV
+M7 down to the centre column               21.1 to 23.2        about 5 mV
+M6 column node (the command's load point)  26.2                (local: 5 to 7)
+top cells, north strip (1015.9, 173.6)     16.1, M9 above 16.8
+top cells with the partitions unloaded     3.7 (band), 2.1 (north strip)
+========================================== =================== ===============
+
+Three quarters of the drop was in the M8 and M9 mesh between the bumps and
+the partitions, which carries the partitions' current in a real chip too. The
+north strip's 2.30% was the same mesh: the strip's cells sat 0.8 mV above
+the M9 strap over them, and with the partitions' current left out they read
+2.1 mV. Each net had a 1.6 um strap every 10 um on M8 and on M9, 16% of the
+layer at 0.401 ohm a square, about 2.5 ohm a square for the mesh, with
+about 13 mA a bump.
+
+Grid changes
+------------
+
+* M8 and M9 straps are 2.0 um wide, the deck's widest, every 6.25 um for
+  each net, 1.125 um apart. Each net covers a third of both layers, and the
+  pitch divides the 50 um bump pitch, so every bump has three straps of its
+  own net under it. The feed points grew from 336 to 540 on VDD and 538 on
+  VSS. The top's M7 stays at 10 um.
+* Over the partitions, M7 straps come every 5 um. With M7 at 10 um, the east
+  end of a partition's VSS pin strap lay 6.4 um from the nearest VSS M7 strap
+  (u_part1, x = 387.8 um), and the check below read VSS 0.3 points worse than
+  VDD there.
+
+The activity, placement, workload and bump pitch are unchanged.
+
+The command's load point
+------------------------
+
+With the partition current drawn at its pins, the drop is checked by
+``make ir_pins`` (``scripts/check_ir_pins``), which runs OpenROAD's own drop
+analysis on the layout that sign-off exported, with the top's cells at
+sign-off's power per instance, and each partition replaced by 864 small sinks
+on its M6 pin straps, each drawing the current that the partition's own run
+sends through that node. It holds the top grid to 1.8%, and its sum with the
+partition's own drop to 2.4%. ``make ir_pins_bad`` runs it on the same grid
+with the M8 and M9 straps half as wide (about route 4's conductance), which
+must fail. The P&R tool's own drop analysis could not stand in: on the route 4
+layout, powers and feed points it read 1.69% where sign-off read 3.77%.
+
+=================================== =========== =========== =========== ===========
+Run                                 command     command     own check   own check
+                                    VDD         VSS         VDD         VSS
+=================================== =========== =========== =========== ===========
+route 4 (1.6 um every 10 um)        3.77%       3.98%       3.24%       3.36%
+new M8/M9, M7 at 10 um              2.04%       2.68%       1.61%       1.92%
+top's own cells, new M8/M9          0.99%       1.22%       \-          \-
+=================================== =========== =========== =========== ===========
+
+The figures of the closing run are in its record.
