@@ -10,8 +10,11 @@ SIGNOFF_TOP_OUT := build/signoff/refs_top
 
 .PHONY: signoff signoff_part_build signoff_part signoff_top_build signoff_top views_signoff
 
+# One lane, so that the steps run in turn.
+signoff_comma := ,
+signoff_space := $(subst ,, )
 signoff:
-	python3 scripts/run_checks $(SIGNOFF_STEPS)
+	python3 scripts/run_checks $(subst $(signoff_space),$(signoff_comma),$(strip $(SIGNOFF_STEPS)))
 
 signoff_part_build:
 	$(DESIGN_MAKE) DESIGN=refs_part eco gds views chains
