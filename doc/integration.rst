@@ -436,8 +436,8 @@ Constraints
 
 Each SDC is the sign-off constraint file of its mode as one file. The files
 that it reads are written in place, every variable is replaced by its value,
-and the comments go along. The sign-off helper that the constraints source is
-not read. The budget reference that it returns is written out as the register
+and the comments go along. The sign-off installation's SDC procedures, which
+the constraints source, are not read. The budget reference that they return is written out as the register
 clock pin that it resolves to, with a comment that gives the pin, the mean
 clock arrival and the pin's own arrival at each corner. The pin is chosen on
 the final layout with the extracted parasitics and all three corners loaded,
@@ -528,7 +528,7 @@ Checks
 ~~~~~~
 
 ``make handoff_bad`` shows that each check of the hand-off fails a faulty
-input: constraints that source the sign-off helper, that name a missing
+input: constraints that source the sign-off installation's procedures, that name a missing
 reference register or that leave out one exception, an abstract with one pin
 renamed, and a partition GDS with one shape removed.
 
