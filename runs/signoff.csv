@@ -1,22 +1,21 @@
 name,figure,value
 refs_part,bench_bist_status_cycles,3670
-refs_part,bench_block_interval_cycles,9.578
-refs_part,bench_block_interval_steady_cycles,9.968
+refs_part,bench_block_interval_cycles,10
 refs_part,bench_lanes,2
-refs_part,block_lane_cycles,19.156
-refs_part,cell_area_um2,4166.28
+refs_part,block_lane_cycles,20
+refs_part,cell_area_um2,4171.43
 refs_part,core_area_um2,24427.9
 refs_part,die_area_um2,25109.7
 refs_part,excepted_endpoints,1948
 refs_part,exceptions,11
-refs_part,hold_slack_ns,0.012598
+refs_part,hold_slack_ns,0.012907
 refs_part,max_delays_ns,10.943
 refs_part,period_ns,0.943
-refs_part,power_mw,61.3601
-refs_part,setup_slack_ns,0.035742
+refs_part,power_mw,61.375
+refs_part,setup_slack_ns,0.035622
 refs_part,synth_cells,23321
 refs_part,timed_endpoints,58651
-refs_part,wire_length_um,210630
+refs_part,wire_length_um,210717
 refs_top,bench_bist_status_cycles,3670
 refs_top,bench_block_interval_cycles,9.578
 refs_top,bench_block_interval_steady_cycles,9.968
