@@ -414,7 +414,9 @@ run takes 10 x 256 operations plus the register stages, under 2,700
 the lowest-numbered failing SRAM in it (the order of the SRAM table in the
 specification) and the first address in test order at which that SRAM
 failed. Done stays set until the next start. Functional traffic is not
-allowed during a run.
+allowed during a run. A start that arrives during a run is dropped, even
+when ``tap_tck`` then stops and the start is still held when the run ends,
+so the status read after the run is that of the run.
 
 SRAM numbers in a partition: 0 ``u_tile0``, 1 ``u_tile1``, 2 ``u_code0``,
 3 ``u_code1``, 4 ``u_lineq``, 5 ``u_lines``, 6 ``u_bank0``, 7 ``u_bank1``.
