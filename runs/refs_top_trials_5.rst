@@ -65,6 +65,21 @@ Timing on the way
   partition's pin buffer moves its registers about 20 ps later and its
   inputs need more hold delay.
 
+Sign-off timed h2 (``--only slack,electrical,clocks``) and found two
+misses that the flow had not shown::
+
+    fail setup/func/SS: -0.16036 ns (at least 0), core_rst_n to u_part7/core_rst_n; 4 of 25177 endpoints miss
+    fail setup/capture/SS: -0.002552 ns (at least 0), axi_wready to clone_1_u_merge_g_out_word_2__u_port_gate_u_icg/ENA
+
+The first came from the capture bound that h2's layout constraints put on
+the partitions' reset pins: the flow no longer repaired the reset wires to
+the east partitions, which crossed 1.05 ns of BUFx2 stages. The layout
+constraints now hold the partitions' ``test_mode`` pins low instead, so the
+test-mode arcs drop out of repair and the reset wires keep the func bound.
+The second gate had -13.2 ps at the patch stage and got one buffer, which
+left +4.0 ps in the flow and -2.6 ps at sign-off. The patch stage now gives
+a gate up to two buffers while it has less than 15 ps.
+
 =================================== ========= ========= ========= =========
 Figure                              route 4   x         g         h2
 =================================== ========= ========= ========= =========

@@ -22,9 +22,10 @@ set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [all_output
 # In the partitions the raw reset also reaches every register through the
 # reset bypasses when test_mode is high, which the partition views carry as
 # arcs under test_mode. Capture bounds those by the shift period, and here
-# they would meet the func bound. The func bound on the partitions' reset
-# synchronizers is timed by sign-off in func mode.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_part*/core_rst_n] 10000
+# they would meet the func bound, so the partitions' test_mode pins are held
+# low for repair. The reset wires to the partitions are then repaired to the
+# func bound, as sign-off times them in func mode.
+set_case_analysis 0 [get_pins u_part*/test_mode]
 # Scan enable switches only in shift, where it has half of the 10 ns period
 # after its input delay. This bound takes the place of the crossing bounds
 # between core and APB, which would otherwise hold it to a core period.

@@ -20,20 +20,24 @@ global_route -start_incremental
 
 # Port gates. Sign-off read their enables from axi_wready up to 19 ps worse
 # than the ECO round did, so each gate whose enable has less than 15 ps left
-# gets one more buffer in front of its clock.
+# gets more buffers in front of its clock, at most two.
 set port_gate_report [open [report_file patch port_gates] w]
 foreach pin [get_pins -hierarchical {*u_port_gate*/ENA *u_port_side_gate*/ENA}] {
   set gate [get_cells -of_objects $pin]
+  set clock_pin [get_pins [get_full_name $gate]/CLK]
   set slack_before [get_property $pin slack_max]
-  set added 0
-  if {$slack_before < 15.0} {
-    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [get_full_name $gate]/CLK] \
+  set buffers {}
+  while {[llength $buffers] < 2 && [get_property $pin slack_max] < 15.0} {
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $clock_pin \
       -buffer_name clock_port_delay -net_name clock_port_delay]
-    set_dont_touch $buffer
-    set added 1
+    lappend buffers $buffer
+    set clock_pin [get_pins [get_full_name $buffer]/A]
   }
-  puts $port_gate_report [format "%-60s enable slack %6.1f ps, %d buffer, then %6.1f ps" \
-    [get_full_name $gate] $slack_before $added [get_property $pin slack_max]]
+  foreach buffer $buffers {
+    set_dont_touch $buffer
+  }
+  puts $port_gate_report [format "%-60s enable slack %6.1f ps, %d buffers, then %6.1f ps" \
+    [get_full_name $gate] $slack_before [llength $buffers] [get_property $pin slack_max]]
 }
 close $port_gate_report
 
