@@ -26,6 +26,13 @@ set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [all_output
 # low for repair. The reset wires to the partitions are then repaired to the
 # func bound, as sign-off times them in func mode.
 set_case_analysis 0 [get_pins u_part*/test_mode]
+# The AXI outputs leave from the port gates' branches, which the tree clocks
+# before the partitions' registers. Flat timing counts the output budgets from
+# the mean arrival of every register of the chip, most of them in the
+# partitions, and there these outputs read up to 7 ps short of hold at the
+# fast corner. Repair gives them 20 ps more hold than sign-off asks.
+set_output_delay {*}$core -min -20 $axi_outputs
+
 # Scan enable switches only in shift, where it has half of the 10 ns period
 # after its input delay. This bound takes the place of the crossing bounds
 # between core and APB, which would otherwise hold it to a core period.
