@@ -432,6 +432,22 @@ the south outputs are up to 2.88 ps worse than flat and part to top setup
 views_check_bad`` still fails the fast view given for the slow corner.
 
 The buffers at the south pins proposed above would remove the cause, and
-are still the better fix. The views step does not yet rebuild when only the
-slope script changes, because the script is not among the inputs that
-``views.inputs`` hashes.
+are still the better fix. The views step now rebuilds when the slope script
+changes, since ``views.inputs`` hashes it.
+
+
+Delay term
+----------
+
+On the top rebuilt for the closing run (trial h3 in the trial record), the
+slope alone left one class over the bound::
+
+    FAIL shift fast: the view's worst part_to_port setup slack is 0.52 ps better than flat (3250.50 against 3249.98 ps)
+
+The late delay tables of each output now also take ln(2) R C of its pin
+resistance. The view's delay to the pin already held the resistance, so this
+makes the late arcs pessimistic by up to about 1.5 ps at the largest load,
+and the early arcs keep neither term. With those views and h3's netlists and
+parasitics, ``make views_check_part views_check_top`` passes in all four
+modes at the three corners (``PASS views part: 0 failures``, ``PASS views
+top: 0 failures``).

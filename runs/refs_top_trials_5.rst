@@ -87,3 +87,19 @@ setup after patch, flow (ps)        +9.2      +4.3      -22.4     0.0
 hold after patch, FF, flow (ps)     +7.6      +7.4      +7.3      +7.6
 hold buffers, share of cell area    8.83%     8.64%     8.74%     9.75%
 =================================== ========= ========= ========= =========
+
+The two last trials were built in the top's own folder, at ``THREADS=8``.
+
+* h3 (layout constraints holding the partitions' ``test_mode`` pins low,
+  two buffers a port gate): +45.3 ps on the worst flop path after the patch
+  stage, hold buffers 8.11%. Flat timing then read -6.8 ps of hold at the
+  fast corner on ``axi_wdata[38]``, whose budget counts from the chip's mean
+  clock arrival (a partition register at 414.6 ps) while its register is
+  clocked at 351.0 ps from a port gate's branch. The views check also read
+  shift-mode partition outputs 0.52 ps better with the views than flat.
+* h4 (AXI outputs repaired to 20 ps more hold, views with the pin
+  resistance's delay as well as its slope): +6.7 ps on ``tin4_valid`` to
+  ``u_part4`` and +4.0 ps hold after the patch stage, hold buffers 7.13%.
+  The views check passes on h3's netlists with these views. h4 is the layout
+  that the closing run rebuilds.
+
