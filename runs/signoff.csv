@@ -17,20 +17,19 @@ refs_part,synth_cells,23321
 refs_part,timed_endpoints,58651
 refs_part,wire_length_um,210717
 refs_top,bench_bist_status_cycles,3670
-refs_top,bench_block_interval_cycles,9.578
-refs_top,bench_block_interval_steady_cycles,9.968
+refs_top,bench_block_interval_cycles,10
 refs_top,bench_lanes,2
-refs_top,block_lane_cycles,19.156
-refs_top,cell_area_um2,8387.66
+refs_top,block_lane_cycles,20
+refs_top,cell_area_um2,8139.63
 refs_top,core_area_um2,261384
 refs_top,die_area_um2,262968
 refs_top,excepted_endpoints,27318
 refs_top,exceptions,27
-refs_top,hold_slack_ns,0.007394
+refs_top,hold_slack_ns,0.0033
 refs_top,max_delays_ns,15.943
 refs_top,period_ns,0.943
-refs_top,power_mw,506.53
-refs_top,setup_slack_ns,0.009834
-refs_top,synth_cells,31058
+refs_top,power_mw,505.473
+refs_top,setup_slack_ns,0.0138
+refs_top,synth_cells,31044
 refs_top,timed_endpoints,120370
-refs_top,wire_length_um,671466
+refs_top,wire_length_um,639515
