@@ -96,8 +96,34 @@ Run                                 command     command     own check   own chec
                                     VDD         VSS         VDD         VSS
 =================================== =========== =========== =========== ===========
 route 4 (1.6 um every 10 um)        3.77%       3.98%       3.24%       3.36%
-new M8/M9, M7 at 10 um              2.04%       2.68%       1.61%       1.92%
-top's own cells, new M8/M9          0.99%       1.22%       \-          \-
+  top's own cells                   2.30%       1.86%       \-          \-
+new M8/M9, M7 at 10 um (trial x)    2.04%       2.68%       1.61%       1.92%
+  top's own cells                   0.99%       1.22%       \-          \-
+new M8/M9, M7 at 5 um over the      1.93%       1.86%       1.30%       1.20%
+partitions (rebuilt top, h4)
+  top's own cells                   0.98%       1.28%       \-          \-
+same, M8 and M9 half as wide        \-          \-          2.11%       1.85%
+(``make ir_pins_bad``)
 =================================== =========== =========== =========== ===========
 
-The figures of the closing run are in its record.
+With the current drawn at the pins, the sum with the partition's own drop is
+1.69% on VDD and 1.60% on VSS, under the 2.4% at peak (3% at 1.25 times
+peak). On the rebuilt top the command's worst nodes are the partitions' load
+columns, 13.5 mV at ``u_part2`` on VDD and 13.0 mV at ``u_part4`` on VSS::
+
+    u_part2,VDD,M1,483.1920,97.3740,0.686488
+    u_part4,VSS,M1,840.8880,96.9900,0.012998
+
+and no other node is over 1.8%: the worst of the top's own cells read
+6.8 mV on VDD (a filler in the band at (835.5, 15.9) um) and 8.9 mV on VSS
+(``output2737`` in the north strip). That is the case the pending row
+describes, and the row's reason starts with ``tool:``.
+
+Each SRAM counts its typical Liberty power (about 2.9 mW) and the
+specification's estimate (3 or 5 mW) on top of it, because the locked
+limits give the estimate as ``power.macro_mw``, which the command adds to
+each instance. A partition so draws 52.0 mW in its SRAMs against the
+specification's 28 mW, and every drop above is that much pessimistic. The
+limits file is locked and was not changed.
+
+The closing run's figures are in its record.
