@@ -61,17 +61,19 @@ VSS in a checkerboard. The die holds 30 columns by 4 rows, 120 bumps in all.
 Bump (c, r) is centred at x = 8.40 + 50c um and y = 14.64 + 50r um, and it
 is VDD when c + r is even. Bump (0, 0) at (8.40, 14.64) is therefore VDD and
 bump (1, 0) at (58.40, 14.64) is VSS. The grid assumes a pad of 16 um. The
-straps of the grid routed in refs_top_route_4 are these:
+straps of the grid are these:
 
 ============== ========== ============ =====================================================
 Layer          Direction  Width (um)   Arrangement
 ============== ========== ============ =====================================================
-M9             vertical   1.6          VDD and VSS straps alternate 5 um apart, each net on
-                                       a 10 um pitch, so two straps of the bump's own net
-                                       lie under every pad, 2.5 and 7.5 um from its centre
-M8             horizontal 1.6          the same pattern, tying the M9 straps together
-M7             vertical   0.544        under every M9 strap, down to the partitions' M6
-                                       straps and the top's own grid
+M9             vertical   2.0          VDD and VSS straps alternate 3.125 um apart, each net
+                                       on a 6.25 um pitch, so three straps of the bump's own
+                                       net lie under every pad, 1.5625, 4.6875 and 7.8125 um
+                                       from its centre
+M8             horizontal 2.0          the same pattern, tying the M9 straps together
+M7             vertical   0.544        each net every 10 um over the top's own cells and
+                                       every 5 um over the partitions, down to the
+                                       partitions' M6 straps and the top's own grid
 M6             horizontal 0.288        the top's own cells, on a 5.4 um pitch, over M5
                                        straps of 0.12 um
 ============== ========== ============ =====================================================

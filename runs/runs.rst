@@ -43,4 +43,15 @@ flat_timing_5, chip          014c124 flat, routed +4.1      0       +6.4      \-
 refs_top_route_4 patch       e0a7694 patch        +9.2      0       +7.6      \-       0     209,430
 refs_top_route_4 sign-off    e0a7694 sign-off     +9.8      0       +7.8      \-       pass  209,430
 flat_timing_6, chip          e0a7694 flat, routed +17.2     0       +6.1      \-       \-    \-
+refs_part_route_3 ECO        a1942db ECO          +28.7     0       +13.2     \-       0     12,656
+refs_part_route_3 sign-off   a1942db sign-off     +35.6     0       +12.9     \-       0     12,656
+refs_top_trials_5 x routed   62c911c routing      -27.3     -161    -5.1      1,061    0     208,977
+refs_top_trials_5 x patch    62c911c patch        +4.3      0       +7.4      \-       0     \-
+refs_top_trials_5 g patch    7e218f9 patch        -22.4     -51     +7.3      1,887    0     \-
+refs_top_trials_5 h2 patch   5d1b222 patch        0.0       0       +7.6      1,707    0     \-
+refs_top_trials_5 h2 timing  5d1b222 sign-off     -160.4    -189    \-        \-       \-    \-
+refs_top_trials_5 h3 patch   d6e1a97 patch        +45.3     0       +8.6      1,684    0     \-
+refs_top_route_5 patch (h4)  de7bc58 patch        +6.7      0       +4.0      \-       0     \-
+refs_top_route_5 sign-off    de7bc58 sign-off     +13.8     0       +3.3      \-       pass  \-
+flat_timing_7, chip          de7bc58 flat, routed +6.4      0       +3.5      \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
