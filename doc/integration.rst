@@ -102,9 +102,11 @@ bumps themselves belongs to the chip.
 ============= =============================== =============== ================================ ==========================
 Level         From, to                        Share at peak   Measured at peak                 Run
 ============= =============================== =============== ================================ ==========================
-``refs_top``  bumps to the partitions' M6     1.8% (12.6 mV)  3.77% VDD (26.4 mV), 3.98% VSS   refs_top_route_4 sign-off,
-              pins and the top's cell rails                   (27.9 mV)                        open
-``refs_part`` M6 pins to cell rails           0.6% (4.2 mV)   0.40% (2.8 mV)                   refs_part_route_2 sign-off
+``refs_top``  bumps to the partitions' M6     1.8% (12.6 mV)  1.30% VDD, 1.20% VSS with each   signoff_closing_1,
+              pins and the top's cell rails                   partition's current at its pins  ``make ir_pins``
+                                                              (sign-off's own analysis: 1.93%
+                                                              and 1.86%, see below)
+``refs_part`` M6 pins to cell rails           0.6% (4.2 mV)   0.40% (2.8 mV)                   signoff_closing_1
 ============= =============================== =============== ================================ ==========================
 
 Both analyses are static and assume the following:
@@ -113,18 +115,22 @@ Both analyses are static and assume the following:
   full rate with a search read every cycle, on the final netlists at the
   typical corner and 0.7 V. We take it as the peak.
 * Each SRAM draws its typical Liberty power plus the specification's
-  estimate of 3 mW (5 mW for ``fakeram_256x128``). A partition draws
-  61.4 mW, of which 52.0 mW is in its SRAMs (refs_part_route_2 sign-off),
-  and the whole block 506.5 mW (refs_top_route_4 sign-off).
-* The top's analysis loads each partition's 61.4 mW at one node at the
-  partition's centre, and feeds the grid only at the bump points above.
+  estimate of 3 mW (5 mW for ``fakeram_256x128``), because sign-off adds the
+  estimate to each instance. A partition draws 61.4 mW, of which 52.0 mW is
+  in its SRAMs against the specification's 28 mW, and the whole block
+  505.5 mW. The drops are pessimistic by that much.
 * The partition's analysis feeds it over its whole M6 pin area.
+* Sign-off's top analysis loads each partition's current at one node, tied
+  to the centre of each of its 27 M6 pin straps, so a partition's current
+  enters along one column. Those columns are the only nodes over 1.8%. The
+  project's own check draws each partition's current at the 864 nodes of its
+  pins, as the partition's own analysis sends it there.
 
-The worst top nodes are those partition centres (``u_part4`` at (840.9,
-97.4) um on VDD and ``u_part7`` at (1,377.4, 97.0) um on VSS). The top's
-own cells also read up to 2.30% on VDD in the north strip and 1.86% on VSS,
-both over the 1.8% share, so the grid over the north strip needs more metal
-or more feed points. Until this is closed the block is not signed off.
+The top's own cells read 0.98% on VDD and 1.28% on VSS. With the
+partition's own drop the sum is 1.69% on VDD and 1.60% on VSS, under the
+2.4% at peak. The chip's bump map must keep the pattern above, since the
+straps are placed from it. The whole analysis and its history are in the run
+record refs_top_ir.
 
 Clocks
 ------
