@@ -43,16 +43,16 @@ resistances, loads and feed points, to read the voltage of every node. This
 re-solve is a diagnostic, not part of the flow, and it is not committed. It
 gives 26.24 mV at the worst partition node, against the command's 26.4 mV.
 
-========================================== =================== ===============
-Part of the path, VDD, route 4             node drop (mV)      share
-========================================== =================== ===============
-M9 above u_part4, bumps to the partition   18.5 to 19.4        about 19 mV
-M8 above u_part4                           18.8 to 21.0        about 2 mV
-M7 down to the centre column               21.1 to 23.2        about 5 mV
-M6 column node (the command's load point)  26.2                (local: 5 to 7)
-top cells, north strip (1015.9, 173.6)     16.1, M9 above 16.8
-top cells with the partitions unloaded     3.7 (band), 2.1 (north strip)
-========================================== =================== ===============
+========================================= ===================== ===============
+Part of the path, VDD, route 4            node drop (mV)        share
+========================================= ===================== ===============
+M9 above u_part4, bumps to the partition  18.5 to 19.4          about 19 mV
+M8 above u_part4                          18.8 to 21.0          about 2 mV
+M7 down to the centre column              21.1 to 23.2          about 5 mV
+M6 column node (the command's load point) 26.2                  local 5 to 7 mV
+top cells, north strip (1015.9, 173.6)    16.1 (M9 above: 16.8) \-
+top cells, partitions unloaded            3.7 band, 2.1 north   \-
+========================================= ===================== ===============
 
 Three quarters of the drop was in the M8 and M9 mesh between the bumps and
 the partitions, which carries the partitions' current in a real chip too. The
