@@ -512,9 +512,9 @@ The inside figures take off the 28 ps of setup uncertainty. The minimum stays
 0, which ignores the buffer delay and is pessimistic for hold. The 35 ps and
 49 ps came from a placement with a stand-in abstract of the partition. On the
 routed top with the partition's own views the split holds: the tightest
-north path, ``tin2_valid`` into ``u_part2``, keeps 9.8 ps at the top's
-sign-off (refs_top_route_4) and 21.3 ps in flat timing of the whole chip
-(flat timing 6).
+north path, ``tin4_valid`` into ``u_part4``, keeps 19.9 ps at the top's
+sign-off and 6.4 ps in flat timing of the whole chip (signoff_closing_1 and
+its flat timing 7).
 
 
 Floorplan
@@ -545,9 +545,10 @@ core 168.48 x 144.99 (whole sites and rows)                 24,428
 With a 1.08 um margin on each side the partition is 170.64 x 147.15 um. The
 core is 2.5 um wider than the first plan of 166 x 145 um. Placed at commit
 ``1b10f12``, cells, taps and macros fill 12,409 um2, or 50.8%. The routed
-partition (refs_part_route_2) has 4,166 um2 of cells, 106 um2 of taps and
-the macros, which fill 51.8% of the core. The cells grew by 10% over the
-3,800 um2 of synthesis with scan flops, less than the 16% we allowed.
+partition of the closing run (signoff_closing_1, built as refs_part route 3)
+has 4,171 um2 of cells, 106 um2 of taps and the macros, which fill 51.8% of
+the core. The cells grew by 10% over the 3,800 um2 of synthesis with scan
+flops, less than the 16% we allowed.
 
 Every macro stands at a partition edge with its pin edge toward the logic,
 and a channel of at least 10 um in front of its pins. The fakeram pins are on
@@ -671,30 +672,36 @@ across the hierarchy must stay within 100 ps. We aim to spend at most 40 ps of
 it inside a partition, 20 ps between the eight trunk ends, and 40 ps on
 matching the top's registers.
 
-The routed trees come out as follows. The partition's tree has 169 ps of
-insertion delay and 15.5 ps of skew at the slow corner on its own
-(refs_part_route_2). At the top a ``BUFx12f`` stands every 89 um along the
-trunk, so every partition clock pin is reached through nine equal stages, and
-a region buffer beside each partition leaf drives the top's registers of
-that stretch, with a centre region for the merge and the APB unit
-(refs_top_route_1). Flat timing of the whole chip on the final layouts
-(flat timing 6) gives these arrivals from the ``core_clk`` pin:
+The routed trees come out as follows. A ``BUFx12f`` at the partition's
+clock pin drives the root of its tree, so that the pin sees one cell input
+and the partition's timing views show the top's clock buffers as flat timing
+does (run record refs_part route 3). The partition's tree then has 177.3 ps
+of insertion delay and 15.7 ps of skew at the slow corner on its own. At the
+top a ``BUFx12f`` stands every 89 um along the trunk, so every partition
+clock pin is reached through nine equal stages, and a region buffer beside
+each partition leaf drives the top's registers of that stretch, with a
+centre region for the merge and the APB unit (refs_top_route_1). Flat timing
+of the whole chip on the final layouts of the closing run (flat timing 7,
+signoff_closing_1) gives these arrivals from the ``core_clk`` pin:
 
 =========================== ============================ ============================
 Clock pins                  Slow corner (ps)             Fast corner (ps)
 =========================== ============================ ============================
-all 57,808 of both levels   561.2 to 647.5, skew 86.3    352.3 to 412.8, skew 60.4
-top registers               573.1 to 647.5, skew 74.4    358.1 to 404.7, skew 46.6
-one partition copy          skew 21.2                    skew 19.9
-partition copies, earliest  561.2 (``u_part6``) to       352.3 (``u_part6``) to
-pin                         611.0 (``u_part2``)          392.9 (``u_part2``)
+all 57,808 of both levels   582.9 to 647.5, skew 64.6    358.1 to 416.8, skew 58.7
+top registers               582.9 to 645.2, skew 62.3    358.1 to 405.1, skew 46.9
+partition registers         594.2 to 647.5, skew 53.3    372.1 to 416.8, skew 44.7
+one partition copy          skew 21.2                    skew 20.0
+partition copies, earliest  594.2 (``u_part7``) to       372.1 (``u_part7``) to
+pin                         626.3 (``u_part3``)          396.8 (``u_part3``)
 =========================== ============================ ============================
 
 Inside a partition the tree stays well within its 40 ps. The partition
-copies start about 50 ps apart, more than the 20 ps we aimed at, but the
-top's registers fall inside the partitions' span except for 15.2 ps on the
-late side (647.5 against 632.3 ps). The total of 86.3 ps stays inside the
-100 ps limit.
+copies start 32.1 ps apart at the slow corner, more than the 20 ps we aimed
+at. The middle copies (``u_part2`` and ``u_part3``) are clocked latest and
+the end copies earliest. The top's registers fall inside the partitions' span
+except for 11.3 ps on the early side (582.9 against 594.2 ps, a register of
+the APB unit's crossings). The total of 64.6 ps stays inside the 100 ps
+limit.
 
 ``apb_clk`` and ``tap_tck`` stay in the west end, where the APB side of
 ``refs_apb`` and the TAP sit. The core-clock side of ``refs_apb`` is split
@@ -725,15 +732,16 @@ the power from its activity on the final netlists at the typical corner:
 Item                                                A partition (mW)   Chip (mW)
 =================================================== ================== ==============
 SRAMs *(estimate)*                                  52.0               416.0
-partition logic and clock tree                      9.4                74.9
-top logic, merge and relays                         \-                 15.6
-total at peak *(estimate)*                          61.4               506.5
+partition logic and clock tree                      9.4                75.0
+top logic, merge and relays                         \-                 14.5
+total at peak *(estimate)*                          61.4               505.5
 =================================================== ================== ==============
 
-The partition figures come from refs_part_route_2 and the chip figures from
-refs_top_route_4, both at sign-off. Sign-off counts each SRAM at its
-typical Liberty power plus the given estimate, so the SRAM figure holds
-about 24 mW a partition more than the 28 mW of the estimates alone.
+Both columns come from the sign-off of the closing run (signoff_closing_1),
+which counts each partition of the top at the power of its own run. Sign-off
+counts each SRAM at its typical Liberty power plus the given estimate, so the
+SRAM figure holds about 24 mW a partition more than the 28 mW of the
+estimates alone.
 
 Static IR drop must stay within 3% per rail at 1.25 times peak. Static drop
 scales with current, which makes this 3 / 1.25 = 2.4% at peak. The drops of
@@ -743,13 +751,21 @@ cell rails). The top takes the larger share because it carries the whole
 chip's current sideways through the mesh, while a partition is fed from above
 over its whole area. In a 0.7 V rail these shares are 12.6 mV and 4.2 mV.
 
-The partition meets its share with 0.40% (2.8 mV, refs_part_route_2). The
-top does not: 3.77% on VDD and 3.98% on VSS at refs_top_route_4, with the
-worst nodes at the partition centres, where the analysis loads each
-partition's 61.4 mW at one point. The top's own cells also read up to
-2.30% on VDD in the north strip, over the 1.8% share on their own. This is
-the one open sign-off item, and what the analyses assumed is listed in
-Integration notes, Power.
+The partition meets its share with 0.40% (2.8 mV) in the closing run
+(signoff_closing_1). The top's grid was rebuilt after route 4, which read
+3.77% on VDD and 3.98% on VSS, three quarters of it in the M8 and M9 mesh
+(run record refs_top static IR drop). In the closing run sign-off reads
+1.93% on VDD and 1.86% on VSS at the top. These worst nodes are the
+partitions' load columns, because the analysis loads each partition's
+current along one column of its M6 pin straps, and no other node is over
+1.8%. The top's own cells read 0.98% on VDD and 1.28% on VSS.
+
+Our own check (``make ir_pins``) draws each partition's current at the nodes
+of its pins, as the partition's own analysis sends it there, and reads 1.30%
+on VDD and 1.20% on VSS. With the partition's own drop the sums are 1.69% and
+1.60%, under the 2.4% at peak. Sign-off's figure stays on the pending list
+as a tool row. What the analyses assumed is listed in Integration notes,
+Power.
 
 
 Test
@@ -778,11 +794,11 @@ chain (Design review, rows A1.4 and A1.5).
 The partition has 5,967 scan flops, all its flops but the two of its reset
 synchronizer. Placed at commit ``1b10f12``, its 4 chains hold 1,492, 1,492,
 1,492 and 1,491 flops. Four chains a partition fill the 32 chip chains
-exactly. The top has 11,567 registers after synthesis at commit ``0c123f4``,
-of which 11,505 are scan flops on the chains, in slices of 359 or 360. The
-stitched chip chains hold 1,850 to 1,852 flops with 71 lockup latches
-(verify_4). They differ by at most two flops, well inside 5% of the mean
-(about 92 flops), and the longest is 148 flops short of the 2,000 limit, a
+exactly. The top has 11,567 registers after synthesis, of which 11,505 are
+scan flops on the chains, in slices of 359 or 360. The stitched chip chains
+hold 1,850 to 1,852 flops with 71 lockup latches (``make verify`` in
+signoff_closing_1). They differ by at most two flops, well inside 5% of the
+mean (about 92 flops), and the longest is 148 flops short of the 2,000 limit, a
 margin that the top would use up only with about 4,700 more flops. Chains
 taken under each partition instead would be far out of balance, because the
 merge's beat registers put most top flops under the middle partitions.
@@ -803,7 +819,8 @@ cycle is 21.2 core cycles, which puts the TAP part at about 50 x 21.2 = 1,060
 core cycles. The budget is under 10,000 core cycles, against a limit of
 50,000. On the final netlists of the whole chip the testbench
 (``+test=tap_bist``) read the status 3,681 core cycles after the start
-sequence (verify_4), against 3,670 on the RTL at sign-off.
+sequence (``make verify`` in signoff_closing_1), against 3,670 on the RTL at
+sign-off.
 
 The read-out is checked by runs with a fault in one SRAM model, one bit of one
 word reading as 0 (``+test=bist_fault``). A stuck-at-0 bit is first seen by
@@ -848,19 +865,21 @@ Hazards
   Test).
 * At LANES = 4 and above the tile buffers allow no lost cycle at a tile
   change, and noisy content can push back through the link.
-* The top has 31,058 cells, over its planned ceiling of 30,000 (synthesis at
-  commit ``0c123f4``), and the chip about 217,500 against the 207,000 of the
-  requirements. Both counts are before scan, clock tree and repair. The AXI
+* The top has 31,044 cells, over its planned ceiling of 30,000 (synthesis
+  in signoff_closing_1), and the chip about 217,600 against the 207,000 of
+  the requirements. Both counts are before scan, clock tree and repair. The AXI
   output stage added 606 registers and 2,202 cells.
 
 
 Measured
 --------
 
-The figures below come from the routed runs and the project's checks on the
-final netlists. The SRAM views are typical only, so every figure on an SRAM
-path, and the power and IR figures, are estimates. The Runs table lists every
-run, with a record of each.
+The figures below come from the closing run, signoff_closing_1, one clean
+``make signoff`` at commit ``be377bb`` that rebuilt both levels and ran the
+sign-off command and the project's checks on the final netlists. Earlier
+figures name their own run. The SRAM views are typical only, so every figure
+on an SRAM path, and the power and IR figures, are estimates. The Runs table
+lists every run, with a record of each.
 
 =============================== ================================================ ==============================================
 Figure                          Value                                            Source
@@ -869,33 +888,41 @@ LANES                           2 (the parameter's default)                     
 partition after synthesis       23,321 cells, 5,969 registers, 3,361 um2         synthesis at commit ``1b10f12``
                                 (3,800 um2 with scan flops)
 partition outline               core 168.48 x 144.99 um, die 170.64 x 147.15 um  floorplan at commit ``1b10f12``
-partition routed                setup +35.7 ps SS, hold +35.2 ps SS and +12.6 ps Runs, ``refs_part_route_2``, whole sign-off
-                                FF over the four modes, utilization 51.8%,       passed
-                                IR drop 0.40%, 4,166 um2 of cells
-partition chains                1,492, 1,492, 1,492 and 1,491 flops              Runs, ``verify_4``
-partition clock tree            15.5 ps of skew at its registers                 Runs, ``refs_part_route_2``
-top after synthesis             31,058 cells, 11,567 registers, 5,261 um2,       synthesis at commit ``0c123f4``
+partition routed                setup +35.6 ps SS, hold +35.4 ps SS and +12.9 ps ``signoff_closing_1``, partition sign-off
+                                FF over the four modes, utilization 51.8%,       passed whole
+                                IR drop 0.40%, 4,171 um2 of cells, hold
+                                buffers 3.98% of them
+partition chains                1,492, 1,492, 1,492 and 1,491 flops              ``signoff_closing_1``, ``make verify``
+partition clock tree            177.3 ps of insertion delay and 15.7 ps of skew  ``signoff_closing_1``, partition sign-off
+                                at its registers, slow corner
+top after synthesis             31,044 cells, 11,567 registers, 5,258 um2,       ``signoff_closing_1``, synthesis
                                 partitions as black boxes
-top routed                      setup +9.8 ps SS, hold +26.5 ps SS and +7.8 ps   Runs, ``refs_top_route_4``, whole sign-off
-                                FF, deck passed, IR drop 3.77% / 3.98%, hold
-                                buffers 8.83% of 8,388 um2 of cells
-chip, flat                      setup +17.2 ps SS, hold +26.0 ps SS and +6.1 ps  Runs, ``flat_timing_6``
-                                FF, core skew 86.3 ps SS and 60.4 ps FF
-chip chains                     1,850 to 1,852 flops, 71 lockup latches          Runs, ``verify_4``
+top routed                      setup +13.8 ps SS, hold +24.9 ps SS and +3.3 ps  ``signoff_closing_1``, top sign-off, open on
+                                FF, deck passed, hold buffers 7.13% of           static IR drop alone
+                                8,139.6 um2 of cells
+top IR drop, sign-off           1.93% VDD and 1.86% VSS, at the partitions'      ``signoff_closing_1``, top sign-off, a tool
+                                load columns only                                row on the pending list
+top IR drop, at the pins        1.30% VDD and 1.20% VSS, with the partition's    ``signoff_closing_1``, ``make ir_pins``
+                                drop 1.69% and 1.60%
+chip, flat                      setup +6.4 ps SS, hold +25.1 ps SS and +3.5 ps   ``signoff_closing_1``, flat timing 7
+                                FF, core skew 64.6 ps SS and 58.7 ps FF
+chip cells, final netlists      266,125, hold buffers 4.60% of cell area, no     ``signoff_closing_1``, ``make chip_targets``
+                                SLVT cells
+chip chains                     1,850 to 1,852 flops, 71 lockup latches          ``signoff_closing_1``, ``make verify``
 block interval                  10.000 cycles in the sustained state, figure     testbench, ``+test=workload``
                                 2 x 10.000 = 20.00
-BIST start to status read       3,681 core cycles on the final netlists          Runs, ``verify_4``
-partition power, workload       61.4 mW at the typical corner *(estimate)*       refs_part sign-off
-chip power, workload            506.5 mW at the typical corner *(estimate)*      Runs, ``refs_top_route_4``, sign-off
+BIST start to status read       3,681 core cycles on the final netlists          ``signoff_closing_1``, ``make verify``
+partition power, workload       61.4 mW at the typical corner *(estimate)*       ``signoff_closing_1``, partition sign-off
+chip power, workload            505.5 mW at the typical corner *(estimate)*      ``signoff_closing_1``, top sign-off
 =============================== ================================================ ==============================================
 
 The top came out at about twice its estimate of 15,000 cells, because of its
 registers: the eight beat registers with their spare words, the two data
 registers of the AXI output stage, the relay skids and the configuration
 crossings. None can go without losing function. We planned about 30,000 cells
-at the top, and the output stage took it to 31,100. The chip then holds about
-8 x 23,300 + 31,100 = 217,500 cells before scan, clock tree and repair, and
-268,600 in the final netlists.
+at the top, and the output stage took it to about 31,000. The chip then holds
+8 x 23,321 + 31,044 = 217,612 cells before scan, clock tree and repair, and
+266,125 in the final netlists.
 
-Still open: static IR drop at the top. The pending list in the sign-off
-folder holds it with its figure.
+Still open: static IR drop at the top as sign-off measures it. The pending
+list in the sign-off folder holds it as a tool row, with its figure.
