@@ -11,11 +11,13 @@ and the stream merge, and the west end holds the APB registers, the BIST
 controller and the TAP. Ports, formats, registers and resets are specified
 in Interface, and the design and its budgets in Specification.
 
-Both levels are routed to GDS at full size (runs refs_part_route_2 and
-refs_top_route_4), and the RTL is frozen at commit ``0c123f4``. The
-partition passes the whole sign-off. The top passes every check but static
-IR drop, which is open (see Power). The final netlists of the chip hold
-268,647 cells (``make chip_targets`` on refs_top_route_4).
+Both levels are routed to GDS at full size, and the RTL is frozen at commit
+``0c123f4``. The figures here come from the closing run, signoff_closing_1,
+one clean ``make signoff`` at commit ``be377bb``, unless a figure names
+another run. In that run the partition passes the whole sign-off. The top
+passes every check but static IR drop, which stays open as a tool row (see
+Power). The final netlists of the chip hold 266,125 cells (``make
+chip_targets``).
 
 Placing the strip
 -----------------
@@ -141,37 +143,38 @@ band, where an H-tree with a ``BUFx12f`` every 89 um splits at the middle,
 quarter and eighth points and reaches the eight partition clock pins through
 nine equal stages. A region buffer beside each partition leaf drives the
 top's registers of that stretch, and a centre region drives the merge and
-the APB unit (refs_top_route_1). ``apb_clk`` and ``tap_tck`` stay in the
-west end.
+the APB unit (refs_top_route_1). Inside each partition a ``BUFx12f`` at
+the clock pin drives the root of its tree. ``apb_clk`` and ``tap_tck`` stay
+in the west end.
 
 The figures below are the clock arrival at every register and SRAM clock
 pin, from the clock pin of ``refs_top``, on the routed layouts of both
-levels (flat timing 6, in the run record of refs_top_route_4). The core
-clock is taken over all 57,808 pins of both levels, midway between early
-and late arrival.
+levels. The core clock comes from flat timing 7 of the closing run and is
+taken over all 57,808 pins of both levels, midway between early and late
+arrival.
 
 ============ ======== =================================== ====================== =========================
 Clock        Period   Arrival, slow corner (ps)           Arrival, fast (ps)     Run
 ============ ======== =================================== ====================== =========================
-core_clk     0.943 ns mean 596.3, from 561.2 to 647.5     mean 380.2, 352.3 to   flat timing 6
-                      (skew 86.3)                         412.8 (skew 60.4)
-apb_clk      5 ns     mean 252 at the APB registers       mean 157               refs_top_route_4 sign-off
-tap_tck      20 ns    mean 342 at the TAP registers       mean 223               refs_top_route_4 sign-off
+core_clk     0.943 ns mean 614.9, from 582.9 to 647.5     mean 388.9, 358.1 to   flat timing 7
+                      (skew 64.6)                         416.8 (skew 58.7)
+apb_clk      5 ns     mean 277 at the APB registers       mean 171               signoff_closing_1, top
+tap_tck      20 ns    mean 304 at the TAP registers       mean 204               signoff_closing_1, top
 ============ ======== =================================== ====================== =========================
 
 Each partition copy holds 21.2 ps of core skew at the slow corner, and the
-copies start from 561.2 ps (``u_part6``) to 611.0 ps (``u_part2``). The
-top's own registers span 74.4 ps. The 86.3 ps of the whole chip is inside
-the requirements' 100 ps. The partition alone has 169 ps of insertion delay
-and 15.5 ps of skew at the slow corner (refs_part_route_2).
+copies start from 594.2 ps (``u_part7``) to 626.3 ps (``u_part3``). The
+top's own registers span 62.3 ps. The 64.6 ps of the whole chip is inside
+the requirements' 100 ps. The partition alone has 177.3 ps of insertion
+delay and 15.7 ps of skew at the slow corner.
 
 The port budgets count from the mean arrival at the block's registers (see
 Port budgets), so the chip must clock the cores' port registers, and the
 fabric's AXI registers, at that mean. The chip's tree must therefore reach
-those registers about 596 ps after it reaches the block's ``core_clk`` pin
-at the slow corner, and about 380 ps after at the fast corner. For example,
+those registers about 615 ps after it reaches the block's ``core_clk`` pin
+at the slow corner, and about 389 ps after at the fast corner. For example,
 a core whose port registers were clocked at the same time as our pin would
-lose about 600 ps on every north output at the slow corner, more than the
+lose about 615 ps on every north output at the slow corner, more than the
 whole 380 ps budget.
 
 Port budgets
@@ -181,10 +184,10 @@ A budget is the time used outside the block, in the same cycle, for inputs
 and outputs alike. It counts from the mean clock arrival at the block's own
 registers of that clock, not from the clock pin, so the block's insertion
 delay is not charged to the chip. Only the spread of the port registers
-around their mean is left, and sign-off bounds it (37.3 ps at the top in
-refs_top_route_4 and 10.5 ps in the partition in refs_part_route_2). The
-budgets assume a ``BUFx4_ASAP7_75t_L`` driving every input, 5 fF on every
-north and south output and 10 fF on every west output.
+around their mean is left, and sign-off bounds it (33.2 ps at the top and
+10.7 ps in the partition in the closing run). The budgets assume a
+``BUFx4_ASAP7_75t_L`` driving every input, 5 fF on every north and south
+output and 10 fF on every west output.
 
 ================ ================================ ================ ================ =======
 Level            Ports                            Max in           Max out          Min
@@ -204,8 +207,8 @@ counts from that edge. In scan shift every functional port of ``refs_top``
 gets half of the 10 ns shift period as well. The partition's north budgets
 are the top's 380 ps plus the top's port buffer and wire, as derived in
 Specification, Ports and budgets. On the routed top the tightest of these
-paths is ``tin2_valid`` into ``u_part2``, with 9.8 ps to spare at sign-off
-(refs_top_route_4) and 21.3 ps flat (flat timing 6).
+paths is ``tin4_valid`` into ``u_part4``, with 19.9 ps to spare at sign-off
+and 6.4 ps flat (flat timing 7).
 
 The resets are bounded from their pins, ignoring clock latency:
 ``core_rst_n`` to one core period (943 ps) at every synchronizer and
@@ -285,16 +288,16 @@ clock region. A lockup
 latch (``DLLx1_ASAP7_75t_R``) sits at every change of clock domain or clock
 region and in front of each partition chain.
 
-================================== ======================================== ==========
+================================== ======================================== ==================
 Figure                             Value                                    Run
-================================== ======================================== ==========
-chip chains                        32, of 1,850 to 1,852 flops (mean        verify_4
+================================== ======================================== ==================
+chip chains                        32, of 1,850 to 1,852 flops (mean        signoff_closing_1
                                    1,851.3), 59,241 flops in all
-lockup latches                     71
-partition chains                   4, of 1,492, 1,492, 1,492 and 1,491      verify_4
+lockup latches                     71                                       signoff_closing_1
+partition chains                   4, of 1,492, 1,492, 1,492 and 1,491      signoff_closing_1
                                    flops
-shift of the longest chain         1,852 cycles, 18.52 us at 100 MHz        verify_4
-================================== ======================================== ==========
+shift of the longest chain         1,852 cycles, 18.52 us at 100 MHz        signoff_closing_1
+================================== ======================================== ==================
 
 The chain definitions (``make chains`` at each level) give each chain's
 ports, length, and flops and latches in shift order. Chip chain 0, for
@@ -315,8 +318,9 @@ scan test, so the TAP and its BIST start request stay in reset, and
 ``core_rst_n`` and ``apb_rst_n`` are high during shift. The gate-level shift
 simulation runs in exactly this setup, and every chip chain shifted its
 pattern through in the expected number of cycles, with every flop in its
-place (verify_4). The functional outputs toggle during scan, so the cores
-and the fabric must ignore them while ``test_mode`` is high.
+place (``make verify`` in signoff_closing_1). The functional outputs toggle
+during scan, so the cores and the fabric must ignore them while
+``test_mode`` is high.
 
 Capture
 ~~~~~~~
@@ -338,7 +342,7 @@ hold each raw reset steady from before the launch pulse until after the
 capture pulse. The capture constraints bound the raw ``core_rst_n`` paths by
 the 10 ns shift period on that condition, since the reset crosses the strip
 in more than one core period. Flat timing of the chip in capture mode
-passes with this bound (+17.2 ps, flat timing 6).
+passes with this bound (+6.4 ps, flat timing 7).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -371,8 +375,9 @@ On the final netlists of the whole chip (the routed top with eight copies of
 the routed partition) the status was read 3,681 core cycles after the first
 TAP step of the start sequence, passing, against a limit of 50,000. Three
 runs with a stuck bit in one SRAM each reported its partition, SRAM and
-address (verify_4). The run itself takes under 2,700 core cycles, and the
-rest is TAP traffic at 50 MHz, 21.2 core cycles to each ``tap_tck`` cycle.
+address (``make verify`` in signoff_closing_1). The run itself takes under
+2,700 core cycles, and the rest is TAP traffic at 50 MHz, 21.2 core cycles
+to each ``tap_tck`` cycle.
 
 Hand-off views
 --------------
@@ -551,14 +556,16 @@ Item                                         Where it counts                    
 ============================================ ============================================ ==========================================
 SRAM timing, typical Liberty only, derated   every SRAM path, in the timing of both       characterized SRAM views
 by 10%                                       levels and the partition's views
-SRAM power, 3 mW and 5 mW added to the       power (61.4 mW a partition, 506.5 mW in      characterized SRAM power
+SRAM power, 3 mW and 5 mW added to the       power (61.4 mW a partition, 505.5 mW in      characterized SRAM power
 typical Liberty power                        all) and every IR figure
-partition power at one node in the top's     the top's IR figure at the partition         an analysis with the partition's own grid
-IR analysis                                  centres                                      and current map
-static IR drop of the top                    3.98% against the 1.8% share (open)          more grid over the north strip, then a new
-                                                                                          analysis
+partition power along one column in the      sign-off's IR figure of the top, at the      an analysis with the partition's own grid
+top's IR analysis                            partitions' load columns                     and current map
+static IR drop of the top                    1.93% VDD and 1.86% VSS at sign-off, only at a sign-off analysis that draws each
+                                             the load columns, against the 1.8% share (a  partition's current at its pins, as
+                                             tool row), and 1.30% VDD and 1.20% VSS with  ``make ir_pins`` does
+                                             the current at the pins
 crosstalk                                    not modelled in flat timing (flat timing 1)  a flat timing run with coupling
 deck                                         run on the 530 windows that the sign-off     a full-die run
-                                             command draws, of 2,646 (refs_top_route_4)
+                                             command draws, of 2,646 (signoff_closing_1)
 ATPG                                         not run, no pattern count or coverage        an ATPG run on the final netlists
 ============================================ ============================================ ==========================================
