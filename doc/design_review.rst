@@ -7,7 +7,8 @@ come from the review of the first plan and rows S1 to S5 from the review of
 the corrected plan. Every fix is part of the specification or of Interface.
 The last column names the testbench run (by its plusarg) or the
 implementation run that shows it. The bench runs are on the RTL, and the
-rows that need a layout or a final netlist name the routed run.
+rows that need a layout or a final netlist name the closing run,
+signoff_closing_1, which rebuilt both levels and signed them off.
 
 Row A1 is an architecture change made later, while the band was sized for
 the first top floorplan. Its own review, by a reviewer who had no part in the
@@ -49,19 +50,20 @@ R6   Even words in one SRAM and odd words in the  high     The write goes first 
 R7   Four samples of 1023 sum to 4092, and        high     The quarter mean saturates at 255.           fixed        ``+test=shapes`` (clipped
      (4092 + 8) >> 4 = 256 wraps to 0, so the                                                                        white), banks and residuals
      search banks show black for white.                                                                              against the model
-R8   The tile buffers placed under the banks put  high     Every macro stands at a partition edge with  fixed        refs_part route 2: routed with
-     their pins inside the south macro row,                its pins toward the logic and a channel of                no router violation, sign-off
-     facing other macros, which needed about               at least 10 um in front.                                  placement and routing pass, and
-     55 um of pin channels where 35 were left.                                                                       the CI floorplan check
+R8   The tile buffers placed under the banks put  high     Every macro stands at a partition edge with  fixed        signoff_closing_1: routed
+     their pins inside the south macro row,                its pins toward the logic and a channel of                with no router violation,
+     facing other macros, which needed about               at least 10 um in front.                                  sign-off placement and routing
+     55 um of pin channels where 35 were left.                                                                       pass, and the CI floorplan
+                                                                                                                     check
 R9   (3,600 + 8,379) / 22,560 is 53.1% before     medium   The outline is sized for the final area from fixed        ``make chip_targets`` on the
-     taps, hold buffers on the SRAM inputs, the            the measured cells. It is fixed at a core of              final layout of refs_part
-     clock tree and repair.                                168.48 x 144.99 um, and the routed layout                 route 2
+     taps, hold buffers on the SRAM inputs, the            the measured cells. It is fixed at a core of              final partition layout of
+     clock tree and repair.                                168.48 x 144.99 um, and the routed layout                 signoff_closing_1
                                                            uses 51.8%.
-R10  Top scan segments taken under each partition medium   The top's scan flops form one                fixed        ``make verify`` on refs_top
-     give chains of 1,270 to 1,860 flops, outside          placement-ordered path cut into 32 equal                  route 4: chain lengths and the
-     5% of the mean, because the beat registers            slices, each joined to one partition chain                scan shift simulation through
-     sit under the middle partitions.                      through a lockup latch. Chip chains hold                  all 32 chip chains
-                                                           1,850 to 1,852 flops.
+R10  Top scan segments taken under each partition medium   The top's scan flops form one                fixed        ``make verify`` in
+     give chains of 1,270 to 1,860 flops, outside          placement-ordered path cut into 32 equal                  signoff_closing_1: chain
+     5% of the mean, because the beat registers            slices, each joined to one partition chain                lengths and the scan shift
+     sit under the middle partitions.                      through a lockup latch. Chip chains hold                  simulation through all 32 chip
+                                                           1,850 to 1,852 flops.                                     chains
 S1   The core clock's insertion delay seemed to   low      None needed. Budgets count from the mean     already      sign-off port-budget and clock
      eat into the port budgets.                            clock arrival at the port registers, and the handled      checks at each level
                                                            neighbouring cores are clocked from the same
@@ -109,25 +111,25 @@ A1.1 The 776 configuration and pointer wires are  high     Each partition's valu
      vertical cut of the band together with four           core-clock bus takes one partition a cycle,               ``+test=reset_apb``,
      links, BIST and scan, 1,169 wires or 53 um            with a 3-bit index, to the merge. The                     ``+test=shapes``,
      against 25 um.                                        offsets come back on a second bus and cross               ``+test=backpressure``,
-                                                           on handshakes at the west end. The width                  refs_top route 4, routed with
+                                                           on handshakes at the west end. The width                  signoff_closing_1, routed with
                                                            goes from relay to relay. 484 wires at the                no router violation
                                                            busiest cut.
 A1.2 Beside the merge, ``apb_clk`` insertion (0.4 medium   ``refs_apb`` is back at the west end. Every  fixed        sign-off hold at the fast
-     to 0.85 ns) can race a fast APB input with 0          ``apb_clk`` register is in its APB side                   corner on refs_top route 4
-     ns minimum delay, and the budget reference            there, and only core-clock buses run along                (+7.8 ps, the worst over
-     hides it.                                             the band.                                                 all paths)
+     to 0.85 ns) can race a fast APB input with 0          ``apb_clk`` register is in its APB side                   corner in signoff_closing_1
+     ns minimum delay, and the budget reference            there, and only core-clock buses run along                (+3.3 ps, the worst over all
+     hides it.                                             the band.                                                 paths)
 A1.3 Beside the merge, ``apb_rst_n`` asserted     medium   The APB reset synchronizer and the ready AND fixed        ``+test=reset_apb`` and
      late in its budget cannot drop                        sit at the west end with the APB pins and                 sign-off timing of the reset
-     ``apb_pready`` in time (0.97 to 1.48 ns of            the APB registers.                                        path on refs_top route 4
+     ``apb_pready`` in time (0.97 to 1.48 ns of            the APB registers.                                        path in signoff_closing_1
      wire against 0.47 ns).
-A1.4 A placement-ordered top slice through mixed  low      Order each slice by clock domain, then by    fixed        ``make verify`` on refs_top
-     APB and core flops changes domain at almost           placement, and time core and APB clocks as                route 4 (verify_4): 71
-     every step, up to 750 lockup latches.                 one group in shift.                                       lockup latches, scan shift
-                                                                                                                     through all 32 chains, and
-                                                                                                                     sign-off shift timing
-A1.5 The busiest-cut count left out clocks,       low      Join slice i to partition chain i, west to   fixed        chain definitions of
-     resets and test mode, and "nearest free"              east (chain i mod 4 of ``u_partK``, K = i /               refs_top route 4 and
-     chain joining can send east slices west.              4 rounded down).                                          ``make verify`` (verify_4)
+A1.4 A placement-ordered top slice through mixed  low      Order each slice by clock domain, then by    fixed        ``make verify`` in
+     APB and core flops changes domain at almost           placement, and time core and APB clocks as                signoff_closing_1: 71 lockup
+     every step, up to 750 lockup latches.                 one group in shift.                                       latches, scan shift through
+                                                                                                                     all 32 chains, and sign-off
+                                                                                                                     shift timing
+A1.5 The busiest-cut count left out clocks,       low      Join slice i to partition chain i, west to   fixed        chain definitions and
+     resets and test mode, and "nearest free"              east (chain i mod 4 of ``u_partK``, K = i /               ``make verify`` in
+     chain joining can send east slices west.              4 rounded down).                                          signoff_closing_1
 A1.6 A read cannot be served in one cycle if      low      None needed: ``apb_prdata`` is registered at wrong        ``+test=registers``
      ``apb_prdata`` comes from a register loaded           the edge that ends the setup phase, from the
      after the address is registered.                      address of that phase.
