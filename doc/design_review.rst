@@ -8,7 +8,7 @@ the corrected plan. Every fix is part of the specification or of Interface.
 The last column names the testbench run (by its plusarg) or the
 implementation run that shows it. The bench runs are on the RTL, and the
 rows that need a layout or a final netlist name the closing run,
-signoff_closing_1, which rebuilt both levels and signed them off.
+signoff_closing_1, which rebuilt both levels and ran sign-off on each.
 
 Row A1 is an architecture change made later, while the band was sized for
 the first top floorplan. Its own review, by a reviewer who had no part in the
