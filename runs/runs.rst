@@ -54,4 +54,7 @@ refs_top_trials_5 h3 patch   d6e1a97 patch        +45.3     0       +8.6      1,
 refs_top_route_5 patch (h4)  de7bc58 patch        +6.7      0       +4.0      \-       0     \-
 refs_top_route_5 sign-off    de7bc58 sign-off     +13.8     0       +3.3      \-       pass  \-
 flat_timing_7, chip          de7bc58 flat, routed +6.4      0       +3.5      \-       \-    \-
+signoff_closing_1 refs_part  be377bb sign-off     +35.6     0       +12.9     \-       0     12,656
+signoff_closing_1 refs_top   be377bb sign-off     +13.8     0       +3.3      \-       pass  \-
+signoff_closing_1 flat       be377bb flat, routed +6.4      0       +3.5      \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
