@@ -88,8 +88,10 @@ What was not run
 ----------------
 
 The deck ran on the windows that sign-off draws. ``signoff run --release``
-was not run, since the IR row is open. A second clean run at the commit that
-records the figures was started afterwards as closing run 2.
+was not run, since the IR row is open. A second clean run at a commit that
+records the figures, closing run 2, was started afterwards. Its first start
+(commit ``7d94598``) stopped in the top's build when the disk filled, and it
+was started again at commit ``6d6a6cc``.
 
 Release 1.0
 -----------
