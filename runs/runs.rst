@@ -57,4 +57,9 @@ flat_timing_7, chip          de7bc58 flat, routed +6.4      0       +3.5      \-
 signoff_closing_1 refs_part  be377bb sign-off     +35.6     0       +12.9     \-       0     12,656
 signoff_closing_1 refs_top   be377bb sign-off     +13.8     0       +3.3      \-       pass  \-
 signoff_closing_1 flat       be377bb flat, routed +6.4      0       +3.5      \-       \-    \-
+signoff_closing_2 refs_part  b598b7b sign-off     +35.6     0       +12.9     \-       0     12,656
+signoff_closing_2 refs_top   b598b7b sign-off     +13.8     0       +3.3      1,392    pass  \-
+signoff_closing_2 flat       b598b7b flat, routed +6.4      0       +3.5      \-       \-    \-
+refs_top_trials_6 reserve    b598b7b slack check  +13.4     0       +3.0      73       0     \-
+refs_top_trials_6 margin 5   b598b7b slack check  +14.8     0       +5.3      1,392    0     \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
