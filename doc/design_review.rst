@@ -9,10 +9,12 @@ The last column names the testbench run (by its plusarg) or the
 implementation run that shows it. The bench runs are on the RTL, and the
 rows that need a layout or a final netlist name the closing run,
 signoff_closing_1, which rebuilt both levels and ran sign-off on each.
+signoff_closing_2 rebuilt the same layouts byte for byte and repeated every
+check.
 
 Row A1 is an architecture change made later, while the band was sized for
-the first top floorplan. Its own review, by a reviewer who had no part in the
-design and read only the requirements and the plan, is in the second table.
+the first top floorplan. Its own review, made from the requirements and the
+plan alone and apart from the design work, is in the second table.
 
 ==== ============================================ ======== ============================================ ============ ==============================
 ID   Failing case                                 Severity Fix                                          Status       Covered by

@@ -4,7 +4,7 @@ Drizzly-REFS
 Drizzly-REFS is the reference pyramid store for the hierarchical motion search
 of eight encoder cores, built in ASAP7 at 1.06 GHz as eight hardened
 partitions under a shared top. Both levels are routed to GDS at full size.
-In the closing run (signoff_closing_1) the partition is signed off, and the
+In the closing run (signoff_closing_2) the partition is signed off, and the
 top passes every sign-off check but static IR drop, so the design is not
 signed off. Sign-off reads 1.93% on VDD and 1.86% on VSS against the top's
 1.8%, only where it loads each partition's current along one column of its
