@@ -14,11 +14,14 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [power.macro_mw]
-# SRAM power estimates from the requirements
-fakeram7_64x256 = 3.0
-fakeram_256x64 = 3.0
-fakeram7_256x32 = 3.0
-fakeram_256x128 = 5.0
+# SRAM power is estimated at 3 mW an instance and 5 mW for each 256x128 bank.
+# Sign-off adds these figures to each instance's Liberty power, which is
+# already 2.98 to 3.06 mW with the clock running every cycle (1.345 pJ a clock
+# edge and 0.129 mW of leakage), so only the difference is given here.
+fakeram7_64x256 = 0.05
+fakeram_256x64 = 0.05
+fakeram7_256x32 = 0.05
+fakeram_256x128 = 2.0
 
 # core clock, 1.06 GHz at speed, 100 MHz in scan shift
 [[timing.clock]]
