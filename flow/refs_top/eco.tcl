@@ -47,7 +47,10 @@ foreach pin [get_pins -hierarchical {*u_port_gate*/ENA *u_port_side_gate*/ENA}] 
     [get_full_name $gate] $slack_before $count [get_property $pin slack_max]]
 }
 close $port_gate_report
-repair_timing -hold -hold_margin 0
+# Hold is repaired to 5 ps at both corners. With no margin the fast corner
+# ended at +3.3 ps at sign-off, on scan shift paths between the merge's
+# output-stage registers into SI, which the repair leaves at its target.
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
 
