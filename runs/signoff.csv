@@ -11,7 +11,7 @@ refs_part,exceptions,11
 refs_part,hold_slack_ns,0.012907
 refs_part,max_delays_ns,10.943
 refs_part,period_ns,0.943
-refs_part,power_mw,61.375
+refs_part,power_mw,37.675
 refs_part,setup_slack_ns,0.035622
 refs_part,synth_cells,23321
 refs_part,timed_endpoints,58651
