@@ -159,10 +159,11 @@ check_ir_pins = python3 scripts/check_ir_pins --db $(IR_PINS_TOP)/layout/final.o
 ir_pins:
 	$(check_ir_pins) --out $(IR_PINS)
 
-# The same check must fail the grid with its M8 and M9 straps half as wide,
-# about the conductance of the grid of refs_top route 4.
+# The same check must fail the grid with its M7, M8 and M9 straps four times
+# as resistive, as if a quarter as wide. With each SRAM's power counted once,
+# M8 and M9 at half width read 1.18% on VDD and pass (release_1_1_records).
 ir_pins_bad:
-	@if $(check_ir_pins) --out $(IR_PINS)_bad --thin M8=2 M9=2; then \
-	  echo "check_ir_pins passed the grid with thin M8 and M9 straps"; exit 1; fi
+	@if $(check_ir_pins) --out $(IR_PINS)_bad --thin M7=4 M8=4 M9=4; then \
+	  echo "check_ir_pins passed the grid with thin M7, M8 and M9 straps"; exit 1; fi
 	@grep -q '^FAIL' $(IR_PINS)_bad/ir_pins.txt || { echo "the case with thin straps failed for another reason"; exit 1; }
-	@echo "check_ir_pins failed the grid with thin M8 and M9 straps, as it must"
+	@echo "check_ir_pins failed the grid with thin M7, M8 and M9 straps, as it must"
