@@ -146,7 +146,7 @@ targets: flat_timing chip_targets
 # supply pins, as the partition's own sign-off run draws it. It reads the
 # top's sign-off run (its layout and power per instance) and the partition's
 # drop analysis, so it runs after both. Sign-off's own drop check loads each
-# partition at one node (see signoff/pending).
+# partition at one node (run record refs_top static IR drop).
 IR_PINS := $(TARGETS)/ir_pins
 IR_PINS_TOP ?= build/signoff/refs_top
 IR_PINS_PART ?= build/signoff/refs_part

@@ -20,16 +20,16 @@ refs_top,bench_bist_status_cycles,3670
 refs_top,bench_block_interval_cycles,10
 refs_top,bench_lanes,2
 refs_top,block_lane_cycles,20
-refs_top,cell_area_um2,8139.63
+refs_top,cell_area_um2,8202.59
 refs_top,core_area_um2,261384
 refs_top,die_area_um2,262968
 refs_top,excepted_endpoints,27178
 refs_top,exceptions,27
-refs_top,hold_slack_ns,0.003286
+refs_top,hold_slack_ns,0.005283
 refs_top,max_delays_ns,15.943
 refs_top,period_ns,0.943
-refs_top,power_mw,505.473
-refs_top,setup_slack_ns,0.013799
+refs_top,power_mw,315.887
+refs_top,setup_slack_ns,0.014843
 refs_top,synth_cells,31044
 refs_top,timed_endpoints,119741
-refs_top,wire_length_um,639515
+refs_top,wire_length_um,640427
