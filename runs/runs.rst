@@ -62,4 +62,8 @@ signoff_closing_2 refs_top   b598b7b sign-off     +13.8     0       +3.3      1,
 signoff_closing_2 flat       b598b7b flat, routed +6.4      0       +3.5      \-       \-    \-
 refs_top_trials_6 reserve    b598b7b slack check  +13.4     0       +3.0      73       0     \-
 refs_top_trials_6 margin 5   b598b7b slack check  +14.8     0       +5.3      1,392    0     \-
+release_1_1 refs_part        cca023d sign-off     +35.6     0       +12.9     \-       0     12,656
+release_1_1 refs_top patch   ae8f54e patch        +6.1      0       +6.8      \-       0     \-
+release_1_1 refs_top         ae8f54e sign-off     +14.8     0       +5.3      \-       pass  \-
+release_1_1 flat             ae8f54e flat, routed +4.8      0       +6.8      \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
