@@ -66,4 +66,7 @@ release_1_1 refs_part        cca023d sign-off     +35.6     0       +12.9     \-
 release_1_1 refs_top patch   ae8f54e patch        +6.1      0       +6.8      \-       0     \-
 release_1_1 refs_top         ae8f54e sign-off     +14.8     0       +5.3      \-       pass  \-
 release_1_1 flat             ae8f54e flat, routed +4.8      0       +6.8      \-       \-    \-
+signoff_closing_3 refs_part  3f365b9 sign-off     +35.6     0       +12.9     \-       0     12,656
+signoff_closing_3 refs_top   3f365b9 sign-off     +14.8     0       +5.3      \-       pass  \-
+signoff_closing_3 flat       3f365b9 flat, routed +4.8      0       +6.8      \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============

@@ -99,3 +99,8 @@ Release 1.0
 Release 1.0 is this run's layout, at commit ``be377bb``, with the hand-off
 views of ``make handoff`` (29 files, each with its sha256 in the manifest).
 It is not signed off, for the IR row above.
+
+Correction (closing run 3): the lockup count above, 71, is the figure of
+verify_2 on an earlier layout, not of this run. The chain table of ``make
+verify`` and the top's final netlist of this layout hold 70 lockup latches
+(``DLLx1_ASAP7_75t_R``), as closing run 3's record gives.

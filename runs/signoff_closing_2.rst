@@ -87,3 +87,8 @@ Both levels end as one clean ``make signoff`` allows: the partition is
 signed off, and the top is open on static IR drop alone, on the pending row
 that the project's own check at the pins stands in for. The design is not
 signed off. Release 1.0 (the layout of ``be377bb``) is the same layout.
+
+Correction (closing run 3): the lockup count above, 71, is the figure of
+verify_2 on an earlier layout, not of this run. The chain table of ``make
+verify`` and the top's final netlist of this layout hold 70 lockup latches
+(``DLLx1_ASAP7_75t_R``), as closing run 3's record gives.
