@@ -12,12 +12,10 @@ controller and the TAP. Ports, formats, registers and resets are specified
 in Interface, and the design and its budgets in Specification.
 
 Both levels are routed to GDS at full size, and the RTL is frozen at commit
-``0c123f4``. The figures here come from the closing run, signoff_closing_1,
-one clean ``make signoff`` at commit ``be377bb``, unless a figure names
-another run. In that run the partition passes the whole sign-off. The top
-passes every check but static IR drop, which stays open as a tool row (see
-Power). The final netlists of the chip hold 266,125 cells (``make
-chip_targets``).
+``0c123f4``. The figures here come from closing run 3, signoff_closing_3,
+one clean ``make signoff`` at commit ``3f365b9`` (release 1.1), unless a
+figure names another run. In that run both levels pass the whole sign-off.
+The final netlists of the chip hold 266,887 cells (``make chip_targets``).
 
 Placing the strip
 -----------------
@@ -104,11 +102,10 @@ bumps themselves belongs to the chip.
 ============= =============================== =============== ================================ ==========================
 Level         From, to                        Share at peak   Measured at peak                 Run
 ============= =============================== =============== ================================ ==========================
-``refs_top``  bumps to the partitions' M6     1.8% (12.6 mV)  1.30% VDD, 1.20% VSS with each   signoff_closing_1,
-              pins and the top's cell rails                   partition's current at its pins  ``make ir_pins``
-                                                              (sign-off's own analysis: 1.93%
-                                                              and 1.86%, see below)
-``refs_part`` M6 pins to cell rails           0.6% (4.2 mV)   0.40% (2.8 mV)                   signoff_closing_1
+``refs_top``  bumps to the partitions' M6     1.8% (12.6 mV)  1.19% VDD, 1.15% VSS at sign-off signoff_closing_3
+              pins and the top's cell rails                   (0.74% and 0.74% with each       (``make ir_pins``
+                                                              partition's current at its pins) for the pins)
+``refs_part`` M6 pins to cell rails           0.6% (4.2 mV)   0.37% (2.56 mV)                  signoff_closing_3
 ============= =============================== =============== ================================ ==========================
 
 Both analyses are static and assume the following:
@@ -116,21 +113,22 @@ Both analyses are static and assume the following:
 * The power is that of the sustained workload, which runs every partition at
   full rate with a search read every cycle, on the final netlists at the
   typical corner and 0.7 V. We take it as the peak.
-* Each SRAM draws its typical Liberty power plus the specification's
-  estimate of 3 mW (5 mW for ``fakeram_256x128``), because sign-off adds the
-  estimate to each instance. A partition draws 61.4 mW, of which 52.0 mW is
-  in its SRAMs against the specification's 28 mW, and the whole block
-  505.5 mW. The drops are pessimistic by that much.
+* Each SRAM draws its typical Liberty power (2.98 to 3.06 mW at the
+  workload) plus the difference that the limits give (0.05 mW, and 2.0 mW
+  for ``fakeram_256x128``), so that it counts at least the specification's
+  estimate of 3 mW (5 mW) once. A partition draws 37.7 mW, of which 28.3 mW
+  is in its SRAMs, and the whole block 315.9 mW. Up to release 1.0 the
+  estimate was counted on top of the Liberty power (61.4 mW a partition,
+  505.5 mW in all), and the drops were pessimistic by that much.
 * The partition's analysis feeds it over its whole M6 pin area.
 * Sign-off's top analysis loads each partition's current at one node, tied
   to the centre of each of its 27 M6 pin straps, so a partition's current
-  enters along one column. Those columns are the only nodes over 1.8%. The
-  project's own check draws each partition's current at the 864 nodes of its
-  pins, as the partition's own analysis sends it there.
+  enters along one column. Those columns are its worst nodes (1.19% and
+  1.15%). The project's own check draws each partition's current at the 864
+  nodes of its pins, as the partition's own analysis sends it there.
 
-The top's own cells read 0.98% on VDD and 1.28% on VSS. With the
-partition's own drop the sum is 1.69% on VDD and 1.60% on VSS, under the
-2.4% at peak. The chip's bump map must keep the pattern above, since the
+With the current at the pins, and the partition's own drop added, the sum
+is 1.08% on VDD and 1.11% on VSS, under the 2.4% at peak. The chip's bump map must keep the pattern above, since the
 straps are placed from it. The whole analysis and its history are in the run
 record refs_top_ir.
 
@@ -208,7 +206,9 @@ gets half of the 10 ns shift period as well. The partition's north budgets
 are the top's 380 ps plus the top's port buffer and wire, as derived in
 Specification, Ports and budgets. On the routed top the tightest of these
 paths is ``tin4_valid`` into ``u_part4``, with 19.9 ps to spare at sign-off
-and 6.4 ps flat (flat timing 7).
+and 6.4 ps flat in release 1.0 (flat timing 7), and 4.8 ps flat in release
+1.1 (signoff_closing_3). Three hold buffers on the input take 82.8 ps of
+that path (run record release_1_1_records).
 
 The resets are bounded from their pins, ignoring clock latency:
 ``core_rst_n`` to one core period (943 ps) at every synchronizer and
@@ -291,10 +291,10 @@ region and in front of each partition chain.
 ================================== ======================================== ==================
 Figure                             Value                                    Run
 ================================== ======================================== ==================
-chip chains                        32, of 1,850 to 1,852 flops (mean        signoff_closing_1
+chip chains                        32, of 1,850 to 1,852 flops (mean        signoff_closing_3
                                    1,851.3), 59,241 flops in all
-lockup latches                     71                                       signoff_closing_1
-partition chains                   4, of 1,492, 1,492, 1,492 and 1,491      signoff_closing_1
+lockup latches                     70                                       signoff_closing_3
+partition chains                   4, of 1,492, 1,492, 1,492 and 1,491      signoff_closing_3
                                    flops
 shift of the longest chain         1,852 cycles, 18.52 us at 100 MHz        signoff_closing_1
 ================================== ======================================== ==================
@@ -342,7 +342,8 @@ hold each raw reset steady from before the launch pulse until after the
 capture pulse. The capture constraints bound the raw ``core_rst_n`` paths by
 the 10 ns shift period on that condition, since the reset crosses the strip
 in more than one core period. Flat timing of the chip in capture mode
-passes with this bound (+6.4 ps, flat timing 7).
+passes with this bound (+6.4 ps in flat timing 7, +4.8 ps in
+signoff_closing_3).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -556,16 +557,14 @@ Item                                         Where it counts                    
 ============================================ ============================================ ==========================================
 SRAM timing, typical Liberty only, derated   every SRAM path, in the timing of both       characterized SRAM views
 by 10%                                       levels and the partition's views
-SRAM power, 3 mW and 5 mW added to the       power (61.4 mW a partition, 505.5 mW in      characterized SRAM power
-typical Liberty power                        all) and every IR figure
+SRAM power, typical Liberty power and at     power (37.7 mW a partition, 315.9 mW in      characterized SRAM power
+least the 3 mW and 5 mW estimates            all) and every IR figure
 partition power along one column in the      sign-off's IR figure of the top, at the      an analysis with the partition's own grid
-top's IR analysis                            partitions' load columns                     and current map
-static IR drop of the top                    1.93% VDD and 1.86% VSS at sign-off, only at a sign-off analysis that draws each
-                                             the load columns, against the 1.8% share (a  partition's current at its pins, as
-                                             tool row), and 1.30% VDD and 1.20% VSS with  ``make ir_pins`` does
-                                             the current at the pins
+top's IR analysis                            partitions' load columns (1.19% and 1.15%,   and current map
+                                             against 0.74% with the current at the
+                                             pins)
 crosstalk                                    not modelled in flat timing (flat timing 1)  a flat timing run with coupling
 deck                                         run on the 530 windows that the sign-off     a full-die run
-                                             command draws, of 2,646 (signoff_closing_1)
+                                             command draws, of 2,646 (signoff_closing_3)
 ATPG                                         not run, no pattern count or coverage        an ATPG run on the final netlists
 ============================================ ============================================ ==========================================

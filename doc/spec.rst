@@ -512,9 +512,11 @@ The inside figures take off the 28 ps of setup uncertainty. The minimum stays
 0, which ignores the buffer delay and is pessimistic for hold. The 35 ps and
 49 ps came from a placement with a stand-in abstract of the partition. On the
 routed top with the partition's own views the split holds: the tightest
-north path, ``tin4_valid`` into ``u_part4``, keeps 19.9 ps at the top's
-sign-off and 6.4 ps in flat timing of the whole chip (signoff_closing_1 and
-its flat timing 7).
+north path, ``tin4_valid`` into ``u_part4``, kept 19.9 ps at the top's
+sign-off and 6.4 ps in flat timing of the whole chip in release 1.0
+(signoff_closing_1 and its flat timing 7), and keeps 4.8 ps in flat timing
+in release 1.1 (signoff_closing_3), where three hold buffers on the input
+take 82.8 ps of it (run record release_1_1_records).
 
 
 Floorplan
@@ -731,17 +733,20 @@ the power from its activity on the final netlists at the typical corner:
 =================================================== ================== ==============
 Item                                                A partition (mW)   Chip (mW)
 =================================================== ================== ==============
-SRAMs *(estimate)*                                  52.0               416.0
+SRAMs *(estimate)*                                  28.3               226.4
 partition logic and clock tree                      9.4                75.0
 top logic, merge and relays                         \-                 14.5
-total at peak *(estimate)*                          61.4               505.5
+total at peak *(estimate)*                          37.7               315.9
 =================================================== ================== ==============
 
-Both columns come from the sign-off of the closing run (signoff_closing_1),
+Both columns come from the sign-off of closing run 3 (signoff_closing_3),
 which counts each partition of the top at the power of its own run. Sign-off
-counts each SRAM at its typical Liberty power plus the given estimate, so the
-SRAM figure holds about 24 mW a partition more than the 28 mW of the
-estimates alone.
+counts each SRAM at its typical Liberty power (2.98 to 3.06 mW at the
+workload) plus the difference that the limits give, so that each counts at
+least the given estimate once: 28.3 mW a partition against the 28 mW of the
+estimates. Up to release 1.0 the limits gave the whole estimate on top of the
+Liberty power, and the figures were 52.0 mW of SRAM power, 61.4 mW a
+partition and 505.5 mW for the chip.
 
 Static IR drop must stay within 3% per rail at 1.25 times peak. Static drop
 scales with current, which makes this 3 / 1.25 = 2.4% at peak. The drops of
@@ -751,21 +756,21 @@ cell rails). The top takes the larger share because it carries the whole
 chip's current sideways through the mesh, while a partition is fed from above
 over its whole area. In a 0.7 V rail these shares are 12.6 mV and 4.2 mV.
 
-The partition meets its share with 0.40% (2.8 mV) in the closing run
-(signoff_closing_1). The top's grid was rebuilt after route 4, which read
+The partition meets its share with 0.37% (2.56 mV) in closing run 3
+(signoff_closing_3). The top's grid was rebuilt after route 4, which read
 3.77% on VDD and 3.98% on VSS, three quarters of it in the M8 and M9 mesh
-(run record refs_top static IR drop). In the closing run sign-off reads
-1.93% on VDD and 1.86% on VSS at the top. These worst nodes are the
-partitions' load columns, because the analysis loads each partition's
-current along one column of its M6 pin straps, and no other node is over
-1.8%. The top's own cells read 0.98% on VDD and 1.28% on VSS.
+(run record refs_top static IR drop). In closing run 3 sign-off reads 1.19%
+on VDD and 1.15% on VSS at the top, within its 1.8%. The worst nodes are
+still the partitions' load columns, because the analysis loads each
+partition's current along one column of its M6 pin straps. With the SRAM
+estimates counted on top of the Liberty power (release 1.0) it read 1.93%
+and 1.86% there, and that figure stood open as a tool row.
 
-Our own check (``make ir_pins``) draws each partition's current at the nodes
-of its pins, as the partition's own analysis sends it there, and reads 1.30%
-on VDD and 1.20% on VSS. With the partition's own drop the sums are 1.69% and
-1.60%, under the 2.4% at peak. Sign-off's figure stays on the pending list
-as a tool row. What the analyses assumed is listed in Integration notes,
-Power.
+The project's own check (``make ir_pins``) draws each partition's current at
+the nodes of its pins, as the partition's own analysis sends it there, and
+reads 0.74% on VDD and on VSS. With the partition's own drop the sums are
+1.08% and 1.11%, under the 2.4% at peak. What the analyses assumed is listed
+in Integration notes, Power.
 
 
 Test
@@ -796,8 +801,9 @@ synchronizer. Placed at commit ``1b10f12``, its 4 chains hold 1,492, 1,492,
 1,492 and 1,491 flops. Four chains a partition fill the 32 chip chains
 exactly. The top has 11,567 registers after synthesis, of which 11,505 are
 scan flops on the chains, in slices of 359 or 360. The stitched chip chains
-hold 1,850 to 1,852 flops with 71 lockup latches (``make verify`` in
-signoff_closing_1). They differ by at most two flops, well inside 5% of the
+hold 1,850 to 1,852 flops with 70 lockup latches (``make verify`` in
+signoff_closing_3; the records of closing runs 1 and 2 gave 71, the figure
+of verify_2 on an earlier layout, where their netlists hold 70). They differ by at most two flops, well inside 5% of the
 mean (about 92 flops), and the longest is 148 flops short of the 2,000 limit, a
 margin that the top would use up only with about 4,700 more flops. Chains
 taken under each partition instead would be far out of balance, because the
@@ -866,7 +872,7 @@ Hazards
 * At LANES = 4 and above the tile buffers allow no lost cycle at a tile
   change, and noisy content can push back through the link.
 * The top has 31,044 cells, over its planned ceiling of 30,000 (synthesis
-  in signoff_closing_1), and the chip about 217,600 against the 207,000 of
+  in signoff_closing_3), and the chip about 217,600 against the 207,000 of
   the requirements. Both counts are before scan, clock tree and repair. The AXI
   output stage added 606 registers and 2,202 cells.
 
@@ -874,46 +880,46 @@ Hazards
 Measured
 --------
 
-The figures below come from the closing run, signoff_closing_1, one clean
-``make signoff`` at commit ``be377bb`` that rebuilt both levels and ran the
-sign-off command and the project's checks on the final netlists. Earlier
-figures name their own run. The SRAM views are typical only, so every figure
-on an SRAM path, and the power and IR figures, are estimates. The Runs table
-lists every run, with a record of each.
+The figures below come from closing run 3, signoff_closing_3, one clean
+``make signoff`` at commit ``3f365b9`` that rebuilt both levels and ran the
+sign-off command and the project's checks on the final netlists (release
+1.1). Earlier figures name their own run. The SRAM views are typical only,
+so every figure on an SRAM path, and the power and IR figures, are
+estimates. The Runs table lists every run, with a record of each.
 
 =============================== ================================================ ==============================================
 Figure                          Value                                            Source
 =============================== ================================================ ==============================================
 LANES                           2 (the parameter's default)                      LANES sizing at the first synthesis
-partition after synthesis       23,321 cells, 5,969 registers, 3,361 um2         synthesis at commit ``1b10f12``
-                                (3,800 um2 with scan flops)
+partition after synthesis       23,321 cells, 5,969 registers, 3,361 um2 (3,800  synthesis at commit ``1b10f12``
+                                um2 with scan flops)
 partition outline               core 168.48 x 144.99 um, die 170.64 x 147.15 um  floorplan at commit ``1b10f12``
-partition routed                setup +35.6 ps SS, hold +35.4 ps SS and +12.9 ps ``signoff_closing_1``, partition sign-off
-                                FF over the four modes, utilization 51.8%,       passed whole
-                                IR drop 0.40%, 4,171 um2 of cells, hold
-                                buffers 3.98% of them
-partition chains                1,492, 1,492, 1,492 and 1,491 flops              ``signoff_closing_1``, ``make verify``
+partition routed                setup +35.6 ps SS, hold +35.4 ps SS and +12.9 ps ``signoff_closing_3``, partition sign-off
+                                FF over the four modes, utilization 51.8%, IR    passed whole
+                                drop 0.37%, 4,171 um2 of cells, hold buffers
+                                3.98% of them
+partition chains                1,492, 1,492, 1,492 and 1,491 flops              ``signoff_closing_3``, ``make verify``
 partition clock tree            177.3 ps of insertion delay and 15.7 ps of skew  ``signoff_closing_1``, partition sign-off
-                                at its registers, slow corner
-top after synthesis             31,044 cells, 11,567 registers, 5,258 um2,       ``signoff_closing_1``, synthesis
+                                at its registers, slow corner                    (same layout)
+top after synthesis             31,044 cells, 11,567 registers, 5,258 um2,       ``signoff_closing_3``, synthesis
                                 partitions as black boxes
-top routed                      setup +13.8 ps SS, hold +24.9 ps SS and +3.3 ps  ``signoff_closing_1``, top sign-off, open on
-                                FF, deck passed, hold buffers 7.13% of           static IR drop alone
-                                8,139.6 um2 of cells
-top IR drop, sign-off           1.93% VDD and 1.86% VSS, at the partitions'      ``signoff_closing_1``, top sign-off, a tool
-                                load columns only                                row on the pending list
-top IR drop, at the pins        1.30% VDD and 1.20% VSS, with the partition's    ``signoff_closing_1``, ``make ir_pins``
-                                drop 1.69% and 1.60%
-chip, flat                      setup +6.4 ps SS, hold +25.1 ps SS and +3.5 ps   ``signoff_closing_1``, flat timing 7
+top routed                      setup +14.8 ps SS, hold +24.9 ps SS and +5.3 ps  ``signoff_closing_3``, top sign-off passed
+                                FF, deck passed, hold buffers 7.84% of 8,202.6   whole
+                                um2 of cells
+top IR drop, sign-off           1.19% VDD and 1.15% VSS, at the partitions' load ``signoff_closing_3``, top sign-off
+                                columns
+top IR drop, at the pins        0.74% VDD and 0.74% VSS, with the partition's    ``signoff_closing_3``, ``make ir_pins``
+                                drop 1.08% and 1.11%
+chip, flat                      setup +4.8 ps SS, hold +25.7 ps SS and +6.8 ps   ``signoff_closing_3``, ``make flat_timing``
                                 FF, core skew 64.6 ps SS and 58.7 ps FF
-chip cells, final netlists      266,125, hold buffers 4.60% of cell area, no     ``signoff_closing_1``, ``make chip_targets``
+chip cells, final netlists      266,887, hold buffers 4.74% of cell area, no     ``signoff_closing_3``, ``make chip_targets``
                                 SLVT cells
-chip chains                     1,850 to 1,852 flops, 71 lockup latches          ``signoff_closing_1``, ``make verify``
-block interval                  10.000 cycles in the sustained state, figure     testbench, ``+test=workload``
-                                2 x 10.000 = 20.00
-BIST start to status read       3,681 core cycles on the final netlists          ``signoff_closing_1``, ``make verify``
-partition power, workload       61.4 mW at the typical corner *(estimate)*       ``signoff_closing_1``, partition sign-off
-chip power, workload            505.5 mW at the typical corner *(estimate)*      ``signoff_closing_1``, top sign-off
+chip chains                     1,850 to 1,852 flops, 70 lockup latches          ``signoff_closing_3``, ``make verify``
+block interval                  10.000 cycles in the sustained state, figure 2 x testbench, ``+test=workload``
+                                10.000 = 20.00
+BIST start to status read       3,681 core cycles on the final netlists          ``signoff_closing_3``, ``make verify``
+partition power, workload       37.7 mW at the typical corner *(estimate)*       ``signoff_closing_3``, partition sign-off
+chip power, workload            315.9 mW at the typical corner *(estimate)*      ``signoff_closing_3``, top sign-off
 =============================== ================================================ ==============================================
 
 The top came out at about twice its estimate of 15,000 cells, because of its
@@ -922,7 +928,8 @@ registers of the AXI output stage, the relay skids and the configuration
 crossings. None can go without losing function. We planned about 30,000 cells
 at the top, and the output stage took it to about 31,000. The chip then holds
 8 x 23,321 + 31,044 = 217,612 cells before scan, clock tree and repair, and
-266,125 in the final netlists.
+266,887 in the final netlists.
 
-Still open: static IR drop at the top as sign-off measures it. The pending
-list in the sign-off folder holds it as a tool row, with its figure.
+Nothing is open on the sign-off command's lists in closing run 3. The
+weaknesses that stay are listed in Integration notes, Estimates and open
+items.

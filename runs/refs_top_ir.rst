@@ -4,8 +4,11 @@ refs_top static IR drop
 Route 4 ended SIGNOFF OPEN on static IR drop alone: 3.77% on VDD and 3.98%
 on VSS against the top's share of 1.8%. This record follows the drop to its
 causes on the route 4 layout, then gives the grid changes and the runs that
-judged them. All figures are at the workload power of sign-off (61.4 mW a
-partition, 507 mW in all) with the bumps as the only sources.
+judged them. All figures up to the last section are at the workload power
+of sign-off as the limits of release 1.0 gave it (61.4 mW a partition,
+507 mW in all), which counted each SRAM's estimate on top of its Liberty
+power, with the bumps as the only sources. The last section gives the
+figures with each SRAM's power counted once.
 
 Where a partition's current enters
 ----------------------------------
@@ -88,7 +91,8 @@ on its M6 pin straps, each drawing the current that the partition's own run
 sends through that node. It holds the top grid to 1.8%, and its sum with the
 partition's own drop to 2.4%. ``make ir_pins_bad`` runs it on the same grid
 with the M8 and M9 straps half as wide (about route 4's conductance), which
-must fail. The P&R tool's own drop analysis could not stand in: on the route 4
+must fail; from release 1.1 the failing case is M7, M8 and M9 four times as
+resistive (last section). The P&R tool's own drop analysis could not stand in: on the route 4
 layout, powers and feed points it read 1.69% where sign-off read 3.77%.
 
 =================================== =========== =========== =========== ===========
@@ -121,9 +125,37 @@ describes, and the row's reason starts with ``tool:``.
 
 Each SRAM counts its typical Liberty power (about 2.9 mW) and the
 specification's estimate (3 or 5 mW) on top of it, because the locked
-limits give the estimate as ``power.macro_mw``, which the command adds to
-each instance. A partition so draws 52.0 mW in its SRAMs against the
-specification's 28 mW, and every drop above is that much pessimistic. The
-limits file is locked and was not changed.
+limits of release 1.0 gave the estimate as ``power.macro_mw``, which the
+command adds to each instance. A partition so draws 52.0 mW in its SRAMs
+against the specification's 28 mW, and every drop above is that much
+pessimistic.
 
-The closing run's figures are in its record.
+Release 1.1: each SRAM's power counted once
+-------------------------------------------
+
+The locked limits now give only the difference over the Liberty power
+(0.05 mW a small SRAM, 2.0 mW a 256 x 128 bank), so that each SRAM counts at
+least its estimate once. On the same grid, activity, workload, placement and
+bump pitch (run record release_1_1_records, and closing run 3):
+
+=================================== =========== =========== =========== ===========
+Run                                 command     command     own check   own check
+                                    VDD         VSS         VDD         VSS
+=================================== =========== =========== =========== ===========
+release 1.1 top (37.7 mW a          1.19%       1.15%       0.74%       0.74%
+partition, 315.9 mW in all)
+same, M8 and M9 half as wide        \-          \-          1.18%       0.99%
+same, M7, M8 and M9 four times as   \-          \-          2.21%       1.78%
+resistive (``make ir_pins_bad``)
+=================================== =========== =========== =========== ===========
+
+The command's worst nodes are still the load columns, 8.33 mV at ``u_part2``
+on VDD and 8.02 mV at ``u_part4`` on VSS, now under the 1.8%, and the
+pending row was removed since nothing failed under it. Each partition draws
+53.8 mA, and the partition's own drop is 0.37%, so the sums at the pins are
+1.08% and 1.11% against 2.4%. The half-width case now passes, so
+``make ir_pins_bad`` takes the case with M7, M8 and M9 four times as
+resistive, which fails on VDD (2.21% against 1.8%, and 2.55% against 2.4%
+with the partition).
+
+The closing runs' figures are in their records.
