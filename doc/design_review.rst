@@ -10,7 +10,9 @@ implementation run that shows it. The bench runs are on the RTL, and the
 rows that need a layout or a final netlist name the closing run,
 signoff_closing_1, which rebuilt both levels and ran sign-off on each.
 signoff_closing_2 rebuilt the same layouts byte for byte and repeated every
-check.
+check. signoff_closing_3 (release 1.1) rebuilt the top with a hold margin in
+its ECO round and the partition unchanged, and repeated every check; where a
+row names a figure, the figure of that run is given beside it.
 
 Row A1 is an architecture change made later, while the band was sized for
 the first top floorplan. Its own review, made from the requirements and the
@@ -119,13 +121,14 @@ A1.1 The 776 configuration and pointer wires are  high     Each partition's valu
 A1.2 Beside the merge, ``apb_clk`` insertion (0.4 medium   ``refs_apb`` is back at the west end. Every  fixed        sign-off hold at the fast
      to 0.85 ns) can race a fast APB input with 0          ``apb_clk`` register is in its APB side                   corner in signoff_closing_1
      ns minimum delay, and the budget reference            there, and only core-clock buses run along                (+3.3 ps, the worst over all
-     hides it.                                             the band.                                                 paths)
+     hides it.                                             the band.                                                 paths; +5.3 ps in
+                                                                                                                     signoff_closing_3)
 A1.3 Beside the merge, ``apb_rst_n`` asserted     medium   The APB reset synchronizer and the ready AND fixed        ``+test=reset_apb`` and
      late in its budget cannot drop                        sit at the west end with the APB pins and                 sign-off timing of the reset
      ``apb_pready`` in time (0.97 to 1.48 ns of            the APB registers.                                        path in signoff_closing_1
      wire against 0.47 ns).
 A1.4 A placement-ordered top slice through mixed  low      Order each slice by clock domain, then by    fixed        ``make verify`` in
-     APB and core flops changes domain at almost           placement, and time core and APB clocks as                signoff_closing_1: 71 lockup
+     APB and core flops changes domain at almost           placement, and time core and APB clocks as                signoff_closing_3: 70 lockup
      every step, up to 750 lockup latches.                 one group in shift.                                       latches, scan shift through
                                                                                                                      all 32 chains, and sign-off
                                                                                                                      shift timing
