@@ -69,4 +69,8 @@ release_1_1 flat             ae8f54e flat, routed +4.8      0       +6.8      \-
 signoff_closing_3 refs_part  3f365b9 sign-off     +35.6     0       +12.9     \-       0     12,656
 signoff_closing_3 refs_top   3f365b9 sign-off     +14.8     0       +5.3      \-       pass  \-
 signoff_closing_3 flat       3f365b9 flat, routed +4.8      0       +6.8      \-       \-    \-
+refs_top_band_7 base         405180c routing      +1.0      0       -12.6     1,392    0     \-
+refs_top_band_7 pins by bit  405180c routing      -52.2     -1,010  -10.3     9,063    0     \-
+refs_top_band_7 relays       405180c placement    -305.6    -91.8k  +37.4     \-       \-    \-
+refs_top_band_7 AXI 260 um   405180c routing      -22.6     -358    -10.3     1,381    0     \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
