@@ -636,6 +636,45 @@ total                                                            484
 M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 tracks a micron, or 21.9 at
 60% use. The 484 wires need 22.1 um of the 25 um band *(estimate)*.
 
+The routed release counts more than this table. On the clock-tree
+database of the release layout, 715 nets cross the band at x = 730 um and
+851 at x = 836 um, under the south pins of ``u_part4``, which is the
+busiest cut of the band (run record refs_top_band_7). A net counts once
+there, on whatever layer, and the nets of buffers that repair added count
+with the net that feeds them.
+
+========================================== =========== ===========
+Nets                                       x = 730 um  x = 836 um
+========================================== =========== ===========
+stream links, relays and beat fill         415         405
+clock tree and gated clocks                116         157
+merge output stage                         48          138
+beat registers                             37          52
+merge gather (AND-OR mux)                  6           9
+scan                                       36          30
+BIST bus and results                       24          24
+merge control                              18          18
+width broadcast                            12          12
+resets                                     3           6
+total                                      715         851
+========================================== =========== ===========
+
+The table above leaves out the merge, and the merge is what fills the
+middle of the band. The placer builds it as 64 slices, one for each bit of
+the stream word, each holding that bit of every beat register, its mux and
+its output registers. The gather therefore stays inside a slice, while
+every partition's link and every word's gated clock reach all 64 slices.
+M4 and M6 give 687 tracks a cut after the router's 25% reserve, so the
+rest goes to M2 beside the cells' pin access, and the global route ends
+about 1,400 tracks over its adjusted capacity while detailed routing
+closes with no violation.
+
+The north strip carries at most 18 nets at any cut, all between a north
+port, its buffer and the partition pin, and none at the first cut east of
+the west end. There the band carries 148 nets, 66 of them scan. The BIST
+bus crosses that cut on 1 net, because ``u_bist`` and ``u_tap`` were placed
+at x = 616 to 696 um beside the merge rather than in the west end.
+
 The ring values of eight partitions (enable, width, base, size and read
 pointer) and the eight write pointers coming back are 776 wires if each has
 its own. Wherever ``refs_apb`` stands, some cut would then hold them beside
