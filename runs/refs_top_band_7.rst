@@ -1,9 +1,9 @@
-refs_top band 7: demand in the south band and three attempts on it
-=====================================================================
+refs_top band 7: demand in the south band and four attempts on it
+====================================================================
 
 The top's global route ends over the adjusted capacity in the south band
 between x = 670 and 860 um, while detailed routing is clean. This record
-measures what crosses the band there and tries three changes of the top's
+measures what crosses the band there and tries four changes of the top's
 floorplan and placement, each from its own cause, with the layer reserve of
 release 1.1 (0.25 on every layer) unchanged. None of them removed the
 overflow, and none is kept. The flow stays as it is at ``405180c``.
@@ -86,6 +86,7 @@ base                          1,359 / 1,392 105%       479, 585, 328  -16.1    +
                                                        2,858
 2: relays under partitions    no end        368%       \-             -305.6   \-       \-
 3: AXI pins over 260 um       1,348 / 1,381 104%       445, 617, 318  -25.4    -22.6    -10.3
+4: BIST and TAP in west end   not routed    \-         \-             -397.0   \-       \-
 ============================= ============= ========== ============== ======== ======== ========
 
 Edges and tracks over the adjusted capacity and the tightest area are from
@@ -170,6 +171,34 @@ moved west to the middle. Setup at the end of the route stage fell from
 
    Attempt 3, drawn as the base run.
 
+Attempt 4: BIST and TAP in the west end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause aimed at: the floorplan plans ``refs_bist`` and ``refs_tap`` in the
+west end, but the placer put them at x = 616 to 696 um, at the west edge of
+the overflow and beside the merge. An inclusive region over the west end's
+rows (x up to 36 um) took their 102 cells there before global placement.
+Placement then ended at -397.0 ps, so the run was not routed. The worst
+paths are the BIST command stages of the relays under ``u_part6`` and
+``u_part7``, reached in one cycle from the command logic (the reset bypass
+and a NOR2 ahead of each command bit), over about 1,300 um of buffers::
+
+    -397.0   core_rst_n ... _37350_/Y (NOR2x1) ... u_relay6.command_stage[5]/D
+    -397.0   core_rst_n ... u_relay7.command_stage[5]/D
+
+The same count shows that most of ``refs_apb`` does not stand in the west
+end either. Of its 2,940 cells, only the read data path reaches the APB
+pins, and the registers of its partition and configuration sides stand at
+x = 338 to 557 um, under ``u_part1`` and ``u_part2``, outside the overflow.
+Sign-off times its APB ports and its crossings as they are, and they pass.
+
+The command broadcast has no register stage between the BIST controller
+and the first relay stage, so the controller must stand near the middle of
+the band, and the placer puts it there for that reason. The floorplan's
+plan of the west end for it does not hold with this RTL. That is an error
+in the plan, not in the layout, and the specification now says where the
+BIST controller and the TAP stand.
+
 What limits it
 --------------
 
@@ -185,8 +214,10 @@ Moving the demand would need one of these, none of which was tried here:
   equivalence proof);
 * south pins of the partition spread wider, with new views of the
   partition, judged under ``u_part3`` and ``u_part4`` together;
-* ``u_bist`` and ``u_tap`` back in the west end, as the floorplan
-  plans, which frees their 508 cells from the middle of the band.
+* a register stage on the BIST command between the controller and the
+  relays, so that ``u_bist`` and ``u_tap`` could move to the west end (an
+  RTL change, since attempt 4 shows that without it the command broadcast
+  misses setup by 397 ps).
 
 The pictures come from the router's congestion report of each run, drawn by
 ``scripts/band_picture``, for example::

@@ -73,4 +73,5 @@ refs_top_band_7 base         405180c routing      +1.0      0       -12.6     1,
 refs_top_band_7 pins by bit  405180c routing      -52.2     -1,010  -10.3     9,063    0     \-
 refs_top_band_7 relays       405180c placement    -305.6    -91.8k  +37.4     \-       \-    \-
 refs_top_band_7 AXI 260 um   405180c routing      -22.6     -358    -10.3     1,381    0     \-
+refs_top_band_7 BIST west    405180c placement    -397.0    -27.4k  +37.0     \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
