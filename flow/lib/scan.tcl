@@ -65,10 +65,11 @@ proc scan_swap {enable_port report} {
   return $swapped
 }
 
+# Spare flops are left out: they join no chain.
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
     }
   }

@@ -22,6 +22,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare flops join the tree only once it is built.
+source $flow_lib/spares.tcl
+set spare_clocks [detach_spare_clocks]
+
 # Clock wires go on M5, whose resistance is about a third of the platform's
 # default clock estimate.
 set_wire_rc -clock -layer M5
@@ -98,6 +102,7 @@ foreach iterm $sram_clock_pins {
     [$feed getName] [$leaf_buffer getName]]
 }
 close $hung
+attach_spare_clocks $spare_clocks [report_file clock spare_clocks]
 
 # The tree's root stands in its middle, 90 um from the clock pin. The top's
 # timing view can show that wire only as a load on the pin, which timed the

@@ -48,6 +48,10 @@ SCAN_CHAINS := 4
 # placement
 PLACE_DENSITY := 0.62
 
+# Spare clusters that placement puts on its 42 x 36 um grid, with those it
+# adds where the macros leave rows out of reach
+SPARE_CLUSTERS := 25
+
 # Placed utilization window. The outline gives 53% once the cells have grown
 # by 16% through clock tree, timing and hold repair, so a placed design with
 # the planned 3,600 um2 of cells reads about 50.5%.

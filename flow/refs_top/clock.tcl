@@ -12,6 +12,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_net [[$block findBTerm core_clk] getNet]
 
+# Spare flops join the register trees only once they are built.
+source $flow_lib/spares.tcl
+set spare_clocks [detach_spare_clocks]
+
 proc clock_buffer {name master input_net x y} {
   global block dbu
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -143,6 +147,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 foreach region $regions {
   delete_clock [get_clocks core_region_$region]
 }
+attach_spare_clocks $spare_clocks [report_file clock spare_clocks]
 detailed_placement
 
 # Insertion delay inside the partition from its view of the given corner,

@@ -50,4 +50,10 @@ BUMP_PITCH   := 50
 
 # placement
 PLACE_DENSITY := 0.60
+
+# Spare clusters on a line every 38 um along the band and a column every
+# 25 um in the west end. Only those rows are held to the 40 um reach.
+SPARE_CLUSTERS := 45
+SPARE_COVER    := south-west
+FLOORPLAN_CHECK_ARGS := --spares-only
 PICTURE_SCRIPT := flow/refs_top/picture.tcl
