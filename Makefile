@@ -23,6 +23,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY
 export WEST_END EAST_END CHANNEL SOUTH_BAND NORTH_STRIP NORTH_MARGIN BUMP_PITCH
 
 .PHONY: run_script all synth $(LAYOUT_STAGES) cts gds chains views picture power_sources check_floorplan check_floorplan_bad \
+  check_floorplan_top check_spares_bad \
   ci ci_early lec function_part function_top test FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -157,10 +158,14 @@ power_sources:
 	$(DESIGN_MAKE) DESIGN=refs_top pdn
 	cp build/refs_top/power_sources.toml $(TOP_POWER)
 
-# floorplan and scan targets on the placed design
+# floorplan and scan targets on the placed design, and the spare cells of the
+# top (FLOORPLAN_CHECK_ARGS of its config)
 check_floorplan: $(B)/place.odb
 	python3 scripts/check_floorplan --def $(B)/place.def --config flow/$(DESIGN)/config.mk \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(FLOORPLAN_CHECK_ARGS)
+
+check_floorplan_top:
+	$(DESIGN_MAKE) DESIGN=refs_top check_floorplan
 
 # The same check passes a legal case and fails the kept case with u_bank1
 # turned R180 (tests/cases/macro_r180, made by its generate.py).
@@ -174,6 +179,22 @@ check_floorplan_bad:
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS); then \
 	  echo "check_floorplan passed a macro turned R180"; exit 1; \
 	else echo "check_floorplan failed the R180 case, as it must"; fi
+
+# The same check fails two copies of the placed partition
+# (tests/cases/spare_cells, made by its generate.py): one with spare cluster 0
+# taken out, and one with a scan flop bypassed on its chain.
+SPARE_CASE_DIR := tests/cases/spare_cells
+check_spares_bad: $(B)/place.odb
+	python3 $(SPARE_CASE_DIR)/generate.py --def $(B)/place.def --cluster 0 --out $(B)/cases
+	@for pair in spare_removed:'spare clusters, expected' flop_off_chain:'scan flops are in no chain'; do \
+	  name=$${pair%%:*}; reason=$${pair#*:}; \
+	  if python3 scripts/check_floorplan --def $(B)/cases/$$name.def --config flow/$(DESIGN)/config.mk \
+	      --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(B)/cases/$$name.txt; then \
+	    echo "check_floorplan passed the $$name case"; exit 1; fi; \
+	  grep '^FAULT' $(B)/cases/$$name.txt; \
+	  grep -q "^FAULT.*$$reason" $(B)/cases/$$name.txt || { echo "the $$name case failed for another reason"; exit 1; }; \
+	done
+	@echo "check_floorplan failed both spare cases, as it must"
 
 # equivalence of the placed netlist with the RTL
 lec: $(B)/place.odb
@@ -190,7 +211,7 @@ ci_early:
 	signoff run signoff/refs_top.toml --early build/refs_top/place.def --out build/toprun/early -j $(THREADS)
 
 # continuous integration: flow through placement and its checks
-ci: place check_floorplan check_floorplan_bad lec ci_early
+ci: place check_floorplan check_floorplan_bad check_spares_bad lec ci_early check_floorplan_top
 
 # Function checks of both levels from the sources alone, coverage included
 # from the RTL freeze on. Each run gets its
@@ -206,7 +227,7 @@ function_top:
 # threads in all, and the checks of a lane run in turn. The split follows the
 # work: the top's mutants and the top's early sign-off each take about as long
 # on three threads as the partition's function checks on two.
-TEST_CHECKS := 3:function_top 2:function_part 3:place,check_floorplan,check_floorplan_bad,lec,ci_early
+TEST_CHECKS := 3:function_top 2:function_part 3:place,check_floorplan,check_floorplan_bad,check_spares_bad,lec,ci_early,check_floorplan_top
 test:
 	python3 scripts/run_checks $(TEST_CHECKS)
 

@@ -144,6 +144,8 @@ verify_bad_part: $(CELL_MODELS)
 	$(call expect_fail,chains_balance,verify_chains_part PART_CHAINS=$(CASES)/balance.chains,CHAINS FAIL)
 	$(MAKE_FAULT) long --chains $(PART_CHAINS) --out $(CASES)/long.chains
 	$(call expect_fail,chains_long,verify_chains_part PART_CHAINS=$(CASES)/long.chains,CHAINS FAIL)
+	$(MAKE_FAULT) omit --chains $(PART_CHAINS) --out $(CASES)/omit.chains
+	$(call expect_fail,chains_omit,verify_chains_part PART_CHAINS=$(CASES)/omit.chains,is on no chain)
 	$(MAKE_FAULT) unknown --netlist $(PART_NETLIST) --instance '$(CASE_FLOP)' --out $(CASES)/unknown.v
 	$(call expect_fail,reset_unknown,verify_reset_part PART_NETLIST=$(CASES)/unknown.v,RESET FAIL)
 
@@ -209,6 +211,8 @@ verify_bad_top: $(CELL_MODELS)
 	$(call expect_fail,top_chains_balance,verify_chains_top TOP_CHAINS=$(CASES)/top_balance.chains,CHAINS FAIL)
 	$(MAKE_FAULT) long --chains $(TOP_CHAINS) --out $(CASES)/top_long.chains
 	$(call expect_fail,top_chains_long,verify_chains_top TOP_CHAINS=$(CASES)/top_long.chains,CHAINS FAIL)
+	$(MAKE_FAULT) omit --chains $(TOP_CHAINS) --chain 9 --position 20 --out $(CASES)/top_omit.chains
+	$(call expect_fail,top_chains_omit,verify_chains_top TOP_CHAINS=$(CASES)/top_omit.chains,is on no chain)
 	$(MAKE_FAULT) unknown --netlist $(TOP_NETLIST) --instance '$(TOP_CASE_FLOP)' --out $(CASES)/top_unknown.v
 	$(call expect_fail,top_reset_unknown,verify_reset_top TOP_NETLIST=$(CASES)/top_unknown.v,RESET FAIL)
 	$(call expect_fail,bist_wrong_result,verify_tap_bist \

@@ -12,6 +12,7 @@ FAULTS = {
     "length": "one chain stated a flop longer than it is",
     "balance": "flops moved from the start of the last chain to the first (--count)",
     "long": "the last two chains joined into one",
+    "omit": "one flop taken out of its chain's definition, with the stated length one less, so it is on no chain",
 }
 
 
@@ -110,6 +111,10 @@ def main():
     if args.fault == "length":
         headers[args.chain][0], length = change_length(headers[args.chain][0], 1)
         print(f"make_fault: chain {args.chain} stated as {length} flops")
+    elif args.fault == "omit":
+        removed = headers[args.chain][1].pop(args.position)
+        headers[args.chain][0], length = change_length(headers[args.chain][0], -1)
+        print(f"make_fault: {removed.split()[0]}, flop {args.position} of chain {args.chain}, taken out of its chain")
     elif args.fault == "balance":
         moved = headers[-1][1][:args.count]
         headers[-1][1] = headers[-1][1][args.count:]

@@ -8,3 +8,6 @@ SCAN_CHAINS := 4
 # The case holds macros and a dozen flops, about 35% of its core.
 PLACED_UTILIZATION_MIN := 30
 PLACED_UTILIZATION_MAX := 53
+
+# The case has no spare cells.
+SPARE_CLUSTERS := 0
