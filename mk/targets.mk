@@ -121,14 +121,14 @@ chip_targets:
 	@mkdir -p $(TARGETS)
 	$(call check_chip_targets,$(TARGETS_TOP_NETLIST),$(FLAT_PART_NETLIST),$(FLAT_PART_DIR)/final.def,$(TARGETS)/chip_targets.txt)
 
-# The same check must fail each of three copies that break one target
+# The same check must fail each of four copies that break one target
 # (tests/cases/chip_targets, made by its generate.py).
 TARGETS_BAD := $(TARGETS)/cases/chip_targets
 chip_targets_bad:
 	@mkdir -p $(TARGETS_BAD)
 	python3 tests/cases/chip_targets/generate.py --netlist $(FLAT_PART_NETLIST) --def $(FLAT_PART_DIR)/final.def \
 	  --out $(TARGETS_BAD)
-	@for pair in slvt:SLVT hold:hold utilization:utilization; do \
+	@for pair in slvt:SLVT hold:hold utilization:utilization spares:spare; do \
 	  name=$${pair%%:*}; reason=$${pair##*:}; \
 	  netlist=$(FLAT_PART_NETLIST); layout=$(FLAT_PART_DIR)/final.def; \
 	  [ -f $(TARGETS_BAD)/$$name.v ] && netlist=$(TARGETS_BAD)/$$name.v; \
@@ -138,7 +138,7 @@ chip_targets_bad:
 	  grep '^FAIL' $(TARGETS_BAD)/$$name.txt; \
 	  grep -q "^FAIL partition: $$reason" $(TARGETS_BAD)/$$name.txt || { echo "the $$name case failed for another reason"; exit 1; }; \
 	done
-	@echo "check_chip_targets failed all three cases, as it must"
+	@echo "check_chip_targets failed all four cases, as it must"
 
 targets: flat_timing chip_targets
 
