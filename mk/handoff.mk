@@ -22,7 +22,7 @@ handoff_cell_libs = $(subst _SS_,_$(handoff_process_$(1))_,$(CELL_LIBS))
 
 # files of each level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
-  .v _pg.v .spef _pins.txt _chains.txt $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  .v _pg.v .spef _pins.txt _chains.txt _spares.txt $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 HANDOFF_PART_FILES := $(call handoff_files,refs_part)
 HANDOFF_TOP_FILES := $(call handoff_files,refs_top) $(HANDOFF_TOP)/refs_top_tap.txt
 HANDOFF_CHECKS := $(foreach level,refs_part refs_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/$(level)_$(mode).sdc_check) \
@@ -84,14 +84,15 @@ $(HANDOFF_TOP)/refs_top.spef: $(HANDOFF_LOGS)/refs_top.inputs
 # netlists, pin order and chains of each level
 # $(1) level, $(2) build folder, $(3) macro LEFs, $(4) macro libraries, $(5) partition chains
 define handoff_level
-$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v $(HANDOFF)/$(1)/$(1)_pins.txt $(HANDOFF)/$(1)/$(1)_chains.txt &: \
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v $(HANDOFF)/$(1)/$(1)_pins.txt $(HANDOFF)/$(1)/$(1)_chains.txt \
+    $(HANDOFF)/$(1)/$(1)_spares.txt &: \
     $(HANDOFF_LOGS)/$(1).inputs scripts/handoff/level.tcl $(3) $(4) $(5)
 	@mkdir -p $(HANDOFF)/$(1)
 	HANDOFF_LEVEL=$(1) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_DB=$(2)/final.odb HANDOFF_CHAINS=$(2)/chains \
 	  HANDOFF_MACRO_LEFS="$(3)" HANDOFF_MACRO_LIBS="$(4)" HANDOFF_PART_CHAINS="$(5)" \
 	  $(PNR_RUN) -log $(HANDOFF_LOGS)/$(1)_level.log scripts/handoff/level.tcl > /dev/null 2>&1 || \
 	  { tail -20 $(HANDOFF_LOGS)/$(1)_level.log; exit 1; }
-	@grep -E '^(pins|chains):' $(HANDOFF_LOGS)/$(1)_level.log
+	@grep -E '^(pins|chains|spares):' $(HANDOFF_LOGS)/$(1)_level.log
 endef
 
 $(eval $(call handoff_level,refs_part,$(PART_BUILD),$(HANDOFF_SRAM_LEFS),$(HANDOFF_SRAM_LIBS),))

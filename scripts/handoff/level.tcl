@@ -235,3 +235,38 @@ if {$faults > 0} {
   error "$faults chains whose flops do not add up to their length"
 }
 puts "chains: [dict size $chains]"
+
+# Spare cells for metal-only changes, by cluster. The tie net is the one on
+# the cell's tied inputs. A spare flop's clock pin is on the clock tree.
+set out [open $out_dir/$env(HANDOFF_LEVEL)_spares.txt w]
+puts $out "# instance cell x_um y_um orientation tie_net clock_net"
+set spares 0
+set spare_insts {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_insts [list [$inst getName] $inst]
+  }
+}
+foreach entry [lsort -dictionary -index 0 $spare_insts] {
+  set inst [lindex $entry 1]
+  set tie_net -
+  set clock_net -
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[string match spare_*_lo [$net getName]]} {
+      set tie_net [$net getName]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      set clock_net [$net getName]
+    }
+  }
+  set box [$inst getBBox]
+  puts $out [format "%-26s %-22s %9s %9s %-3s %-14s %s" [$inst getName] [[$inst getMaster] getName] \
+    [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient] $tie_net $clock_net]
+  incr spares
+}
+close $out
+if {$spares == 0} {
+  error "no spare cells in $env(HANDOFF_DB)"
+}
+puts "spares: $spares cells"
