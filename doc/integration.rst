@@ -409,6 +409,7 @@ File                                             Contents
                                                  ``capture``, ``bist``), complete in itself
 ``_pins.txt``                                    pin order along each edge
 ``_chains.txt``                                  scan chain definitions with the test setup
+``_spares.txt``                                  spare cells with cell, place, tie net and clock net
 ``_tap.txt``                                     TAP instruction map and BIST sequence (``refs_top`` only)
 ================================================ =========================================================
 
@@ -520,6 +521,26 @@ resets         ``core_rst_n`` and ``apb_rst_n`` 1 in shift, and held steady for 
                whole shift period around each capture pulse, because ``test_mode``
                passes them straight through the reset bypasses
 ============== ===================================================================
+
+Spare cells
+~~~~~~~~~~~
+
+The spare list gives every spare cell of the level, cluster by cluster, with
+its cell, the lower left corner of its place in microns, its orientation, the
+tie net on its inputs (``spare_N_lo``) and, for a flop, the register leaf net
+that clocks it. Specification, Spare cells, gives the clusters' contents and
+spacing.
+
+A metal-only change takes the nearest spare cells of the kinds it needs and
+leaves every cell where it is. On the final database (``final.odb``) it runs
+``global_route -start_incremental``, then disconnects each input it uses from
+its cluster's tie net and connects it and the cell's output to the logic,
+destroys the wires of every net whose pins changed (``odb::dbWire_destroy``),
+and closes with ``global_route -end_incremental`` and ``detailed_route``. A
+tie net that keeps no load is removed. A spare flop already sits on the
+clock tree, so only D, QN, and for a flop that joins a chain, SI and SE need
+new wires. Sign-off's ``frozen`` check with ``keep = ["base_layers"]`` then
+shows that no cell moved.
 
 TAP instruction map
 ~~~~~~~~~~~~~~~~~~~

@@ -695,6 +695,86 @@ global route's tightest spot in route 1 was 103%, in the band at (502.7,
 20.5) um.
 
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells, so that a logic fix after tape-out
+can be made by metal alone. Placement puts them in after the scan stitch in
+the partition and after the scan slices are cut at the top, so no chain takes
+their flops. Every spare is named ``spare_N_KIND`` (``spare_3_nand2``), and
+the scan scripts and chain checks skip that prefix and count the spares on a
+line of their own. A cluster holds these cells, 8.05 um of row or 2.17 um2:
+
+================ ============================ ===== ============
+Kind             Cell                         Count Area (um2)
+================ ============================ ===== ============
+inverters        ``INVx2``, ``INVx4``         1, 1  0.146
+buffers          ``BUFx2``, ``BUFx4``         1, 1  0.175
+NAND2, NOR2      ``NAND2x1``, ``NOR2x1``      1, 1  0.175
+AOI22, OAI22     ``AOI22x1``, ``OAI22x1``     1, 1  0.292
+XOR2             ``XOR2x1``                   1     0.175
+2:1 mux          ``AO22x1``                   1     0.131
+flop             ``SDFHx1``                   2     0.729
+clock gate       ``ICGx1``                    1     0.262
+ties             ``TIELOx1``, ``TIEHIx1``     1, 1  0.087
+================ ============================ ===== ============
+
+All are RVT cells (``_ASAP7_75t_R``), none of them an ``xp`` or ``x1p`` size
+that the flow bars. The kit has no 2:1 mux outside those sizes, so ``AO22x1``
+stands in for it, with the select and its inverse from a spare inverter.
+The TIELO drives every input of its cluster on the net ``spare_N_lo``. The
+TIEHI is left open for a change that needs a constant 1. Every cell but the
+flops is ``dont_touch``, so that repair neither sizes nor removes it.
+
+The flop is ``SDFHx1``, the type of 5,696 of the partition's 5,967 scan
+flops. Like every flop on a chain it has only QN, so a spare taken into the
+logic can also be linked into its chain by metal, between two neighbours,
+without changing the chain's inversions. Its D, SI and SE inputs are tied
+low. Its clock pin is connected, because the flow's check of the constraints
+(``check_setup -no_clock``) and sign-off's ``constrained`` check fail an
+unclocked register, and a tied clock pin makes one. The flops wait on the
+clock port's net through placement. The clock stage takes them off before
+the tree is built and then hangs each one on the leaf net of the nearest
+register that a clock buffer drives, so a spare in use runs on the free clock
+and needs no new clock wire. In the top's west end that register belongs to
+the APB unit, and 23 of the top's 90 spare flops run on ``apb_clk``. We first let them into the tree as sinks. That
+moved the partition's insertion delay from 647.4 to 660.8 ps, and the top
+then needed 12,705 hold buffers (11.9% of its cell area, over the 10%
+limit). The spare clock gate has its clock pin tied low with its enables, so
+it has neither a clock nor a timing check, and it stays ``dont_touch``.
+
+A cluster serves the rows within 40 um of it, measured as Manhattan distance
+from the cluster's middle. A grid of pitch *p* by *q* leaves no point further
+than *p*/2 + *q*/2 from a grid point. The partition's grid is 42 x 36 um
+(39 um), which puts 16 points on its 168.48 x 144.99 um core. A point over
+a macro is dropped, and one within a quarter pitch of free rows moves onto
+them. Wherever a row point is then still more than 36 um from every cluster,
+placement adds a cluster at the furthest such point, which leaves 4 um for the
+cluster's own spread and legalization. At the top the band is 25.11 um high,
+so one line of clusters along its middle at a pitch of 38 um stays within
+19 + 12.6 = 31.6 um, and the 40.18 um wide west end takes a column of the
+same grid, 25 um apart, within 21.2 + 12.5 = 33.7 um. The band needs 39
+clusters over its 1,466.8 um and the west end 6 above them.
+
+========= ======== =========== ========== ================= ===== ========================
+Level     Clusters Spare cells Area (um2) Final cells (um2) Share Furthest row point (um)
+========= ======== =========== ========== ================= ===== ========================
+partition 25       375         54.3       4,234.9           1.28% 36.2
+top       45       675         97.8       8,569.6           1.14% 31.7 band, 32.7 west end
+========= ======== =========== ========== ================= ===== ========================
+
+The figures are from the final layouts of the spares build (refs_part eco and
+refs_top patch, ``make chip_targets`` and ``make check_floorplan``). Repair
+adds cells after placement while the spares keep their size, so both levels
+were given more than 1% at placement to stay above the 1% that is required
+on the final netlists. The spares add 0.2 points to the partition's
+utilization, which ends at 52.1%.
+
+The north strip has no spares. Its rows hold only the north port buffers, and
+its furthest point is 185 um from a cluster in the band. Covering it would
+take a cluster every 75 um, 20 in all (43 um2).
+
+
 Clock tree
 ----------
 

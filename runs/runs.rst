@@ -74,4 +74,8 @@ refs_top_band_7 pins by bit  405180c routing      -52.2     -1,010  -10.3     9,
 refs_top_band_7 relays       405180c placement    -305.6    -91.8k  +37.4     \-       \-    \-
 refs_top_band_7 AXI 260 um   405180c routing      -22.6     -358    -10.3     1,381    0     \-
 refs_top_band_7 BIST west    405180c placement    -397.0    -27.4k  +37.0     \-       \-    \-
+spare_cells tree sinks, top  \-      patch        -0.0      0       +0.6      \-       0     209,575
+spare_cells refs_part        ca14eed ECO          +33.6     0       +14.6     \-       0     12,720
+spare_cells refs_part        ca14eed sign-off     +37.9     0       +13.9     \-       \-    12,720
+spare_cells refs_top         ca14eed patch        +15.4     0       +9.5      3,911    0     209,612
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
