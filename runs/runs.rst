@@ -78,4 +78,5 @@ spare_cells tree sinks, top  \-      patch        -0.0      0       +0.6      \-
 spare_cells refs_part        ca14eed ECO          +33.6     0       +14.6     \-       0     12,720
 spare_cells refs_part        ca14eed sign-off     +37.9     0       +13.9     \-       \-    12,720
 spare_cells refs_top         ca14eed patch        +15.4     0       +9.5      3,911    0     209,612
+spare_cells refs_top         ca14eed slack check  -6.1      \-      +4.3      \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============

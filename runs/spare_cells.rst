@@ -58,6 +58,27 @@ release 1.1::
     PASS  clocks       20 of 20 items passed, 763 s
     figures: ... setup_slack_ns=0.037868 hold_slack_ns=0.013941 timed_endpoints=58651
 
+Sign-off's slack check on the top (``signoff run signoff/refs_top.toml --only
+slack,constrained``) fails. Its func and capture modes at SS end 6.1 ps short
+on a BIST result path from ``u_part6`` into its relay, where release 1.1
+had +14.8 ps over all modes, while the flow's own patch summary reads
++15.4 ps. FF hold reads +4.3 ps against +5.3 ps::
+
+    Startpoint: u_part6 (rising edge-triggered flip-flop clocked by core_clk)
+    Endpoint: u_relay6.result_stage[5]$_SDFF_PP0_
+         1   15.8683    0.0789    0.4188    0.8964 ^ u_part6/bist_fail_addr[5] (refs_part)
+                        0.0302    0.0007    1.5101 ^ u_relay6.result_stage[5]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)
+                                           -0.0061   slack (VIOLATED)
+
+The path leaves the partition 8.5 ps later than before, with its insertion
+delay, and the flow and sign-off disagree on it by 21 ps, so the top's ECO
+stage did not see it. The bist mode and the constrained check had not ended
+when this record was written. The top is therefore not ready for sign-off
+with spares. A placement of the partition's spares that leaves its other
+cells where they are (into free sites after legalization, with the cells
+locked) would keep the partition's tree and views as in release 1.1, and is
+the next thing to try.
+
 The top's global route now ends 3,911 tracks over the adjusted capacity on
 3,860 gcell edges, against 1,392 tracks in release 1.1. The spares take band
 rows, where all of the top's east-west wiring runs. Detailed routing still
@@ -69,6 +90,11 @@ ended with no violation::
 The spare cells leak at most 33 nW a cluster by the SS Liberty at 100 C in
 their worst input state, 0.8 uW in a partition and 1.5 uW at the top, next
 to 37.7 mW a partition. The clock power of the spare flops was not measured.
-Neither level had a whole sign-off run on this build: equivalence (the
-spare flops are registers that the synthesized netlist lacks), DRC, LVS and
-IR drop were not checked, nor the gate-level simulations of ``make verify``.
+On the partition's final netlist the scan shift and reset simulations pass
+(``make verify_scan_part verify_reset_part``: ``SCAN PASS: 4 chains``,
+``RESET PASS: 5 control outputs known``), ``make lec`` proves the placed
+netlist equal to the RTL, and the chain checks of both levels pass with the
+spare flops counted apart (50 and 90). Neither level had a whole sign-off run
+on this build: sign-off's equivalence (the spare flops are registers that the
+synthesized netlist lacks), DRC, LVS and IR drop were not checked, nor the
+top's and the whole chip's simulations.
