@@ -117,7 +117,8 @@ proc spare_distances {points clusters} {
 # TIEHI. Every cell is dont_touch but the flops, whose clock pins go on
 # clock_net, because the timing checks and sign-off fail an unclocked
 # register, and which the clock stage must be free to move. The clock
-# gate's clock pin is tied. Returns the cluster count.
+# gate's clock pin is tied. The design's cells are held in place while the
+# spares are legalized into free sites. Returns the cluster count.
 proc insert_spares {pitch_x pitch_y reach clock_net report {regions {}}} {
   global spare_kinds
   set block [ord::get_db_block]
@@ -224,6 +225,20 @@ proc insert_spares {pitch_x pitch_y reach clock_net report {regions {}}} {
         [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] ${name}_lo]
     }
     incr count
+  }
+
+  # Only the spares move in legalization, so the design's placement stays
+  # as it was.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
 
   set distances [spare_distances $points [lmap cluster $clusters {lrange $cluster 0 1}]]

@@ -16,13 +16,6 @@ $scan_enable setDoNotTouch 0
 # Chains follow the global placement, before repair adds buffers.
 scan_stitch $env(SCAN_CHAINS) scan_in scan_out [report_file place chains]
 
-# Spare clusters go in after the stitch, so no chain takes their flops. A
-# grid of 42 x 36 um leaves no row point more than 39 um from a grid point,
-# and the clusters that the macros displace are made up where rows fall
-# out of reach.
-source $flow_lib/spares.tcl
-insert_spares 42 36 36 [port_net core_clk] [report_file place spares]
-
 # port buffers, kept through every repair
 set port_buffers [buffer_every_port BUFx4_ASAP7_75t_R [report_file place port_buffers]]
 puts "port buffers: [llength $port_buffers]"
@@ -31,6 +24,14 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
+
+# Spare clusters go into free sites of the placed design, after the stitch
+# so that no chain takes their flops, and after repair so that the design's
+# placement and tree stay as they were without them. A grid of 42 x 36 um
+# leaves no row point more than 39 um from a grid point, and the clusters
+# that the macros displace are made up where rows fall out of reach.
+source $flow_lib/spares.tcl
+insert_spares 42 36 36 [port_net core_clk] [report_file place spares]
 global_connect
 
 check_placement -verbose -report_file_name [report_file place placement]

@@ -209,20 +209,22 @@ foreach latch $lockups {
 }
 puts "scan stitch: $total flops in $slice_count slices, [llength $lockups] lockup latches"
 
-# Spare clusters go in after the slices are cut, so no chain takes their
-# flops. They cover the band and the west end. A line every 38 um along the
-# middle of the 25 um band leaves no band row more than 32 um from it.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+
+# Spare clusters go into free sites of the placed design, after the slices
+# are cut so that no chain takes their flops, and after repair so that the
+# design's placement stays as it was without them. They cover the band and
+# the west end. A line every 38 um along the middle of the 25 um band
+# leaves no band row more than 32 um from it.
 source $flow_lib/spares.tcl
 set core [box_microns [$block getCoreArea]]
 lassign [box_microns [[lindex [partitions] 0] getBBox]] part_west part_south - part_north
 set spare_regions [list [list [lindex $core 0] [lindex $core 1] [lindex $core 2] $part_south] \
   [list [lindex $core 0] [lindex $core 1] $part_west $part_north]]
 insert_spares 38 25 36 [port_net core_clk] [report_file place spares] $spare_regions
-
-estimate_parasitics -placement
-repair_design
-repair_timing -setup
-detailed_placement
 global_connect
 
 check_placement -verbose -report_file_name [report_file place placement]
