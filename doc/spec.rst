@@ -230,11 +230,13 @@ Unit            Placed                 Job
 ``refs_merge``  middle of the band     one 512-bit beat register a partition, round-robin, AXI4
                                        single-beat writes through a two-entry output stage, ring
                                        offsets
-``refs_apb``    west end, values       APB registers, their crossings to the core clock, and the
-                applied beside the     configuration and offset buses along the band
+``refs_apb``    band, under            APB registers, their crossings to the core clock, and the
+                ``u_part1`` and        configuration and offset buses along the band
+                ``u_part2``, values
+                applied beside the
                 merge
-``refs_bist``   west end               March C- over all 64 SRAMs, first failure kept
-``refs_tap``    west end               IEEE 1149.1 controller, instruction map in Interface, BIST and TAP
+``refs_bist``   band, beside the merge March C- over all 64 SRAMs, first failure kept
+``refs_tap``    band, beside the merge IEEE 1149.1 controller, instruction map in Interface, BIST and TAP
 =============== ====================== ==================================================================
 
 Stream merge
@@ -288,8 +290,8 @@ bytes, and a beat that is issued but not yet answered counts as used. A
 partition whose ring has no room is not granted, and its stream backs up to
 ``tin_ready``.
 
-``refs_apb`` sits at the west end with the APB pins, and only two narrow
-buses on the core clock run along the band to the merge. Each partition's
+``refs_apb`` stands in the band west of the merge (Floorplan), and only two
+narrow buses on the core clock run from it to the merge. Each partition's
 values (enable, width, base, size and read pointer, 75 bits) cross to the
 core clock through a request and acknowledge handshake of their own. The core
 side reads a partition's holding register in that partition's slot of a turn
@@ -593,9 +595,8 @@ abstract. The first plan of 1,428 x 177 um assumed partitions 166 um wide.
 ================ =================== ==========================================================
 Region           Size (um)           Contents
 ================ =================== ==========================================================
-west end         40.2 x 179.3        ``refs_apb`` without its applied values, ``refs_tap``,
-                                     ``refs_bist``, APB, TAP and scan pins, start of the top
-                                     scan path
+west end         40.2 x 179.3        APB, TAP and scan pins, start of the top scan path, a
+                                     column of spare cells
 partitions       8 x (170.64 x       ``u_part0`` to ``u_part7`` in one row, 8.2 um channels
                  147.15)
 south band       1,466.8 x 25.1      a relay under each partition, ``refs_merge`` and the
@@ -604,6 +605,15 @@ south band       1,466.8 x 25.1      a relay under each partition, ``refs_merge`
 north strip      1,466.8 x 5         one buffer for each north port, right above its partition
                                      pin, with a 2 um margin above
 ================ =================== ==========================================================
+
+The plan put ``refs_apb``, ``refs_tap`` and ``refs_bist`` in the west end as
+well. The placer puts them elsewhere, and timing needs it there (run record
+refs_top_band_7). The registers of ``refs_apb`` stand at x = 338 to 557 um,
+under ``u_part1`` and ``u_part2``, and only its read data path reaches back to
+the APB pins. ``refs_bist`` and ``refs_tap`` stand at x = 616 to 696 um, beside
+the merge, because the BIST command reaches the command stages of all eight
+relays in one cycle. Held in the west end by a region, they missed setup by
+397 ps at placement.
 
 Partition origins sit on a 0.432 um grid, a common multiple of the site and
 of the M5 and M7 track pitches, so that the partition pins line up with the
@@ -683,7 +693,9 @@ therefore travel over the two buses described in Rings, one partition a cycle,
 which leaves 111 wires. With the buses the APB unit can sit at the west end
 with the APB pins, so that the APB bus, the ``apb_clk`` tree and the APB reset
 synchronizer stay local to them and only core-clock buses cross the band
-(Design review, rows A1.1 to A1.3).
+(Design review, rows A1.1 to A1.3). The placer did not keep it there, as the region table
+above says, and sign-off times the APB bus and its reset from the pins as
+placed.
 
 The first top placement on the partition's placed views ended global
 placement with an overflow of 0.099. A trial global route outside the flow
@@ -699,9 +711,11 @@ Spare cells
 ~~~~~~~~~~~
 
 Both levels carry clusters of spare cells, so that a logic fix after tape-out
-can be made by metal alone. Placement puts them in after the scan stitch in
-the partition and after the scan slices are cut at the top, so no chain takes
-their flops. Every spare is named ``spare_N_KIND`` (``spare_3_nand2``), and
+can be made by metal alone. Placement puts them in at its end, after the
+scan stitch in the partition and after the scan slices are cut at the top, so
+no chain takes their flops. The design's cells are held in place while the
+spares are legalized into free sites next to their grid points, so the
+design's placement is the same as without them. Every spare is named ``spare_N_KIND`` (``spare_3_nand2``), and
 the scan scripts and chain checks skip that prefix and count the spares on a
 line of their own. A cluster holds these cells, 8.05 um of row or 2.17 um2:
 
@@ -737,7 +751,8 @@ clock port's net through placement. The clock stage takes them off before
 the tree is built and then hangs each one on the leaf net of the nearest
 register that a clock buffer drives, so a spare in use runs on the free clock
 and needs no new clock wire. In the top's west end that register belongs to
-the APB unit, and 23 of the top's 90 spare flops run on ``apb_clk``. We first let them into the tree as sinks. That
+the APB unit, and 23 of the top's 90 spare flops run on ``apb_clk``.
+We first let them into the tree as sinks. That
 moved the partition's insertion delay from 647.4 to 660.8 ps, and the top
 then needed 12,705 hold buffers (11.9% of its cell area, over the 10%
 limit). The spare clock gate has its clock pin tied low with its enables, so
@@ -824,10 +839,10 @@ except for 11.3 ps on the early side (582.9 against 594.2 ps, a register of
 the APB unit's crossings). The total of 64.6 ps stays inside the 100 ps
 limit.
 
-``apb_clk`` and ``tap_tck`` stay in the west end, where the APB side of
-``refs_apb`` and the TAP sit. The core-clock side of ``refs_apb`` is split
-between the west end, where it takes values from the handshakes, and the
-middle of the band, where it applies them.
+``apb_clk`` and ``tap_tck`` reach only the APB side of ``refs_apb`` and the
+TAP, which stand west of the merge (Floorplan). The core-clock side of
+``refs_apb`` is split between its handshakes, where it takes the values, and
+the middle of the band, where it applies them.
 
 
 Power
