@@ -309,11 +309,17 @@ foreach corner {slow fast} {
 
 # Repair at both corners, in all four modes at once. The partition's hold
 # inside is 4 to 6 ps worse in flat timing than alone, so we keep 10 ps.
+# Hold repair may use the kit's hold buffers (HB1xp67 to HB4xp67), which the
+# flow otherwise bars with the other xp sizes. They give more delay for their
+# area than BUFx2, and with BUFx2 alone the top's hold buffers went over 10%
+# of its cell area once spare cells changed the partition's views.
 repair_design
 repair_timing -setup -setup_margin 10
 
 
+unset_dont_use [get_lib_cells *HB*xp67*]
 repair_timing -hold -hold_margin 0
+set_dont_use [get_lib_cells *HB*xp67*]
 detailed_placement
 global_connect
 estimate_parasitics -placement

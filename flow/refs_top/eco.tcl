@@ -50,7 +50,9 @@ close $port_gate_report
 # Hold is repaired to 5 ps at both corners. With no margin the fast corner
 # ended at +3.3 ps at sign-off, on scan shift paths between the merge's
 # output-stage registers into SI, which the repair leaves at its target.
+unset_dont_use [get_lib_cells *HB*xp67*]
 repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells *HB*xp67*]
 detailed_placement
 global_route -end_incremental
 

@@ -43,7 +43,9 @@ close $port_gate_report
 
 # The other misses are inputs of the partitions behind hold buffers.
 repair_timing -setup -setup_margin 15
+unset_dont_use [get_lib_cells *HB*xp67*]
 repair_timing -hold -hold_margin 0
+set_dont_use [get_lib_cells *HB*xp67*]
 detailed_placement
 global_route -end_incremental
 
