@@ -219,6 +219,31 @@ Moving the demand would need one of these, none of which was tried here:
   RTL change, since attempt 4 shows that without it the command broadcast
   misses setup by 397 ps).
 
+The layouts with spare cells
+----------------------------
+
+The spare cells change the partition's routing and so its timing views, and
+the top's timing-driven placement follows those views. On every build with
+spares the band's overflow came out far above the release's, with the same
+layer reserve, and detailed routing stayed clean:
+
+==================================== ========== ============= ==========
+Top layout                           Commit     Edges /       Tightest
+                                                tracks over   area
+==================================== ========== ============= ==========
+release 1.1                          3f365b9    1,359 / 1,392 105%
+spares, BUFx2 hold buffers           01a7b69    4,645 / 5,030 \-
+same partition, no spares at the top scratch    4,946 / 5,316 \-
+spares, the kit's hold buffers       ab985f4    5,010 / 5,456 110%
+==================================== ========== ============= ==========
+
+The build without the top's spares shows that the top's own clusters are not
+the cause. Summed in 100 um steps of x, the overflow of ``ab985f4`` lies where
+the release's did, 5,227 of its 5,456 tracks between x = 600 and 900 um
+(1,184 in the release), with the tightest area at (499.3, 19.4) um. The
+demand is the merge's structure, as above, and how far over the capacity it
+ends depends on the placement that the partition's views give the top.
+
 The pictures come from the router's congestion report of each run, drawn by
 ``scripts/band_picture``, for example::
 
