@@ -143,3 +143,46 @@ A1.7 The configuration crossing bound cannot hold low      For a partition alrea
                                                            beat is offered on the port (Interface, APB               at 40%); the bound itself is
                                                            registers).                                               not measured
 ==== ============================================ ======== ============================================ ============ ==============================
+
+Rows A1.2 and A1.3 assume ``refs_apb`` in the west end. In the layouts the
+placer puts its registers at x = 338 to 557 um, under ``u_part1`` and
+``u_part2`` (run record refs_top_band_7). The sign-off checks named in those
+rows time the APB paths and the reset as placed.
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for spare cells and routing headroom in the band was worked through
+with the top's floorplan, the scan scripts and the band's demand. It found
+five faults. The last column names the run record or check that covers each.
+The figures are from the layouts of commit ``ab985f4`` unless the row says
+otherwise.
+
+==== ============================================ ======== ============================================ ============ ==============================
+ID   Failing case                                 Severity Fix                                          Status       Covered by
+==== ============================================ ======== ============================================ ============ ==============================
+P1   Spreading the partition's south pins cannot  medium   Judge a pin pattern by the overflow under    open         ``refs_top_band_7`` (cut
+     keep every copy's pins away from the merge.           ``u_part3`` and ``u_part4`` together. The                 counts and four attempts);
+     All eight copies share one abstract, and the          measured demand comes from the merge's links              no pin pattern was tried
+     overflow span (190 um) is wider than a                and gated clocks, not from the pins, so no
+     partition pitch. Mirrored east copies would           pin pattern was tried.
+     land half an M5 track off the top's grid.
+P2   The band table leaves out the merge's        high     Count the nets at both cuts on the layout.   fixed        ``refs_top_band_7``;
+     gather: at least 512 data wires between a             The specification gives 715 at 730 um and                 Specification, Floorplan
+     beat register and the output stage, about             851 at 836 um. The gather stays inside each
+     617 with BIST, scan and the width, so the             bit slice (43 and 61 nets), and the links
+     busiest cut may lie inside the merge.                 and gated clocks make the demand.
+P3   The north strip (5 um) can take scan (65     low      Neither bus was moved. The strip carries at  fixed        ``refs_top_band_7``, cut
+     wires of about 109 tracks) but not the BIST           most 18 nets. The BIST controller stands                  counts and attempt 4
+     bus as well (173 wires at its first cut).             beside the merge, and held in the west end
+                                                           it missed setup by 397 ps.
+P4   Spare flops could join a chain, or be        high     Every spare is named ``spare_N_KIND`` and    fixed        ``make check_spares_bad``,
+     flagged as scan flops off a chain, and the            goes in after the stitch and the slices.                  ``verify_bad_part``,
+     top's placement stops on an unclocked scan            Spare flops are clocked. The scan scripts                 ``verify_bad_top``, ``make
+     flop.                                                 and checks skip the prefix and report the                 check_floorplan`` at both
+                                                           spares apart, and still fail a real flop                  levels
+                                                           left off its chain.
+P5   A spare share met at placement falls short   medium   ``make chip_targets`` measures the share on  fixed        ``make chip_targets``: 1.28%
+     at the end, because cells grow after                  the final netlists and fails below 1%.                    and 1.19%; its failing case
+     placement and the spares do not.                      Both levels were given more at placement.                 with the spares taken out
+==== ============================================ ======== ============================================ ============ ==============================
