@@ -774,12 +774,12 @@ clusters over its 1,466.8 um and the west end 6 above them.
 ========= ======== =========== ========== ================= ===== ========================
 Level     Clusters Spare cells Area (um2) Final cells (um2) Share Furthest row point (um)
 ========= ======== =========== ========== ================= ===== ========================
-partition 25       375         54.3       4,234.9           1.28% 36.2
-top       45       675         97.8       8,569.6           1.14% 31.7 band, 32.7 west end
+partition 25       375         54.3       4,234.0           1.28% 36.2
+top       45       675         97.8       8,211.2           1.19% 31.6 band, 32.7 west end
 ========= ======== =========== ========== ================= ===== ========================
 
-The figures are from the final layouts of the spares build (refs_part eco and
-refs_top patch, ``make chip_targets`` and ``make check_floorplan``). Repair
+The figures are from the final layouts of commit ``ab985f4`` (refs_part eco
+and refs_top patch, ``make chip_targets`` and ``make check_floorplan``). Repair
 adds cells after placement while the spares keep their size, so both levels
 were given more than 1% at placement to stay above the 1% that is required
 on the final netlists. The spares add 0.2 points to the partition's

@@ -79,4 +79,13 @@ spare_cells refs_part        ca14eed ECO          +33.6     0       +14.6     \-
 spare_cells refs_part        ca14eed sign-off     +37.9     0       +13.9     \-       \-    12,720
 spare_cells refs_top         ca14eed patch        +15.4     0       +9.5      3,911    0     209,612
 spare_cells refs_top         ca14eed slack check  -6.1      \-      +4.3      \-       \-    \-
+spare_cells refs_part, late  01a7b69 ECO          +42.9     0       +13.6     3 tracks 0     12,719
+spare_cells refs_part, late  01a7b69 sign-off     +46.4     0       +13.3     \-       pass  12,719
+spare_cells top, BUFx2       01a7b69 patch        -7.3      -14.7   +9.8      5,030    0     209,589
+spare_cells top, no spares   scratch patch        -2.5      -4.7    +9.0      5,316    0     \-
+spare_cells top, HB          ab985f4 patch        -0.0      0       +9.6      5,456    0     209,253
+spare_cells top, HB          ab985f4 slack check  0.0       \-      +8.5      \-       \-    \-
+spare_cells flat, HB         ab985f4 flat, routed -0.0      0       +9.4      \-       \-    \-
+spare_cells refs_part, HB    ab985f4 sign-off     +46.4     0       +13.3     \-       pass  12,719
+spare_cells refs_top, HB     ab985f4 sign-off     0.0       0       +8.5      5,456    pass  209,253
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
