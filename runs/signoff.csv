@@ -3,33 +3,33 @@ refs_part,bench_bist_status_cycles,3670
 refs_part,bench_block_interval_cycles,10
 refs_part,bench_lanes,2
 refs_part,block_lane_cycles,20
-refs_part,cell_area_um2,4171.43
+refs_part,cell_area_um2,4233.96
 refs_part,core_area_um2,24427.9
 refs_part,die_area_um2,25109.7
 refs_part,excepted_endpoints,1948
 refs_part,exceptions,11
-refs_part,hold_slack_ns,0.012907
+refs_part,hold_slack_ns,0.013339
 refs_part,max_delays_ns,10.943
 refs_part,period_ns,0.943
-refs_part,power_mw,37.675
-refs_part,setup_slack_ns,0.035622
+refs_part,power_mw,37.7741
+refs_part,setup_slack_ns,0.046368
 refs_part,synth_cells,23321
 refs_part,timed_endpoints,58651
-refs_part,wire_length_um,210717
+refs_part,wire_length_um,211164
 refs_top,bench_bist_status_cycles,3670
 refs_top,bench_block_interval_cycles,10
 refs_top,bench_lanes,2
 refs_top,block_lane_cycles,20
-refs_top,cell_area_um2,8202.59
+refs_top,cell_area_um2,8211.18
 refs_top,core_area_um2,261384
 refs_top,die_area_um2,262968
-refs_top,excepted_endpoints,27178
+refs_top,excepted_endpoints,27559
 refs_top,exceptions,27
-refs_top,hold_slack_ns,0.005283
+refs_top,hold_slack_ns,0.008487
 refs_top,max_delays_ns,15.943
 refs_top,period_ns,0.943
-refs_top,power_mw,315.887
-refs_top,setup_slack_ns,0.014843
-refs_top,synth_cells,31044
-refs_top,timed_endpoints,119741
-refs_top,wire_length_um,640427
+refs_top,power_mw,316.518
+refs_top,setup_slack_ns,0
+refs_top,synth_cells,31164
+refs_top,timed_endpoints,119714
+refs_top,wire_length_um,700028
