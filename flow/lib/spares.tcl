@@ -267,10 +267,19 @@ proc detach_spare_clocks {} {
 
 # Each spare flop then takes the leaf net of the nearest register whose
 # clock comes from a buffer or inverter, not from a clock gate, so that a
-# flop used by an ECO runs on the free clock.
-proc attach_spare_clocks {pins report} {
+# flop used by an ECO runs on the free clock. A cluster whose nearest such
+# register lies further than reach (um) would hang a long branch on that
+# leaf: at the top's west end, 179 um of wire gave 168 ps of clock slew at
+# the spare flops and slowed every register on the leaf. Such a cluster gets
+# a feed of its own instead, a chain of BUFx4f from beside that register to
+# the cluster with one buffer every step (um) at most, so that the leaf net
+# gains only a short stub and one buffer input. The chain's buffers are
+# named clock_spare_N_K, after the cluster spare_N.
+proc attach_spare_clocks {pins report {reach 40.0} {step 40.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL"} continue
@@ -284,22 +293,58 @@ proc attach_spare_clocks {pins report} {
   if {[llength $leaves] == 0} {
     error "no register leaf nets for the spare flops"
   }
+  set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set limit [expr {$reach * $dbu}]
   set out [open $report w]
+  set fed [dict create]
+  set buffers 0
   foreach iterm $pins {
-    lassign [inst_center [$iterm getInst]] x y
+    set inst [$iterm getInst]
+    lassign [inst_center $inst] x y
     set best ""
     foreach leaf $leaves {
       lassign $leaf leaf_x leaf_y net
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $net]
+        set best [list $distance $net $leaf_x $leaf_y]
       }
     }
-    lassign $best distance net
-    $iterm connect $net
-    puts $out [format "%-24s %-32s %6.1f um to its nearest register" [[$iterm getInst] getName] [$net getName] \
-      [expr {double($distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+    lassign $best distance net leaf_x leaf_y
+    set um [expr {double($distance) / $dbu}]
+    if {$distance <= $limit} {
+      $iterm connect $net
+      puts $out [format "%-24s %-32s %6.1f um to its nearest register" [$inst getName] [$net getName] $um]
+      continue
+    }
+    if {![regexp {^(spare_\d+)_} [$inst getName] -> cluster]} {
+      error "spare flop [$inst getName] has no cluster name"
+    }
+    if {![dict exists $fed $cluster]} {
+      # buffers evenly spaced on the line from the register to the cluster,
+      # the first beside the register and the last beside the cluster
+      set count [expr {int(ceil($um / $step)) + 1}]
+      set input_net $net
+      for {set k 0} {$k < $count} {incr k} {
+        set fraction [expr {double($k) / ($count - 1)}]
+        set name clock_${cluster}_$k
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set output_net [odb::dbNet_create $block ${name}_clk]
+        $output_net setSigType CLOCK
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm Y] connect $output_net
+        $buffer setLocation [expr {round($leaf_x + ($x - $leaf_x) * $fraction)}] \
+          [expr {round($leaf_y + ($y - $leaf_y) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        set input_net $output_net
+        incr buffers
+      }
+      dict set fed $cluster [list $input_net $count]
+    }
+    lassign [dict get $fed $cluster] feed_net count
+    $iterm connect $feed_net
+    puts $out [format "%-24s %-32s %6.1f um to its nearest register on %s, fed by %d buffers" \
+      [$inst getName] [$feed_net getName] $um [$net getName] $count]
   }
   close $out
-  puts "spare flops: [llength $pins] hung on register leaf nets"
+  puts "spare flops: [llength $pins] hung on register leaf nets, [dict size $fed] clusters fed by $buffers buffers of their own"
 }
