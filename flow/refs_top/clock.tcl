@@ -16,30 +16,7 @@ set port_net [[$block findBTerm core_clk] getNet]
 source $flow_lib/spares.tcl
 set spare_clocks [detach_spare_clocks]
 
-proc clock_buffer {name master input_net x y} {
-  global block dbu
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  if {$input_net ne "NULL"} {
-    [$inst findITerm A] connect $input_net
-  }
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
 
-# A pin moves to another net. The scan latches are dont_touch, which would
-# refuse the move.
-proc move_pin {iterm net} {
-  set inst [$iterm getInst]
-  set keep [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  $inst setDoNotTouch $keep
-}
 
 # Trunk geometry from the partition clock pins, each at the middle of its
 # partition's south edge. The trunk runs along the top rows of the band.
@@ -150,41 +127,13 @@ foreach region $regions {
 attach_spare_clocks $spare_clocks [report_file clock spare_clocks]
 detailed_placement
 
-# Insertion delay inside the partition from its view of the given corner,
-# the middle of its earliest and latest register at the given clock slew
-proc view_insertion {corner slew} {
-  set file [open [string map [list _slow.lib _$corner.lib] [lindex $::env(MACRO_LIBS) 0]]]
-  set text [read $file]
-  close $file
-  regexp {lu_table_template\(template_6\)\s*\{[^\}]*index_1\("([^"]*)"\)} $text -> index
-  set start [string first {pin("core_clk")} $text]
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set at [string first $type $text $start]
-    regexp -start $at {cell_rise\([^\)]*\)\s*\{\s*values\("([^"]*)"\)} $text -> row
-    set slews [split $index ,]
-    set delays [split $row ,]
-    set value [lindex $delays end]
-    for {set point 1} {$point < [llength $slews]} {incr point} {
-      set s0 [lindex $slews [expr {$point - 1}]]
-      set s1 [lindex $slews $point]
-      if {$slew <= $s1} {
-        set d0 [lindex $delays [expr {$point - 1}]]
-        set d1 [lindex $delays $point]
-        set value [expr {$d0 + ($d1 - $d0) * (max($slew, $s0) - $s0) / ($s1 - $s0)}]
-        break
-      }
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
 
 # Register clock pins of each region, found by tracing each register's clock
-# back to its region buffer
+# back to its region buffer. Spare flops have no timing paths, and those on
+# feeds of their own come late, so they stay out of the balance.
 set region_pins [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]]} continue
+  if {![regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set net [term_net $inst CLK]
   while {$net ne "NULL"} {
     set driver ""
@@ -214,23 +163,7 @@ proc mean_arrival {pins} {
   return [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]]
 }
 
-# Latency of the registers inside a partition at both corners: pin arrival
-# and the view's insertion delay
-proc partition_latency {part} {
-  set pin [get_pins u_part$part/core_clk]
-  return [list [expr {[get_property $pin arrival_max_rise] + [view_insertion slow [get_property $pin slew_max_rise]]}] \
-               [expr {[get_property $pin arrival_min_rise] + [view_insertion fast [get_property $pin slew_min_rise]]}]]
-}
 
-# A delay buffer goes in front of the given input pin, beside its cell.
-proc add_delay {name iterm} {
-  global block dbu
-  lassign [inst_center [$iterm getInst]] x y
-  set input_net [$iterm getNet]
-  set net [clock_buffer $name BUFx4f_ASAP7_75t_L $input_net [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 1.0}]]
-  move_pin $iterm $net
-  return [[$block findInst $name] findITerm A]
-}
 
 # Balance, a buffer at a time. Buffers and wires scale differently between
 # the corners, so the sum of the slow and the fast gap is brought within half
@@ -255,6 +188,11 @@ for {set part 0} {$part < 8} {incr part} {
 set added 0
 
 foreach region [concat centre [lsearch -all -inline -not $regions centre]] {
+  # A region with no registers but spares (u_part7's) has nothing to balance.
+  if {![dict exists $region_pins $region]} {
+    puts $balance "region $region has no registers to balance"
+    continue
+  }
   for {set round 0} {$round < 30} {incr round} {
     estimate_parasitics -placement
     if {$region eq "centre"} {

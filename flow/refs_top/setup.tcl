@@ -229,3 +229,86 @@ proc finish_layout {stage} {
 
   file copy -force $::env(BUILD_DIR)/final.odb $::env(BUILD_DIR)/$stage.odb
 }
+
+# Clock tree building blocks of the clock stage and of the ECO round's
+# balance on extracted wires. They use the globals block and dbu.
+proc clock_buffer {name master input_net x y} {
+  global block dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  if {$input_net ne "NULL"} {
+    [$inst findITerm A] connect $input_net
+  }
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# A pin moves to another net. The scan latches are dont_touch, which would
+# refuse the move.
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set keep [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $keep
+}
+
+# Insertion delay inside the partition from its view of the given corner,
+# the middle of its earliest and latest register at the given clock slew
+proc view_insertion {corner slew} {
+  set file [open [string map [list _slow.lib _$corner.lib] [lindex $::env(MACRO_LIBS) 0]]]
+  set text [read $file]
+  close $file
+  set start [string first {pin("core_clk")} $text]
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    # The slews come from the table's own template, whose number differs
+    # between the corners' views.
+    set at [string first $type $text $start]
+    if {$start < 0 || $at < 0 ||
+        ![regexp -start $at {cell_rise\(([^\)]*)\)\s*\{\s*values\("([^"]*)"\)} $text -> template row] ||
+        ![regexp "lu_table_template\\($template\\)\\s*\\{\[^\\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index]} {
+      error "no $type table at core_clk in the $corner view"
+    }
+    set slews [split $index ,]
+    set delays [split $row ,]
+    if {[llength $slews] != [llength $delays]} {
+      error "the $type table of the $corner view has [llength $delays] values for [llength $slews] slews"
+    }
+    set value [lindex $delays end]
+    for {set point 1} {$point < [llength $slews]} {incr point} {
+      set s0 [lindex $slews [expr {$point - 1}]]
+      set s1 [lindex $slews $point]
+      if {$slew <= $s1} {
+        set d0 [lindex $delays [expr {$point - 1}]]
+        set d1 [lindex $delays $point]
+        set value [expr {$d0 + ($d1 - $d0) * (max($slew, $s0) - $s0) / ($s1 - $s0)}]
+        break
+      }
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Latency of the registers inside a partition at both corners: pin arrival
+# and the view's insertion delay
+proc partition_latency {part} {
+  set pin [get_pins u_part$part/core_clk]
+  return [list [expr {[get_property $pin arrival_max_rise] + [view_insertion slow [get_property $pin slew_max_rise]]}] \
+               [expr {[get_property $pin arrival_min_rise] + [view_insertion fast [get_property $pin slew_min_rise]]}]]
+}
+
+# A delay buffer goes in front of the given input pin, beside its cell.
+proc add_delay {name iterm} {
+  global block dbu
+  lassign [inst_center [$iterm getInst]] x y
+  set input_net [$iterm getNet]
+  set net [clock_buffer $name BUFx4f_ASAP7_75t_L $input_net [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 1.0}]]
+  move_pin $iterm $net
+  return [[$block findInst $name] findITerm A]
+}
