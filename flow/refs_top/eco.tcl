@@ -2,19 +2,64 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick from the timing as loaded, so the extracted
+# wires are read first. Read the other way round, the pick came from the
+# clock tree without its wires, and hold repair put 110 ps of hold buffers
+# on a north output (srch1_req_ready) that had 25 ps of hold slack against
+# sign-off's pick, and then missed setup there in flat timing.
 read_top_corner_stage route
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 set_upper_layer_rc
 read_spef -corner slow $env(BUILD_DIR)/route.spef
 read_spef -corner fast $env(BUILD_DIR)/route.spef
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 report_corner_summary eco_start
 
 # Repair in all modes at both corners. The fillers make way for new cells and
 # come back once the wires are drawn.
 remove_fillers
 global_route -start_incremental
+
+# Partition balance on the extracted wires. The clock stage balances the
+# trunk on estimated wires, and routed, the western half of the trunk came
+# out slower: u_part2 and u_part3 took the clock 58 ps after u_part6 and
+# u_part7, which put the core skew over 100 ps. All eight copies have the
+# same view, so their pin arrivals compare them. Each earlier partition gets
+# delay buffers in front of its leaf buffer, and as many in front of its
+# region buffer, so that the top's registers beside it move with it, until
+# the sum of the slow and the fast gap to the latest copy is under half a
+# buffer.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set balance [open [report_file eco balance] w]
+set balanced 0
+for {set round 0} {$round < 8} {incr round} {
+  set sums {}
+  for {set part 0} {$part < 8} {incr part} {
+    set pin [get_pins u_part$part/core_clk]
+    lappend sums [expr {[get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]}]
+  }
+  set target [tcl::mathfunc::max {*}$sums]
+  puts $balance "round $round: [join [lmap sum $sums {format %.1f [expr {$target - $sum}]}] { }] ps behind the latest"
+  set added 0
+  for {set part 0} {$part < 8} {incr part} {
+    if {$target - [lindex $sums $part] < 14.0} continue
+    foreach first [list clock_leaf_${part}_1 clock_region_${part}_1] {
+      set delay [add_delay clock_balance_$balanced [[$block findInst $first] findITerm A]]
+      set_dont_touch clock_balance_$balanced
+      incr balanced
+      incr added
+    }
+  }
+  if {$added == 0} break
+}
+puts $balance "$balanced delay buffers"
+close $balance
+if {$added} {
+  error "partitions still apart after 8 rounds, see [report_file eco balance]"
+}
 repair_design
 repair_timing -setup -setup_margin 5
 

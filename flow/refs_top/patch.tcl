@@ -41,10 +41,13 @@ foreach pin [get_pins -hierarchical {*u_port_gate*/ENA *u_port_side_gate*/ENA}] 
 }
 close $port_gate_report
 
-# The other misses are inputs of the partitions behind hold buffers.
+# The other misses are inputs of the partitions behind hold buffers. Hold
+# keeps the ECO round's margin of 5 ps: the port-gate delays above move the
+# output stage's registers later, and with no margin the fast corner ended
+# at +1.1 ps on paths into them.
 repair_timing -setup -setup_margin 15
 unset_dont_use [get_lib_cells *HB*xp67*]
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells *HB*xp67*]
 detailed_placement
 global_route -end_incremental
