@@ -100,7 +100,12 @@ report_check_types -violators -max_slew -max_capacitance -max_fanout > $out/limi
 
 # Core clock arrival at every rising-edge register and SRAM clock pin. Each
 # is taken midway between the early and late arrival, so the derates drop out.
+# Spare flops (spare_N_flop_K at either level) have their data tied and no
+# timing paths, and those of far clusters run on feeds of their own, so they
+# are counted apart: the skew figure covers the design's registers, and the
+# spares' arrival is reported beside it.
 set arrival {}
+set spare_arrival {}
 set level {}
 set clocked_cells {}
 proc add_clock_pin {pin} {
@@ -109,6 +114,10 @@ proc add_clock_pin {pin} {
   set early [get_property $pin arrival_min_rise]
   if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
     error "$name has no core_clk arrival"
+  }
+  if {[regexp {^(u_part\d+/)?spare_\d+_} $name]} {
+    dict set ::spare_arrival $name [expr {($late + $early) / 2.0}]
+    return
   }
   dict set ::arrival $name [expr {($late + $early) / 2.0}]
   lappend ::clocked_cells [$pin instance]
@@ -129,6 +138,13 @@ foreach inst [get_cells -hierarchical * -filter "ref_name =~ fakeram*"] {
   }
 }
 record core_registers [llength $registers]
+record spare_flops [dict size $spare_arrival]
+if {[dict size $spare_arrival]} {
+  set ranked [lsort -real -stride 2 -index 1 $spare_arrival]
+  record spare_earliest_ps [format %.1f [lindex $ranked 1]]
+  record spare_latest_ps [format %.1f [lindex $ranked end]]
+  record spare_latest_pin [lindex $ranked end-1]
+}
 record core_falling_registers $falling
 record sram_clock_pins $sram_count
 
