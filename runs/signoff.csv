@@ -3,19 +3,19 @@ refs_part,bench_bist_status_cycles,3670
 refs_part,bench_block_interval_cycles,10
 refs_part,bench_lanes,2
 refs_part,block_lane_cycles,20
-refs_part,cell_area_um2,4233.96
+refs_part,cell_area_um2,4230.14
 refs_part,core_area_um2,24427.9
 refs_part,die_area_um2,25109.7
 refs_part,excepted_endpoints,1948
 refs_part,exceptions,11
-refs_part,hold_slack_ns,0.013339
+refs_part,hold_slack_ns,0.013561
 refs_part,max_delays_ns,10.943
 refs_part,period_ns,0.943
-refs_part,power_mw,37.7741
-refs_part,setup_slack_ns,0.046368
+refs_part,power_mw,37.785
+refs_part,setup_slack_ns,0.042549
 refs_part,synth_cells,23321
 refs_part,timed_endpoints,58651
-refs_part,wire_length_um,211164
+refs_part,wire_length_um,210870
 refs_top,bench_bist_status_cycles,3670
 refs_top,bench_block_interval_cycles,10
 refs_top,bench_lanes,2
