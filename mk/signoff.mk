@@ -24,7 +24,7 @@ signoff_part:
 	signoff run signoff/refs_part.toml --out $(SIGNOFF_PART_OUT) -j $(THREADS)
 
 signoff_top_build:
-	$(DESIGN_MAKE) DESIGN=refs_top patch gds chains
+	$(DESIGN_MAKE) DESIGN=refs_top holdfix gds chains
 
 signoff_top:
 	signoff run signoff/refs_top.toml --out $(SIGNOFF_TOP_OUT) -j $(THREADS)

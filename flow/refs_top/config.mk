@@ -28,7 +28,7 @@ MACRO_LIBS   := $(PART_LIB)
 MACRO_GDS    := build/refs_part/final.gds
 BLACKBOXES   := refs_part
 
-LAYOUT_STAGES := floorplan scan pdn place clock route eco patch
+LAYOUT_STAGES := floorplan scan pdn place clock route eco patch holdfix
 
 # synthesis
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7*

@@ -5,11 +5,13 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which the constraints pick from the timing as loaded. With the extracted
-# wires read first, the pick is within about 10 ps of sign-off's.
+# wires read first, the pick is within about 10 ps of sign-off's. The wires
+# are the ECO round's own (eco.spef): final.spef is rewritten by every stage
+# that ends the layout, and a patch run on its own read the last patch's.
 read_top_corner_stage eco
 set_upper_layer_rc
-read_spef -corner slow $env(BUILD_DIR)/final.spef
-read_spef -corner fast $env(BUILD_DIR)/final.spef
+read_spef -corner slow $env(BUILD_DIR)/eco.spef
+read_spef -corner fast $env(BUILD_DIR)/eco.spef
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -228,6 +228,7 @@ proc finish_layout {stage} {
   close $summary
 
   file copy -force $::env(BUILD_DIR)/final.odb $::env(BUILD_DIR)/$stage.odb
+  file copy -force $::env(BUILD_DIR)/final.spef $::env(BUILD_DIR)/$stage.spef
 }
 
 # Clock tree building blocks of the clock stage and of the ECO round's
