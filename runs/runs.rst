@@ -88,4 +88,10 @@ spare_cells top, HB          ab985f4 slack check  0.0       \-      +8.5      \-
 spare_cells flat, HB         ab985f4 flat, routed -0.0      0       +9.4      \-       \-    \-
 spare_cells refs_part, HB    ab985f4 sign-off     +46.4     0       +13.3     \-       pass  12,719
 spare_cells refs_top, HB     ab985f4 sign-off     0.0       0       +8.5      5,456    pass  209,253
+refs_top_clock_8 feeds       50f8019 patch        -0.0      0       +4.8      4,143    0     209,205
+refs_top_clock_8 feeds, flat 50f8019 flat, routed -20.9     -80.1   +4.8      \-       \-    \-
+refs_top_clock_8 latch trial scratch patch        -45.4     -175.4  +6.5      3,663    0     209,130
+refs_top_clock_8 balance     2c3dfe7 patch        +6.0      0       +4.3      4,143    0     209,264
+refs_top_clock_8 hold fix    4441ec5 holdfix      +8.8      0       +5.9      4,143    0     209,286
+refs_top_clock_8 flat        4441ec5 flat, routed +14.2     0       +5.9      \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
