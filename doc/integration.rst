@@ -527,9 +527,11 @@ Spare cells
 
 The spare list gives every spare cell of the level, cluster by cluster, with
 its cell, the lower left corner of its place in microns, its orientation, the
-tie net on its inputs (``spare_N_lo``) and, for a flop, the register leaf net
-that clocks it. Specification, Spare cells, gives the clusters' contents and
-spacing.
+tie net on its inputs (``spare_N_lo``) and, for a flop, the clock net that
+clocks it: the leaf net of the nearest register, or, for a cluster more than
+40 um from every register, the last net of the cluster's own feed of
+``BUFx4f`` buffers (``clock_spare_N_K_clk``). Specification, Spare cells,
+gives the clusters' contents and spacing.
 
 A metal-only change takes the nearest spare cells of the kinds it needs and
 leaves every cell where it is. On the final database (``final.odb``) it runs
@@ -541,6 +543,14 @@ tie net that keeps no load is removed. A spare flop already sits on the
 clock tree, so only D, QN, and for a flop that joins a chain, SI and SE need
 new wires. Sign-off's ``frozen`` check with ``keep = ["base_layers"]`` then
 shows that no cell moved.
+
+The spare flops' clocks are not balanced with the design's registers. On
+the top of ``4441ec5`` their arrival spans 627.5 to 893.2 ps at the slow
+corner against a register mean of 640.7 ps (flat timing), the latest at the
+ends of the longest feeds. A change that puts a spare flop into a path
+times it with the clock it has, and where that is too late or too early,
+moves its clock pin in the same metal change to a leaf net nearer the
+registers it talks to.
 
 TAP instruction map
 ~~~~~~~~~~~~~~~~~~~

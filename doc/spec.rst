@@ -751,11 +751,23 @@ clock port's net through placement. The clock stage takes them off before
 the tree is built and then hangs each one on the leaf net of the nearest
 register that a clock buffer drives, so a spare in use runs on the free clock
 and needs no new clock wire. In the top's west end that register belongs to
-the APB unit, and 23 of the top's 90 spare flops run on ``apb_clk``.
-We first let them into the tree as sinks. That
-moved the partition's insertion delay from 647.4 to 660.8 ps, and the top
-then needed 12,705 hold buffers (11.9% of its cell area, over the 10%
-limit). The spare clock gate has its clock pin tied low with its enables, so
+the APB unit, and 23 of the top's 90 spare flops run on ``apb_clk``. Where
+that register lies more than 40 um from the cluster, a branch on its leaf
+would be too long: at the top's west end and east band, branches of up to
+179 um gave 168 ps of clock slew at the spare flops against the 60 ps
+limit (``ab985f4``). Such a cluster takes a feed of its own instead, a chain
+of ``BUFx4f`` from beside that register to the cluster with one buffer every
+40 um at most (``clock_spare_N_K``), so that the leaf gains a short stub and
+one buffer input. On the layouts of ``4441ec5`` 16 of the top's clusters
+take 74 buffers and 2 of the partition's 6. The spare flops have no timing
+path, so their clock arrival is not balanced: flat timing reports it apart
+from the core skew, from 627.5 to 893.2 ps at the slow corner against a
+register mean of 640.7 ps, the latest at the east end of the band. A change
+that takes a far spare flop into the logic times it where it is, or moves
+its clock pin to a nearer leaf in the same metal change (Integration notes,
+Spare cells). As sinks of the tree the spare flops had moved the
+partition's insertion delay from 647.4 to 660.8 ps, and the top then needed
+12,705 hold buffers (11.9% of its cell area, over the 10% limit). The spare clock gate has its clock pin tied low with its enables, so
 it has neither a clock nor a timing check, and it stays ``dont_touch``.
 
 A cluster serves the rows within 40 um of it, measured as Manhattan distance
@@ -774,12 +786,13 @@ clusters over its 1,466.8 um and the west end 6 above them.
 ========= ======== =========== ========== ================= ===== ========================
 Level     Clusters Spare cells Area (um2) Final cells (um2) Share Furthest row point (um)
 ========= ======== =========== ========== ================= ===== ========================
-partition 25       375         54.3       4,234.0           1.28% 36.2
-top       45       675         97.8       8,211.2           1.19% 31.6 band, 32.7 west end
+partition 25       375         54.3       4,230.1           1.28% 36.2
+top       45       675         97.8       8,243.8           1.19% 31.6 band, 32.7 west end
 ========= ======== =========== ========== ================= ===== ========================
 
-The figures are from the final layouts of commit ``ab985f4`` (refs_part eco
-and refs_top patch, ``make chip_targets`` and ``make check_floorplan``). Repair
+The figures are from the final layouts of commit ``4441ec5`` (refs_part eco
+and refs_top holdfix, ``make chip_targets``) and the placed layouts
+(``make check_floorplan``). Repair
 adds cells after placement while the spares keep their size, so both levels
 were given more than 1% at placement to stay above the 1% that is required
 on the final netlists. The spares add 0.2 points to the partition's
@@ -804,8 +817,8 @@ the clock port *(estimate)*.
 Identical partitions have equal insertion delays. The top's registers hang off
 the trunk at a depth matched to that insertion delay, which keeps the relays
 and the merge in step with the partition registers they talk to. Core skew
-across the hierarchy must stay within 100 ps. We aim to spend at most 40 ps of
-it inside a partition, 20 ps between the eight trunk ends, and 40 ps on
+across the hierarchy must stay within 100 ps. The plan spends at most 40 ps
+of it inside a partition, 20 ps between the eight trunk ends, and 40 ps on
 matching the top's registers.
 
 The routed trees come out as follows. A ``BUFx12f`` at the partition's
@@ -838,6 +851,34 @@ the end copies earliest. The top's registers fall inside the partitions' span
 except for 11.3 ps on the early side (582.9 against 594.2 ps, a register of
 the APB unit's crossings). The total of 64.6 ps stays inside the 100 ps
 limit.
+
+With spare cells (release 1.2) the clock stage's balance on estimated wires
+no longer held once routed: the four trunk stages west of the centre came
+out 10 ps slower each than the eastern four, and the copies spread over
+58 ps (run record ``refs_top_clock_8``). The ECO round therefore balances
+the copies again on the extracted wires. All copies have the same view, so
+it compares their pin arrivals, the late one at the slow corner plus the
+early one at the fast corner, and puts a ``BUFx4f`` in front of the leaf
+buffer and another in front of the region buffer of each copy that is more
+than half a buffer (14 ps) behind the latest, so that the top's registers
+beside a copy move with it. On the layouts of ``4441ec5`` it took 34
+buffers in four rounds, and flat timing gives:
+
+=========================== ============================ ============================
+Clock pins                  Slow corner (ps)             Fast corner (ps)
+=========================== ============================ ============================
+all 57,808 of both levels   623.8 to 689.0, skew 65.2    381.7 to 427.1, skew 45.4
+top registers               623.8 to 689.0, skew 65.2    381.7 to 427.1, skew 45.4
+partition registers         625.7 to 657.1, skew 31.4    392.3 to 418.7, skew 26.3
+one partition copy          skew 21.8                    skew 19.8
+partition copies, earliest  625.7 (``u_part3``) to       392.3 (``u_part4``) to
+pin                         635.3 (``u_part5``)          398.8 (``u_part2``)
+=========================== ============================ ============================
+
+The copies now start within 9.6 ps of each other. The earliest pin is a
+register of the APB unit's crossings and the latest an output-stage
+register behind a port-gate delay. The spare flops are left out of these
+figures (Spare cells).
 
 ``apb_clk`` and ``tap_tck`` reach only the APB side of ``refs_apb`` and the
 TAP, which stand west of the merge (Floorplan). The core-clock side of
