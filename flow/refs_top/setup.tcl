@@ -198,9 +198,7 @@ proc finish_layout {stage} {
   write_db $::env(BUILD_DIR)/final.odb
 
   # timing on the wires as drawn now
-  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  extract_parasitics -for_timing
-  write_spef $::env(BUILD_DIR)/final.spef
+  extract_wires $::env(BUILD_DIR)/final.def $::env(BUILD_DIR)/final.spef
   report_corner_summary $stage
   foreach corner {slow fast} {
     report_clock_latency -corner $corner -include_internal_latency -digits 1 > [report_file $stage hierarchy_$corner]
@@ -312,4 +310,54 @@ proc add_delay {name iterm} {
   set net [clock_buffer $name BUFx4f_ASAP7_75t_L $input_net [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 1.0}]]
   move_pin $iterm $net
   return [[$block findInst $name] findITerm A]
+}
+
+# Extraction of the routed top from its DEF in OpenROAD's extractor, with
+# the kit's cut resistances (the platform's wire file gives them in kilohms,
+# the technology LEF none), and both corners read from it. The layout tool's
+# own extraction read the long wires of the top lighter: on the layout of
+# 4441ec5 the flow timed the path from u_part7/cs_data[0] into u_relay7 at
+# +26.1 ps, and sign-off at +2.0 ps; with this extraction the flow reads
+# +1.7 ps there and the same +4.9 ps of FF hold as sign-off. Every stage
+# that ends the layout writes its wires so, and the patch and the hold fix,
+# which read them, repair what sign-off will see. The routing stage keeps
+# the layout tool's extraction for the ECO round: read from this one, each
+# delay buffer of the partition balance dropped the wires of the net that
+# it cut, and the balance swung for eight rounds without settling.
+proc extract_wires {def spef} {
+  set script [file rootname $spef]_extract.tcl
+  set file [open $script w]
+  puts $file {read_lef $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $env(EXTRACT_DEF)
+set file [open $env(PLATFORM_DIR)/setRC.tcl]
+set text [read $file]
+close $file
+set found 0
+foreach {-> layer kilohms} [regexp -all -inline {set_layer_rc\s+-via\s+(V\d+)\s+-resistance\s+(\S+)} $text] {
+  [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+  incr found
+}
+if {$found < 6} {
+  error "only $found cut resistances in the platform's setRC.tcl"
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $env(EXTRACT_SPEF)
+puts "extracted: $env(EXTRACT_SPEF)"}
+  close $file
+  file delete -force $spef
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set log [file rootname $spef]_extract.log
+  if {[catch {exec openroad -exit -no_splash -threads $::env(THREADS) $script > $log 2>@1} message]} {
+    error "extraction of $def stopped, see $log: $message"
+  }
+  if {![file exists $spef]} {
+    error "extraction of $def wrote no $spef, see $log"
+  }
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 }
