@@ -22,14 +22,16 @@ global_route -start_incremental
 
 # Port gates. Sign-off read their enables from axi_wready up to 19 ps worse
 # than the ECO round did, so each gate whose enable has less than 15 ps left
-# gets more buffers in front of its clock, at most two.
+# gets a buffer in front of its clock. One at most: a second one put the
+# gate's registers about 11 ps later, and core skew in flat timing from 68.1 to
+# 79.4 ps, against release 1.1's 64.6 ps.
 set port_gate_report [open [report_file patch port_gates] w]
 foreach pin [get_pins -hierarchical {*u_port_gate*/ENA *u_port_side_gate*/ENA}] {
   set gate [get_cells -of_objects $pin]
   set clock_pin [get_pins [get_full_name $gate]/CLK]
   set slack_before [get_property $pin slack_max]
   set buffers {}
-  while {[llength $buffers] < 2 && [get_property $pin slack_max] < 15.0} {
+  while {[llength $buffers] < 1 && [get_property $pin slack_max] < 15.0} {
     set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $clock_pin \
       -buffer_name clock_port_delay -net_name clock_port_delay]
     lappend buffers $buffer
