@@ -4,25 +4,33 @@ Top clocks and hold with spare cells
 The layout of ``ab985f4`` (run record ``spare_cells``) failed the top's
 sign-off on ``clocks`` and flat timing on core skew, and its setup figure
 read 0.0 ps from borrowed time. This record follows each cause found on the
-layouts that came after it, in the order the changes were made. Every build
-ran on 8 threads from synthesis on an empty ``build/``. Flow figures are from
+layouts that came after it, in the order the changes were made. The
+machine was new, so the first build ran from synthesis on an empty
+``build/``; later builds restarted at the first stage whose inputs changed.
+Builds ran on 8 threads, some trials on 6, which gave the same figures as
+8 for the same inputs. Flow figures are from
 the last stage's summary (``reports/STAGE_summary.rpt``), flat figures from
 ``make flat_timing``.
 
-================================ ========== ========== ========== ========== ==========
-Top                              ab985f4    50f8019    trial      2c3dfe7    4441ec5
-================================ ========== ========== ========== ========== ==========
-last stage                       patch      patch      patch      patch      holdfix
-setup WNS, slow (ps)             -0.0       -0.0       -45.4      +6.0       +8.8
-hold WNS, fast (ps)              +9.6       +4.8       +6.5       +4.3       +5.9
-hold buffers, share of cell area 7.06%      7.22%      5.80%      7.82%      8.07%
-port-gate clock delays (ECO,     164        16         \-         2 + 20     2 + 20
+================================ ========== ========== ========== ========== ========== ========== ==========
+Top                              ab985f4    50f8019    trial      2c3dfe7    4441ec5    43ed4ab    18c805c
+================================ ========== ========== ========== ========== ========== ========== ==========
+last stage                       patch      patch      patch      patch      holdfix    holdfix    holdfix
+setup WNS, slow (ps)             -0.0       -0.0       -45.4      +6.0       +8.8       +14.8      +12.9
+hold WNS, fast (ps)              +9.6       +4.8       +6.5       +4.3       +5.9       +5.4       +5.5
+hold buffers, share of cell area 7.06%      7.22%      5.80%      7.82%      8.07%      8.67%      8.61%
+port-gate clock delays (ECO,     164        16         \-         2 + 20     2 + 20     2 + 27     2 + 22
 patch)
-flat setup, slow (ps)            -0.0       -20.9      \-         \-         +14.2
-flat hold, fast (ps)             +9.4       +4.8       \-         \-         +5.9
-flat core skew, slow (ps)        149.3      121.2      \-         \-         65.2
-global route, tracks over        5,456      4,143      3,663      4,143      4,143
-================================ ========== ========== ========== ========== ==========
+flat setup, slow (ps)            -0.0       -20.9      \-         \-         +14.2      +5.3       +5.4
+flat hold, fast (ps)             +9.4       +4.8       \-         \-         +5.9       +5.8       +5.9
+flat core skew, slow (ps)        149.3      121.2      \-         \-         65.2       79.4       68.1
+global route, tracks over        5,456      4,143      3,663      4,143      4,143      4,143      4,143
+================================ ========== ========== ========== ========== ========== ========== ==========
+
+From ``43ed4ab`` on, the flow's figures are on wires extracted as sign-off
+extracts them; before, the layout tool's extraction read the top's long
+wires lighter (below), so the earlier columns' flow setup is up to 24 ps
+better than sign-off's.
 
 The trial, not kept, carried the spare flops' feeds, the region balance
 without spares and the ECO round's new reading order, but neither the
@@ -146,3 +154,74 @@ release 1.1, and detailed routing ends with no violation::
 
     [INFO GRT-9010] 4081 gcell edges exceed the adjusted capacity by 4143 tracks; all have free tracks.
     [INFO GRT-9011] Tightest area (704.5, 20.5) (706.8, 22.8) um: 104% of what detailed routing can fill; 0.1% of the die is above 100%.
+
+Sign-off of 4441ec5
+-------------------
+
+The whole sign-off of both levels on these layouts (``--record``; the top's
+run took about 98 minutes) gave SIGNOFF PASS
+for the partition (28 passed: setup +42.5 ps, hold +37.6 ps SS and +13.6 ps
+FF, 37.79 mW, IR 0.34% and 0.37%). The top's checks all passed, port skew
+and clock slew included, and its verdict was SIGNOFF FAIL only because the
+pending rows of those two items no longer matched a failure::
+
+    FAIL  clocks       44 of 46 items passed, 5116 s
+            fail pending/port_skew/*: nothing fails under the pending row refs_top:clocks:port_skew/*: remove the row
+            fail pending/slew/*: nothing fails under the pending row refs_top:clocks:slew/*: remove the row
+    figures: ... power_mw=316.5 period_ns=0.943 setup_slack_ns=0.00201 hold_slack_ns=0.004903 ...
+
+``make ir_pins`` passed on it (VDD 0.76%, VSS 0.64%; with the partition
+1.10% and 1.01%), as did ``make verify``, ``make chip_targets`` (hold
+buffers 3.92%, 8.07% and 4.73%) and the views check. The pending list was
+removed.
+
+The top's setup read +2.0 ps, on ``u_part7/cs_data[0]`` into
+``u_relay7.main_word[0]``, where the flow's hold fix had read +26.1 ps.
+``u_relay7``'s registers stand in the merge's span and take region 3's
+tree, so lifting ``u_part7`` by the partition balance cost that path its
+lift. The 24 ps between the flow and sign-off came from the wires: with
+sign-off's own parasitics read into the flow's session, the flow read
++1.7 ps on that path and +4.9 ps of FF hold, as sign-off did. The layout
+tool's extraction gave the same +24 to +26 ps with or without the cut
+resistances and with every option tried (``-exact``, ``-lef_res``, full
+couplings), while OpenROAD's extractor on the final DEF, with the kit's cut
+resistances, gave +1.7 ps in one minute. The stages that end the layout now
+extract so (commit ``43ed4ab``). The ECO round keeps the layout tool's
+extraction of the routed database: read from OpenROAD's, each delay buffer
+of the partition balance dropped the wires of the net it cut, and the
+balance swung for eight rounds without settling.
+
+With the patch and the hold fix on those wires, setup ended at +9.0 ps on
+``tin3_valid`` into ``u_part3``, behind two hold buffers that repair had put
+in on earlier timing, and which left hold at +36.1 ps at the fast corner.
+The hold fix now first takes off hold buffers along the worst setup path of
+each end under 20 ps, where 10 ps of hold stays (26 buffers), and then
+repairs hold to its 5 ps margin::
+
+    26 hold buffers taken off setup paths under 20 ps: hold16240 hold20004 ...
+    holdfix: setup WNS 14.8 ps, hold WNS 5.4 ps (fast)
+    hold buffers 11997, 719.2 um2, 8.67 % of 8298.5 um2 of standard cells
+
+One clock delay a port gate (18c805c)
+-------------------------------------
+
+On the layouts of ``43ed4ab`` flat timing read core skew 79.4 ps, with the
+latest pin ``u_merge.axi_wdata[112]`` at 703.2 ps: on the extracted wires
+the patch saw the enables of the output stage's port gates up to 9.2 ps
+short, and five gates took two delay buffers in front of their clock. Flat
+setup was +5.3 ps (``u_merge.issued[1]`` into ``u_merge.room[0]``), FF hold
++5.8 ps. With one buffer a gate at most, the port gates' enables are the
+top's worst setup paths and skew falls back::
+
+    holdfix: setup WNS 12.9 ps (axi_wready into u_merge.g_out_word[4].u_port_gate.u_icg/ENA), hold WNS 5.5 ps (fast)
+    hold buffers 11918, 714.3 um2, 8.61 % of 8293.3 um2 of standard cells
+
+    session         setup WNS        TNS  hold WNS        TNS cross set cross hold   skew    top   part x-skew  wires
+    func/slow             5.4        0.0      30.1        0.0      30.0       70.5   68.1   68.1   31.4   46.9  extracted
+    func/fast           192.0        0.0       5.9        0.0     253.4       25.1   45.4   45.4   26.3   24.4  extracted
+
+Skew stays 3.5 ps over release 1.1's 64.6 ps. Its ends are a register of
+the APB unit's crossings (623.8 ps) and an output-stage register behind one
+port-gate delay (691.9 ps); each extra picosecond of the enable's setup
+costs the same in skew, so the two targets of the issue trade against each
+other here.

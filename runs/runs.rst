@@ -94,4 +94,9 @@ refs_top_clock_8 latch trial scratch patch        -45.4     -175.4  +6.5      3,
 refs_top_clock_8 balance     2c3dfe7 patch        +6.0      0       +4.3      4,143    0     209,264
 refs_top_clock_8 hold fix    4441ec5 holdfix      +8.8      0       +5.9      4,143    0     209,286
 refs_top_clock_8 flat        4441ec5 flat, routed +14.2     0       +5.9      \-       \-    \-
+refs_top_clock_8 sign-off    4441ec5 sign-off     +2.0      0       +4.9      4,143    pass  209,286
+refs_top_clock_8 extraction  43ed4ab holdfix      +14.8     0       +5.4      4,143    0     209,341
+refs_top_clock_8 ext., flat  43ed4ab flat, routed +5.3      0       +5.8      \-       \-    \-
+refs_top_clock_8 port gates  18c805c holdfix      +12.9     0       +5.5      4,143    0     209,335
+refs_top_clock_8 gates, flat 18c805c flat, routed +5.4      0       +5.9      \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
