@@ -235,7 +235,20 @@ release 1.1                          3f365b9    1,359 / 1,392 105%
 spares, BUFx2 hold buffers           01a7b69    4,645 / 5,030 \-
 same partition, no spares at the top scratch    4,946 / 5,316 \-
 spares, the kit's hold buffers       ab985f4    5,010 / 5,456 110%
+spare-flop feeds, release 1.2 layout 18c805c    4,081 / 4,143 104%
 ==================================== ========== ============= ==========
+
+The global route read 4,143 tracks over in every build from ``50f8019``
+to ``18c805c``, but for the lockup-latch trial, which moved latches at
+placement and read 3,663 (run record ``refs_top_clock_8``). The congestion
+lines of ``18c805c``::
+
+    [INFO GRT-9010] 4081 gcell edges exceed the adjusted capacity by 4143 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (704.5, 20.5) (706.8, 22.8) um: 104% of what detailed routing can fill; 0.1% of the die is above 100%.
+
+.. figure:: ../doc/figures/refs_top_band_4.png
+
+   The release 1.2 layout (``18c805c``), drawn as the base run.
 
 The build without the top's spares shows that the top's own clusters are not
 the cause. Summed in 100 um steps of x, the overflow of ``ab985f4`` lies where
