@@ -759,10 +759,11 @@ limit (``ab985f4``). Such a cluster takes a feed of its own instead, a chain
 of ``BUFx4f`` from beside that register to the cluster with one buffer every
 40 um at most (``clock_spare_N_K``), so that the leaf gains a short stub and
 one buffer input. On the layouts of ``4441ec5`` 16 of the top's clusters
-take 74 buffers and 2 of the partition's 6. The spare flops have no timing
+take 74 buffers and 2 of the partition's 6 (the same on ``18c805c``). The spare flops have no timing
 path, so their clock arrival is not balanced: flat timing reports it apart
-from the core skew, from 627.5 to 893.2 ps at the slow corner against a
-register mean of 640.7 ps, the latest at the east end of the band. A change
+from the core skew, from 627.5 to 893.2 ps at the slow corner on the
+layouts of ``18c805c``, against a register mean of 640.7 ps, the latest at
+the east end of the band. A change
 that takes a far spare flop into the logic times it where it is, or moves
 its clock pin to a nearer leaf in the same metal change (Integration notes,
 Spare cells). As sinks of the tree the spare flops had moved the
@@ -787,10 +788,10 @@ clusters over its 1,466.8 um and the west end 6 above them.
 Level     Clusters Spare cells Area (um2) Final cells (um2) Share Furthest row point (um)
 ========= ======== =========== ========== ================= ===== ========================
 partition 25       375         54.3       4,230.1           1.28% 36.2
-top       45       675         97.8       8,243.8           1.19% 31.6 band, 32.7 west end
+top       45       675         97.8       8,293.3           1.18% 31.6 band, 32.7 west end
 ========= ======== =========== ========== ================= ===== ========================
 
-The figures are from the final layouts of commit ``4441ec5`` (refs_part eco
+The figures are from the final layouts of commit ``18c805c`` (refs_part eco
 and refs_top holdfix, ``make chip_targets``) and the placed layouts
 (``make check_floorplan``). Repair
 adds cells after placement while the spares keep their size, so both levels
@@ -861,14 +862,14 @@ it compares their pin arrivals, the late one at the slow corner plus the
 early one at the fast corner, and puts a ``BUFx4f`` in front of the leaf
 buffer and another in front of the region buffer of each copy that is more
 than half a buffer (14 ps) behind the latest, so that the top's registers
-beside a copy move with it. On the layouts of ``4441ec5`` it took 34
+beside a copy move with it. On the layouts of ``18c805c`` it took 34
 buffers in four rounds, and flat timing gives:
 
 =========================== ============================ ============================
 Clock pins                  Slow corner (ps)             Fast corner (ps)
 =========================== ============================ ============================
-all 57,808 of both levels   623.8 to 689.0, skew 65.2    381.7 to 427.1, skew 45.4
-top registers               623.8 to 689.0, skew 65.2    381.7 to 427.1, skew 45.4
+all 57,808 of both levels   623.8 to 691.9, skew 68.1    381.7 to 427.1, skew 45.4
+top registers               623.8 to 691.9, skew 68.1    381.7 to 427.1, skew 45.4
 partition registers         625.7 to 657.1, skew 31.4    392.3 to 418.7, skew 26.3
 one partition copy          skew 21.8                    skew 19.8
 partition copies, earliest  625.7 (``u_part3``) to       392.3 (``u_part4``) to
@@ -877,8 +878,9 @@ pin                         635.3 (``u_part5``)          398.8 (``u_part2``)
 
 The copies now start within 9.6 ps of each other. The earliest pin is a
 register of the APB unit's crossings and the latest an output-stage
-register behind a port-gate delay. The spare flops are left out of these
-figures (Spare cells).
+register behind a port-gate delay, and the total of 68.1 ps stays inside
+the 100 ps limit but 3.5 ps over release 1.1's 64.6 ps. The spare flops are
+left out of these figures (Spare cells).
 
 ``apb_clk`` and ``tap_tck`` reach only the APB side of ``refs_apb`` and the
 TAP, which stand west of the merge (Floorplan). The core-clock side of
