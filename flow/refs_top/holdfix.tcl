@@ -1,6 +1,6 @@
-# refs_top hold fix on the routed database after the patch: hold buffers
-# that setup pays for come off, and the last hold misses are mended at the
-# extracted wires, with no change to the clock
+# refs_top hold fix on the routed database after the patch: the earliest
+# leaves of the top's tree are lifted, hold buffers that setup pays for come
+# off, and the last hold misses are mended at the extracted wires
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -21,6 +21,72 @@ report_corner_summary holdfix_start
 
 remove_fillers
 global_route -start_incremental
+
+# Early leaves. Core skew in flat timing spans the top's registers and the
+# partition copies', and on the layout of 18c805c its early end was a few
+# clock-gate clones of the APB unit (the write crossings' hold registers and
+# send_message), 35 ps ahead of the top's mean, while the output stage's
+# registers behind a port-gate delay make the late end. Each leaf net with a
+# register more than 31 ps ahead of the top's mean, at the slow corner and
+# midway between early and late arrival as flat timing takes it, gets one
+# buffer in front of all its loads, which puts them about 10 ps later: still
+# well ahead of the late end, and no longer ahead of the partitions'
+# earliest registers. Hold into them is mended by the repair below.
+proc slow_clock_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene slow $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "no core_clk arrival at [get_full_name $pin]: $text"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+proc top_register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -rise_clock core_clk] {
+    set name [get_full_name $pin]
+    if {[string match spare* $name]} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "refs_part"} continue
+    dict set arrivals $name [slow_clock_arrival $pin]
+  }
+  return $arrivals
+}
+set arrivals [top_register_arrivals]
+set values [dict values $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+set lift_limit [expr {$mean - 31.0}]
+set lift_report [open [report_file holdfix clock_lift] w]
+puts $lift_report [format "top registers %d, slow-corner clock arrival mean %.1f ps, earliest %.1f, latest %.1f; leaves lifted below %.1f ps" \
+  [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $lift_limit]
+set early_nets {}
+dict for {name time} $arrivals {
+  if {$time < $lift_limit} {
+    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+    if {$net ni $early_nets} {
+      lappend early_nets $net
+    }
+  }
+}
+set lifts {}
+foreach net $early_nets {
+  set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+  set before [lmap pin $loads { slow_clock_arrival $pin }]
+  set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads \
+    -buffer_name clock_lift -net_name clock_lift]
+  set_dont_touch $buffer
+  lappend lifts [list $net $loads $before [get_full_name $buffer]]
+}
+foreach lift $lifts {
+  lassign $lift net loads before buffer
+  set after [lmap pin $loads { slow_clock_arrival $pin }]
+  puts $lift_report [format "%-70s %2d loads %6.1f to %6.1f ps, then %6.1f to %6.1f ps (%s)" $net [llength $loads] \
+    [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $buffer]
+}
+set values [dict values [top_register_arrivals]]
+puts $lift_report [format "then: earliest %.1f, latest %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+close $lift_report
+puts "leaves lifted: [llength $lifts]"
 
 # Hold buffers that setup now pays for. Repair put them in on earlier
 # timing; on the extracted wires of the final layout some have hold to
