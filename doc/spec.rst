@@ -863,23 +863,28 @@ early one at the fast corner, and puts a ``BUFx4f`` in front of the leaf
 buffer and another in front of the region buffer of each copy that is more
 than half a buffer (14 ps) behind the latest, so that the top's registers
 beside a copy move with it. On the layouts of ``18c805c`` it took 34
-buffers in four rounds, and flat timing gives:
+buffers in four rounds. The hold fix then lifts the top's earliest leaves:
+each leaf net with a register more than 31 ps ahead of the top's mean
+slow-corner arrival gets one ``BUFx4f`` in front of its loads (seven leaves
+of the APB unit on the layouts of ``a9a8598``). Flat timing gives:
 
 =========================== ============================ ============================
 Clock pins                  Slow corner (ps)             Fast corner (ps)
 =========================== ============================ ============================
-all 57,808 of both levels   623.8 to 691.9, skew 68.1    381.7 to 427.1, skew 45.4
-top registers               623.8 to 691.9, skew 68.1    381.7 to 427.1, skew 45.4
+all 57,808 of both levels   625.7 to 691.9, skew 66.2    382.9 to 427.1, skew 44.2
+top registers               628.1 to 691.9, skew 63.8    382.9 to 427.1, skew 44.2
 partition registers         625.7 to 657.1, skew 31.4    392.3 to 418.7, skew 26.3
 one partition copy          skew 21.8                    skew 19.8
 partition copies, earliest  625.7 (``u_part3``) to       392.3 (``u_part4``) to
 pin                         635.3 (``u_part5``)          398.8 (``u_part2``)
 =========================== ============================ ============================
 
-The copies now start within 9.6 ps of each other. The earliest pin is a
-register of the APB unit's crossings and the latest an output-stage
-register behind a port-gate delay, and the total of 68.1 ps stays inside
-the 100 ps limit but 3.5 ps over release 1.1's 64.6 ps. The spare flops are
+The copies now start within 9.6 ps of each other. At the slow corner the
+earliest pin is a register of ``u_part3`` and the latest an output-stage
+register behind a port-gate delay; the total of 66.2 ps stays inside the
+100 ps limit, 1.6 ps over release 1.1's 64.6 ps. Before the lift the
+earliest was a register of the APB unit's crossings at 623.8 ps, and the
+total 68.1 ps. The spare flops are
 left out of these figures (Spare cells).
 
 ``apb_clk`` and ``tap_tck`` reach only the APB side of ``refs_apb`` and the

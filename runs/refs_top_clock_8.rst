@@ -12,20 +12,20 @@ Builds ran on 8 threads, some trials on 6, which gave the same figures as
 the last stage's summary (``reports/STAGE_summary.rpt``), flat figures from
 ``make flat_timing``.
 
-================================ ========== ========== ========== ========== ========== ========== ==========
-Top                              ab985f4    50f8019    trial      2c3dfe7    4441ec5    43ed4ab    18c805c
-================================ ========== ========== ========== ========== ========== ========== ==========
-last stage                       patch      patch      patch      patch      holdfix    holdfix    holdfix
-setup WNS, slow (ps)             -0.0       -0.0       -45.4      +6.0       +8.8       +14.8      +12.9
-hold WNS, fast (ps)              +9.6       +4.8       +6.5       +4.3       +5.9       +5.4       +5.5
-hold buffers, share of cell area 7.06%      7.22%      5.80%      7.82%      8.07%      8.67%      8.61%
-port-gate clock delays (ECO,     164        16         \-         2 + 20     2 + 20     2 + 27     2 + 22
+================================ ========== ========== ========== ========== ========== ========== ========== ==========
+Top                              ab985f4    50f8019    trial      2c3dfe7    4441ec5    43ed4ab    18c805c    a9a8598
+================================ ========== ========== ========== ========== ========== ========== ========== ==========
+last stage                       patch      patch      patch      patch      holdfix    holdfix    holdfix    holdfix
+setup WNS, slow (ps)             -0.0       -0.0       -45.4      +6.0       +8.8       +14.8      +12.9      +12.9
+hold WNS, fast (ps)              +9.6       +4.8       +6.5       +4.3       +5.9       +5.4       +5.5       +5.5
+hold buffers, share of cell area 7.06%      7.22%      5.80%      7.82%      8.07%      8.67%      8.61%      8.62%
+port-gate clock delays (ECO,     164        16         \-         2 + 20     2 + 20     2 + 27     2 + 22     2 + 22
 patch)
-flat setup, slow (ps)            -0.0       -20.9      \-         \-         +14.2      +5.3       +5.4
-flat hold, fast (ps)             +9.4       +4.8       \-         \-         +5.9       +5.8       +5.9
-flat core skew, slow (ps)        149.3      121.2      \-         \-         65.2       79.4       68.1
-global route, tracks over        5,456      4,143      3,663      4,143      4,143      4,143      4,143
-================================ ========== ========== ========== ========== ========== ========== ==========
+flat setup, slow (ps)            -0.0       -20.9      \-         \-         +14.2      +5.3       +5.4       +5.4
+flat hold, fast (ps)             +9.4       +4.8       \-         \-         +5.9       +5.8       +5.9       +5.9
+flat core skew, slow (ps)        149.3      121.2      \-         \-         65.2       79.4       68.1       66.2
+global route, tracks over        5,456      4,143      3,663      4,143      4,143      4,143      4,143      4,143
+================================ ========== ========== ========== ========== ========== ========== ========== ==========
 
 From ``43ed4ab`` on, the flow's figures are on wires extracted as sign-off
 extracts them; before, the layout tool's extraction read the top's long
@@ -225,3 +225,42 @@ the APB unit's crossings (623.8 ps) and an output-stage register behind one
 port-gate delay (691.9 ps); each extra picosecond of the enable's setup
 costs the same in skew, so the two targets of the issue trade against each
 other here.
+
+Early leaves lifted (a9a8598)
+-----------------------------
+
+The early end of that skew was not one register but seven leaf nets of the
+APB unit, 31 to 34 ps ahead of the top's mean: the hold registers of five
+write crossings and two clones of the send gate, each behind a cloned
+clock gate with 4 to 12 loads, and a leaf with two synchronizer first
+stages. Flat timing's own arrival list (``func/slow``) had 20 top pins
+ahead of the partitions' earliest register (``u_part3``, 625.7 ps), all on
+those nets. The hold fix now times each top register's slow-corner arrival,
+midway between early and late as flat timing does, and puts one
+``BUFx4f`` in front of the loads of every leaf with a register more than
+31 ps ahead of the mean; hold into them is then mended by the same stage's
+repair (``reports/holdfix_clock_lift.rpt``, flow's own wires, so its
+times read about 15 ps later than flat timing's)::
+
+    top registers 9992, slow-corner clock arrival mean 674.0 ps, earliest 640.3, latest 706.3; leaves lifted below 643.0 ps
+    clknet_clone_1_u_apb_g_part_5__u_wr_crossing_u_hold_gate_u_icg   4 loads  640.3 to  640.4 ps, then  654.4 to  654.5 ps
+    clknet_clone_2_u_apb_u_send_gate_u_icg                           12 loads  641.6 to  641.9 ps, then  655.7 to  656.0 ps
+    (five more leaves alike)
+    then: earliest 644.5, latest 706.3 ps
+
+    holdfix: setup WNS 12.9 ps, hold WNS 5.5 ps (fast)
+    hold buffers 11926, 714.8 um2, 8.62 % of 8294.6 um2 of standard cells
+
+    session         setup WNS        TNS  hold WNS        TNS cross set cross hold   skew    top   part x-skew  wires
+    func/slow             5.4        0.0      30.1        0.0      30.4       70.5   66.2   63.8   31.4   46.9  extracted
+    func/fast           192.0        0.0       5.9        0.0     253.4       25.0   44.2   44.2   26.3   24.4  extracted
+
+Core skew is 66.2 ps, 1.6 ps over release 1.1's 64.6 ps and within the
+2 ps that the issue allows. Its early end is now a partition register
+(``u_part3/u_pred.next_left_q[1]``, 625.7 ps), the top's earliest is
+628.1 ps, and the late end stays the output stage (691.9 ps). Flat setup,
+flat hold and the flow's setup and hold are those of ``18c805c``. What is
+left of the margin, 0.4 ps, is thin: the next early pins are the
+partition copies nearest the clock's root (``u_part3`` and ``u_part2``),
+which a lift of the same kind would move, at the cost of setup on their
+paths into the top, and this was not tried.

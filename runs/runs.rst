@@ -99,4 +99,6 @@ refs_top_clock_8 extraction  43ed4ab holdfix      +14.8     0       +5.4      4,
 refs_top_clock_8 ext., flat  43ed4ab flat, routed +5.3      0       +5.8      \-       \-    \-
 refs_top_clock_8 port gates  18c805c holdfix      +12.9     0       +5.5      4,143    0     209,335
 refs_top_clock_8 gates, flat 18c805c flat, routed +5.4      0       +5.9      \-       \-    \-
+refs_top_clock_8 lift        a9a8598 holdfix      +12.9     0       +5.5      4,143    0     209,337
+refs_top_clock_8 lift, flat  a9a8598 flat, routed +5.4      0       +5.9      \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
