@@ -121,6 +121,16 @@ if {[llength $trim] > 0} {
 }
 puts "hold buffers trimmed: [llength $trim]"
 
+# Setup of the port gates' enables. The port budgets count from the register
+# nearest the mean clock arrival at every corner, which the lift above moves
+# by a fraction of a picosecond; on the layout of a9a8598 sign-off then
+# picked a reference register 0.8 ps later than on 18c805c, and its setup
+# fell from +13.3 to +12.5 ps on axi_wready into the port gates, where this
+# flow read +12.9 ps. Repair takes every path under 16 ps up to that margin
+# before hold is mended.
+repair_timing -setup -setup_margin 16
+report_corner_summary holdfix_setup
+
 unset_dont_use [get_lib_cells *HB*xp67*]
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells *HB*xp67*]
