@@ -26,8 +26,12 @@ signoff_part:
 signoff_top_build:
 	$(DESIGN_MAKE) DESIGN=refs_top holdfix gds chains
 
+# SIGNOFF_TOP_ARGS=--record lets a closing run write the top's figures when
+# its layout is newer than the recorded one; its record check is then not
+# applicable, and a later run is compared against what it wrote.
+SIGNOFF_TOP_ARGS ?=
 signoff_top:
-	signoff run signoff/refs_top.toml --out $(SIGNOFF_TOP_OUT) -j $(THREADS)
+	signoff run signoff/refs_top.toml --out $(SIGNOFF_TOP_OUT) -j $(THREADS) $(SIGNOFF_TOP_ARGS)
 
 # The partition's views against its layout, and the top timed with them
 # against flat timing, in all four modes, then the failing case
