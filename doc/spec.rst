@@ -866,7 +866,7 @@ beside a copy move with it. On the layouts of ``18c805c`` it took 34
 buffers in four rounds. The hold fix then lifts the top's earliest leaves:
 each leaf net with a register more than 31 ps ahead of the top's mean
 slow-corner arrival gets one ``BUFx4f`` in front of its loads (seven leaves
-of the APB unit on the layouts of ``a9a8598``). Flat timing gives:
+of the APB unit on the layouts of ``a9a8598`` and ``9d96403``). Flat timing gives:
 
 =========================== ============================ ============================
 Clock pins                  Slow corner (ps)             Fast corner (ps)

@@ -12,20 +12,20 @@ Builds ran on 8 threads, some trials on 6, which gave the same figures as
 the last stage's summary (``reports/STAGE_summary.rpt``), flat figures from
 ``make flat_timing``.
 
-================================ ========== ========== ========== ========== ========== ========== ========== ==========
-Top                              ab985f4    50f8019    trial      2c3dfe7    4441ec5    43ed4ab    18c805c    a9a8598
-================================ ========== ========== ========== ========== ========== ========== ========== ==========
-last stage                       patch      patch      patch      patch      holdfix    holdfix    holdfix    holdfix
-setup WNS, slow (ps)             -0.0       -0.0       -45.4      +6.0       +8.8       +14.8      +12.9      +12.9
-hold WNS, fast (ps)              +9.6       +4.8       +6.5       +4.3       +5.9       +5.4       +5.5       +5.5
-hold buffers, share of cell area 7.06%      7.22%      5.80%      7.82%      8.07%      8.67%      8.61%      8.62%
-port-gate clock delays (ECO,     164        16         \-         2 + 20     2 + 20     2 + 27     2 + 22     2 + 22
+================================ ========== ========== ========== ========== ========== ========== ========== ========== ==========
+Top                              ab985f4    50f8019    trial      2c3dfe7    4441ec5    43ed4ab    18c805c    a9a8598    9d96403
+================================ ========== ========== ========== ========== ========== ========== ========== ========== ==========
+last stage                       patch      patch      patch      patch      holdfix    holdfix    holdfix    holdfix    holdfix
+setup WNS, slow (ps)             -0.0       -0.0       -45.4      +6.0       +8.8       +14.8      +12.9      +12.9      +15.3
+hold WNS, fast (ps)              +9.6       +4.8       +6.5       +4.3       +5.9       +5.4       +5.5       +5.5       +5.5
+hold buffers, share of cell area 7.06%      7.22%      5.80%      7.82%      8.07%      8.67%      8.61%      8.62%      8.62%
+port-gate clock delays (ECO,     164        16         \-         2 + 20     2 + 20     2 + 27     2 + 22     2 + 22     2 + 22
 patch)
-flat setup, slow (ps)            -0.0       -20.9      \-         \-         +14.2      +5.3       +5.4       +5.4
-flat hold, fast (ps)             +9.4       +4.8       \-         \-         +5.9       +5.8       +5.9       +5.9
-flat core skew, slow (ps)        149.3      121.2      \-         \-         65.2       79.4       68.1       66.2
-global route, tracks over        5,456      4,143      3,663      4,143      4,143      4,143      4,143      4,143
-================================ ========== ========== ========== ========== ========== ========== ========== ==========
+flat setup, slow (ps)            -0.0       -20.9      \-         \-         +14.2      +5.3       +5.4       +5.4       +5.1
+flat hold, fast (ps)             +9.4       +4.8       \-         \-         +5.9       +5.8       +5.9       +5.9       +5.9
+flat core skew, slow (ps)        149.3      121.2      \-         \-         65.2       79.4       68.1       66.2       66.2
+global route, tracks over        5,456      4,143      3,663      4,143      4,143      4,143      4,143      4,143      4,143
+================================ ========== ========== ========== ========== ========== ========== ========== ========== ==========
 
 From ``43ed4ab`` on, the flow's figures are on wires extracted as sign-off
 extracts them; before, the layout tool's extraction read the top's long
@@ -264,3 +264,27 @@ left of the margin, 0.4 ps, is thin: the next early pins are the
 partition copies nearest the clock's root (``u_part3`` and ``u_part2``),
 which a lift of the same kind would move, at the cost of setup on their
 paths into the top, and this was not tried.
+
+The top's sign-off on this layout (``--record``) passed, but its setup fell
+from +13.3 to +12.5 ps, under the issue's 12.8 ps, on ``axi_wready`` into
+``u_merge.g_out_word[4].u_port_gate.u_icg/ENA``, while the flow still read
++12.9 ps on the same path. The port budgets count from the register
+nearest the mean clock arrival at every corner; the lift moved that mean by
+a fraction of a picosecond, and sign-off's pick of the reference register
+(``u_merge.g_fill[3].g_word[3].word[3]``, 723.6 ps at the slow corner) came
+out 0.8 ps later than before, so every input budget arrived 0.8 ps later.
+The figures of that run were not kept in the record.
+
+Setup repair before hold (9d96403)
+----------------------------------
+
+The hold fix now repairs setup under 16 ps after the lift and the trim, and
+before it mends hold. Nine endpoints were under the margin, all but two of
+them port-gate enables behind ``axi_wready``; three cells were sized up::
+
+    holdfix: setup WNS 15.3 ps, hold WNS 5.5 ps (fast)
+    hold buffers 11924, 714.6 um2, 8.62 % of 8294.6 um2 of standard cells
+
+    session         setup WNS        TNS  hold WNS        TNS cross set cross hold   skew    top   part x-skew  wires
+    func/slow             5.1        0.0      30.1        0.0      33.7       70.5   66.2   63.8   31.4   46.9  extracted
+    func/fast           192.0        0.0       5.9        0.0     253.4       24.9   44.2   44.2   26.3   24.4  extracted

@@ -101,4 +101,7 @@ refs_top_clock_8 port gates  18c805c holdfix      +12.9     0       +5.5      4,
 refs_top_clock_8 gates, flat 18c805c flat, routed +5.4      0       +5.9      \-       \-    \-
 refs_top_clock_8 lift        a9a8598 holdfix      +12.9     0       +5.5      4,143    0     209,337
 refs_top_clock_8 lift, flat  a9a8598 flat, routed +5.4      0       +5.9      \-       \-    \-
+refs_top_clock_8 lift, s.o.  a9a8598 sign-off     +12.5     0       +5.5      4,143    pass  209,337
+refs_top_clock_8 repair      9d96403 holdfix      +15.3     0       +5.5      4,143    0     209,337
+refs_top_clock_8 rep., flat  9d96403 flat, routed +5.1      0       +5.9      \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
