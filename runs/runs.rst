@@ -104,4 +104,7 @@ refs_top_clock_8 lift, flat  a9a8598 flat, routed +5.4      0       +5.9      \-
 refs_top_clock_8 lift, s.o.  a9a8598 sign-off     +12.5     0       +5.5      4,143    pass  209,337
 refs_top_clock_8 repair      9d96403 holdfix      +15.3     0       +5.5      4,143    0     209,337
 refs_top_clock_8 rep., flat  9d96403 flat, routed +5.1      0       +5.9      \-       \-    \-
+signoff_closing_4 refs_part  1db8f95 sign-off     +42.5     0       +13.6     \-       pass  \-
+signoff_closing_4 refs_top   1db8f95 sign-off     +15.7     0       +5.5      4,143    pass  209,337
+signoff_closing_4 flat       1db8f95 flat, routed +5.1      0       +5.9      \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
