@@ -13,6 +13,9 @@ signoff_closing_2 rebuilt the same layouts byte for byte and repeated every
 check. signoff_closing_3 (release 1.1) rebuilt the top with a hold margin in
 its ECO round and the partition unchanged, and repeated every check; where a
 row names a figure, the figure of that run is given beside it.
+signoff_closing_4 (release 1.2) rebuilt both levels with spare cells from an
+empty build folder and repeated every check; the rows of the release 1.2
+review name its figures.
 
 Row A1 is an architecture change made later, while the band was sized for
 the first top floorplan. Its own review, made from the requirements and the
@@ -183,6 +186,7 @@ P4   Spare flops could join a chain, or be        high     Every spare is named 
                                                            spares apart, and still fail a real flop                  levels
                                                            left off its chain.
 P5   A spare share met at placement falls short   medium   ``make chip_targets`` measures the share on  fixed        ``make chip_targets``: 1.28%
-     at the end, because cells grow after                  the final netlists and fails below 1%.                    and 1.19%; its failing case
-     placement and the spares do not.                      Both levels were given more at placement.                 with the spares taken out
+     at the end, because cells grow after                  the final netlists and fails below 1%.                    and 1.18% in
+     placement and the spares do not.                      Both levels were given more at placement.                 signoff_closing_4; its failing
+                                                                                                                     case with the spares taken out
 ==== ============================================ ======== ============================================ ============ ==============================

@@ -12,10 +12,11 @@ controller and the TAP. Ports, formats, registers and resets are specified
 in Interface, and the design and its budgets in Specification.
 
 Both levels are routed to GDS at full size, and the RTL is frozen at commit
-``0c123f4``. The figures here come from closing run 3, signoff_closing_3,
-one clean ``make signoff`` at commit ``3f365b9`` (release 1.1), unless a
-figure names another run. In that run both levels pass the whole sign-off.
-The final netlists of the chip hold 266,887 cells (``make chip_targets``).
+``0c123f4``. The figures here come from closing run 4, signoff_closing_4,
+one clean ``make signoff`` at commit ``1db8f95`` (release 1.2, the layout of
+``9d96403``), unless a figure names another run. In that run both levels
+pass the whole sign-off. The final netlists of the chip hold 274,799 cells,
+spare cells included (``make chip_targets``).
 
 Placing the strip
 -----------------
@@ -102,10 +103,10 @@ bumps themselves belongs to the chip.
 ============= =============================== =============== ================================ ==========================
 Level         From, to                        Share at peak   Measured at peak                 Run
 ============= =============================== =============== ================================ ==========================
-``refs_top``  bumps to the partitions' M6     1.8% (12.6 mV)  1.19% VDD, 1.15% VSS at sign-off signoff_closing_3
-              pins and the top's cell rails                   (0.74% and 0.74% with each       (``make ir_pins``
+``refs_top``  bumps to the partitions' M6     1.8% (12.6 mV)  1.19% VDD, 1.15% VSS at sign-off signoff_closing_4
+              pins and the top's cell rails                   (0.76% and 0.64% with each       (``make ir_pins``
                                                               partition's current at its pins) for the pins)
-``refs_part`` M6 pins to cell rails           0.6% (4.2 mV)   0.37% (2.56 mV)                  signoff_closing_3
+``refs_part`` M6 pins to cell rails           0.6% (4.2 mV)   0.37% (2.56 mV)                  signoff_closing_4
 ============= =============================== =============== ================================ ==========================
 
 Both analyses are static and assume the following:
@@ -116,8 +117,10 @@ Both analyses are static and assume the following:
 * Each SRAM draws its typical Liberty power (2.98 to 3.06 mW at the
   workload) plus the difference that the limits give (0.05 mW, and 2.0 mW
   for ``fakeram_256x128``), so that it counts at least the specification's
-  estimate of 3 mW (5 mW) once. A partition draws 37.7 mW, of which 28.3 mW
-  is in its SRAMs, and the whole block 315.9 mW. Up to release 1.0 the
+  estimate of 3 mW (5 mW) once. A partition draws 37.8 mW, of which 28.3 mW
+  is in its SRAMs, and the whole block 316.5 mW (37.7 mW and 315.9 mW in
+  release 1.1, before the spare cells and the rework of the top's clock).
+  Up to release 1.0 the
   estimate was counted on top of the Liberty power (61.4 mW a partition,
   505.5 mW in all), and the drops were pessimistic by that much.
 * The partition's analysis feeds it over its whole M6 pin area.
@@ -128,7 +131,7 @@ Both analyses are static and assume the following:
   nodes of its pins, as the partition's own analysis sends it there.
 
 With the current at the pins, and the partition's own drop added, the sum
-is 1.08% on VDD and 1.11% on VSS, under the 2.4% at peak. The chip's bump map must keep the pattern above, since the
+is 1.10% on VDD and 1.01% on VSS, under the 2.4% at peak. The chip's bump map must keep the pattern above, since the
 straps are placed from it. The whole analysis and its history are in the run
 record refs_top_ir.
 
@@ -208,7 +211,8 @@ Specification, Ports and budgets. On the routed top the tightest of these
 paths is ``tin4_valid`` into ``u_part4``, with 19.9 ps to spare at sign-off
 and 6.4 ps flat in release 1.0 (flat timing 7), and 4.8 ps flat in release
 1.1 (signoff_closing_3). Three hold buffers on the input take 82.8 ps of
-that path (run record release_1_1_records).
+that path (run record release_1_1_records). In release 1.2 the tightest is
+``tin6_valid`` into ``u_part6``, with 33.7 ps flat (signoff_closing_4).
 
 The resets are bounded from their pins, ignoring clock latency:
 ``core_rst_n`` to one core period (943 ps) at every synchronizer and
@@ -291,10 +295,10 @@ region and in front of each partition chain.
 ================================== ======================================== ==================
 Figure                             Value                                    Run
 ================================== ======================================== ==================
-chip chains                        32, of 1,850 to 1,852 flops (mean        signoff_closing_3
+chip chains                        32, of 1,850 to 1,852 flops (mean        signoff_closing_4
                                    1,851.3), 59,241 flops in all
-lockup latches                     70                                       signoff_closing_3
-partition chains                   4, of 1,492, 1,492, 1,492 and 1,491      signoff_closing_3
+lockup latches                     71 (70 in release 1.1)                   signoff_closing_4
+partition chains                   4, of 1,492, 1,492, 1,492 and 1,491      signoff_closing_4
                                    flops
 shift of the longest chain         1,852 cycles, 18.52 us at 100 MHz        signoff_closing_1
 ================================== ======================================== ==================
@@ -343,7 +347,7 @@ capture pulse. The capture constraints bound the raw ``core_rst_n`` paths by
 the 10 ns shift period on that condition, since the reset crosses the strip
 in more than one core period. Flat timing of the chip in capture mode
 passes with this bound (+6.4 ps in flat timing 7, +4.8 ps in
-signoff_closing_3).
+signoff_closing_3, +5.1 ps in signoff_closing_4).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -544,10 +548,18 @@ clock tree, so only D, QN, and for a flop that joins a chain, SI and SE need
 new wires. Sign-off's ``frozen`` check with ``keep = ["base_layers"]`` then
 shows that no cell moved.
 
+The top's south band has little routing headroom for such a change. Its
+global route ends 4,143 tracks over the adjusted capacity in release 1.2,
+with its tightest area at x = 705 um in the band, while detailed routing is
+clean (run record refs_top_band_7). A change whose new wires cross the band there
+may need more than the incremental route, and is best judged at its global
+route before it is committed.
+
 The spare flops' clocks are not balanced with the design's registers. On
 the top of ``4441ec5`` their arrival spans 627.5 to 893.2 ps at the slow
 corner against a register mean of 640.7 ps (flat timing), the latest at the
-ends of the longest feeds. A change that puts a spare flop into a path
+ends of the longest feeds, and on release 1.2's layout the span is the same
+(flat timing in signoff_closing_4). A change that puts a spare flop into a path
 times it with the clock it has, and where that is too late or too early,
 moves its clock pin in the same metal change to a leaf net nearer the
 registers it talks to.
@@ -588,14 +600,14 @@ Item                                         Where it counts                    
 ============================================ ============================================ ==========================================
 SRAM timing, typical Liberty only, derated   every SRAM path, in the timing of both       characterized SRAM views
 by 10%                                       levels and the partition's views
-SRAM power, typical Liberty power and at     power (37.7 mW a partition, 315.9 mW in      characterized SRAM power
+SRAM power, typical Liberty power and at     power (37.8 mW a partition, 316.5 mW in      characterized SRAM power
 least the 3 mW and 5 mW estimates            all) and every IR figure
 partition power along one column in the      sign-off's IR figure of the top, at the      an analysis with the partition's own grid
 top's IR analysis                            partitions' load columns (1.19% and 1.15%,   and current map
-                                             against 0.74% with the current at the
-                                             pins)
+                                             against 0.76% and 0.64% with the current
+                                             at the pins)
 crosstalk                                    not modelled in flat timing (flat timing 1)  a flat timing run with coupling
 deck                                         run on the 530 windows that the sign-off     a full-die run
-                                             command draws, of 2,646 (signoff_closing_3)
+                                             command draws, of 2,646 (signoff_closing_4)
 ATPG                                         not run, no pattern count or coverage        an ATPG run on the final netlists
 ============================================ ============================================ ==========================================
