@@ -49,11 +49,48 @@ Drop of both levels                 1.10% VDD, 1.01% VSS        ir_pins
 ``verify``, ``chip_targets``, ``views_signoff``, ``ir_pins`` and
 ``ir_pins_bad`` passed, each failing case failing as it must.
 
+Release runs
+------------
+
+From this run's layouts, on a clean clone of ``82279ab`` (this run's commit
+plus the top's recorded figures in ``runs/signoff.csv`` and the run's
+records) whose ``build/`` is this run's, so that the lock folder lies
+beside it. Each had its own output folder, and the two ran side by side::
+
+    signoff run signoff/refs_part.toml --release --out .../release12_part -j 6   14:31 to 14:50 UTC
+    SIGNOFF PASS refs_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/refs_top.toml --release --out .../release12_top -j 8     14:31 to 16:08 UTC
+    SIGNOFF PASS refs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry the release flag and an empty list of checks not run.
+``lock`` passed in both (2 of 2 items), and ``record`` (19 of 19): the
+top's figures equal those that this run wrote.
+
+Hand-off
+--------
+
+``make handoff`` on the same clone, from this run's databases, 14:50 to
+14:53 UTC: manifest run ``handoff-20261224T145313Z``, 31 files, commit
+``82279ab58fa3``, clean tree. Its checks passed: the SDC of each mode at
+both levels read alone without warnings (1,259 to 1,261 constraints in the
+partition, 9,687 to 9,699 at the top, as held on the layout), the views of
+both levels agree (415 signal ports of the partition, 3,224 of the top), the
+top's GDS holds the partition at its 8 placements, and the spare lists hold
+375 cells in the partition and 675 at the top. A first ``make handoff`` on
+the clone of ``1db8f95`` was stopped unfinished when the previous session
+ended; its files were written again.
+
 What was not run
 ----------------
 
-The ``--release`` runs of both levels were not run in this session, and
-the hand-off (``make handoff``) was started on the clone after the run and
-had not ended when this record was written; both are still to do. The deck ran on
-the windows that sign-off draws, not on the whole die. The band's
-global-route overflow stays at 4,143 tracks (``refs_top_band_7``).
+The deck ran on the windows that sign-off draws, not on the whole die. The
+band's global-route overflow stays at 4,143 tracks (``refs_top_band_7``).
+
+Outcome
+-------
+
+Release 1.2 is signed off: one clean ``make signoff`` gives SIGNOFF PASS on
+both levels with every project check passing, ``signoff run --release``
+passes on both, and ``make handoff`` built the views from this run. Release
+1.2 is the layout of commit ``9d96403``, with spare cells at both levels.
