@@ -223,7 +223,7 @@ top's worst setup paths and skew falls back::
 Skew stays 3.5 ps over release 1.1's 64.6 ps. Its ends are a register of
 the APB unit's crossings (623.8 ps) and an output-stage register behind one
 port-gate delay (691.9 ps); each extra picosecond of the enable's setup
-costs the same in skew, so the two targets of the issue trade against each
+costs the same in skew, so the two targets of the release 1.2 plan trade against each
 other here.
 
 Early leaves lifted (a9a8598)
@@ -256,7 +256,7 @@ times read about 15 ps later than flat timing's)::
     func/fast           192.0        0.0       5.9        0.0     253.4       25.0   44.2   44.2   26.3   24.4  extracted
 
 Core skew is 66.2 ps, 1.6 ps over release 1.1's 64.6 ps and within the
-2 ps that the issue allows. Its early end is now a partition register
+2 ps that the release 1.2 plan allows. Its early end is now a partition register
 (``u_part3/u_pred.next_left_q[1]``, 625.7 ps), the top's earliest is
 628.1 ps, and the late end stays the output stage (691.9 ps). Flat setup,
 flat hold and the flow's setup and hold are those of ``18c805c``. What is
@@ -266,7 +266,7 @@ which a lift of the same kind would move, at the cost of setup on their
 paths into the top, and this was not tried.
 
 The top's sign-off on this layout (``--record``) passed, but its setup fell
-from +13.3 to +12.5 ps, under the issue's 12.8 ps, on ``axi_wready`` into
+from +13.3 to +12.5 ps, under the 12.8 ps of the release 1.2 plan, on ``axi_wready`` into
 ``u_merge.g_out_word[4].u_port_gate.u_icg/ENA``, while the flow still read
 +12.9 ps on the same path. The port budgets count from the register
 nearest the mean clock arrival at every corner; the lift moved that mean by
