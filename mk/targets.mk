@@ -111,20 +111,21 @@ TARGET_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2
   $(foreach sram,$(FLAT_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 TARGETS_TOP_NETLIST ?= $(FLAT_TOP_DIR)/final.v
 
-# $(1) top netlist, $(2) partition netlist, $(3) partition DEF, $(4) report
+# $(1) top netlist, $(2) partition netlist, $(3) partition DEF, $(4) report, $(5) used spares of the top
 check_chip_targets = python3 scripts/check_chip_targets --top-netlist $(1) --part-netlist $(2) \
-  --part-def $(3) --lef $(TARGET_LEFS) --out $(4)
+  --part-def $(3) --lef $(TARGET_LEFS) --out $(4) $(if $(strip $(5)),--used-spares $(5))
 
 chip_targets:
 	$(call need_input,$(TARGETS_TOP_NETLIST),no top netlist)
 	$(call need_input,$(FLAT_PART_DIR)/final.def,no final partition layout)
 	@mkdir -p $(TARGETS)
-	$(call check_chip_targets,$(TARGETS_TOP_NETLIST),$(FLAT_PART_NETLIST),$(FLAT_PART_DIR)/final.def,$(TARGETS)/chip_targets.txt)
+	$(call check_chip_targets,$(TARGETS_TOP_NETLIST),$(FLAT_PART_NETLIST),$(FLAT_PART_DIR)/final.def,$(TARGETS)/chip_targets.txt,\
+	  $(TOP_USED_SPARES))
 
 # The same check must fail each of four copies that break one target
 # (tests/cases/chip_targets, made by its generate.py).
 TARGETS_BAD := $(TARGETS)/cases/chip_targets
-chip_targets_bad:
+chip_targets_bad: chip_targets_used_spares
 	@mkdir -p $(TARGETS_BAD)
 	python3 tests/cases/chip_targets/generate.py --netlist $(FLAT_PART_NETLIST) --def $(FLAT_PART_DIR)/final.def \
 	  --out $(TARGETS_BAD)
@@ -133,7 +134,8 @@ chip_targets_bad:
 	  netlist=$(FLAT_PART_NETLIST); layout=$(FLAT_PART_DIR)/final.def; \
 	  [ -f $(TARGETS_BAD)/$$name.v ] && netlist=$(TARGETS_BAD)/$$name.v; \
 	  [ -f $(TARGETS_BAD)/$$name.def ] && layout=$(TARGETS_BAD)/$$name.def; \
-	  if $(call check_chip_targets,$(TARGETS_TOP_NETLIST),$$netlist,$$layout,$(TARGETS_BAD)/$$name.txt) > /dev/null; then \
+	  if $(call check_chip_targets,$(TARGETS_TOP_NETLIST),$$netlist,$$layout,$(TARGETS_BAD)/$$name.txt,$(TOP_USED_SPARES)) \
+	      > /dev/null; then \
 	    echo "check_chip_targets passed the $$name case"; exit 1; fi; \
 	  grep '^FAIL' $(TARGETS_BAD)/$$name.txt; \
 	  grep -q "^FAIL partition: $$reason" $(TARGETS_BAD)/$$name.txt || { echo "the $$name case failed for another reason"; exit 1; }; \

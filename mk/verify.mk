@@ -13,6 +13,11 @@ TOP_NETLIST  ?= $(firstword $(wildcard build/refs_top/final.v build/refs_top/pla
 TOP_CHAINS   ?= $(firstword $(wildcard build/refs_top/chains build/refs_top/reports/place_chains.rpt) build/refs_top/chains)
 PARTITIONS   := u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
 
+# Spares of the top that a metal-only change takes into the logic, as its
+# layout stage lists them. Empty for a top that uses none (release 1.2).
+TOP_USED_SPARES ?=
+TOP_USED_SPARES_ARGS = $(if $(TOP_USED_SPARES),--used-spares $(TOP_USED_SPARES))
+
 # The kit models its RVT cells only. The LVT cells have the same functions,
 # so they are simulated from copies under their own names.
 KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
@@ -34,12 +39,13 @@ PART_BLOCKS = $(foreach part,$(PARTITIONS),--block $(part)=$(PART_CHAINS)=$(PART
 
 .PHONY: verify verify_part verify_top verify_scan_part verify_scan_top verify_chains_part verify_chains_top \
   verify_reset_part verify_reset_top verify_tap_bist verify_bist verify_bist_fault verify_chip_runs verify_bad_part \
-  verify_bad_top
+  verify_bad_top verify_used_spares chip_targets_used_spares
 
 # The layout flow may rewrite a netlist while the checks run, so the whole set
 # works on copies taken together at the start.
 SNAPSHOT := build/verify/inputs
-SNAPSHOT_FILES = part.v:$(PART_NETLIST) part.chains:$(PART_CHAINS) top.v:$(TOP_NETLIST) top.chains:$(TOP_CHAINS)
+SNAPSHOT_FILES = part.v:$(PART_NETLIST) part.chains:$(PART_CHAINS) top.v:$(TOP_NETLIST) top.chains:$(TOP_CHAINS) \
+  $(if $(TOP_USED_SPARES),top.used_spares:$(TOP_USED_SPARES))
 
 verify:
 	@mkdir -p $(SNAPSHOT)
@@ -49,10 +55,12 @@ verify:
 	@for level in part top; do test $(SNAPSHOT)/$$level.chains -ot $(SNAPSHOT)/$$level.v && \
 	  echo "note: the chains of $$level are older than its netlist and may be from an older layout"; done; true
 	@$(MAKE) --no-print-directory verify_part verify_top PART_NETLIST=$(SNAPSHOT)/part.v PART_CHAINS=$(SNAPSHOT)/part.chains \
-	  TOP_NETLIST=$(SNAPSHOT)/top.v TOP_CHAINS=$(SNAPSHOT)/top.chains
+	  TOP_NETLIST=$(SNAPSHOT)/top.v TOP_CHAINS=$(SNAPSHOT)/top.chains \
+	  $(if $(TOP_USED_SPARES),TOP_USED_SPARES=$(SNAPSHOT)/top.used_spares)
 
 verify_part: verify_chains_part verify_scan_part verify_reset_part verify_bad_part
-verify_top: verify_chains_top verify_scan_top verify_reset_top verify_bist verify_chip_runs verify_bad_top
+verify_top: verify_chains_top verify_scan_top verify_reset_top verify_bist verify_chip_runs verify_bad_top \
+  verify_used_spares
 
 need_file = @test -f $(1) || { echo "missing $(1): $(2)"; exit 1; }
 
@@ -111,7 +119,8 @@ verify_chains_part:
 verify_chains_top:
 	$(call need_file,$(TOP_CHAINS),chain definitions of the top)
 	$(call need_file,$(PART_CHAINS),chain definitions of the partition)
-	python3 scripts/check_chains --chains $(TOP_CHAINS) --netlist $(TOP_NETLIST) $(PART_BLOCKS) --chain-count 32
+	python3 scripts/check_chains --chains $(TOP_CHAINS) --netlist $(TOP_NETLIST) $(PART_BLOCKS) --chain-count 32 \
+	  $(TOP_USED_SPARES_ARGS)
 
 # Each check fails on a faulty copy of its input. A case passes only when the
 # check fails with its own verdict line.
@@ -220,3 +229,61 @@ verify_bad_top: $(CELL_MODELS)
 	python3 tests/cases/bist_address/make_case.py --netlist $(TOP_NETLIST) --bit 4 --out $(CASES)/bist_address.v
 	$(call expect_fail,bist_wrong_address,verify_bist_fault TOP_NETLIST=$(CASES)/bist_address.v \
 	  FAULT_PLUSARGS='+fault_sram=u_part5.u_code1 +fault_addr=17 +fault_bit=5',BIST failing address)
+
+# A spare flop of release 1.2's top linked into chain 1 in front of
+# u_apb.base[2], as a metal-only change links one (tests/cases/used_spares,
+# made by its generate.py). With the spare on the list both checks pass. Each
+# fails with its own line when the list leaves the spare out, when it names a
+# spare that the netlist does not hold, and when release 1.2's unchanged top
+# is checked against the list.
+USED_SPARES_NETLIST ?= build/refs_top/final.v
+USED_SPARES_CHAINS ?= build/refs_top/chains
+USED_SPARES_CASE := $(CASES)/used_spares
+USED_SPARES_FILES := $(addprefix $(USED_SPARES_CASE)/,top.v top.chains used_spares.txt used_spares_short.txt \
+  used_spares_unknown.txt)
+
+$(USED_SPARES_FILES) &: $(USED_SPARES_NETLIST) $(USED_SPARES_CHAINS) tests/cases/used_spares/generate.py
+	python3 tests/cases/used_spares/generate.py --netlist $(USED_SPARES_NETLIST) --chains $(USED_SPARES_CHAINS) \
+	  --spare spare_15_flop_0 --follower 'u_apb.base[2]$$_SDFFE_PP0P_' --out $(USED_SPARES_CASE)
+
+# $(1) case, $(2) command, $(3) netlist, $(4) chains, $(5) list, $(6) line that the failing check must print
+define used_spares_fails
+	@if $(call $(2),$(3),$(4),$(5),$(USED_SPARES_CASE)/$(1)_$(2).txt); then \
+	  cat $(USED_SPARES_CASE)/$(1)_$(2).txt; echo "$(2) passed the $(1) case"; exit 1; fi
+	@grep -E '^FAULT|^FAIL' $(USED_SPARES_CASE)/$(1)_$(2).txt | sed 's/^/$(1) case: /'
+	@grep -q '$(6)' $(USED_SPARES_CASE)/$(1)_$(2).txt || { echo "the $(1) case failed for another reason"; exit 1; }
+endef
+
+# $(1) netlist, $(2) chains, $(3) list, $(4) report
+check_chains_top = python3 scripts/check_chains --chains $(2) --netlist $(1) $(PART_BLOCKS) --chain-count 32 \
+  --used-spares $(3) > $(4)
+check_targets_top = $(call check_chip_targets,$(1),$(FLAT_PART_NETLIST),$(FLAT_PART_DIR)/final.def,$(4),$(3)) > /dev/null
+
+# $(1) command, $(2) netlist, $(3) chains, $(4) list
+define used_spares_passes
+	@$(call $(1),$(2),$(3),$(4),$(USED_SPARES_CASE)/linked_$(1).txt) || \
+	  { cat $(USED_SPARES_CASE)/linked_$(1).txt; echo "$(1) failed the linked spare on the list"; exit 1; }
+	@grep -E '^(chains|used spares|spare flops|CHAINS|  top|  used spares|chip targets)' $(USED_SPARES_CASE)/linked_$(1).txt
+endef
+
+verify_used_spares: $(USED_SPARES_FILES)
+	$(call need_file,$(PART_CHAINS),chain definitions of the partition)
+	$(call used_spares_passes,check_chains_top,$(USED_SPARES_CASE)/top.v,$(USED_SPARES_CASE)/top.chains,\
+	  $(USED_SPARES_CASE)/used_spares.txt)
+	$(call used_spares_fails,short,check_chains_top,$(USED_SPARES_CASE)/top.v,$(USED_SPARES_CASE)/top.chains,\
+	  $(USED_SPARES_CASE)/used_spares_short.txt,FAULT spare flop spare_15_flop_0 is on chain 1 but not on the list)
+	$(call used_spares_fails,unknown,check_chains_top,$(USED_SPARES_CASE)/top.v,$(USED_SPARES_CASE)/top.chains,\
+	  $(USED_SPARES_CASE)/used_spares_unknown.txt,FAULT used spare spare_15_buf_medium .* is not in the netlist)
+	$(call used_spares_fails,unchanged,check_chains_top,$(USED_SPARES_NETLIST),$(USED_SPARES_CHAINS),\
+	  $(USED_SPARES_CASE)/used_spares.txt,FAULT used spare flop spare_15_flop_0 .* is on no chain)
+	@echo "check_chains passed the linked spare on the list and failed the three wrong lists, as it must"
+
+chip_targets_used_spares: $(USED_SPARES_FILES)
+	$(call used_spares_passes,check_targets_top,$(USED_SPARES_CASE)/top.v,,$(USED_SPARES_CASE)/used_spares.txt)
+	$(call used_spares_fails,short,check_targets_top,$(USED_SPARES_CASE)/top.v,,\
+	  $(USED_SPARES_CASE)/used_spares_short.txt,FAIL top: spare cell spare_15_flop_0 is wired into the logic but not on the list)
+	$(call used_spares_fails,unknown,check_targets_top,$(USED_SPARES_CASE)/top.v,,\
+	  $(USED_SPARES_CASE)/used_spares_unknown.txt,FAIL top: used spare spare_15_buf_medium .* is not in the netlist)
+	$(call used_spares_fails,unchanged,check_targets_top,$(USED_SPARES_NETLIST),,\
+	  $(USED_SPARES_CASE)/used_spares.txt,FAIL top: used spare spare_15_flop_0 .* has every pin on its cluster)
+	@echo "check_chip_targets passed the linked spare on the list and failed the three wrong lists, as it must"
