@@ -283,7 +283,8 @@ Address    Register         Kind  Fields
 ========== ================ ===== ======================================================
 0x000      ID               RO    0x52454653
 0x004      STATUS           W1C   bit 0: a core reset happened; bit 1: an AXI response
-                                  was not OKAY
+                                  was not OKAY; bit 2: an access was refused with
+                                  ``apb_pslverr`` (from release 1.3)
 0x100+32N  CTRL_N           RW    bit 0: enable; bits 15:8: width in tiles (1 to 128)
 0x104+32N  RING_BASE_N      RW    bits 31:12; bits 11:0 read 0
 0x108+32N  RING_SIZE_N      RW    bits 31:12 (at least 4 KB); bits 11:0 read 0
@@ -306,6 +307,32 @@ whose width field differs from the current width keeps the old width and
 sets ``apb_pslverr``, but its enable bit still takes effect. Software
 disables a partition by writing its current width with bit 0 clear (for
 example ``0x0200`` for a width of 2 tiles).
+
+STATUS bit 2 tells software that an access was refused, since the system's
+APB bridge does not pass ``apb_pslverr`` on. It is set at the rising edge of
+``apb_clk`` that ends an access with ``apb_pslverr`` high, which is the edge
+at which ``apb_psel``, ``apb_penable``, ``apb_pready`` and ``apb_pslverr`` are
+all high. An edge with ``apb_pready`` low does not set it, even while
+``apb_pslverr`` is high. These accesses are refused:
+
+* a read or write of an address that is not listed in the table,
+* a write to ``ID`` or ``WR_PTR_N``,
+* a write to ``RING_BASE_N`` or ``RING_SIZE_N`` while partition N is enabled,
+* a write to ``CTRL_N`` whose width field differs from the current width,
+  while partition N is enabled.
+
+A write to STATUS with bit 2 of ``apb_pwdata`` set clears the bit, and a
+write with bit 2 clear leaves it as it is. Each of the three bits is cleared
+only by its own bit of the write data, so a write of ``0x4`` leaves bits 0
+and 1, and a write of ``0x3`` leaves bit 2. A read returns STATUS as it
+stands at the start of its setup phase, so a read of STATUS in the access
+right after a refused one returns bit 2 set. A write to STATUS is never
+refused, so a set and a clear of bit 2 never come at the same edge. Should
+they meet, the set wins, as it does for bits 0 and 1.
+
+``apb_rst_n`` clears bit 2 with the other registers, and ``core_rst_n``
+leaves it as it is. The bit exists from release 1.3. Release 1.2 and earlier
+read it as 0, and a write to it has no effect there.
 
 A write takes effect in the core domain within 32 ``core_clk`` cycles plus 2
 ``apb_clk`` cycles after its access phase, which is 40.2 ns at the functional

@@ -1,0 +1,112 @@
+{
+  "top": "refs_top",
+  "files": [
+    "build/eco1/src/rtl/refs_pkg.sv",
+    "build/eco1/src/rtl/lib/refs_clock_gate.sv",
+    "build/eco1/src/rtl/lib/refs_reset_sync.sv",
+    "build/eco1/src/rtl/lib/refs_sram_256x128.sv",
+    "build/eco1/src/rtl/lib/refs_sram_256x32.sv",
+    "build/eco1/src/rtl/lib/refs_sram_256x64.sv",
+    "build/eco1/src/rtl/lib/refs_sram_64x256.sv",
+    "build/eco1/src/rtl/lib/refs_sync.sv",
+    "build/eco1/src/rtl/part/refs_avg.sv",
+    "build/eco1/src/rtl/part/refs_bank_wr.sv",
+    "build/eco1/src/rtl/part/refs_cbuf.sv",
+    "build/eco1/src/rtl/part/refs_pack.sv",
+    "build/eco1/src/rtl/part/refs_part.sv",
+    "build/eco1/src/rtl/part/refs_pbist.sv",
+    "build/eco1/src/rtl/part/refs_pred.sv",
+    "build/eco1/src/rtl/part/refs_rice.sv",
+    "build/eco1/src/rtl/part/refs_search.sv",
+    "build/eco1/src/rtl/part/refs_tin.sv",
+    "build/eco1/src/rtl/top/refs_apb.sv",
+    "build/eco1/src/rtl/top/refs_bist.sv",
+    "build/eco1/src/rtl/top/refs_handshake.sv",
+    "build/eco1/src/rtl/top/refs_merge.sv",
+    "build/eco1/src/rtl/top/refs_relay.sv",
+    "build/eco1/src/rtl/top/refs_tap.sv",
+    "build/eco1/src/rtl/top/refs_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "refs_tb",
+    "files": [
+      "build/eco1/src/model/refs_model_pkg.sv",
+      "build/eco1/src/tb/refs_tb_pkg.sv",
+      "build/eco1/src/tb/refs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=tap_bist",
+      "+test=bist_fault +fault_sram=u_part5.u_code1 +fault_addr=17 +fault_bit=5",
+      "+test=bist_fault +fault_sram=u_part4.u_lines +fault_addr=78 +fault_bit=3",
+      "+test=bist_fault +fault_sram=u_part6.u_lineq +fault_addr=38 +fault_bit=9",
+      "+test=backpressure",
+      "+test=shapes",
+      "+test=registers",
+      "+test=bank_hammer",
+      "+test=refused_access"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco1/src/model/refs_model_pkg.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram_256x128",
+    "refs_part"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/refs_top_eco1/config.mk",
+    "sdc": [
+      "constraints/refs_top/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
