@@ -12,15 +12,15 @@ ECO_ENV = BUILD_DIR=$(ECO_BUILD) ECO_DIR=$(ECO_BUILD) ECO_START=$(B)
 
 .PHONY: eco1 eco1_gds eco1_chains
 
-$(ECO_BUILD)/eco1.inputs: $(B)/holdfix.odb FORCE
-	$(call stamp,$(B)/holdfix.odb $(B)/holdfix.spef $(B)/reports/place_chains.rpt $(ECO_SCRIPTS) $(STAGE_SETUP) \
-	  $(CONSTRAINTS),$(SDC_FILE))
-
 # The change starts from release 1.2's layouts exactly as closing run 4
 # built them, so their final DEFs are held to that run's hashes.
 START_HASHES := eco/release_1_2.sha256
 
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco1.inputs $(START_HASHES)
+$(ECO_BUILD)/eco1.inputs: $(B)/holdfix.odb FORCE
+	$(call stamp,$(B)/holdfix.odb $(B)/holdfix.spef $(B)/reports/place_chains.rpt $(ECO_SCRIPTS) $(STAGE_SETUP) \
+	  $(CONSTRAINTS) $(START_HASHES),$(SDC_FILE))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco1.inputs
 	@sha256sum --check --quiet $(START_HASHES) || { echo "release 1.2's layouts differ from closing run 4's"; exit 1; }
 	@mkdir -p $(ECO_BUILD)
 	@start=$$(date +%s); \
@@ -47,5 +47,15 @@ $(ECO_BUILD)/chains: $(ECO_BUILD)/final.odb flow/refs_top/chains.tcl
 	@grep '^chain ' $@
 
 eco1_chains: $(ECO_BUILD)/chains
+
+# changed masks, from the measured difference of the two layouts
+.PHONY: eco1_masks
+
+$(ECO_BUILD)/masks.txt: $(B)/final.gds $(ECO_BUILD)/final.gds scripts/mask_diff
+	$(PYTHON_EXE) scripts/mask_diff --start $(B)/final.gds --final $(ECO_BUILD)/final.gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ > $(ECO_BUILD)/masks.log 2>&1 || { tail -20 $(ECO_BUILD)/masks.log; exit 1; }
+	@tail -1 $@
+
+eco1_masks: $(ECO_BUILD)/masks.txt
 
 endif

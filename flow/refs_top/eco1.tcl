@@ -416,9 +416,13 @@ read_spef -corner fast $env(ECO_START)/holdfix.spef
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-report_leaf_arrivals [report_file eco1 leaf_arrivals_before] [list [$leaf getName]]
+# The leaf of bit 1, which the change does not touch, is taken as well, to
+# tell a shift of the whole tree from one of the touched leaf.
+set reference_leaf [[inst_pin $status1 CLK] getNet]
+set leaves [lsort -unique [list [$leaf getName] [$reference_leaf getName]]]
+report_leaf_arrivals [report_file eco1 leaf_arrivals_before] $leaves
 set out [open $eco_dir/leaves.txt w]
-puts $out [$leaf getName]
+puts $out [join $leaves \n]
 close $out
 set status_qn [new_net eco1_status_qn]
 leave_net [inst_pin $flop QN]
