@@ -161,8 +161,12 @@ verify_bad_part: $(CELL_MODELS)
 # Whole chip on its netlists: the top's and eight copies of the partition's,
 # running the testbench's BIST runs. The bench fails a run whose status read
 # comes later than 50,000 core cycles after the TAP reset.
-CHIP_FILES = $(CELL_MODELS) $(SRAM_MODELS) $(TOP_NETLIST) $(PART_NETLIST) model/refs_model_pkg.sv tb/refs_tb_pkg.sv \
-  tb/refs_tb.sv
+# BENCH_DIR and BENCH_DESIGN name another copy of the model and testbench
+# with its run list, such as release 1.3's patched one.
+BENCH_DIR ?= .
+BENCH_DESIGN ?= design.json
+CHIP_FILES = $(CELL_MODELS) $(SRAM_MODELS) $(TOP_NETLIST) $(PART_NETLIST) $(BENCH_DIR)/model/refs_model_pkg.sv \
+  $(BENCH_DIR)/tb/refs_tb_pkg.sv $(BENCH_DIR)/tb/refs_tb.sv
 
 $(VERIFY)/chip/bench.f: $(CHIP_FILES) FORCE
 	@test -n "$(TOP_NETLIST)" || { echo "no netlist of the top"; exit 1; }
@@ -197,7 +201,7 @@ verify_bist_fault: $(VERIFY)/chip/bench.f
 
 # every run of the testbench on the whole chip's netlists
 verify_chip_runs: $(VERIFY)/chip/bench.f
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	@python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' \
 	  > $(VERIFY)/chip/runs.txt
 	@failed=0; number=0; while read -r args; do number=$$((number + 1)); \
 	  $(GATE_SIM) refs_tb $(VERIFY)/chip/bench.f $(VERIFY)/chip/run$$number.log $$args; status=$$?; \
