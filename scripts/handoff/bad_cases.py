@@ -41,6 +41,39 @@ def lef_case(lef, out):
         case.write(renamed)
 
 
+def moved_case(lef, out):
+    with open(lef) as source:
+        text = source.read()
+    for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
+        if re.search(r"USE (POWER|GROUND)", pin.group(2)):
+            continue
+        rect = re.search(r"RECT\s+([\d.-]+) ([\d.-]+) ([\d.-]+) ([\d.-]+)", pin.group(2))
+        if rect:
+            break
+    else:
+        sys.exit(f"bad_cases: no signal pin with a shape in {lef}")
+
+    # one pin shape 0.144 um along the x axis
+    x0, y0, x1, y1 = (float(value) for value in rect.groups())
+    moved = f"RECT {x0 + 0.144:.3f} {y0:.3f} {x1 + 0.144:.3f} {y1:.3f}"
+    start = pin.start(2) + rect.start()
+    print(f"bad_cases: moved pin {pin.group(1)} from {rect.group(0)} to {moved}")
+    with open(f"{out}/moved.lef", "w") as case:
+        case.write(text[:start] + moved + text[start + len(rect.group(0)):])
+
+
+def unlisted_case(used, out):
+    with open(used) as source:
+        lines = source.readlines()
+    entries = [index for index, line in enumerate(lines) if line.split("#", 1)[0].strip()]
+    if not entries:
+        sys.exit(f"bad_cases: no used spare in {used}")
+    print(f"bad_cases: left {lines[entries[0]].split()[0]} off the used spares")
+    del lines[entries[0]]
+    with open(f"{out}/unlisted.txt", "w") as case:
+        case.writelines(lines)
+
+
 def gds_case(gds, cell_name, out):
     import klayout.db as db
 
@@ -63,7 +96,7 @@ def gds_case(gds, cell_name, out):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["sdc", "lef", "gds"])
+    parser.add_argument("kind", choices=["sdc", "lef", "gds", "moved", "unlisted"])
     parser.add_argument("--source", required=True)
     parser.add_argument("--cell", default="refs_part")
     parser.add_argument("--out", required=True)
@@ -72,6 +105,10 @@ def main():
         sdc_cases(args.source, args.out)
     elif args.kind == "lef":
         lef_case(args.source, args.out)
+    elif args.kind == "moved":
+        moved_case(args.source, args.out)
+    elif args.kind == "unlisted":
+        unlisted_case(args.source, args.out)
     else:
         gds_case(args.source, args.cell, args.out)
 

@@ -238,7 +238,7 @@ puts "chains: [dict size $chains]"
 
 # Spare cells for metal-only changes, by cluster. The tie net is the one on
 # the cell's tied inputs. A spare flop's clock pin is on the clock tree.
-set out [open $out_dir/$env(HANDOFF_LEVEL)_spares.txt w]
+set out [open $env(HANDOFF_SPARES) w]
 puts $out "# instance cell x_um y_um orientation tie_net clock_net"
 set spares 0
 set spare_insts {}
