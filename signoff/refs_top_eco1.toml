@@ -59,8 +59,8 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "change 1 of release 1.3 is made in metal only on release 1.2's database"
 
-# No cell is added, removed, moved or resized. The change touches 39 nets:
-# 19 new ones, 10 that lost a pin and are drawn again whole, and 10 held nets
+# No cell is added, removed, moved or resized. The change touches 40 nets:
+# 20 new ones, 10 that lost a pin and are drawn again whole, and 10 held nets
 # with a branch added.
 [[goal]]
 figure = "cells_added"
@@ -80,4 +80,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 39
+max = 40

@@ -516,8 +516,11 @@ join_tree [inst_pin $term_gate B1] $hit 1
 join_tree [inst_pin $term_gate B2] $hit 1
 set term [gate_output $term_gate Y eco1_read_term]
 set register_xy [inst_xy $read_register]
-set term [repeaters $term [path_points [list [inst_xy $term_gate] [list [lindex $register_xy 0] $band_y] $register_xy] 100.0] \
-  "read term" {inv_large inv_small}]
+# The OAI22 is too weak for 100 um of wire (352 ps of slew at the first
+# repeater on the layout of f795e02), so an inverter beside it drives the
+# first stretch.
+set term_points [path_points [list [inst_xy $term_gate] [list [lindex $register_xy 0] $band_y] $register_xy] 100.0]
+set term [repeaters $term [linsert $term_points 0 [inst_xy $term_gate]] "read term" {inv_large inv_small}]
 join_net [inst_pin $read_register D] $term
 
 # scan chain

@@ -140,6 +140,12 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 report_corner_summary eco1
+set in [open [report_file eco1 limits]]
+set limit_faults [regexp -all -line {VIOLATED} [read $in]]
+close $in
+if {$limit_faults > 0} {
+  error "$limit_faults slew, capacitance or fanout limits missed, see [report_file eco1 limits]"
+}
 
 # the change's own paths
 set change_pins {}
