@@ -1,23 +1,35 @@
 #!/bin/bash
-# Equivalence of the placed refs_part netlist with the RTL, scan held off.
+# Equivalence of a netlist with the RTL, scan held off.
 # Arguments: build folder, netlist, synthesis stages folder, then the RTL files.
-# LIBS (cells) and MACRO_LIBS (SRAMs) come from the environment.
+# CELL_LIBS and MACRO_LIBS (boxes) come from the environment, and so do
+# LEC_TOP, LEC_CLOCKS and LEC_WORK for a level other than the partition, and
+# LEC_BUDGET (seconds).
 set -euo pipefail
 
+for file in "$2" "$3"; do
+  test -e "$file" || { echo "$file is missing" >&2; exit 1; }
+done
 build=$(realpath "$1")
 netlist=$(realpath "$2")
 stages=$(realpath "$3")
 shift 3
 rtl=("$@")
-top=${DESIGN:-refs_part}
+top=${LEC_TOP:-${DESIGN:-refs_part}}
+read -r -a clocks <<< "${LEC_CLOCKS:-core_clk}"
 
 # eqcheck refuses symbolic links and inputs in its working folder
-work=$build/lec
+work=$build/${LEC_WORK:-lec}
 rm -rf "$work"
 mkdir -p "$work/in"
 
-lib_args=()
+# libraries by absolute path, since the check runs in its own folder
+libraries=()
 for lib in $CELL_LIBS $MACRO_LIBS; do
+  [[ $lib == /* ]] || lib=$(realpath "$lib")
+  libraries+=("$lib")
+done
+lib_args=()
+for lib in "${libraries[@]}"; do
   lib_args+=(--lib "$lib")
 done
 
@@ -26,12 +38,41 @@ gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${rtl[@]}" > "$work/ref.log" 2>&1
 
 # netlist copy without the scan outputs, whose nets stay as wires
-sed -e '/^ *scan_out,$/d' -e 's/^ *output \[3:0\] scan_out;$/ wire [3:0] scan_out;/' \
+sed -e '/^ *scan_out,$/d' -e 's/^ *output \(\[[0-9]*:0\] \)\{0,1\}scan_out;$/ wire \1scan_out;/' \
   -e 's/,\( *\)scan_out);/);/' "$netlist" > "$work/in/net.v"
 if grep -q 'output.*scan_out' "$work/in/net.v"; then
   echo "scan_out is still a port of the netlist copy" >&2
   exit 1
 fi
+
+# The stitch feeds the scan inputs of a box (a partition) from a lockup latch
+# at the end of a chain of this level. Those pins carry data only in shift,
+# and the box's own check proves them unread with scan_en at 0, so the copy
+# takes them from the ports that feed them in the RTL.
+awk '
+  FNR == NR {
+    if ($0 ~ /^ *[A-Za-z_][A-Za-z0-9_]* +[^ ]+ \($/) { split($0, word, " "); instance = word[2] }
+    if (instance != "" && $0 ~ /^ *\.scan_in\(.*\),?$/) {
+      value = $0; sub(/^ *\.scan_in\(/, "", value); sub(/\),?$/, "", value)
+      source[instance] = value
+    }
+    if ($0 ~ /^ *\);$/) instance = ""
+    next
+  }
+  $0 ~ /^ [A-Za-z_][A-Za-z0-9_]* +[^ ]+ \(/ { split($0, word, " "); instance = word[2] }
+  skipping {
+    if ($0 ~ /\}\)[,;)]*$/) { skipping = 0; rest = $0; sub(/.*\}\)/, ")", rest); print "    .scan_in(" source[instance] rest; count++ }
+    next
+  }
+  (instance in source) && $0 ~ /^ *\.scan_in\(\{/ {
+    if ($0 ~ /\}\)[,;)]*$/) { rest = $0; sub(/.*\}\)/, ")", rest); print "    .scan_in(" source[instance] rest; count++; next }
+    skipping = 1
+    next
+  }
+  { print }
+  END { if (count) print "box scan inputs taken from the RTL ports: " count > "/dev/stderr" }
+' "$work/in/ref.v" "$work/in/net.v" > "$work/in/net_boxes.v"
+mv "$work/in/net_boxes.v" "$work/in/net.v"
 
 # An x of the reference (reads past an end, undriven nets) may take any
 # value in the netlist, so such findings need golden_x: dont_care.
@@ -42,7 +83,8 @@ if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; 
   grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$work/in/ref.findings"
 fi
 
-libs=$(printf "'%s', " $CELL_LIBS $MACRO_LIBS)
+libs=$(printf "'%s', " "${libraries[@]}")
+clock_list=$(printf "'%s', " "${clocks[@]}")
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -53,14 +95,20 @@ liberty_files: [${libs%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['core_clk']
+clock: [${clock_list%, }]
 constants: {scan_en: 0}
 hints: ['$stages']
-budget_wall_s: 1800
+budget_wall_s: ${LEC_BUDGET:-1800}
 threads: ${THREADS:-4}
 report_json: 'report.json'
 log_file: 'lec.log'
 JOB
+
+# Several clocks need control_rule off, so pulses and crossings between
+# them go unchecked.
+if (( ${#clocks[@]} > 1 )); then
+  echo "control_rule: off" >> "$work/job.yaml"
+fi
 
 cd "$work"
 status=0
