@@ -190,3 +190,46 @@ P5   A spare share met at placement falls short   medium   ``make chip_targets``
      placement and the spares do not.                      Both levels were given more at placement.                 signoff_closing_4; its failing
                                                                                                                      case with the spares taken out
 ==== ============================================ ======== ============================================ ============ ==============================
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan for STATUS bit 2 as a metal-only change on release 1.2's top was
+worked through with the routed netlist, the top's configuration and the chain
+and spare scripts. It found five faults. The last column names the check or
+run record that covers each. The figures are from the change's layout at
+commit ``f795e02`` (run record ``refs_top_eco1``).
+
+==== ============================================ ======== ============================================ ============ ==============================
+ID   Failing case                                 Severity Fix                                          Status       Covered by
+==== ============================================ ======== ============================================ ============ ==============================
+E1   The plan spends a spare flop on              high     Only the D input of ``u_apb.apb_prdata[2]``  fixed        ``equiv`` and ``rtl`` of
+     ``apb_prdata[2]``, which already has a                moves, from its constant to the read term in              ``refs_top_eco1``; ``gatesim``
+     register with its D at a constant. Equiv              true polarity, since its QN drives the port               and ``make verify`` run
+     would pair the RTL's register with one whose          through an inverter. One spare flop, the                  ``+test=refused_access`` on the
+     next state is 0, and a 340 um port net, a             STATUS bit, is used.                                      final netlist
+     clock move and a chain insertion are spent
+     for nothing.
+E2   ``apb_pwdata[2]`` has no net inside the      high     A spare buffer in the west end as port       fixed        ``electrical``, ``sdc`` and
+     block, and 320 um of M4 alone would give              buffer and four spare repeaters about every               ``constrained`` of
+     about 350 ps of transition.                           100 um down the column and along the band;                ``refs_top_eco1``; the bench
+                                                           the change's configuration no longer lists                clearing bit 2 on the final
+                                                           the port as unread.                                       netlist
+E3   Rerouting the tapped band nets whole         medium   The wiring of every net that the change      fixed        ``frozen`` of ``refs_top_eco1``
+     changes M5 to M7 and the arrival on a clock           does not draw is held as special wiring,                  (V4 and up unchanged,
+     leaf.                                                 and only branches and new nets are routed,                ``nets_rerouted`` 39); ``make
+                                                           on M2 to M4, then spliced. The changed                    DESIGN=refs_top eco1_masks``;
+                                                           masks are measured on the GDS, and the                    leaf arrivals in
+                                                           leaf's arrivals compared before and after.                ``refs_top_eco1``
+E4   The mapped set term leaves out ``pready``,   medium   The set term takes the existing              fixed        ``equiv`` of ``refs_top_eco1``;
+     which the interface includes; with ready              ``apb_pready`` net as its fourth input.                   ``+test=refused_access`` holds
+     high and the port's reset synchronizer low,                                                                     accesses across the release of
+     RTL and netlist differ.                                                                                         the APB reset (the state is
+                                                                                                                     not reached in zero-delay
+                                                                                                                     simulation, so equiv is the
+                                                                                                                     proof)
+E5   Release 1.2's chain and spare scripts fail   medium   The change's stage writes the list of the    fixed        ``make verify_used_spares
+     a spare flop taken into a chain and count a           spares it uses, which ``check_chains`` and                chip_targets_used_spares``;
+     used spare as spare area.                             ``check_chip_targets`` read. Without a list               ``make verify`` and ``make
+                                                           they check release 1.2 as before.                         chip_targets`` on both chips
+==== ============================================ ======== ============================================ ============ ==============================

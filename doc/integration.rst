@@ -259,6 +259,15 @@ as it consumes it. ``RD_PTR_N`` must be a multiple of 64 below
 ``RING_SIZE_N`` and must never pass ``WR_PTR_N``. The register map and the
 timing of the crossing to the core clock are in Interface, APB registers.
 
+From release 1.3 on, STATUS bit 2 records a refused access, because the
+system's APB bridge does not pass ``apb_pslverr`` on. Software that checks
+its accesses reads STATUS after a sequence of them and clears bit 2 by
+writing ``0x4``, which leaves bits 0 and 1 as they are. A read of STATUS in
+the access right after a refused one already shows the bit. An APB reset
+clears it and a core reset does not. Release 1.2 and earlier read the bit
+as 0, so a driver that runs on both tells them apart by the release, not by
+the bit.
+
 The memory fabric sees only single-beat writes of 64 bytes, with
 ``axi_awvalid`` and ``axi_wvalid`` raised together. The next beat can be
 offered in the cycle after both handshakes of the last one, so a fabric that
@@ -298,6 +307,9 @@ Figure                             Value                                    Run
 chip chains                        32, of 1,850 to 1,852 flops (mean        signoff_closing_4
                                    1,851.3), 59,241 flops in all
 lockup latches                     71 (70 in release 1.1)                   signoff_closing_4
+chip chains, release 1.3           chain 1 grows to 1,852 flops with the    ``refs_top_eco1``
+                                   STATUS flop (``spare_15_flop_0``, ahead
+                                   of ``u_apb.rd_ptr[159]``), 59,242 flops
 partition chains                   4, of 1,492, 1,492, 1,492 and 1,491      signoff_closing_4
                                    flops
 shift of the longest chain         1,852 cycles, 18.52 us at 100 MHz        signoff_closing_1
@@ -538,15 +550,29 @@ clocks it: the leaf net of the nearest register, or, for a cluster more than
 gives the clusters' contents and spacing.
 
 A metal-only change takes the nearest spare cells of the kinds it needs and
-leaves every cell where it is. On the final database (``final.odb``) it runs
-``global_route -start_incremental``, then disconnects each input it uses from
-its cluster's tie net and connects it and the cell's output to the logic,
-destroys the wires of every net whose pins changed (``odb::dbWire_destroy``),
-and closes with ``global_route -end_incremental`` and ``detailed_route``. A
-tie net that keeps no load is removed. A spare flop already sits on the
-clock tree, so only D, QN, and for a flop that joins a chain, SI and SE need
-new wires. Sign-off's ``frozen`` check with ``keep = ["base_layers"]`` then
-shows that no cell moved.
+leaves every cell where it is. Release 1.3's change shows how
+(``flow/refs_top/eco1.tcl``, ``eco1_route.tcl`` and ``eco1_finish.tcl``,
+Specification, Release 1.3). The netlist is edited on the final database:
+each input that is used leaves its cluster's tie net, and a net that loses a
+pin is drawn again whole. A pin that joins an existing net is a branch of
+it. The router would move neighbours and reroute tapped nets whole if it
+ran on the database itself, so a scratch session reads the edited DEF, makes
+every other net special with its wiring as special wires, routes only the
+new nets, the redrawn ones and the branches, and the branches are spliced
+onto the held wiring. A spare flop already sits on the clock tree, so only
+D, QN, and for a flop that joins a chain, SI and SE need new wires. The
+stage writes the list of the spares it uses (``used_spares.txt``), which the
+chain and spare checks and the hand-off read. Sign-off's ``frozen`` check
+with ``keep = ["base_layers"]`` and the untouched layers then shows that no
+cell moved and no mask above the change's changed.
+
+Release 1.3 took 18 spares from 8 clusters, and 657 are left, 1.15% of the
+top's cell area. The change's masks are M1, V1, M2, V2, M3, V3 and M4, as
+measured between the GDS of release 1.2 and 1.3 (``make DESIGN=refs_top
+eco1_masks``, in the hand-off as ``refs_top_masks.txt``). V4 and every layer
+above, the base layers and the partition are release 1.2's, so a chip that
+has release 1.2's base layers takes release 1.3 with new M1 to M4 and V1 to
+V3 masks only.
 
 The top's south band has little routing headroom for such a change. Its
 global route ends 4,143 tracks over the adjusted capacity in release 1.2,
@@ -610,4 +636,7 @@ crosstalk                                    not modelled in flat timing (flat t
 deck                                         run on the 530 windows that the sign-off     a full-die run
                                              command draws, of 2,646 (signoff_closing_4)
 ATPG                                         not run, no pattern count or coverage        an ATPG run on the final netlists
+project's equivalence of release 1.3's top   ``make lec_top_eco1`` ends with no answer    a proof after the cloned clock gates are
+                                             after 480 s (a failing check); sign-off's    merged back in the netlist copy, or unit
+                                             ``equiv`` and ``rtl`` pass                   by unit
 ============================================ ============================================ ==========================================
