@@ -2,8 +2,9 @@
 # Equivalence of a netlist with the RTL, scan held off.
 # Arguments: build folder, netlist, synthesis stages folder, then the RTL files.
 # CELL_LIBS and MACRO_LIBS (boxes) come from the environment, and so do
-# LEC_TOP, LEC_CLOCKS and LEC_WORK for a level other than the partition, and
-# LEC_BUDGET (seconds).
+# LEC_TOP, LEC_CLOCKS and LEC_WORK for a level other than the partition,
+# LEC_MERGE_GATE_CLONES for a netlist after the clock tree, and LEC_BUDGET
+# (seconds).
 set -euo pipefail
 
 for file in "$2" "$3"; do
@@ -73,6 +74,18 @@ awk '
   END { if (count) print "box scan inputs taken from the RTL ports: " count > "/dev/stderr" }
 ' "$work/in/ref.v" "$work/in/net.v" > "$work/in/net_boxes.v"
 mv "$work/in/net_boxes.v" "$work/in/net.v"
+
+# The clock tree builder copies clock gates (clone_N_ names) to split their
+# loads, and the checker finds no relation for the copies' registers. Where
+# LEC_MERGE_GATE_CLONES is set, each copy is checked to take the same enable,
+# test enable and clock as its original, through buffers and inverters alone,
+# and its loads move to the original's output. Any other copy stops the check.
+if [[ -n ${LEC_MERGE_GATE_CLONES:-} ]]; then
+  python3 "$(dirname "$(realpath "$0")")/merge_gate_clones.py" "$work/in/net.v" "$work/in/net_merged.v" \
+    "${libraries[@]}" > "$work/merge.log" 2>&1 || { cat "$work/merge.log" >&2; exit 1; }
+  cat "$work/merge.log"
+  mv "$work/in/net_merged.v" "$work/in/net.v"
+fi
 
 # An x of the reference (reads past an end, undriven nets) may take any
 # value in the netlist, so such findings need golden_x: dont_care.

@@ -26,7 +26,7 @@ LEC_RUN   = tools/lec.sh $(B) $(B)/place.v $(B)/stages $(RTL_FILES)
 # Release 1.3's top from its final netlist against the patched RTL, with the
 # partitions compared at their pins. The netlist is release 1.2's synthesis
 # changed in metal, so release 1.2's stages are the hints.
-LEC_TOP_RUN = LEC_TOP=refs_top LEC_WORK=$(LEC_TOP_WORK) LEC_CLOCKS="core_clk apb_clk tap_tck" \
+LEC_TOP_RUN = LEC_TOP=refs_top LEC_WORK=$(LEC_TOP_WORK) LEC_CLOCKS="core_clk apb_clk tap_tck" LEC_MERGE_GATE_CLONES=1 \
   tools/lec.sh build/refs_top_eco1 build/refs_top_eco1/final.v build/refs_top/stages $(RTL_FILES)
 
 # Tcl hooks that the layout flow sources after its steps, for commands that
