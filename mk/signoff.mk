@@ -10,7 +10,7 @@
 # the change may not touch.
 
 SIGNOFF_STEPS := signoff_part_build signoff_part signoff_top_build signoff_eco1_build signoff_top_eco1 verify \
-  flat_timing chip_targets views_signoff ir_pins ir_pins_bad
+  lec_top_eco1 lec_top_eco1_bad flat_timing chip_targets views_signoff ir_pins ir_pins_bad
 SIGNOFF_PART_OUT := build/signoff/refs_part
 SIGNOFF_TOP_OUT := build/signoff/refs_top
 SIGNOFF_ECO1_OUT := build/signoff/refs_top_eco1
