@@ -636,7 +636,7 @@ crosstalk                                    not modelled in flat timing (flat t
 deck                                         run on the 530 windows that the sign-off     a full-die run
                                              command draws, of 2,646 (signoff_closing_4)
 ATPG                                         not run, no pattern count or coverage        an ATPG run on the final netlists
-project's equivalence of release 1.3's top   ``make lec_top_eco1`` ends with no answer    a proof after the cloned clock gates are
-                                             after 480 s (a failing check); sign-off's    merged back in the netlist copy, or unit
-                                             ``equiv`` and ``rtl`` pass                   by unit
+clock gate copies at power-up                the project's equivalence of the top merges  a check of the copies' latches before
+                                             each copy of a clock gate into its original  their clock's first low phase
+                                             and holds once their clock has been low
 ============================================ ============================================ ==========================================
