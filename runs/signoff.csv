@@ -33,3 +33,20 @@ refs_top,setup_slack_ns,0.015712
 refs_top,synth_cells,31081
 refs_top,timed_endpoints,119680
 refs_top,wire_length_um,655831
+refs_top_eco1,bench_bist_status_cycles,3670
+refs_top_eco1,bench_block_interval_cycles,10
+refs_top_eco1,bench_lanes,2
+refs_top_eco1,block_lane_cycles,20
+refs_top_eco1,cell_area_um2,8294.58
+refs_top_eco1,core_area_um2,261384
+refs_top_eco1,die_area_um2,262968
+refs_top_eco1,excepted_endpoints,27201
+refs_top_eco1,exceptions,27
+refs_top_eco1,hold_slack_ns,0.005536
+refs_top_eco1,max_delays_ns,15.943
+refs_top_eco1,period_ns,0.943
+refs_top_eco1,power_mw,316.52
+refs_top_eco1,setup_slack_ns,0.015712
+refs_top_eco1,synth_cells,30763
+refs_top_eco1,timed_endpoints,119693
+refs_top_eco1,wire_length_um,657009
