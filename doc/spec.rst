@@ -1288,6 +1288,12 @@ at the top, and the output stage took it to about 31,000. The chip then holds
 274,799 in the final netlists of release 1.2, spare cells included (266,887
 in release 1.1).
 
+Release 1.3 (closing run 5, signoff_closing_5, at commit ``19baf4f``)
+measures the same as release 1.2 on every row of the table, the changed top
+signed off under ``refs_top_eco1``, but for the top after synthesis, which
+reads the patched RTL (30,763 cells, 11,568 registers), and the chip chains,
+where chain 1 holds the STATUS flop (59,242 flops in all).
+
 Nothing is open on the sign-off command's lists in closing run 4. The
 weaknesses that stay are listed in Integration notes, Estimates and open
 items.

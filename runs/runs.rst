@@ -107,4 +107,10 @@ refs_top_clock_8 rep., flat  9d96403 flat, routed +5.1      0       +5.9      \-
 signoff_closing_4 refs_part  1db8f95 sign-off     +42.5     0       +13.6     \-       pass  \-
 signoff_closing_4 refs_top   1db8f95 sign-off     +15.7     0       +5.5      4,143    pass  209,337
 signoff_closing_4 flat       1db8f95 flat, routed +5.1      0       +5.9      \-       \-    \-
+refs_top_eco1 first layout   f795e02 change       +15.3     0       +5.5      \-       0     209,337
+refs_top_eco1 trial s.o.     f795e02 sign-off     \-        \-      \-        \-       pass  209,337
+refs_top_eco1 inverter       19baf4f change       +15.3     0       +5.5      \-       0     209,337
+signoff_closing_5 refs_part  19baf4f sign-off     +42.5     0       +13.6     \-       pass  \-
+signoff_closing_5 eco1 top   19baf4f sign-off     +15.7     0       +5.5      \-       pass  209,337
+signoff_closing_5 flat       19baf4f flat, routed +5.1      0       +5.9      \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
