@@ -427,7 +427,18 @@ File                                             Contents
 ``_chains.txt``                                  scan chain definitions with the test setup
 ``_spares.txt``                                  spare cells with cell, place, tie net and clock net
 ``_tap.txt``                                     TAP instruction map and BIST sequence (``refs_top`` only)
+``_masks.txt``                                   masks that a metal-only change touched, measured between
+                                                 the two layouts (``refs_top`` of release 1.3 only)
 ================================================ =========================================================
+
+Release 1.3's top is handed off from ``build/refs_top_eco1``, which is the
+default, with release 1.2's top as its start (``HANDOFF_START``), the list
+of used spares and the mask list. Its spare list then names the job of each
+used spare, and a hand-off check requires its LEF to hold the same pins,
+shapes and obstructions as one written again from release 1.2's database,
+since no pin moved. The partition's views are release 1.2's. Release 1.2's
+hand-off is made with ``TOP_BUILD=build/refs_top`` and the three change
+variables empty.
 
 The manifest (``manifest.txt``) lists every file with its size and sha256,
 the run (``handoff-`` and the time it was made), the command, the commit and

@@ -162,9 +162,11 @@ patched bench, used spares)               (``used spares 18 ... 1 flops, 1 of th
                                           18 used ones counted as the top's own cells
 ========================================= =================================================================
 
-What was not run
-----------------
+What was run later
+------------------
 
-This record is of the layout before closing run 5. The views check,
-``make ir_pins`` and the project's equivalence check of the whole top are in
-that run.
+Closing run 5 repeated these checks on the layout of ``19baf4f`` and added
+the views check, ``make ir_pins`` and sign-off of the whole top under
+``refs_top_eco1``; the project's equivalence of the changed top with the
+patched RTL was proved on its netlist afterwards (run record
+``signoff_closing_5``).
