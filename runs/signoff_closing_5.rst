@@ -22,8 +22,9 @@ A trial sign-off of the change's first layout and an equivalence run of the
 top shared the machine at that time, against the practice of one
 whole sign-off at a time. ``ir_pins`` and ``ir_pins_bad`` then failed at
 once, because they read the top's sign-off folder. Those three steps were
-run again on the same ``build/``, alone but for a partition release run and
-one equivalence run on three threads, from 19:08 UTC
+run again on the same ``build/`` from 19:08 UTC, beside lighter runs only:
+the partition's release run, an equivalence run on three threads, the
+hand-off, and from 20:32 a CI run of ``make test`` on a clean clone
 (``python3 scripts/run_checks 8:signoff_top_eco1,ir_pins,ir_pins_bad`` with
 the run's variables). That ended "3 passed, 0 failed, in 6903 s" at 21:01
 UTC, ``ir_pins_bad`` failing its case as it must. Every other step of the
