@@ -84,7 +84,8 @@
       "+test=backpressure",
       "+test=shapes",
       "+test=registers",
-      "+test=bank_hammer"
+      "+test=bank_hammer",
+      "+test=refused_access"
     ]
   },
   "spec": "doc/interface.rst",

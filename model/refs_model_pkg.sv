@@ -370,4 +370,41 @@ package refs_model_pkg;
     return data;
   endfunction
 
+  // STATUS register (0x004) as software reads it. The bench reports every
+  // APB access in the order of its access phases, and the core resets and
+  // error responses that the APB side sees.
+  class status_register;
+    logic [2:0] value;
+
+    function new();
+      value = '0;
+    endfunction
+
+    function void apb_reset();
+      value = '0;
+    endfunction
+
+    function void core_reset();
+      value[0] = 1'b1;
+    endfunction
+
+    function void response_error();
+      value[1] = 1'b1;
+    endfunction
+
+    function logic [31:0] read();
+      return {29'd0, value};
+    endfunction
+
+    // A STATUS write is never refused, so the set and the clear of bit 2
+    // cannot come in one access.
+    function void access(bit write, logic [11:0] address, logic [31:0] data, bit refused);
+      if (refused) begin
+        value[2] = 1'b1;
+      end else if (write && address == 12'h004) begin
+        value = value & ~data[2:0];
+      end
+    endfunction
+  endclass
+
 endpackage

@@ -57,7 +57,7 @@ module refs_apb (
   logic [PARTS-1:0][26:0] wr_copy;
   logic [PARTS-1:0]       wr_update;
   logic [PARTS-1:0]       wr_error;
-  logic [1:0]             status;
+  logic [2:0]             status;
 
   // address decode
   logic       id_hit;
@@ -89,7 +89,7 @@ module refs_apb (
     if (id_hit) begin
       read_value = ID_VALUE;
     end else if (status_hit) begin
-      read_value = {30'd0, status};
+      read_value = {29'd0, status};
     end else if (part_hit) begin
       case (field)
         5'h00: read_value = {16'd0, width[part], 7'd0, enable[part]};
@@ -104,11 +104,13 @@ module refs_apb (
   // access
   logic ready;
   logic write;
+  logic refused;
   logic core_active_last;
   logic core_event;
 
   assign apb_pready = ready & port_rst_n;
   assign write = apb_psel & apb_penable & apb_pready & apb_pwrite;
+  assign refused = apb_psel & apb_penable & apb_pready & apb_pslverr;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
@@ -147,6 +149,11 @@ module refs_apb (
         status[1] <= 1'b1;
       end else if (write && status_hit && apb_pwdata[1]) begin
         status[1] <= 1'b0;
+      end
+      if (refused) begin
+        status[2] <= 1'b1;
+      end else if (write && status_hit && apb_pwdata[2]) begin
+        status[2] <= 1'b0;
       end
     end
   end
