@@ -69,7 +69,9 @@
       "tb/refs_tb_pkg.sv",
       "tb/refs_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 10,
     "timescale": "1ns/1ps",

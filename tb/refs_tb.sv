@@ -2470,10 +2470,16 @@ module refs_tb;
     join_none
   endtask
 
+  // Runs of the ring rules and of the reset and TAP rules, each group in a
+  // file of its own. Each sets known when it has a run of the given name.
+  `include "refs_tb_rings.svh"
+  `include "refs_tb_resets.svh"
+
   //--------------------------------------------------------------------------
 
   initial begin
     int seed;
+    bit known;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     case (test_name)
@@ -2504,7 +2510,11 @@ module refs_tb;
       "registers": run_registers();
       "bank_hammer": run_bank_hammer();
       "refused_access": run_refused_access();
-      default: fail($sformatf("no run named %s", test_name));
+      default: begin
+        run_ring_test(test_name, known);
+        if (!known) run_reset_test(test_name, known);
+        if (!known) fail($sformatf("no run named %s", test_name));
+      end
     endcase
     for (int p = 0; p < PARTS; p++) search_percent[p] = 0;
     repeat (8) @(posedge core_clk);
