@@ -2,11 +2,18 @@
 // registered in the setup phase. Each partition's configuration crosses to
 // the core clock through its own handshake at the west end, and a core-clock
 // bus then carries one partition's values a cycle, with its index, along the
-// band to the merge. There they are applied only while the merge holds no
-// grant for that partition, and one value can be parked until the grant ends.
+// band to the merge. The width goes on to the relays as soon as it arrives.
+// The other values are applied only while the merge holds no grant for that
+// partition, and one value can be parked until the grant ends. A disable
+// travels as a restart flag that later values for the partition keep, so
+// that the merge returns the offsets to 0 before a later enable takes effect.
 // The committed offsets come back over a second bus, a partition a cycle, and
 // cross through handshakes of their own. After a core reset the pointers are
 // cleared and every configuration is sent again.
+//
+// Each domain sees the other's reset only through a two-flop synchronizer of
+// the other's synchronized reset, so that every effect of a reset's
+// asynchronous assertion happens at one edge.
 module refs_apb (
   input  logic                 apb_clk,
   input  logic                 apb_rst_n,
@@ -26,6 +33,7 @@ module refs_apb (
   input  logic                 apb_active,
   input  logic [7:0]           cfg_hold,
   output logic [7:0]           cfg_enable,
+  output logic [7:0]           cfg_restart,
   output logic [7:0][19:0]     cfg_base,
   output logic [7:0][19:0]     cfg_size,
   output logic [7:0][25:0]     cfg_rd_ptr,
@@ -35,6 +43,7 @@ module refs_apb (
   output logic                 width_valid,
   output logic [2:0]           width_index,
   output logic [7:0]           width_tiles,
+  output logic                 width_clear,
   input  logic [7:0][25:0]     wr_offset,
   input  logic [7:0]           wr_change,
   input  logic [7:0]           resp_error,
@@ -43,7 +52,7 @@ module refs_apb (
 );
 
   localparam int PARTS = 8;
-  localparam int CFG_BITS = 75;
+  localparam int CFG_BITS = 76;
   localparam int MESSAGE_BITS = CFG_BITS + 3;
   localparam int BACK_BITS = 31;
   localparam logic [31:0] ID_VALUE = 32'h5245_4653;
@@ -101,6 +110,22 @@ module refs_apb (
     end
   end
 
+  // The other domain's reset, as a level clocked in this domain
+  logic core_seen;
+  logic apb_live;
+
+  refs_sync u_core_active_sync (
+    .clk (apb_clk),
+    .d   (core_active),
+    .q   (core_seen)
+  );
+
+  refs_sync u_apb_active_sync (
+    .clk (core_clk),
+    .d   (apb_active),
+    .q   (apb_live)
+  );
+
   // access
   logic ready;
   logic write;
@@ -124,17 +149,17 @@ module refs_apb (
     end
   end
 
-  // A core reset is seen when the synchronized indication falls. Its reset
-  // value of 0 keeps a reset that overlaps the APB reset from being reported.
+  // A core reset is seen when the synchronized level falls. Its reset value
+  // of 0 keeps a reset that overlaps the APB reset from being reported.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       core_active_last <= 1'b0;
     end else begin
-      core_active_last <= core_active;
+      core_active_last <= core_seen;
     end
   end
 
-  assign core_event = core_active_last & ~core_active;
+  assign core_event = core_active_last & ~core_seen;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
@@ -199,6 +224,8 @@ module refs_apb (
 
   for (genvar p = 0; p < PARTS; p++) begin : g_part
     logic                select;
+    logic                disable_write;
+    logic                restart;
     logic                dirty;
     logic                cfg_request;
     logic                cfg_acknowledge_seen;
@@ -208,6 +235,7 @@ module refs_apb (
     logic                back_here;
 
     assign select = write & part_hit & (part == 3'(p));
+    assign disable_write = select & (field == 5'h00) & enable[p] & ~apb_pwdata[0];
     assign wr_error[p] = wr_copy[p][26];
 
     always_ff @(posedge apb_clk) begin
@@ -232,7 +260,9 @@ module refs_apb (
         if (select && field == 5'h08 && !enable[p]) begin
           size[p] <= apb_pwdata[31:12];
         end
-        if (core_event) begin
+        // A disable returns the read pointer to 0, as the merge returns the
+        // offsets to 0 once the issued beats are answered.
+        if (core_event || disable_write) begin
           rd_ptr[p] <= '0;
         end else if (select && field == 5'h0C) begin
           rd_ptr[p] <= apb_pwdata[31:6];
@@ -244,9 +274,11 @@ module refs_apb (
     // The holding register changes only while request and acknowledge agree,
     // and the core side reads it only while they differ. An APB reset clears
     // the held enable with the request, so a value that the core side still
-    // takes after the reset leaves the partition disabled.
+    // takes after the reset leaves the partition disabled. A disable since the
+    // last send sets the held restart flag, so that a disable and a later
+    // enable that leave in one value still restart the ring.
     assign cfg_idle = cfg_request == cfg_acknowledge_seen;
-    assign cfg_sent = dirty & core_active & cfg_idle;
+    assign cfg_sent = dirty & core_seen & cfg_idle;
 
     always_ff @(posedge apb_clk) begin
       if (!apb_rst_n) begin
@@ -262,9 +294,17 @@ module refs_apb (
 
     always_ff @(posedge apb_clk) begin
       if (!apb_rst_n) begin
-        cfg_hold_value[p][74] <= 1'b0;
+        restart <= 1'b0;
+      end else begin
+        restart <= disable_write | (restart & ~cfg_sent);
+      end
+    end
+
+    always_ff @(posedge apb_clk) begin
+      if (!apb_rst_n) begin
+        cfg_hold_value[p][75:74] <= 2'b00;
       end else if (cfg_sent) begin
-        cfg_hold_value[p][74] <= enable[p];
+        cfg_hold_value[p][75:74] <= {restart, enable[p]};
       end
     end
 
@@ -296,7 +336,7 @@ module refs_apb (
     // sends the offset of its slot once it has changed, or to report a
     // response error.
     assign back_here = back_middle_valid & (back_middle[29:27] == 3'(p));
-    assign back_send[p] = back_here & apb_active & (back_fresh[p] | back_middle[30] | error_pending);
+    assign back_send[p] = back_here & apb_live & (back_fresh[p] | back_middle[30] | error_pending);
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
@@ -316,7 +356,7 @@ module refs_apb (
       .src_idle    (back_idle[p]),
       .dst_clk     (apb_clk),
       .dst_rst_n   (apb_rst_n),
-      .dst_enable  (core_active),
+      .dst_enable  (core_seen),
       .dst_clear   (core_event),
       .dst_pending (),
       .dst_update  (wr_update[p]),
@@ -336,7 +376,7 @@ module refs_apb (
   logic [MESSAGE_BITS-1:0] send_message;
 
   assign cfg_waiting = cfg_request_seen ^ cfg_acknowledge;
-  assign send_now = cfg_waiting[send_slot] & apb_active;
+  assign send_now = cfg_waiting[send_slot] & apb_live;
   assign cfg_landed = send_now ? PARTS'(1) << send_slot : '0;
 
   always_ff @(posedge core_clk) begin
@@ -371,7 +411,7 @@ module refs_apb (
     if (!core_rst_n) begin
       middle_valid <= 1'b0;
     end else begin
-      middle_valid <= send_valid & apb_active;
+      middle_valid <= send_valid & apb_live;
     end
   end
 
@@ -391,9 +431,10 @@ module refs_apb (
   // is loaded. The merge holds one partition at a time, so a parked value
   // goes in the first cycle its partition is free. A message that arrives
   // in that cycle is parked in its place, and a newer message for the parked
-  // partition replaces it.
+  // partition replaces it, keeping the parked restart flag.
   logic                    message_valid;
   logic [2:0]              message_index;
+  logic [MESSAGE_BITS-1:0] message;
   logic                    parked_valid;
   logic [MESSAGE_BITS-1:0] parked;
   logic [2:0]              parked_index;
@@ -407,11 +448,12 @@ module refs_apb (
   logic [2:0]              apply_index;
   logic [26:0]             apply_limit;
 
-  assign message_valid = middle_valid & apb_active;
-  assign message_index = middle_message[77:75];
-  assign parked_index = parked[77:75];
-  assign same_part = message_valid & (message_index == parked_index);
-  assign parked_go = parked_valid & ~cfg_hold[parked_index] & ~same_part & apb_active;
+  assign message_valid = middle_valid & apb_live;
+  assign message_index = middle_message[78:76];
+  assign parked_index = parked[78:76];
+  assign same_part = message_valid & parked_valid & (message_index == parked_index);
+  assign message = {middle_message[78:76], middle_message[75] | (same_part & parked[75]), middle_message[74:0]};
+  assign parked_go = parked_valid & ~cfg_hold[parked_index] & ~same_part & apb_live;
   assign message_go = message_valid & ~cfg_hold[message_index] & ~parked_go;
   assign message_park = message_valid & ~message_go;
 
@@ -419,7 +461,7 @@ module refs_apb (
     if (!core_rst_n) begin
       parked_valid <= 1'b0;
     end else begin
-      parked_valid <= (message_park | (parked_valid & ~parked_go & ~same_part)) & apb_active;
+      parked_valid <= (message_park | (parked_valid & ~parked_go & ~same_part)) & apb_live;
     end
   end
 
@@ -431,7 +473,7 @@ module refs_apb (
   );
 
   always_ff @(posedge parked_clk) begin
-    parked <= middle_message;
+    parked <= message;
   end
 
   // A partition with a value here is kept out of the grant, so that the merge
@@ -442,22 +484,24 @@ module refs_apb (
   end
 
   assign apply = parked_go | message_go;
-  assign apply_value = parked_go ? parked : middle_message;
-  assign apply_index = apply_value[77:75];
+  assign apply_value = parked_go ? parked : message;
+  assign apply_index = apply_value[78:76];
   assign apply_limit = {1'b0, apply_value[25:0]} + {1'b0, apply_value[45:26], 6'd0};
 
   // core side values
   // An APB reset clears every enable here as soon as the partition is not
   // held, so no beat goes to a ring from before the reset while the disable
   // is still on its way. The other values have no reset, because the merge
-  // reads them only for an enabled partition.
+  // reads them only for an enabled partition. A value with its restart flag
+  // or enable clear, and an APB reset, tell the merge to restart the ring.
   for (genvar p = 0; p < PARTS; p++) begin : g_core
     logic take;
     logic drop;
     logic value_clk;
 
     assign take = apply & (apply_index == 3'(p));
-    assign drop = ~apb_active & ~cfg_hold[p];
+    assign drop = ~apb_live & ~cfg_hold[p];
+    assign cfg_restart[p] = drop | (take & (apply_value[75] | ~apply_value[74]));
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n || drop) begin
@@ -491,17 +535,21 @@ module refs_apb (
   end
 
   // width broadcast to the relays
+  // The width leaves as soon as its value arrives, held grant or not, since
+  // it does not act on the merge. While the APB side is in reset the relays
+  // clear their widths, and they keep them through a core reset.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       width_valid <= 1'b0;
     end else begin
-      width_valid <= apply;
+      width_valid <= message_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    width_index <= apply_index;
-    width_tiles <= apply_value[73:66];
+    width_index <= message_index;
+    width_tiles <= middle_message[73:66];
+    width_clear <= ~apb_live;
   end
 
   // committed offsets back to the west end, one partition a cycle
@@ -541,12 +589,13 @@ module refs_apb (
     back_middle <= back_message;
   end
 
-  // A response error waits at the west end until some handshake takes it.
+  // A response error waits at the west end until some handshake takes it,
+  // and is dropped with an APB reset, which clears STATUS.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       error_pending <= 1'b0;
     end else begin
-      error_pending <= (error_pending | (back_middle_valid & back_middle[26])) & ~(|(back_send & back_idle));
+      error_pending <= (error_pending | (back_middle_valid & back_middle[26])) & ~(|(back_send & back_idle)) & apb_live;
     end
   end
 

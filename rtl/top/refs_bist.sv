@@ -48,8 +48,11 @@ module refs_bist #(
   } state_t;
 
   // start from the TAP
+  // After a reset the acknowledge first copies the synchronized request, so
+  // that a request still held from before the reset does not start a run.
   logic start_seen;
   logic start;
+  logic settled;
 
   refs_sync u_start_sync (
     .clk (clk),
@@ -60,12 +63,14 @@ module refs_bist #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_acknowledge <= 1'b0;
+      settled <= 1'b0;
     end else begin
       start_acknowledge <= start_seen;
+      settled <= 1'b1;
     end
   end
 
-  assign start = start_seen & ~start_acknowledge;
+  assign start = start_seen & ~start_acknowledge & settled;
 
   // sequence
   state_t     state;

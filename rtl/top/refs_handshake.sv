@@ -3,7 +3,10 @@
 // and the receiver, which sees the request through a synchronizer, takes the
 // value when its side allows and copies the request into its acknowledge.
 // The holding register changes only while request and acknowledge agree, or
-// while the sender is in reset, when the user keeps dst_enable low.
+// while the sender is in reset, when the user keeps dst_enable low. After its
+// own reset the receiver first copies the synchronized request into its
+// acknowledge without taking, so that a value it took before the reset is
+// never taken again.
 module refs_handshake #(
   parameter int WIDTH = 8
 ) (
@@ -33,6 +36,7 @@ module refs_handshake #(
   logic             hold_clk;
   logic [WIDTH-1:0] hold;
   logic             receive_clk;
+  logic             settled;
 
   // sender
   refs_sync u_acknowledge_sync (
@@ -77,18 +81,20 @@ module refs_handshake #(
     .q   (request_sync)
   );
 
-  assign dst_pending = request_sync ^ acknowledge;
+  assign dst_pending = (request_sync ^ acknowledge) & settled;
   assign take = dst_pending & dst_enable & dst_rst_n;
 
   always_ff @(posedge dst_clk) begin
     if (!dst_rst_n) begin
       acknowledge <= 1'b0;
       dst_update <= 1'b0;
+      settled <= 1'b0;
     end else begin
-      if (take) begin
+      if (take || !settled) begin
         acknowledge <= request_sync;
       end
       dst_update <= take;
+      settled <= 1'b1;
     end
   end
 

@@ -23,6 +23,7 @@ module refs_merge (
   input  logic [7:0][26:0]     cfg_rd_limit,
   input  logic [7:0]           cfg_pending,
   input  logic [7:0]           cfg_update,
+  input  logic [7:0]           cfg_restart,
   output logic [7:0]           cfg_hold,
 
   output logic [7:0][25:0]     wr_offset,
@@ -156,11 +157,16 @@ module refs_merge (
   logic [PARTS-1:0] loaded;
   logic             load;
   logic             skid_valid;
+  logic [PARTS-1:0] restart;
+  logic [PARTS-1:0] restart_last;
+  logic [PARTS-1:0] changing;
+  logic             wait_turn;
+  logic             take_pick;
 
   // The grant drives the 512-bit mux, so we keep a lightly loaded copy of it
   // for the arbiter, the loads and the configuration hold.
   assign cfg_hold = held;
-  assign eligible = offered & cfg_enable & room & ~loaded & ~cfg_pending & ~cfg_update & ~held;
+  assign eligible = offered & cfg_enable & ~restart & ~restart_last & room & ~loaded & ~held;
 
   // Partitions after the last grant come first, then the rest from 0 up.
   logic [PARTS-1:0] after_last;
@@ -171,6 +177,14 @@ module refs_merge (
   assign upper = eligible & after_last;
   assign chosen = (|upper) ? upper : eligible;
   assign pick = chosen & (~chosen + PARTS'(1));
+
+  // A partition whose values are on the bus or were applied in the cycle
+  // before keeps its turn: nothing is granted until its values have settled,
+  // so that the merge never grants it in the cycle its values change and the
+  // round-robin never passes over it.
+  assign changing = cfg_pending | cfg_update;
+  assign wait_turn = |(pick & changing);
+  assign take_pick = (|pick) & ~wait_turn;
 
   always_comb begin
     pick_index = '0;
@@ -202,10 +216,10 @@ module refs_merge (
       grant_index <= '0;
       last_index <= 3'd7;
     end else if (!grant_valid || load) begin
-      grant_valid <= |pick;
-      grant <= pick;
-      held <= pick;
-      if (|pick) begin
+      grant_valid <= take_pick;
+      grant <= take_pick ? pick : '0;
+      held <= take_pick ? pick : '0;
+      if (take_pick) begin
         grant_index <= pick_index;
         last_index <= pick_index;
       end
@@ -241,7 +255,21 @@ module refs_merge (
     // Beats and responses are counted apart, which needs only incrementers.
     // Both wrap at 2^26, and the room rule keeps fewer beats than that
     // outstanding, so equal counts mean that every beat has been answered.
-    assign drained = ~cfg_enable[p] & (loads[p] == responses[p]);
+    // A disabled or restarting partition returns its offsets to 0 once its
+    // granted beat has been loaded and every loaded beat answered. Until
+    // then, and in the cycle after, while room and the next address follow
+    // the new offsets, it is kept out of the grant even if enabled again.
+    assign drained = (~cfg_enable[p] | restart[p]) & ~held[p] & (loads[p] == responses[p]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        restart[p] <= 1'b0;
+        restart_last[p] <= 1'b0;
+      end else begin
+        restart[p] <= cfg_restart[p] | (restart[p] & ~drained);
+        restart_last[p] <= restart[p];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -4,7 +4,9 @@
 // a cycle flows. The BIST bus reaches the partition two cycles after it
 // enters, and the BIST results come back in two cycles. The width broadcast
 // passes from relay to relay, and each keeps the value sent for its own
-// partition.
+// partition. The width is kept through a core reset, so that a picture
+// presented at the first accepting edge after it has its width, and is
+// cleared while the APB side is in reset.
 module refs_relay #(
   parameter int PART    = 0,
   parameter bit FORWARD = 1
@@ -25,9 +27,11 @@ module refs_relay #(
   input  logic        width_valid,
   input  logic [2:0]  width_index,
   input  logic [7:0]  width_tiles,
+  input  logic        width_clear,
   output logic        next_width_valid,
   output logic [2:0]  next_width_index,
   output logic [7:0]  next_width_tiles,
+  output logic        next_width_clear,
   output logic [7:0]  part_cfg_width_tiles,
 
   input  logic        bist_mode,
@@ -92,7 +96,7 @@ module refs_relay #(
 
   // width of this partition
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (width_clear) begin
       part_cfg_width_tiles <= '0;
     end else if (width_valid && width_index == 3'(PART)) begin
       part_cfg_width_tiles <= width_tiles;
@@ -112,11 +116,13 @@ module refs_relay #(
     always_ff @(posedge clk) begin
       next_width_index <= width_index;
       next_width_tiles <= width_tiles;
+      next_width_clear <= width_clear;
     end
   end else begin : g_end
     assign next_width_valid = 1'b0;
     assign next_width_index = '0;
     assign next_width_tiles = '0;
+    assign next_width_clear = 1'b0;
   end
 
   // BIST command, two stages out

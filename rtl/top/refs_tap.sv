@@ -134,7 +134,9 @@ module refs_tap (
   end
 
   // BIST start request, held until the core side acknowledges it
-  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+  // IEEE 1149.1 updates a data register on the falling edge of TCK in
+  // Update-DR, so the request rises there, also when TCK then stops low.
+  always_ff @(negedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       bist_start_request <= 1'b0;
     end else if (state == UPDATE_DR && instruction == IR_BIST_CTRL && dr_shift[0]) begin

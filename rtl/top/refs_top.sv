@@ -210,6 +210,7 @@ module refs_top (
   logic [PARTS-1:0][26:0]  cfg_rd_limit;
   logic [PARTS-1:0]        cfg_pending;
   logic [PARTS-1:0]        cfg_update;
+  logic [PARTS-1:0]        cfg_restart;
   logic [PARTS-1:0]        cfg_hold;
   logic [PARTS-1:0][25:0]  wr_offset;
   logic [PARTS-1:0]        wr_change;
@@ -221,26 +222,32 @@ module refs_top (
   logic                    width_valid;
   logic [2:0]              width_index;
   logic [7:0]              width_tiles;
+  logic                    width_clear;
   logic [PARTS-1:0]        relay_width_valid;
   logic [PARTS-1:0][2:0]   relay_width_index;
   logic [PARTS-1:0][7:0]   relay_width_tiles;
+  logic [PARTS-1:0]        relay_width_clear;
   logic [PARTS-1:0]        next_width_valid;
   logic [PARTS-1:0][2:0]   next_width_index;
   logic [PARTS-1:0][7:0]   next_width_tiles;
+  logic [PARTS-1:0]        next_width_clear;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_width
     if (p == PARTS / 2 - 1 || p == PARTS / 2) begin : g_middle
       assign relay_width_valid[p] = width_valid;
       assign relay_width_index[p] = width_index;
       assign relay_width_tiles[p] = width_tiles;
+      assign relay_width_clear[p] = width_clear;
     end else if (p < PARTS / 2) begin : g_west
       assign relay_width_valid[p] = next_width_valid[p + 1];
       assign relay_width_index[p] = next_width_index[p + 1];
       assign relay_width_tiles[p] = next_width_tiles[p + 1];
+      assign relay_width_clear[p] = next_width_clear[p + 1];
     end else begin : g_east
       assign relay_width_valid[p] = next_width_valid[p - 1];
       assign relay_width_index[p] = next_width_index[p - 1];
       assign relay_width_tiles[p] = next_width_tiles[p - 1];
+      assign relay_width_clear[p] = next_width_clear[p - 1];
     end
   end
 
@@ -524,9 +531,11 @@ module refs_top (
     .width_valid          (relay_width_valid[0]),
     .width_index          (relay_width_index[0]),
     .width_tiles          (relay_width_tiles[0]),
+    .width_clear          (relay_width_clear[0]),
     .next_width_valid     (next_width_valid[0]),
     .next_width_index     (next_width_index[0]),
     .next_width_tiles     (next_width_tiles[0]),
+    .next_width_clear     (next_width_clear[0]),
     .part_cfg_width_tiles (part_width_tiles[0]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -561,9 +570,11 @@ module refs_top (
     .width_valid          (relay_width_valid[1]),
     .width_index          (relay_width_index[1]),
     .width_tiles          (relay_width_tiles[1]),
+    .width_clear          (relay_width_clear[1]),
     .next_width_valid     (next_width_valid[1]),
     .next_width_index     (next_width_index[1]),
     .next_width_tiles     (next_width_tiles[1]),
+    .next_width_clear     (next_width_clear[1]),
     .part_cfg_width_tiles (part_width_tiles[1]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -598,9 +609,11 @@ module refs_top (
     .width_valid          (relay_width_valid[2]),
     .width_index          (relay_width_index[2]),
     .width_tiles          (relay_width_tiles[2]),
+    .width_clear          (relay_width_clear[2]),
     .next_width_valid     (next_width_valid[2]),
     .next_width_index     (next_width_index[2]),
     .next_width_tiles     (next_width_tiles[2]),
+    .next_width_clear     (next_width_clear[2]),
     .part_cfg_width_tiles (part_width_tiles[2]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -635,9 +648,11 @@ module refs_top (
     .width_valid          (relay_width_valid[3]),
     .width_index          (relay_width_index[3]),
     .width_tiles          (relay_width_tiles[3]),
+    .width_clear          (relay_width_clear[3]),
     .next_width_valid     (next_width_valid[3]),
     .next_width_index     (next_width_index[3]),
     .next_width_tiles     (next_width_tiles[3]),
+    .next_width_clear     (next_width_clear[3]),
     .part_cfg_width_tiles (part_width_tiles[3]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -672,9 +687,11 @@ module refs_top (
     .width_valid          (relay_width_valid[4]),
     .width_index          (relay_width_index[4]),
     .width_tiles          (relay_width_tiles[4]),
+    .width_clear          (relay_width_clear[4]),
     .next_width_valid     (next_width_valid[4]),
     .next_width_index     (next_width_index[4]),
     .next_width_tiles     (next_width_tiles[4]),
+    .next_width_clear     (next_width_clear[4]),
     .part_cfg_width_tiles (part_width_tiles[4]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -709,9 +726,11 @@ module refs_top (
     .width_valid          (relay_width_valid[5]),
     .width_index          (relay_width_index[5]),
     .width_tiles          (relay_width_tiles[5]),
+    .width_clear          (relay_width_clear[5]),
     .next_width_valid     (next_width_valid[5]),
     .next_width_index     (next_width_index[5]),
     .next_width_tiles     (next_width_tiles[5]),
+    .next_width_clear     (next_width_clear[5]),
     .part_cfg_width_tiles (part_width_tiles[5]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -746,9 +765,11 @@ module refs_top (
     .width_valid          (relay_width_valid[6]),
     .width_index          (relay_width_index[6]),
     .width_tiles          (relay_width_tiles[6]),
+    .width_clear          (relay_width_clear[6]),
     .next_width_valid     (next_width_valid[6]),
     .next_width_index     (next_width_index[6]),
     .next_width_tiles     (next_width_tiles[6]),
+    .next_width_clear     (next_width_clear[6]),
     .part_cfg_width_tiles (part_width_tiles[6]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -783,9 +804,11 @@ module refs_top (
     .width_valid          (relay_width_valid[7]),
     .width_index          (relay_width_index[7]),
     .width_tiles          (relay_width_tiles[7]),
+    .width_clear          (relay_width_clear[7]),
     .next_width_valid     (next_width_valid[7]),
     .next_width_index     (next_width_index[7]),
     .next_width_tiles     (next_width_tiles[7]),
+    .next_width_clear     (next_width_clear[7]),
     .part_cfg_width_tiles (part_width_tiles[7]),
     .bist_mode            (bist_mode),
     .bist_op              (bist_op),
@@ -820,6 +843,7 @@ module refs_top (
     .cfg_rd_limit (cfg_rd_limit),
     .cfg_pending  (cfg_pending),
     .cfg_update   (cfg_update),
+    .cfg_restart  (cfg_restart),
     .cfg_hold     (cfg_hold),
     .wr_offset    (wr_offset),
     .wr_change    (wr_change),
@@ -861,6 +885,7 @@ module refs_top (
     .apb_active      (apb_active),
     .cfg_hold        (cfg_hold),
     .cfg_enable      (cfg_enable),
+    .cfg_restart     (cfg_restart),
     .cfg_base        (cfg_base),
     .cfg_size        (cfg_size),
     .cfg_rd_ptr      (cfg_rd_ptr),
@@ -870,6 +895,7 @@ module refs_top (
     .width_valid     (width_valid),
     .width_index     (width_index),
     .width_tiles     (width_tiles),
+    .width_clear     (width_clear),
     .wr_offset       (wr_offset),
     .wr_change       (wr_change),
     .resp_error      (resp_error),
