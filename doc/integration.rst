@@ -245,9 +245,10 @@ write in progress and drops the search reads in flight. ``tap_trst_n`` has
 no pull-up and must be driven.
 
 After a core reset the APB side sets ``STATUS`` bit 0 and clears the read
-and write pointers. This bit is usually set after power-up as well, since
-the APB side sees the core domain still in reset once its own reset ends.
-Software clears it before relying on it.
+and write pointers. The bit is set when a core reset begins while the APB
+domain is out of reset. A core reset that is still asserted when the APB
+reset ends is not reported, so the bit is clear after power-up. That loses
+nothing, because after an APB reset software sets every ring up again.
 
 Software
 --------
@@ -259,14 +260,21 @@ as it consumes it. ``RD_PTR_N`` must be a multiple of 64 below
 ``RING_SIZE_N`` and must never pass ``WR_PTR_N``. The register map and the
 timing of the crossing to the core clock are in Interface, APB registers.
 
-From release 1.3 on, STATUS bit 2 records a refused access, because the
-system's APB bridge does not pass ``apb_pslverr`` on. Software that checks
-its accesses reads STATUS after a sequence of them and clears bit 2 by
-writing ``0x4``, which leaves bits 0 and 1 as they are. A read of STATUS in
-the access right after a refused one already shows the bit. An APB reset
-clears it and a core reset does not. Release 1.2 and earlier read the bit
-as 0, so a driver that runs on both tells them apart by the release, not by
-the bit.
+To move a partition to another ring, software disables it, sets the new ring
+up and enables it again, at once. It need not wait for the old beats to be
+answered, which it cannot see, and need not write ``RD_PTR_N``: the disable
+returns it to 0, and the first beat after the enable goes to offset 0 of the
+new ring. After a disable the committed offset returns to 0 once the issued
+beats complete, so ``WR_PTR_N`` may never show the last beats of the old
+ring. Software disables a partition only after ``WR_PTR_N`` has passed the
+last record that it needs.
+
+STATUS bit 2 records a refused access, because the system's APB bridge does
+not pass ``apb_pslverr`` on. Software that checks its accesses reads STATUS
+after a sequence of them and clears bit 2 by writing ``0x4``, which leaves
+bits 0 and 1 as they are. A read of STATUS in the access right after a
+refused one already shows the bit. An APB reset clears it and a core reset
+does not.
 
 The memory fabric sees only single-beat writes of 64 bytes, with
 ``axi_awvalid`` and ``axi_wvalid`` raised together. The next beat can be
@@ -368,8 +376,9 @@ BIST runs March C- on all 64 SRAMs at once, at speed on ``core_clk``, and is
 started and read out through the TAP. It needs ``core_clk`` running,
 ``core_rst_n`` released, ``test_mode`` and ``scan_en`` low, and no
 functional traffic. It overwrites every SRAM, so it is run before
-functional traffic starts. The testbench runs it straight after reset, with
-no traffic before or after.
+functional traffic starts. Functional traffic can start after a run without
+a reset. The testbench runs it straight after reset, with no traffic before
+or after.
 
 ===== =========================================== ========================================
 Step  TAP operation                               Effect
@@ -377,7 +386,8 @@ Step  TAP operation                               Effect
 1     ``tap_trst_n`` pulse, or five TCK cycles    Test-Logic-Reset, IDCODE selected
       with TMS high, then Run-Test/Idle
 2     IR scan of ``1000`` (BIST_CTRL)             the IR captures ``0101`` on the way
-3     DR scan of one bit, ``1``                   the run starts at Update-DR
+3     DR scan of one bit, ``1``                   the run starts at the falling edge of
+                                                  TCK in Update-DR
 4     IR scan of ``1001`` (BIST_STATUS)
 5     DR scans of 16 bits, until bit 0 is 1       reads 0 until the run is done
 ===== =========================================== ========================================
@@ -427,18 +437,7 @@ File                                             Contents
 ``_chains.txt``                                  scan chain definitions with the test setup
 ``_spares.txt``                                  spare cells with cell, place, tie net and clock net
 ``_tap.txt``                                     TAP instruction map and BIST sequence (``refs_top`` only)
-``_masks.txt``                                   masks that a metal-only change touched, measured between
-                                                 the two layouts (``refs_top`` of release 1.3 only)
 ================================================ =========================================================
-
-Release 1.3's top is handed off from ``build/refs_top_eco1``, which is the
-default, with release 1.2's top as its start (``HANDOFF_START``), the list
-of used spares and the mask list. Its spare list then names the job of each
-used spare, and a hand-off check requires its LEF to hold the same pins,
-shapes and obstructions as one written again from release 1.2's database,
-since no pin moved. The partition's views are release 1.2's. Release 1.2's
-hand-off is made with ``TOP_BUILD=build/refs_top`` and the three change
-variables empty.
 
 The manifest (``manifest.txt``) lists every file with its size and sha256,
 the run (``handoff-`` and the time it was made), the command, the commit and
@@ -561,9 +560,8 @@ clocks it: the leaf net of the nearest register, or, for a cluster more than
 gives the clusters' contents and spacing.
 
 A metal-only change takes the nearest spare cells of the kinds it needs and
-leaves every cell where it is. Release 1.3's change shows how
-(``flow/refs_top/eco1.tcl``, ``eco1_route.tcl`` and ``eco1_finish.tcl``,
-Specification, Release 1.3). The netlist is edited on the final database:
+leaves every cell where it is. The run record refs_top_eco1 gives one such
+change with its scripts. The netlist is edited on the final database:
 each input that is used leaves its cluster's tie net, and a net that loses a
 pin is drawn again whole. A pin that joins an existing net is a branch of
 it. The router would move neighbours and reroute tapped nets whole if it
@@ -576,14 +574,6 @@ stage writes the list of the spares it uses (``used_spares.txt``), which the
 chain and spare checks and the hand-off read. Sign-off's ``frozen`` check
 with ``keep = ["base_layers"]`` and the untouched layers then shows that no
 cell moved and no mask above the change's changed.
-
-Release 1.3 took 18 spares from 8 clusters, and 657 are left, 1.15% of the
-top's cell area. The change's masks are M1, V1, M2, V2, M3, V3 and M4, as
-measured between the GDS of release 1.2 and 1.3 (``make DESIGN=refs_top
-eco1_masks``, in the hand-off as ``refs_top_masks.txt``). V4 and every layer
-above, the base layers and the partition are release 1.2's, so a chip that
-has release 1.2's base layers takes release 1.3 with new M1 to M4 and V1 to
-V3 masks only.
 
 The top's south band has little routing headroom for such a change. Its
 global route ends 4,143 tracks over the adjusted capacity in release 1.2,
@@ -647,7 +637,4 @@ crosstalk                                    not modelled in flat timing (flat t
 deck                                         run on the 530 windows that the sign-off     a full-die run
                                              command draws, of 2,646 (signoff_closing_4)
 ATPG                                         not run, no pattern count or coverage        an ATPG run on the final netlists
-clock gate copies at power-up                the project's equivalence of the top merges  a check of the copies' latches before
-                                             each copy of a clock gate into its original  their clock's first low phase
-                                             and holds once their clock has been low
 ============================================ ============================================ ==========================================

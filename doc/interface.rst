@@ -179,8 +179,10 @@ bist_mode             in    1     the BIST collar drives the SRAMs
 bist_op               in    2     0 idle, 1 write, 2 read and compare, 3 clear results
 bist_addr             in    8     BIST word address
 bist_data             in    1     background: every bit written or expected
-bist_fail             out   1     a compare has failed since the last clear
-bist_fail_sram        out   3     the SRAM of the first failure
+bist_fail             out   1     a compare has failed since the last clear or
+                                  core reset
+bist_fail_sram        out   3     the SRAM of the first failure, the
+                                  lowest-numbered when several fail in one compare
 bist_fail_addr        out   8     the address of the first failure
 scan_en               in    1     scan shift enable
 test_mode             in    1     scan test mode
@@ -188,9 +190,15 @@ scan_in               in    4     scan chain inputs
 scan_out              out   4     scan chain outputs
 ===================== ===== ===== ===================================================
 
-``cfg_width_tiles`` is static while a picture is in progress. ``bist_*``
-inputs and ``cfg_*`` come from register stages at the top and are taken one
-cycle after they arrive.
+``cfg_width_tiles`` is sampled at the edge that accepts the block with
+``tin_sop`` set, and may change at any other time. ``bist_op``, ``bist_addr``
+and ``bist_data`` are ignored while ``bist_mode`` is low. ``bist_*`` inputs
+and ``cfg_*`` come from register stages at the top and are taken one cycle
+after they arrive.
+
+A sender may drop ``tin_valid`` or ``srch_req_valid``, or change the block or
+the address, before the transfer. Only the edge at which valid and ready are
+both high counts.
 
 Top ports
 ---------
@@ -271,6 +279,17 @@ mod RING_SIZE`` is at most ``RING_SIZE - 128``, so the ring holds at most
 partition whose ring has no room is not granted, and its stream backs up to
 ``tin_ready``.
 
+A disable (a write of ``CTRL_N`` with bit 0 clear while the partition is
+enabled) returns ``RD_PTR_N`` to 0. The merge grants the partition no new
+beat, and a beat that it has already granted is disabled once it has entered
+the AXI output stage. The issued beats complete, and the issued and committed
+offsets then return to 0. An enable takes effect only after that, so the
+first beat after it goes to offset 0 of the ring then configured, and
+``WR_PTR_N`` shows only offsets of that ring. Software need not wait for the
+old beats to be answered, nor write ``RD_PTR_N`` before it enables the
+partition again. The stream is held, not dropped, while the partition is
+disabled.
+
 APB registers
 -------------
 
@@ -284,7 +303,7 @@ Address    Register         Kind  Fields
 0x000      ID               RO    0x52454653
 0x004      STATUS           W1C   bit 0: a core reset happened; bit 1: an AXI response
                                   was not OKAY; bit 2: an access was refused with
-                                  ``apb_pslverr`` (from release 1.3)
+                                  ``apb_pslverr``
 0x100+32N  CTRL_N           RW    bit 0: enable; bits 15:8: width in tiles (1 to 128)
 0x104+32N  RING_BASE_N      RW    bits 31:12; bits 11:0 read 0
 0x108+32N  RING_SIZE_N      RW    bits 31:12 (at least 4 KB); bits 11:0 read 0
@@ -292,6 +311,7 @@ Address    Register         Kind  Fields
 0x110+32N  WR_PTR_N         RO    bits 31:6, the committed write offset
 ========== ================ ===== ======================================================
 
+Bits that the table does not list read 0, and writes to them are ignored.
 ``RD_PTR_N`` must be a multiple of 64 below ``RING_SIZE_N`` and must not pass
 the committed write offset. Another value gives a wrong room figure, but the
 merge still writes only inside the ring, because the issued offset wraps at
@@ -331,21 +351,28 @@ refused, so a set and a clear of bit 2 never come at the same edge. Should
 they meet, the set wins, as it does for bits 0 and 1.
 
 ``apb_rst_n`` clears bit 2 with the other registers, and ``core_rst_n``
-leaves it as it is. The bit exists from release 1.3. Release 1.2 and earlier
-read it as 0, and a write to it has no effect there.
+leaves it as it is.
+
+STATUS bit 0 is set within 4 ``apb_clk`` cycles after ``core_rst_n`` falls,
+and bit 1 within the bound of ``WR_PTR_N`` below after the response that sets
+it. An error response that comes within that bound before a core reset may be
+lost with the reset, and one that comes before an APB reset does not set bit
+1 after it.
 
 A write takes effect in the core domain within 32 ``core_clk`` cycles plus 2
 ``apb_clk`` cycles after its access phase, which is 40.2 ns at the functional
-clocks. The exception is a partition that the merge has already granted its
-next beat. That beat leaves the grant only when the AXI output stage has room,
-which the fabric can delay for any time with ``axi_awready`` or ``axi_wready``
-low, so the partition's new values wait for it and take effect within 8
-``core_clk`` cycles after ``axi_awvalid`` rises for that beat. The values of one partition
-cross together, so the core side never sees a new base with an old size.
+clocks. The width always does. The exception for the other values is a
+partition that the merge has already granted its next beat. That beat leaves
+the grant only when the AXI output stage has room, which the fabric can delay
+for any time with ``axi_awready`` or ``axi_wready`` low, so the partition's
+other values wait for it and take effect within 8 ``core_clk`` cycles after
+``axi_awvalid`` rises for that beat. The values of one partition cross
+together, so the core side never sees a new base with an old size.
 ``WR_PTR_N`` is a copy that is renewed within 24 ``core_clk`` cycles plus 6
 ``apb_clk`` cycles after a response: a read returns the old or the new value,
 never a mix. Several writes faster than the crossing are merged, and the core
-side takes the last values.
+side takes the last values. A disable is never lost in a merge: the offsets
+still return to 0 before a later enable takes effect.
 
 Ordering rules
 --------------
@@ -382,7 +409,11 @@ Resets
 
 Each clock domain has its own reset. A port never accepts a transfer while
 the logic behind it is in reset: every ready is low from the moment its reset
-is asserted until the cycle after the reset synchronizer releases.
+is asserted until the cycle after the reset synchronizer releases. Counting
+the rising edges of its clock from the release of its reset, a ready is low
+at edges 1 to 3 and can accept a transfer from edge 4, or from edge 5 when the
+release comes too close to edge 1 for the synchronizer. A pulse of one cycle
+of its clock is enough for each reset.
 
 ``core_rst_n`` alone. Every partition and the merge return to their reset
 state: tile counters, buffers, picture counts, the coded stream and beat
@@ -391,23 +422,24 @@ partly written. ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low
 during reset; a write in progress is abandoned, as AXI4 requires the fabric
 to reset with it. The issued and committed offsets return to 0. The APB side
 sees the core reset, clears ``RD_PTR_N`` and ``WR_PTR_N`` to 0, sets
-``STATUS`` bit 0, and sends every partition's configuration again once the
-core reset has ended. Data in flight is lost, and every ring reads empty. Search reads accepted
-before the reset and not yet answered are dropped with it, because the cores
-that issue them are reset by the same signal. STATUS bit 0 is set whenever
-the APB side sees the core domain in reset while its own domain is out of
-reset, so it is usually set after power-up too.
+``STATUS`` bit 0, all at one edge, and sends every partition's configuration
+again once the core reset has ended. Each partition's width is kept through
+the core reset, so a picture presented from the first accepting edge after it
+has its configured width. Data in flight is lost, and every ring reads empty.
+Search reads accepted before the reset and not yet answered are dropped with
+it, because the cores that issue them are reset by the same signal. STATUS bit
+0 is set when a core reset begins while the APB domain is out of reset. A core
+reset that is still asserted when the APB reset ends is not reported, so the
+bit is clear after power-up.
 
 ``apb_rst_n`` alone. The APB registers return to 0, so every partition is
-disabled. The core side disables every partition as soon as it sees the APB
-reset, except one that the merge has already granted its next beat, which is
-disabled once that beat has entered the AXI output stage, at the latest when
-it is offered. The cleared values then follow as an ordinary configuration
-update. A disabled partition is not granted new beats;
-its beats already issued complete, and its issued and committed offsets then
-return to 0. Its stream is held (not dropped) until it is enabled again, and
-then goes to the new ring from offset 0. No write ever goes to a ring that was
-not configured after the reset.
+disabled as by a disable (Rings). The core side disables every partition as
+soon as it sees the APB reset, except one that the merge has already granted
+its next beat, which is disabled once that beat has entered the AXI output
+stage. The cleared values then follow as an ordinary configuration update.
+Once the APB reset has crossed, the width reads 0 and acts as 1, so the core
+starts no picture on a partition until software has written its width again.
+No write ever goes to a ring that was not configured after the reset.
 
 ``tap_trst_n`` alone. The TAP goes to Test-Logic-Reset with IDCODE in the
 instruction register, at once and without a clock. Its first ``tap_tck`` edge
@@ -417,9 +449,13 @@ results stay readable.
 BIST and TAP
 ------------
 
-The TAP follows IEEE 1149.1: a 4-bit instruction register that captures
-``0101``, TDI and TMS sampled on the rising edge of ``tap_tck``, TDO changed on
-the falling edge and held at 0 outside Shift-IR and Shift-DR.
+The TAP controller, the instruction register, IDCODE and BYPASS follow IEEE
+1149.1. The block has no boundary-scan register, so SAMPLE/PRELOAD and EXTEST
+select BYPASS, and TDO is driven to 0 outside Shift-IR and Shift-DR instead
+of high impedance. Boundary scan and the drive of the TDO pin belong to the
+chip. The instruction register has 4 bits and captures ``0101``. TDI and TMS
+are sampled on the rising edge of ``tap_tck``, and TDO changes on the falling
+edge.
 
 =========== ============= ====== ==================================================
 Instruction Name          Length Data register
@@ -437,13 +473,17 @@ write 0 everywhere; ascending read 0 write 1; ascending read 1 write 0;
 descending read 0 write 1; descending read 1 write 0; read 0 everywhere. Each
 operation is one cycle. SRAMs of 64 words ignore addresses 64 to 255. A
 run takes 10 x 256 operations plus the register stages, under 2,700
-``core_clk`` cycles. The status shows the lowest-numbered failing partition,
-the lowest-numbered failing SRAM in it (the order of the SRAM table in the
-specification) and the first address in test order at which that SRAM
-failed. Done stays set until the next start. Functional traffic is not
-allowed during a run. A start that arrives during a run is dropped, even
-when ``tap_tck`` then stops and the start is still held when the run ends,
-so the status read after the run is that of the run.
+``core_clk`` cycles. A run starts at the falling edge of ``tap_tck`` in
+Update-DR, also when ``tap_tck`` then stops low. The status shows the
+lowest-numbered failing partition and that partition's first failure in test
+order: its SRAM (the lowest-numbered one when several fail in the same
+operation) and the address. Done stays set until the next start or a core
+reset, which clears the status to 0. Functional traffic is not allowed
+during a run. A start that arrives during a run is dropped, even when
+``tap_tck`` then stops and the start is still held when the run ends, so the
+status read after the run is that of the run. A start that the TAP still
+holds when a core reset clears the BIST controller does not start a run
+after the reset.
 
 SRAM numbers in a partition: 0 ``u_tile0``, 1 ``u_tile1``, 2 ``u_code0``,
 3 ``u_code1``, 4 ``u_lineq``, 5 ``u_lines``, 6 ``u_bank0``, 7 ``u_bank1``.

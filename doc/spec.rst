@@ -292,17 +292,28 @@ partition whose ring has no room is not granted, and its stream backs up to
 
 ``refs_apb`` stands in the band west of the merge (Floorplan), and only two
 narrow buses on the core clock run from it to the merge. Each partition's
-values (enable, width, base, size and read pointer, 75 bits) cross to the
-core clock through a request and acknowledge handshake of their own. The core
-side reads a partition's holding register in that partition's slot of a turn
-of eight cycles and sends it, with a 3-bit index, over the configuration bus.
-Two register stages take it to the merge. There the values are applied at
-once, unless the merge has already granted that partition its next beat. In
-that case they are parked in one register until the beat is offered on the
-AXI port, and the partition is kept out of the grant until they are applied.
-The merge holds only one grant at a time, so one parked value is enough. The
-width leaves the merge side as a broadcast with the index, from relay to
-relay towards both ends, and each relay keeps its own partition's width.
+values (restart flag, enable, width, base, size and read pointer, 76 bits)
+cross to the core clock through a request and acknowledge handshake of their
+own. The core side reads a partition's holding register in that partition's
+slot of a turn of eight cycles and sends it, with a 3-bit index, over the
+configuration bus. Two register stages take it to the merge. There the values
+are applied at once, unless the merge has already granted that partition its
+next beat. In that case they are parked in one register until the beat is
+offered on the AXI port, and the partition is kept out of the grant until
+they are applied. The merge holds only one grant at a time, so one parked
+value is enough. While a partition's values are on their way in, the merge
+grants nothing if that partition's turn has come, so the round-robin never
+passes over it. The width does not wait: it leaves the merge side as soon as
+it arrives, as a broadcast with the index from relay to relay towards both
+ends, and each relay keeps its own partition's width through a core reset.
+
+The restart flag is set by a disable and kept until the values leave the
+APB side. A parked value that a newer one replaces hands its flag on, so a
+disable that is merged with a later enable is never lost. A flag, a clear
+enable or an APB reset makes the merge count the partition as restarting:
+it is kept out of the grant until its granted beat has been loaded and every
+loaded beat answered, then its offsets return to 0, and it waits one more
+cycle while room and the next address follow them.
 
 After a core reset all eight handshakes resend at once, so they cross in
 parallel and only the bus puts them in turn, eight core cycles for all. A
@@ -327,14 +338,20 @@ collar compares its read data and keeps its first failure. The controller then
 collects the results through the relays. The operation set, the status word
 and the instruction map are in Interface, BIST and TAP.
 
-The TAP is cleared directly by ``tap_trst_n`` and not through a synchronizer,
-so its first ``tap_tck`` edge after release is obeyed. BIST start crosses to
-the core clock through a synchronizer, and the status returns as a held value
+The TAP controller, the instruction register, IDCODE and BYPASS follow IEEE
+1149.1. There is no boundary-scan register, so SAMPLE/PRELOAD and EXTEST
+select BYPASS, and TDO is driven to 0 outside Shift-IR and Shift-DR. The TAP
+is cleared directly by ``tap_trst_n`` and not through a synchronizer, so its
+first ``tap_tck`` edge after release is obeyed. BIST start crosses to the
+core clock through a synchronizer, and the status returns as a held value
 qualified by a synchronized done.
 
-The start request is a level that the TAP holds until the core side has
-acknowledged it, and the controller starts a run only at the rising edge of
-the synchronized request while it is idle. A start that arrives during a run
+The start request is a level that the TAP raises at the falling edge of
+``tap_tck`` in Update-DR and holds until the core side has acknowledged it.
+The controller starts a run only at the rising edge of the synchronized
+request while it is idle. After a core reset it first takes the request as
+it stands as acknowledged, so a start still held from before the reset does
+not start a run. A start that arrives during a run
 is dropped. This holds even when ``tap_tck`` stops low after the Update-DR and
 the request is still up when the run ends. The run then finishes as usual and
 done stays set, so the status read afterwards is that of the run. The
@@ -408,7 +425,11 @@ Clock         Period (ns)  Shift (ns)     Domain
 The three clocks are asynchronous to each other. Uncertainty is 28 ps for
 setup and 8 ps for hold on all three clocks. Single bits cross through
 two-flop synchronizers behind a wrapper, and multi-bit values through
-handshakes built on them.
+handshakes built on them. After its own reset the receiving side of a
+handshake takes the request as it stands as acknowledged, so a value that it
+took before the reset is not taken again. The crossings hold for any ratio
+of the three clocks, with each clock at its rated frequency or slower. The
+bounds given in ns are at the rated clocks, and ``tap_tck`` may stop low.
 
 Resets
 ~~~~~~
@@ -426,13 +447,19 @@ register ANDed with the synchronized reset. A registered ready alone would
 still accept a transfer in the cycle the reset is asserted, and the sender
 would wait for a response that never comes.
 
+Each domain sees the other's reset as a level through a reset synchronizer
+clocked in its own domain, and then through a two-flop synchronizer, so that
+every effect of the other reset's asynchronous assertion happens at one edge.
+
 ``core_rst_n`` is also the AXI reset at both ends. The APB side sees a core
-reset through a synchronizer, clears ``RD_PTR`` and ``WR_PTR``, sets
-``STATUS`` bit 0 and sends the configuration of all partitions again once the
-reset has ended. An ``apb_rst_n`` alone clears the APB registers, and the
-resulting disable reaches the merge as an ordinary configuration update. The
-merge then grants the partition no new beats, lets its issued beats complete,
-returns its offsets to 0 and holds its stream. No write can then reach a ring
+reset, clears ``RD_PTR`` and ``WR_PTR``, sets ``STATUS`` bit 0 and sends the
+configuration of all partitions again once the reset has ended. An
+``apb_rst_n`` alone clears the APB registers. The core side disables every
+partition that is not held by a grant and clears the relays' widths as soon
+as it sees the reset, and the cleared values follow as an ordinary
+configuration update. The merge grants the partitions no new beats, lets
+their issued beats complete, returns their offsets to 0 and holds their
+streams. No write can then reach a ring
 that was not configured after the reset. The TAP flops are cleared by
 ``tap_trst_n`` directly, and a BIST run in progress carries on.
 
@@ -1033,171 +1060,6 @@ The TAP runs on ``tap_tck`` alone and keeps its state through scan. TDO comes
 from a register on the falling edge of ``tap_tck``, as IEEE 1149.1 asks, and
 its output budget is counted from that edge (see Ports and budgets). The
 testbench (``+test=tap_bist``) checks that TDO changes only on falling edges.
-
-
-Release 1.3: STATUS bit 2 in metal
-----------------------------------
-
-Release 1.3 is release 1.2 with one change of function, STATUS bit 2, which
-latches a refused APB access (Interface, APB registers). It is made on
-release 1.2's routed top in metal only: no cell is added, removed, moved or
-resized, the partition is not touched, and the RTL stays at the freeze as
-``eco/rtl.patch`` on a copy. The stage ``flow/refs_top/eco1.tcl`` maps the
-change onto the top's spare cells, ``eco1_route.tcl`` routes it and
-``eco1_finish.tcl`` splices and checks it (``make DESIGN=refs_top eco1``).
-
-Logic
-~~~~~
-
-The register is a spare ``SDFHx1``. It holds the bit itself and gives only
-its inverse on QN, so the logic is written around QN::
-
-    set    = psel & penable & pready & pslverr
-    keep   = ~(QN | (write & hit & pwdata[2]))      (bit & ~clear)
-    D      = (reset & set) | (reset & keep)
-    select = ~((psel & reset) & ~pwrite)
-    read   = ~(~(~(select | QN) & hit))              (reset & psel & ~pwrite & hit & bit)
-
-``write`` is the existing write term (psel, penable, pready and pwrite),
-``hit`` the existing STATUS decode, ``reset`` the APB unit's synchronized
-reset as the ready register's D input sees it, and ``pready`` the existing
-``apb_pready`` net, the ready register ANDed with the port's reset
-synchronizer (design review E4). The set term needs no clear term beside it,
-because a STATUS write is never refused.
-
-STATUS is read through ``u_apb.apb_prdata[2]``, a scan flop that synthesis
-has kept since release 1.0 with its D at a constant 0. Its QN drives the
-port through an inverter, so its D input is taken off the constant and onto
-the read term in true polarity (design review E1). No other register, port
-or chain changes for the read.
-
-Each gate is the free spare of its kind nearest to the pins that it joins,
-found by query, and each input taps the existing net of its signal at the
-net's pin nearest to the spare. The buffers, hold buffers and inverters of
-the flow are followed, so a tap can land on any net of a signal's buffer
-tree in the right polarity. An ``OAI22`` with its inputs paired is a NAND2,
-and an ``AO22`` or ``AOI22`` with one pair left on the tie is an AND2 or a
-NAND2.
-
-========================== ============== ================ =======================================
-Spare                      Cell           Place (um)       Job
-========================== ============== ================ =======================================
-``spare_15_flop_0``        ``SDFHx1``     (360.4, 12.2)    STATUS bit 2
-``spare_12_nand2``         ``NAND2x1``    (247.5, 12.4)    ~(psel & penable)
-``spare_14_nand2``         ``NAND2x1``    (323.5, 12.4)    ~(pready & pslverr)
-``spare_14_nor2``          ``NOR2x1``     (323.8, 12.4)    set
-``spare_15_mux2``          ``AO22x1``     (363.9, 11.9)    write & hit
-``spare_15_aoi22``         ``AOI22x1``    (362.3, 11.9)    keep
-``spare_14_mux2``          ``AO22x1``     (325.8, 12.4)    D
-``spare_15_nand2``         ``NAND2x1``    (360.8, 13.2)    ~(psel & reset & ~pwrite)
-``spare_15_nor2``          ``NOR2x1``     (362.3, 13.0)    read of the bit
-``spare_15_oai22``         ``OAI22x1``    (362.4, 12.4)    ~(read of the bit & hit)
-``spare_15_inv_large``     ``INVx4``      (360.5, 13.2)    read term, repeater 1
-``spare_12_buf_large``     ``BUFx4``      (247.1, 12.4)    read term, repeater 2
-``spare_10_buf_large``     ``BUFx4``      (171.1, 12.4)    read term, repeater 3
-``spare_7_buf_small``      ``BUFx2``      (56.9, 12.4)     read term, repeater 4
-``spare_6_buf_small``      ``BUFx2``      (18.8, 162.5)    ``apb_pwdata[2]`` port buffer
-``spare_2_buf_small``      ``BUFx2``      (18.8, 63.2)     ``apb_pwdata[2]``, repeater 1
-``spare_7_buf_large``      ``BUFx4``      (57.1, 12.4)     ``apb_pwdata[2]``, repeater 2
-``spare_10_buf_small``     ``BUFx2``      (170.9, 12.4)    ``apb_pwdata[2]``, repeater 3
-``spare_13_buf_small``     ``BUFx2``      (284.9, 12.4)    ``apb_pwdata[2]``, repeater 4
-========================== ============== ================ =======================================
-
-``apb_pwdata[2]`` had no net inside the block (design review E2). Its pin is
-at the west edge, 178.4 um up, and the decode stands at x = 360 um, so the
-net comes in through a spare buffer in the west end's column and repeaters
-about every 100 um down the column and along the band. The read term goes
-back west to ``u_apb.apb_prdata[2]`` at the west edge the same way. Its
-first repeater is an inverter beside the OAI22, because the OAI22 alone gave
-352 ps of slew at a repeater 116 um away (limit 320 ps, sign-off of the
-layout of ``f795e02``). The 19 spares come from 8 of the top's 45 clusters,
-and 657 spares are left, 1.15% of the top's 8,294.6 um2 of cells.
-
-Wiring
-~~~~~~
-
-The change touches 40 nets: 20 new ones, 10 that lost a pin and are drawn
-again whole (8 clusters' tie-low nets, the old constant of
-``u_apb.apb_prdata[2]`` and the chain net ahead of the new flop), and 10
-existing nets that gain a branch (psel, penable, pready, pslverr, the write
-term, the STATUS decode, the reset, psel with reset, ~pwrite and a scan
-enable leaf). The existing wiring of every net is held (design review E3).
-In a scratch session every net that the change does not draw is made special
-with its wiring as special wires, so the router can neither move nor
-reroute it, and each branch is routed as a net of its own from the tapped
-net's pin nearest to the new pins. The change is routed on M2 to M4 alone.
-The branches are then spliced onto the held wiring and the new and redrawn
-nets into the edited DEF. Where the held wiring shuts a tap pin in, or a
-branch breaks a rule against a held net, the tap moves to the net's next
-nearest pin and the route is drawn again (four attempts on the layout of
-``19baf4f``).
-
-The changed masks are measured on the GDS (``scripts/mask_diff``): M1,
-V1, M2, V2, M3, V3 and M4 change, by 0.06, 0.05, 5.49, 0.06, 4.19, 0.06
-and 16.52 um2 (layout of ``19baf4f``). V4 and every layer above are the same as in release 1.2, and
-every cell is placed as before. M1 and V1 change only in the vias that land
-on cell pins.
-
-Timing
-~~~~~~
-
-The new paths are all on ``apb_clk`` and have the 5 ns period to spare. At
-the extracted wires of the layout of ``19baf4f`` (closing run 5, stage report
-``eco1_change_paths``):
-
-====================================== =========== ========== =========== ==========
-Endpoint                               Setup SS    Hold SS    Setup FF    Hold FF
-====================================== =========== ========== =========== ==========
-``spare_15_flop_0/D``                  +1,678.2 ps +192.2 ps  +2,186.2 ps +82.0 ps
-``u_apb.apb_prdata[2]/D``              +1,512.9 ps +461.4 ps  +2,053.5 ps +250.1 ps
-``spare_15_flop_0/SI``                 +4,790.8 ps +89.8 ps   +4,889.9 ps +30.7 ps
-``u_apb.rd_ptr[159]/SI``               +4,821.9 ps +83.9 ps   +4,899.5 ps +32.6 ps
-====================================== =========== ========== =========== ==========
-
-The clock of the STATUS flop stays as it was: the tree already clocked the
-spare from ``clknet_leaf_27_apb_clk``, beside bits 0 and 1. That leaf's 41
-registers arrive 1.6 to 1.8 ps later at the slow corner after the change,
-and 0.9 to 1.1 ps later at the fast one. The leaf of bit 1, which the change
-does not touch, moves by 1.5 to 1.6 ps and 0.9 to 1.0 ps, so all but about
-0.2 ps of the shift is common to the ``apb_clk`` tree upstream of its
-leaves, and the skew between the leaves barely moves.
-
-Scan
-~~~~
-
-The flop is linked into the chain ahead of ``u_apb.rd_ptr[159]``, the nearest
-flop on its own leaf whose scan input net feeds only that input, and takes
-that flop's scan enable net. Chain 1 grows from 1,851 to 1,852 flops, and
-the chains stay within 1,850 to 1,852. The chain definitions follow from the
-stitch report with the new member, and the chain and spare checks read the
-stage's list of used spares (design review E5).
-
-Tests
-~~~~~
-
-The testbench's change (``eco/bench.patch``) is written from Interface, APB
-registers. A port monitor checks every ended access's ``apb_pslverr``
-against the register rules and follows STATUS in the reference model, so
-every STATUS read of every run is compared. ``+test=refused_access`` takes
-each kind of refused access (31 in all), each followed in the next cycle by
-a STATUS read, about 1,200 random accepted accesses to every register that
-must leave the bit clear, writes of 1 and 0 to each STATUS bit beside the
-other two, ``apb_rst_n``, ``core_rst_n`` and the TAP reset alone in
-mid-traffic, an access in the first cycle after each reset, and accesses
-held across the release of the APB reset. ``reset_core``, ``reset_apb`` and
-``registers`` clear or expect bit 2 where they read STATUS. On release 1.2's
-RTL the new test fails with 20 errors, and ``registers``, ``reset_core`` and
-``reset_apb`` fail too. The bench passes on the patched RTL and, in
-sign-off's ``gatesim`` and ``make verify``, on the changed final netlists.
-
-Three mutants of the set term survive a targeted run: the term without
-``pready``, without ``penable`` or without ``psel``. Under the APB protocol
-``penable`` comes only with ``psel``. In a setup phase ``pslverr`` still
-holds the previous access's response, which has already set the bit at that
-access's end. A held access with ``pslverr`` high always ends with
-``pready`` high, which sets the bit a cycle later anyway. So none of them
-shows at the ports. Design review E4 therefore rests
-on sign-off's ``equiv``, which compares the registers' next states.
 
 
 Hazards
