@@ -24,7 +24,7 @@ export WEST_END EAST_END CHANNEL SOUTH_BAND NORTH_STRIP NORTH_MARGIN BUMP_PITCH
 
 .PHONY: run_script all synth $(LAYOUT_STAGES) cts gds chains views picture power_sources check_floorplan check_floorplan_bad \
   check_floorplan_top check_spares_bad \
-  ci ci_early lec function_part function_top function_top_bench function_eco1 test FORCE
+  ci ci_early lec function_part function_top test FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -223,21 +223,11 @@ function_part:
 function_top:
 	signoff run signoff/refs_top.toml --only $(FUNCTION_CHECKS) --out build/ci/function_top -j $(THREADS)
 
-# Release 1.2's top keeps its RTL, model and bench, so its mutants and
-# coverage cannot change, and CI runs them on release 1.3's patched sources
-# instead (function_eco1).
-function_top_bench:
-	signoff run signoff/refs_top.toml --only lock,design,bench --out build/ci/function_top -j $(THREADS)
-
-function_eco1: eco_sources
-	signoff run signoff/refs_top_eco1.toml --only $(FUNCTION_CHECKS) --out build/ci/function_eco1 -j $(THREADS)
-
 # The README's test command. Its three lanes run side by side on eight
 # threads in all, and the checks of a lane run in turn. The split follows the
-# work: the top's function checks (release 1.2's bench, then release 1.3's
-# mutants and coverage) and the top's early sign-off each take about as long
-# on three threads as the partition's function checks on two.
-TEST_CHECKS := 3:eco_patch_bad,function_top_bench,function_eco1 2:function_part \
+# work: the top's function checks and the top's early sign-off each take
+# about as long on three threads as the partition's function checks on two.
+TEST_CHECKS := 3:function_top 2:function_part \
   3:place,check_floorplan,check_floorplan_bad,check_spares_bad,lec,ci_early,check_floorplan_top
 test:
 	python3 scripts/run_checks $(TEST_CHECKS)

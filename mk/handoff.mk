@@ -2,18 +2,17 @@
 # PART_BUILD and TOP_BUILD name other folders that hold the same files.
 
 PART_BUILD ?= build/refs_part
-TOP_BUILD ?= build/refs_top_eco1
+TOP_BUILD ?= build/refs_top
 HANDOFF ?= build/handoff
 HANDOFF_THREADS ?= 2
 
 # A top changed in metal only is handed off with its start, the build folder
 # of the release that the change was made on, the list of spares that it
-# uses and the changed masks measured between the two layouts.
-# Release 1.3 is the default. Release 1.2's hand-off is made with
-# TOP_BUILD=build/refs_top and the three left empty.
-HANDOFF_START ?= build/refs_top
-HANDOFF_USED_SPARES ?= $(TOP_BUILD)/used_spares.txt
-HANDOFF_MASKS ?= $(TOP_BUILD)/masks.txt
+# uses and the changed masks measured between the two layouts. A top laid
+# out from its RTL leaves the three empty, as the default does.
+HANDOFF_START ?=
+HANDOFF_USED_SPARES ?=
+HANDOFF_MASKS ?=
 HANDOFF_CHANGE := $(strip $(HANDOFF_START) $(HANDOFF_USED_SPARES) $(HANDOFF_MASKS))
 ifneq ($(HANDOFF_CHANGE),)
 ifeq ($(and $(HANDOFF_START),$(HANDOFF_USED_SPARES),$(HANDOFF_MASKS)),)
