@@ -1,4 +1,6 @@
-// The TAP follows IEEE 1149.1 with IDCODE, BYPASS and two BIST registers.
+// The TAP controller, instruction register, IDCODE and BYPASS follow IEEE
+// 1149.1, beside two BIST registers. With no boundary-scan register,
+// SAMPLE/PRELOAD and EXTEST select BYPASS, and TDO is 0 outside the shifts.
 // Its flops are cleared directly by tap_trst_n and keep their state through
 // scan, so none of them is a scan flop. A BIST start leaves as a request level
 // that the core side acknowledges, and the BIST status is captured only while
