@@ -29,20 +29,29 @@ global_route -start_incremental
 # same view, so their pin arrivals compare them. Each earlier partition gets
 # delay buffers in front of its leaf buffer, and as many in front of its
 # region buffer, so that the top's registers beside it move with it, until
-# the sum of the slow and the fast gap to the latest copy is under half a
-# buffer.
+# the sum of the slow and the fast gap to the copy that was latest at the
+# start is under half a buffer. That copy stays the reference even when one
+# that took a buffer overtakes it. A buffer moves the sum by about 28 ps, so
+# chasing the latest copy can go round for ever when the gaps do not fit in
+# half a buffer, as they did not after the mends of the ring offsets (38.5,
+# 38.2, 2.8, 0.0, 48.9, 58.9, 83.7 and 84.1 ps). The copies then end within
+# half a buffer either side of the reference.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set balance [open [report_file eco balance] w]
 set balanced 0
+set reference -1
 for {set round 0} {$round < 8} {incr round} {
   set sums {}
   for {set part 0} {$part < 8} {incr part} {
     set pin [get_pins u_part$part/core_clk]
     lappend sums [expr {[get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]}]
   }
-  set target [tcl::mathfunc::max {*}$sums]
-  puts $balance "round $round: [join [lmap sum $sums {format %.1f [expr {$target - $sum}]}] { }] ps behind the latest"
+  if {$reference < 0} {
+    set reference [lsearch -exact $sums [tcl::mathfunc::max {*}$sums]]
+  }
+  set target [lindex $sums $reference]
+  puts $balance "round $round: [join [lmap sum $sums {format %.1f [expr {$target - $sum}]}] { }] ps behind u_part$reference"
   set added 0
   for {set part 0} {$part < 8} {incr part} {
     if {$target - [lindex $sums $part] < 14.0} continue
