@@ -54,7 +54,7 @@ reason = "clears the TAP directly, with no synchronizer, so that its first TCK e
 scheme = "reset"
 from = ["u_core_reset_sync.stage[1]", "u_apb_reset_sync.stage[1]"]
 modes = ["func", "bist"]
-reason = "the core reset is released into the APB domain through u_core_reset_apb_sync and the APB reset into the core domain through u_apb_reset_core_sync"
+reason = "asserted asynchronously into u_core_reset_apb_sync (APB clock) and u_apb_reset_core_sync (core clock) and released through them; their outputs are read as data only through the two-flop synchronizers u_apb.u_core_active_sync and u_apb.u_apb_active_sync, so a fall acts on the other domain's registers at one edge"
 
 # Crossings between the core, APB and TAP clocks
 [[crossing]]

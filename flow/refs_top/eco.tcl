@@ -78,10 +78,24 @@ repair_timing -setup -setup_margin 5
 # still misses here gets a buffer in front of its clock, at most two. Its 64
 # registers move with it, which costs core skew and hold, so this waits for
 # the extracted wires.
+#
+# The tree builder sizes some of these gates as the DC clock gates, whose
+# enable setup at the slow corner is about 47 ps longer than that of the
+# plain ones (107 against 60 ps at the first points of the table). On the
+# mended RTL's layout u_merge.g_out_word[6] came out as ICGx8DC, with 122 ps
+# of setup, and missed by 0.6 fs at sign-off after three delay buffers, so
+# each port gate is first swapped for the plain ICGx5 of its threshold
+# voltage.
 set port_gate_report [open [report_file eco port_gates] w]
 set port_delays 0
 foreach pin [get_pins -hierarchical {*u_port_gate*/ENA *u_port_side_gate*/ENA}] {
   set gate [get_cells -of_objects $pin]
+  set master [get_property $gate ref_name]
+  if {[string match ICG*DC_ASAP7_75t_* $master]} {
+    set plain [regsub {^ICG.*DC_} $master ICGx5_]
+    replace_cell [get_full_name $gate] $plain
+    puts $port_gate_report [format "%-60s %s swapped for %s" [get_full_name $gate] $master $plain]
+  }
   set clock_pin [get_pins [get_full_name $gate]/CLK]
   set slack_before [get_property $pin slack_max]
   set count 0
