@@ -198,7 +198,10 @@ The plan for STATUS bit 2 as a metal-only change on release 1.2's top was
 worked through with the routed netlist, the top's configuration and the chain
 and spare scripts. It found five faults. The last column names the check or
 run record that covers each. The figures are from the change's layout at
-commit ``f795e02`` (run record ``refs_top_eco1``).
+commit ``f795e02`` (run record ``refs_top_eco1``). The checks named here
+were made on that change, which runs at commit ``d0e0c2e``. The layout made
+since from the RTL holds STATUS bit 2 as an ordinary register bit, so these
+faults cannot arise in it.
 
 ==== ============================================ ======== ============================================ ============ ==============================
 ID   Failing case                                 Severity Fix                                          Status       Covered by
