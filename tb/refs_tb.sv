@@ -580,6 +580,7 @@ module refs_tb;
   int w_ready_percent = 100;
   int b_delay_max = 0;
   int slverr_countdown = -1;
+  logic [1:0] error_response = 2'b10;
   int responses_not_okay = 0;
 
   typedef struct {
@@ -779,7 +780,7 @@ module refs_tb;
       end else if (b_id_pending.size() > 0 && b_due_pending[0] <= cycle + 1) begin
         axi_bvalid <= 1'b1;
         axi_bid <= 3'(b_id_pending[0]);
-        axi_bresp <= slverr_countdown == 0 ? 2'b10 : 2'b00;
+        axi_bresp <= slverr_countdown == 0 ? error_response : 2'b00;
         if (slverr_countdown == 0) responses_not_okay++;
         if (slverr_countdown >= 0) slverr_countdown--;
       end else begin
