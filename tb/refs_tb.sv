@@ -238,9 +238,13 @@ module refs_tb;
   int reset_epoch = 0;
 
   task automatic finish_run();
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
-    $finish;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $fatal(1, "run %s failed", test_name);
+    end
   endtask
 
   function automatic void fail(string text);
