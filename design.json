@@ -87,7 +87,13 @@
       "+test=shapes",
       "+test=registers",
       "+test=bank_hammer",
-      "+test=refused_access"
+      "+test=refused_access",
+      "+test=width_after_core_reset",
+      "+test=tap_start_update",
+      "+test=bist_start_core_reset",
+      "+test=status_error_apb_reset",
+      "+test=reset_phase_core",
+      "+test=reset_phase_apb"
     ]
   },
   "spec": "doc/interface.rst",
