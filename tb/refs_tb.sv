@@ -578,7 +578,9 @@ module refs_tb;
 
   int aw_ready_percent = 100;
   int w_ready_percent = 100;
+  int b_delay_min = 0;
   int b_delay_max = 0;
+  int ready_interval = 1;
   int slverr_countdown = -1;
   int responses_not_okay = 0;
 
@@ -715,7 +717,7 @@ module refs_tb;
     memory_words[entry.address >> 6] = words;
     beats_written[entry.id]++;
     b_id_pending.push_back(entry.id);
-    b_due_pending.push_back(cycle + longint'($urandom_range(0, b_delay_max)));
+    b_due_pending.push_back(cycle + longint'($urandom_range(b_delay_min, b_delay_max)));
   endfunction
 
   function automatic void take_response();
@@ -771,9 +773,10 @@ module refs_tb;
       last_wdata <= axi_wdata;
       last_wstrb <= axi_wstrb;
 
-      // ready and response for the next edge
-      axi_awready <= $urandom_range(0, 99) < aw_ready_percent;
-      axi_wready <= $urandom_range(0, 99) < w_ready_percent;
+      // ready and response for the next edge, readies only on every
+      // ready_interval-th edge
+      axi_awready <= $urandom_range(0, 99) < aw_ready_percent && (cycle + 1) % ready_interval == 0;
+      axi_wready <= $urandom_range(0, 99) < w_ready_percent && (cycle + 1) % ready_interval == 0;
       if (axi_bvalid && axi_bready !== 1'b1) begin
         // a response stays until it is taken
       end else if (b_id_pending.size() > 0 && b_due_pending[0] <= cycle + 1) begin
