@@ -87,7 +87,12 @@
       "+test=shapes",
       "+test=registers",
       "+test=bank_hammer",
-      "+test=refused_access"
+      "+test=refused_access",
+      "+test=ring_grant_reset",
+      "+test=ring_restart",
+      "+test=ring_disable_rd_ptr",
+      "+test=width_held_grant",
+      "+test=round_robin_config"
     ]
   },
   "spec": "doc/interface.rst",
