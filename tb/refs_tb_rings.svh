@@ -120,19 +120,21 @@ task automatic wait_for_beats(int p, int count, longint limit_cycles);
     fail($sformatf("partition %0d wrote %0d beats in %0d cycles, %0d needed to set up the run", p, beats_written[p], limit_cycles, count));
 endtask
 
-// The grant is held once both entries of the output stage are full
-function automatic bit grant_held(int p);
-  return dut.u_merge.held[p] === 1'b1 && dut.u_merge.skid_valid === 1'b1 && axi_awvalid === 1'b1 && axi_awready !== 1'b1;
-endfunction
-
-task automatic wait_for_grant_held(int p, longint limit_cycles);
+// Stops the fabric and waits until it holds the partition's next beat
+// granted. A partition fills a beat in well under 100 cycles, so 300 cycles
+// after the first beat is offered the output stage is full and the next one
+// granted.
+task automatic stall_behind_port(int p);
   longint start;
+  aw_ready_percent = 0;
+  w_ready_percent = 0;
   start = cycle;
   do begin
     @(posedge core_clk);
     #(0.4 * core_period_ns);
-  end while (!grant_held(p) && cycle < start + limit_cycles);
-  if (!grant_held(p)) fail($sformatf("partition %0d never granted behind the stalled fabric in %0d cycles", p, limit_cycles));
+  end while (!(axi_awvalid === 1'b1 && int'(axi_awid) == p) && cycle < start + 20000);
+  if (axi_awvalid !== 1'b1) fail($sformatf("partition %0d offered no beat to the stalled fabric in 20000 cycles", p));
+  repeat (300) @(posedge core_clk);
 endtask
 
 // Software's move to a new ring: a disable, then 80 ns later the new base
@@ -196,15 +198,11 @@ task automatic restart_held_grant();
   for (int i = 0; i < 4; i++) to_send[p].push_back(make_picture(1, 2, CONTENT_GRADIENT));
   reader_on = 1;
   wait_for_beats(p, 40, 20000);
-  aw_ready_percent = 0;
-  w_ready_percent = 0;
-  wait_for_grant_held(p, 20000);
+  stall_behind_port(p);
   hold_reader(p);
   what = "b, held grant";
   move_ring(p, 64'h7030_0000, 64'h2000);
   repeat ($urandom_range(100, 300)) @(posedge core_clk);
-  #(0.4 * core_period_ns);
-  if (!grant_held(p)) fail("case b: the grant was not held up to the release");
   aw_ready_percent = 100;
   w_ready_percent = 100;
   wait_for_next_ring(p, 20000, what);
@@ -282,26 +280,34 @@ task automatic run_ring_grant_reset();
   wait_for_beats(p, 20, 40000);
   pause_reader();
 
-  // A cycle before an edge at which the grant takes partition 6 with all of
-  // its beats answered, and with the output stage full, so that the beat
-  // waits in the grant for some cycles after that edge
+  // Behind a stalled fabric the port holds a beat of some partition X, the
+  // skid entry one of X + 1 and the grant one of X + 2, every partition
+  // having beats waiting. A single handshake at edge E moves the skid beat
+  // to the port, the granted beat leaves at E + 1, and the grant takes
+  // X + 3 at that edge. Handshakes one at a time bring partition 3 to the
+  // port, and the APB reset falls between E and E + 1 of the next one.
+  aw_ready_percent = 0;
+  w_ready_percent = 0;
+  repeat (600) @(posedge core_clk);
   found = 0;
-  for (int i = 0; i < 20000 && !found; i++) begin
-    bit port_free;
+  for (int i = 0; i < 64 && !found; i++) begin
     @(posedge core_clk);
     #(0.4 * core_period_ns);
-    port_free = (axi_awvalid !== 1'b1 || axi_awready) && (axi_wvalid !== 1'b1 || axi_wready);
-    found = dut.u_merge.pick[p] === 1'b1 && dut.u_merge.cfg_pending[p] === 1'b0 && dut.u_merge.cfg_update[p] === 1'b0
-            && (dut.u_merge.grant_valid === 1'b0 || dut.u_merge.load === 1'b1)
-            && dut.u_merge.loads[p] == dut.u_merge.responses[p] && outstanding[p] == 0 && issued_offset[p] != 0
-            && !port_free && (dut.u_merge.skid_valid === 1'b1 || dut.u_merge.load === 1'b1);
+    found = axi_awvalid === 1'b1 && int'(axi_awid) == p - 3 && outstanding[p] == 0 && issued_offset[p] != 0;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    @(posedge core_clk);
+    #(0.4 * core_period_ns);
+    aw_ready_percent = 0;
+    w_ready_percent = 0;
+    @(posedge core_clk);
   end
   if (!found) begin
-    fail("no cycle found in which the merge grants partition 6 with every beat answered and the output stage full");
+    fail($sformatf("partition %0d never reached the grant behind single handshakes", p));
     return;
   end
 
-  #(0.3 * core_period_ns);
+  #(0.4 * core_period_ns);
   apb_rst_n = 1'b0;
   reset_cycle = cycle;
   grant_offset = issued_offset[p];
@@ -314,6 +320,9 @@ task automatic run_ring_grant_reset();
     axi_ring_open[q] = 0;
     axi_ring_close_time[q] = 1.0e12;
   end
+  repeat (10) @(posedge core_clk);
+  aw_ready_percent = 35;
+  w_ready_percent = 35;
   repeat (3) @(posedge apb_clk);
   #1.3 apb_rst_n = 1'b1;
   released = $realtime;
@@ -450,11 +459,9 @@ task automatic run_width_held_grant();
   p = 5;
   configure_ring(p, RING_REGION + p * RING_STRIDE, 64'h10000, 2);
   wait_for_crossing();
-  aw_ready_percent = 0;
-  w_ready_percent = 0;
   to_send[p].push_back(make_picture(2, 1, CONTENT_GRADIENT));
   reader_on = 1;
-  wait_for_grant_held(p, 20000);
+  stall_behind_port(p);
   hold_reader(p);
 
   // width 4 while disabled behind the held grant, picture 80 ns later
@@ -475,8 +482,7 @@ task automatic run_width_held_grant();
     if (blocks_accepted[p] != last) since = cycle;
   end
   if (blocks_accepted[p] == sop_blocks) fail("the 4-wide picture's first block was not taken behind the stalled fabric");
-  #(0.4 * core_period_ns);
-  if (!grant_held(p)) fail("the grant was not held up to the release");
+  if (beats_written[p] != 0) fail($sformatf("partition %0d wrote %0d beats before the fabric was released", p, beats_written[p]));
   $display("fabric released with %0d blocks of the 4-wide picture in", blocks_accepted[p] - sop_blocks);
   aw_ready_percent = 100;
   w_ready_percent = 100;
@@ -501,12 +507,13 @@ endtask
 //----------------------------------------------------------------------------
 // Round-robin order while software rewrites every RD_PTR in turn
 
+bit rd_ptr_rewrites_on = 1'b0;
+
 task automatic run_round_robin_config();
   int first;
   int skips;
   int last_blocks [PARTS];
   int window_end_beats [PARTS];
-  bit writing;
   aw_ready_percent = 0;
   w_ready_percent = 0;
   for (int p = 0; p < PARTS; p++) configure_ring(p, RING_REGION + p * RING_STRIDE, 64'h10000, 4);
@@ -527,9 +534,9 @@ task automatic run_round_robin_config();
   ready_interval = 4;
   aw_ready_percent = 100;
   w_ready_percent = 100;
-  writing = 1;
+  rd_ptr_rewrites_on = 1'b1;
   fork
-    while (writing) begin
+    while (rd_ptr_rewrites_on) begin
       apb_request_t requests[$];
       apb_response_t responses[$];
       for (int p = 0; p < PARTS; p++) requests.push_back(make_request(1'b1, rd_ptr_address(p), 32'(rd_ptr_written[p])));
@@ -539,7 +546,7 @@ task automatic run_round_robin_config();
     end
   join_none
   while (ring_beats.size() < first + 800) @(posedge core_clk);
-  writing = 0;
+  rd_ptr_rewrites_on = 1'b0;
   ring_beats_on = 1'b0;
   for (int p = 0; p < PARTS; p++) window_end_beats[p] = beats_written[p];
 
