@@ -44,7 +44,6 @@ longint  next_ring_base [PARTS];
 longint  next_ring_size [PARTS];
 int      next_ring_waiting [PARTS];
 longint  next_ring_address [PARTS];
-longint  next_ring_cycle [PARTS];
 
 function automatic bit inside_ring(int p, longint address);
   return address >= axi_ring_base[p] && address < axi_ring_base[p] + axi_ring_size[p];
@@ -74,7 +73,6 @@ function automatic void enter_next_ring(int p);
   consume_ring(p, committed_offset[p]);
   restart_ring_model(p, next_ring_base[p], next_ring_size[p]);
   next_ring_address[p] = longint'(axi_awaddr);
-  next_ring_cycle[p] = cycle;
   next_ring_waiting[p] = 0;
 endfunction
 
@@ -121,9 +119,9 @@ task automatic wait_for_beats(int p, int count, longint limit_cycles);
 endtask
 
 // Stops the fabric and waits until it holds the partition's next beat
-// granted. A partition fills a beat in well under 100 cycles, so 300 cycles
-// after the first beat is offered the output stage is full and the next one
-// granted.
+// granted. A streaming partition fills a beat about every 64 cycles, so 300
+// cycles after its first beat is offered both entries of the output stage
+// are full and the next beat is granted.
 task automatic stall_behind_port(int p);
   longint start;
   aw_ready_percent = 0;
@@ -348,8 +346,8 @@ task automatic run_ring_grant_reset();
                      p, beat.address, expected, p, grant_offset));
     if (beats_of(p, first_beat) != 1)
       fail($sformatf("partition %0d wrote %0d beats after the APB reset, only the granted one may go out", p, beats_of(p, first_beat)));
-    $display("CHECK ring_grant_reset: APB reset at the edge of partition %0d's grant, its beat written to %08h %0d cycles later, then held",
-             p, beat.address, beat.at - reset_cycle);
+    $display("CHECK ring_grant_reset: APB reset at the edge of partition %0d's grant, its beat written to %08h (due at %08h) %0d cycles later, no beat after it",
+             p, beat.address, expected, beat.at - reset_cycle);
   end
   ring_beats_on = 1'b0;
   for (int q = 0; q < PARTS; q++) begin
