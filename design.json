@@ -93,7 +93,12 @@
       "+test=bist_start_core_reset",
       "+test=status_error_apb_reset",
       "+test=reset_phase_core",
-      "+test=reset_phase_apb"
+      "+test=reset_phase_apb",
+      "+test=ring_grant_reset",
+      "+test=ring_restart",
+      "+test=ring_disable_rd_ptr",
+      "+test=width_held_grant",
+      "+test=round_robin_config"
     ]
   },
   "spec": "doc/interface.rst",
