@@ -334,7 +334,7 @@ module refs_tb;
   } pending_word_t;
 
   pending_word_t pending_words [PARTS][$];
-  int ready_rule_on = 1;
+  int ready_rule_on;
   logic [127:0] bank_new   [PARTS][512];
   logic [127:0] bank_old   [PARTS][512];
   bit           bank_new_known [PARTS][512];
@@ -343,12 +343,18 @@ module refs_tb;
   int           bank_words_done [PARTS];
   int           bank_exact_reads [PARTS][512];
 
-  initial begin
+  // Start values here and in the other sections are set at time 0 and again
+  // between two runs of a list
+  function automatic void clear_input_state();
+    ready_rule_on = 1;
     for (int p = 0; p < PARTS; p++) begin
+      to_send[p].delete();
+      in_flight[p].delete();
       input_open[p] = 1;
       gap_percent[p] = 0;
       blocks_accepted[p] = 0;
       tiles_accepted[p] = 0;
+      tile_end_cycles[p].delete();
       bank_words_done[p] = 0;
       for (int w = 0; w < 512; w++) begin
         bank_new[p][w] = '0;
@@ -359,7 +365,9 @@ module refs_tb;
         bank_exact_reads[p][w] = 0;
       end
     end
-  end
+  endfunction
+
+  initial clear_input_state();
 
   function automatic void note_block(int p, picture pic, int tile, int block);
     int tile_row;
@@ -454,7 +462,7 @@ module refs_tb;
   int search_compared [PARTS];
   int ready_low_edges [PARTS];
 
-  initial begin
+  function automatic void clear_search_state();
     for (int p = 0; p < PARTS; p++) begin
       search_percent[p] = 0;
       search_columns[p] = 1;
@@ -463,7 +471,9 @@ module refs_tb;
       search_compared[p] = 0;
       ready_low_edges[p] = 0;
     end
-  end
+  endfunction
+
+  initial clear_search_state();
 
   function automatic logic [8:0] pick_search_word(int p);
     int column;
@@ -580,14 +590,14 @@ module refs_tb;
   //--------------------------------------------------------------------------
   // AXI4 write slave with a memory
 
-  int aw_ready_percent = 100;
-  int w_ready_percent = 100;
-  int b_delay_min = 0;
-  int b_delay_max = 0;
-  int ready_interval = 1;
-  int slverr_countdown = -1;
-  logic [1:0] error_response = 2'b10;
-  int responses_not_okay = 0;
+  int aw_ready_percent;
+  int w_ready_percent;
+  int b_delay_min;
+  int b_delay_max;
+  int ready_interval;
+  int slverr_countdown;
+  logic [1:0] error_response;
+  int responses_not_okay;
 
   typedef struct {
     int id;
@@ -633,7 +643,17 @@ module refs_tb;
   logic [511:0] last_wdata = '0;
   logic [63:0] last_wstrb = '0;
 
-  initial begin
+  function automatic void clear_axi_state();
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    b_delay_min = 0;
+    b_delay_max = 0;
+    ready_interval = 1;
+    slverr_countdown = -1;
+    error_response = 2'b10;
+    responses_not_okay = 0;
+    memory_data.delete();
+    memory_words.delete();
     for (int p = 0; p < PARTS; p++) begin
       axi_ring_base[p] = 0;
       axi_ring_size[p] = 4096;
@@ -648,7 +668,9 @@ module refs_tb;
       ring_wraps[p] = 0;
       last_address_cycle[p] = 0;
     end
-  end
+  endfunction
+
+  initial clear_axi_state();
 
   function automatic void clear_axi_slave();
     aw_pending.delete();
@@ -800,7 +822,7 @@ module refs_tb;
   // APB master
 
   semaphore apb_lock = new(1);
-  int apb_accesses = 0;
+  int apb_accesses;
 
   function automatic logic [11:0] ctrl_address(int p);
     return 12'(12'h100 + 32 * p);
@@ -908,9 +930,9 @@ module refs_tb;
   apb_state_t     apb_model = '0;
   status_register status_model = new();
   int apb_up_edges = 0;
-  int refused_ends = 0;
-  int error_without_ready = 0;
-  int status_reads_checked = 0;
+  int refused_ends;
+  int error_without_ready;
+  int status_reads_checked;
 
   // values of the last APB edge, taken after the model has been updated
   event        apb_model_edge;
@@ -1095,8 +1117,19 @@ module refs_tb;
   // accepted accesses in the background while a run applies resets
   bit traffic_on = 1'b0;
   bit traffic_busy = 1'b0;
-  int traffic_accesses = 0;
-  int traffic_held = 0;
+  int traffic_accesses;
+  int traffic_held;
+
+  function automatic void clear_apb_counts();
+    apb_accesses = 0;
+    refused_ends = 0;
+    error_without_ready = 0;
+    status_reads_checked = 0;
+    traffic_accesses = 0;
+    traffic_held = 0;
+  endfunction
+
+  initial clear_apb_counts();
 
   task automatic apb_traffic();
     apb_request_t requests[$];
@@ -1170,17 +1203,20 @@ module refs_tb;
   int         pictures_checked [PARTS];
   int         tiles_checked [PARTS];
   int         words_checked [PARTS];
-  int         reader_on = 0;
+  int         reader_on;
   int         reader_busy = 0;
-  int         lanes_seen = 0;
+  int         lanes_seen;
 
-  initial begin
+  function automatic void clear_reader_state();
+    reader_on = 0;
+    lanes_seen = 0;
     for (int p = 0; p < PARTS; p++) begin
       reader_base[p] = 0;
       reader_size[p] = 4096;
       read_offset[p] = 0;
       reader_live[p] = 0;
       reader_hold[p] = 0;
+      arrived[p].delete();
       skip_to_beat[p] = 0;
       next_tile[p] = 0;
       picture_count[p] = 0;
@@ -1189,7 +1225,9 @@ module refs_tb;
       tiles_checked[p] = 0;
       words_checked[p] = 0;
     end
-  end
+  endfunction
+
+  initial clear_reader_state();
 
   function automatic void restart_stream(int p);
     arrived[p].delete();
@@ -1501,10 +1539,12 @@ module refs_tb;
   //--------------------------------------------------------------------------
   // Runs
 
+  // Every run of a list has its own watchdog, counted from its start
   realtime watchdog_ns = 400000.0;
+  realtime run_start_ns = 0.0;
 
   initial begin
-    while ($realtime < watchdog_ns) #1000;
+    while ($realtime < run_start_ns + watchdog_ns) #1000;
     fail($sformatf("watchdog at %0.0f ns in run %s", $realtime, test_name));
     finish_run();
   end
@@ -2485,23 +2525,17 @@ module refs_tb;
 
   //--------------------------------------------------------------------------
 
-  initial begin
-    int seed;
-    bit known;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    case (test_name)
-      "shapes": watchdog_ns = 500000.0;
-      "backpressure": watchdog_ns = 300000.0;
-      default: watchdog_ns = 120000.0;
+  function automatic realtime run_watchdog_ns(string name);
+    case (name)
+      "shapes": return 500000.0;
+      "backpressure": return 300000.0;
+      default: return 120000.0;
     endcase
-    power_up();
-    for (int p = 0; p < PARTS; p++) start_partition(p);
-    fork
-      ring_reader();
-    join_none
+  endfunction
 
-    case (test_name)
+  task automatic run_named(string name);
+    bit known;
+    case (name)
       "workload": run_workload();
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
@@ -2519,16 +2553,79 @@ module refs_tb;
       "bank_hammer": run_bank_hammer();
       "refused_access": run_refused_access();
       default: begin
-        run_ring_test(test_name, known);
-        if (!known) run_reset_test(test_name, known);
-        if (!known) fail($sformatf("no run named %s", test_name));
+        run_ring_test(name, known);
+        if (!known) run_reset_test(name, known);
+        if (!known) fail($sformatf("no run named %s", name));
       end
     endcase
-    for (int p = 0; p < PARTS; p++) search_percent[p] = 0;
-    repeat (8) @(posedge core_clk);
-    for (int p = 0; p < PARTS; p++)
-      if (search_expect[p].size() != 0) fail($sformatf("srch%0d: %0d responses missing at the end", p, search_expect[p].size()));
-    report_stream();
+  endtask
+
+  // Between two runs of a list, the bench goes back to its state at time 0
+  // and the design gets the three resets of power_up. The reader is paused
+  // first, because an access held by the APB reset would count as a wait state.
+  task automatic restart_bench();
+    pause_reader();
+    @(posedge core_clk);
+    #(0.3 * core_period_ns);
+    checks_on = 0;
+    tap_checks_on = 0;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    reset_epoch++;
+    tck_stopped = 1'b0;
+    cycle = 0;
+    clear_input_state();
+    clear_search_state();
+    clear_axi_state();
+    clear_apb_counts();
+    clear_reader_state();
+    clear_ring_run_state();
+    power_up();
+  endtask
+
+  // +test= takes one run or a list (+test=registers,ring_restart) that runs
+  // in order in one simulation and stops at the end of the first failing run
+  initial begin
+    int seed;
+    string list;
+    string names[$];
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= list.len(); i++)
+        if (i == list.len() || list.getc(i) == ",") begin
+          names.push_back(list.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
+    test_name = names[0];
+    watchdog_ns = run_watchdog_ns(test_name);
+    power_up();
+    for (int p = 0; p < PARTS; p++) start_partition(p);
+    fork
+      ring_reader();
+    join_none
+
+    foreach (names[i]) begin
+      if (i > 0) begin
+        test_name = names[i];
+        watchdog_ns = run_watchdog_ns(test_name);
+        run_start_ns = $realtime;
+        restart_bench();
+      end
+      if (names.size() > 1) $display("RUN %0d of %0d: %s", i + 1, names.size(), test_name);
+      run_named(test_name);
+      for (int p = 0; p < PARTS; p++) search_percent[p] = 0;
+      repeat (8) @(posedge core_clk);
+      for (int p = 0; p < PARTS; p++)
+        if (search_expect[p].size() != 0) fail($sformatf("srch%0d: %0d responses missing at the end", p, search_expect[p].size()));
+      report_stream();
+      if (errors != 0) finish_run();
+      if (names.size() > 1) $display("RUN PASS: %s", test_name);
+    end
     finish_run();
   end
 

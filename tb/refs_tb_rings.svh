@@ -576,6 +576,18 @@ task automatic run_round_robin_config();
                      p, beats_written[p] - window_end_beats[p]));
 endtask
 
+function automatic void clear_ring_run_state();
+  ring_beats.delete();
+  ring_beats_on = 1'b0;
+  rd_ptr_rewrites_on = 1'b0;
+  for (int p = 0; p < PARTS; p++) begin
+    next_ring_base[p] = 0;
+    next_ring_size[p] = 0;
+    next_ring_waiting[p] = 0;
+    next_ring_address[p] = -1;
+  end
+endfunction
+
 task automatic run_ring_test(string name, output bit known);
   known = 1'b1;
   case (name)
