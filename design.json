@@ -77,28 +77,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=tap_bist",
+      "+test=shapes,width_held_grant",
+      "+test=reset_core,bank_hammer,width_after_core_reset",
+      "+test=registers,reset_apb,ring_grant_reset",
+      "+test=backpressure,ring_restart",
+      "+test=refused_access,status_error_apb_reset",
+      "+test=tap_bist,tap_start_update,bist_start_core_reset",
+      "+test=reset_phase_core,ring_disable_rd_ptr",
+      "+test=reset_phase_apb,round_robin_config",
       "+test=bist_fault +fault_sram=u_part5.u_code1 +fault_addr=17 +fault_bit=5",
       "+test=bist_fault +fault_sram=u_part4.u_lines +fault_addr=78 +fault_bit=3",
-      "+test=bist_fault +fault_sram=u_part6.u_lineq +fault_addr=38 +fault_bit=9",
-      "+test=backpressure",
-      "+test=shapes",
-      "+test=registers",
-      "+test=bank_hammer",
-      "+test=refused_access",
-      "+test=width_after_core_reset",
-      "+test=tap_start_update",
-      "+test=bist_start_core_reset",
-      "+test=status_error_apb_reset",
-      "+test=reset_phase_core",
-      "+test=reset_phase_apb",
-      "+test=ring_grant_reset",
-      "+test=ring_restart",
-      "+test=ring_disable_rd_ptr",
-      "+test=width_held_grant",
-      "+test=round_robin_config"
+      "+test=bist_fault +fault_sram=u_part6.u_lineq +fault_addr=38 +fault_bit=9"
     ]
   },
   "spec": "doc/interface.rst",
