@@ -428,10 +428,13 @@ module refs_merge (
     axi_wstrb <= skid_valid ? skid_strobe : strobe_mux;
   end
 
-  // data, a gate a word
+  // data, a skid gate a word
+  // The port registers take port_load as a select in front of each flop
+  // rather than through a clock gate. A gate sits early in the tree and needs
+  // its enable a gate setup before its own clock, and from the readies that
+  // left too little time.
   for (genvar w = 0; w < 8; w++) begin : g_out_word
     logic        skid_clk;
-    logic        port_clk;
     logic [63:0] skid_word;
 
     refs_clock_gate u_skid_gate (
@@ -445,15 +448,10 @@ module refs_merge (
       skid_word <= beat_mux[64*w +: 64];
     end
 
-    refs_clock_gate u_port_gate (
-      .clk         (clk),
-      .enable      (port_load),
-      .test_enable (scan_en),
-      .gated_clk   (port_clk)
-    );
-
-    always_ff @(posedge port_clk) begin
-      axi_wdata[64*w +: 64] <= skid_valid ? skid_word : beat_mux[64*w +: 64];
+    always_ff @(posedge clk) begin
+      if (port_load) begin
+        axi_wdata[64*w +: 64] <= skid_valid ? skid_word : beat_mux[64*w +: 64];
+      end
     end
   end
 
