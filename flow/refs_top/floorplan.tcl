@@ -83,6 +83,15 @@ place_pin -pin_name core_rst_n -layer M5 -location [list $reset_x $die_height] -
 # AXI at the south middle, under the merge. The west end takes APB, TAP and scan.
 set axi_begin [expr {$die_width / 2 - 100}]
 set axi_end [expr {$die_width / 2 + 100}]
+# The two readies feed the enables of every output word's clock gates, which
+# spread over the whole region, so they enter at its middle. Left to the pin
+# placer they came out at its west end, and on the mended RTL's layout the
+# enables of the eastern gates, 250 um away, missed setup by up to 43 ps.
+set ready_x [expr {$m5_offset + round(($die_width / 2 - $m5_offset) / $m5_pitch) * $m5_pitch}]
+place_pin -pin_name axi_awready -layer M5 -location [list $ready_x 0] -pin_size {0.024 0.5} \
+  -force_to_die_boundary
+place_pin -pin_name axi_wready -layer M5 -location [list [expr {$ready_x + 20 * $m5_pitch}] 0] \
+  -pin_size {0.024 0.5} -force_to_die_boundary
 set_io_pin_constraint -region bottom:$axi_begin-$axi_end -pin_names [port_names {axi_*}]
 set_io_pin_constraint -region left:* -pin_names [port_names {apb_* tap_* scan_* test_mode}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
