@@ -113,5 +113,5 @@ reason = "every write is one 64-byte beat, so AWLEN is 0, AWSIZE 6, AWBURST INCR
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]"]
-reason = "no writable field lies in bits 5:2 of any register"
+names = ["apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]"]
+reason = "no writable field lies in bits 5:3 of any register"
