@@ -263,8 +263,10 @@ takes a beat that is loaded while the first still waits for a handshake. The
 grant loads its beat whenever the skid entry is empty, and that flag is a
 register, so the grant, the beat registers and the ring offsets never wait on
 a ready in the same cycle. A ready reaches only the valids, the skid flag and
-the load of the output registers, whose data has a clock gate for each 64-bit
-word. When the fabric is always ready, every beat goes straight into the
+the load of the output registers. The data registers take that load as a
+select in front of each flop, not through a clock gate, because a gate sits
+early in the clock tree and would need the load a gate setup before its own
+clock, which left the readies too little of the cycle. When the fabric is always ready, every beat goes straight into the
 output registers, one a cycle, and the skid entry stays empty. When the
 fabric stalls, one more beat is loaded into the skid entry, and it is offered
 in the cycle after both handshakes of the beat ahead of it. A beat in either
