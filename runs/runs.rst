@@ -113,4 +113,11 @@ refs_top_eco1 inverter       19baf4f change       +15.3     0       +5.5      \-
 signoff_closing_5 refs_part  19baf4f sign-off     +42.5     0       +13.6     \-       pass  \-
 signoff_closing_5 eco1 top   19baf4f sign-off     +15.7     0       +5.5      \-       pass  209,337
 signoff_closing_5 flat       19baf4f flat, routed +5.1      0       +5.9      \-       \-    \-
+refs_top_mends_1 A           f286b25 holdfix      -0.0      0       +10.5     \-       0     209,648
+refs_top_mends_1 A, s.o.     f286b25 sign-off     -0.0      -0.0    \-        \-       \-    209,648
+refs_top_mends_1 B           1df5394 holdfix      +10.9     0       +10.3     \-       0     209,527
+refs_top_mends_1 B, flat     1df5394 flat, routed -77.6     -925.0  +3.1      \-       \-    \-
+refs_top_mends_1 C, flat     1fd4a67 flat, routed -38.0     -723.5  +9.5      \-       \-    \-
+refs_top_mends_1 D           34edf15 holdfix      +17.2     0       +11.2     1,691    0     209,384
+refs_top_mends_1 D, flat     34edf15 flat, routed +8.1      0       +11.4     \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
