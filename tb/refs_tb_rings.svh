@@ -576,6 +576,85 @@ task automatic run_round_robin_config();
                      p, beats_written[p] - window_end_beats[p]));
 endtask
 
+//----------------------------------------------------------------------------
+// A disable right behind a rewrite of RD_PTR while the ring is full
+// The disable returns RD_PTR to 0 at the APB side. A core side that took
+// that 0 with the enable of the value still crossing would see room in the
+// full ring and write over unread data, so the room rule is judged against
+// the RD_PTR written before the disable. The disable comes after 1 to 6
+// rewrites, right behind the last one or an APB cycle later, so that over
+// the trials it meets the crossing in every phase. A crossing that is sent
+// every third APB cycle meets only back-to-back writes, and one sent every
+// fourth only the later disable.
+
+task automatic run_full_ring_disable();
+  int p;
+  int trials;
+  longint size;
+  longint bases [2];
+  p = 0;
+  trials = 48;
+  size = 64'h1000;
+  bases[0] = RING_REGION;
+  bases[1] = RING_REGION + 64'h0010_0000;
+  configure_ring(p, bases[0], size, 1);
+  wait_for_crossing();
+  reader_on = 1;
+
+  for (int trial = 0; trial < trials; trial++) begin
+    apb_request_t requests[$];
+    apb_response_t responses[$];
+    longint read_pointer;
+    longint start;
+    int rewrites;
+    bit gap;
+    string what;
+    rewrites = 1 + (trial / 2) % 6;
+    gap = trial % 2;
+    what = $sformatf("full ring, trial %0d", trial);
+    for (int i = 0; i < 3; i++) to_send[p].push_back(make_picture(1, 1, CONTENT_NOISE));
+
+    // reader stopped with RD_PTR off 0, then the ring filled
+    start = cycle;
+    while ((read_offset[p] == 0 || beats_written[p] < 8) && cycle < start + 20000) @(posedge core_clk);
+    hold_reader(p);
+    read_pointer = rd_ptr_written[p];
+    start = cycle;
+    while (issued_offset[p] != (read_pointer + size - 64) % size && cycle < start + 20000) @(posedge core_clk);
+    if (read_pointer == 0 || issued_offset[p] != (read_pointer + size - 64) % size) begin
+      fail($sformatf("case %s: ring not full with RD_PTR %0h (issued offset %0h)", what, read_pointer, issued_offset[p]));
+      return;
+    end
+    repeat (100) @(posedge core_clk);
+
+    // rewrites, then the disable
+    for (int i = 0; i < rewrites; i++) requests.push_back(make_request(1'b1, rd_ptr_address(p), 32'(read_pointer)));
+    if (!gap) requests.push_back(make_request(1'b1, ctrl_address(p), 32'h0000_0100));
+    apb_chain(requests, responses);
+    foreach (responses[i])
+      if (responses[i].slave_error) fail($sformatf("case %s: write %0d of the chain refused", what, i));
+    if (gap) apb_write(ctrl_address(p), 32'h0000_0100);
+    repeat (200) @(posedge core_clk);
+    if (issued_offset[p] != (read_pointer + size - 64) % size)
+      fail($sformatf("case %s: offset %0h issued after the disable, RD_PTR was %0h", what, issued_offset[p], read_pointer));
+
+    // on to the other ring
+    follow_to_next_ring(p, bases[(trial + 1) % 2], size);
+    apb_write(ring_base_address(p), 32'(bases[(trial + 1) % 2]));
+    apb_write(ring_size_address(p), 32'(size));
+    apb_write(ctrl_address(p), 32'h0000_0101);
+    wait_for_next_ring(p, 20000, what);
+    wait_for_crossing();
+    wait_for_crossing();
+    reader_live[p] = 1;
+    if (errors != 0) return;
+  end
+
+  wait_for_pictures(60000);
+  $display("CHECK full_ring_disable: %0d disables 0 or 1 APB cycle after 1 to 6 RD_PTR rewrites of a full 4 KB ring, no beat past RD_PTR, %0d pictures whole across the moves",
+           trials, pictures_checked[p]);
+endtask
+
 function automatic void clear_ring_run_state();
   ring_beats.delete();
   ring_beats_on = 1'b0;
@@ -596,6 +675,7 @@ task automatic run_ring_test(string name, output bit known);
     "ring_disable_rd_ptr": run_ring_disable_rd_ptr();
     "width_held_grant": run_width_held_grant();
     "round_robin_config": run_round_robin_config();
+    "full_ring_disable": run_full_ring_disable();
     default: known = 1'b0;
   endcase
 endtask
