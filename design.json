@@ -83,8 +83,8 @@
       "+test=backpressure,ring_restart",
       "+test=refused_access,status_error_apb_reset",
       "+test=tap_bist,tap_start_update,bist_start_core_reset",
-      "+test=reset_phase_core,ring_disable_rd_ptr",
-      "+test=reset_phase_apb,round_robin_config",
+      "+test=reset_phase_core,ring_disable_rd_ptr,full_ring_disable",
+      "+test=reset_phase_apb,round_robin_config,config_core_reset",
       "+test=bist_fault +fault_sram=u_part5.u_code1 +fault_addr=17 +fault_bit=5",
       "+test=bist_fault +fault_sram=u_part4.u_lines +fault_addr=78 +fault_bit=3",
       "+test=bist_fault +fault_sram=u_part6.u_lineq +fault_addr=38 +fault_bit=9"

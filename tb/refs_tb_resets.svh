@@ -437,6 +437,74 @@ task automatic run_reset_phase_apb();
            steps);
 endtask
 
+// Partition 2 moves to another ring with another width by writes in the
+// core reset or in the APB cycles right after its release. Pictures that
+// come once the writes have crossed must have the new width, and the first
+// beat after the reset must go to offset 0 of the new ring.
+task automatic run_config_core_reset();
+  int p;
+  int rounds;
+  int delay [PARTS];
+  longint size;
+  p = 2;
+  rounds = 6;
+  size = 64'h4000;
+  configure_ring(p, RING_REGION, size, 2);
+  wait_for_crossing();
+  to_send[p].push_back(make_picture(2, 1, CONTENT_GRADIENT));
+  reader_on = 1;
+  wait_for_pictures(20000);
+  for (int k = 0; k < PARTS; k++) delay[k] = 24;
+
+  for (int round = 0; round < rounds; round++) begin
+    longint base;
+    int width;
+    int old_width;
+    int first;
+    bit after_release;
+    base = RING_REGION + (round + 1) * 64'h0010_0000;
+    width = 2 + (round + 1) % 2;
+    old_width = 2 + round % 2;
+    after_release = round % 2;
+    pause_reader();
+    core_reset_fall();
+    repeat (6) @(posedge apb_clk);
+
+    // writes in the reset, or from the first APB cycle after its release
+    first = ring_beats.size();
+    ring_beats_on = 1'b1;
+    fork
+      core_release_and_open(delay);
+      begin
+        if (after_release) wait (core_rst_n === 1'b1);
+        apb_write(ctrl_address(p), 32'(old_width << 8));
+        configure_ring(p, base, size, width);
+      end
+    join
+    wait_for_crossing();
+    wait_for_crossing();
+
+    to_send[p].push_back(make_picture(width, 1, CONTENT_NOISE));
+    to_send[p].push_back(make_picture(width, 2, CONTENT_GRADIENT));
+    reader_on = 1;
+    wait_for_pictures(30000);
+    if (beats_of(p, first) == 0) begin
+      fail($sformatf("round %0d: partition %0d wrote no beat after the core reset", round, p));
+    end else begin
+      for (int i = first; i < ring_beats.size(); i++)
+        if (ring_beats[i].id == p) begin
+          if (ring_beats[i].address != base)
+            fail($sformatf("round %0d: first beat after the core reset at %08h, expected %08h", round, ring_beats[i].address, base));
+          break;
+        end
+    end
+    ring_beats_on = 1'b0;
+    if (errors != 0) return;
+  end
+  $display("CHECK config_core_reset: %0d moves of partition %0d to a new ring and width, written in the core reset or right after its release, first beat at offset 0, %0d pictures of the new width",
+           rounds, p, pictures_checked[p]);
+endtask
+
 task automatic run_reset_test(string name, output bit known);
   known = 1'b1;
   case (name)
@@ -446,6 +514,7 @@ task automatic run_reset_test(string name, output bit known);
     "status_error_apb_reset": run_status_error_apb_reset();
     "reset_phase_core": run_reset_phase_core();
     "reset_phase_apb": run_reset_phase_apb();
+    "config_core_reset": run_config_core_reset();
     default: known = 1'b0;
   endcase
 endtask
