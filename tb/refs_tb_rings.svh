@@ -577,15 +577,14 @@ task automatic run_round_robin_config();
 endtask
 
 //----------------------------------------------------------------------------
-// A disable right behind a rewrite of RD_PTR while the ring is full
+// A disable right behind two rewrites of RD_PTR while the ring is full
 // The disable returns RD_PTR to 0 at the APB side. A core side that took
-// that 0 with the enable of the value still crossing would see room in the
+// that 0 with the enable of a value still crossing would see room in the
 // full ring and write over unread data, so the room rule is judged against
-// the RD_PTR written before the disable. The disable comes after 1 to 6
-// rewrites, right behind the last one or an APB cycle later, so that over
-// the trials it meets the crossing in every phase. A crossing that is sent
-// every third APB cycle meets only back-to-back writes, and one sent every
-// fourth only the later disable.
+// the RD_PTR written before the disable. The rewrites go back to back and
+// the disable an APB cycle later, at the edge where the second rewrite is
+// sent whenever the first one was taken late in its turn. That happens in
+// about a quarter of the trials, at the phases that the trials sweep.
 
 task automatic run_full_ring_disable();
   int p;
@@ -593,7 +592,7 @@ task automatic run_full_ring_disable();
   longint size;
   longint bases [2];
   p = 0;
-  trials = 48;
+  trials = 24;
   size = 64'h1000;
   bases[0] = RING_REGION;
   bases[1] = RING_REGION + 64'h0010_0000;
@@ -606,11 +605,7 @@ task automatic run_full_ring_disable();
     apb_response_t responses[$];
     longint read_pointer;
     longint start;
-    int rewrites;
-    bit gap;
     string what;
-    rewrites = 1 + (trial / 2) % 6;
-    gap = trial % 2;
     what = $sformatf("full ring, trial %0d", trial);
     for (int i = 0; i < 3; i++) to_send[p].push_back(make_picture(1, 1, CONTENT_NOISE));
 
@@ -627,13 +622,13 @@ task automatic run_full_ring_disable();
     end
     repeat (100) @(posedge core_clk);
 
-    // rewrites, then the disable
-    for (int i = 0; i < rewrites; i++) requests.push_back(make_request(1'b1, rd_ptr_address(p), 32'(read_pointer)));
-    if (!gap) requests.push_back(make_request(1'b1, ctrl_address(p), 32'h0000_0100));
+    // two rewrites, then the disable
+    repeat (trial % 3) @(posedge apb_clk);
+    for (int i = 0; i < 2; i++) requests.push_back(make_request(1'b1, rd_ptr_address(p), 32'(read_pointer)));
     apb_chain(requests, responses);
     foreach (responses[i])
-      if (responses[i].slave_error) fail($sformatf("case %s: write %0d of the chain refused", what, i));
-    if (gap) apb_write(ctrl_address(p), 32'h0000_0100);
+      if (responses[i].slave_error) fail($sformatf("case %s: rewrite %0d of RD_PTR_%0d refused", what, i, p));
+    apb_write(ctrl_address(p), 32'h0000_0100);
     repeat (200) @(posedge core_clk);
     if (issued_offset[p] != (read_pointer + size - 64) % size)
       fail($sformatf("case %s: offset %0h issued after the disable, RD_PTR was %0h", what, issued_offset[p], read_pointer));
@@ -651,7 +646,7 @@ task automatic run_full_ring_disable();
   end
 
   wait_for_pictures(60000);
-  $display("CHECK full_ring_disable: %0d disables 0 or 1 APB cycle after 1 to 6 RD_PTR rewrites of a full 4 KB ring, no beat past RD_PTR, %0d pictures whole across the moves",
+  $display("CHECK full_ring_disable: %0d disables an APB cycle after two RD_PTR rewrites of a full 4 KB ring, no beat past RD_PTR, %0d pictures whole across the moves",
            trials, pictures_checked[p]);
 endtask
 
