@@ -11,12 +11,12 @@ and the stream merge, and the west end holds the APB registers, the BIST
 controller and the TAP. Ports, formats, registers and resets are specified
 in Interface, and the design and its budgets in Specification.
 
-Both levels are routed to GDS at full size, and the RTL is frozen at commit
-``0c123f4``. The figures here come from closing run 4, signoff_closing_4,
-one clean ``make signoff`` at commit ``1db8f95`` (release 1.2, the layout of
-``9d96403``), unless a figure names another run. In that run both levels
-pass the whole sign-off. The final netlists of the chip hold 274,799 cells,
-spare cells included (``make chip_targets``).
+Both levels are routed to GDS at full size. The figures here come from
+closing run 6, signoff_closing_6, one clean ``make signoff`` at commit
+``ce0ede5`` (release 1.4, the layout of ``813e666``), unless a figure names
+another run. In that run both levels pass the whole sign-off. The final
+netlists of the chip hold 275,006 cells, spare cells included (``make
+chip_targets``).
 
 Placing the strip
 -----------------
@@ -103,10 +103,10 @@ bumps themselves belongs to the chip.
 ============= =============================== =============== ================================ ==========================
 Level         From, to                        Share at peak   Measured at peak                 Run
 ============= =============================== =============== ================================ ==========================
-``refs_top``  bumps to the partitions' M6     1.8% (12.6 mV)  1.19% VDD, 1.15% VSS at sign-off signoff_closing_4
-              pins and the top's cell rails                   (0.76% and 0.64% with each       (``make ir_pins``
+``refs_top``  bumps to the partitions' M6     1.8% (12.6 mV)  1.19% VDD, 1.15% VSS at sign-off signoff_closing_6
+              pins and the top's cell rails                   (0.72% and 0.79% with each       (``make ir_pins``
                                                               partition's current at its pins) for the pins)
-``refs_part`` M6 pins to cell rails           0.6% (4.2 mV)   0.37% (2.56 mV)                  signoff_closing_4
+``refs_part`` M6 pins to cell rails           0.6% (4.2 mV)   0.37% (2.56 mV)                  signoff_closing_6
 ============= =============================== =============== ================================ ==========================
 
 Both analyses are static and assume the following:
@@ -118,8 +118,7 @@ Both analyses are static and assume the following:
   workload) plus the difference that the limits give (0.05 mW, and 2.0 mW
   for ``fakeram_256x128``), so that it counts at least the specification's
   estimate of 3 mW (5 mW) once. A partition draws 37.8 mW, of which 28.3 mW
-  is in its SRAMs, and the whole block 316.5 mW (37.7 mW and 315.9 mW in
-  release 1.1, before the spare cells and the rework of the top's clock).
+  is in its SRAMs, and the whole block 317.5 mW (316.5 mW in release 1.2).
   Up to release 1.0 the
   estimate was counted on top of the Liberty power (61.4 mW a partition,
   505.5 mW in all), and the drops were pessimistic by that much.
@@ -185,8 +184,8 @@ A budget is the time used outside the block, in the same cycle, for inputs
 and outputs alike. It counts from the mean clock arrival at the block's own
 registers of that clock, not from the clock pin, so the block's insertion
 delay is not charged to the chip. Only the spread of the port registers
-around their mean is left, and sign-off bounds it (33.2 ps at the top and
-10.7 ps in the partition in the closing run). The budgets assume a
+around their mean is left, and sign-off bounds it (46.7 ps at the top, of
+47.15 ps allowed, in closing run 6, and 10.7 ps in the partition). The budgets assume a
 ``BUFx4_ASAP7_75t_L`` driving every input, 5 fF on every north and south
 output and 10 fF on every west output.
 
@@ -211,8 +210,8 @@ Specification, Ports and budgets. On the routed top the tightest of these
 paths is ``tin4_valid`` into ``u_part4``, with 19.9 ps to spare at sign-off
 and 6.4 ps flat in release 1.0 (flat timing 7), and 4.8 ps flat in release
 1.1 (signoff_closing_3). Three hold buffers on the input take 82.8 ps of
-that path (run record release_1_1_records). In release 1.2 the tightest is
-``tin6_valid`` into ``u_part6``, with 33.7 ps flat (signoff_closing_4).
+that path (run record release_1_1_records). In release 1.4 the tightest is
+``tin6_valid`` into ``u_part6``, with 25.4 ps flat (signoff_closing_6).
 
 The resets are bounded from their pins, ignoring clock latency:
 ``core_rst_n`` to one core period (943 ps) at every synchronizer and
@@ -312,13 +311,10 @@ region and in front of each partition chain.
 ================================== ======================================== ==================
 Figure                             Value                                    Run
 ================================== ======================================== ==================
-chip chains                        32, of 1,850 to 1,852 flops (mean        signoff_closing_4
-                                   1,851.3), 59,241 flops in all
-lockup latches                     71 (70 in release 1.1)                   signoff_closing_4
-chip chains, release 1.3           chain 1 grows to 1,852 flops with the    ``refs_top_eco1``
-                                   STATUS flop (``spare_15_flop_0``, ahead
-                                   of ``u_apb.rd_ptr[159]``), 59,242 flops
-partition chains                   4, of 1,492, 1,492, 1,492 and 1,491      signoff_closing_4
+chip chains                        32, of 1,852 to 1,853 flops (mean        signoff_closing_6
+                                   1,852.8), 59,289 flops in all
+lockup latches                     70 (71 in release 1.2)                   signoff_closing_6
+partition chains                   4, of 1,492, 1,492, 1,492 and 1,491      signoff_closing_6
                                    flops
 shift of the longest chain         1,852 cycles, 18.52 us at 100 MHz        signoff_closing_1
 ================================== ======================================== ==================
@@ -367,7 +363,8 @@ capture pulse. The capture constraints bound the raw ``core_rst_n`` paths by
 the 10 ns shift period on that condition, since the reset crosses the strip
 in more than one core period. Flat timing of the chip in capture mode
 passes with this bound (+6.4 ps in flat timing 7, +4.8 ps in
-signoff_closing_3, +5.1 ps in signoff_closing_4).
+signoff_closing_3, +5.1 ps in signoff_closing_4, +8.1 ps in
+signoff_closing_6).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -576,17 +573,17 @@ with ``keep = ["base_layers"]`` and the untouched layers then shows that no
 cell moved and no mask above the change's changed.
 
 The top's south band has little routing headroom for such a change. Its
-global route ends 4,143 tracks over the adjusted capacity in release 1.2,
-with its tightest area at x = 705 um in the band, while detailed routing is
-clean (run record refs_top_band_7). A change whose new wires cross the band there
+global route ends 1,691 tracks over the adjusted capacity in release 1.4
+(4,143 in release 1.2, with its tightest area at x = 705 um in the band),
+while detailed routing is clean (run records refs_top_band_7 and
+refs_top_mends_1). A change whose new wires cross the band there
 may need more than the incremental route, and is best judged at its global
 route before it is committed.
 
 The spare flops' clocks are not balanced with the design's registers. On
-the top of ``4441ec5`` their arrival spans 627.5 to 893.2 ps at the slow
-corner against a register mean of 640.7 ps (flat timing), the latest at the
-ends of the longest feeds, and on release 1.2's layout the span is the same
-(flat timing in signoff_closing_4). A change that puts a spare flop into a path
+release 1.4's top their arrival spans 648.1 to 875.2 ps at the slow corner
+against a register mean of 664.2 ps, the latest at the ends of the longest
+feeds (flat timing in signoff_closing_6). A change that puts a spare flop into a path
 times it with the clock it has, and where that is too late or too early,
 moves its clock pin in the same metal change to a leaf net nearer the
 registers it talks to.
@@ -627,14 +624,14 @@ Item                                         Where it counts                    
 ============================================ ============================================ ==========================================
 SRAM timing, typical Liberty only, derated   every SRAM path, in the timing of both       characterized SRAM views
 by 10%                                       levels and the partition's views
-SRAM power, typical Liberty power and at     power (37.8 mW a partition, 316.5 mW in      characterized SRAM power
+SRAM power, typical Liberty power and at     power (37.8 mW a partition, 317.5 mW in      characterized SRAM power
 least the 3 mW and 5 mW estimates            all) and every IR figure
 partition power along one column in the      sign-off's IR figure of the top, at the      an analysis with the partition's own grid
 top's IR analysis                            partitions' load columns (1.19% and 1.15%,   and current map
-                                             against 0.76% and 0.64% with the current
+                                             against 0.72% and 0.79% with the current
                                              at the pins)
 crosstalk                                    not modelled in flat timing (flat timing 1)  a flat timing run with coupling
 deck                                         run on the 530 windows that the sign-off     a full-die run
-                                             command draws, of 2,646 (signoff_closing_4)
+                                             command draws, of 2,646 (signoff_closing_6)
 ATPG                                         not run, no pattern count or coverage        an ATPG run on the final netlists
 ============================================ ============================================ ==========================================

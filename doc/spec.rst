@@ -547,9 +547,9 @@ north path, ``tin4_valid`` into ``u_part4``, kept 19.9 ps at the top's
 sign-off and 6.4 ps in flat timing of the whole chip in release 1.0
 (signoff_closing_1 and its flat timing 7), 4.8 ps in flat timing in release
 1.1 (signoff_closing_3), where three hold buffers on the input take 82.8 ps
-of it (run record release_1_1_records). In release 1.2 the tightest north
-path in flat timing is ``tin6_valid`` into ``u_part6``, with 33.7 ps
-(signoff_closing_4).
+of it (run record release_1_1_records). In release 1.4 the tightest north
+path in flat timing is ``tin6_valid`` into ``u_part6``, with 25.4 ps
+(signoff_closing_6).
 
 
 Floorplan
@@ -948,14 +948,14 @@ Item                                                A partition (mW)   Chip (mW)
 =================================================== ================== ==============
 SRAMs *(estimate)*                                  28.3               226.4
 partition logic and clock tree                      9.5                75.9
-top logic, merge and relays                         \-                 14.2
-total at peak *(estimate)*                          37.8               316.5
+top logic, merge and relays                         \-                 15.1
+total at peak *(estimate)*                          37.8               317.5
 =================================================== ================== ==============
 
-Both columns come from the sign-off of closing run 4 (signoff_closing_4,
-release 1.2, with spare cells), which counts each partition of the top at
-the power of its own run (37.79 mW). Release 1.1 read 37.7 mW and 315.9 mW
-(signoff_closing_3). Sign-off counts each SRAM at its typical Liberty power
+Both columns come from the sign-off of closing run 6 (signoff_closing_6,
+release 1.4), which counts each partition of the top at the power of its
+own run (37.79 mW). Release 1.2 read 316.5 mW for the chip
+(signoff_closing_4). Sign-off counts each SRAM at its typical Liberty power
 (2.98 to 3.06 mW at the workload) plus the difference that the limits give,
 so that each counts at least the given estimate once: 28.3 mW a partition
 against the 28 mW of the estimates. Up to release 1.0 the limits gave the
@@ -970,11 +970,11 @@ cell rails). The top takes the larger share because it carries the whole
 chip's current sideways through the mesh, while a partition is fed from above
 over its whole area. In a 0.7 V rail these shares are 12.6 mV and 4.2 mV.
 
-The partition meets its share with 0.37% (2.56 mV) in closing runs 3 and 4
-(signoff_closing_3 and signoff_closing_4). The top's grid was rebuilt after
+The partition meets its share with 0.37% (2.56 mV) in closing runs 3, 4
+and 6 (signoff_closing_3, signoff_closing_4 and signoff_closing_6). The top's grid was rebuilt after
 route 4, which read 3.77% on VDD and 3.98% on VSS, three quarters of it in
-the M8 and M9 mesh (run record refs_top static IR drop). In closing runs 3
-and 4 sign-off reads 1.19% on VDD and 1.15% on VSS at the top, within its
+the M8 and M9 mesh (run record refs_top static IR drop). In closing runs 3,
+4 and 6 sign-off reads 1.19% on VDD and 1.15% on VSS at the top, within its
 1.8%. The worst nodes are still the partitions' load columns, because the
 analysis loads each partition's current along one column of its M6 pin
 straps. With the SRAM estimates counted on top of the Liberty power (release
@@ -1015,13 +1015,13 @@ chain (Design review, rows A1.4 and A1.5).
 The partition has 5,967 scan flops, all its flops but the two of its reset
 synchronizer. Placed at commit ``1b10f12``, its 4 chains hold 1,492, 1,492,
 1,492 and 1,491 flops. Four chains a partition fill the 32 chip chains
-exactly. The top has 11,567 registers after synthesis, of which 11,505 are
-scan flops on the chains, in slices of 359 or 360. The stitched chip chains
-hold 1,850 to 1,852 flops with 71 lockup latches in release 1.2
-(``make verify`` in signoff_closing_4) and 70 in release 1.1
+exactly. The top has 11,615 registers after synthesis in release 1.4. The
+stitched chip chains hold 1,852 to 1,853 flops with 70 lockup latches in
+release 1.4 (``make verify`` in signoff_closing_6), 1,850 to 1,852 flops
+with 71 in release 1.2 (signoff_closing_4) and 70 in release 1.1
 (signoff_closing_3; the records of closing runs 1 and 2 gave 71, the figure
 of verify_2 on an earlier layout, where their netlists hold 70). They differ by at most two flops, well inside 5% of the
-mean (about 92 flops), and the longest is 148 flops short of the 2,000 limit, a
+mean (about 92 flops), and the longest is 147 flops short of the 2,000 limit, a
 margin that the top would use up only with about 4,700 more flops. Chains
 taken under each partition instead would be far out of balance, because the
 merge's beat registers put most top flops under the middle partitions.
@@ -1088,22 +1088,21 @@ Hazards
   Test).
 * At LANES = 4 and above the tile buffers allow no lost cycle at a tile
   change, and noisy content can push back through the link.
-* The top has 31,081 cells, over its planned ceiling of 30,000 (synthesis
-  in signoff_closing_4; 31,044 in signoff_closing_3, since synthesis reads
-  the partition's slow timing view, which follows the partition's layout),
-  and the chip about 217,650 against the 207,000 of
-  the requirements. Both counts are before scan, clock tree and repair. The AXI
-  output stage added 606 registers and 2,202 cells.
+* The top has 31,486 cells, over its planned ceiling of 30,000 (synthesis
+  in signoff_closing_6), and the chip about 218,050 against the 207,000 of
+  the requirements. Both counts are before scan, clock tree and repair. The
+  AXI output stage added 606 registers and 2,202 cells, and its load selects
+  500 more.
 
 
 Measured
 --------
 
-The figures below come from closing run 4, signoff_closing_4, one clean
-``make signoff`` at commit ``1db8f95`` that rebuilt both levels and ran the
+The figures below come from closing run 6, signoff_closing_6, one clean
+``make signoff`` at commit ``ce0ede5`` that rebuilt both levels and ran the
 sign-off command and the project's checks on the final netlists (release
-1.2, the layout of ``9d96403``, with spare cells). Release 1.1's figures are
-in the record of closing run 3, signoff_closing_3. Earlier figures name
+1.4, the layout of ``813e666``). The partition's figures equal those of
+closing run 4 (release 1.2), whose layout it keeps. Earlier figures name
 their own run. The SRAM views are typical only, so every figure on an SRAM
 path, and the power and IR figures, are estimates. The Runs table lists
 every run, with a record of each.
@@ -1115,49 +1114,42 @@ LANES                           2 (the parameter's default)                     
 partition after synthesis       23,321 cells, 5,969 registers, 3,361 um2 (3,800  synthesis at commit ``1b10f12``
                                 um2 with scan flops)
 partition outline               core 168.48 x 144.99 um, die 170.64 x 147.15 um  floorplan at commit ``1b10f12``
-partition routed                setup +42.5 ps SS, hold +37.6 ps SS and +13.6 ps ``signoff_closing_4``, partition sign-off
+partition routed                setup +42.5 ps SS, hold +37.6 ps SS and +13.6 ps ``signoff_closing_6``, partition sign-off
                                 FF over the four modes, utilization 52.05%, IR   passed whole
                                 drop 0.37%, 4,230.1 um2 of cells, hold buffers
                                 3.92% of them, spare cells 1.28% of them
-partition chains                1,492, 1,492, 1,492 and 1,491 flops              ``signoff_closing_4``, ``make verify``
+partition chains                1,492, 1,492, 1,492 and 1,491 flops              ``signoff_closing_6``, ``make verify``
 partition clock tree            177.3 ps of insertion delay and 15.7 ps of skew  ``signoff_closing_1``, partition sign-off
                                 at its registers, slow corner                    (release 1.0 layout)
-top after synthesis             31,081 cells, 11,567 registers, 5,262 um2,       ``signoff_closing_4``, synthesis
-                                partitions as black boxes
-top routed                      setup +15.7 ps SS, hold +28.8 ps SS and +5.5 ps  ``signoff_closing_4``, top sign-off passed
-                                FF, deck passed, hold buffers 8.62% of 8,294.6   whole
-                                um2 of cells, spare cells 1.18% of them
-top IR drop, sign-off           1.19% VDD and 1.15% VSS, at the partitions' load ``signoff_closing_4``, top sign-off
+top after synthesis             31,486 cells, 11,615 registers, partitions as    ``signoff_closing_6``, synthesis
+                                black boxes
+top routed                      setup +20.0 ps SS, hold +33.8 ps SS and +11.2 ps ``signoff_closing_6``, top sign-off passed
+                                FF, deck passed, hold buffers 8.57% of 8,342.2   whole
+                                um2 of cells, spare cells 1.17% of them
+top IR drop, sign-off           1.19% VDD and 1.15% VSS, at the partitions' load ``signoff_closing_6``, top sign-off
                                 columns
-top IR drop, at the pins        0.76% VDD and 0.64% VSS, with the partition's    ``signoff_closing_4``, ``make ir_pins``
-                                drop 1.10% and 1.01%
-chip, flat                      setup +5.1 ps SS, hold +30.1 ps SS and +5.9 ps   ``signoff_closing_4``, ``make flat_timing``
-                                FF, core skew 66.2 ps SS and 44.2 ps FF
-chip cells, final netlists      274,799, hold buffers 4.84% of cell area, no     ``signoff_closing_4``, ``make chip_targets``
+top IR drop, at the pins        0.72% VDD and 0.79% VSS, with the partition's    ``signoff_closing_6``, ``make ir_pins``
+                                drop 1.06% and 1.16%
+chip, flat                      setup +8.1 ps SS, hold +35.1 ps SS and +11.4 ps  ``signoff_closing_6``, ``make flat_timing``
+                                FF, core skew 65.5 ps SS and 65.6 ps FF
+chip cells, final netlists      275,006, hold buffers 4.84% of cell area, no     ``signoff_closing_6``, ``make chip_targets``
                                 SLVT cells
-chip chains                     1,850 to 1,852 flops, 71 lockup latches          ``signoff_closing_4``, ``make verify``
+chip chains                     1,852 to 1,853 flops                             ``signoff_closing_6``, ``make verify``
 block interval                  10.000 cycles in the sustained state, figure 2 x testbench, ``+test=workload``
                                 10.000 = 20.00
-BIST start to status read       3,681 core cycles on the final netlists          ``signoff_closing_4``, ``make verify``
-partition power, workload       37.8 mW at the typical corner *(estimate)*       ``signoff_closing_4``, partition sign-off
-chip power, workload            316.5 mW at the typical corner *(estimate)*      ``signoff_closing_4``, top sign-off
+BIST start to status read       3,681 core cycles on the final netlists          ``signoff_closing_6``, ``make verify``
+partition power, workload       37.8 mW at the typical corner *(estimate)*       ``signoff_closing_6``, partition sign-off
+chip power, workload            317.5 mW at the typical corner *(estimate)*      ``signoff_closing_6``, top sign-off
 =============================== ================================================ ==============================================
 
 The top came out at about twice its estimate of 15,000 cells, because of its
 registers: the eight beat registers with their spare words, the two data
 registers of the AXI output stage, the relay skids and the configuration
 crossings. None can go without losing function. We planned about 30,000 cells
-at the top, and the output stage took it to about 31,000. The chip then holds
-8 x 23,321 + 31,081 = 217,649 cells before scan, clock tree and repair, and
-274,799 in the final netlists of release 1.2, spare cells included (266,887
-in release 1.1).
+at the top, and the output stage took it to about 31,500. The chip then holds
+8 x 23,321 + 31,486 = 218,054 cells before scan, clock tree and repair, and
+275,006 in the final netlists, spare cells included.
 
-Release 1.3 (closing run 5, signoff_closing_5, at commit ``19baf4f``)
-measures the same as release 1.2 on every row of the table, the changed top
-signed off under ``refs_top_eco1``, but for the top after synthesis, which
-reads the patched RTL (30,763 cells, 11,568 registers), and the chip chains,
-where chain 1 holds the STATUS flop (59,242 flops in all).
-
-Nothing is open on the sign-off command's lists in closing run 4. The
+Nothing is open on the sign-off command's lists in closing run 6. The
 weaknesses that stay are listed in Integration notes, Estimates and open
 items.

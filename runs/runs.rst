@@ -120,4 +120,7 @@ refs_top_mends_1 B, flat     1df5394 flat, routed -77.6     -925.0  +3.1      \-
 refs_top_mends_1 C, flat     1fd4a67 flat, routed -38.0     -723.5  +9.5      \-       \-    \-
 refs_top_mends_1 D           34edf15 holdfix      +17.2     0       +11.2     1,691    0     209,384
 refs_top_mends_1 D, flat     34edf15 flat, routed +8.1      0       +11.4     \-       \-    \-
+signoff_closing_6 refs_part  ce0ede5 sign-off     +42.5     0       +13.6     \-       pass  \-
+signoff_closing_6 refs_top   ce0ede5 sign-off     +20.0     0       +11.2     1,691    pass  209,384
+signoff_closing_6 flat       ce0ede5 flat, routed +8.1      0       +11.4     \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
