@@ -432,6 +432,10 @@ it, because the cores that issue them are reset by the same signal. STATUS bit
 reset that is still asserted when the APB reset ends is not reported, so the
 bit is clear after power-up.
 
+A disable (Rings) returns ``RD_PTR_N`` to 0 as a core reset does, once the
+write is taken, and the offsets follow once the issued beats are answered.
+Software need not write ``RD_PTR_N`` before it enables the partition again.
+
 ``apb_rst_n`` alone. The APB registers return to 0, so every partition is
 disabled as by a disable (Rings). The core side disables every partition as
 soon as it sees the APB reset, except one that the merge has already granted
