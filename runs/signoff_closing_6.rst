@@ -86,8 +86,14 @@ view at the slow corner and ``ir_pins_bad``.
 Not run
 -------
 
-``signoff run --release`` of either level and ``make handoff`` were not run
-from this run's layouts. The bench runs ``full_ring_disable`` and
+``signoff run --release`` of either level was not run from this run's
+layouts. ``make DESIGN=refs_top handoff`` on the clone built the hand-off
+views from its databases at 09:46 UTC (manifest run
+``handoff-20261225T094644Z``, 31 files, commit ``ce0ede5``; the tree holds
+one changed file, the ``runs/signoff.csv`` that the run recorded). Every
+hand-off check passed: the SDC of the four modes at both levels read alone
+without warnings, the views of both levels agree, and the top's GDS holds
+the partition at 8 placements equal to its own GDS. The bench runs ``full_ring_disable`` and
 ``config_core_reset`` were added after the run's commit (at ``e4246ae``), so
 this run's bench, gate-level and mutant checks ran without them. The CI run
 on ``e4246ae`` passed them with the function checks of both levels, and its
