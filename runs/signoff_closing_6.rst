@@ -9,7 +9,7 @@ levels from the RTL to GDS, ran the sign-off command (version 1.6d) on
 ``refs_part`` and ``refs_top`` and the project's checks on the final
 netlists of the chip. The layout is that of commit ``813e666``: the
 partition is release 1.2's, and the top is the first made from the mended
-RTL (run record ``refs_top_mends_1``). Beside it ran the bench helpers'
+RTL (run record ``refs_top_mends_1``). Beside it ran the bench's
 short simulations and, from 08:05 to 08:46 UTC, a CI run of ``make test``
 on a clean clone of ``e4246ae``. An earlier start of this run at 06:30 UTC
 was stopped 7 s into the partition's sign-off, when a command meant for
