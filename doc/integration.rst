@@ -263,10 +263,13 @@ To move a partition to another ring, software disables it, sets the new ring
 up and enables it again, at once. It need not wait for the old beats to be
 answered, which it cannot see, and need not write ``RD_PTR_N``: the disable
 returns it to 0, and the first beat after the enable goes to offset 0 of the
-new ring. After a disable the committed offset returns to 0 once the issued
-beats complete, so ``WR_PTR_N`` may never show the last beats of the old
-ring. Software disables a partition only after ``WR_PTR_N`` has passed the
-last record that it needs.
+new ring. The disable also returns ``WR_PTR_N`` to 0, and it then reads 0
+until the first beat of the new ring is answered, so software consumes the
+records between ``RD_PTR_N`` and ``WR_PTR_N`` as before and never meets an
+offset of the old ring. Records of the old ring that ``WR_PTR_N`` had not yet
+shown at the disable are never shown, so software disables a partition only
+after ``WR_PTR_N`` has passed the last record that it needs. The same holds
+after an APB reset, which disables every partition.
 
 STATUS bit 2 records a refused access, because the system's APB bridge does
 not pass ``apb_pslverr`` on. Software that checks its accesses reads STATUS

@@ -280,15 +280,16 @@ partition whose ring has no room is not granted, and its stream backs up to
 ``tin_ready``.
 
 A disable (a write of ``CTRL_N`` with bit 0 clear while the partition is
-enabled) returns ``RD_PTR_N`` to 0. The merge grants the partition no new
-beat, and a beat that it has already granted is disabled once it has entered
-the AXI output stage. The issued beats complete, and the issued and committed
-offsets then return to 0. An enable takes effect only after that, so the
-first beat after it goes to offset 0 of the ring then configured, and
-``WR_PTR_N`` shows only offsets of that ring. Software need not wait for the
-old beats to be answered, nor write ``RD_PTR_N`` before it enables the
-partition again. The stream is held, not dropped, while the partition is
-disabled.
+enabled) returns ``RD_PTR_N`` and ``WR_PTR_N`` to 0. The merge grants the
+partition no new beat, and a beat that it has already granted is disabled
+once it has entered the AXI output stage. The issued beats complete, and the
+issued and committed offsets then return to 0. An enable takes effect only
+after that, so the first beat after it goes to offset 0 of the ring then
+configured. From the disable on, ``WR_PTR_N`` reads 0 until the first beat of
+that ring is answered, and then that ring's committed offset. The answers to
+the old ring's beats never show in it. Software need not wait for the old
+beats to be answered, nor write ``RD_PTR_N`` before it enables the partition
+again. The stream is held, not dropped, while the partition is disabled.
 
 APB registers
 -------------
@@ -371,8 +372,9 @@ together, so the core side never sees a new base with an old size.
 ``WR_PTR_N`` is a copy that is renewed within 24 ``core_clk`` cycles plus 6
 ``apb_clk`` cycles after a response: a read returns the old or the new value,
 never a mix. Several writes faster than the crossing are merged, and the core
-side takes the last values. A disable is never lost in a merge: the offsets
-still return to 0 before a later enable takes effect.
+side takes the last values. A disable is never lost in a merge, whether made
+by a write or by an APB reset: the offsets still return to 0 before a later
+enable takes effect, and ``WR_PTR_N`` follows the rule of Rings.
 
 Ordering rules
 --------------
@@ -432,18 +434,21 @@ it, because the cores that issue them are reset by the same signal. STATUS bit
 reset that is still asserted when the APB reset ends is not reported, so the
 bit is clear after power-up.
 
-A disable (Rings) returns ``RD_PTR_N`` to 0 as a core reset does, once the
-write is taken, and the offsets follow once the issued beats are answered.
-Software need not write ``RD_PTR_N`` before it enables the partition again.
+A disable (Rings) returns ``RD_PTR_N`` and ``WR_PTR_N`` to 0 as a core reset
+does, once the write is taken, and the offsets follow once the issued beats
+are answered. Software need not write ``RD_PTR_N`` before it enables the
+partition again.
 
 ``apb_rst_n`` alone. The APB registers return to 0, so every partition is
 disabled as by a disable (Rings). The core side disables every partition as
 soon as it sees the APB reset, except one that the merge has already granted
 its next beat, which is disabled once that beat has entered the AXI output
-stage. The cleared values then follow as an ordinary configuration update.
-Once the APB reset has crossed, the width reads 0 and acts as 1, so the core
-starts no picture on a partition until software has written its width again.
-No write ever goes to a ring that was not configured after the reset.
+stage, even if the APB reset has ended by then. The cleared values then
+follow as an ordinary configuration update. Once the APB reset has crossed,
+the width reads 0 and acts as 1, so the core starts no picture on a partition
+until software has written its width again. No write ever goes to a ring that
+was not configured after the reset, and ``WR_PTR_N`` reads 0 until the first
+beat of a ring set up after the reset is answered.
 
 ``tap_trst_n`` alone. The TAP goes to Test-Logic-Reset with IDCODE in the
 instruction register, at once and without a clock. Its first ``tap_tck`` edge

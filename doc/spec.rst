@@ -294,7 +294,8 @@ partition whose ring has no room is not granted, and its stream backs up to
 
 ``refs_apb`` stands in the band west of the merge (Floorplan), and only two
 narrow buses on the core clock run from it to the merge. Each partition's
-values (restart flag, enable, width, base, size and read pointer, 76 bits)
+values (restart epoch and flag, enable, width, base, size and read pointer,
+79 bits)
 cross to the core clock through a request and acknowledge handshake of their
 own. The core side reads a partition's holding register in that partition's
 slot of a turn of eight cycles and sends it, with a 3-bit index, over the
@@ -309,13 +310,15 @@ passes over it. The width does not wait: it leaves the merge side as soon as
 it arrives, as a broadcast with the index from relay to relay towards both
 ends, and each relay keeps its own partition's width through a core reset.
 
-The restart flag is set by a disable and kept until the values leave the
-APB side. A parked value that a newer one replaces hands its flag on, so a
-disable that is merged with a later enable is never lost. A flag, a clear
-enable or an APB reset makes the merge count the partition as restarting:
-it is kept out of the grant until its granted beat has been loaded and every
-loaded beat answered, then its offsets return to 0, and it waits one more
-cycle while room and the next address follow them.
+The restart flag is set by a disable and by an APB reset, and kept until the
+values leave the APB side. A parked value that a newer one replaces hands on
+its flag, and its clear enable as a flag, so a disable that is merged with a
+later enable is never lost. A flag, a clear enable or an APB reset makes the
+merge count the partition as restarting from the cycle the value arrives,
+parked or not. It is kept out of the grant until its granted beat has been
+loaded and every loaded beat answered, then its offsets return to 0, and it
+waits one more cycle while room and the next address follow them. While it
+restarts it reports a committed offset of 0.
 
 After a core reset all eight handshakes resend at once, so they cross in
 parallel and only the bus puts them in turn, eight core cycles for all. A
@@ -330,6 +333,25 @@ response that was not OKAY. At the west end each partition's own handshake
 takes the offset of its slot to the APB clock when it has changed, and any
 handshake carries a response error that is still to be reported to
 ``STATUS``.
+
+Each restart that leaves the APB side opens a new epoch, a 3-bit count that
+travels with the values. Beside the merge the epoch of the last value received
+goes back with every offset, and the arrival of a value counts as a change, so
+the new epoch comes back even while no beat is answered. ``WR_PTR_N`` reads 0
+from a disable until an offset with the epoch of its restart has come back.
+This keeps the answers of the old ring, which may still be on their way, out
+of ``WR_PTR_N`` (Interface, Rings). The offsets of one partition come back in
+order, so the epochs still on their way lie between the last one heard and the
+current one. A restart waits while that span would wrap onto its own epoch,
+which never happens at the functional clocks. An epoch comes back within about
+80 ns of its restart's send: some 33 core cycles along the two buses, then at
+most one earlier offset's handshake and its own, of five APB cycles each.
+Seven further restarts of one partition need seven pairs of enable and disable
+writes, which take at least 120 ns even when each send waits for the one
+before. After a core reset the offsets that the core side sends for a
+partition are marked invalid until one of its values has arrived again, so no
+older epoch is left on the way, and an APB reset returns both sides to epoch
+0.
 
 BIST and TAP
 ~~~~~~~~~~~~
@@ -459,7 +481,9 @@ configuration of all partitions again once the reset has ended. An
 ``apb_rst_n`` alone clears the APB registers. The core side disables every
 partition that is not held by a grant and clears the relays' widths as soon
 as it sees the reset, and the cleared values follow as an ordinary
-configuration update. The merge grants the partitions no new beats, lets
+configuration update. A partition that is still held when the reset ends is
+disabled once its beat is loaded, unless one of its values has arrived by
+then. The merge grants the partitions no new beats, lets
 their issued beats complete, returns their offsets to 0 and holds their
 streams. No write can then reach a ring
 that was not configured after the reset. The TAP flops are cleared by

@@ -8,8 +8,10 @@
 // travels as a restart flag that later values for the partition keep, so
 // that the merge returns the offsets to 0 before a later enable takes effect.
 // The committed offsets come back over a second bus, a partition a cycle, and
-// cross through handshakes of their own. After a core reset the pointers are
-// cleared and every configuration is sent again.
+// cross through handshakes of their own. Each restart sent gets a new epoch,
+// and WR_PTR_N shows an offset only once it comes back with the latest epoch.
+// After a core reset the pointers are cleared and every configuration is sent
+// again.
 //
 // Each domain sees the other's reset only through a two-flop synchronizer of
 // the other's synchronized reset, so that every effect of a reset's
@@ -52,9 +54,10 @@ module refs_apb (
 );
 
   localparam int PARTS = 8;
-  localparam int CFG_BITS = 76;
+  localparam int CFG_BITS = 79;
   localparam int MESSAGE_BITS = CFG_BITS + 3;
-  localparam int BACK_BITS = 31;
+  localparam int BACK_BITS = 35;
+  localparam int REPORT_BITS = 31;
   localparam logic [31:0] ID_VALUE = 32'h5245_4653;
 
   // registers
@@ -63,7 +66,8 @@ module refs_apb (
   logic [PARTS-1:0][19:0] base;
   logic [PARTS-1:0][19:0] size;
   logic [PARTS-1:0][25:0] rd_ptr;
-  logic [PARTS-1:0][26:0] wr_copy;
+  logic [PARTS-1:0][REPORT_BITS-1:0] wr_copy;
+  logic [PARTS-1:0][25:0] wr_shown;
   logic [PARTS-1:0]       wr_update;
   logic [PARTS-1:0]       wr_error;
   logic [2:0]             status;
@@ -105,7 +109,7 @@ module refs_apb (
         5'h04: read_value = {base[part], 12'd0};
         5'h08: read_value = {size[part], 12'd0};
         5'h0C: read_value = {rd_ptr[part], 6'd0};
-        default: read_value = {wr_copy[part][25:0], 6'd0};
+        default: read_value = {wr_shown[part], 6'd0};
       endcase
     end
   end
@@ -233,6 +237,9 @@ module refs_apb (
     logic                cfg_sent;
     logic                cfg_hold_clk;
     logic                back_here;
+    logic [2:0]          epoch;
+    logic [2:0]          epoch_heard;
+    logic                epoch_full;
 
     assign select = write & part_hit & (part == 3'(p));
     assign disable_write = select & (field == 5'h00) & enable[p] & ~apb_pwdata[0];
@@ -276,9 +283,10 @@ module refs_apb (
     // the held enable with the request, so a value that the core side still
     // takes after the reset leaves the partition disabled. A disable since the
     // last send sets the held restart flag, so that a disable and a later
-    // enable that leave in one value still restart the ring.
+    // enable that leave in one value still restart the ring. An APB reset
+    // sets the flag too, since it disables every partition.
     assign cfg_idle = cfg_request == cfg_acknowledge_seen;
-    assign cfg_sent = dirty & core_seen & cfg_idle;
+    assign cfg_sent = dirty & core_seen & cfg_idle & ~(restart & epoch_full);
 
     always_ff @(posedge apb_clk) begin
       if (!apb_rst_n) begin
@@ -294,17 +302,46 @@ module refs_apb (
 
     always_ff @(posedge apb_clk) begin
       if (!apb_rst_n) begin
-        restart <= 1'b0;
+        restart <= 1'b1;
       end else begin
         restart <= disable_write | (restart & ~cfg_sent);
       end
     end
 
+    // restart epochs
+    // Every restart sent counts one epoch, and the core side returns the
+    // epoch of the last value it has received with each offset. Offsets come
+    // back in order, so the epochs still on their way lie between the last
+    // one heard and the current one. A restart waits while that span would
+    // wrap onto its new epoch, which at the functional clocks never happens.
+    assign epoch_full = (epoch + 3'd1) == epoch_heard;
+
     always_ff @(posedge apb_clk) begin
       if (!apb_rst_n) begin
-        cfg_hold_value[p][75:74] <= 2'b00;
+        epoch <= '0;
+        epoch_heard <= '0;
+      end else begin
+        if (cfg_sent && restart) begin
+          epoch <= epoch + 3'd1;
+        end
+        if (core_event) begin
+          epoch_heard <= epoch;
+        end else if (wr_update[p] && wr_copy[p][30]) begin
+          epoch_heard <= wr_copy[p][29:27];
+        end
+      end
+    end
+
+    // From a disable until an offset of the new epoch comes back, WR_PTR_N
+    // reads 0.
+    assign wr_shown[p] = (~restart & wr_copy[p][30] & (wr_copy[p][29:27] == epoch))
+                       ? wr_copy[p][25:0] : '0;
+
+    always_ff @(posedge apb_clk) begin
+      if (!apb_rst_n) begin
+        cfg_hold_value[p][78:74] <= 5'b00010;
       end else if (cfg_sent) begin
-        cfg_hold_value[p][75:74] <= {restart, enable[p]};
+        cfg_hold_value[p][78:74] <= {epoch + {2'd0, restart}, restart, enable[p]};
       end
     end
 
@@ -335,24 +372,24 @@ module refs_apb (
     // The offset bus passes every partition's slot in turn. The handshake
     // sends the offset of its slot once it has changed, or to report a
     // response error.
-    assign back_here = back_middle_valid & (back_middle[29:27] == 3'(p));
-    assign back_send[p] = back_here & apb_live & (back_fresh[p] | back_middle[30] | error_pending);
+    assign back_here = back_middle_valid & (back_middle[33:31] == 3'(p));
+    assign back_send[p] = back_here & apb_live & (back_fresh[p] | back_middle[34] | error_pending);
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         back_fresh[p] <= 1'b0;
       end else begin
-        back_fresh[p] <= (back_fresh[p] | (back_here & back_middle[30])) & ~(back_send[p] & back_idle[p]);
+        back_fresh[p] <= (back_fresh[p] | (back_here & back_middle[34])) & ~(back_send[p] & back_idle[p]);
       end
     end
 
     refs_handshake #(
-      .WIDTH (27)
+      .WIDTH (REPORT_BITS)
     ) u_wr_crossing (
       .src_clk     (core_clk),
       .src_rst_n   (core_rst_n),
       .src_send    (back_send[p]),
-      .src_data    ({error_pending | back_middle[26], back_middle[25:0]}),
+      .src_data    ({back_middle[30:27], error_pending | back_middle[26], back_middle[25:0]}),
       .src_idle    (back_idle[p]),
       .dst_clk     (apb_clk),
       .dst_rst_n   (apb_rst_n),
@@ -431,7 +468,8 @@ module refs_apb (
   // is loaded. The merge holds one partition at a time, so a parked value
   // goes in the first cycle its partition is free. A message that arrives
   // in that cycle is parked in its place, and a newer message for the parked
-  // partition replaces it, keeping the parked restart flag.
+  // partition replaces it. A parked restart flag or clear enable then goes on
+  // as the restart flag, so that no disable is lost in the replacement.
   logic                    message_valid;
   logic [2:0]              message_index;
   logic [MESSAGE_BITS-1:0] message;
@@ -449,10 +487,11 @@ module refs_apb (
   logic [26:0]             apply_limit;
 
   assign message_valid = middle_valid & apb_live;
-  assign message_index = middle_message[78:76];
-  assign parked_index = parked[78:76];
+  assign message_index = middle_message[81:79];
+  assign parked_index = parked[81:79];
   assign same_part = message_valid & parked_valid & (message_index == parked_index);
-  assign message = {middle_message[78:76], middle_message[75] | (same_part & parked[75]), middle_message[74:0]};
+  assign message = {middle_message[81:76], middle_message[75] | (same_part & (parked[75] | ~parked[74])),
+                    middle_message[74:0]};
   assign parked_go = parked_valid & ~cfg_hold[parked_index] & ~same_part & apb_live;
   assign message_go = message_valid & ~cfg_hold[message_index] & ~parked_go;
   assign message_park = message_valid & ~message_go;
@@ -485,29 +524,68 @@ module refs_apb (
 
   assign apply = parked_go | message_go;
   assign apply_value = parked_go ? parked : message;
-  assign apply_index = apply_value[78:76];
+  assign apply_index = apply_value[81:79];
   assign apply_limit = {1'b0, apply_value[25:0]} + {1'b0, apply_value[45:26], 6'd0};
 
   // core side values
   // An APB reset clears every enable here as soon as the partition is not
   // held, so no beat goes to a ring from before the reset while the disable
-  // is still on its way. The other values have no reset, because the merge
-  // reads them only for an enabled partition. A value with its restart flag
-  // or enable clear, and an APB reset, tell the merge to restart the ring.
+  // is still on its way. A partition still held when the APB reset ends is
+  // disabled once its beat is loaded, unless a value for it has come in the
+  // meantime. The other values have no reset, because the merge reads them
+  // only for an enabled partition.
+  //
+  // A value with its restart flag or enable clear, and an APB reset, tell
+  // the merge to restart the ring. The merge hears of a restart as soon as
+  // its value arrives, parked or not, and reports offset 0 from then on.
+  logic [PARTS-1:0][2:0] epoch_seen;
+  logic [PARTS-1:0]      known;
+  logic [PARTS-1:0]      arrived;
+
   for (genvar p = 0; p < PARTS; p++) begin : g_core
+    logic arrive;
     logic take;
+    logic lost;
     logic drop;
     logic value_clk;
 
+    assign arrive = message_valid & (message_index == 3'(p));
+    assign arrived[p] = arrive;
     assign take = apply & (apply_index == 3'(p));
-    assign drop = ~apb_live & ~cfg_hold[p];
-    assign cfg_restart[p] = drop | (take & (apply_value[75] | ~apply_value[74]));
+    assign drop = (~apb_live | lost) & ~cfg_hold[p];
+    assign cfg_restart[p] = drop | (take & (apply_value[75] | ~apply_value[74]))
+                          | (arrive & (message[75] | ~message[74]));
 
     always_ff @(posedge core_clk) begin
-      if (!core_rst_n || drop) begin
+      if (!core_rst_n) begin
+        lost <= 1'b0;
+      end else begin
+        lost <= (~apb_live | lost) & cfg_hold[p] & ~arrive;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
         cfg_enable[p] <= 1'b0;
       end else if (take) begin
         cfg_enable[p] <= apply_value[74];
+      end else if (drop) begin
+        cfg_enable[p] <= 1'b0;
+      end
+    end
+
+    // The epoch goes back with the offsets. An APB reset returns it to 0
+    // with the APB side's own, and after a core reset the offsets go back
+    // marked invalid until a value has arrived.
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        epoch_seen[p] <= '0;
+        known[p] <= 1'b0;
+      end else if (!apb_live) begin
+        epoch_seen[p] <= '0;
+      end else if (arrive) begin
+        epoch_seen[p] <= message[78:76];
+        known[p] <= 1'b1;
       end
     end
 
@@ -553,8 +631,9 @@ module refs_apb (
   end
 
   // committed offsets back to the west end, one partition a cycle
-  // Every slot carries the partition's offset, whether it changed since its
-  // last slot, and whether a response error came in the cycle before.
+  // Every slot carries the partition's offset and epoch, whether it changed
+  // since its last slot, and whether a response error came in the cycle
+  // before. A value's arrival counts as a change, so its epoch goes back.
   logic [PARTS-1:0]     back_dirty;
   logic [2:0]           back_slot;
   logic                 back_valid;
@@ -566,14 +645,15 @@ module refs_apb (
       back_slot <= '0;
       back_valid <= 1'b0;
     end else begin
-      back_dirty <= wr_change | (back_dirty & ~(PARTS'(1) << back_slot));
+      back_dirty <= wr_change | arrived | (back_dirty & ~(PARTS'(1) << back_slot));
       back_slot <= back_slot + 3'd1;
       back_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    back_message <= {back_dirty[back_slot], back_slot, |resp_error, wr_offset[back_slot]};
+    back_message <= {back_dirty[back_slot], back_slot, known[back_slot], epoch_seen[back_slot],
+                     |resp_error, wr_offset[back_slot]};
   end
 
   // offset bus, halfway along the band

@@ -296,8 +296,11 @@ module refs_merge (
       end
     end
 
-    assign wr_offset[p] = committed[p];
-    assign wr_change[p] = response | (drained & ((issued[p] != '0) | (committed[p] != '0)));
+    // A restarting partition reports offset 0 from the cycle its restart is
+    // known, so that the old ring's answers never reach WR_PTR_N.
+    assign wr_offset[p] = restart[p] ? '0 : committed[p];
+    assign wr_change[p] = response | (restart[p] & ~restart_last[p])
+                        | (drained & ((issued[p] != '0) | (committed[p] != '0)));
     assign resp_error[p] = response & (response_code != 2'b00);
 
     // Room and the next address are registered a cycle behind the offsets.
