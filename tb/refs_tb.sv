@@ -631,6 +631,7 @@ module refs_tb;
   int      ring_wraps [PARTS];
   longint  last_address_cycle [PARTS];
   commit_t commit_history [PARTS][$];
+  bit      wr_ptr_restarting [PARTS];
   int      aw_handshakes = 0;
   int      w_handshakes = 0;
 
@@ -667,6 +668,7 @@ module refs_tb;
       partial_beats[p] = 0;
       ring_wraps[p] = 0;
       last_address_cycle[p] = 0;
+      wr_ptr_restarting[p] = 1'b0;
     end
   endfunction
 
@@ -685,6 +687,7 @@ module refs_tb;
       issued_offset[p] = 0;
       committed_offset[p] = 0;
       outstanding[p] = 0;
+      wr_ptr_restarting[p] = 1'b0;
       start.at = $realtime;
       start.offset = 0;
       commit_history[p].delete();
@@ -1241,9 +1244,17 @@ module refs_tb;
     rd_ptr_written[p] = 0;
   endfunction
 
-  // WR_PTR may lag the responses by one crossing, never more
+  // WR_PTR may lag the responses by one crossing, never more. After a
+  // disable or an APB reset it reads 0 until the bench has moved to the ring
+  // set up next, and from then on only that ring's offsets.
   function automatic void check_wr_ptr(int p, longint value);
     realtime oldest;
+    if (wr_ptr_restarting[p]) begin
+      if (value != 0)
+        fail($sformatf("WR_PTR_%0d reads 0x%0h after a disable or APB reset, before any beat of the ring set up after it is answered (old ring committed to 0x%0h)",
+                       p, value, committed_offset[p]));
+      return;
+    end
     oldest = $realtime - 16.0 * core_period_ns - 10.0 * APB_PERIOD_NS;
     for (int i = commit_history[p].size() - 1; i >= 0; i--) begin
       if (commit_history[p][i].offset == value) return;
@@ -1383,6 +1394,7 @@ module refs_tb;
     axi_ring_size[p] = size;
     issued_offset[p] = 0;
     committed_offset[p] = 0;
+    wr_ptr_restarting[p] = 1'b0;
     commit_history[p].delete();
     begin
       commit_t start;

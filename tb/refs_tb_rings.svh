@@ -56,6 +56,7 @@ function automatic void restart_ring_model(int p, longint base, longint size);
   axi_ring_size[p] = size;
   issued_offset[p] = 0;
   committed_offset[p] = 0;
+  wr_ptr_restarting[p] = 1'b0;
   commit_history[p].delete();
   start.at = $realtime;
   start.offset = 0;
@@ -139,6 +140,7 @@ endtask
 // and size, RD_PTR 0 and the enable with width 1, one write after the other
 task automatic move_ring(int p, longint base, longint size);
   apb_write(ctrl_address(p), 32'h0000_0100);
+  wr_ptr_restarting[p] = 1'b1;
   #80.0;
   follow_to_next_ring(p, base, size);
   apb_write(ring_base_address(p), 32'(base));
@@ -147,15 +149,13 @@ task automatic move_ring(int p, longint base, longint size);
   apb_write(ctrl_address(p), 32'h0000_0101);
 endtask
 
-// First beat checked, then the reader takes the new ring once the old
-// WR_PTR copy can no longer be in flight
+// First beat checked, then the reader takes the new ring at once, since
+// WR_PTR may show no offset of the old ring after the disable
 task automatic finish_restart(int p, string what);
   if (next_ring_address[p] < 0) return;
   if (next_ring_address[p] != next_ring_base[p])
     fail($sformatf("case %s: first beat of partition %0d after the enable at %08h, expected %08h (offset 0 of the new ring)",
                    what, p, next_ring_address[p], next_ring_base[p]));
-  wait_for_crossing();
-  wait_for_crossing();
   reader_live[p] = 1;
   wait_for_pictures(60000);
   hold_reader(p);
@@ -225,6 +225,7 @@ task automatic restart_after_apb_reset();
   if (outstanding[p] == 0) fail("case c: no beat unanswered at the APB reset");
   @(posedge apb_clk);
   #1.0 apb_rst_n = 1'b0;
+  wr_ptr_restarting[p] = 1'b1;
   repeat (3) @(posedge apb_clk);
   #1.2 apb_rst_n = 1'b1;
   repeat (4) @(posedge apb_clk);
@@ -629,6 +630,7 @@ task automatic run_full_ring_disable();
     foreach (responses[i])
       if (responses[i].slave_error) fail($sformatf("case %s: rewrite %0d of RD_PTR_%0d refused", what, i, p));
     apb_write(ctrl_address(p), 32'h0000_0100);
+    wr_ptr_restarting[p] = 1'b1;
     repeat (200) @(posedge core_clk);
     if (issued_offset[p] != (read_pointer + size - 64) % size)
       fail($sformatf("case %s: offset %0h issued after the disable, RD_PTR was %0h", what, issued_offset[p], read_pointer));
@@ -639,8 +641,6 @@ task automatic run_full_ring_disable();
     apb_write(ring_size_address(p), 32'(size));
     apb_write(ctrl_address(p), 32'h0000_0101);
     wait_for_next_ring(p, 20000, what);
-    wait_for_crossing();
-    wait_for_crossing();
     reader_live[p] = 1;
     if (errors != 0) return;
   end
