@@ -2530,10 +2530,12 @@ module refs_tb;
     join_none
   endtask
 
-  // Runs of the ring rules and of the reset and TAP rules, each group in a
-  // file of its own. Each sets known when it has a run of the given name.
+  // Runs of the ring rules, of the reset and TAP rules and of the ring
+  // restarts, each group in a file of its own. Each sets known when it has a
+  // run of the given name.
   `include "refs_tb_rings.svh"
   `include "refs_tb_resets.svh"
+  `include "refs_tb_restart.svh"
 
   //--------------------------------------------------------------------------
 
@@ -2567,6 +2569,7 @@ module refs_tb;
       default: begin
         run_ring_test(name, known);
         if (!known) run_reset_test(name, known);
+        if (!known) run_restart_test(name, known);
         if (!known) fail($sformatf("no run named %s", name));
       end
     endcase
@@ -2593,6 +2596,7 @@ module refs_tb;
     clear_apb_counts();
     clear_reader_state();
     clear_ring_run_state();
+    clear_restart_run_state();
     power_up();
   endtask
 

@@ -1,0 +1,209 @@
+// Runs of the ring restarts: WR_PTR after a disable or an APB reset, and the beats around a held grant.
+// Included in refs_tb's module body.
+
+//----------------------------------------------------------------------------
+// WR_PTR readers
+
+bit poll_on    [PARTS];
+bit poll_busy  [PARTS];
+int polls_zero [PARTS];
+int polls_new  [PARTS];
+
+// Reads WR_PTR every `gap_ns`, or with one idle APB cycle between reads for
+// a gap of 0, and counts the reads of 0 while restarting and the reads of the next ring. The
+// first failing read ends it, so that a later failure of the run still shows.
+task automatic poll_wr_ptr(int p, realtime gap_ns);
+  logic [31:0] value;
+  int errors_before;
+  poll_busy[p] = 1'b1;
+  while (poll_on[p]) begin
+    errors_before = errors;
+    apb_read(wr_ptr_address(p), value);
+    check_wr_ptr(p, longint'(value));
+    if (errors != errors_before) break;
+    if (wr_ptr_restarting[p] && value == 0) polls_zero[p]++;
+    if (!wr_ptr_restarting[p] && value != 0) polls_new[p]++;
+    if (gap_ns > 0.0) #(gap_ns);
+    else @(posedge apb_clk);
+  end
+  poll_busy[p] = 1'b0;
+endtask
+
+task automatic start_poll(int p, realtime gap_ns);
+  poll_on[p] = 1'b1;
+  fork
+    poll_wr_ptr(p, gap_ns);
+  join_none
+endtask
+
+task automatic stop_poll(int p);
+  poll_on[p] = 1'b0;
+  while (poll_busy[p]) @(posedge apb_clk);
+endtask
+
+//----------------------------------------------------------------------------
+// Restart follower
+// Every beat that continues the partition's ring stays in the bench's model
+// of it. The first beat that does not moves the model and the reader to the
+// ring set up next, where it must be at offset 0. Unlike follow_to_next_ring
+// this also follows a restart into the same ring. A beat off the old ring
+// before the enable is taken fails at once.
+
+bit restart_enabled [PARTS];
+
+task automatic follow_restart(int p, longint base, longint size);
+  next_ring_base[p] = base;
+  next_ring_size[p] = size;
+  next_ring_address[p] = -1;
+  next_ring_waiting[p] = 1;
+  fork
+    begin
+      while (next_ring_waiting[p] != 0) begin
+        @(posedge core_clk);
+        #(0.4 * core_period_ns);
+        if (axi_awvalid === 1'b1 && int'(axi_awid) == p && longint'(axi_awaddr) != axi_ring_base[p] + issued_offset[p]) begin
+          if (restart_enabled[p]) begin
+            enter_next_ring(p);
+          end else begin
+            fail($sformatf("partition %0d offers a beat at %08h before software has enabled a ring again (the old ring's next beat was at %08h)",
+                           p, axi_awaddr, axi_ring_base[p] + issued_offset[p]));
+            next_ring_address[p] = longint'(axi_awaddr);
+            next_ring_waiting[p] = 0;
+          end
+        end
+      end
+    end
+  join_none
+endtask
+
+// First beat checked, then the reader takes the new ring at once, since
+// WR_PTR may show no offset of the old one
+task automatic finish_move(int p, string what);
+  if (next_ring_address[p] < 0) return;
+  if (next_ring_address[p] != next_ring_base[p])
+    fail($sformatf("%s: first beat of partition %0d after the restart at %08h, expected %08h (offset 0 of the ring set up last)",
+                   what, p, next_ring_address[p], next_ring_base[p]));
+  if (errors != 0) return;
+  reader_live[p] = 1;
+  wait_for_pictures(60000);
+endtask
+
+// Beats of partition p in ring_beats from `first` on that continue the ring
+// at `base` from `offset`, and the cycle of the last of them
+function automatic int continued_beats(int p, int first, longint base, longint size, longint offset, output longint last_at);
+  int count;
+  count = 0;
+  last_at = -1;
+  for (int i = first; i < ring_beats.size(); i++) begin
+    if (ring_beats[i].id != p) continue;
+    if (ring_beats[i].address != base + (offset + 64 * count) % size) break;
+    count++;
+    last_at = ring_beats[i].at;
+  end
+  return count;
+endfunction
+
+// A ring's five writes in software's order, the first one leaving the
+// partition disabled with the new width
+function automatic void push_ring_setup(int p, longint base, longint size, int width_tiles, bit width_first,
+                                        ref apb_request_t requests[$]);
+  if (width_first) requests.push_back(make_request(1'b1, ctrl_address(p), 32'((width_tiles % 256) << 8)));
+  requests.push_back(make_request(1'b1, ring_base_address(p), 32'(base)));
+  requests.push_back(make_request(1'b1, ring_size_address(p), 32'(size)));
+  requests.push_back(make_request(1'b1, rd_ptr_address(p), 32'h0));
+  requests.push_back(make_request(1'b1, ctrl_address(p), 32'((width_tiles % 256) << 8) | 32'd1));
+endfunction
+
+// Disable and a WR_PTR read in the next access, which must already give 0
+task automatic disable_and_read(int p, logic [31:0] ctrl);
+  apb_request_t requests[$];
+  apb_response_t responses[$];
+  requests.push_back(make_request(1'b1, ctrl_address(p), ctrl));
+  requests.push_back(make_request(1'b0, wr_ptr_address(p), 32'h0));
+  apb_chain(requests, responses);
+  wr_ptr_restarting[p] = 1'b1;
+  if (responses[1].read_data !== 32'h0)
+    fail($sformatf("WR_PTR_%0d reads %08h in the access right after the disable, expected 0", p, responses[1].read_data));
+endtask
+
+//----------------------------------------------------------------------------
+// Partition 5 moved to a new ring while the first beats of the old one are
+// still unanswered, 1,500 to 1,600 cycles late. WR_PTR_5 is read every 80 ns
+// from the disable on.
+
+task automatic run_ring_move_wr_ptr();
+  int p;
+  int first;
+  int old_beats;
+  longint old_base;
+  longint old_size;
+  longint old_offset;
+  longint start;
+  longint last_old;
+  apb_request_t requests[$];
+  apb_response_t responses[$];
+  string what;
+  p = 5;
+  what = "ring_move_wr_ptr";
+  b_delay_min = 1500;
+  b_delay_max = 1600;
+  configure_ring(p, 64'h1500_0000, 64'h8000, 1);
+  wait_for_crossing();
+  for (int i = 0; i < 5; i++) to_send[p].push_back(make_picture(1, 2, CONTENT_GRADIENT));
+  reader_on = 1;
+  wait_for_beats(p, 20, 20000);
+  hold_reader(p);
+  if (committed_offset[p] != 0 || outstanding[p] == 0)
+    fail($sformatf("%s: %0d beats answered and %0d unanswered at the disable, expected none answered", what,
+                   (committed_offset[p] / 64), outstanding[p]));
+  $display("partition %0d disabled at offset %0h with %0d beats unanswered", p, issued_offset[p], outstanding[p]);
+  old_base = axi_ring_base[p];
+  old_size = axi_ring_size[p];
+  old_offset = issued_offset[p];
+  first = ring_beats.size();
+  ring_beats_on = 1'b1;
+  start = cycle;
+
+  // disable, and 90 ns later the new ring
+  disable_and_read(p, 32'h0000_0100);
+  start_poll(p, 80.0);
+  #80.0;
+  follow_restart(p, 64'h7020_0000, 64'h2000);
+  push_ring_setup(p, 64'h7020_0000, 64'h2000, 1, 1'b0, requests);
+  apb_chain(requests, responses);
+  restart_enabled[p] = 1'b1;
+  wait_for_next_ring(p, 20000, what);
+  finish_move(p, what);
+  stop_poll(p);
+  ring_beats_on = 1'b0;
+
+  // the old ring's beats all left within the disable's crossing
+  old_beats = continued_beats(p, first, old_base, old_size, old_offset, last_old);
+  if (old_beats > 0 && last_old > start + 64)
+    fail($sformatf("%s: partition %0d wrote its old ring at cycle %0d, %0d cycles after the disable", what, p, last_old, last_old - start));
+  if (polls_zero[p] == 0 || polls_new[p] == 0)
+    fail($sformatf("%s: WR_PTR_%0d read 0 before the new ring %0d times and an offset of it %0d times, expected some of each",
+                   what, p, polls_zero[p], polls_new[p]));
+  if (errors == 0)
+    $display("CHECK ring_move_wr_ptr: partition %0d moved from %08h to %08h with %0d old beats after the disable, WR_PTR_%0d 0 at %0d reads before the new ring's answers and a committed offset of it at %0d, %0d pictures whole",
+             p, old_base, next_ring_base[p], old_beats, p, polls_zero[p], polls_new[p], pictures_checked[p]);
+endtask
+
+function automatic void clear_restart_run_state();
+  for (int p = 0; p < PARTS; p++) begin
+    poll_on[p] = 1'b0;
+    polls_zero[p] = 0;
+    polls_new[p] = 0;
+    restart_enabled[p] = 1'b0;
+  end
+endfunction
+
+initial clear_restart_run_state();
+
+task automatic run_restart_test(string name, output bit known);
+  known = 1'b1;
+  case (name)
+    "ring_move_wr_ptr": run_ring_move_wr_ptr();
+    default: known = 1'b0;
+  endcase
+endtask
