@@ -126,6 +126,37 @@ task automatic disable_and_read(int p, logic [31:0] ctrl);
     fail($sformatf("WR_PTR_%0d reads %08h in the access right after the disable, expected 0", p, responses[1].read_data));
 endtask
 
+// APB reset for 3 APB cycles. Every partition restarts, and those that are
+// not followed may write no beat once the reset has crossed.
+task automatic apb_reset_restart(int followed, output longint fall_cycle);
+  realtime released;
+  @(posedge apb_clk);
+  #1.0 apb_rst_n = 1'b0;
+  fall_cycle = cycle;
+  for (int q = 0; q < PARTS; q++) begin
+    wr_ptr_restarting[q] = 1'b1;
+    if (q != followed) begin
+      axi_ring_open[q] = 0;
+      axi_ring_close_time[q] = 1.0e12;
+    end
+  end
+  repeat (3) @(posedge apb_clk);
+  #1.2 apb_rst_n = 1'b1;
+  released = $realtime;
+  for (int q = 0; q < PARTS; q++)
+    if (q != followed) axi_ring_close_time[q] = released + 16.0 * core_period_ns + 8.0 * APB_PERIOD_NS;
+endtask
+
+// The bench's model of an idle partition's new ring, ahead of its writes
+function automatic void open_idle_ring(int q, longint base, longint size);
+  restart_ring_model(q, base, size);
+  axi_ring_open[q] = 1;
+endfunction
+
+function automatic longint idle_ring_base(int q, int round);
+  return RING_REGION + q * RING_STRIDE + 64'h80000 * (round % 2);
+endfunction
+
 //----------------------------------------------------------------------------
 // Partition 5 moved to a new ring while the first beats of the old one are
 // still unanswered, 1,500 to 1,600 cycles late. WR_PTR_5 is read every 80 ns
@@ -189,6 +220,97 @@ task automatic run_ring_move_wr_ptr();
              p, old_base, next_ring_base[p], old_beats, p, polls_zero[p], polls_new[p], pictures_checked[p]);
 endtask
 
+//----------------------------------------------------------------------------
+// APB reset while partitions 0, 3 and 6 stream and writes are answered
+// 1,500 to 1,600 cycles late. Every ring is set up again at once, and the
+// WR_PTR of each streaming partition is read every 80 ns.
+
+task automatic run_apb_reset_wr_ptr();
+  int streams [3] = '{0, 3, 6};
+  int first;
+  int old_beats;
+  longint old_base [PARTS];
+  longint old_size [PARTS];
+  longint old_offset [PARTS];
+  longint fall_cycle;
+  longint last_old;
+  bit streaming [PARTS];
+  apb_request_t requests[$];
+  apb_response_t responses[$];
+  b_delay_min = 1500;
+  b_delay_max = 1600;
+  for (int q = 0; q < PARTS; q++) begin
+    configure_ring(q, RING_REGION + q * RING_STRIDE, 64'h8000, 1);
+    streaming[q] = 1'b0;
+  end
+  foreach (streams[i]) streaming[streams[i]] = 1'b1;
+  wait_for_crossing();
+  foreach (streams[i])
+    for (int k = 0; k < 4; k++) to_send[streams[i]].push_back(make_picture(1, 2, CONTENT_GRADIENT));
+  reader_on = 1;
+  wait_for_beats(0, 20, 20000);
+  pause_reader();
+  foreach (streams[i]) begin
+    int q;
+    q = streams[i];
+    reader_live[q] = 0;
+    old_base[q] = axi_ring_base[q];
+    old_size[q] = axi_ring_size[q];
+    old_offset[q] = issued_offset[q];
+    if (outstanding[q] == 0) fail($sformatf("apb_reset_wr_ptr: no beat of partition %0d unanswered at the APB reset", q));
+  end
+  $display("APB reset with %0d, %0d and %0d beats of partitions 0, 3 and 6 unanswered", outstanding[0], outstanding[3], outstanding[6]);
+  first = ring_beats.size();
+  ring_beats_on = 1'b1;
+
+  // reset, then every ring set up again at once
+  apb_reset_restart(-1, fall_cycle);
+  foreach (streams[i]) begin
+    axi_ring_open[streams[i]] = 1;
+    axi_ring_close_time[streams[i]] = 0;
+  end
+  for (int q = 0; q < PARTS; q++) begin
+    longint base;
+    base = 64'h6000_0000 + q * RING_STRIDE;
+    if (streaming[q]) follow_restart(q, base, 64'h8000);
+    else open_idle_ring(q, base, 64'h8000);
+    push_ring_setup(q, base, 64'h8000, 1, 1'b1, requests);
+  end
+  apb_chain(requests, responses);
+  foreach (streams[i]) begin
+    restart_enabled[streams[i]] = 1'b1;
+    start_poll(streams[i], 80.0);
+  end
+  reader_on = 1;
+  foreach (streams[i]) wait_for_next_ring(streams[i], 20000, $sformatf("apb_reset_wr_ptr, partition %0d", streams[i]));
+  foreach (streams[i]) begin
+    int q;
+    q = streams[i];
+    if (next_ring_address[q] >= 0 && next_ring_address[q] != next_ring_base[q])
+      fail($sformatf("apb_reset_wr_ptr: first beat of partition %0d after the APB reset at %08h, expected %08h (offset 0 of its new ring)",
+                     q, next_ring_address[q], next_ring_base[q]));
+    if (errors == 0) reader_live[q] = 1;
+  end
+  if (errors == 0) wait_for_pictures(60000);
+  foreach (streams[i]) stop_poll(streams[i]);
+  ring_beats_on = 1'b0;
+
+  foreach (streams[i]) begin
+    int q;
+    q = streams[i];
+    old_beats = continued_beats(q, first, old_base[q], old_size[q], old_offset[q], last_old);
+    if (old_beats > 0 && last_old > fall_cycle + 80)
+      fail($sformatf("apb_reset_wr_ptr: partition %0d wrote its old ring at cycle %0d, %0d cycles after the APB reset fell",
+                     q, last_old, last_old - fall_cycle));
+    if (polls_zero[q] == 0 || polls_new[q] == 0)
+      fail($sformatf("apb_reset_wr_ptr: WR_PTR_%0d read 0 before the new ring %0d times and an offset of it %0d times, expected some of each",
+                     q, polls_zero[q], polls_new[q]));
+    if (errors == 0)
+      $display("CHECK apb_reset_wr_ptr: partition %0d from %08h to %08h, %0d old beats after the reset, WR_PTR_%0d 0 at %0d reads before the new ring's answers and a committed offset of it at %0d",
+               q, old_base[q], next_ring_base[q], old_beats, q, polls_zero[q], polls_new[q]);
+  end
+endtask
+
 function automatic void clear_restart_run_state();
   for (int p = 0; p < PARTS; p++) begin
     poll_on[p] = 1'b0;
@@ -204,6 +326,7 @@ task automatic run_restart_test(string name, output bit known);
   known = 1'b1;
   case (name)
     "ring_move_wr_ptr": run_ring_move_wr_ptr();
+    "apb_reset_wr_ptr": run_apb_reset_wr_ptr();
     default: known = 1'b0;
   endcase
 endtask
