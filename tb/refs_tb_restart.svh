@@ -311,6 +311,82 @@ task automatic run_apb_reset_wr_ptr();
   end
 endtask
 
+//----------------------------------------------------------------------------
+// Partition 2 enabled again only to change its width, by CTRL_2 writes of
+// 0x0200, 0x0400 and 0x0401 while its next beat waits at the grant behind a
+// stalled fabric. The ring starts again at offset 0 once the waiting beats
+// are answered.
+
+task automatic run_width_change_wr_ptr();
+  int p;
+  int first;
+  int old_beats;
+  longint base;
+  longint size;
+  longint held_offset;
+  longint release_cycle;
+  longint last_old;
+  apb_request_t requests[$];
+  apb_response_t responses[$];
+  string what;
+  p = 2;
+  what = "width_change_wr_ptr";
+  base = RING_REGION + p * RING_STRIDE;
+  size = 64'h10000;
+  b_delay_min = 150;
+  b_delay_max = 250;
+  configure_ring(p, base, size, 2);
+  wait_for_crossing();
+  to_send[p].push_back(make_picture(2, 1, CONTENT_NOISE));
+  reader_on = 1;
+  wait_for_beats(p, 48, 20000);
+  stall_behind_port(p);
+  hold_reader(p);
+  held_offset = issued_offset[p];
+  $display("partition %0d held at offset %0h, %0h committed", p, held_offset, committed_offset[p]);
+  if (committed_offset[p] == 0) fail($sformatf("%s: no beat of partition %0d answered before the disable", what, p));
+  first = ring_beats.size();
+  ring_beats_on = 1'b1;
+
+  // width 4 while disabled, then enabled again
+  requests.push_back(make_request(1'b1, ctrl_address(p), 32'h0000_0200));
+  requests.push_back(make_request(1'b1, ctrl_address(p), 32'h0000_0400));
+  requests.push_back(make_request(1'b1, ctrl_address(p), 32'h0000_0401));
+  requests.push_back(make_request(1'b0, wr_ptr_address(p), 32'h0));
+  requests.push_back(make_request(1'b0, rd_ptr_address(p), 32'h0));
+  apb_chain(requests, responses);
+  wr_ptr_restarting[p] = 1'b1;
+  if (responses[3].read_data !== 32'h0)
+    fail($sformatf("%s: WR_PTR_%0d reads %08h right after the disable and the enable with a new width, expected 0", what, p, responses[3].read_data));
+  if (responses[4].read_data !== 32'h0)
+    fail($sformatf("%s: RD_PTR_%0d reads %08h right after the disable, expected 0", what, p, responses[4].read_data));
+  restart_enabled[p] = 1'b1;
+  follow_restart(p, base, size);
+  start_poll(p, 80.0);
+  #80.0;
+  to_send[p].push_back(make_picture(4, 1, CONTENT_GRADIENT));
+  repeat (300) @(posedge core_clk);
+  release_cycle = cycle;
+  aw_ready_percent = 100;
+  w_ready_percent = 100;
+  wait_for_next_ring(p, 20000, what);
+  finish_move(p, what);
+  stop_poll(p);
+  ring_beats_on = 1'b0;
+
+  old_beats = continued_beats(p, first, base, size, held_offset, last_old);
+  if (old_beats == 0 || old_beats > 3)
+    fail($sformatf("%s: %0d beats continued the ring after the disable, expected the 2 or 3 held in the output stage and at the grant", what, old_beats));
+  else if (last_old > release_cycle + 32)
+    fail($sformatf("%s: the last of %0d held beats went out %0d cycles after the fabric was released", what, old_beats, last_old - release_cycle));
+  if (polls_zero[p] == 0 || polls_new[p] == 0)
+    fail($sformatf("%s: WR_PTR_%0d read 0 before the restarted ring %0d times and an offset of it %0d times, expected some of each",
+                   what, p, polls_zero[p], polls_new[p]));
+  if (errors == 0)
+    $display("CHECK width_change_wr_ptr: width 2 to 4 behind a held grant at offset %0h, %0d held beats out, then offset 0, WR_PTR_%0d 0 at %0d reads and a new offset at %0d, %0d tiles decoded",
+             held_offset, old_beats, p, polls_zero[p], polls_new[p], tiles_checked[p]);
+endtask
+
 function automatic void clear_restart_run_state();
   for (int p = 0; p < PARTS; p++) begin
     poll_on[p] = 1'b0;
@@ -327,6 +403,7 @@ task automatic run_restart_test(string name, output bit known);
   case (name)
     "ring_move_wr_ptr": run_ring_move_wr_ptr();
     "apb_reset_wr_ptr": run_apb_reset_wr_ptr();
+    "width_change_wr_ptr": run_width_change_wr_ptr();
     default: known = 1'b0;
   endcase
 endtask
