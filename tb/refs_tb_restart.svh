@@ -387,6 +387,107 @@ task automatic run_width_change_wr_ptr();
              held_offset, old_beats, p, polls_zero[p], polls_new[p], tiles_checked[p]);
 endtask
 
+//----------------------------------------------------------------------------
+// APB reset while the stalled fabric holds partition 4's beat on the port,
+// its next in the skid entry and the one after at the grant
+
+// Streams noise into partition p's ring (0x14000000 for partition 4) and
+// stalls the fabric with the beat at `stall_offset` or a little later on the
+// port, 350 ns before returning. Returns that beat's offset.
+task automatic hold_at_offset(int p, longint stall_offset, output longint port_offset);
+  longint start;
+  for (int q = 0; q < PARTS; q++) configure_ring(q, RING_REGION + q * RING_STRIDE, 64'h8000, 1);
+  wait_for_crossing();
+  for (int i = 0; i < 3; i++) to_send[p].push_back(make_picture(1, 2, CONTENT_NOISE));
+  reader_on = 1;
+  start = cycle;
+  while (issued_offset[p] < stall_offset && cycle < start + 20000) @(posedge core_clk);
+  aw_ready_percent = 0;
+  w_ready_percent = 0;
+  do begin
+    @(posedge core_clk);
+    #(0.4 * core_period_ns);
+  end while (!(axi_awvalid === 1'b1 && int'(axi_awid) == p) && cycle < start + 20000);
+  port_offset = issued_offset[p];
+  if (axi_awvalid !== 1'b1 || port_offset < stall_offset || longint'(axi_awaddr) != axi_ring_base[p] + port_offset)
+    fail($sformatf("partition %0d not held at offset %0h or later (offset %0h, port %08h)", p, stall_offset, port_offset, axi_awaddr));
+  #350.0;
+endtask
+
+// Old beats after the reset: exactly the three held ones, in order from the
+// port's, all out right after the fabric is released
+function automatic void check_held_beats(int p, int first, longint port_offset, longint release_cycle, string what);
+  int old_beats;
+  longint last_old;
+  old_beats = continued_beats(p, first, RING_REGION + p * RING_STRIDE, 64'h8000, port_offset, last_old);
+  if (old_beats != 3)
+    fail($sformatf("%s: %0d beats continued the old ring after the APB reset, expected the 3 held at the port, in the skid entry and at the grant",
+                   what, old_beats));
+  else if (last_old > release_cycle + 32)
+    fail($sformatf("%s: the last held beat went out %0d cycles after the fabric was released", what, last_old - release_cycle));
+endfunction
+
+task automatic apb_reset_held_trial(longint new_size);
+  int p;
+  int first;
+  longint port_offset;
+  longint fall_cycle;
+  longint release_cycle;
+  apb_request_t requests[$];
+  apb_response_t responses[$];
+  string what;
+  p = 4;
+  what = $sformatf("apb_reset_held_grant, new ring of %0h", new_size);
+  hold_at_offset(p, 64'hF80, port_offset);
+  pause_reader();
+  reader_live[p] = 0;
+  first = ring_beats.size();
+  ring_beats_on = 1'b1;
+  apb_reset_restart(p, fall_cycle);
+  follow_restart(p, 64'h3400_0000, new_size);
+  repeat (4) @(posedge apb_clk);
+  apb_expect(wr_ptr_address(p), 32'h0, $sformatf("WR_PTR_%0d right after the APB reset", p));
+  #220.0;
+
+  // every ring set up again, partition 4 first
+  push_ring_setup(p, 64'h3400_0000, new_size, 1, 1'b1, requests);
+  for (int q = 0; q < PARTS; q++)
+    if (q != p) begin
+      open_idle_ring(q, idle_ring_base(q, 1), 64'h8000);
+      push_ring_setup(q, idle_ring_base(q, 1), 64'h8000, 1, 1'b1, requests);
+    end
+  apb_chain(requests, responses);
+  restart_enabled[p] = 1'b1;
+  start_poll(p, 80.0);
+  reader_on = 1;
+  #300.0;
+  release_cycle = cycle;
+  aw_ready_percent = 100;
+  w_ready_percent = 100;
+  wait_for_next_ring(p, 20000, what);
+  finish_move(p, what);
+  stop_poll(p);
+  ring_beats_on = 1'b0;
+  check_held_beats(p, first, port_offset, release_cycle, what);
+  if (errors == 0)
+    $display("CHECK apb_reset_held_grant: new ring %08h of %0h, held beats from offset %0h out, next beat at %08h, %0d pictures whole, WR_PTR_%0d 0 at %0d reads and a new offset at %0d",
+             next_ring_base[p], new_size, port_offset, next_ring_address[p], pictures_checked[p], p, polls_zero[p], polls_new[p]);
+endtask
+
+// A new ring of 64 KB, then one of 4 KB, which the old offset is past.
+// +held_size= picks one of them.
+task automatic run_apb_reset_held_grant();
+  longint sizes [2] = '{64'h10000, 64'h1000};
+  longint only;
+  if (!$value$plusargs("held_size=%h", only)) only = 0;
+  foreach (sizes[i]) begin
+    if (only != 0 && sizes[i] != only) continue;
+    if (i > 0 && only == 0) restart_bench();
+    apb_reset_held_trial(sizes[i]);
+    if (errors != 0) return;
+  end
+endtask
+
 function automatic void clear_restart_run_state();
   for (int p = 0; p < PARTS; p++) begin
     poll_on[p] = 1'b0;
@@ -404,6 +505,7 @@ task automatic run_restart_test(string name, output bit known);
     "ring_move_wr_ptr": run_ring_move_wr_ptr();
     "apb_reset_wr_ptr": run_apb_reset_wr_ptr();
     "width_change_wr_ptr": run_width_change_wr_ptr();
+    "apb_reset_held_grant": run_apb_reset_held_grant();
     default: known = 1'b0;
   endcase
 endtask
