@@ -488,6 +488,61 @@ task automatic run_apb_reset_held_grant();
   end
 endtask
 
+//----------------------------------------------------------------------------
+// The same held grant, but the fabric is released 0 to 80 ns after the APB
+// reset ends, before software writes anything. Only the held beats may go
+// out until a ring is set up and enabled again.
+
+task automatic run_apb_reset_short_hold();
+  int delays [8] = '{0, 5, 10, 15, 20, 30, 40, 80};
+  int parts [8] = '{4, 2, 7, 0, 5, 1, 6, 3};
+  foreach (delays[i]) begin
+    int p;
+    int first;
+    longint port_offset;
+    longint fall_cycle;
+    longint release_cycle;
+    apb_request_t requests[$];
+    apb_response_t responses[$];
+    string what;
+    p = parts[i];
+    what = $sformatf("apb_reset_short_hold, partition %0d released %0d ns after the reset", p, delays[i]);
+    if (i > 0) restart_bench();
+    hold_at_offset(p, 64'h800, port_offset);
+    pause_reader();
+    reader_live[p] = 0;
+    first = ring_beats.size();
+    ring_beats_on = 1'b1;
+    apb_reset_restart(p, fall_cycle);
+    follow_restart(p, -1, 64'h8000);
+    #(delays[i] * 1.0);
+    release_cycle = cycle;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    repeat (4) @(posedge apb_clk);
+    start_poll(p, 80.0);
+    repeat (1000) @(posedge core_clk);
+    if (beats_of(p, first) != 3)
+      fail($sformatf("%s: %0d beats went out in 1000 cycles with no ring enabled, expected the 3 held ones", what, beats_of(p, first)));
+    check_held_beats(p, first, port_offset, release_cycle, what);
+
+    // a ring set up and enabled again
+    next_ring_base[p] = 64'h3400_0000 + i * 64'h0010_0000;
+    push_ring_setup(p, next_ring_base[p], 64'h8000, 1, 1'b1, requests);
+    apb_chain(requests, responses);
+    restart_enabled[p] = 1'b1;
+    reader_on = 1;
+    wait_for_next_ring(p, 20000, what);
+    finish_move(p, what);
+    stop_poll(p);
+    ring_beats_on = 1'b0;
+    if (errors == 0)
+      $display("CHECK apb_reset_short_hold: partition %0d, fabric released %0d ns after the APB reset, 3 held beats from offset %0h and no other until the enable, next beat at %08h, WR_PTR_%0d 0 at %0d reads and a new offset at %0d",
+               p, delays[i], port_offset, next_ring_address[p], p, polls_zero[p], polls_new[p]);
+    if (errors != 0) return;
+  end
+endtask
+
 function automatic void clear_restart_run_state();
   for (int p = 0; p < PARTS; p++) begin
     poll_on[p] = 1'b0;
@@ -506,6 +561,7 @@ task automatic run_restart_test(string name, output bit known);
     "apb_reset_wr_ptr": run_apb_reset_wr_ptr();
     "width_change_wr_ptr": run_width_change_wr_ptr();
     "apb_reset_held_grant": run_apb_reset_held_grant();
+    "apb_reset_short_hold": run_apb_reset_short_hold();
     default: known = 1'b0;
   endcase
 endtask
