@@ -543,6 +543,115 @@ task automatic run_apb_reset_short_hold();
   end
 endtask
 
+//----------------------------------------------------------------------------
+// Two or more moves of partition 1 in quick succession while the old ring's
+// beats are answered 1,500 to 1,600 cycles late. No beat may go to the rings
+// in between, and WR_PTR_1 shows 0 or the last ring's offsets.
+
+// Moves through `targets`, the last one enabled with `width_tiles`, and
+// then sends `pictures` of that width. With `reads`, WR_PTR is read after
+// every disable, and the rings in between get other widths and RD_PTR off 0.
+task automatic quick_moves(int p, longint targets[$], int width_tiles, int pictures, bit reads, int gap_ns, string what);
+  int first;
+  int old_beats;
+  int width;
+  longint old_base;
+  longint old_size;
+  longint old_offset;
+  longint start;
+  longint last_old;
+  apb_request_t requests[$];
+  apb_response_t responses[$];
+
+  // Beats unanswered and the last picture begun, so that no picture starts
+  // while a width in between may hold
+  start = cycle;
+  while ((outstanding[p] < 8 || to_send[p].size() != 0 || (tin_valid[p] === 1'b1 && tin_sop[p] === 1'b1)) && cycle < start + 20000)
+    @(posedge core_clk);
+  if (outstanding[p] < 8) fail($sformatf("%s: %0d beats of partition %0d unanswered before the moves, expected 8 or more", what, outstanding[p], p));
+  input_open[p] = 0;
+  hold_reader(p);
+  old_base = axi_ring_base[p];
+  old_size = axi_ring_size[p];
+  old_offset = issued_offset[p];
+  first = ring_beats.size();
+  ring_beats_on = 1'b1;
+  restart_enabled[p] = 1'b1;
+  follow_restart(p, targets[targets.size() - 1], 64'h4000);
+  start = cycle;
+  width = apb_model.width[p];
+  foreach (targets[i]) begin
+    requests.push_back(make_request(1'b1, ctrl_address(p), 32'(width << 8)));
+    if (reads) requests.push_back(make_request(1'b0, wr_ptr_address(p), 32'h0));
+    if (i == targets.size() - 1) width = width_tiles;
+    else if (reads) width = 1 + (width % 3);
+    requests.push_back(make_request(1'b1, ring_base_address(p), 32'(targets[i])));
+    requests.push_back(make_request(1'b1, ring_size_address(p), 32'h4000));
+    if (reads) requests.push_back(make_request(1'b1, rd_ptr_address(p), i == targets.size() - 1 ? 32'h0 : 32'h40 * (i + 1)));
+    requests.push_back(make_request(1'b1, ctrl_address(p), 32'(width << 8) | 32'd1));
+    if (gap_ns > 0 && i < targets.size() - 1) begin
+      apb_chain(requests, responses);
+      wr_ptr_restarting[p] = 1'b1;
+      foreach (responses[k])
+        if (requests[k].address == wr_ptr_address(p) && !requests[k].write) check_wr_ptr(p, longint'(responses[k].read_data));
+      requests.delete();
+      #(gap_ns * 1.0);
+    end
+  end
+  apb_chain(requests, responses);
+  wr_ptr_restarting[p] = 1'b1;
+  foreach (responses[k])
+    if (requests[k].address == wr_ptr_address(p) && !requests[k].write) check_wr_ptr(p, longint'(responses[k].read_data));
+  start_poll(p, 0.0);
+  wait_for_crossing();
+  for (int i = 0; i < pictures; i++) to_send[p].push_back(make_picture(width_tiles, 1, CONTENT_GRADIENT));
+  input_open[p] = 1;
+  wait_for_next_ring(p, 20000, what);
+  finish_move(p, what);
+  stop_poll(p);
+  ring_beats_on = 1'b0;
+
+  old_beats = continued_beats(p, first, old_base, old_size, old_offset, last_old);
+  if (old_beats > 0 && last_old > start + 80)
+    fail($sformatf("%s: partition %0d wrote its old ring at cycle %0d, %0d cycles after the first disable", what, p, last_old, last_old - start));
+  if (polls_zero[p] == 0 || polls_new[p] == 0)
+    fail($sformatf("%s: WR_PTR_%0d read 0 before the last ring %0d times and an offset of it %0d times, expected some of each",
+                   what, p, polls_zero[p], polls_new[p]));
+  if (errors == 0)
+    $display("CHECK ring_move_twice %s: %0d moves from %08h to %08h, first beat at %08h, WR_PTR_%0d 0 at %0d reads and an offset of the last ring at %0d",
+             what, targets.size(), old_base, targets[targets.size() - 1], next_ring_address[p], p, polls_zero[p], polls_new[p]);
+  polls_zero[p] = 0;
+  polls_new[p] = 0;
+endtask
+
+task automatic run_ring_move_twice();
+  int p;
+  longint targets[$];
+  p = 1;
+  b_delay_min = 1500;
+  b_delay_max = 1600;
+  configure_ring(p, 64'h1100_0000, 64'h4000, 1);
+  wait_for_crossing();
+  reader_on = 1;
+
+  // two moves back to back
+  for (int i = 0; i < 2; i++) to_send[p].push_back(make_picture(1, 2, CONTENT_GRADIENT));
+  targets = '{64'h7100_0000, 64'h7110_0000};
+  quick_moves(p, targets, 1, 2, 1'b0, 0, "a, two moves back to back");
+  if (errors != 0) return;
+
+  // two moves 30 ns apart
+  for (int i = 0; i < 2; i++) to_send[p].push_back(make_picture(1, 2, CONTENT_GRADIENT));
+  targets = '{64'h7120_0000, 64'h7130_0000};
+  quick_moves(p, targets, 1, 2, 1'b0, 30, "b, two moves 30 ns apart");
+  if (errors != 0) return;
+
+  // four moves with width and RD_PTR writes between, ending at width 2
+  for (int i = 0; i < 2; i++) to_send[p].push_back(make_picture(1, 2, CONTENT_GRADIENT));
+  targets = '{64'h7140_0000, 64'h7150_0000, 64'h7160_0000, 64'h7170_0000};
+  quick_moves(p, targets, 2, 2, 1'b1, 0, "c, four moves with width and RD_PTR writes");
+endtask
+
 function automatic void clear_restart_run_state();
   for (int p = 0; p < PARTS; p++) begin
     poll_on[p] = 1'b0;
@@ -562,6 +671,7 @@ task automatic run_restart_test(string name, output bit known);
     "width_change_wr_ptr": run_width_change_wr_ptr();
     "apb_reset_held_grant": run_apb_reset_held_grant();
     "apb_reset_short_hold": run_apb_reset_short_hold();
+    "ring_move_twice": run_ring_move_twice();
     default: known = 1'b0;
   endcase
 endtask
