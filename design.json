@@ -78,13 +78,13 @@
     "plusargs": [
       "+test=workload",
       "+test=shapes,width_held_grant",
-      "+test=reset_core,bank_hammer,width_after_core_reset",
-      "+test=registers,reset_apb,ring_grant_reset",
-      "+test=backpressure,ring_restart",
-      "+test=refused_access,status_error_apb_reset",
-      "+test=tap_bist,tap_start_update,bist_start_core_reset",
+      "+test=reset_core,bank_hammer,width_after_core_reset,apb_reset_short_hold",
+      "+test=registers,reset_apb,ring_grant_reset,apb_reset_wr_ptr",
+      "+test=backpressure,ring_restart,ring_move_wr_ptr",
+      "+test=refused_access,status_error_apb_reset,apb_reset_held_grant",
+      "+test=tap_bist,tap_start_update,bist_start_core_reset,width_change_wr_ptr",
       "+test=reset_phase_core,ring_disable_rd_ptr,full_ring_disable",
-      "+test=reset_phase_apb,round_robin_config,config_core_reset",
+      "+test=reset_phase_apb,round_robin_config,config_core_reset,ring_move_twice",
       "+test=bist_fault +fault_sram=u_part5.u_code1 +fault_addr=17 +fault_bit=5",
       "+test=bist_fault +fault_sram=u_part4.u_lines +fault_addr=78 +fault_bit=3",
       "+test=bist_fault +fault_sram=u_part6.u_lineq +fault_addr=38 +fault_bit=9"
