@@ -551,7 +551,9 @@ endtask
 // Moves through `targets`, the last one enabled with `width_tiles`, and
 // then sends `pictures` of that width. With `reads`, WR_PTR is read after
 // every disable, and the rings in between get other widths and RD_PTR off 0.
-task automatic quick_moves(int p, longint targets[$], int width_tiles, int pictures, bit reads, int gap_ns, string what);
+// `toggles` pairs of disable and enable of the old ring go first.
+task automatic quick_moves(int p, longint targets[$], int width_tiles, int pictures, bit reads, int gap_ns, int toggles,
+                           string what);
   int first;
   int old_beats;
   int width;
@@ -580,6 +582,10 @@ task automatic quick_moves(int p, longint targets[$], int width_tiles, int pictu
   follow_restart(p, targets[targets.size() - 1], 64'h4000);
   start = cycle;
   width = apb_model.width[p];
+  repeat (toggles) begin
+    requests.push_back(make_request(1'b1, ctrl_address(p), 32'(width << 8)));
+    requests.push_back(make_request(1'b1, ctrl_address(p), 32'(width << 8) | 32'd1));
+  end
   foreach (targets[i]) begin
     requests.push_back(make_request(1'b1, ctrl_address(p), 32'(width << 8)));
     if (reads) requests.push_back(make_request(1'b0, wr_ptr_address(p), 32'h0));
@@ -618,8 +624,8 @@ task automatic quick_moves(int p, longint targets[$], int width_tiles, int pictu
     fail($sformatf("%s: WR_PTR_%0d read 0 before the last ring %0d times and an offset of it %0d times, expected some of each",
                    what, p, polls_zero[p], polls_new[p]));
   if (errors == 0)
-    $display("CHECK ring_move_twice %s: %0d moves from %08h to %08h, first beat at %08h, WR_PTR_%0d 0 at %0d reads and an offset of the last ring at %0d",
-             what, targets.size(), old_base, targets[targets.size() - 1], next_ring_address[p], p, polls_zero[p], polls_new[p]);
+    $display("CHECK ring_move_twice %s: %0d moves after %0d enable toggles from %08h to %08h, first beat at %08h, WR_PTR_%0d 0 at %0d reads and an offset of the last ring at %0d",
+             what, targets.size(), toggles, old_base, targets[targets.size() - 1], next_ring_address[p], p, polls_zero[p], polls_new[p]);
   polls_zero[p] = 0;
   polls_new[p] = 0;
 endtask
@@ -637,19 +643,27 @@ task automatic run_ring_move_twice();
   // two moves back to back
   for (int i = 0; i < 2; i++) to_send[p].push_back(make_picture(1, 2, CONTENT_GRADIENT));
   targets = '{64'h7100_0000, 64'h7110_0000};
-  quick_moves(p, targets, 1, 2, 1'b0, 0, "a, two moves back to back");
+  quick_moves(p, targets, 1, 2, 1'b0, 0, 0, "a, two moves back to back");
   if (errors != 0) return;
 
   // two moves 30 ns apart
   for (int i = 0; i < 2; i++) to_send[p].push_back(make_picture(1, 2, CONTENT_GRADIENT));
   targets = '{64'h7120_0000, 64'h7130_0000};
-  quick_moves(p, targets, 1, 2, 1'b0, 30, "b, two moves 30 ns apart");
+  quick_moves(p, targets, 1, 2, 1'b0, 30, 0, "b, two moves 30 ns apart");
   if (errors != 0) return;
 
   // four moves with width and RD_PTR writes between, ending at width 2
   for (int i = 0; i < 2; i++) to_send[p].push_back(make_picture(1, 2, CONTENT_GRADIENT));
   targets = '{64'h7140_0000, 64'h7150_0000, 64'h7160_0000, 64'h7170_0000};
-  quick_moves(p, targets, 2, 2, 1'b1, 0, "c, four moves with width and RD_PTR writes");
+  quick_moves(p, targets, 2, 2, 1'b1, 0, 0, "c, four moves with width and RD_PTR writes");
+  if (errors != 0) return;
+
+  // Nine disables and enables of the old ring back to back, then a move: ten
+  // restarts in 220 ns, more than the restart epochs count, while the old
+  // ring's answers are still due
+  for (int i = 0; i < 2; i++) to_send[p].push_back(make_picture(2, 1, CONTENT_GRADIENT));
+  targets = '{64'h7180_0000};
+  quick_moves(p, targets, 2, 2, 1'b0, 0, 9, "d, a move after nine enable toggles");
 endtask
 
 function automatic void clear_restart_run_state();
