@@ -97,6 +97,29 @@ if {[llength $slices] != $slice_count} {
   error "cut [llength $slices] slices, not $slice_count"
 }
 
+# A slice of APB flops only would reach its partition's scan input from the
+# APB domain, while the partition clocks that input from core_clk. Such a
+# slice takes the westmost core flop of the next slice that can spare one, so
+# that every chain enters its partition through a core-clock lockup latch.
+proc core_units {slice} {
+  return [lsearch -all -exact -index 3 $slice core_clk]
+}
+for {set index 0} {$index < $slice_count} {incr index} {
+  if {[llength [core_units [lindex $slices $index]]] > 0} continue
+  set donor_index [expr {$index + 1}]
+  while {$donor_index < $slice_count && [llength [core_units [lindex $slices $donor_index]]] < 2} {
+    incr donor_index
+  }
+  if {$donor_index >= $slice_count} {
+    error "slice $index holds no core flop, and no later slice can spare one"
+  }
+  set donor [lindex $slices $donor_index]
+  set taken [lindex [core_units $donor] 0]
+  lset slices $index [concat [lindex $slices $index] [list [lindex $donor $taken]]]
+  lset slices $donor_index [lreplace $donor $taken $taken]
+  puts "scan stitch: slice $index takes [[lindex $donor $taken 0 0] getName] from slice $donor_index"
+}
+
 # Inside a slice, APB flops come first and core flops after them, the core
 # flops grouped by the clock region that will clock them, with the region of
 # the partition that the slice joins last. Each group runs in columns of 3 um
