@@ -92,34 +92,49 @@ puts "leaves lifted: [llength $lifts]"
 # timing; on the extracted wires of the final layout some have hold to
 # spare, such as the two on tin3_valid (hold +36.1 ps at the fast corner,
 # setup +9.0 ps at the slow one). Along the worst setup path of each end
-# under 20 ps, a hold buffer goes if the hold slack through its output, less
+# under 60 ps, a hold buffer goes if the hold slack through its output, less
 # its own fast delay and those already taken off that path, keeps 10 ps.
 # The hold repair below then mends whatever falls under its margin.
-set trim {}
-foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 20.0 -sort_by_slack] {
-  set taken 0.0
-  foreach point [$path points] {
-    set pin [$point pin]
-    if {[get_property $pin direction] ne "output"} continue
-    set inst [get_cells -of_objects $pin]
-    set name [get_full_name $inst]
-    if {![string match hold* $name] || $name in $trim} continue
-    set input [get_pins $name/A]
-    set delay [expr {[get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise]}]
-    set kept [expr {[get_property $pin slack_min] - $delay - $taken}]
-    if {$kept >= 10.0} {
-      lappend trim $name
-      set taken [expr {$taken + $delay}]
+#
+# The bound is 60 ps because flat timing reads paths from the centre region
+# into the relays' regions up to about 42 ps worse than this flow: the
+# partition views load the clock trunk more than the partitions' own clock
+# inputs do, so the relays' clocks come later here. On the layout of
+# e4cda63, u_merge.ready[2] to u_relay2 had +21.3 ps here and -20.2 ps in
+# flat timing, behind three hold buffers with 61 ps of hold to spare. Paths
+# from input ports keep their buffers, since flat timing reads their hold
+# tighter than this flow, not their setup.
+proc trim_hold_buffers {report_name keep} {
+  set trim {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 60.0 -sort_by_slack] {
+    set points [$path points]
+    set start [get_full_name [[lindex $points 0] pin]]
+    if {[llength [get_ports -quiet $start]] > 0} continue
+    set taken 0.0
+    foreach point $points {
+      set pin [$point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      if {![string match hold* $name] || $name in $trim} continue
+      set input [get_pins $name/A]
+      set delay [expr {[get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise]}]
+      set kept [expr {[get_property $pin slack_min] - $delay - $taken}]
+      if {$kept >= $keep} {
+        lappend trim $name
+        set taken [expr {$taken + $delay}]
+      }
     }
   }
+  set trim_report [open [report_file holdfix $report_name] w]
+  puts $trim_report "[llength $trim] hold buffers taken off setup paths under 60 ps: $trim"
+  close $trim_report
+  if {[llength $trim] > 0} {
+    remove_buffers {*}$trim
+  }
+  puts "hold buffers trimmed: [llength $trim]"
 }
-set trim_report [open [report_file holdfix trimmed] w]
-puts $trim_report "[llength $trim] hold buffers taken off setup paths under 20 ps: $trim"
-close $trim_report
-if {[llength $trim] > 0} {
-  remove_buffers {*}$trim
-}
-puts "hold buffers trimmed: [llength $trim]"
+trim_hold_buffers trimmed 10.0
 
 # Setup of the port gates' enables. The port budgets count from the register
 # nearest the mean clock arrival at every corner, which the lift above moves
@@ -131,8 +146,18 @@ puts "hold buffers trimmed: [llength $trim]"
 repair_timing -setup -setup_margin 16
 report_corner_summary holdfix_setup
 
+# The repair also pads ends that meet the margin, which keeps hold through
+# the routing that follows, but some padding lands on setup paths that flat
+# timing reads tighter. On the layout of e4cda63 it put 768 buffers in for
+# 24 ends that missed, three of them in front of u_relay3.main_word[9],
+# whose hold then had 61.8 ps to spare, on a path from u_merge.ready[3] that
+# flat timing missed by 20.4 ps. The trim above therefore runs again on the
+# repaired layout, and a last repair mends only ends that it left under the
+# margin.
 unset_dont_use [get_lib_cells *HB*xp67*]
 repair_timing -hold -hold_margin 5
+trim_hold_buffers trimmed_after_repair 10.0
+repair_timing -hold -hold_margin 5 -hold_missed_only
 set_dont_use [get_lib_cells *HB*xp67*]
 detailed_placement
 global_route -end_incremental
