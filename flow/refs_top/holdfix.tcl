@@ -157,7 +157,10 @@ report_corner_summary holdfix_setup
 unset_dont_use [get_lib_cells *HB*xp67*]
 repair_timing -hold -hold_margin 5
 trim_hold_buffers trimmed_after_repair 10.0
-repair_timing -hold -hold_margin 5 -hold_missed_only
+if {![info exists ::env(FLOW_HOOKS)] || ![file exists $::env(FLOW_HOOKS)/holdfix_repair.tcl]} {
+  error "no hook holdfix_repair for the last hold repair"
+}
+run_hook holdfix_repair
 set_dont_use [get_lib_cells *HB*xp67*]
 detailed_placement
 global_route -end_incremental
