@@ -123,4 +123,9 @@ refs_top_mends_1 D, flat     34edf15 flat, routed +8.1      0       +11.4     \-
 signoff_closing_6 refs_part  ce0ede5 sign-off     +42.5     0       +13.6     \-       pass  \-
 signoff_closing_6 refs_top   ce0ede5 sign-off     +20.0     0       +11.2     1,691    pass  209,384
 signoff_closing_6 flat       ce0ede5 flat, routed +8.1      0       +11.4     \-       \-    \-
+refs_top_restart_1 A         cf28f9b holdfix      +9.8      0       +9.7      \-       0     209,611
+refs_top_restart_1 B         e4cda63 holdfix      +18.8     0       +10.0     2,859    0     209,712
+refs_top_restart_1 B, flat   e4cda63 flat, routed -20.2     -273.5  +10.4     \-       \-    \-
+refs_top_restart_1 G         a7efed1 holdfix      +15.3     0       +9.2      2,859    0     209,717
+refs_top_restart_1 G, flat   a7efed1 flat, routed +13.3     0       +10.4     \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
