@@ -12,11 +12,11 @@ controller and the TAP. Ports, formats, registers and resets are specified
 in Interface, and the design and its budgets in Specification.
 
 Both levels are routed to GDS at full size. The figures here come from
-closing run 6, signoff_closing_6, one clean ``make signoff`` at commit
-``ce0ede5`` (release 1.4, the layout of ``813e666``), unless a figure names
-another run. In that run both levels pass the whole sign-off. The final
-netlists of the chip hold 275,006 cells, spare cells included (``make
-chip_targets``).
+closing run 7, signoff_closing_7 (release 1.5, the layout of ``a7efed1``),
+unless a figure names another run. In that run the partition passes the
+whole sign-off, and the top every check but the core clock's port-register
+spread (below). The final netlists of the chip hold 277,750 cells, spare
+cells included (``make chip_targets``).
 
 Placing the strip
 -----------------
@@ -118,7 +118,7 @@ Both analyses are static and assume the following:
   workload) plus the difference that the limits give (0.05 mW, and 2.0 mW
   for ``fakeram_256x128``), so that it counts at least the specification's
   estimate of 3 mW (5 mW) once. A partition draws 37.8 mW, of which 28.3 mW
-  is in its SRAMs, and the whole block 317.5 mW (316.5 mW in release 1.2).
+  is in its SRAMs, and the whole block 319.6 mW (316.5 mW in release 1.2).
   Up to release 1.0 the
   estimate was counted on top of the Liberty power (61.4 mW a partition,
   505.5 mW in all), and the drops were pessimistic by that much.
@@ -184,8 +184,10 @@ A budget is the time used outside the block, in the same cycle, for inputs
 and outputs alike. It counts from the mean clock arrival at the block's own
 registers of that clock, not from the clock pin, so the block's insertion
 delay is not charged to the chip. Only the spread of the port registers
-around their mean is left, and sign-off bounds it (46.7 ps at the top, of
-47.15 ps allowed, in closing run 6, and 10.7 ps in the partition). The budgets assume a
+around their mean is left, and sign-off bounds it to 47.15 ps. The partition
+has 10.7 ps. The top had 46.7 ps in closing run 6 and 54.0 ps in closing
+run 7, where ``u_core_port_reset_sync``, which resets the AXI port's valids
+and ready, comes too late, so release 1.5 misses this bound. The budgets assume a
 ``BUFx4_ASAP7_75t_L`` driving every input, 5 fF on every north and south
 output and 10 fF on every west output.
 
@@ -314,10 +316,10 @@ region and in front of each partition chain.
 ================================== ======================================== ==================
 Figure                             Value                                    Run
 ================================== ======================================== ==================
-chip chains                        32, of 1,852 to 1,853 flops (mean        signoff_closing_6
-                                   1,852.8), 59,289 flops in all
-lockup latches                     70 (71 in release 1.2)                   signoff_closing_6
-partition chains                   4, of 1,492, 1,492, 1,492 and 1,491      signoff_closing_6
+chip chains                        32, of 1,856 to 1,860 flops (mean        signoff_closing_7
+                                   1,858.7), 59,479 flops in all
+lockup latches                     69 (70 in release 1.4)                   signoff_closing_7
+partition chains                   4, of 1,492, 1,492, 1,492 and 1,491      signoff_closing_7
                                    flops
 shift of the longest chain         1,852 cycles, 18.52 us at 100 MHz        signoff_closing_1
 ================================== ======================================== ==================
@@ -367,7 +369,7 @@ the 10 ns shift period on that condition, since the reset crosses the strip
 in more than one core period. Flat timing of the chip in capture mode
 passes with this bound (+6.4 ps in flat timing 7, +4.8 ps in
 signoff_closing_3, +5.1 ps in signoff_closing_4, +8.1 ps in
-signoff_closing_6).
+signoff_closing_6, +13.3 ps in signoff_closing_7).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -576,17 +578,18 @@ with ``keep = ["base_layers"]`` and the untouched layers then shows that no
 cell moved and no mask above the change's changed.
 
 The top's south band has little routing headroom for such a change. Its
-global route ends 1,691 tracks over the adjusted capacity in release 1.4
-(4,143 in release 1.2, with its tightest area at x = 705 um in the band),
+global route ends 2,859 tracks over the adjusted capacity in release 1.5
+(1,691 in release 1.4, 4,143 in release 1.2, with its tightest area at x =
+705 um in the band),
 while detailed routing is clean (run records refs_top_band_7 and
 refs_top_mends_1). A change whose new wires cross the band there
 may need more than the incremental route, and is best judged at its global
 route before it is committed.
 
 The spare flops' clocks are not balanced with the design's registers. On
-release 1.4's top their arrival spans 648.1 to 875.2 ps at the slow corner
-against a register mean of 664.2 ps, the latest at the ends of the longest
-feeds (flat timing in signoff_closing_6). A change that puts a spare flop into a path
+release 1.5's top their arrival spans 629.9 to 874.3 ps at the slow corner
+against a register mean of 644.1 ps, the latest at the ends of the longest
+feeds (flat timing in signoff_closing_7). A change that puts a spare flop into a path
 times it with the clock it has, and where that is too late or too early,
 moves its clock pin in the same metal change to a leaf net nearer the
 registers it talks to.

@@ -745,7 +745,7 @@ pointer) and the eight write pointers coming back are 776 wires if each has
 its own. Wherever ``refs_apb`` stands, some cut would then hold them beside
 the links, the BIST bus and scan, about 1,170 wires or 53 um of band. They
 therefore travel over the two buses described in Rings, one partition a cycle,
-which leaves 111 wires. With the buses the APB unit can sit at the west end
+which leaves 118 wires with the restart epochs. With the buses the APB unit can sit at the west end
 with the APB pins, so that the APB bus, the ``apb_clk`` tree and the APB reset
 synchronizer stay local to them and only core-clock buses cross the band
 (Design review, rows A1.1 to A1.3). The placer did not keep it there, as the region table
@@ -1032,21 +1032,24 @@ i, a lockup latch and one partition chain to ``scan_out[i]``. Slice i joins
 partition chain i mod 4 of ``u_partK``, with K = i / 4 rounded down, so the
 joins run west to east in step with the slices. Inside a slice the APB flops
 come first, then the core flops grouped by the clock region that clocks
-them. A lockup latch is placed wherever a chain changes clock tree or clock
-domain, which includes each join between a top slice and a partition
-chain (Design review, rows A1.4 and A1.5).
+them. A slice that would hold APB flops only takes the westmost core flop of
+the next slice that can spare one, so that every partition chain is entered
+from the core clock. A lockup latch is placed wherever a chain changes clock
+tree or clock domain, which includes each join between a top slice and a
+partition chain (Design review, rows A1.4 and A1.5).
 
 The partition has 5,967 scan flops, all its flops but the two of its reset
 synchronizer. Placed at commit ``1b10f12``, its 4 chains hold 1,492, 1,492,
 1,492 and 1,491 flops. Four chains a partition fill the 32 chip chains
-exactly. The top has 11,615 registers after synthesis in release 1.4. The
-stitched chip chains hold 1,852 to 1,853 flops with 70 lockup latches in
-release 1.4 (``make verify`` in signoff_closing_6), 1,850 to 1,852 flops
+exactly. The top has 11,805 registers after synthesis in release 1.5. The
+stitched chip chains hold 1,856 to 1,860 flops with 69 lockup latches in
+release 1.5 (``make verify`` in signoff_closing_7), 1,852 to 1,853 flops
+with 70 in release 1.4 (signoff_closing_6), 1,850 to 1,852 flops
 with 71 in release 1.2 (signoff_closing_4) and 70 in release 1.1
 (signoff_closing_3; the records of closing runs 1 and 2 gave 71, the figure
-of verify_2 on an earlier layout, where their netlists hold 70). They differ by at most two flops, well inside 5% of the
-mean (about 92 flops), and the longest is 147 flops short of the 2,000 limit, a
-margin that the top would use up only with about 4,700 more flops. Chains
+of verify_2 on an earlier layout, where their netlists hold 70). They differ by at most four flops, well inside 5% of the
+mean (about 93 flops), and the longest is 140 flops short of the 2,000 limit, a
+margin that the top would use up only with about 4,500 more flops. Chains
 taken under each partition instead would be far out of balance, because the
 merge's beat registers put most top flops under the middle partitions.
 Shifting 1,852 flops at 100 MHz takes 18.5 us a pattern.
@@ -1122,10 +1125,11 @@ Hazards
 Measured
 --------
 
-The figures below come from closing run 6, signoff_closing_6, one clean
-``make signoff`` at commit ``ce0ede5`` that rebuilt both levels and ran the
+The figures below come from closing run 7, signoff_closing_7, a ``make
+signoff`` from an empty ``build/`` that rebuilt both levels and ran the
 sign-off command and the project's checks on the final netlists (release
-1.4, the layout of ``813e666``). The partition's figures equal those of
+1.5, the layout of ``a7efed1``). The top's sign-off failed there on the
+core clock's port-register spread. The partition's figures equal those of
 closing run 4 (release 1.2), whose layout it keeps. Earlier figures name
 their own run. The SRAM views are typical only, so every figure on an SRAM
 path, and the power and IR figures, are estimates. The Runs table lists
@@ -1138,32 +1142,33 @@ LANES                           2 (the parameter's default)                     
 partition after synthesis       23,321 cells, 5,969 registers, 3,361 um2 (3,800  synthesis at commit ``1b10f12``
                                 um2 with scan flops)
 partition outline               core 168.48 x 144.99 um, die 170.64 x 147.15 um  floorplan at commit ``1b10f12``
-partition routed                setup +42.5 ps SS, hold +37.6 ps SS and +13.6 ps ``signoff_closing_6``, partition sign-off
+partition routed                setup +42.5 ps SS, hold +37.6 ps SS and +13.6 ps ``signoff_closing_7``, partition sign-off
                                 FF over the four modes, utilization 52.05%, IR   passed whole
                                 drop 0.37%, 4,230.1 um2 of cells, hold buffers
                                 3.92% of them, spare cells 1.28% of them
-partition chains                1,492, 1,492, 1,492 and 1,491 flops              ``signoff_closing_6``, ``make verify``
+partition chains                1,492, 1,492, 1,492 and 1,491 flops              ``signoff_closing_7``, ``make verify``
 partition clock tree            177.3 ps of insertion delay and 15.7 ps of skew  ``signoff_closing_1``, partition sign-off
                                 at its registers, slow corner                    (release 1.0 layout)
-top after synthesis             31,486 cells, 11,615 registers, partitions as    ``signoff_closing_6``, synthesis
+top after synthesis             32,273 cells, 11,805 registers, partitions as    ``signoff_closing_7``, synthesis
                                 black boxes
-top routed                      setup +20.0 ps SS, hold +33.8 ps SS and +11.2 ps ``signoff_closing_6``, top sign-off passed
-                                FF, deck passed, hold buffers 8.57% of 8,342.2   whole
-                                um2 of cells, spare cells 1.17% of them
-top IR drop, sign-off           1.19% VDD and 1.15% VSS, at the partitions' load ``signoff_closing_6``, top sign-off
+top routed                      setup +15.9 ps SS, hold +30.0 ps SS and +10.1 ps ``signoff_closing_7``, top sign-off failed
+                                FF, deck passed, core-clock port-register spread on the port-register spread
+                                54.0 ps SS (limit 47.15), hold buffers 8.62% of
+                                8,674.9 um2 of cells, spare cells 1.13% of them
+top IR drop, sign-off           1.19% VDD and 1.15% VSS, at the partitions' load ``signoff_closing_7``, top sign-off
                                 columns
-top IR drop, at the pins        0.72% VDD and 0.79% VSS, with the partition's    ``signoff_closing_6``, ``make ir_pins``
+top IR drop, at the pins        0.72% VDD and 0.79% VSS, with the partition's    ``signoff_closing_7``, ``make ir_pins``
                                 drop 1.06% and 1.16%
-chip, flat                      setup +8.1 ps SS, hold +35.1 ps SS and +11.4 ps  ``signoff_closing_6``, ``make flat_timing``
-                                FF, core skew 65.5 ps SS and 65.6 ps FF
-chip cells, final netlists      275,006, hold buffers 4.84% of cell area, no     ``signoff_closing_6``, ``make chip_targets``
+chip, flat                      setup +13.3 ps SS, hold +30.8 ps SS and +10.4 ps ``signoff_closing_7``, ``make flat_timing``
+                                FF, core skew 73.1 ps SS and 53.1 ps FF
+chip cells, final netlists      277,750, hold buffers 4.88% of cell area, no     ``signoff_closing_7``, ``make chip_targets``
                                 SLVT cells
-chip chains                     1,852 to 1,853 flops                             ``signoff_closing_6``, ``make verify``
+chip chains                     1,856 to 1,860 flops                             ``signoff_closing_7``, ``make verify``
 block interval                  10.000 cycles in the sustained state, figure 2 x testbench, ``+test=workload``
                                 10.000 = 20.00
-BIST start to status read       3,681 core cycles on the final netlists          ``signoff_closing_6``, ``make verify``
-partition power, workload       37.8 mW at the typical corner *(estimate)*       ``signoff_closing_6``, partition sign-off
-chip power, workload            317.5 mW at the typical corner *(estimate)*      ``signoff_closing_6``, top sign-off
+BIST start to status read       3,681 core cycles on the final netlists          ``signoff_closing_7``, ``make verify``
+partition power, workload       37.8 mW at the typical corner *(estimate)*       ``signoff_closing_7``, partition sign-off
+chip power, workload            319.6 mW at the typical corner *(estimate)*      ``signoff_closing_7``, top sign-off
 =============================== ================================================ ==============================================
 
 The top came out at about twice its estimate of 15,000 cells, because of its
