@@ -128,4 +128,7 @@ refs_top_restart_1 B         e4cda63 holdfix      +18.8     0       +10.0     2,
 refs_top_restart_1 B, flat   e4cda63 flat, routed -20.2     -273.5  +10.4     \-       \-    \-
 refs_top_restart_1 G         a7efed1 holdfix      +15.3     0       +9.2      2,859    0     209,717
 refs_top_restart_1 G, flat   a7efed1 flat, routed +13.3     0       +10.4     \-       \-    \-
+signoff_closing_7 refs_part  ffc67cc sign-off     +42.5     0       +13.6     \-       pass  \-
+signoff_closing_7 refs_top   a7efed1 sign-off     +15.9     0       +10.1     2,859    pass  209,717
+signoff_closing_7 flat       a7efed1 flat, routed +13.3     0       +10.4     \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
