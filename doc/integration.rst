@@ -103,10 +103,10 @@ bumps themselves belongs to the chip.
 ============= =============================== =============== ================================ ==========================
 Level         From, to                        Share at peak   Measured at peak                 Run
 ============= =============================== =============== ================================ ==========================
-``refs_top``  bumps to the partitions' M6     1.8% (12.6 mV)  1.19% VDD, 1.15% VSS at sign-off signoff_closing_6
-              pins and the top's cell rails                   (0.72% and 0.79% with each       (``make ir_pins``
+``refs_top``  bumps to the partitions' M6     1.8% (12.6 mV)  1.19% VDD, 1.15% VSS at sign-off signoff_closing_7
+              pins and the top's cell rails                   (0.73% and 0.77% with each       (``make ir_pins``
                                                               partition's current at its pins) for the pins)
-``refs_part`` M6 pins to cell rails           0.6% (4.2 mV)   0.37% (2.56 mV)                  signoff_closing_6
+``refs_part`` M6 pins to cell rails           0.6% (4.2 mV)   0.37% (2.56 mV)                  signoff_closing_7
 ============= =============================== =============== ================================ ==========================
 
 Both analyses are static and assume the following:
@@ -630,11 +630,11 @@ Item                                         Where it counts                    
 ============================================ ============================================ ==========================================
 SRAM timing, typical Liberty only, derated   every SRAM path, in the timing of both       characterized SRAM views
 by 10%                                       levels and the partition's views
-SRAM power, typical Liberty power and at     power (37.8 mW a partition, 317.5 mW in      characterized SRAM power
+SRAM power, typical Liberty power and at     power (37.8 mW a partition, 319.6 mW in      characterized SRAM power
 least the 3 mW and 5 mW estimates            all) and every IR figure
 partition power along one column in the      sign-off's IR figure of the top, at the      an analysis with the partition's own grid
 top's IR analysis                            partitions' load columns (1.19% and 1.15%,   and current map
-                                             against 0.72% and 0.79% with the current
+                                             against 0.73% and 0.77% with the current
                                              at the pins)
 crosstalk                                    not modelled in flat timing (flat timing 1)  a flat timing run with coupling
 deck                                         run on the 530 windows that the sign-off     a full-die run

@@ -1157,8 +1157,8 @@ top routed                      setup +15.9 ps SS, hold +30.0 ps SS and +10.1 ps
                                 8,674.9 um2 of cells, spare cells 1.13% of them
 top IR drop, sign-off           1.19% VDD and 1.15% VSS, at the partitions' load ``signoff_closing_7``, top sign-off
                                 columns
-top IR drop, at the pins        0.72% VDD and 0.79% VSS, with the partition's    ``signoff_closing_7``, ``make ir_pins``
-                                drop 1.06% and 1.16%
+top IR drop, at the pins        0.73% VDD and 0.77% VSS, with the partition's    ``signoff_closing_7``, ``make ir_pins``
+                                drop 1.07% and 1.14%
 chip, flat                      setup +13.3 ps SS, hold +30.8 ps SS and +10.4 ps ``signoff_closing_7``, ``make flat_timing``
                                 FF, core skew 73.1 ps SS and 53.1 ps FF
 chip cells, final netlists      277,750, hold buffers 4.88% of cell area, no     ``signoff_closing_7``, ``make chip_targets``
