@@ -31,7 +31,13 @@ for the AXI port's valids and ready, and its clock comes 54 ps after the
 mean of the 626 core-clock port registers. It was the latest port register
 of release 1.4 too, 46.7 ps from the mean at FF. Nothing in the flow places
 or clocks it with the port registers' mean in view, so the margin moved with
-the layout. A layout that mends it must be signed off again.
+the layout. It stands at x = 692.3 um, y = 23.8 um in the band, inside the
+clock region of ``u_part3``, and takes its clock from that region's tree
+(``clock_region_3_1``, four buffers below the region's root), while the
+merge's registers that were traced here (``u_merge.ready[2]`` and
+``[3]``) are clocked from the centre region's tree. A layout that brings its
+clock to the port registers' mean, for example from the centre region, must
+be signed off again.
 
 Step times: partition build 65 s, partition sign-off 4,643 s, top build
 86 s (the hold-fix stage and after; the first top build at ``e4cda63`` took
