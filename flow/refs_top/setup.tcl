@@ -147,11 +147,13 @@ proc partition_clock_x {} {
 }
 
 # The core_clk region of a register or clock gate. The merge and the APB unit
-# fill the middle of the band and share the centre region. Other cells take
-# the region of the nearest partition. The scan stitch and the clock tree
-# both follow this rule.
+# fill the middle of the band and share the centre region. The core port
+# reset synchroniser joins them: it drives the AXI valids and ready to the
+# port, so its clock must arrive with the merge's port registers, within 5%
+# of the period of their mean. Other cells take the region of the nearest
+# partition. The scan stitch and the clock tree both follow this rule.
 proc clock_region {inst clock_x} {
-  if {[regexp {^u_(merge|apb)\.} [$inst getName]]} {
+  if {[regexp {^u_(merge|apb|core_port_reset_sync)\.} [$inst getName]]} {
     return centre
   }
   set x [microns [lindex [inst_center $inst] 0]]
