@@ -32,6 +32,15 @@ set_case_analysis 0 [get_pins u_part*/test_mode]
 # partitions, and there these outputs read up to 7 ps short of hold at the
 # fast corner. Repair gives them 20 ps more hold than sign-off asks.
 set_output_delay {*}$core -min -20 $axi_outputs
+# For setup the same count costs more. The core port reset synchroniser
+# drives the AXI valids and ready through a few gates, and it is clocked from
+# the centre tree with the port registers. Here the mean arrival falls on a
+# register of that tree, whose shared buffers take about 60 ps off the path;
+# flat timing's mean falls on a partition register that shares only the
+# trunk, and lies about 20 ps earlier. So the same path read 85 ps worse in
+# flat timing than here. Repair gives the AXI outputs 100 ps more setup than
+# sign-off asks; every other AXI output path had more than 130 ps to spare.
+set_output_delay {*}$core -max [expr {$axi_budget + 100}] $axi_outputs
 
 # Scan enable switches only in shift, where it has half of the 10 ns period
 # after its input delay. This bound takes the place of the crossing bounds
