@@ -269,6 +269,7 @@ module refs_tb;
   logic apb_pready_seen = 1'b0;
   logic apb_pslverr_seen = 1'b0;
   logic [31:0] apb_prdata_seen = '0;
+  realtime apb_edge_at = 0;
   logic tap_tdo_seen = 1'b0;
 
   always @(posedge core_clk) begin
@@ -285,6 +286,7 @@ module refs_tb;
     apb_pready_seen = apb_pready;
     apb_pslverr_seen = apb_pslverr;
     apb_prdata_seen = apb_prdata;
+    apb_edge_at = $realtime;
     -> apb_edge;
   end
 
@@ -847,6 +849,8 @@ module refs_tb;
     return 12'(12'h110 + 32 * p);
   endfunction
 
+  realtime apb_setup_at = 0;
+
   // One access. Wait states are an error unless `may_wait` is set, which is
   // only for the first access after an APB reset.
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] write_data,
@@ -854,6 +858,7 @@ module refs_tb;
     int waits;
     apb_lock.get(1);
     @(apb_edge);
+    apb_setup_at = $realtime;
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -928,6 +933,7 @@ module refs_tb;
     logic [31:0] read_data;
     bit          slave_error;
     int          waits;
+    realtime     setup_at;
   } apb_response_t;
 
   apb_state_t     apb_model = '0;
@@ -1028,6 +1034,7 @@ module refs_tb;
     if (!at_once) @(apb_model_edge);
     foreach (requests[i]) begin
       apb_response_t response;
+      response.setup_at = i == 0 && at_once ? apb_edge_at : $realtime;
       if (i == 0 && at_once) begin
         apb_psel = 1'b1;
         apb_penable = 1'b0;
@@ -1244,24 +1251,34 @@ module refs_tb;
     rd_ptr_written[p] = 0;
   endfunction
 
-  // WR_PTR may lag the responses by one crossing, never more. After a
-  // disable or an APB reset it reads 0 until the bench has moved to the ring
-  // set up next, and from then on only that ring's offsets.
-  function automatic void check_wr_ptr(int p, longint value);
+  // A read may show an older offset only while the response after it is
+  // less than 24 core_clk plus 6 apb_clk periods old. After a disable or an
+  // APB reset it reads 0 until the bench has moved to the ring set up next,
+  // and from then on only that ring's offsets.
+  function automatic void check_wr_ptr(int p, longint value, realtime setup_at);
     realtime oldest;
+    string committed;
     if (wr_ptr_restarting[p]) begin
       if (value != 0)
         fail($sformatf("WR_PTR_%0d reads 0x%0h after a disable or APB reset, before any beat of the ring set up after it is answered (old ring committed to 0x%0h)",
                        p, value, committed_offset[p]));
       return;
     end
-    oldest = $realtime - 16.0 * core_period_ns - 10.0 * APB_PERIOD_NS;
+
+    // The window ends at the edge that starts the read's setup phase, not
+    // at PREADY, because the design may take the copy as it stands there.
+    oldest = setup_at - 24.0 * core_period_ns - 6.0 * APB_PERIOD_NS;
     for (int i = commit_history[p].size() - 1; i >= 0; i--) begin
       if (commit_history[p][i].offset == value) return;
-      if (commit_history[p][i].at < oldest) break;
+      if (commit_history[p][i].at <= oldest) break;
     end
-    fail($sformatf("WR_PTR_%0d reads %0d, not a committed offset of the last crossing time (now %0d)",
-                   p, value, committed_offset[p]));
+
+    // last commits for the message
+    committed = "";
+    for (int i = commit_history[p].size() - 1; i >= 0 && i >= commit_history[p].size() - 4; i--)
+      committed = {committed, $sformatf(" 0x%0h at %0.3f ns,", commit_history[p][i].offset, commit_history[p][i].at)};
+    fail($sformatf("WR_PTR_%0d reads 0x%0h in a read set up at %0.3f ns, not an offset renewed within 24 core_clk and 6 apb_clk cycles before it (window from %0.3f ns, committed%s now 0x%0h)",
+                   p, value, setup_at, oldest, committed, committed_offset[p]));
   endfunction
 
   function automatic void fetch_beat(int p, longint address);
@@ -1364,7 +1381,7 @@ module refs_tb;
     apb_read(wr_ptr_address(p), value);
     if (reader_on == 0) return;
     limit = longint'(value);
-    check_wr_ptr(p, limit);
+    check_wr_ptr(p, limit, apb_setup_at);
     if (limit % 64 != 0 || limit >= reader_size[p]) return;
     if (limit == read_offset[p]) return;
     consume_ring(p, limit);
@@ -1703,7 +1720,7 @@ module refs_tb;
     // committed since the reset.
     for (int p = 0; p < PARTS; p++) begin
       apb_read(wr_ptr_address(p), value);
-      check_wr_ptr(p, longint'(value));
+      check_wr_ptr(p, longint'(value), apb_setup_at);
       apb_expect(rd_ptr_address(p), 32'h0, $sformatf("RD_PTR_%0d after the core reset", p));
     end
     apb_read(12'h004, value);

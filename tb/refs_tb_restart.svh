@@ -19,7 +19,7 @@ task automatic poll_wr_ptr(int p, realtime gap_ns);
   while (poll_on[p]) begin
     errors_before = errors;
     apb_read(wr_ptr_address(p), value);
-    check_wr_ptr(p, longint'(value));
+    check_wr_ptr(p, longint'(value), apb_setup_at);
     if (errors != errors_before) break;
     if (wr_ptr_restarting[p] && value == 0) polls_zero[p]++;
     if (!wr_ptr_restarting[p] && value != 0) polls_new[p]++;
@@ -599,7 +599,7 @@ task automatic quick_moves(int p, longint targets[$], int width_tiles, int pictu
       apb_chain(requests, responses);
       wr_ptr_restarting[p] = 1'b1;
       foreach (responses[k])
-        if (requests[k].address == wr_ptr_address(p) && !requests[k].write) check_wr_ptr(p, longint'(responses[k].read_data));
+        if (requests[k].address == wr_ptr_address(p) && !requests[k].write) check_wr_ptr(p, longint'(responses[k].read_data), responses[k].setup_at);
       requests.delete();
       #(gap_ns * 1.0);
     end
@@ -607,7 +607,7 @@ task automatic quick_moves(int p, longint targets[$], int width_tiles, int pictu
   apb_chain(requests, responses);
   wr_ptr_restarting[p] = 1'b1;
   foreach (responses[k])
-    if (requests[k].address == wr_ptr_address(p) && !requests[k].write) check_wr_ptr(p, longint'(responses[k].read_data));
+    if (requests[k].address == wr_ptr_address(p) && !requests[k].write) check_wr_ptr(p, longint'(responses[k].read_data), responses[k].setup_at);
   start_poll(p, 0.0);
   wait_for_crossing();
   for (int i = 0; i < pictures; i++) to_send[p].push_back(make_picture(width_tiles, 1, CONTENT_GRADIENT));
