@@ -238,6 +238,7 @@ module refs_tb;
   int reset_epoch = 0;
 
   task automatic finish_run();
+    $display("END at %0.3f ns, cycle %0d", $realtime, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
