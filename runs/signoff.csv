@@ -20,19 +20,19 @@ refs_top,bench_bist_status_cycles,3670
 refs_top,bench_block_interval_cycles,10
 refs_top,bench_lanes,2
 refs_top,block_lane_cycles,20
-refs_top,cell_area_um2,8674.93
+refs_top,cell_area_um2,8572.65
 refs_top,core_area_um2,261384
 refs_top,die_area_um2,262968
-refs_top,excepted_endpoints,18090
+refs_top,excepted_endpoints,17987
 refs_top,exceptions,27
-refs_top,hold_slack_ns,0.010051
+refs_top,hold_slack_ns,0.007992
 refs_top,max_delays_ns,15.943
 refs_top,period_ns,0.943
-refs_top,power_mw,319.593
-refs_top,setup_slack_ns,0.01592
+refs_top,power_mw,317.584
+refs_top,setup_slack_ns,0.01546
 refs_top,synth_cells,32273
-refs_top,timed_endpoints,121858
-refs_top,wire_length_um,686924
+refs_top,timed_endpoints,121514
+refs_top,wire_length_um,663921
 refs_top_eco1,bench_bist_status_cycles,3670
 refs_top_eco1,bench_block_interval_cycles,10
 refs_top_eco1,bench_lanes,2
