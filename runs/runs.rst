@@ -131,4 +131,11 @@ refs_top_restart_1 G, flat   a7efed1 flat, routed +13.3     0       +10.4     \-
 signoff_closing_7 refs_part  ffc67cc sign-off     +42.5     0       +13.6     \-       pass  \-
 signoff_closing_7 refs_top   a7efed1 sign-off     +15.9     0       +10.1     2,859    pass  209,717
 signoff_closing_7 flat       a7efed1 flat, routed +13.3     0       +10.4     \-       \-    \-
+refs_top_restart_2 H         20c33e7 holdfix      +16.3     0       +8.4      \-       0     209,570
+refs_top_restart_2 H, flat   20c33e7 flat, routed -18.7     -39.7   +9.2      \-       \-    \-
+refs_top_restart_2 I         8ba6c3b holdfix      +11.3     0       +8.0      1,789    0     209,615
+refs_top_restart_2 I, flat   8ba6c3b flat, routed +11.0     0       +8.2      \-       \-    \-
+signoff_closing_8 refs_part  8ba6c3b sign-off     +42.5     0       +13.6     \-       pass  \-
+signoff_closing_8 refs_top   8ba6c3b sign-off     +15.5     0       +8.0      1,789    pass  209,615
+signoff_closing_8 flat       8ba6c3b flat, routed +11.0     0       +8.2      \-       \-    \-
 ============================ ======= ============ ========= ======= ========= ======== ===== ==============
