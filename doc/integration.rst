@@ -12,11 +12,10 @@ controller and the TAP. Ports, formats, registers and resets are specified
 in Interface, and the design and its budgets in Specification.
 
 Both levels are routed to GDS at full size. The figures here come from
-closing run 7, signoff_closing_7 (release 1.5, the layout of ``a7efed1``),
-unless a figure names another run. In that run the partition passes the
-whole sign-off, and the top every check but the core clock's port-register
-spread (below). The final netlists of the chip hold 277,750 cells, spare
-cells included (``make chip_targets``).
+closing run 8, signoff_closing_8 (release 1.5, the layout of ``8ba6c3b``),
+unless a figure names another run. In that run both levels pass the whole
+sign-off. The final netlists of the chip hold 276,354 cells, spare cells
+included (``make chip_targets``).
 
 Placing the strip
 -----------------
@@ -103,10 +102,10 @@ bumps themselves belongs to the chip.
 ============= =============================== =============== ================================ ==========================
 Level         From, to                        Share at peak   Measured at peak                 Run
 ============= =============================== =============== ================================ ==========================
-``refs_top``  bumps to the partitions' M6     1.8% (12.6 mV)  1.19% VDD, 1.15% VSS at sign-off signoff_closing_7
+``refs_top``  bumps to the partitions' M6     1.8% (12.6 mV)  1.19% VDD, 1.15% VSS at sign-off signoff_closing_8
               pins and the top's cell rails                   (0.73% and 0.77% with each       (``make ir_pins``
                                                               partition's current at its pins) for the pins)
-``refs_part`` M6 pins to cell rails           0.6% (4.2 mV)   0.37% (2.56 mV)                  signoff_closing_7
+``refs_part`` M6 pins to cell rails           0.6% (4.2 mV)   0.37% (2.56 mV)                  signoff_closing_8
 ============= =============================== =============== ================================ ==========================
 
 Both analyses are static and assume the following:
@@ -118,7 +117,7 @@ Both analyses are static and assume the following:
   workload) plus the difference that the limits give (0.05 mW, and 2.0 mW
   for ``fakeram_256x128``), so that it counts at least the specification's
   estimate of 3 mW (5 mW) once. A partition draws 37.8 mW, of which 28.3 mW
-  is in its SRAMs, and the whole block 319.6 mW (316.5 mW in release 1.2).
+  is in its SRAMs, and the whole block 317.6 mW (316.5 mW in release 1.2).
   Up to release 1.0 the
   estimate was counted on top of the Liberty power (61.4 mW a partition,
   505.5 mW in all), and the drops were pessimistic by that much.
@@ -142,8 +141,9 @@ between ``u_part3`` and ``u_part4``. It runs down the channel on M7 to the
 band, where an H-tree with a ``BUFx12f`` every 89 um splits at the middle,
 quarter and eighth points and reaches the eight partition clock pins through
 nine equal stages. A region buffer beside each partition leaf drives the
-top's registers of that stretch, and a centre region drives the merge and
-the APB unit (refs_top_route_1). Inside each partition a ``BUFx12f`` at
+top's registers of that stretch, and a centre region drives the merge, the
+APB unit and the core port reset synchroniser (refs_top_route_1,
+signoff_closing_8). Inside each partition a ``BUFx12f`` at
 the clock pin drives the root of its tree. ``apb_clk`` and ``tap_tck`` stay
 in the west end.
 
@@ -185,9 +185,10 @@ and outputs alike. It counts from the mean clock arrival at the block's own
 registers of that clock, not from the clock pin, so the block's insertion
 delay is not charged to the chip. Only the spread of the port registers
 around their mean is left, and sign-off bounds it to 47.15 ps. The partition
-has 10.7 ps. The top had 46.7 ps in closing run 6 and 54.0 ps in closing
-run 7, where ``u_core_port_reset_sync``, which resets the AXI port's valids
-and ready, comes too late, so release 1.5 misses this bound. The budgets assume a
+has 10.7 ps and the top 13.4 ps (signoff_closing_8). The core port reset
+synchronizer, which gates the AXI port's valids and ready, counts among the
+port registers, and the top clocks it from the merge's region for that
+reason. The budgets assume a
 ``BUFx4_ASAP7_75t_L`` driving every input, 5 fF on every north and south
 output and 10 fF on every west output.
 
@@ -316,10 +317,10 @@ region and in front of each partition chain.
 ================================== ======================================== ==================
 Figure                             Value                                    Run
 ================================== ======================================== ==================
-chip chains                        32, of 1,856 to 1,860 flops (mean        signoff_closing_7
+chip chains                        32, of 1,856 to 1,860 flops (mean        signoff_closing_8
                                    1,858.7), 59,479 flops in all
-lockup latches                     69 (70 in release 1.4)                   signoff_closing_7
-partition chains                   4, of 1,492, 1,492, 1,492 and 1,491      signoff_closing_7
+lockup latches                     68 (70 in release 1.4)                   signoff_closing_8
+partition chains                   4, of 1,492, 1,492, 1,492 and 1,491      signoff_closing_8
                                    flops
 shift of the longest chain         1,852 cycles, 18.52 us at 100 MHz        signoff_closing_1
 ================================== ======================================== ==================
@@ -369,7 +370,8 @@ the 10 ns shift period on that condition, since the reset crosses the strip
 in more than one core period. Flat timing of the chip in capture mode
 passes with this bound (+6.4 ps in flat timing 7, +4.8 ps in
 signoff_closing_3, +5.1 ps in signoff_closing_4, +8.1 ps in
-signoff_closing_6, +13.3 ps in signoff_closing_7).
+signoff_closing_6, +13.3 ps in signoff_closing_7, +11.0 ps in
+signoff_closing_8).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -587,9 +589,9 @@ may need more than the incremental route, and is best judged at its global
 route before it is committed.
 
 The spare flops' clocks are not balanced with the design's registers. On
-release 1.5's top their arrival spans 629.9 to 874.3 ps at the slow corner
-against a register mean of 644.1 ps, the latest at the ends of the longest
-feeds (flat timing in signoff_closing_7). A change that puts a spare flop into a path
+release 1.5's top their arrival spans 628.3 to 864.7 ps at the slow corner
+against a register mean of 645.3 ps, the latest at the ends of the longest
+feeds (flat timing in signoff_closing_8). A change that puts a spare flop into a path
 times it with the clock it has, and where that is too late or too early,
 moves its clock pin in the same metal change to a leaf net nearer the
 registers it talks to.
@@ -630,7 +632,7 @@ Item                                         Where it counts                    
 ============================================ ============================================ ==========================================
 SRAM timing, typical Liberty only, derated   every SRAM path, in the timing of both       characterized SRAM views
 by 10%                                       levels and the partition's views
-SRAM power, typical Liberty power and at     power (37.8 mW a partition, 319.6 mW in      characterized SRAM power
+SRAM power, typical Liberty power and at     power (37.8 mW a partition, 317.6 mW in      characterized SRAM power
 least the 3 mW and 5 mW estimates            all) and every IR figure
 partition power along one column in the      sign-off's IR figure of the top, at the      an analysis with the partition's own grid
 top's IR analysis                            partitions' load columns (1.19% and 1.15%,   and current map

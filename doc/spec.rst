@@ -885,7 +885,9 @@ of insertion delay and 15.7 ps of skew at the slow corner on its own. At the
 top a ``BUFx12f`` stands every 89 um along the trunk, so every partition
 clock pin is reached through nine equal stages, and a region buffer beside
 each partition leaf drives the top's registers of that stretch, with a
-centre region for the merge and the APB unit (refs_top_route_1). Flat timing
+centre region for the merge, the APB unit and the core port reset
+synchroniser, which must be clocked with the merge's port registers
+(refs_top_route_1, signoff_closing_8). Flat timing
 of the whole chip on the final layouts of the closing run (flat timing 7,
 signoff_closing_1) gives these arrivals from the ``core_clk`` pin:
 
@@ -1042,8 +1044,8 @@ The partition has 5,967 scan flops, all its flops but the two of its reset
 synchronizer. Placed at commit ``1b10f12``, its 4 chains hold 1,492, 1,492,
 1,492 and 1,491 flops. Four chains a partition fill the 32 chip chains
 exactly. The top has 11,805 registers after synthesis in release 1.5. The
-stitched chip chains hold 1,856 to 1,860 flops with 69 lockup latches in
-release 1.5 (``make verify`` in signoff_closing_7), 1,852 to 1,853 flops
+stitched chip chains hold 1,856 to 1,860 flops with 68 lockup latches in
+release 1.5 (``make verify`` in signoff_closing_8), 1,852 to 1,853 flops
 with 70 in release 1.4 (signoff_closing_6), 1,850 to 1,852 flops
 with 71 in release 1.2 (signoff_closing_4) and 70 in release 1.1
 (signoff_closing_3; the records of closing runs 1 and 2 gave 71, the figure
@@ -1125,11 +1127,11 @@ Hazards
 Measured
 --------
 
-The figures below come from closing run 7, signoff_closing_7, a ``make
+The figures below come from closing run 8, signoff_closing_8, a ``make
 signoff`` from an empty ``build/`` that rebuilt both levels and ran the
 sign-off command and the project's checks on the final netlists (release
-1.5, the layout of ``a7efed1``). The top's sign-off failed there on the
-core clock's port-register spread. The partition's figures equal those of
+1.5, the layout of ``8ba6c3b``). Both levels passed sign-off. The
+partition's figures equal those of
 closing run 4 (release 1.2), whose layout it keeps. Earlier figures name
 their own run. The SRAM views are typical only, so every figure on an SRAM
 path, and the power and IR figures, are estimates. The Runs table lists
@@ -1142,43 +1144,44 @@ LANES                           2 (the parameter's default)                     
 partition after synthesis       23,321 cells, 5,969 registers, 3,361 um2 (3,800  synthesis at commit ``1b10f12``
                                 um2 with scan flops)
 partition outline               core 168.48 x 144.99 um, die 170.64 x 147.15 um  floorplan at commit ``1b10f12``
-partition routed                setup +42.5 ps SS, hold +37.6 ps SS and +13.6 ps ``signoff_closing_7``, partition sign-off
+partition routed                setup +42.5 ps SS, hold +37.6 ps SS and +13.6 ps ``signoff_closing_8``, partition sign-off
                                 FF over the four modes, utilization 52.05%, IR   passed whole
                                 drop 0.37%, 4,230.1 um2 of cells, hold buffers
                                 3.92% of them, spare cells 1.28% of them
-partition chains                1,492, 1,492, 1,492 and 1,491 flops              ``signoff_closing_7``, ``make verify``
+partition chains                1,492, 1,492, 1,492 and 1,491 flops              ``signoff_closing_8``, ``make verify``
 partition clock tree            177.3 ps of insertion delay and 15.7 ps of skew  ``signoff_closing_1``, partition sign-off
                                 at its registers, slow corner                    (release 1.0 layout)
-top after synthesis             32,273 cells, 11,805 registers, partitions as    ``signoff_closing_7``, synthesis
+top after synthesis             32,273 cells, 11,805 registers, partitions as    ``signoff_closing_8``, synthesis
                                 black boxes
-top routed                      setup +15.9 ps SS, hold +30.0 ps SS and +10.1 ps ``signoff_closing_7``, top sign-off failed
-                                FF, deck passed, core-clock port-register spread on the port-register spread
-                                54.0 ps SS (limit 47.15), hold buffers 8.62% of
-                                8,674.9 um2 of cells, spare cells 1.13% of them
-top IR drop, sign-off           1.19% VDD and 1.15% VSS, at the partitions' load ``signoff_closing_7``, top sign-off
+top routed                      setup +15.5 ps SS, hold +32.2 ps SS and +8.0 ps  ``signoff_closing_8``, top sign-off
+                                FF, deck passed, core-clock port-register spread passed whole
+                                13.4 ps SS (limit 47.15), hold buffers 8.41% of
+                                8,572.6 um2 of cells, spare cells 1.14% of them
+top IR drop, sign-off           1.19% VDD and 1.15% VSS, at the partitions' load ``signoff_closing_8``, top sign-off
                                 columns
-top IR drop, at the pins        0.73% VDD and 0.77% VSS, with the partition's    ``signoff_closing_7``, ``make ir_pins``
+top IR drop, at the pins        0.73% VDD and 0.77% VSS, with the partition's    ``signoff_closing_8``, ``make ir_pins``
                                 drop 1.07% and 1.14%
-chip, flat                      setup +13.3 ps SS, hold +30.8 ps SS and +10.4 ps ``signoff_closing_7``, ``make flat_timing``
-                                FF, core skew 73.1 ps SS and 53.1 ps FF
-chip cells, final netlists      277,750, hold buffers 4.88% of cell area, no     ``signoff_closing_7``, ``make chip_targets``
+chip, flat                      setup +11.0 ps SS, hold +21.0 ps SS and +8.2 ps  ``signoff_closing_8``, ``make flat_timing``
+                                FF, core skew 79.2 ps SS and 39.1 ps FF
+chip cells, final netlists      276,354, hold buffers 4.83% of cell area, no     ``signoff_closing_8``, ``make chip_targets``
                                 SLVT cells
-chip chains                     1,856 to 1,860 flops                             ``signoff_closing_7``, ``make verify``
+chip chains                     1,856 to 1,860 flops                             ``signoff_closing_8``, ``make verify``
 block interval                  10.000 cycles in the sustained state, figure 2 x testbench, ``+test=workload``
                                 10.000 = 20.00
-BIST start to status read       3,681 core cycles on the final netlists          ``signoff_closing_7``, ``make verify``
-partition power, workload       37.8 mW at the typical corner *(estimate)*       ``signoff_closing_7``, partition sign-off
-chip power, workload            319.6 mW at the typical corner *(estimate)*      ``signoff_closing_7``, top sign-off
+BIST start to status read       3,681 core cycles on the final netlists          ``signoff_closing_8``, ``make verify``
+partition power, workload       37.8 mW at the typical corner *(estimate)*       ``signoff_closing_8``, partition sign-off
+chip power, workload            317.6 mW at the typical corner *(estimate)*      ``signoff_closing_8``, top sign-off
 =============================== ================================================ ==============================================
 
 The top came out at about twice its estimate of 15,000 cells, because of its
 registers: the eight beat registers with their spare words, the two data
 registers of the AXI output stage, the relay skids and the configuration
 crossings. None can go without losing function. We planned about 30,000 cells
-at the top, and the output stage took it to about 31,500. The chip then holds
-8 x 23,321 + 31,486 = 218,054 cells before scan, clock tree and repair, and
-275,006 in the final netlists, spare cells included.
+at the top, the output stage took it to about 31,500, and the restart
+epochs of release 1.5 to 32,273. The chip then holds 8 x 23,321 + 32,273 =
+218,841 cells before scan, clock tree and repair, and 276,354 in the final
+netlists of closing run 8, spare cells included.
 
-Nothing is open on the sign-off command's lists in closing run 6. The
+Nothing is open on the sign-off command's lists in closing run 8. The
 weaknesses that stay are listed in Integration notes, Estimates and open
 items.
