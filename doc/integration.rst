@@ -142,7 +142,7 @@ band, where an H-tree with a ``BUFx12f`` every 89 um splits at the middle,
 quarter and eighth points and reaches the eight partition clock pins through
 nine equal stages. A region buffer beside each partition leaf drives the
 top's registers of that stretch, and a centre region drives the merge, the
-APB unit and the core port reset synchroniser (refs_top_route_1,
+APB unit and the core port reset synchronizer (refs_top_route_1,
 signoff_closing_8). Inside each partition a ``BUFx12f`` at
 the clock pin drives the root of its tree. ``apb_clk`` and ``tap_tck`` stay
 in the west end.

@@ -886,7 +886,7 @@ top a ``BUFx12f`` stands every 89 um along the trunk, so every partition
 clock pin is reached through nine equal stages, and a region buffer beside
 each partition leaf drives the top's registers of that stretch, with a
 centre region for the merge, the APB unit and the core port reset
-synchroniser, which must be clocked with the merge's port registers
+synchronizer, which must be clocked with the merge's port registers
 (refs_top_route_1, signoff_closing_8). Flat timing
 of the whole chip on the final layouts of the closing run (flat timing 7,
 signoff_closing_1) gives these arrivals from the ``core_clk`` pin:

@@ -18,16 +18,16 @@ closing run 7 one register of 626 was out::
     fail port_skew/func/SS/core_clk: 0.054005 ns (at most 0.04715), u_core_port_reset_sync.stage[1]$_DFF_PN0_/CLK at 0.7343, mean 0.6803; 1 of 626 port registers over
 
 The other 625 are the merge's AXI output registers, clocked from the centre
-region. The core port reset synchroniser drives the AXI valids and ready
+region. The core port reset synchronizer drives the AXI valids and ready
 through a few gates, so it is a port register too, but the rule of the
 clock regions gave it the region of the nearest partition, ``u_part3``.
 That region is balanced to its partition's clock pin and not to the merge's
-registers, and its branch reached the synchroniser 54 ps after their mean.
+registers, and its branch reached the synchronizer 54 ps after their mean.
 
 Mend
 ----
 
-Layout H (``20c33e7``) puts the synchroniser in the centre region with the
+Layout H (``20c33e7``) puts the synchronizer in the centre region with the
 merge and the APB unit. The scan stitch and the clock tree follow the same
 rule, so both changed. Its clock then comes 2.4 ps before the port
 registers' mean at the slow corner in the flow's own timing, and all 626
@@ -35,7 +35,7 @@ lie between 30.3 ps before and 13.5 ps after the mean. Flat timing failed::
 
     FAIL func/slow: setup WNS -18.7 ps, TNS -39.7 ps
 
-on three paths from the synchroniser to ``axi_bready``, ``axi_wvalid`` and
+on three paths from the synchronizer to ``axi_bready``, ``axi_wvalid`` and
 ``axi_awvalid``. The top alone gave the first of them +66.6 ps. The output
 budgets count from a register near the mean clock arrival. At the top
 alone that register is one of the merge's, on the centre tree, and the
