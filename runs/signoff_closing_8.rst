@@ -112,3 +112,15 @@ it had taken 16 and 10 counted to the read's end). This run's bench,
 gate-level and mutant checks ran with the wider window. ``signoff run
 --only bench`` on the tightened bench passed at both levels (17 of 17 items
 at the top, 14 of 14 at the partition), each with its own output folder.
+
+Release run
+-----------
+
+``signoff run signoff/refs_top.toml --release`` ran on the clone after the
+run, at ``d4bbe92`` (the run's layout and build, the recorded figures and
+the tightened bench), with its own output folder and 12 threads, from 21:39
+UTC, and gave::
+
+    SIGNOFF PASS refs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its record check compared the top's figures with those this run wrote.
